@@ -225,13 +225,15 @@ set location(record3) [list $east_edge $record_bottom]
 set location(delay2) [list [expr {$west_edge - $delay_width}] $delay_bottom]
 set location(delay3) [list $east_edge $delay_bottom]
 
-# Middle band: background pair at the west edge, gate table pair at the east edge, each facing its own channel
+# Middle band: background pair at the west edge, gate table pair near the east edge, each facing its
+# own channel. The gate table channel is open at both ends (see settings.tcl).
 lassign [size_of $placed bg_stats] background_width background_height
 lassign [size_of $placed gate_table0] table_width table_height
 set location(bg_stats) [list $left [expr {$middle_y + $channel_height / 2}]]
 set location(bg_mask) [list $left [expr {$middle_y - $channel_height / 2 - $background_height}]]
-set location(gate_table0) [list [expr {$right - $table_width}] [expr {$middle_y + $channel_height / 2}]]
-set location(gate_table1) [list [expr {$right - $table_width}] [expr {$middle_y - $channel_height / 2 - $table_height}]]
+set table_x [expr {$right - $table_edge_gap - $table_width}]
+set location(gate_table0) [list $table_x [expr {$middle_y + $table_channel_height / 2}]]
+set location(gate_table1) [list $table_x [expr {$middle_y - $table_channel_height / 2 - $table_height}]]
 
 # Round each corner down onto the site and row grid, which keeps the east macros inside the core
 dict for {role entry} $placed {

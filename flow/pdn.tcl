@@ -96,6 +96,7 @@ proc free_span {block layer net lo hi across_lo across_hi along_x margin} {
 # Draw a strap from each supply pad to its ring segment: VDD on TopMetal2 from the pad's TopMetal2
 # pin, VSS on TopMetal1 from its TopMetal1 rail, which lies on the pad's inner edge
 set joins 0
+set finger_count 0
 foreach {master net pin layer_name} {
     sg13g2_IOPadVdd VDD vdd TopMetal2
     sg13g2_IOPadVss VSS vss TopMetal1
@@ -156,13 +157,24 @@ foreach {master net pin layer_name} {
         if {$span eq "" || [lindex $span 1] - [lindex $span 0] < 10 * $microns} {
             error "[$inst getName] has no room for a strap to the $net ring"
         }
+        # Split the strap into fingers no wider than the kit allows for unslotted top metal
+        lassign $span s1 s2
+        set gap [expr {round($strap_finger_gap * $microns)}]
+        set fingers [expr {int(ceil(double($s2 - $s1 + $gap) / ($strap_finger_width * $microns + $gap)))}]
+        set finger [expr {($s2 - $s1 - ($fingers - 1) * $gap) / $fingers}]
+        set finger [expr {$finger - $finger % 10}]
         set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-        if {$along_x} {
-            odb::dbSBox_create $swire $layer [lindex $span 0] [lindex $across 0] [lindex $span 1] [lindex $across 1] STRIPE
-        } else {
-            odb::dbSBox_create $swire $layer [lindex $across 0] [lindex $span 0] [lindex $across 1] [lindex $span 1] STRIPE
+        for {set k 0} {$k < $fingers} {incr k} {
+            set f1 [expr {$s1 + $k * ($finger + $gap)}]
+            set f2 [expr {$f1 + $finger}]
+            if {$along_x} {
+                odb::dbSBox_create $swire $layer $f1 [lindex $across 0] $f2 [lindex $across 1] STRIPE
+            } else {
+                odb::dbSBox_create $swire $layer [lindex $across 0] $f1 [lindex $across 1] $f2 STRIPE
+            }
         }
         incr joins
+        incr finger_count $fingers
     }
 }
 
@@ -182,7 +194,7 @@ foreach net {VDD VSS} {
     }
     puts $report "$net: $wires special wire shapes"
 }
-puts $report "supply pad straps to the core ring: $joins drawn here, the west and east VSS pads by pdngen"
+puts $report "supply pad straps to the core ring: $joins drawn here in $finger_count fingers of at most $strap_finger_width um, the west and east VSS pads by pdngen"
 puts $report "core mesh: TopMetal1 and TopMetal2 $mesh_width um every $mesh_pitch um"
 puts $report "SRAM straps: Metal5 $macro_strap_width um, VDD and VSS $macro_strap_spacing um apart, every $macro_strap_pitch um"
 close $report

@@ -49,9 +49,16 @@ set io_length 180.0
 set bondpad_size 70.0
 set sealring_offset 70.0
 set halo 20.0
-set trunk_gap 100.0
+# The gap in each macro row carries the clock trunk, reset, test and strip nets across the band. At
+# 100 um the southern gap overflowed on Metal2 and Metal4 at global routing (run route-2).
+set trunk_gap 200.0
 set strip_height 80.0
 set channel_height 135.0
+# The gate table pair faces one channel with 690 SRAM pins on its two edges. Flush with the core's east
+# edge, that channel had one mouth, 92 um of rows high, and held 22,000 of route-2's 29,298 global
+# routing overflow. A wider channel and a gap to the core edge open it at both ends.
+set table_channel_height 240.0
+set table_edge_gap 120.0
 set signal_layers {Metal1 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -123,6 +130,10 @@ set rail_width 0.44
 # A row between two halos in a trunk gap is trunk_gap - 2 * halo wide; the mesh pitch stays below
 # that, so every such row crosses a VDD and a VSS stripe
 set mesh_width 4.0
+# The straps from the supply pads to the core ring are split into fingers: the kit's top metals need
+# slots above 30 um of width, and a place-6 database had straps of 42 to 65 um there
+set strap_finger_width 25.0
+set strap_finger_gap 4.0
 set mesh_pitch 50.0
 set macro_strap_width 2.0
 set macro_strap_spacing 8.0
@@ -183,4 +194,9 @@ set pad_libs(typ) $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 set sram_libs(typ) {}
 foreach master $sram_masters {
     lappend sram_libs(typ) $sram_views/lib/${master}_typ_1p20V_25C.lib
+}
+
+# A trial folder may override any setting above from a file of its own (never used by make's own runs)
+if {[info exists ::env(FLOW_SETTINGS_TRIAL)]} {
+    source $::env(FLOW_SETTINGS_TRIAL)
 }

@@ -32,6 +32,7 @@ module gate_engine #(
   // Read sequence
   logic       running;
   logic [6:0] tick;
+  logic       ready;
   logic       accept;
   logic [6:0] tick_now;
   logic [1:0] read_lane;
@@ -74,8 +75,11 @@ module gate_engine #(
   logic       take_action;
   logic [1:0] gate_action;
 
-  // Start a new object only when the lanes have no reads left
-  assign issue_ready = !running || tick == LAST_TICK;
+  // Start a new object only when the lanes have no reads left. The flag is
+  // registered one cycle ahead from the next values of running and tick, so
+  // that the tick comparison stays out of the scheduler's insertion path; it
+  // equals !running || tick == LAST_TICK in every cycle (issue_ready_exact).
+  assign issue_ready = ready;
   assign accept = issue_valid && !running;
 
   // Lane l reads gate l + LANES * frame in slots 2l and 2l + 1 of every eight-cycle frame
@@ -90,15 +94,25 @@ module gate_engine #(
     if (!rst_n) begin
       running <= 1'b0;
       tick <= '0;
+      ready <= 1'b1;
     end else if (stream_reset) begin
       running <= 1'b0;
       tick <= '0;
+      ready <= 1'b1;
     end else if (accept) begin
       running <= 1'b1;
       tick <= 7'd1;
+      ready <= LAST_TICK == 7'd1;
     end else if (running) begin
       running <= tick != LAST_TICK;
       tick <= tick + 7'd1;
+      ready <= tick == LAST_TICK || tick == LAST_TICK - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      issue_ready_exact: assert (ready == (!running || tick == LAST_TICK));
     end
   end
 

@@ -13,6 +13,11 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
+# Legalize the tree's buffers at once, so that the SRAM leads and every repair below are measured on
+# legal places. Legalized only at the end of the stage, the cells around the tree's 4,341 buffers moved
+# by up to 159 um after setup had been repaired, and setup fell from +0.06 to -2.36 ns (run route-3).
+detailed_placement
+
 # Time the design on the built tree
 set ::clock_tree_built 1
 source constraints/flow.sdc
@@ -175,15 +180,22 @@ estimate_parasitics -placement
 # Repair setup within a pass budget, then hold
 repair_timing -setup -setup_margin $setup_margin -max_passes $cts_setup_passes -verbose
 
-# The decision port is left out of hold repair. With both corners in one session, the forwarded
-# dec_clk takes the slow corner's latency up to its divider at the fast corner too, which shows
-# hold misses of several ns there that one corner alone does not have.
+# The dec_clk domain (the decision output registers, the decision port and the dec_clk reset
+# synchronizer) is left out of hold repair. With both corners in one session, the divided clock takes
+# the slow corner's latency up to its divider at the fast corner too, which shows hold misses of up to
+# 4.4 ns that one corner alone does not have; repairing them undid the hold repair of clk as well
+# (run route-3). Sign-off times that domain one corner at a time.
 set decision_port [get_ports {dec_data[*] dec_valid}]
 set_false_path -hold -to $decision_port
+set_false_path -hold -to [get_clocks dec_clk]
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -hold -to $decision_port
+unset_path_exceptions -hold -to [get_clocks dec_clk]
 
-# Legalize the new buffers
+# Legalize the new buffers, then win back what legalizing cost setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes $cts_setup_passes -verbose
 detailed_placement
 utl::teeStringBegin
 check_placement -verbose

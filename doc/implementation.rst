@@ -58,21 +58,28 @@ Metal4 supply pins stay vertical.
 ============ =================== =========== ======================
 SRAM         Role                Orientation Lower left (um)
 ============ =================== =========== ======================
-delay0, 1    delay lines 0, 1    R0          668, 2381 / 1552, 2381
-record0, 1   records 0, 1        MX          750, 2109 / 1552, 2109
+delay0, 1    delay lines 0, 1    R0          618, 2381 / 1603, 2381
+record0, 1   records 0, 1        MX          700, 2109 / 1603, 2109
 bg_stats     background          R0          354, 1569
 bg_mask      mask and labels     MX          354, 1297
-gate_table0  gate table bank 0   R0          1868, 1569
-gate_table1  gate table bank 1   MX          1868, 1372
-record2, 3   records 2, 3        R0          750, 760 / 1552, 760
-delay2, 3    delay lines 2, 3    MX          668, 435 / 1552, 435
+gate_table0  gate table bank 0   R0          1747, 1622
+gate_table1  gate table bank 1   MX          1747, 1319
+record2, 3   records 2, 3        R0          700, 760 / 1603, 760
+delay2, 3    delay lines 2, 3    MX          618, 435 / 1603, 435
 ============ =================== =========== ======================
 
-The positions are those of run ``place-3``.
+The positions are those of run ``route-3`` and later.
 
-Every SRAM has a 20 um halo. A 100 um gap in each macro row lets the clock
-trunk, reset and test nets cross the bands below Metal5. Signal routing uses
-Metal1 to Metal5, with tracks at 0.48 um in x and 0.42 um in y.
+Every SRAM has a 20 um halo. A 200 um gap in each macro row lets the clock
+trunk, reset, test and strip nets cross the bands below Metal5. The plan's
+first floorplan had 100 um gaps and the gate table pair flush with the core's
+east edge, facing a 135 um channel. In run ``route-2`` the first global
+routing pass put 22,000 of its 29,298 overflow in that channel, which then
+had one mouth only 92 um of rows high for the 690 pins of its two SRAMs, and
+8,600 in the southern gap. The channel is now 240 um high and stands 120 um
+from the core's east edge, so that it opens at both ends (run ``floor-1``).
+Signal routing uses Metal1 to Metal5, with tracks at 0.48 um in x and 0.42 um
+in y.
 
 The pads follow the plan's side lists. Each side has its VDD and VSS pair in
 the middle and its IOVDD and IOVSS near the quarter points. The fifth VDD and
@@ -89,8 +96,9 @@ mesh of 4 um straps every 50 um covers the core, TopMetal1 vertical and
 TopMetal2 horizontal. Metal1 rails follow the rows. Over each SRAM, Metal5
 straps 2 um wide cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
 every 20 um, VDD and VSS 8 um apart, which leaves most Metal5 tracks over the
-macros to signals. The grid has not yet been judged for static drop or current
-density, since both need the routed design and the workload's power.
+macros to signals. The straps from the supply pads to the ring are split into
+fingers of at most 25 um with 4 um gaps, since the kit's top metals need slots
+above 30 um of width; drawn whole, they were 42 to 65 um wide.
 
 Scan
 ----

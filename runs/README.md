@@ -18,3 +18,4 @@ runs follow the table.
 | place-6 | 2026-12-20 | timing repair after placement, scan bands fixed | 0.000 after repair (-1.59 before) | 0.0 | not timed | not routed | not run | 5.28 | [place-6](place-6.rst) |
 | route-2 | 2026-12-20 | clock tree, global routing (stopped while removing overflow) | -3.38 after the tree (propagated clocks) | -1,531 | -0.07 on clk at fast | 29,298 before extra iterations | not run | 5.28 | [route-2](route-2.rst) |
 | floor-1 | 2026-12-20 | diagnosis of route-2's setup; floorplan trial at global routing (quick placement, no clock tree) | 5.94 ns path on 5_resize became 10.58 ns after the tree (cells pushed out of the gate table channel) | | | 0 after 5 extra iterations (9 before the change) | not run | 5.28 | [floor-1](floor-1.rst) |
+| route-3 | 2026-12-20 | placement, clock tree, global routing (stopped at zero overflow) | 0.000 after repair at placement (-0.484 before); -2.36 after the tree, legalized at the end of the stage | -193.7 | -0.051 on clk at fast | 0 in the second round of extra iterations | not run | 5.28 | [route-3](route-3.rst) |

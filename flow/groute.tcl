@@ -104,22 +104,49 @@ if {$overflow > 0} {
     error "global routing overflows by $overflow, see $flow_dir/reports/7_groute_congestion.rpt"
 }
 
-# Repair slew and capacitance on routed parasitics, then legalize and reroute what moved
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
+# Repairs on global-route parasitics. In run route-4 they took 35 minutes, left setup at -1.94 ns,
+# and their legalization moved cells by up to 150 um, so that the incremental route ended congested.
+# Until the placement leaves room for them, timing is repaired after the clock tree only, and this
+# stage routes what that stage left.
+set repair_at_global_route 0
+if {$repair_at_global_route} {
+    # Repair slew and capacitance on routed parasitics, then legalize and reroute what moved
+    estimate_parasitics -global_routing
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion
 
-# Repair setup, within a pass budget, then hold, and legalize again
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_passes $groute_setup_passes -repair_tns 0 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
-detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/7_groute_congestion.rpt
-set overflow [route_overflow [utl::teeStringEnd]]
+    # Repair setup, within a pass budget, then hold, and legalize again. As in the clock tree stage,
+    # the dec_clk domain is left out of hold repair: the two-corner session gives the divided clock the
+    # slow latency at the fast corner too.
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -max_passes $groute_setup_passes -repair_tns 0 -verbose
+    set decision_port [get_ports {dec_data[*] dec_valid}]
+    set_false_path -hold -to $decision_port
+    set_false_path -hold -to [get_clocks dec_clk]
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    unset_path_exceptions -hold -to $decision_port
+    unset_path_exceptions -hold -to [get_clocks dec_clk]
+    global_route -start_incremental
+    detailed_placement
+    file delete -force $flow_dir/reports/7_groute_congestion.rpt
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/7_groute_congestion.rpt
+    set incremental_log [utl::teeStringEnd]
+    # The incremental router prints no summary, only a warning when congestion is left: then add up
+    # the overflow of its congestion report, and count at least one if that report is missing
+    set overflow 0
+    if {[regexp {GRT-0115} $incremental_log]} {
+        set overflow 1
+        if {[file exists $flow_dir/reports/7_groute_congestion.rpt]} {
+            set congestion [open $flow_dir/reports/7_groute_congestion.rpt]
+            set overflow [expr {max(1, [tcl::mathop::+ 0 {*}[lmap {match amount} \
+                [regexp -all -inline {overflow:(\d+)} [read $congestion]] {set amount}]])}]
+            close $congestion
+        }
+    }
+}
 
 # Repair antennas on the final global routes
 repair_antennas $antenna_cell -iterations $antenna_iterations

@@ -7,8 +7,8 @@ if {![grt::have_routes]} {
 
 # Route on the signal layers, with the thread count pinned by open.tcl
 puts "detailed routing on $threads threads, at most $droute_end_iter iterations"
+set_routing_layers -signal [join $signal_layers -]
 detailed_route -output_drc $flow_dir/reports/8_droute_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -droute_end_iter $droute_end_iter -verbose 1
 set violations [drt::detailed_route_num_drvs]
 

@@ -143,13 +143,25 @@ pins up the tree where the lead is short and adds a buffer ahead of them
 where it is long. It then repairs setup within a pass budget and hold, and
 legalizes.
 
-In run ``route-1`` every lead lies between 0.52 and 0.68 ns. Setup does not
-hold after the tree: -3.49 ns at the slow corner, on the enables of the
-scheduler's clock gates. The tree builder clocks the gates from its macro
-tree, about 0.9 ns before the registers, and the scheduler decodes each
-entry's gate enable from the gate engine's tick through about 24 cells. The
-fix (registering those enables a cycle earlier, or giving the clock gates the
-registers' insertion delay) is the next work.
+The tree builder puts the clock gates' clock pins on the SRAMs' tree, about
+0.9 ns before the registers, so that every clock gate enable loses that much
+of its cycle. Route-2 missed setup by 3.38 ns on the scheduler's entry gate
+enables, decoded from the gate engine's tick through 24 cells; the gate
+engine now registers ``issue_ready`` a cycle ahead, and those paths pass
+(run ``route-3``). The gates' early clock stays, and is listed as open in the
+README.
+
+The stage legalizes the tree's buffers right after building it, so that the
+leads and the repairs are measured on legal places. In run ``route-3`` it
+legalized only at its end: the cells around the tree's 4,341 buffers moved by
+up to 159 um after setup had been repaired, and setup fell from +0.06 to
+-2.36 ns. The dec_clk domain is left out of hold repair, because the
+two-corner session gives the divided clock the slow latency at the fast corner
+too and shows hold misses of up to 4.4 ns that one corner alone does not have;
+sign-off times that domain a corner at a time. After the last legalization the
+stage repairs setup once more. The leads then lie between 0.52 and 0.80 ns,
+setup is -0.014 ns at the slow corner and hold on ``clk`` +0.026 ns at the fast
+corner (run ``route-4``).
 
 Routing
 -------
@@ -162,8 +174,27 @@ stands beside each SRAM input and beside each gate that an SRAM output
 drives, because the SRAM abstracts carry no antenna figures. Filler cells
 without decap fill the rows before detailed routing.
 
-In run ``route-2`` the first global routing pass overflows by 29,298, nearly
-all on Metal2 and Metal4, in three places: the channel between the two gate
-table SRAMs, whose pin edges face each other, the 100 um gap in the southern
-SRAM rows, and the logic at the northern record SRAMs' pin edges. Those
-channels must be widened before the design can route.
+Run ``route-2``'s first global routing pass overflowed by 29,298, nearly all
+on Metal2 and Metal4, in the gate table channel and the southern trunk gap;
+with the floorplan above, global routing of the full design with its clock
+tree and antenna diodes reaches zero overflow (runs ``route-3`` and
+``route-4``). Most of the first pass's overflow lies on global routing cells
+inside the SRAMs, on nets that the first pattern route draws straight across a
+macro, and goes in the extra iterations (run ``floor-1``).
+
+The global routing stage does not repair timing on global-route parasitics.
+In run ``route-4`` those repairs took 35 minutes, left setup at -1.94 ns,
+and their legalization moved cells by up to 150 um, after which the
+incremental route ended congested. The stage keeps them behind a switch, off,
+and routes what the clock tree stage left. On global-route parasitics that
+design reads -3.69 ns (TNS -558) at the slow corner (run ``route-5``). The
+worst paths run from the labeller's ``token3`` registers into the alias
+table's clock gate enables: the launching flop drives 0.32 pF at a 2.0 ns
+slew, and the gate enable comes 0.96 ns early on the clock gates' tree.
+Placement that leaves room for the tree and hold buffers, clock gates with
+the registers' insertion delay, and stronger drivers on such nets are the
+next work.
+
+Detailed routing runs on Metal1 to Metal5 with at most six iterations in this
+first pass, and lists what is left.
+

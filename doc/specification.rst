@@ -554,3 +554,35 @@ Cell count
     The plan estimates about 40,000 cells at two lanes. ``LANES`` is set from
     the first synthesis to the value whose count comes nearest 32,000; the
     figures are in :doc:`implementation`.
+
+Supply pads and power integrity
+-------------------------------
+
+Power workload
+    The dense-stream workload (an object on every line in all four channels,
+    the merge loops busy every cycle, both lanes back to back; bench
+    ``test=dense_workload``) is the peak-current mode, and static drop is
+    signed off at it. This follows "Chip-Level Power Integrity: Trend and
+    Challenge for On-chip PDN Design" (Junho Lee, Hynix, Ansoft Workshop
+    2007), section "Voltage Drop @PERI", which sets its static and dynamic
+    drop targets at the peak-current operation (IDD4R) of its example.
+
+Drop and current density
+    Static drop must stay within 2% per rail at 1.25 times the workload's
+    power, which is 1.6% at the workload's own power (the locked IR bar).
+    Current in every grid wire, via and pad connection must stay under 70% of
+    the technology LEF's DC current density limit at 1.25 times that power;
+    ``scripts/current_density.py`` checks it from sign-off's per-segment IR
+    currents. Sign-off feeds each supply net at its block pins, which lie on
+    the bond pads of the VDD and VSS pad cells, so the drop is taken from the
+    real pad positions.
+
+Fifth VDD and VSS pair
+    Four pairs stand in the middle of the four sides. The fifth goes on the
+    side whose middle third is nearest the current centroid of the
+    dense-stream workload, judged from the power map of the routed design
+    (``make power-map``, from sign-off's per-instance power). This follows the
+    same document's sections "How to Optimize On-chip PDN?" and
+    "Circuit-Pad Location Optimization", which name circuit-to-pad location as
+    a lever on static drop. Until that map exists the pair stands on the east
+    side, between the SPI and decision pads; the choice is open.

@@ -10,65 +10,74 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 ![Placed layout](doc/layout.png)
 
 The picture is the placed design of the flow run recorded in
-[runs/](runs/README.md) (run `place-6`): pads on all four sides, the twelve
+[runs/](runs/README.md) (run `route-3`): pads on all four sides, the twelve
 SRAMs in facing pairs, and the logic in the channels between them.
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, model and flow through
-placement and timing repair are complete at full size, and setup is met at
-placement with ideal clocks. The clock tree, routing and every layout check
-are open. The table gives each target against
-its measured result and the run that measured it.
+The design is **not signed off**. The RTL, bench, model and the flow through
+global routing run at full size. Global routing of the whole design, with its
+clock trees and antenna diodes, reaches zero overflow, but setup on
+global-route parasitics misses by 3.69 ns (run `route-5`). Detailed routing, the GDS and every
+sign-off check that needs a routed database have not run. The table gives each
+target against its measured result and the run that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | 235 cycles | bench `test=latency`, run `func-2` |
-| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, run `func-2` |
-| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, run `func-2` |
-| Bench on the RTL | 12 runs pass | 12 pass, also from all-ones and random power-up states | run `func-1` |
-| RTL coverage | 90% lines and branches | 99.0% lines, 97.2% branches | run `func-2` |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28), 70.0% (14) | run `func-2` |
-| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 73,842 at two lanes, logic only | run `place-5` |
-| Core utilization, square core | 56% | 56.53% placed, 56.54% after repair, 2,298.24 um square | run `place-6` |
-| Setup slack at placement, slow corner | better than -0.43 ns | 0.000 ns after repair (-1.59 ns before) | run `place-6` |
-| Scan shift through every chain | all chains shift | 4 of 4 chains, 3,927 to 3,928 shift cycles | `make scan-sim`, run `place-5` |
-| BIST on a gate-level netlist | bench's BIST run passes | passes (a placed netlist of run place-4) | `make bist-sim` |
-| SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.70 ns | run `route-2` |
-| Setup after the clock tree, slow corner | 0 or better | -3.38 ns (gate engine tick into the scheduler) | run `route-2` |
-| Hold after the clock tree, fast corner | 0 or better | -0.074 ns on `clk` | run `route-2` |
-| Global routing overflow | 0 | 29,298 before extra iterations (524,357 in route-1, before the scan fix) | run `route-2` |
+| Latency, last pixel of the closing line to decision | at most 256 cycles | 235 cycles | bench `test=latency`, run `func-3` |
+| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, run `func-3` |
+| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, run `func-3` |
+| Bench on the RTL | 12 runs pass | 12 pass, also from all-ones and random power-up states | run `func-1`; 17 of 17 items in run `func-3` |
+| RTL coverage | 90% lines and branches | 99.0% lines, 97.2% branches | run `func-3` |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28), 70.0% (14) | run `func-3` |
+| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 73,577 with the pads (73,511 logic) at two lanes | run `func-3` |
+| Core utilization, square core | 56% | 56.50% placed, 56.51% after repair, 2,298.24 um square | run `route-3` |
+| Setup slack at placement, slow corner | better than -0.43 ns | 0.000 ns after repair (-0.484 ns before) | run `route-3` |
+| Scan shift through every chain | all chains shift | 4 of 4 chains, 3,928, 3,928, 3,928 and 3,927 shift cycles | `make scan-sim` on run `route-3`'s placed netlist |
+| No unknown control output after reset | none | none in 400 cycles | `make reset-sim` on run `route-3`'s synthesized netlist |
+| BIST on a gate-level netlist | bench's BIST run passes | passes (a placed netlist of run place-4; not rerun on the final netlist) | `make bist-sim` |
+| SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.52 to 0.80 ns | run `route-4` |
+| Setup after the clock tree, slow corner | 0 or better | -0.014 ns | run `route-4` |
+| Hold after the clock tree, fast corner | 0 or better | +0.026 ns on `clk`; `dec_clk` left to sign-off | run `route-4` |
+| Global routing overflow | 0 | 0 | run `route-4` |
+| Setup at global routing, slow corner | 0 or better | -3.69 ns (TNS -558) with no repair at global routing; -1.94 ns after three repair passes in route-4, whose legalization then left congestion | runs `route-5`, `route-4` |
 | Detailed routing, IR drop, current density, DRC, LVS, sign-off in every mode | sign-off | not run | |
 
 What is open, in order of work:
 
-- Timing after the clock tree. Setup is met at placement with ideal clocks
-  (run place-6), but the tree costs 3.38 ns on the paths from the gate
-  engine's tick into the scheduler's entries, some of them clock gate
-  enables, which the tree clocks about 0.9 ns before the registers (runs
-  route-1 and route-2).
-- Global routing. Run route-1 overflowed by 524,357 on the vertical layers,
-  because the scan stitching ran every chain across the full core height at
-  each step. With the stitching fixed, route-2 starts at 29,298, almost all in
-  the channel between the two gate table SRAMs, in the 100 um gap of the
-  southern SRAM rows and at the northern record SRAMs' pin edges; the
-  floorplan must widen those channels. Its run was stopped while still
-  removing overflow.
+- Setup on global-route parasitics: -3.69 ns, TNS -558 (run `route-5`, no
+  repair at global routing); repairs there reached -1.94 ns in route-4 but
+  their legalization moved cells by up to 150 um and left congestion. The
+  worst paths end on clock gate enables (the labeller's alias table, from
+  `token3` registers that drive 0.32 pF at a 2.0 ns slew) and in the record
+  control. The placement has too little room for what is added after it:
+  the tree's 4,341 buffers, the hold buffers and the antenna diodes each
+  moved cells by 120 to 160 um when legalized. The tree builder hangs every clock gate's clock pin on the SRAMs'
+  tree, about 0.9 ns ahead of the registers, so every gate enable loses that
+  much; the stage does not yet give the gates the registers' insertion delay.
+  A first script that moves the gates' clock pins onto the register tree
+  moved 63 gates by 0.15 ns on average in a trial, too little to matter.
+  The record control's lowest-slot pick (`closing & (~closing + 1)`) and the
+  `written` update from the command queue are the other deep paths.
 - Detailed routing, the GDS, and every sign-off check that needs them
   (timing with parasitics in all three modes and corners, power, IR drop,
   DRC, LVS, equivalence, crossings, gate-level simulation). The stages and
-  `make signoff` exist; none has run on a routed database.
-- The power-grid straps that join the supply pads to the core ring are 42
-  to 65 um wide on TopMetal1 and TopMetal2, over the kit's 30 um width for
-  unslotted metal. A DRC run on the top-level shapes of a placed database
-  flagged them; `flow/pdn.tcl` must split them.
+  `make signoff` exist; detailed routing, the final database and the GDS
+  stage have not run on a routed database.
 - The fifth VDD/VSS pair is placed provisionally on the east side, until the
-  power map of the dense-stream workload exists (`make power-map` needs
-  sign-off's power run on a routed database).
+  power map of the dense-stream workload exists. Sign-off's power check runs
+  the workload on the routed netlist with extracted parasitics: on the placed
+  database it stops with "extraction found no routed net".
 - Current density (`make current-density`) is written and seen to fail on a
   bad input, but has no real IR run to read yet.
-- RTL freeze is not declared: the clock gate enables above call for an RTL
-  change first.
+- RTL freeze is not declared: the setup misses above may still call for RTL
+  changes (the record control's deep paths).
+- The hold misses that the two-corner flow session shows on the `dec_clk`
+  domain (up to 4.4 ns at the fast corner) are left out of hold repair, as
+  an artifact of loading both corners at once; only sign-off, one corner at a
+  time, can show whether any of them is real.
+- CI takes about 28 minutes on a clean clone, over the 20-minute aim, because
+  timing-driven placement takes 17 to 20 minutes.
 - Two overload cases found by the slot ownership model (a dropped object merge
   and a run dropped for want of a slot) are listed as open in the
   specification.
@@ -76,6 +85,13 @@ What is open, in order of work:
   eighth, in the lane's split ellipse comparison, is shown unable to change
   an output, in [doc/verification.rst](doc/verification.rst). The control
   bar is met with no margin.
+
+Closed in this pass: the scheduler's setup miss after the clock tree (the
+gate engine registers `issue_ready`), the global routing overflow (the gate
+table channel is wider and open at both ends, and the trunk gaps are 200 um),
+the supply pad straps over the kit's 30 um width for unslotted top metal
+(split into fingers), and the loss of setup to the clock tree stage's late
+legalization (run `route-3`).
 
 ## Using the repository
 

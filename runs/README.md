@@ -19,3 +19,5 @@ runs follow the table.
 | route-2 | 2026-12-20 | clock tree, global routing (stopped while removing overflow) | -3.38 after the tree (propagated clocks) | -1,531 | -0.07 on clk at fast | 29,298 before extra iterations | not run | 5.28 | [route-2](route-2.rst) |
 | floor-1 | 2026-12-20 | diagnosis of route-2's setup; floorplan trial at global routing (quick placement, no clock tree) | 5.94 ns path on 5_resize became 10.58 ns after the tree (cells pushed out of the gate table channel) | | | 0 after 5 extra iterations (9 before the change) | not run | 5.28 | [floor-1](floor-1.rst) |
 | route-3 | 2026-12-20 | placement, clock tree, global routing (stopped at zero overflow) | 0.000 after repair at placement (-0.484 before); -2.36 after the tree, legalized at the end of the stage | -193.7 | -0.051 on clk at fast | 0 in the second round of extra iterations | not run | 5.28 | [route-3](route-3.rst) |
+| func-3 | 2026-12-20 | sign-off lock, design, size, bench, coverage and mutants on the RTL with the registered `issue_ready` | | | | | | | latency 235, interval 151.22, lost 0; 73,577 cells; coverage 99.0% lines, 97.2% branches; mutants 93.3%, control 70.0% |
+| route-4 | 2026-12-20 | clock tree (legalized at once), global routing with repairs (stopped by the stage's own error) | -0.014 after the tree; -4.318 on global-route parasitics before repair, -1.944 after | -83.8 after repair | +0.026 on clk after the tree; -0.289 at global routing | 0, then congestion after the repairs' legalization | not run | 5.28 | [route-4](route-4.rst) |

@@ -6,6 +6,9 @@ FLOW_DESIGN ?= design.json
 FLOW_LANES ?= 2
 FLOW_THREADS ?= 4
 export FLOW_THREADS
+# 1 places without the timing-driven mode (CI's own build only)
+FLOW_PLACE_QUICK ?= 0
+export FLOW_PLACE_QUICK
 FLOW_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))" 2>/dev/null)
 FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
@@ -37,7 +40,7 @@ resize: $(FLOW_DIR)/5_resize.odb
 define flow_inputs
 $(FLOW_DIR)/stamps/$(1).sum: FORCE
 	@mkdir -p $(FLOW_DIR)/stamps
-	@{ sha256sum $(2); echo "LANES=$(FLOW_LANES)"; } > $$@.new
+	@{ sha256sum $(2); echo "LANES=$(FLOW_LANES)"; $(if $(3),echo "$(3)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -45,7 +48,7 @@ $(eval $(call flow_inputs,1_synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow
 $(eval $(call flow_inputs,2_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,3_scan,flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,4_pdn,flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,5_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_inputs,5_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC),PLACE_QUICK=$(FLOW_PLACE_QUICK)))
 $(eval $(call flow_inputs,5_resize,flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 
 .PHONY: FORCE

@@ -18,8 +18,15 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 
-# Global placement, timing driven, so that the placer pulls the critical nets short
-global_placement -timing_driven -density $place_density
+# Global placement, timing driven, so that the placer pulls the critical nets short. CI's own build
+# sets FLOW_PLACE_QUICK to 1 and places without the timing-driven mode, which takes 17 minutes of
+# its time; the checks it runs on the placed design (floorplan and scan targets, mode constraints,
+# early sign-off) don't depend on that mode. Timing figures come from the flow's own runs.
+if {[info exists ::env(FLOW_PLACE_QUICK)] && $::env(FLOW_PLACE_QUICK) eq "1"} {
+    global_placement -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density
+}
 
 # Stitch the scan chains by location: cut the flops into four strips of equal count from west to
 # east, and run each chain up the west half of its strip and back down the east half, so that it

@@ -76,8 +76,11 @@ What is open, in order of work:
   domain (up to 4.4 ns at the fast corner) are left out of hold repair, as
   an artifact of loading both corners at once; only sign-off, one corner at a
   time, can show whether any of them is real.
-- CI takes about 28 minutes on a clean clone, over the 20-minute aim, because
-  timing-driven placement takes 17 to 20 minutes.
+- CI took 28 minutes on a clean clone of commit 9f3667c, over the 20-minute
+  aim, because timing-driven placement takes 17 to 20 minutes. CI's build now
+  places without the timing-driven mode (664 s for the placement stage
+  against 1,043 s); CI's time on a clean clone with that change is given
+  below the table when measured.
 - Two overload cases found by the slot ownership model (a dropped object merge
   and a run dropped for want of a slot) are listed as open in the
   specification.
@@ -103,7 +106,7 @@ models need Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement, the floorplan check and early sign-off (28 minutes on a clean clone of commit 9f3667c, over the 20-minute aim because timing-driven placement takes 20 minutes) |
+| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make resize` | the timing repair after placement |

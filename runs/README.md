@@ -21,3 +21,4 @@ runs follow the table.
 | route-3 | 2026-12-20 | placement, clock tree, global routing (stopped at zero overflow) | 0.000 after repair at placement (-0.484 before); -2.36 after the tree, legalized at the end of the stage | -193.7 | -0.051 on clk at fast | 0 in the second round of extra iterations | not run | 5.28 | [route-3](route-3.rst) |
 | func-3 | 2026-12-20 | sign-off lock, design, size, bench, coverage and mutants on the RTL with the registered `issue_ready` | | | | | | | latency 235, interval 151.22, lost 0; 73,577 cells; coverage 99.0% lines, 97.2% branches; mutants 93.3%, control 70.0% |
 | route-4 | 2026-12-20 | clock tree (legalized at once), global routing with repairs (stopped by the stage's own error) | -0.014 after the tree; -4.318 on global-route parasitics before repair, -1.944 after | -83.8 after repair | +0.026 on clk after the tree; -0.289 at global routing | 0, then congestion after the repairs' legalization | not run | 5.28 | [route-4](route-4.rst) |
+| route-5 | 2026-12-20 | global routing without repairs; detailed routing stopped in its second iteration | -3.687 on global-route parasitics | -558.1 | -4.49 at fast, dec_clk domain included | 0 | 79,767 after the router's first iteration (68,531 at 30% of the second) | 5.28 | [route-5](route-5.rst) |

@@ -18,7 +18,8 @@ SRAMs in facing pairs, and the logic in the channels between them.
 The design is **not signed off**. The RTL, bench, model and the flow through
 global routing run at full size. Global routing of the whole design, with its
 clock trees and antenna diodes, reaches zero overflow, but setup on
-global-route parasitics misses by 3.69 ns (run `route-5`). Detailed routing, the GDS and every
+global-route parasitics misses by 3.69 ns (run `route-5`). Detailed routing was stopped in its
+second iteration (79,767 violations after the first), and the GDS and every
 sign-off check that needs a routed database have not run. The table gives each
 target against its measured result and the run that measured it.
 
@@ -41,7 +42,8 @@ target against its measured result and the run that measured it.
 | Hold after the clock tree, fast corner | 0 or better | +0.026 ns on `clk`; `dec_clk` left to sign-off | run `route-4` |
 | Global routing overflow | 0 | 0 | run `route-4` |
 | Setup at global routing, slow corner | 0 or better | -3.69 ns (TNS -558) with no repair at global routing; -1.94 ns after three repair passes in route-4, whose legalization then left congestion | runs `route-5`, `route-4` |
-| Detailed routing, IR drop, current density, DRC, LVS, sign-off in every mode | sign-off | not run | |
+| Detailed routing | no violation | 79,767 after the first iteration; stopped in the second | run `route-5` |
+| IR drop, current density, DRC, LVS, sign-off in every mode | sign-off | not run (no routed database) | |
 
 What is open, in order of work:
 
@@ -61,9 +63,14 @@ What is open, in order of work:
   `written` update from the command queue are the other deep paths.
 - Detailed routing, the GDS, and every sign-off check that needs them
   (timing with parasitics in all three modes and corners, power, IR drop,
-  DRC, LVS, equivalence, crossings, gate-level simulation). The stages and
-  `make signoff` exist; detailed routing, the final database and the GDS
-  stage have not run on a routed database.
+  DRC, LVS, equivalence, crossings, gate-level simulation). The detailed
+  router's first iteration took 55 minutes on eight threads and left 79,767
+  violations, two thirds of them shorts and spacing on Metal2, which carries
+  2.12 m of the 6.69 m of wire against 0.96 m on Metal4 (run `route-5`,
+  stopped in its second iteration). Global routing must leave Metal2 less of
+  its capacity. The final database, GDS and `make signoff` stages exist but
+  have not run on a routed database, so no sign-off check has a layout
+  figure and `signoff/pending` does not exist yet.
 - The fifth VDD/VSS pair is placed provisionally on the east side, until the
   power map of the dense-stream workload exists. Sign-off's power check runs
   the workload on the routed netlist with extracted parasitics: on the placed
@@ -76,11 +83,11 @@ What is open, in order of work:
   domain (up to 4.4 ns at the fast corner) are left out of hold repair, as
   an artifact of loading both corners at once; only sign-off, one corner at a
   time, can show whether any of them is real.
-- CI took 28 minutes on a clean clone of commit 9f3667c, over the 20-minute
-  aim, because timing-driven placement takes 17 to 20 minutes. CI's build now
-  places without the timing-driven mode (664 s for the placement stage
-  against 1,043 s); CI's time on a clean clone with that change is given
-  below the table when measured.
+- CI takes 23 minutes on a clean clone (commit e217822, empty HOME: 9 of 9
+  checks passed in 1,387 s), over the 20-minute aim. Its build now places
+  without the timing-driven mode (818 s for the placement stage there,
+  against 28 minutes for the whole of CI before); the checks on the placed
+  design then run one after another for about six minutes.
 - Two overload cases found by the slot ownership model (a dropped object merge
   and a run dropped for want of a slot) are listed as open in the
   specification.
@@ -106,7 +113,7 @@ models need Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off |
+| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off (23 minutes on a clean clone of commit e217822) |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make resize` | the timing repair after placement |

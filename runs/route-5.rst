@@ -55,3 +55,16 @@ against 0.96 m on Metal4 and 0.73 m on Metal5. Global routing's adjustment of
 crowds it. The second iteration had brought the count to 68,531 at 30% of its work
 when the run was stopped to land this work; no
 routed database, GDS or sign-off run came from it.
+
+Global routing trial with less room on Metal2
+---------------------------------------------
+
+To move wire from Metal2 to the upper layers, global routing ran again on
+route-4's ``6_cts.odb`` (four threads, the stage's own script, settings
+overridden in a trial folder) with layer adjustments of 0.3, 0.65, 0.5, 0.15
+and 0.15 on Metal1 to Metal5, in place of 0.3, 0.3, 0.2, 0.1 and 0.1. It had
+not reached zero overflow after three rounds of 20 extra iterations, in
+which it disabled the non-default rules of three clock nets, and was stopped
+in its fourth round after 55 minutes. The stage's own adjustments reach zero
+in the second round. The router prints no overflow between rounds, so the
+figure left is not known.

@@ -18,8 +18,8 @@ SRAMs in facing pairs, and the logic in the channels between them.
 The design is **not signed off**. The RTL, bench, model and the flow through
 global routing run at full size. Global routing of the whole design, with its
 clock trees and antenna diodes, reaches zero overflow, but setup on
-global-route parasitics misses by 3.69 ns (run `route-5`). Detailed routing was stopped in its
-second iteration (79,767 violations after the first), and the GDS and every
+global-route parasitics misses by 3.69 ns (run `route-5`). Detailed routing
+was stopped in its second iteration (79,767 violations after the first), and the GDS and every
 sign-off check that needs a routed database have not run. The table gives each
 target against its measured result and the run that measured it.
 
@@ -40,7 +40,7 @@ target against its measured result and the run that measured it.
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.52 to 0.80 ns | run `route-4` |
 | Setup after the clock tree, slow corner | 0 or better | -0.014 ns | run `route-4` |
 | Hold after the clock tree, fast corner | 0 or better | +0.026 ns on `clk`; `dec_clk` left to sign-off | run `route-4` |
-| Global routing overflow | 0 | 0 | run `route-4` |
+| Global routing overflow | 0 | 0 | run `route-5` |
 | Setup at global routing, slow corner | 0 or better | -3.69 ns (TNS -558) with no repair at global routing; -1.94 ns after three repair passes in route-4, whose legalization then left congestion | runs `route-5`, `route-4` |
 | Detailed routing | no violation | 79,767 after the first iteration; stopped in the second | run `route-5` |
 | IR drop, current density, DRC, LVS, sign-off in every mode | sign-off | not run (no routed database) | |
@@ -54,11 +54,13 @@ What is open, in order of work:
   `token3` registers that drive 0.32 pF at a 2.0 ns slew) and in the record
   control. The placement has too little room for what is added after it:
   the tree's 4,341 buffers, the hold buffers and the antenna diodes each
-  moved cells by 120 to 160 um when legalized. The tree builder hangs every clock gate's clock pin on the SRAMs'
-  tree, about 0.9 ns ahead of the registers, so every gate enable loses that
+  moved cells by 120 to 160 um when legalized. The tree builder hangs every
+  clock gate's clock pin on the SRAMs' tree, about 0.9 ns ahead of the registers, so every gate enable loses that
   much; the stage does not yet give the gates the registers' insertion delay.
-  A first script that moves the gates' clock pins onto the register tree
-  moved 63 gates by 0.15 ns on average in a trial, too little to matter.
+  A trial script (not in the flow) that moved the gates' clock pins onto
+  the register tree moved 63 gates by 0.15 ns on average, and setup after the
+  tree went from -0.014 to +0.017 ns; it needs a wider choice of tree nets
+  to matter.
   The record control's lowest-slot pick (`closing & (~closing + 1)`) and the
   `written` update from the command queue are the other deep paths.
 - Detailed routing, the GDS, and every sign-off check that needs them
@@ -68,7 +70,8 @@ What is open, in order of work:
   violations, two thirds of them shorts and spacing on Metal2, which carries
   2.12 m of the 6.69 m of wire against 0.96 m on Metal4 (run `route-5`,
   stopped in its second iteration). Global routing must leave Metal2 less of
-  its capacity. The final database, GDS and `make signoff` stages exist but
+  its capacity; a trial at 0.65 on Metal2 (0.5 on Metal3, 0.15 above) had not
+  reached zero overflow after three rounds of extra iterations. The final database, GDS and `make signoff` stages exist but
   have not run on a routed database, so no sign-off check has a layout
   figure and `signoff/pending` does not exist yet.
 - The fifth VDD/VSS pair is placed provisionally on the east side, until the
@@ -100,7 +103,7 @@ Closed in this pass: the scheduler's setup miss after the clock tree (the
 gate engine registers `issue_ready`), the global routing overflow (the gate
 table channel is wider and open at both ends, and the trunk gaps are 200 um),
 the supply pad straps over the kit's 30 um width for unslotted top metal
-(split into fingers), and the loss of setup to the clock tree stage's late
+(split into fingers; no DRC run has checked them yet), and the loss of setup to the clock tree stage's late
 legalization (run `route-3`).
 
 ## Using the repository

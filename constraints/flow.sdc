@@ -8,3 +8,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports bist_en]
 
 source constraints/at_speed.sdc
+
+# Scan inputs get the hold side of their shift budget, so that hold is repaired into the first flop
+# of each chain. Its registers are clocked up to 2.9 ns after the clock pin (run route-6).
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]

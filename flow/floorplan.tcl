@@ -52,8 +52,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a square core for the utilization target. Its side is a whole number of rows and of sites
-# at once (a multiple of 30.24 um here), so the core is exactly square on both grids. The margin
+# Take the frozen square core. Its side must be a whole number of rows and of sites at once
+# (a multiple of 30.24 um here), so that the core is exactly square on both grids. The margin
 # holds the core ring, the pad cells, the bond pads and the seal ring offset.
 set row_height [expr {double([[$db findMaster sg13g2_inv_1] getHeight]) / $microns}]
 set site_width [expr {double([[$db findMaster sg13g2_inv_1] getWidth]) / $microns}]
@@ -61,8 +61,11 @@ set grid_step $row_height
 while {abs($grid_step / $site_width - round($grid_step / $site_width)) > 1e-6} {
     set grid_step [expr {$grid_step + $row_height}]
 }
-set needed [expr {($cell_area * (1.0 + $growth_allowance) + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($needed) / $grid_step) * $grid_step}]
+set steps [expr {$core_side / $grid_step}]
+if {abs($steps - round($steps)) > 1e-6} {
+    error "core side $core_side um is not a multiple of the $grid_step um grid step"
+}
+set core_height $core_side
 set core_width $core_height
 set die_side [expr {ceil($core_height + 2 * ($core_ring_space + $io_length + $bondpad_size + $sealring_offset))}]
 set core_left [expr {floor(($die_side - $core_width) / 2 / $site_width) * $site_width}]

@@ -40,9 +40,11 @@ set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
 set utilization 0.56
-# Repair buffers join after the core is sized, about 5% of the cell area on the first full
-# placement; allow for them so that the placed design lands on the utilization target
-set growth_allowance 0.05
+# Frozen outline: 80 grid steps of 30.24 um. The finished layout of the first full pass held
+# 3.291 mm2 of cells and SRAMs, which is 56.2% of this core; the placed design sits about a tenth
+# lower, since the clock tree, hold buffers, antenna diodes and repairs join after placement
+set core_side 2419.20
+set finish_growth 0.10
 set site CoreSite
 set core_ring_space 35.0
 set io_length 180.0

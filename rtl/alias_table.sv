@@ -2,7 +2,6 @@
 module alias_table (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_en,
   input  logic [4:0] label,
   output logic [4:0] root,
   input  logic [4:0] check_label,
@@ -20,7 +19,6 @@ module alias_table (
 
   for (genvar slot = 0; slot < funchal_pkg::SLOTS; slot++) begin : g_entry
     logic load;
-    logic gated_clk;
     logic [4:0] entry;
 
     // move every alias of an absorbed root to the target. A provisional slot
@@ -29,18 +27,12 @@ module alias_table (
                || (absorb && entry == absorb_slot)
                || (adopt && adopt_slot == 5'(slot));
 
-    clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(scan_en),
-      .gclk(gated_clk)
-    );
-
-    // share one data bus, as allocation never meets a join
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    // Load through an enable, not a clock gate, because the enable comes late
+    // from the label lookup. One data bus serves, as allocation never meets a join.
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry <= 5'(slot);
-      end else begin
+      end else if (load) begin
         entry <= allocate ? allocate_slot : target;
       end
     end

@@ -261,7 +261,6 @@ module labeller
   alias_table u_alias_table (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .label(fresh[20:16]),
     .root(right_root),
     .check_label(check_label),

@@ -11,7 +11,7 @@ module record_merge #(
   input  logic        read_request,
   input  logic [7:0]  read_address,
   input  logic        update_write,
-  input  logic        update_keep,
+  input  logic        keep_next,
   input  logic [2:0]  update_word,
   input  logic [7:0]  update_address,
 
@@ -91,6 +91,14 @@ module record_merge #(
     captured_word <= sram_read_data;
   end
 
+  // Keep a copy of the decision in every merge. Synthesis would merge equal
+  // registers and spread one over all four channels.
+  (* keep *) logic update_keep;
+
+  always_ff @(posedge clk) begin
+    update_keep <= keep_next;
+  end
+
   // drop the stored word of a slot that holds no record
   assign stored_word = captured_word & {32{update_keep}};
 
@@ -107,7 +115,7 @@ module record_merge #(
 
   always_ff @(posedge clk) begin
     sram_write_address <= update_address;
-    sram_write_data <= stored_word + contribution;
+    sram_write_data <= update_keep ? captured_word + contribution : contribution;
   end
 
   if (MOMENTS) begin : g_moments

@@ -49,6 +49,7 @@ def read_settings(path):
     macros = words("macros")
     return {
         "utilization": float(tcl.eval("set utilization")),
+        "finish_growth": float(tcl.eval("set finish_growth")),
         "halo": float(tcl.eval("set halo")),
         "pads": {side: words(f"pads({side})") for side in ("west", "north", "east", "south")},
         "macros": [macros[i:i + 3] for i in range(0, len(macros), 3)],
@@ -119,9 +120,15 @@ def check_database(check, settings, path):
     cells = [inst for inst in insts if inst.getMaster().isCore() and inst.getMaster().getType() != "CORE_SPACER"]
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros + cells)
     utilization = 100.0 * area / (core.dx() * core.dy())
-    problems = [] if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE else [
-        f"utilization {utilization:.2f} %, wanted {UTILIZATION} +/- {UTILIZATION_TOLERANCE}"]
-    check.step("utilization", problems, f"{utilization:.2f} % of the core")
+
+    # The target holds for the finished layout. A placed design has yet to take the clock tree,
+    # hold buffers, diodes and repairs, so it must sit lower by the growth that the settings allow.
+    finished = any(inst.getMaster().getType() == "CORE_SPACER" for inst in insts)
+    wanted = UTILIZATION if finished else UTILIZATION / (1.0 + settings["finish_growth"])
+    stage = "finished layout" if finished else "placed design"
+    problems = [] if abs(utilization - wanted) <= UTILIZATION_TOLERANCE else [
+        f"utilization {utilization:.2f} % of the {stage}, wanted {wanted:.2f} +/- {UTILIZATION_TOLERANCE}"]
+    check.step("utilization", problems, f"{utilization:.2f} % of the core, {stage} (wanted {wanted:.2f} %)")
 
     # Macros: orientation, halos, and no cell inside a halo
     problems = []

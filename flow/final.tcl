@@ -1,7 +1,7 @@
 # Funchal-SDE final database
 source flow/open.tcl
 
-set routed $flow_dir/8_droute.odb
+set routed $flow_dir/8_eco.odb
 if {![file exists $routed]} {
     error "$routed is missing"
 }

@@ -102,26 +102,41 @@ flow-clean:
 	rm -rf $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/synth.v $(FLOW_DIR)/*.odb $(FLOW_DIR)/abc.constr
 
 # Clock tree and routing, on their own pinned thread count
-.PHONY: cts groute droute
+.PHONY: cts hold groute droute eco
 FLOW_ROUTE_THREADS ?= 8
 FLOW_ROUTE_OPENROAD := env FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_ROUTE_THREADS)
 
 cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb
+hold: $(FLOW_DIR)/6_hold.odb
 droute: $(FLOW_DIR)/8_droute.odb
+eco: $(FLOW_DIR)/8_eco.odb
 
 $(eval $(call flow_inputs,6_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call flow_inputs,7_groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,8_droute,flow/droute.tcl $(FLOW_COMMON)))
+$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_resize.odb $(FLOW_DIR)/stamps/6_cts.sum
 	$(call flow_stage,6_cts,$(FLOW_ROUTE_OPENROAD) flow/cts.tcl)
 
-$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/stamps/7_groute.sum
+# Hold of the decision clock domain, one corner a session: slow first, then fast
+$(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/stamps/6_hold.sum
+	$(call flow_stage,6_hold_slow,env CORNER=slow HOLD_INPUT=6_cts.odb HOLD_OUTPUT=6_hold_slow.odb $(FLOW_OPENROAD) flow/hold.tcl)
+	$(call flow_stage,6_hold_fast,env CORNER=fast HOLD_INPUT=6_hold_slow.odb HOLD_OUTPUT=6_hold.odb $(FLOW_OPENROAD) flow/hold.tcl)
+
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_hold.odb $(FLOW_DIR)/stamps/7_groute.sum
 	$(call flow_stage,7_groute,$(FLOW_ROUTE_OPENROAD) flow/groute.tcl)
 
 $(FLOW_DIR)/8_droute.odb: $(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/stamps/8_droute.sum
 	$(call flow_stage,8_droute,$(FLOW_ROUTE_OPENROAD) flow/droute.tcl)
+
+# Clean-up on the routed database: extraction in a session of its own, then the repairs on the
+# extracted wires, antenna diodes and an incremental route
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/8_eco.sum
+	$(call flow_stage,8_eco_extract,$(FLOW_OPENROAD) flow/eco_extract.tcl)
+	$(call flow_stage,8_eco,$(FLOW_ROUTE_OPENROAD) flow/eco.tcl)
 
 # Final database and GDS
 PYTHON_EXE ?= python3
@@ -132,7 +147,7 @@ gds: $(FLOW_DIR)/final.gds
 $(eval $(call flow_inputs,9_final,flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,10_gds,flow/gds.py flow/settings.tcl))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/9_final.sum
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/stamps/9_final.sum
 	$(call flow_stage,9_final,$(FLOW_OPENROAD) flow/final.tcl)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/10_gds.sum

@@ -1,6 +1,6 @@
 # Funchal-SDE global routing
 source flow/open.tcl
-read_db $flow_dir/6_cts.odb
+read_db $flow_dir/6_hold.odb
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {!$index} {
-    error "6_cts.odb has no SRAM antenna diodes"
+    error "6_hold.odb has no SRAM antenna diodes"
 }
 
 # Route globally

@@ -167,6 +167,9 @@ set cts_buffer_distance 200
 set sram_clock_lead {0.5 0.8}
 set hold_margin 0.03
 set cts_setup_passes 5
+# The decision registers and port are repaired one corner at a time, first at the slow corner, where
+# a buffer's delay is about twice the fast corner's, so that the fast session has little left to add
+set decision_hold_margin 0.1
 
 # global routing
 # Metal1 keeps the rails and most pin shapes, so it is held as tight as Metal2. Adjustments of 0.65,
@@ -183,8 +186,13 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set groute_setup_passes 2
 
 # detailed routing
-# A first full pass stops the router early and lists what is left
-set droute_end_iter 6
+# Run route-6 left 973 violations after the fourth iteration and 21 after the sixth, with 1 to 6
+# minutes an iteration after the fourth
+set droute_end_iter 10
+
+# clean-up on the routed database
+set eco_setup_passes 10
+set eco_droute_end_iter 10
 
 # final database, GDS and hand-off views
 set physical_only_types {COVER COVER_BUMP RING PAD_SPACER CORE_SPACER CORE_FEEDTHROUGH CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}

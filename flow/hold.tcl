@@ -1,0 +1,50 @@
+# Funchal-SDE hold repair of the decision clock domain
+source flow/settings.tcl
+set corner $::env(CORNER)
+if {![info exists cell_libs($corner)]} {
+    error "no Liberty files for corner $corner"
+}
+
+# Load one corner alone. With both loaded, the divided clock gets the slow corner's latency up to
+# its divider at the fast corner too, and the hold misses that this shows are not real (run route-3).
+read_db $flow_dir/$::env(HOLD_INPUT)
+foreach lib [concat $cell_libs($corner) $pad_libs($corner) $sram_libs($corner)] {
+    read_liberty $lib
+}
+set_thread_count $threads
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# Repair only what dec_clk captures: the decision registers, the decision port and the domain's reset
+# synchronizer. The other clocks' hold was repaired with the tree.
+set others [get_clocks {clk pix_clk spi_sclk}]
+set_false_path -hold -to $others
+puts [format "dec_clk hold wns %s before %.3f" $corner [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $decision_hold_margin -verbose
+unset_path_exceptions -hold -to $others
+
+# Legalize the new buffers
+detailed_placement
+utl::teeStringBegin
+check_placement -verbose
+set placement_log [utl::teeStringEnd]
+if {[regexp {\[ERROR} $placement_log]} {
+    error "check_placement failed after the decision hold repair"
+}
+
+# Report the domain's hold and the design's setup at this corner
+estimate_parasitics -placement
+set_false_path -hold -to $others
+set decision_hold [sta::worst_slack -min]
+unset_path_exceptions -hold -to $others
+set report [open $flow_dir/reports/6_hold_$corner.rpt w]
+puts $report [format "dec_clk hold wns %s %.3f" $corner $decision_hold]
+puts $report [format "hold wns %s %.3f" $corner [sta::worst_slack -min]]
+puts $report [format "wns %s %.3f" $corner [sta::worst_slack -max]]
+close $report
+puts [exec cat $flow_dir/reports/6_hold_$corner.rpt]
+
+write_db $flow_dir/$::env(HOLD_OUTPUT)

@@ -242,25 +242,50 @@ def fill_layer(name, targets, box, step_x, step_y, spacing, blocked, keepouts, s
     return count
 
 
+# Routing direction of each metal, from the technology LEF
+directions = {}
+lef_layer = None
+for line in open(setting("tech_lef")):
+    words = line.split()
+    if words[:1] == ["LAYER"]:
+        lef_layer = words[1]
+    elif words[:1] == ["DIRECTION"] and lef_layer:
+        directions[lef_layer] = words[1]
+
 # Fill each metal by the platform's density rules. A macro or pad cell keeps the fill off its whole
 # area on every layer that it draws on, and so do standard cells on Metal1, where no fill shape
 # fits between the rails. Above Metal1 the fill keeps its distance from the cells' own shapes.
+# The platform's bars cross each layer's wires, so they are turned to run along them; at its
+# distance of 1.0 um from the wires, Metal2 to Metal5 stayed under the deck's coverage minimum
+# (run route-6). The distance here is the deck's 0.42 um (MFil.c) with a margin, and squares of
+# the least width fill what the bars leave.
+fill_wire_distance = 0.6
+fill_square = 2.0
 for name, rule in fill_rules.items():
     layer = rule["layer"]
     shape = rule["non-opc"]
-    width = shape["width"][0]
-    height = shape["height"][0]
+    long_side = max(shape["width"][0], shape["height"][0])
+    short_side = min(shape["width"][0], shape["height"][0])
     spacing = shape["space_to_fill"]
     keepout = shape["space_to_non_fill"]
-    box = db.Box(0, 0, um(width), um(height))
+    metal = name.startswith("Metal")
+    if metal:
+        keepout = fill_wire_distance
+    if directions.get(name) == "VERTICAL":
+        width, height = short_side, long_side
+    else:
+        width, height = long_side, short_side
     blocking = {cell for cell in drawn_on.get(layer, set()) if cell not in standard_cells or layer == 8}
     blocked = db.Region([bbox for cell in blocking for bbox in instances_of[cell]]).merged()
     blocked = blocked.sized(um(keepout - spacing / 2))
     keepouts = [([(layer, 0), (layer, 2), (layer, 22), (layer, 23), (layer, 24), (layer, 29), (160, 0), (26, 0)], keepout)]
-    layer_started = time.time()
-    count = fill_layer(name, [(layer, shape["datatype"], box)], box, width + spacing, height + spacing,
-                       spacing, blocked, keepouts, blocking)
-    step(f"fill: {name} {count} shapes of {width} x {height} um, {time.time() - layer_started:.0f} s")
+    passes = [(width, height)] + ([(fill_square, fill_square)] if metal else [])
+    for pass_width, pass_height in passes:
+        layer_started = time.time()
+        box = db.Box(0, 0, um(pass_width), um(pass_height))
+        count = fill_layer(name, [(layer, shape["datatype"], box)], box, pass_width + spacing, pass_height + spacing,
+                           spacing, blocked, keepouts, blocking)
+        step(f"fill: {name} {count} shapes of {pass_width} x {pass_height} um, {time.time() - layer_started:.0f} s")
 
 # Fill Activ with squares, each crossed by a GatPoly bar with end caps. Every instance keeps this
 # fill off its whole area, so only the top cell's own shapes need a distance.

@@ -26,6 +26,34 @@ puts [format "dec_clk hold wns %s before %.3f" $corner [sta::worst_slack -min]]
 repair_timing -hold -hold_margin $decision_hold_margin -verbose
 unset_path_exceptions -hold -to $others
 
+# The repair can't buffer the decision port's output hold, whose last net runs from the pad to the
+# port: put delay cells between each output register and its pad instead
+proc output_hold_slack {port} {
+    set paths [find_timing_paths -to $port -path_delay min]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+set block [ord::get_db_block]
+set delay_cells 0
+foreach port [get_ports {dec_data[*] dec_valid}] {
+    set name [get_full_name $port]
+    set pad_input ""
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set pad_input [get_pins "[[$iterm getInst] getName]/c2p"]
+        }
+    }
+    if {$pad_input eq ""} {
+        error "no output pad found for $name"
+    }
+    for {set round 0} {$round < 4 && [output_hold_slack $port] < $decision_hold_margin} {incr round} {
+        insert_buffer -buffer_cell $hold_delay_cell -load_pins $pad_input \
+            -buffer_name "decision_hold_[regsub -all {\W} $name _]_$round"
+        estimate_parasitics -placement
+        incr delay_cells
+    }
+}
+puts "decision port: $delay_cells delay cells ahead of the pads"
+
 # Legalize the new buffers
 detailed_placement
 utl::teeStringBegin

@@ -170,6 +170,7 @@ set cts_setup_passes 5
 # The decision registers and port are repaired one corner at a time, first at the slow corner, where
 # a buffer's delay is about twice the fast corner's, so that the fast session has little left to add
 set decision_hold_margin 0.1
+set hold_delay_cell sg13g2_dlygate4sd3_1
 
 # global routing
 # Metal1 keeps the rails and most pin shapes, so it is held as tight as Metal2. Adjustments of 0.65,

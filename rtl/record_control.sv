@@ -33,7 +33,7 @@ module record_control (
   output logic         read_request,
   output logic [7:0]   read_address,
   output logic         update_write,
-  output logic         keep_next,
+  output logic         update_keep,
   output logic [2:0]   update_word,
   output logic [7:0]   update_address,
   output logic [15:0]  origin,
@@ -441,9 +441,11 @@ module record_control (
     add_word <= data_word;
   end
 
-  // Decide a cycle early whether the stored word counts. Every record merge
-  // registers this beside its own adders, to keep the fan-out local.
-  assign keep_next = data_keep && !(data_kind == RUN && data_word == 3'd7);
+  // Decide a cycle early whether the stored word counts, because it gates
+  // the adders and the multiplier operand of every record merge.
+  always_ff @(posedge clk) begin
+    update_keep <= data_keep && !(data_kind == RUN && data_word == 3'd7);
+  end
 
   // Word 7 of a run is written, not added, and a merge leaves the
   // survivor's origin as it is.

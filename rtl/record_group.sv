@@ -88,7 +88,7 @@ module record_group (
   logic         read_request;
   logic [7:0]   read_address;
   logic         update_write;
-  logic         keep_next;
+  logic         update_keep;
   logic [2:0]   update_word;
   logic [7:0]   update_address;
   logic [15:0]  origin;
@@ -136,7 +136,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .update_write(update_write),
-    .keep_next(keep_next),
+    .update_keep(update_keep),
     .update_word(update_word),
     .update_address(update_address),
     .origin(origin),
@@ -167,7 +167,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .update_write(update_write),
-    .keep_next(keep_next),
+    .update_keep(update_keep),
     .update_word(update_word),
     .update_address(update_address),
     .origin(origin),
@@ -202,7 +202,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .update_write(update_write),
-    .keep_next(keep_next),
+    .update_keep(update_keep),
     .update_word(update_word),
     .update_address(update_address),
     .origin(origin),
@@ -237,7 +237,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .update_write(update_write),
-    .keep_next(keep_next),
+    .update_keep(update_keep),
     .update_word(update_word),
     .update_address(update_address),
     .origin(origin),
@@ -272,7 +272,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .update_write(update_write),
-    .keep_next(keep_next),
+    .update_keep(update_keep),
     .update_word(update_word),
     .update_address(update_address),
     .origin(origin),

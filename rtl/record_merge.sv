@@ -11,7 +11,7 @@ module record_merge #(
   input  logic        read_request,
   input  logic [7:0]  read_address,
   input  logic        update_write,
-  input  logic        keep_next,
+  input  logic        update_keep,
   input  logic [2:0]  update_word,
   input  logic [7:0]  update_address,
 
@@ -91,18 +91,11 @@ module record_merge #(
     captured_word <= sram_read_data;
   end
 
-  // Keep a copy of the decision in every merge. Synthesis would merge equal
-  // registers and spread one over all four channels.
-  (* keep *) logic update_keep;
-
-  always_ff @(posedge clk) begin
-    update_keep <= keep_next;
-  end
-
   // drop the stored word of a slot that holds no record
   assign stored_word = captured_word & {32{update_keep}};
 
-  // add the translated word and write it back on port B
+  // Add the translated word and write it back on port B. A slot that holds
+  // no record takes the contribution alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_write_enable <= 1'b0;
@@ -217,10 +210,11 @@ module record_merge #(
       end
     end
 
-    // add each product to its word
-    assign sum_addend = step[6] ? merge_source : addend_early;
+    // Add each product to its word. The stored word of step 6 enters
+    // unmasked, and the keep decision selects after the adder.
+    assign sum_addend = step[6] ? (step_run ? 32'd0 : captured_word) : addend_early;
 
-    assign sum = product + sum_addend;
+    assign sum = (step[6] && !update_keep) ? product : product + sum_addend;
 
     // form 2 Sx + dx S and 2 Sy + dy S for the second-order words
     assign twice_addend = step[5] ? words[3][30:0] : words[2][30:0];

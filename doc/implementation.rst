@@ -35,15 +35,27 @@ cells, logic only, at two lanes.
 Die and core
 ------------
 
-The core is square and sized so that standard cells (each flop counted at
-its scan twin's size, plus a 5% allowance for repair buffers) and the twelve
-SRAMs fill 56% of it, with a side that is a whole number of rows and of
-sites at once (a multiple of 30.24 um). Run ``place-5`` gives 1,623,805 um2
-of standard cells and 1,278,988 um2 of SRAMs, so the core is 2,298.24 um
-square and 56.67% full after placement (56.69% after timing repair). The die adds, on each side, 35 um of
-core ring, 180 um of I/O cell, 70 um of bond pad and 70 um of seal-ring
-offset, which makes it 3,009 um square. That holds 25 pads
-a side at 80 um and more, so the 80 pads fit with room between them.
+The outline is frozen with the RTL (see the specification's section "RTL
+freeze"). The core is 2,419.20 um square, 80 steps of 30.24 um, so that its
+side is a whole number of rows and of sites at once, and the die is 3,130 um
+square. The die adds, on each side, 35 um of core ring, 180 um of I/O cell,
+70 um of bond pad and 70 um of seal-ring offset. Each side keeps 2,490 um for
+its pads, room for 31 at 80 um, and the longest side has 22.
+
+The core was sized from the finished layout of run ``route-6``, which held
+3,290,627 um2 of standard cells and SRAMs, fillers left out. That was 62.30%
+of its 2,298.24 um core, and is 56.2% of the frozen one. The placed design
+fills about a tenth less than the finished layout, because the clock tree,
+the hold buffers, the antenna diodes and the repairs join after placement
+(run ``route-6``: 56.52% placed, 62.30% finished, with 1,811 hold buffers and
+5,008 diodes). ``scripts/check_floorplan.py`` therefore expects 56 / 1.10 =
+50.9% +/- 1 on a placed design and 56% +/- 1 on a finished one, which it
+tells by its filler cells.
+
+Earlier runs sized the core from the synthesized cell area plus a 5% allowance
+for repair buffers, which put the placed design at 56%: run ``place-5`` gave
+a 2,298.24 um core, 56.67% full after placement, and the finished layout of
+run ``route-6`` came out at 62.30%.
 
 Floorplan
 ---------
@@ -58,17 +70,17 @@ Metal4 supply pins stay vertical.
 ============ =================== =========== ======================
 SRAM         Role                Orientation Lower left (um)
 ============ =================== =========== ======================
-delay0, 1    delay lines 0, 1    R0          618, 2381 / 1603, 2381
-record0, 1   records 0, 1        MX          700, 2109 / 1603, 2109
-bg_stats     background          R0          354, 1569
-bg_mask      mask and labels     MX          354, 1297
-gate_table0  gate table bank 0   R0          1747, 1622
-gate_table1  gate table bank 1   MX          1747, 1319
-record2, 3   records 2, 3        R0          700, 760 / 1603, 760
-delay2, 3    delay lines 2, 3    MX          618, 435 / 1603, 435
+delay0, 1    delay lines 0, 1    R0          678, 2502 / 1663, 2502
+record0, 1   records 0, 1        MX          760, 2230 / 1663, 2230
+bg_stats     background          R0          354, 1629
+bg_mask      mask and labels     MX          354, 1357
+gate_table0  gate table bank 0   R0          1868, 1682
+gate_table1  gate table bank 1   MX          1868, 1380
+record2, 3   records 2, 3        R0          760, 760 / 1663, 760
+delay2, 3    delay lines 2, 3    MX          678, 435 / 1663, 435
 ============ =================== =========== ======================
 
-The positions are those of run ``route-3`` and later.
+The positions are those of the frozen outline (run ``route-7``).
 
 Every SRAM has a 20 um halo. A 200 um gap in each macro row lets the clock
 trunk, reset, test and strip nets cross the bands below Metal5. The plan's
@@ -83,10 +95,9 @@ in y.
 
 The pads follow the plan's side lists. Each side has its VDD and VSS pair in
 the middle and its IOVDD and IOVSS near the quarter points. The fifth VDD and
-VSS pair stands on the east side, between the SPI pads and the decision pads.
-That place is provisional: the plan puts the pair on the side whose middle
-third is nearest the current centroid of the dense-stream workload, and the
-power map that gives the centroid needs the routed design.
+VSS pair stands on the north side, between ``pix_data[20]`` and
+``pix_data[21]``, for the reason given in the specification's section "Fifth
+VDD and VSS pair".
 
 Power grid
 ----------

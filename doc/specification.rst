@@ -555,6 +555,35 @@ Cell count
     the first synthesis to the value whose count comes nearest 32,000; the
     figures are in :doc:`implementation`.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fc0b7e8, together with this outline:
+
+==================== =====================================================
+Item                 Value
+==================== =====================================================
+Core                 2,419.20 um square, lower left at (354.24, 355.32) um
+Die                  3,130 um square
+Core utilization     56% of the core with the finished layout, fillers
+                     left out, and about 51% after placement
+SRAMs                12, at the places listed in :doc:`implementation`
+==================== =====================================================
+
+The core is sized from the cell and SRAM area of the first finished layout
+(run ``route-6``), so that the finished layout fills 56% of it. The
+derivation is in :doc:`implementation`, section "Die and core".
+
+The last changes before the freeze came from the setup paths of that run.
+The label alias table loads its 32 entries through enables instead of 32
+clock gates, whose enables came from the label lookup 1.17 ns ahead of the
+registers' clock. The record merges add the stored word unmasked and let the
+keep decision select after each adder, instead of masking the adders'
+operands from one register that drives all four merges.
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and is listed here with that reason.
+
 Supply pads and power integrity
 -------------------------------
 

@@ -66,6 +66,53 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
+# Split the leaf nets that the tree builder left over the fanout limit (behind the gate engine's and the
+# gate table's clock gates it hung 16 to 32 registers on one buffer, run route-6). Each part takes
+# neighbouring sinks in order of x and gets a buffer like the leaf's own, at the part's centre.
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+        }
+    }
+    if {[llength $sinks] <= $cts_cluster_size} {
+        continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set parts [expr {int(ceil(double([llength $sinks]) / $cts_cluster_size))}]
+    set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+        set part [lrange $sinks $first [expr {$first + $size - 1}]]
+        set buffer [odb::dbInst_create $block [$inst getMaster] "clock_split_$split"]
+        set leaf [odb::dbNet_create $block "clock_split_net_$split"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        set x 0
+        set y 0
+        foreach sink $part {
+            [lindex $sink 2] disconnect
+            [lindex $sink 2] connect $leaf
+            incr x [lindex $sink 0]
+            incr y [lindex $sink 1]
+        }
+        $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+}
+puts "split leaf nets with $split buffers"
+global_connect
+
 # Legalize the tree's buffers at once, so that the SRAM leads and every repair below are measured on
 # legal places. Legalized only at the end of the stage, the cells around the tree's 4,341 buffers moved
 # by up to 159 um after setup had been repaired, and setup fell from +0.06 to -2.36 ns (run route-3).

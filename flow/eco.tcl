@@ -121,7 +121,12 @@ foreach net [dict values $dirty] {
         incr rewired
     }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        incr added
+    }
+}
 puts "clean-up: $added cells added, [dict size $dirty] nets to route again, $rewired of them had wires"
 
 # Route the touched nets globally, then in detail

@@ -24,7 +24,11 @@ set others [get_clocks {clk pix_clk spi_sclk}]
 set_false_path -hold -to $others
 puts [format "dec_clk hold wns %s before %.3f" $corner [sta::worst_slack -min]]
 repair_timing -hold -hold_margin $decision_hold_margin -verbose
+
+# Lifting these exceptions lifts the constraints' own hold exceptions between the clocks too, so read
+# the constraints again
 unset_path_exceptions -hold -to $others
+read_sdc constraints/flow.sdc
 
 # The repair can't buffer the decision port's output hold, whose last net runs from the pad to the
 # port: put delay cells between each output register and its pad instead
@@ -68,6 +72,7 @@ estimate_parasitics -placement
 set_false_path -hold -to $others
 set decision_hold [sta::worst_slack -min]
 unset_path_exceptions -hold -to $others
+read_sdc constraints/flow.sdc
 set report [open $flow_dir/reports/6_hold_$corner.rpt w]
 puts $report [format "dec_clk hold wns %s %.3f" $corner $decision_hold]
 puts $report [format "hold wns %s %.3f" $corner [sta::worst_slack -min]]

@@ -17,6 +17,13 @@ foreach lib $sram_libs(slow) {
 read_slang --top funchal -G LANES=$::env(LANES) --ignore-assertions --compat=vcs {*}$::env(RTL_FILES)
 hierarchy -check -top funchal
 
+# Map the RTL's arrays to flops before synthesis treats them as memories. As memories their words
+# get merged and their constant bits dropped, and the flops then carry the names of other elements
+# and bits of the RTL.
+yosys proc
+memory_collect
+memory_map
+
 # Keep every pad, supply pads and unread scan inputs among them
 setattr -set keep 1 t:sg13g2_IOPad*
 foreach master $sram_masters {

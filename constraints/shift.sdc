@@ -24,9 +24,10 @@ set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -max 10.0 [get_ports {scan_out[*]}]
 
 # The tester holds the functional inputs and ignores the functional outputs during shift, since
-# every flop takes its scan input. Bound their paths to one shift period.
-set_max_delay 40.0 -from [get_ports {pix_data[*] pix_lval pix_dval spi_cs_n spi_mosi}]
-set_max_delay 40.0 -to [get_ports {dec_data[*] dec_valid spi_miso bist_done bist_fail}]
+# every flop takes its scan input. Bound their paths to one core period, the outputs without the
+# launching clock's latency, as the tester samples none of them.
+set_max_delay 8.5 -from [get_ports {pix_data[*] pix_lval pix_dval spi_cs_n spi_mosi}]
+set_max_delay 8.5 -ignore_clock_latency -to [get_ports {dec_data[*] dec_valid spi_miso bist_done bist_fail}]
 
 # The reset pad asserts asynchronously and reaches every flop through the reset bypass in test mode.
 # Bound its paths to one core period and leave hold unchecked, since it has no clock.

@@ -136,7 +136,7 @@ detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco
 
 # Put diodes on the nets still over the antenna ratio, and route those again
 set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < $antenna_iterations} {
+while {[check_antennas] > 0 && $antenna_rounds < $eco_antenna_rounds} {
     repair_antennas $antenna_cell -iterations 1
     detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
     incr antenna_rounds

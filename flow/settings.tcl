@@ -194,6 +194,9 @@ set droute_end_iter 10
 # clean-up on the routed database
 set eco_setup_passes 10
 set eco_droute_end_iter 10
+# A round of diodes costs another detailed route of 30 to 40 minutes on this die (a trial of the
+# stage on run route-6's database)
+set eco_antenna_rounds 1
 
 # final database, GDS and hand-off views
 set physical_only_types {COVER COVER_BUMP RING PAD_SPACER CORE_SPACER CORE_FEEDTHROUGH CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}

@@ -17,6 +17,11 @@ foreach lib $sram_libs(slow) {
 read_slang --top $unit --ignore-assertions --compat=vcs {*}$::env(RTL_FILES)
 hierarchy -check -top $unit
 
+# Map arrays to flops first, as the full synthesis does
+yosys proc
+memory_collect
+memory_map
+
 foreach master $sram_masters {
     setattr -set keep 1 t:$master
 }

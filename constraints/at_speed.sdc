@@ -55,8 +55,9 @@ set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 
 # BIST status and scan ports: the tester reads bist_done and bist_fail long after they settle, and
 # nothing drives or samples the scan ports outside shift, where the flops ignore their scan inputs.
-# Bound these paths to one core period.
-set_max_delay 8.5 -to [get_ports {bist_done bist_fail scan_out[*]}]
+# Bound these paths to one core period, the outputs without the launching clock's latency: counted
+# from the clock pin, the tree and the output pad alone took 6.9 ns of it (run route-7).
+set_max_delay 8.5 -ignore_clock_latency -to [get_ports {bist_done bist_fail scan_out[*]}]
 set_max_delay 8.5 -from [get_ports {scan_in[*]}]
 
 # Pixel FIFO, stream reset and its acknowledge cross between pix_clk and clk through Gray pointers

@@ -54,10 +54,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Repair slew, capacitance and fanout on the extracted wires, then setup within a pass budget, then
+# Repair slew, capacitance and fanout on the extracted wires, with margins so that weak drivers on
+# long wires are caught below the limits, then setup within a pass budget, then
 # hold. The dec_clk domain is left out of hold here, as in every two-corner session: the hold stage
 # after the tree repaired it one corner at a time.
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
 set decision_port [get_ports {dec_data[*] dec_valid}]
 set_false_path -hold -to $decision_port

@@ -193,6 +193,10 @@ set droute_end_iter 10
 
 # clean-up on the routed database
 set eco_setup_passes 10
+# An xnor2_1 that drove 0.136 pF at a 1.75 ns slew, inside the 2.5 ns limit, cost the worst setup path
+# 1.4 ns at global routing (run route-7)
+set eco_slew_margin 50
+set eco_cap_margin 20
 set eco_droute_end_iter 10
 # A round of diodes costs another detailed route of 30 to 40 minutes on this die (a trial of the
 # stage on run route-6's database)

@@ -182,6 +182,28 @@ In run ``route-6``, on the spread placement with the diodes placed ahead of
 the tree, the leads lie between 0.56 and 0.79 ns, setup is -0.268 ns (TNS
 -2.25) and hold on ``clk`` +0.029 ns, with 1,811 hold buffers.
 
+The tree builder left some leaf nets over the fanout limit, with 16 to 32
+registers behind one buffer at the gate engine's and the gate table's clock
+gates (run ``route-6``). The stage now splits each such net into parts of at
+most 8 sinks, in order of x, each with a buffer like the leaf's own at the
+part's centre (10 buffers in run ``route-7``).
+
+Decision clock hold
+-------------------
+
+The ``dec_clk`` domain gets its hold repair in a stage of its own
+(``flow/hold.tcl``), one corner a session, because only a session with one
+corner gives the divided clock its true latency. The slow session repairs
+to a margin of 0.1 ns. A buffer there delays about twice as much as at the
+fast corner, so the fast session has little left to add. Its last step puts
+delay cells between the decision output registers and their pads wherever the
+output hold still misses, since the repair cannot buffer the net from a pad to
+its port. In run ``route-7`` the slow session took the domain from -1.434 to
++0.107 ns with 36 buffers and the fast one reached +0.138 ns with 7 more; no
+output needed a delay cell. On run ``route-6``'s database, the same stage
+reached +0.109 ns at the fast corner only after adding 8 delay cells ahead of
+the pads (``dec_data`` output hold was -0.094 ns).
+
 Routing
 -------
 
@@ -223,8 +245,32 @@ of all 32 entries and compared in all 32 (spread over 450 um, and clocked
 ``update_keep`` register, which masks the stored word in all four record
 merges ahead of a 32-bit sum. They are listed as open in the README.
 
-Detailed routing runs on Metal1 to Metal5 with at most six iterations. In run
-``route-6`` it took 2 h 08 min on eight threads and left 21 violations (19
-Metal2 spacing, 2 shorts), 43 nets over the antenna ratio and no open net;
-the first iteration left 53,070, the fourth 973.
+Detailed routing runs on Metal1 to Metal5 with at most ten iterations. In run
+``route-6`` it took 2 h 08 min on eight threads with six and left 21
+violations (19 Metal2 spacing, 2 shorts), 43 nets over the antenna ratio and
+no open net; the first iteration left 53,070, the fourth 973.
+
+Clean-up on the routed database
+-------------------------------
+
+The last stage (``flow/eco_extract.tcl`` and ``flow/eco.tcl``) works on the
+routed database as an ECO. A session of its own extracts the wires, since
+extraction drops the router's patches from the database in memory. The
+clean-up session reads that SPEF for both corners, removes the fillers, and
+repairs slew and capacitance with margins of 50% and 20% below the limits,
+setup in at most ten passes, and hold (the ``dec_clk`` domain left out, as in
+every two-corner session). It legalizes only the new and resized cells, with
+every other cell locked in place, takes the wires off each net whose pins
+changed or moved, and routes those nets again, globally and in detail. One
+round of antenna diodes follows, with another detailed route, and the rows
+are filled again.
+
+Rebuffering fails on the extracted wires (``makeBufferedNet failed``), since
+the resizer then has no placement estimate for the new nets, so the setup
+repair resizes and swaps pins only; ``repair_design`` still inserts buffers.
+On run ``route-6``'s routed database the stage took setup at the slow corner
+from -5.90 to -3.10 ns (TNS -439 to -218, 571 to 35 failing endpoints), with
+194 cells resized and 264 hold buffers, and rerouted 1,068 nets; its detailed
+route reached zero violations in 41 minutes on six threads, and a round of
+143 diodes took the antenna nets from 86 to 3.
 

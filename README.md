@@ -12,123 +12,83 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 The picture is the routed design of run `route-6` (commit 435a21d's flow;
 [runs/](runs/README.md)), drawn from its final DEF by `make picture`: pads on
 all four sides, the twelve SRAMs in facing pairs, and the logic, covered by its
-wiring, in the channels between them.
+wiring, in the channels between them. Run `route-7`, on the frozen outline,
+is a larger die (3,130 um) and is not drawn yet.
 
 ## Status
 
-The design is **not signed off**. Run `route-6` took the full design through
-detailed routing to a GDS for the first time: the router left 21 violations,
-43 nets over the antenna ratio and no open net, and setup on global-route
-parasitics misses by 2.42 ns. Sign-off ran on that database in parts (the
-function checks on the RTL in CI, the logic checks on its netlist, the layout,
-power and timing checks on its database, and the decks on its GDS); every
-check that failed stands in [signoff/pending](signoff/pending) with its figure.
-The table gives each target against its measured result and the run that
-measured it.
+The design is **not signed off**. The RTL is frozen at commit fc0b7e8 with a
+core of 2,419.20 um and a die of 3,130 um square (the specification's section
+"RTL freeze"). Run `route-6` is the last design with sign-off figures: it was
+routed to a GDS, and every check that failed on it stands in
+[signoff/pending](signoff/pending) with its figure. Run `route-7` builds the
+frozen RTL and outline with the new stages (hold of the `dec_clk` domain one
+corner at a time, a clean-up stage on the routed database); its detailed
+routing ended with no violation, and its clean-up stage and sign-off were
+running when this was written. The table gives each target against
+its measured result and the run that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | 235 cycles | bench `test=latency`, run `func-3` |
-| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, run `func-3` |
-| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, run `func-3` |
-| Bench on the RTL | 12 runs pass | 12 pass, also from all-ones and random power-up states | run `func-1`; 17 of 17 items in run `func-3` and in CI on commit df4eb2a |
-| RTL coverage | 90% lines and branches | 99.0% lines, 97.2% branches | run `func-3`; passes in CI |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28), 70.0% (14) | run `func-3` |
-| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 73,577 with the pads (73,511 logic) at two lanes | runs `func-3`, `route-6` |
-| Core utilization, square core | 56% | 56.52% placed, 56.53% after repair, 2,298.24 um square | run `route-6` |
+| Latency, last pixel of the closing line to decision | at most 256 cycles | 235 cycles | bench `test=latency`, on the frozen RTL (sign-off `bench`, 17 of 17 items) |
+| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, frozen RTL |
+| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, frozen RTL |
+| Bench on the RTL | 12 runs pass | 17 of 17 items | sign-off `bench` on the frozen RTL; CI on commit f779631 |
+| RTL coverage | 90% lines and branches | 99.0% lines, 97.2% branches | sign-off `coverage` on the frozen RTL (commit fc0b7e8); in CI |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 70.0% | sign-off `mutants` on the frozen RTL (commit fc0b7e8); in CI |
+| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
+| Core utilization, square core | 56% of the finished layout | frozen core 2,419.20 um; 51.18% placed (target 50.9 +/- 1 before the tree and repairs), finished layout not yet measured | run `route-7`; CI on commit f779631: 51.24% |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-6` |
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-6` |
-| Final netlist matches the RTL | proved | **fails**: 4,309 of 16,225 registers and 909 of 3,540 SRAM inputs differ, 786 RTL registers without a partner | sign-off `rtl`, run `route-6` |
+| Final netlist matches the RTL | proved | **fails** on route-6 (4,309 registers differ); cause found: synthesis named array flops after merged memory words; with arrays mapped first, 7 of 7 items pass on the synthesized netlist | sign-off `rtl`, runs `route-6` and `rtl-1` |
 | Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `route-6` |
 | Scan shift through every chain | all chains shift | 4 of 4 chains on the final netlist (801 bits compared) | `make scan-sim` with `SCAN_NETLIST`, run `route-6` |
-| No unknown control output after reset | none | **fails** on route-6's final netlist: the four `scan_out` pins stay unknown (chains end on registers without a reset); passes on the placed netlist of CI's build of commit df4eb2a, whose chains end on flops with a reset | `scripts/reset_x_sim.sh`, run `route-6` and CI's build of df4eb2a |
+| No unknown control output after reset | none | **fails** on route-6's final netlist (chains ended on registers without a reset); passes on CI's placed netlist, whose chains end on flops with a reset | `scripts/reset_x_sim.sh`, run `route-6`, CI |
 | BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist | `make bist-sim`, run `route-6` |
-| SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.56 to 0.79 ns | run `route-6` |
-| Setup after the clock tree, slow corner | 0 or better | -0.268 ns (TNS -2.25) | run `route-6` |
-| Hold after the clock tree, fast corner | 0 or better | +0.029 ns on `clk`; `dec_clk` left to sign-off | run `route-6` |
-| Global routing overflow | 0 | 0 (11 extra iterations) | run `route-6` |
-| Setup at global routing, slow corner | 0 or better | -2.42 ns (TNS -97.7) after two repair passes (-5.70 before) | run `route-6` |
-| Detailed routing | no violation | 21 (19 Metal2 spacing, 2 shorts), no open net | run `route-6` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | setup -7.13 ns func/bist slow (1,475 endpoints), -0.60 typ, +2.90 fast; hold -1.09 slow, -0.71 typ, -0.49 fast (pixel inputs; the decision registers -0.96 slow); shift: setup -0.62 (spi_miso), hold -2.34 (scan_in) | sign-off `slack` with port budgets from the clock pin (commit df4eb2a's constraints), run `route-6` |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | 151 slew, 107 capacitance and 5 fanout misses at slow; clock slew 317 ps on 165 pins at typical (limit 150) | sign-off `electrical`, `clocks`, run `route-6` |
-| Routing and antennas (sign-off) | no violation | 9 Metal2 spacing, 2 Metal2 shorts to VSS; 43 antenna nets (worst ratio 299.9) | sign-off `routing`, `antenna`, run `route-6` |
+| SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
+| Setup after the clock tree, slow corner | 0 or better | +0.005 ns | run `route-7` |
+| Hold after the clock tree | 0 or better | +0.028 ns on `clk` (fast); `dec_clk` +0.107 ns slow, +0.138 ns fast after its own stage | run `route-7` |
+| Global routing overflow | 0 | 0, without extra iterations | run `route-7` |
+| Setup at global routing, slow corner | 0 or better | -1.114 ns (TNS -36.4) after repair (-2.02 before); route-6: -2.42 | run `route-7` |
+| Detailed routing | no violation | 0 violations, no open net, 38 antenna nets (route-6: 21 violations) | run `route-7` |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-6: setup -7.13 ns func/bist slow, hold -1.09 slow (pixel inputs), -0.96 (decision registers); shift: setup -0.62 (spi_miso), hold -2.34 (scan_in) | sign-off `slack`, run `route-6` |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-6: 151 slew, 107 capacitance and 5 fanout misses at slow; clock slew 317 ps on 165 pins at typical (limit 150) | sign-off `electrical`, `clocks`, run `route-6` |
+| Routing and antennas (sign-off) | no violation | route-6: 9 Metal2 spacing, 2 Metal2 shorts to VSS; 43 antenna nets | sign-off `routing`, `antenna`, run `route-6` |
 | Power, dense-stream workload | reported | 101.5 mW (53.1 mW clock, 5.4 mW SRAMs, 4.5 mW pads) | sign-off `power`, run `route-6` |
 | Static IR drop at the workload's power | locked bar | 0.36% (4.3 mV) on VDD, 0.29% on VSS, fed at the pads | sign-off `ir`, run `route-6` |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 49.2% of that bar (VDD Metal1 rail), none over | `scripts/current_density.py`, run `route-6` |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 49.2% of that bar (VDD Metal1 rail) | `scripts/current_density.py`, run `route-6` |
 | Placement, grid, macros, parasitics, corners, exceptions, constrained | sign-off | pass | sign-off, run `route-6` |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | pass (34 of 34) with budgets counted from the clock pin; the constraints that route-6 was built with counted them from the registers' mean arrival and failed 6 items | sign-off `sdc` on run `route-6` with commit df4eb2a's constraints |
-| Utilization of the finished layout, fillers left out | 56% | **62.30%** (tree, hold buffers, diodes and repairs since placement) | `scripts/check_floorplan.py` on run `route-6`'s final database |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout | all written from route-6's final database by the view scripts, each in a session of its own; their content not yet compared with sign-off's figures | `flow/extract.tcl`, `abstract.tcl`, `timing_model.tcl`, `mode_sdc.tcl`, `pinout.tcl`, run `route-6` |
-| DRC, LVS | sign-off | density deck: global Metal2 density under 35% and 40 windows of 800 um under 25% on Metal2 to Metal5; the other DRC decks and LVS **not finished** when this landed | sign-off `drc`, `lvs`, run `route-6` |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 on route-7's placed database with the constraints of commit f779631 | early sign-off, run `route-7`; CI |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout | written from route-6's final database by the view scripts | run `route-6` |
+| DRC, LVS | sign-off | route-6: density deck fails (Metal2 to Metal5 coverage); other decks and LVS not finished | sign-off `drc`, `lvs`, run `route-6` |
 
 What is open, in order of work:
 
-- Setup: -7.13 ns at the slow corner after extraction (run `route-6`; -2.42 ns
-  on global-route parasitics). The worst paths are RTL-deep and call for RTL
-  changes before freeze: the labeller's alias table computes each of its 32
-  clock gate enables from a lookup of all 32 entries and a compare in all 32,
-  spread over 450 um, and the enable arrives behind a 4.6 ns slew at a gate
-  clocked 1.17 ns ahead of the launching register; the record control's
-  `update_keep` register masks the stored word in all four record merges
-  ahead of each 32-bit sum. Then the record merges' moment words, the
-  transform and the gate engine lanes (-0.5 to -1.1 ns at global routing).
-- Hold on the decision registers: -0.96 ns slow, -0.41 ns fast, from
-  `stage_data` (on `clk`) into `dec_data` (on `dec_clk`, whose tree runs
-  through the divider and the decision clock mux: mean arrival 4.18 ns
-  against 2.92 ns for `clk` at the slow corner). The flow leaves the
-  `dec_clk` domain out of hold repair because its two-corner session misstates
-  that clock's latency; sign-off, one corner at a time, shows that these misses
-  are real. They need a repair in a one-corner session or a balanced tree.
-  With the port budgets counted from the clock pin (sign-off's rule at
-  pads), the inputs miss hold too: the pixel inputs by 1.09 ns and `scan_in`
-  by 2.34 ns at the slow corner, since their capture registers are clocked
-  1.5 to 2.9 ns after the clock pin. The flow's hold repair now sees the pixel
-  inputs (the flow constraints take the same budgets); `scan_in` needs the
-  shift budgets in the flow's constraints as well. `spi_miso` misses its
-  output budget in shift by 0.62 ns.
-- Routing leftovers: 11 router violations (two Metal2 shorts of clock gate
-  outputs to VSS) and 43 antenna nets. The next stage to write is a scripted
-  clean-up on the routed database (antenna repair and an incremental detailed
-  route), as the first ECO.
-- Slew, capacitance and fanout: 151 slew and 107 capacitance misses at the
-  slow corner, from long nets that the repairs at global routing did not reach
-  (two setup passes on the worst endpoint only); the gate engine lanes' two
-  clock gates each drive 32 registers through one buffer (fanout limit 8); the
-  clock slew reaches 317 ps on 165 pins at the typical corner.
-- Utilization of the finished layout is 62.3% against 56%: the core was sized
-  for the placed cells plus 5%, and the tree (its buffers are `buf_16`), 1,811
-  hold buffers, 5,008 antenna diodes and the repairs added the rest. The
-  outline (core 2,298.24 um, die 3,009 um square) is therefore not final.
-- RTL freeze is not declared: the setup paths above call for RTL changes
-  first. The die area joins the locked limits at freeze.
-- Sign-off `rtl` fails (the final netlist against the RTL: 4,309 of 16,225
-  registers and 909 SRAM inputs differ, 786 RTL registers without a
-  partner); `equiv` (final against synthesized) passes, and the cause has not
-  been found.
-- The four-state reset simulation fails on the final netlist: the four
-  `scan_out` pins stay unknown, since every chain ended on a register without
-  a reset. Placement now ends each chain on a flop with a reset, and on the
-  placed netlist of CI's build of commit df4eb2a (placement without the
-  timing-driven mode) the simulation passes; no routed design has it yet.
-- DRC and LVS of the routed GDS: the density deck fails (global Metal2
-  density under 35%, and 40 windows of 800 um under 25% coverage on Metal2 to
-  Metal5): the fill that `flow/gds.py` draws beside the wires is too sparse.
-  The other decks and LVS had not finished when this work landed; the
-  router's two shorts to VSS stand in the layout, so LVS cannot pass. On route-5's GDS without signal wires, the
-  kit's front-end, well and density decks found nothing, and its back-end
-  deck 891 recommended `Pad.fR` findings (metal exit length at the pads); its
-  last deck was stopped after three hours.
-- The fifth VDD/VSS pair now stands on the north side (settings and the
-  specification's section "Fifth VDD and VSS pair", from run `route-6`'s power
-  map); CI's placement, floorplan check and early sign-off pass with it
-  (commit df4eb2a), but no routed design has it yet. Run `route-6` had it on
-  the east side, with 0.36% static drop.
-- Detailed routing took 2 h 08 min on eight threads; the first iteration left
-  53,070 violations, 29,846 of them on Metal2.
-- CI takes 24 minutes, over the 20-minute aim: it passed 9 of 9 on a clean
-  clone of commit df4eb2a with an empty HOME in 1,451 s, beside sign-off's
-  deck runs on five cores, with 980 s of it in placement (without the
-  timing-driven mode). The checks on the placed design now run side by side.
+- Run `route-7`: the clean-up stage, the GDS and sign-off on the frozen
+  design. Its detailed routing ended with no violation and 38 antenna nets
+  (2 h 42 min on eight threads).
+- Setup: -1.11 ns at global routing on route-7, on a gate lane's multiplier
+  (`p_a`, `p_b`), where an `xnor2_1` drives 0.136 pF at a 1.75 ns slew,
+  inside the 2.5 ns limit; the clean-up stage now repairs slew with a 50%
+  margin. Then a record merge's write data (-0.84 ns) and the BIST data into
+  `delay2` (-0.61 ns).
+- The rtl check's cause is fixed in synthesis (run `rtl-1`), but no layout
+  has the fix yet: route-7 was synthesized before it.
+- Clock slew: gated clock branches of the record control's run queue and the
+  readout buffer span 0.7 to 1.4 mm (route-7 after the tree), since their
+  registers lie near all four record merges; route-6 missed the 150 ps clock
+  slew limit on 165 pins at the typical corner.
+- Utilization of the finished layout is to be measured on route-7 (56% +/- 1
+  wanted).
+- DRC and LVS: the fill now runs along each layer's routing direction at
+  0.6 um from the wires, with small squares after the bars; no GDS has it
+  yet. The decks take hours on this die and have not finished on any routed
+  GDS.
+- The four-state reset simulation and the scan chains ending on flops with a
+  reset: passes on CI's placed netlist, not yet on a routed one.
+- CI takes 28 minutes beside other runs (1,655 s on a clean clone of commit
+  f779631, with an empty HOME, while route-7's detailed routing ran), over
+  the 20-minute aim.
 - Two overload cases found by the slot ownership model (a dropped object merge
   and a run dropped for want of a slot) are listed as open in the
   specification.
@@ -137,12 +97,12 @@ What is open, in order of work:
   an output, in [doc/verification.rst](doc/verification.rst). The control
   bar is met with no margin.
 
-Closed in this pass: the first routed database and GDS of the whole design
-(run `route-6`); global routing at less Metal2 capacity without overflow;
-the antenna diodes legalized with the tree; the clock-domain crossings listed
-and passing; scan shift and BIST on the final netlist; the fifth pad pair's
-side chosen from the power map; static IR drop and current density measured
-on the routed grid.
+Closed in this pass: RTL freeze with the outline; the alias table's clock
+gates replaced by load enables and the record merges' keep decision moved
+after their adders (the two worst setup paths of route-6 are gone at global
+routing); the `dec_clk` hold repaired one corner at a time; the fanout of the
+tree's leaf nets; the cause of the rtl check's failure; scan_in hold and the
+shift and BIST output bounds in the constraints.
 
 
 ## Using the repository
@@ -155,11 +115,12 @@ models need Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off, the last three side by side (24 minutes on a clean clone of commit df4eb2a, beside other runs) |
+| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off, the last three side by side (28 minutes on a clean clone of commit f779631, beside other runs) |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make resize` | the timing repair after placement |
-| `make droute` | the clock tree, global and detailed routing (`cts`, `groute`, `droute` for each stage) |
+| `make droute` | the clock tree, the `dec_clk` hold stage, global and detailed routing (`cts`, `hold`, `groute`, `droute` for each stage) |
+| `make eco` | the clean-up stage on the routed database: extraction, repairs, antenna diodes and an incremental route |
 | `make gds` | the final database, netlist, DEF and the GDS with seal ring and fill |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout |
 | `make signoff` | every stage to GDS, then the full sign-off run and the own checks on the final database |

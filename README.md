@@ -9,11 +9,11 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run `route-6` (commit 435a21d's flow;
-[runs/](runs/README.md)), drawn from its final DEF by `make picture`: pads on
-all four sides, the twelve SRAMs in facing pairs, and the logic, covered by its
-wiring, in the channels between them. Run `route-7`, on the frozen outline,
-is a larger die (3,130 um) and is not drawn yet.
+The picture is the routed design of run `route-7` on the frozen outline
+([runs/](runs/README.md)), drawn from the DEF of its routed database before the
+clean-up stage by `scripts/layout_picture.py` (`make picture` draws the final
+DEF): pads on all four sides, the twelve SRAMs in facing pairs, and the logic,
+covered by its wiring, in the channels between them.
 
 ## Status
 

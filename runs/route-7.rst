@@ -121,3 +121,74 @@ The routed database went two ways from here: the clean-up stage (``make
 gds``), and, as a fallback, its final database and GDS without the clean-up
 (``flow/final.tcl`` and ``flow/gds.py`` in a scratch folder), on which
 sign-off started at once.
+
+Sign-off on the routed database before the clean-up stage
+---------------------------------------------------------
+
+``flow/final.tcl`` and ``flow/gds.py`` wrote the final database, netlist,
+DEF and GDS from ``8_droute.odb`` in a scratch folder (2 minutes), and
+sign-off ran on them with ``-D flow=`` that folder, in parts, each with its
+own ``--out``: layout, power and timing on six cores (17 minutes for the
+timing checks, 23 for routing), the logic checks on three, the decks on
+three. Excerpts are in ``route-7-signoff.txt``.
+
+=================== ======== =================================================
+check               verdict  figure (route-6 in brackets)
+=================== ======== =================================================
+size, structure     pass
+equiv               pass     6 of 6
+gatesim             pass     24 of 24
+crossings           fail,    8 of 10: synthesis left one flop of the SPI
+                    then     counter unnamed (``_115559_``), so the entry's
+                    pass     ``edge_count[*]_reg`` missed it; with the entry
+                             naming ``edge_count*`` (output nets too), 10 of 10
+rtl                 fail     4,312 registers, 919 SRAM inputs; synthesized
+                             before the fix of run ``rtl-1``
+placement, grid,    pass
+macros, parasitics,
+corners, sdc,
+constrained,
+exceptions
+routing             pass     (9 spacing, 2 shorts)
+antenna             fail     38 nets, worst ratio 240.65 (43, 299.9)
+power               pass     101.2 mW, 52.2 mW of it clock (101.5)
+ir                  pass     0.39%, 4.7 mV (0.36%)
+electrical          fail     slow: 153 slew (worst 5.01 ns), 52 capacitance,
+                             no fanout miss (151, 107, 5)
+clocks              fail     clock slew 290 ps on 53 pins at typical (317 ps
+                             on 165); shift port skew 1.32 ns, limit 1.2
+slack               fail     setup -3.58 ns slow, TNS -523.5, 1,015
+                             endpoints (-7.13, -1,082, 1,475); hold -0.16 ns
+                             fast on scan data paths, shift -0.31 ns;
+                             ``dec_data[1]`` output hold -0.026 ns fast
+drc, lvs            running  not finished when this was written
+=================== ======== =================================================
+
+The worst setup path runs from the SPI frame address register into the
+register file's read data, a path bounded to one core period; it and the
+others miss behind slews of up to 5 ns (a register file header clock gate
+enable), which the repairs at global routing did not reach, since those
+slews lie inside the limit on global-route parasitics. The decision registers'
+hold, -0.96 ns in route-6, now passes at every corner, and so does ``scan_in``.
+
+Own checks on the netlist and database: scan shift passes on all four
+chains, the four-state reset simulation passes (every chain now ends on a
+flop with a reset), current density passes (worst 45.0% of the bar, a VDD
+Metal1 rail), the floorplan check passes with 56.16% utilization of the
+finished layout, fillers left out, and the power map's centroid lies nearest
+the north side's middle third again (1,448 um; west 1,523). The gate-level
+BIST simulation fails: the decision port's bits 7:4 turn unknown at core cycle
+25,626, after the first decision, where sign-off's gatesim, which starts from
+known random states, passes the same bench run on the same netlist. Its cause
+has not been found.
+
+The clean-up stage
+------------------
+
+On the extracted wires the stage read setup -2.517 ns (TNS -97.5) at the slow
+corner. ``repair_design`` with its margins found 768 slew, 48 capacitance and
+17 fanout misses and inserted 456 buffers in 582 nets (268 resized); the
+setup repair then reached +0.014 ns with no failing endpoint (40 resized, 25
+pin swaps), and hold repair 218 buffers (+0.030 ns). 674 cells were added and
+2,199 nets are routed again. Its detailed route and sign-off had not finished
+when this was written.

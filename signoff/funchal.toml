@@ -93,5 +93,6 @@ reason = "read data hold still from the core's acknowledge toggle, and the SPI s
 [[crossing]]
 scheme = "other"
 from = ["u_reset_sync_core.stage2_reg"]
-to = ["u_core.u_spi_slave.edge_count[*]_reg", "u_core.u_spi_slave.spi_miso_reg"]
+# synthesis leaves some of the counter's flops unnamed, so these go by their output nets as well
+to = ["u_core.u_spi_slave.edge_count*", "u_core.u_spi_slave.spi_miso_reg"]
 reason = "the core reset joins spi_cs_n in the SPI frame reset, so that a frame in flight at rst_n is lost; frames start at least 1 us after rst_n is released (interface, section SPI), so the release never meets a spi_sclk edge"

@@ -19,14 +19,13 @@ covered by its wiring, in the channels between them.
 
 The design is **not signed off**. The RTL is frozen at commit fc0b7e8 with a
 core of 2,419.20 um and a die of 3,130 um square (the specification's section
-"RTL freeze"). Run `route-6` is the last design with sign-off figures: it was
-routed to a GDS, and every check that failed on it stands in
-[signoff/pending](signoff/pending) with its figure. Run `route-7` builds the
-frozen RTL and outline with the new stages (hold of the `dec_clk` domain one
-corner at a time, a clean-up stage on the routed database); its detailed
-routing ended with no violation, and its clean-up stage and sign-off were
-running when this was written. The table gives each target against
-its measured result and the run that measured it.
+"RTL freeze"). Run `route-7` built the frozen RTL and outline through detailed
+routing to no violation and no open net. Sign-off ran on that routed
+database, before the clean-up stage, and every check that failed on it stands
+in [signoff/pending](signoff/pending) with its figure. The clean-up stage
+(repairs on the extracted wires, antenna diodes, an incremental route) was
+still running on it when this landed. The table gives each target against its
+measured result and the run that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,55 +36,56 @@ its measured result and the run that measured it.
 | RTL coverage | 90% lines and branches | 99.0% lines, 97.2% branches | sign-off `coverage` on the frozen RTL (commit fc0b7e8); in CI |
 | Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 70.0% | sign-off `mutants` on the frozen RTL (commit fc0b7e8); in CI |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
-| Core utilization, square core | 56% of the finished layout | frozen core 2,419.20 um; 51.18% placed (target 50.9 +/- 1 before the tree and repairs), finished layout not yet measured | run `route-7`; CI on commit f779631: 51.24% |
-| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-6` |
-| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-6` |
-| Final netlist matches the RTL | proved | **fails** on route-6 (4,309 registers differ); cause found: synthesis named array flops after merged memory words; with arrays mapped first, 7 of 7 items pass on the synthesized netlist | sign-off `rtl`, runs `route-6` and `rtl-1` |
-| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `route-6` |
-| Scan shift through every chain | all chains shift | 4 of 4 chains on the final netlist (801 bits compared) | `make scan-sim` with `SCAN_NETLIST`, run `route-6` |
-| No unknown control output after reset | none | **fails** on route-6's final netlist (chains ended on registers without a reset); passes on CI's placed netlist, whose chains end on flops with a reset | `scripts/reset_x_sim.sh`, run `route-6`, CI |
-| BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist | `make bist-sim`, run `route-6` |
+| Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (before the clean-up stage) |
+| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-7` (before the clean-up stage) |
+| Final netlist matches the RTL | proved | **fails** on route-7 (4,312 registers differ), which was synthesized before the fix; cause found: synthesis named array flops after merged memory words; with arrays mapped first, 7 of 7 items pass on the synthesized netlist | sign-off `rtl`, runs `route-7` and `rtl-1` |
+| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items, after the SPI counter's entry names its flops by output net too (8 of 10 before: one flop left unnamed by synthesis) | sign-off `crossings`, run `route-7` |
+| Scan shift through every chain | all chains shift | passes, 4 of 4 chains on the netlist of the routed database | `scripts/scan_shift_sim.sh`, run `route-7` |
+| No unknown control output after reset | none | passes on the netlist of the routed database (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
+| BIST on a gate-level netlist | bench's BIST run passes | **fails** in the four-state simulation: `dec_data[7:4]` unknown at core cycle 25,626, after the first decision (passed on route-6); sign-off's gatesim passes the bench's BIST run on the same netlist | `scripts/bist_gate_sim.sh`, run `route-7` (before the clean-up stage) |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
 | Setup after the clock tree, slow corner | 0 or better | +0.005 ns | run `route-7` |
 | Hold after the clock tree | 0 or better | +0.028 ns on `clk` (fast); `dec_clk` +0.107 ns slow, +0.138 ns fast after its own stage | run `route-7` |
 | Global routing overflow | 0 | 0, without extra iterations | run `route-7` |
 | Setup at global routing, slow corner | 0 or better | -1.114 ns (TNS -36.4) after repair (-2.02 before); route-6: -2.42 | run `route-7` |
 | Detailed routing | no violation | 0 violations, no open net, 38 antenna nets (route-6: 21 violations) | run `route-7` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-6: setup -7.13 ns func/bist slow, hold -1.09 slow (pixel inputs), -0.96 (decision registers); shift: setup -0.62 (spi_miso), hold -2.34 (scan_in) | sign-off `slack`, run `route-6` |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-6: 151 slew, 107 capacitance and 5 fanout misses at slow; clock slew 317 ps on 165 pins at typical (limit 150) | sign-off `electrical`, `clocks`, run `route-6` |
-| Routing and antennas (sign-off) | no violation | route-6: 9 Metal2 spacing, 2 Metal2 shorts to VSS; 43 antenna nets | sign-off `routing`, `antenna`, run `route-6` |
-| Power, dense-stream workload | reported | 101.5 mW (53.1 mW clock, 5.4 mW SRAMs, 4.5 mW pads) | sign-off `power`, run `route-6` |
-| Static IR drop at the workload's power | locked bar | 0.36% (4.3 mV) on VDD, 0.29% on VSS, fed at the pads | sign-off `ir`, run `route-6` |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 49.2% of that bar (VDD Metal1 rail) | `scripts/current_density.py`, run `route-6` |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained | sign-off | pass | sign-off, run `route-6` |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 on route-7's placed database with the constraints of commit f779631 | early sign-off, run `route-7`; CI |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | setup -3.58 ns func/bist slow (1,015 endpoints, TNS -523.5), +1.82 typ, +4.12 fast, shift +0.31; hold -0.12 slow, -0.16 fast (scan data paths), `dec_data` output hold -0.026 fast; shift hold -0.31 slow; the decision registers and `scan_in` now pass (route-6: setup -7.13, hold -1.09) | sign-off `slack`, run `route-7` (before the clean-up stage) |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | 153 slew and 52 capacitance misses at slow, no fanout miss (route-6: 151, 107 and 5); clock slew 290 ps on 53 pins at typical (limit 150); shift port skew 1.32 ns (limit 1.2) | sign-off `electrical`, `clocks`, run `route-7` (before the clean-up stage) |
+| Routing and antennas (sign-off) | no violation | routing passes; 38 antenna nets (worst ratio 240.7, limit 200) | sign-off `routing`, `antenna`, run `route-7` (before the clean-up stage) |
+| Power, dense-stream workload | reported | 101.2 mW (52.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-7` (before the clean-up stage) |
+| Static IR drop at the workload's power | locked bar | 0.39% (4.7 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-7` (before the clean-up stage) |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 45.0% of that bar (VDD Metal1 rail), none over | `scripts/current_density.py`, run `route-7` (before the clean-up stage) |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, size, structure | sign-off | pass | sign-off, run `route-7` (before the clean-up stage) |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-7` (before the clean-up stage); early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout | written from route-6's final database by the view scripts | run `route-6` |
-| DRC, LVS | sign-off | route-6: density deck fails (Metal2 to Metal5 coverage); other decks and LVS not finished | sign-off `drc`, `lvs`, run `route-6` |
+| DRC, LVS | sign-off | not finished on route-7's GDS when this landed; route-6: density deck failed (Metal2 to Metal5 coverage) | sign-off `drc`, `lvs`, runs `route-6`, `route-7` |
 
 What is open, in order of work:
 
-- Run `route-7`: the clean-up stage, the GDS and sign-off on the frozen
-  design. Its detailed routing ended with no violation and 38 antenna nets
-  (2 h 42 min on eight threads).
-- Setup: -1.11 ns at global routing on route-7, on a gate lane's multiplier
-  (`p_a`, `p_b`), where an `xnor2_1` drives 0.136 pF at a 1.75 ns slew,
-  inside the 2.5 ns limit; the clean-up stage now repairs slew with a 50%
-  margin. Then a record merge's write data (-0.84 ns) and the BIST data into
-  `delay2` (-0.61 ns).
+- The clean-up stage of run `route-7`, then its GDS and sign-off. On the
+  extracted wires the stage found setup at -2.52 ns and repaired it to
+  +0.014 ns with no failing endpoint (slew with a 50% margin, 456 buffers
+  in 582 nets; setup by resizing; 218 hold buffers), and reroutes 2,199 nets.
+- Setup at sign-off, -3.58 ns at the slow corner before the clean-up stage,
+  on paths behind slews of up to 5 ns (the SPI frame address into the
+  register file's read data, a register file header clock gate enable).
+- Hold on scan data paths: -0.16 ns (gate lane registers, 95 endpoints at the
+  fast corner) and -0.31 ns in shift mode (scan paths into synchronizer
+  stages), and the `dec_data[1]` output hold by 0.026 ns at the fast corner.
+- The four-state gate-level BIST simulation stops on unknown `dec_data` bits,
+  where sign-off's gatesim passes the same run; the cause is not found.
 - The rtl check's cause is fixed in synthesis (run `rtl-1`), but no layout
   has the fix yet: route-7 was synthesized before it.
-- Clock slew: gated clock branches of the record control's run queue and the
-  readout buffer span 0.7 to 1.4 mm (route-7 after the tree), since their
-  registers lie near all four record merges; route-6 missed the 150 ps clock
-  slew limit on 165 pins at the typical corner.
-- Utilization of the finished layout is to be measured on route-7 (56% +/- 1
-  wanted).
-- DRC and LVS: the fill now runs along each layer's routing direction at
-  0.6 um from the wires, with small squares after the bars; no GDS has it
-  yet. The decks take hours on this die and have not finished on any routed
-  GDS.
-- The four-state reset simulation and the scan chains ending on flops with a
-  reset: passes on CI's placed netlist, not yet on a routed one.
+- Clock slew: 290 ps on 53 clock pins at the typical corner (limit 150).
+  Gated clock branches of the record control's run queue and the readout
+  buffer span 0.7 to 1.4 mm, since their registers lie near all four record
+  merges. The shift mode's port skew is 1.32 ns at `spi_miso_reg` (limit 1.2).
+- Antennas: 38 nets over the ratio after detailed routing.
+- DRC and LVS: the decks take hours on this die and had not finished on
+  route-7's GDS. The fill now runs along each layer's routing direction at
+  0.6 um from the wires, with small squares after the bars (route-6's
+  density deck failed on Metal2 to Metal5 coverage).
 - CI takes 28 minutes beside other runs (1,655 s on a clean clone of commit
   f779631, with an empty HOME, while route-7's detailed routing ran), over
   the 20-minute aim.
@@ -97,11 +97,14 @@ What is open, in order of work:
   an output, in [doc/verification.rst](doc/verification.rst). The control
   bar is met with no margin.
 
-Closed in this pass: RTL freeze with the outline; the alias table's clock
+Closed in this pass: RTL freeze with the outline, which the finished layout
+fills to 56.16%; detailed routing to no violation; the reset simulation and
+scan shift on the routed netlist; the alias table's clock
 gates replaced by load enables and the record merges' keep decision moved
 after their adders (the two worst setup paths of route-6 are gone at global
-routing); the `dec_clk` hold repaired one corner at a time; the fanout of the
-tree's leaf nets; the cause of the rtl check's failure; scan_in hold and the
+routing); the `dec_clk` hold repaired one corner at a time (the decision registers
+pass at sign-off); the fanout of the tree's leaf nets (no fanout miss at
+sign-off); the cause of the rtl check's failure; scan_in hold and the
 shift and BIST output bounds in the constraints.
 
 

@@ -179,7 +179,9 @@ finished layout, fillers left out, and the power map's centroid lies nearest
 the north side's middle third again (1,448 um; west 1,523). The gate-level
 BIST simulation fails: the decision port's bits 7:4 turn unknown at core cycle
 25,626, after the first decision, where sign-off's gatesim, which starts from
-known random states, passes the same bench run on the same netlist. Its cause
+known random states, passes the same bench run on the same netlist. The same
+simulation of route-7's synthesized netlist fails the same way at the same
+cycle, so the layout is not the cause; route-6's netlist passed it. Its cause
 has not been found.
 
 The clean-up stage

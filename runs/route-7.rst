@@ -181,8 +181,16 @@ BIST simulation fails: the decision port's bits 7:4 turn unknown at core cycle
 25,626, after the first decision, where sign-off's gatesim, which starts from
 known random states, passes the same bench run on the same netlist. The same
 simulation of route-7's synthesized netlist fails the same way at the same
-cycle, so the layout is not the cause; route-6's netlist passed it. Its cause
-has not been found.
+cycle, so the layout is not the cause; route-6's netlist passed it. A netlist
+synthesized (commit d195fa1's synthesis) from the frozen RTL with the record
+merge of commit 7453cab, which masks the stored word ahead of its adders,
+passes the whole run (29 decisions, 9 registers checked, ``bist_done`` 5,386
+cycles after ``bist_en``). The unknowns therefore enter through the record
+merges' adders, which now take the stored word unmasked and select by the
+keep decision after them: in silicon the selected value is the same, and
+the rtl check of run ``rtl-1`` proves the synthesized logic equal to the RTL,
+but in four-state simulation an unknown stored word passes the select. Which
+word is unknown there, and why, is not yet found.
 
 The clean-up stage
 ------------------

@@ -75,10 +75,12 @@ What is open, in order of work:
   stages), and the `dec_data[1]` output hold by 0.026 ns at the fast corner.
 - The four-state gate-level BIST simulation stops on unknown `dec_data` bits,
   where sign-off's gatesim passes the same run. Route-7's synthesized
-  netlist fails the same way, so the layout is not the cause; route-6's
-  netlist passed. A suspect, not yet tested, is unknown SRAM words that the
-  record merges now add before the keep decision selects, where they used
-  to be masked first.
+  netlist fails the same way, and one synthesized with the record merge of
+  before the freeze passes the whole run, so the unknowns enter through the
+  record merge's adders, which now take the stored word unmasked and let the
+  keep decision select after them. Which unknown word reaches them is not
+  yet found; a failing test of this kind is a reason for an RTL change after
+  the freeze.
 - The rtl check's cause is fixed in synthesis (run `rtl-1`), but no layout
   has the fix yet: route-7 was synthesized before it.
 - Clock slew: 290 ps on 53 clock pins at the typical corner (limit 150).

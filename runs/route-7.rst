@@ -189,7 +189,7 @@ cycles after ``bist_en``). The unknowns therefore enter through the record
 merges' adders, which now take the stored word unmasked and select by the
 keep decision after them: in silicon the selected value is the same, and
 the rtl check of run ``rtl-1`` proves the synthesized logic equal to the RTL,
-but in four-state simulation an unknown stored word passes the select. Which
+but in four-state simulation an unknown stored word gets past the synthesized select. Which
 word is unknown there, and why, is not yet found.
 
 The clean-up stage

@@ -32,7 +32,7 @@ measured result and the run that measured it.
 | Latency, last pixel of the closing line to decision | at most 256 cycles | 235 cycles | bench `test=latency`, on the frozen RTL (sign-off `bench`, 17 of 17 items) |
 | Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, frozen RTL |
 | Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, frozen RTL |
-| Bench on the RTL | 12 runs pass | 17 of 17 items | sign-off `bench` on the frozen RTL; CI on commit f779631 |
+| Bench on the RTL | 12 runs pass | 17 of 17 items | sign-off `bench` on the frozen RTL; CI on commit c9464ea |
 | RTL coverage | 90% lines and branches | 99.0% lines, 97.2% branches | sign-off `coverage` on the frozen RTL (commit fc0b7e8); in CI |
 | Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 70.0% | sign-off `mutants` on the frozen RTL (commit fc0b7e8); in CI |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
@@ -92,9 +92,9 @@ What is open, in order of work:
   route-7's GDS. The fill now runs along each layer's routing direction at
   0.6 um from the wires, with small squares after the bars (route-6's
   density deck failed on Metal2 to Metal5 coverage).
-- CI takes 28 minutes beside other runs (1,655 s on a clean clone of commit
-  f779631, with an empty HOME, while route-7's detailed routing ran), over
-  the 20-minute aim.
+- CI takes 22 minutes beside other runs (1,328 s on a clean clone of commit
+  c9464ea, with an empty HOME, 9 of 9 checks passed, while route-7's
+  clean-up stage and sign-off ran), over the 20-minute aim.
 - Two overload cases found by the slot ownership model (a dropped object merge
   and a run dropped for want of a slot) are listed as open in the
   specification.
@@ -124,7 +124,7 @@ models need Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off, the last three side by side (28 minutes on a clean clone of commit f779631, beside other runs) |
+| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off, the last three side by side (22 minutes on a clean clone of commit c9464ea, beside other runs) |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make resize` | the timing repair after placement |

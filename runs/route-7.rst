@@ -192,13 +192,56 @@ the rtl check of run ``rtl-1`` proves the synthesized logic equal to the RTL,
 but in four-state simulation an unknown stored word gets past the synthesized select. Which
 word is unknown there, and why, is not yet found.
 
-The clean-up stage
-------------------
+The clean-up stage (4,038 s)
+----------------------------
 
 On the extracted wires the stage read setup -2.517 ns (TNS -97.5) at the slow
 corner. ``repair_design`` with its margins found 768 slew, 48 capacitance and
 17 fanout misses and inserted 456 buffers in 582 nets (268 resized); the
 setup repair then reached +0.014 ns with no failing endpoint (40 resized, 25
-pin swaps), and hold repair 218 buffers (+0.030 ns). 674 cells were added and
-2,199 nets are routed again. Its detailed route and sign-off had not finished
-when this was written.
+pin swaps), and hold repair added 218 buffers (+0.030 ns). 674 cells were
+added and 2,199 nets routed again (1,525 had wires). The first detailed route
+went from 12,395 violations to none in about 25 minutes; the antenna check
+then found 83 nets, 165 diodes went in, and the second detailed route went
+from 3,999 to none in 18 minutes.
+
+=============================== ============== ==============
+figure                          before         after
+=============================== ============== ==============
+setup WNS / TNS, slow (ns)      -2.517 / -97.5 +0.014 / 0.0
+router violations               0              0
+antenna nets                    38             12
+open nets                       0              0
+=============================== ============== ==============
+
+The stage's own hold and electrical lines read the design after rerouting
+without parasitics on the rerouted nets, and its hold line includes the
+``dec_clk`` domain of a two-corner session, so they say little; sign-off
+extracts the whole design again. ``make gds`` then wrote the final database
+and GDS (133 s for the GDS).
+
+Density deck on the GDS before the clean-up stage
+-------------------------------------------------
+
+The kit's density deck finished in 32 minutes on that GDS, with the new fill
+(bars along each layer's routing direction, 0.6 um from the wires, squares
+after the bars):
+
+========== ========= ================= ==============================
+layer      density   global bar        800 um windows under 25%
+========== ========= ================= ==============================
+Activ      40.75%    35 to 55%
+GatPoly    19.05%    at least 15%
+Metal1     38.23%    35 to 60%
+Metal2     33.12%    35 to 60% (M2.j)  10 (route-6: 19)
+Metal3     44.75%    35 to 60%         7 (route-6: 10)
+Metal4     47.95%    35 to 60%         0 (route-6: 8)
+Metal5     50.46%    35 to 60%         0 (route-6: 3)
+TopMetal1  43.00%    25 to 70%
+TopMetal2  38.64%    25 to 70%
+========== ========= ================= ==============================
+
+Metal2 is still under its global bar and, with Metal3, under the window bar
+in 17 windows; the fill's spacing to other fill (1.2 um, the platform's) is
+the next lever, since the deck asks 0.42 um. The other decks and LVS were
+stopped unfinished after 70 minutes, to give the final GDS's decks the cores.

@@ -49,7 +49,7 @@ measured result and the run that measured it.
 | Hold after the clock tree | 0 or better | +0.028 ns on `clk` (fast); `dec_clk` +0.107 ns slow, +0.138 ns fast after its own stage | run `route-7` |
 | Global routing overflow | 0 | 0, without extra iterations | run `route-7` |
 | Setup at global routing, slow corner | 0 or better | -1.114 ns (TNS -36.4) after repair (-2.02 before); route-6: -2.42 | run `route-7` |
-| Detailed routing | no violation | 0 violations, no open net, 38 antenna nets (route-6: 21 violations) | run `route-7` |
+| Detailed routing | no violation | 0 violations, no open net; 38 antenna nets, 12 after the clean-up stage (route-6: 21 violations) | run `route-7` |
 | Clock tree and timing, every mode and corner (sign-off) | no negative slack | setup -3.58 ns func/bist slow (1,015 endpoints, TNS -523.5), +1.82 typ, +4.12 fast, shift +0.31; hold -0.12 slow, -0.16 fast (scan data paths), `dec_data` output hold -0.026 fast; shift hold -0.31 slow; the decision registers and `scan_in` now pass (route-6: setup -7.13, hold -1.09) | sign-off `slack`, run `route-7` (before the clean-up stage) |
 | Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | 153 slew and 52 capacitance misses at slow, no fanout miss (route-6: 151, 107 and 5); clock slew 290 ps on 53 pins at typical (limit 150); shift port skew 1.32 ns (limit 1.2) | sign-off `electrical`, `clocks`, run `route-7` (before the clean-up stage) |
 | Routing and antennas (sign-off) | no violation | routing passes; 38 antenna nets (worst ratio 240.7, limit 200) | sign-off `routing`, `antenna`, run `route-7` (before the clean-up stage) |
@@ -59,14 +59,15 @@ measured result and the run that measured it.
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, size, structure | sign-off | pass | sign-off, run `route-7` (before the clean-up stage) |
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-7` (before the clean-up stage); early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout | written from route-6's final database by the view scripts | run `route-6` |
-| DRC, LVS | sign-off | not finished on route-7's GDS when this landed; route-6: density deck failed (Metal2 to Metal5 coverage) | sign-off `drc`, `lvs`, runs `route-6`, `route-7` |
+| DRC, LVS | sign-off | density deck: Metal2 global density 33.12% (at least 35%) and 17 windows under 25% on Metal2 and Metal3 (route-6: 40 windows on Metal2 to Metal5); the other decks and LVS not finished | sign-off `drc`, `lvs`, run `route-7` (GDS before the clean-up stage) |
 
 What is open, in order of work:
 
-- The clean-up stage of run `route-7`, then its GDS and sign-off. On the
-  extracted wires the stage found setup at -2.52 ns and repaired it to
-  +0.014 ns with no failing endpoint (slew with a 50% margin, 456 buffers
-  in 582 nets; setup by resizing; 218 hold buffers), and reroutes 2,199 nets.
+- Sign-off of route-7 after its clean-up stage. The stage repaired setup on
+  the extracted wires from -2.52 ns to +0.014 ns with no failing endpoint
+  (456 buffers for slew and capacitance with margins, 218 hold buffers),
+  rerouted 2,199 nets to no violation and took the antenna nets from 38 to
+  12; its GDS is written and sign-off on it was running when this landed.
 - Setup at sign-off, -3.58 ns at the slow corner before the clean-up stage,
   on paths behind slews of up to 5 ns (the SPI frame address into the
   register file's read data, a register file header clock gate enable).
@@ -87,11 +88,12 @@ What is open, in order of work:
   Gated clock branches of the record control's run queue and the readout
   buffer span 0.7 to 1.4 mm, since their registers lie near all four record
   merges. The shift mode's port skew is 1.32 ns at `spi_miso_reg` (limit 1.2).
-- Antennas: 38 nets over the ratio after detailed routing.
+- Antennas: 38 nets over the ratio after detailed routing, 12 after the
+  clean-up stage.
 - DRC and LVS: the decks take hours on this die and had not finished on
-  route-7's GDS. The fill now runs along each layer's routing direction at
-  0.6 um from the wires, with small squares after the bars (route-6's
-  density deck failed on Metal2 to Metal5 coverage).
+  route-7's GDS, except the density deck: Metal2 is at 33.12% against 35%,
+  and 17 windows on Metal2 and Metal3 are under 25% (40 on Metal2 to Metal5
+  in route-6, before the fill ran along the routing direction).
 - CI takes 22 minutes beside other runs (1,328 s on a clean clone of commit
   c9464ea, with an empty HOME, 9 of 9 checks passed, while route-7's
   clean-up stage and sign-off ran), over the 20-minute aim.

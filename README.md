@@ -9,11 +9,10 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run `route-7` on the frozen outline
-([runs/](runs/README.md)), drawn from the DEF of its routed database before the
-clean-up stage by `scripts/layout_picture.py` (`make picture` draws the final
-DEF): pads on all four sides, the twelve SRAMs in facing pairs, and the logic,
-covered by its wiring, in the channels between them.
+The picture is the final layout of run `route-7` on the frozen outline
+([runs/](runs/README.md)), after its clean-up stage, drawn from its final DEF
+by `make picture`: pads on all four sides, the twelve SRAMs in facing pairs,
+and the logic, covered by its wiring, in the channels between them.
 
 ## Status
 

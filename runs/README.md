@@ -24,4 +24,4 @@ runs follow the table.
 | route-5 | 2026-12-20 | global routing without repairs; detailed routing stopped in its second iteration | -3.687 on global-route parasitics | -558.1 | -4.49 at fast, dec_clk domain included | 0 | 79,767 after the router's first iteration (68,531 at 30% of the second) | 5.28 | [route-5](route-5.rst) |
 | route-6 | 2026-12-20 | placement at density 0.60, clock tree with the diodes, global and detailed routing, GDS, sign-off in parts | -0.268 after the tree; -2.42 at global routing after repair (-5.70 before); -7.127 at sign-off, slow | -97.7 at global routing; -1,082 at sign-off | -0.956 slow, -0.407 fast at sign-off (decision registers) | 0 | 21 after detailed routing; sign-off: 11 router violations, 43 antenna nets | 5.28 (utilization 62.3% finished) | [route-6](route-6.rst) |
 | rtl-1 | 2026-12-21 | sign-off `rtl` on the synthesized netlist (unplaced), with and without arrays mapped to flops first | | | | | | | fails without (4,314 registers differ), passes 7 of 7 with; [rtl-1](rtl-1.rst) |
-| route-7 | 2026-12-21 | frozen RTL and outline: placement, clock tree, `dec_clk` hold stage, global and detailed routing | -1.871 before repair at placement, 0.000 after; +0.005 after the tree; -2.020 at global routing before repair, -1.114 after | -36.4 at global routing | `dec_clk` +0.107 slow, +0.138 fast after its stage; +0.028 on clk fast after the tree | 0 without extra iterations | 0 after the tenth iteration (51,962 after the first), 38 antenna nets | 5.85 (51.18% placed) | [route-7](route-7.rst) |
+| route-7 | 2026-12-21 | frozen RTL and outline: placement, clock tree, `dec_clk` hold stage, global and detailed routing, clean-up stage, GDS; sign-off on the routed database before the clean-up stage | -1.871 before repair at placement, 0.000 after; +0.005 after the tree; -1.114 at global routing after repair; -2.517 on extracted wires before the clean-up stage, +0.014 after; -3.580 at sign-off before the clean-up stage | -36.4 at global routing; -523.5 at sign-off before the clean-up stage | `dec_clk` +0.107 slow, +0.138 fast after its stage; -0.161 fast at sign-off (scan data paths) | 0 without extra iterations | 0 router violations, 38 antenna nets (12 after the clean-up stage); density deck: Metal2 33.12%, 17 windows | 5.85 (56.16% finished, 51.18% placed) | [route-7](route-7.rst) |

@@ -274,3 +274,11 @@ from -5.90 to -3.10 ns (TNS -439 to -218, 571 to 35 failing endpoints), with
 route reached zero violations in 41 minutes on six threads, and a round of
 143 diodes took the antenna nets from 86 to 3.
 
+On run ``route-7`` the stage took the antenna nets from 38 to 12 and sign-off's
+worst setup slack from -3.58 to -2.14 ns, and hold passed in func and bist,
+but the total negative slack went from -523.5 to -2,068 ns. The resizer had
+parasitics only for the nets that were extracted, so it sized the buffers it
+added, and the nets it split, as if they had no wire (``buf_1`` cells on the
+reset net then drove 100 to 220 fF). The stage is to estimate those nets
+from their global routes before it is trusted again.
+

@@ -245,3 +245,48 @@ Metal2 is still under its global bar and, with Metal3, under the window bar
 in 17 windows; the fill's spacing to other fill (1.2 um, the platform's) is
 the next lever, since the deck asks 0.42 um. The other decks and LVS were
 stopped unfinished after 70 minutes, to give the final GDS's decks the cores.
+
+Sign-off after the clean-up stage
+---------------------------------
+
+Sign-off on the final database and GDS of ``make gds`` (layout, power and
+timing on eight cores, the logic checks on four, the decks on three):
+
+=================== ======== =================================================
+check               verdict  figure (before the clean-up stage in brackets)
+=================== ======== =================================================
+size, structure,    pass     gatesim 24 of 24, equiv 6 of 6, crossings 10 of
+equiv, gatesim,              10
+crossings
+placement, grid,    pass
+macros, parasitics,
+corners, power,
+sdc, constrained,
+exceptions
+antenna             fail     12 nets, worst ratio 467.25 on ``px_data[17]``
+                             (38, 240.65)
+electrical          fail     slow: 98 slew (worst 3.21 ns at the gate table
+                             SRAMs' ``A_DIN[22]``, limit 0.595), 21
+                             capacitance (153, 52)
+clocks              fail     clock slew 298 ps on 55 pins at typical (290 ps,
+                             53); shift port skew 1.33 ns (1.32)
+slack               fail     setup -2.14 ns slow, TNS -2,068, 2,128 endpoints
+                             (-3.58, -523.5, 1,015), worst from the labeller's
+                             ``token3`` into an alias table entry; hold passes
+                             in func and bist but for ``dec_data[1]`` output
+                             hold -0.026 ns fast; shift hold -0.31 ns (26
+                             endpoints); new: shift recovery -0.69 ns from
+                             ``rst_n`` (106 endpoints)
+=================== ======== =================================================
+
+The stage improved the worst setup slack, hold, the electrical misses and the
+antenna nets, and made the total negative slack four times worse. The reason
+shows on the new reset recovery path: ``repair_design`` split the reset net's
+fanout with ``buf_1`` cells (``fanout52995``) that drive 100 to 220 fF at
+slews up to 1.39 ns. In the clean-up session the resizer had extracted
+parasitics only for the nets that existed (``EST-0027``, no estimate for new
+nets), so it sized every buffer it added, and every net it split, as if their
+wires had no capacitance. The stage needs an estimate for new nets (global-
+route parasitics for the nets it touches) before its figures can be trusted;
+until then the database before the clean-up stage has the better setup
+total, and the one after it the better worst slack, hold and antennas.

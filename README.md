@@ -19,12 +19,14 @@ and the logic, covered by its wiring, in the channels between them.
 The design is **not signed off**. The RTL is frozen at commit fc0b7e8 with a
 core of 2,419.20 um and a die of 3,130 um square (the specification's section
 "RTL freeze"). Run `route-7` built the frozen RTL and outline through detailed
-routing to no violation and no open net. Sign-off ran on that routed
-database, before the clean-up stage, and every check that failed on it stands
-in [signoff/pending](signoff/pending) with its figure. The clean-up stage
-(repairs on the extracted wires, antenna diodes, an incremental route) was
-still running on it when this landed. The table gives each target against its
-measured result and the run that measured it.
+routing to no violation and no open net, then through the new clean-up stage
+to its final database and GDS. Sign-off ran on the routed database before the
+clean-up stage and on the final one; every check that failed on the final
+database stands in [signoff/pending](signoff/pending) with its figure. The
+clean-up stage improved the worst setup slack, hold, slews and antennas but
+made the total negative slack worse, since it sized its new buffers without
+wire parasitics ([runs/route-7.rst](runs/route-7.rst)). The table gives each
+target against its measured result and the run that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,10 +38,10 @@ measured result and the run that measured it.
 | Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 70.0% | sign-off `mutants` on the frozen RTL (commit fc0b7e8); in CI |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
-| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (before the clean-up stage) |
-| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-7` (before the clean-up stage) |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (final database, and before the clean-up stage) |
+| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-7` (final database) |
 | Final netlist matches the RTL | proved | **fails** on route-7 (4,312 registers differ), which was synthesized before the fix; cause found: synthesis named array flops after merged memory words; with arrays mapped first, 7 of 7 items pass on the synthesized netlist | sign-off `rtl`, runs `route-7` and `rtl-1` |
-| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items, after the SPI counter's entry names its flops by output net too (8 of 10 before: one flop left unnamed by synthesis) | sign-off `crossings`, run `route-7` |
+| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items on the final database, after the SPI counter's entry names its flops by output net too (8 of 10 before: one flop left unnamed by synthesis) | sign-off `crossings`, run `route-7` |
 | Scan shift through every chain | all chains shift | passes, 4 of 4 chains on the netlist of the routed database | `scripts/scan_shift_sim.sh`, run `route-7` |
 | No unknown control output after reset | none | passes on the netlist of the routed database (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
 | BIST on a gate-level netlist | bench's BIST run passes | **fails** in the four-state simulation: `dec_data[7:4]` unknown at core cycle 25,626, after the first decision (passed on route-6); sign-off's gatesim passes the bench's BIST run on the same netlist | `scripts/bist_gate_sim.sh`, run `route-7` (before the clean-up stage) |
@@ -49,9 +51,9 @@ measured result and the run that measured it.
 | Global routing overflow | 0 | 0, without extra iterations | run `route-7` |
 | Setup at global routing, slow corner | 0 or better | -1.114 ns (TNS -36.4) after repair (-2.02 before); route-6: -2.42 | run `route-7` |
 | Detailed routing | no violation | 0 violations, no open net; 38 antenna nets, 12 after the clean-up stage (route-6: 21 violations) | run `route-7` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | setup -3.58 ns func/bist slow (1,015 endpoints, TNS -523.5), +1.82 typ, +4.12 fast, shift +0.31; hold -0.12 slow, -0.16 fast (scan data paths), `dec_data` output hold -0.026 fast; shift hold -0.31 slow; the decision registers and `scan_in` now pass (route-6: setup -7.13, hold -1.09) | sign-off `slack`, run `route-7` (before the clean-up stage) |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | 153 slew and 52 capacitance misses at slow, no fanout miss (route-6: 151, 107 and 5); clock slew 290 ps on 53 pins at typical (limit 150); shift port skew 1.32 ns (limit 1.2) | sign-off `electrical`, `clocks`, run `route-7` (before the clean-up stage) |
-| Routing and antennas (sign-off) | no violation | routing passes; 38 antenna nets (worst ratio 240.7, limit 200) | sign-off `routing`, `antenna`, run `route-7` (before the clean-up stage) |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | final: setup -2.14 ns func/bist slow (2,128 endpoints, TNS -2,068); hold passes in func and bist but for `dec_data[1]` output hold -0.026 ns fast; shift hold -0.31 ns, shift recovery -0.69 ns from `rst_n`. Before the clean-up stage: setup -3.58 ns (1,015 endpoints, TNS -523.5), hold -0.16 ns fast. Route-6: setup -7.13, hold -1.09 | sign-off `slack`, run `route-7` |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | final: 98 slew and 21 capacitance misses at slow, no fanout miss (153 and 52 before the clean-up stage; route-6: 151, 107 and 5); clock slew 298 ps on 55 pins at typical (limit 150); shift port skew 1.33 ns (limit 1.2) | sign-off `electrical`, `clocks`, run `route-7` |
+| Routing and antennas (sign-off) | no violation | routing passes (before the clean-up stage; the final database's routing check was running when this landed); antenna nets 12 on the final database (worst ratio 467.3, limit 200), 38 before the clean-up stage | sign-off `routing`, `antenna`, run `route-7` |
 | Power, dense-stream workload | reported | 101.2 mW (52.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-7` (before the clean-up stage) |
 | Static IR drop at the workload's power | locked bar | 0.39% (4.7 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-7` (before the clean-up stage) |
 | Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 45.0% of that bar (VDD Metal1 rail), none over | `scripts/current_density.py`, run `route-7` (before the clean-up stage) |
@@ -62,17 +64,15 @@ measured result and the run that measured it.
 
 What is open, in order of work:
 
-- Sign-off of route-7 after its clean-up stage. The stage repaired setup on
-  the extracted wires from -2.52 ns to +0.014 ns with no failing endpoint
-  (456 buffers for slew and capacitance with margins, 218 hold buffers),
-  rerouted 2,199 nets to no violation and took the antenna nets from 38 to
-  12; its GDS is written and sign-off on it was running when this landed.
-- Setup at sign-off, -3.58 ns at the slow corner before the clean-up stage,
-  on paths behind slews of up to 5 ns (the SPI frame address into the
-  register file's read data, a register file header clock gate enable).
-- Hold on scan data paths: -0.16 ns (gate lane registers, 95 endpoints at the
-  fast corner) and -0.31 ns in shift mode (scan paths into synchronizer
-  stages), and the `dec_data[1]` output hold by 0.026 ns at the fast corner.
+- The clean-up stage must estimate the wires of the nets that it adds or
+  splits: on route-7 it sized its buffers without wire parasitics, so setup
+  TNS went from -523.5 to -2,068 ns at sign-off (WNS -3.58 to -2.14 ns) and
+  the reset net's new `buf_1` buffers broke shift-mode recovery by 0.69 ns.
+- Setup at sign-off, -2.14 ns at the slow corner on the final database, from
+  the labeller's `token3` into an alias table entry, and before the clean-up
+  stage -3.58 ns behind slews of up to 5 ns.
+- Hold: the `dec_data[1]` output hold by 0.026 ns at the fast corner, and in
+  shift mode scan paths into synchronizer stages (-0.31 ns, 26 endpoints).
 - The four-state gate-level BIST simulation stops on unknown `dec_data` bits,
   where sign-off's gatesim passes the same run. Route-7's synthesized
   netlist fails the same way, and one synthesized with the record merge of
@@ -83,10 +83,10 @@ What is open, in order of work:
   the freeze.
 - The rtl check's cause is fixed in synthesis (run `rtl-1`), but no layout
   has the fix yet: route-7 was synthesized before it.
-- Clock slew: 290 ps on 53 clock pins at the typical corner (limit 150).
+- Clock slew: 298 ps on 55 clock pins at the typical corner (limit 150).
   Gated clock branches of the record control's run queue and the readout
   buffer span 0.7 to 1.4 mm, since their registers lie near all four record
-  merges. The shift mode's port skew is 1.32 ns at `spi_miso_reg` (limit 1.2).
+  merges. The shift mode's port skew is 1.33 ns at `spi_miso_reg` (limit 1.2).
 - Antennas: 38 nets over the ratio after detailed routing, 12 after the
   clean-up stage.
 - DRC and LVS: the decks take hours on this die and had not finished on

@@ -260,8 +260,9 @@ equiv, gatesim,              10
 crossings
 placement, grid,    pass
 macros, parasitics,
-corners, power,
-sdc, constrained,
+corners, power, ir,
+routing, sdc,
+constrained,
 exceptions
 antenna             fail     12 nets, worst ratio 467.25 on ``px_data[17]``
                              (38, 240.65)

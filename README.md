@@ -53,7 +53,7 @@ target against its measured result and the run that measured it.
 | Detailed routing | no violation | 0 violations, no open net; 38 antenna nets, 12 after the clean-up stage (route-6: 21 violations) | run `route-7` |
 | Clock tree and timing, every mode and corner (sign-off) | no negative slack | final: setup -2.14 ns func/bist slow (2,128 endpoints, TNS -2,068); hold passes in func and bist but for `dec_data[1]` output hold -0.026 ns fast; shift hold -0.31 ns, shift recovery -0.69 ns from `rst_n`. Before the clean-up stage: setup -3.58 ns (1,015 endpoints, TNS -523.5), hold -0.16 ns fast. Route-6: setup -7.13, hold -1.09 | sign-off `slack`, run `route-7` |
 | Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | final: 98 slew and 21 capacitance misses at slow, no fanout miss (153 and 52 before the clean-up stage; route-6: 151, 107 and 5); clock slew 298 ps on 55 pins at typical (limit 150); shift port skew 1.33 ns (limit 1.2) | sign-off `electrical`, `clocks`, run `route-7` |
-| Routing and antennas (sign-off) | no violation | routing passes (before the clean-up stage; the final database's routing check was running when this landed); antenna nets 12 on the final database (worst ratio 467.3, limit 200), 38 before the clean-up stage | sign-off `routing`, `antenna`, run `route-7` |
+| Routing and antennas (sign-off) | no violation | routing passes; 12 antenna nets (worst ratio 467.3, limit 200), 38 before the clean-up stage | sign-off `routing`, `antenna`, run `route-7` (final database) |
 | Power, dense-stream workload | reported | 101.2 mW (52.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-7` (before the clean-up stage) |
 | Static IR drop at the workload's power | locked bar | 0.39% (4.7 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-7` (before the clean-up stage) |
 | Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 45.0% of that bar (VDD Metal1 rail), none over | `scripts/current_density.py`, run `route-7` (before the clean-up stage) |

@@ -42,9 +42,9 @@ target against its measured result and the run that measured it.
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-7` (final database) |
 | Final netlist matches the RTL | proved | **fails** on route-7 (4,312 registers differ), which was synthesized before the fix; cause found: synthesis named array flops after merged memory words; with arrays mapped first, 7 of 7 items pass on the synthesized netlist | sign-off `rtl`, runs `route-7` and `rtl-1` |
 | Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items on the final database, after the SPI counter's entry names its flops by output net too (8 of 10 before: one flop left unnamed by synthesis) | sign-off `crossings`, run `route-7` |
-| Scan shift through every chain | all chains shift | passes, 4 of 4 chains on the netlist of the routed database | `scripts/scan_shift_sim.sh`, run `route-7` |
-| No unknown control output after reset | none | passes on the netlist of the routed database (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
-| BIST on a gate-level netlist | bench's BIST run passes | **fails** in the four-state simulation: `dec_data[7:4]` unknown at core cycle 25,626, after the first decision (passed on route-6); sign-off's gatesim passes the bench's BIST run on the same netlist | `scripts/bist_gate_sim.sh`, run `route-7` (before the clean-up stage) |
+| Scan shift through every chain | all chains shift | passes, 4 of 4 chains, on the final netlist and on the one before the clean-up stage | `scripts/scan_shift_sim.sh`, run `route-7` |
+| No unknown control output after reset | none | passes on the final netlist and on the one before the clean-up stage (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
+| BIST on a gate-level netlist | bench's BIST run passes | **fails** in the four-state simulation: `dec_data[7:4]` unknown at core cycle 25,626, after the first decision (passed on route-6); sign-off's gatesim passes the bench's BIST run on the same netlist | `scripts/bist_gate_sim.sh`, run `route-7` (final netlist, the one before the clean-up stage, and the synthesized one, all at the same cycle) |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
 | Setup after the clock tree, slow corner | 0 or better | +0.005 ns | run `route-7` |
 | Hold after the clock tree | 0 or better | +0.028 ns on `clk` (fast); `dec_clk` +0.107 ns slow, +0.138 ns fast after its own stage | run `route-7` |

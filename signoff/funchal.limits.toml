@@ -1,7 +1,8 @@
 # Funchal-SDE sort decision ASIC: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-# planned size is about 32,000 cells; this is a ceiling at twice that
+# planned at about 32,000 cells; the first synthesis at two lanes counted
+# 74,600, which the 1.5 times bound on this setting (96,000) still holds
 cells = 64000
 
 [limits]
@@ -112,3 +113,9 @@ max = 160
 [[goal]]
 figure = "bench_lost_objects"
 max = 0
+
+# frozen outline: a 2,419.20 um square core at 56% utilization, in a die of
+# 3,130 um square with its ring, pads, bond pads and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 9797000

@@ -132,43 +132,96 @@ POWER_DEF ?= build/flow/final.def
 power-map:
 	python3 scripts/power_map.py $(POWER_TSV) $(POWER_DEF) --out build/power_map
 
-# Hand-off views of the final database, in $(FLOW_DIR)/views
+# Hand-off views of the final database, in $(FLOW_DIR)/views. The views read the final database, its
+# netlist and GDS as they stand and never rebuild them, because a database taken from another run's
+# folder has no flow stages behind it here; make gds writes them. Each view follows the content of
+# its inputs through the stamps. VIEW_RUN names the run in the pinout's header, and is not an input.
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift bist
-VIEWS = $(VIEW_DIR)/funchal.gds $(VIEW_DIR)/funchal.lef $(VIEW_DIR)/funchal.v $(VIEW_DIR)/funchal.spef \
+VIEW_RUN ?= unnamed
+VIEW_DATABASE = $(FLOW_DIR)/stamps/view_database.sum
+VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEW_DIR)/funchal_%.spef)
+VIEWS = $(VIEW_DIR)/funchal.gds $(VIEW_DIR)/funchal.lef $(VIEW_DIR)/funchal.v $(VIEW_SPEFS) \
 	$(VIEW_CORNERS:%=$(VIEW_DIR)/funchal_%.lib) $(VIEW_MODES:%=$(VIEW_DIR)/funchal_%.sdc) $(VIEW_DIR)/pinout.csv
 
-.PHONY: views
+.PHONY: views views-bad gds-view-bad pinout-table pinout-bad
 views: $(VIEWS)
+	python3 scripts/check_views.py $(VIEW_DIR)
 	@echo "views: written to $(VIEW_DIR)"
 
+$(eval $(call flow_inputs,view_database,$(FLOW_DIR)/final.odb))
+$(eval $(call flow_inputs,view_gds,$(FLOW_DIR)/final.gds scripts/check_gds.py flow/settings.tcl))
+$(eval $(call flow_inputs,view_netlist,$(FLOW_DIR)/final.v))
 $(eval $(call flow_inputs,view_lef,flow/abstract.tcl flow/settings.tcl))
 $(eval $(call flow_inputs,view_spef,flow/extract.tcl flow/settings.tcl))
 $(eval $(call flow_inputs,view_lib,flow/timing_model.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call flow_inputs,view_sdc,flow/mode_sdc.tcl $(FLOW_COMMON) $(FLOW_SDC)))
-$(eval $(call flow_inputs,view_pinout,flow/pinout.tcl flow/settings.tcl))
+$(eval $(call flow_inputs,view_pinout,flow/pinout.tcl flow/settings.tcl scripts/check_pinout.py))
 
-$(VIEW_DIR)/funchal.gds: $(FLOW_DIR)/final.gds
+# Check the seal ring and the fill before the GDS is handed off
+$(VIEW_DIR)/funchal.gds: $(FLOW_DIR)/stamps/view_gds.sum
+	$(call flow_stage,view_gds,$(PYTHON_EXE) scripts/check_gds.py $(FLOW_DIR)/final.gds)
 	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+	cp $(FLOW_DIR)/final.gds $@
 
-$(VIEW_DIR)/funchal.v: $(FLOW_DIR)/final.odb
+$(VIEW_DIR)/funchal.v: $(FLOW_DIR)/stamps/view_netlist.sum
 	@mkdir -p $(VIEW_DIR)
 	cp $(FLOW_DIR)/final.v $@
 
-$(VIEW_DIR)/funchal.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/view_lef.sum
+$(VIEW_DIR)/funchal.lef: $(VIEW_DATABASE) $(FLOW_DIR)/stamps/view_lef.sum
 	$(call flow_stage,view_lef,$(FLOW_OPENROAD) flow/abstract.tcl)
 
-$(VIEW_DIR)/funchal.spef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/view_spef.sum
+# One extraction, written at each corner with sign-off's capacitance scale
+$(VIEW_SPEFS) &: $(VIEW_DATABASE) $(FLOW_DIR)/stamps/view_spef.sum
 	$(call flow_stage,view_spef,$(FLOW_OPENROAD) flow/extract.tcl)
 
 # One session for each corner: with several corners loaded, every view gets the slow clock-to-output
-$(VIEW_DIR)/funchal_%.lib: $(VIEW_DIR)/funchal.spef $(FLOW_DIR)/stamps/view_lib.sum
+$(VIEW_DIR)/funchal_%.lib: $(VIEW_DIR)/funchal_%.spef $(VIEW_DATABASE) $(FLOW_DIR)/stamps/view_lib.sum
 	$(call flow_stage,view_lib_$*,env CORNER=$* $(FLOW_OPENROAD) flow/timing_model.tcl)
 
-$(VIEW_DIR)/funchal_%.sdc: $(VIEW_DIR)/funchal.spef $(FLOW_DIR)/stamps/view_sdc.sum
+$(VIEW_DIR)/funchal_%.sdc: $(VIEW_DIR)/funchal_slow.spef $(VIEW_DIR)/funchal_fast.spef $(VIEW_DATABASE) \
+		$(FLOW_DIR)/stamps/view_sdc.sum
 	$(call flow_stage,view_sdc_$*,env MODE=$* $(FLOW_OPENROAD) flow/mode_sdc.tcl)
 
-$(VIEW_DIR)/pinout.csv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/view_pinout.sum
-	$(call flow_stage,view_pinout,$(FLOW_OPENROAD) flow/pinout.tcl)
+$(VIEW_DIR)/pinout.csv: $(VIEW_DATABASE) $(FLOW_DIR)/stamps/view_pinout.sum
+	$(call flow_stage,view_pinout,env VIEW_RUN=$(VIEW_RUN) $(FLOW_OPENROAD) flow/pinout.tcl)
+	python3 scripts/check_pinout.py $@
+
+# The view check must fail on a set whose fast Liberty and SPEF are the slow and typical ones
+VIEW_BAD_DIR = $(FLOW_DIR)/views_bad
+
+views-bad: $(VIEWS)
+	@rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
+	@for view in $(notdir $(VIEWS)); do ln -s $(abspath $(VIEW_DIR))/$$view $(VIEW_BAD_DIR)/$$view; done
+	@ln -sf $(abspath $(VIEW_DIR))/funchal_slow.lib $(VIEW_BAD_DIR)/funchal_fast.lib
+	@ln -sf $(abspath $(VIEW_DIR))/funchal_typ.spef $(VIEW_BAD_DIR)/funchal_fast.spef
+	@if python3 scripts/check_views.py $(VIEW_BAD_DIR) > $(FLOW_DIR)/views_bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/views_bad.log; echo "views-bad: the check passed the slow Liberty as the fast one"; exit 1; \
+	elif ! grep -q "funchal_fast.lib: " $(FLOW_DIR)/views_bad.log || ! grep -q "funchal_fast.spef: " $(FLOW_DIR)/views_bad.log; then \
+	    cat $(FLOW_DIR)/views_bad.log; echo "views-bad: failed, but not on both swapped views"; exit 1; \
+	else tail -1 $(FLOW_DIR)/views_bad.log; echo "views-bad: failed as it must"; fi
+
+# The GDS check must fail on a small layout with a die and a seal ring but no fill
+gds-view-bad:
+	@mkdir -p build
+	$(PYTHON_EXE) tests/cases/gds_bad/write_gds.py build/gds_bad.gds
+	@if $(PYTHON_EXE) scripts/check_gds.py build/gds_bad.gds > build/gds_bad.log 2>&1; then \
+	    cat build/gds_bad.log; echo "gds-view-bad: the check passed a GDS without fill"; exit 1; \
+	elif ! grep -q "no fill" build/gds_bad.log; then \
+	    cat build/gds_bad.log; echo "gds-view-bad: failed, but not on the fill"; exit 1; \
+	else tail -1 build/gds_bad.log; echo "gds-view-bad: failed as it must"; fi
+
+# The committed pinout table and ring picture, from the pinout view of a named run
+pinout-table: $(VIEW_DIR)/pinout.csv
+	cp $< doc/pinout.csv
+	$(PYTHON_EXE) scripts/pinout_picture.py doc/pinout.csv doc/pinout.png
+
+# The pinout check must fail on a table with the fifth pair moved and one port missing
+pinout-bad:
+	@mkdir -p build
+	@if python3 scripts/check_pinout.py tests/cases/pinout_bad/pinout.csv > build/pinout_bad.log 2>&1; then \
+	    cat build/pinout_bad.log; echo "pinout-bad: the check passed a wrong pinout"; exit 1; \
+	elif ! grep -q "VDD5" build/pinout_bad.log || ! grep -q "dec_valid" build/pinout_bad.log; then \
+	    cat build/pinout_bad.log; echo "pinout-bad: failed, but not on the moved pair and the missing port"; exit 1; \
+	else tail -1 build/pinout_bad.log; echo "pinout-bad: failed as it must"; fi

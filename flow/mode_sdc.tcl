@@ -6,7 +6,7 @@ if {$mode ni $mode_names} {
 }
 read_db $flow_dir/final.odb
 foreach corner $corner_names {
-    read_spef -corner $corner $view_dir/funchal.spef
+    read_spef -corner $corner $view_dir/funchal_$corner.spef
 }
 
 # Read the mode with the built tree, so that port budgets count from the real clock arrival

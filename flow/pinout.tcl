@@ -4,6 +4,7 @@ read_db $flow_dir/final.odb
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set run [expr {[info exists ::env(VIEW_RUN)] ? $::env(VIEW_RUN) : "unnamed"}]
 
 proc centre {box microns} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
@@ -26,17 +27,23 @@ foreach inst [$block getInsts] {
             error "$name has no net on its $pin pin"
         }
         set signal [$net getName]
+        set direction [string map {POWER power GROUND ground} [$net getSigType]]
+        if {$direction ni {power ground}} {
+            error "$name carries $signal, which is neither a power nor a ground net"
+        }
     } else {
         set net [[$inst findITerm pad] getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
             error "$name reaches no single port"
         }
-        set signal [[lindex [$net getBTerms] 0] getName]
+        set port [lindex [$net getBTerms] 0]
+        set signal [$port getName]
+        set direction [string tolower [$port getIoType]]
         incr signal_pads
     }
-    lassign [centre [$inst getBBox] $microns] x y
 
     # Take the side from the nearest die edge
+    lassign [centre [$inst getBBox] $microns] x y
     set distances [list \
         west [expr {$x - [$die xMin] / double($microns)}] \
         east [expr {[$die xMax] / double($microns) - $x}] \
@@ -54,9 +61,12 @@ foreach inst [$block getInsts] {
         error "$name has no bond pad"
     }
     lassign [centre [$bond getBBox] $microns] bond_x bond_y
-    set along [expr {$side in {west east} ? $y : $x}]
+    set offset [expr {$side in {west east} ? $bond_y : $bond_x}]
+
+    # Order the ring clockwise from the south end of the west side
+    set along [expr {$side in {west north} ? $offset : -$offset}]
     set key [expr {[lsearch {west north east south} $side] * 10000.0 + $along}]
-    lappend rows [list $key $name $signal $master $side $x $y $bond_x $bond_y]
+    lappend rows [list $key $side $offset $bond_x $bond_y $signal $direction $master $name]
 }
 
 # Check that every signal port has its pad
@@ -70,13 +80,18 @@ if {!$signal_pads || $signal_pads != $signal_ports} {
     error "$signal_pads signal pads for $signal_ports signal ports"
 }
 
-# Write the table side by side, each side in order along its edge
+# Write the table in ring order
 file mkdir $view_dir
 set output [open $view_dir/pinout.csv w]
-puts $output "pad,name,cell,side,x_um,y_um,bond_x_um,bond_y_um"
+puts $output "# Funchal-SDE pinout of run $run, written by flow/pinout.tcl from its final database"
+puts $output "# ring: clockwise from the south end of the west side; x_um, y_um: bond pad centre from the die's south-west corner"
+puts $output "# offset_um: bond pad centre from the west edge on the north and south sides, from the south edge on the west and east sides"
+puts $output "ring,side,offset_um,x_um,y_um,net,direction,cell,instance"
+set ring 0
 foreach row [lsort -real -index 0 $rows] {
-    lassign $row key name signal master side x y bond_x bond_y
-    puts $output [format "%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f" $name $signal $master $side $x $y $bond_x $bond_y]
+    lassign $row key side offset bond_x bond_y signal direction master name
+    incr ring
+    puts $output [format "%d,%s,%.3f,%.3f,%.3f,%s,%s,%s,%s" $ring $side $offset $bond_x $bond_y $signal $direction $master $name]
 }
 close $output
-puts "pinout: [llength $rows] pads in $view_dir/pinout.csv"
+puts "pinout: $ring pads in $view_dir/pinout.csv"

@@ -10,7 +10,7 @@ read_db $flow_dir/final.odb
 foreach lib [concat $cell_libs($corner) $pad_libs($corner) $sram_libs($corner)] {
     read_liberty $lib
 }
-read_spef $view_dir/funchal.spef
+read_spef $view_dir/funchal_$corner.spef
 
 # Read the functional constraints without the board's driving cell, whose delay
 # write_timing_model would otherwise add to every arc of the model

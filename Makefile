@@ -113,7 +113,7 @@ bist-sim-bad:
 IR_DIR ?= build/signoff/funchal/ir
 
 current-density:
-	python3 scripts/current_density.py $(IR_DIR) $(if $(ODB),--odb $(ODB))
+	python3 scripts/current_density.py $(IR_DIR) --pinout doc/pinout.csv $(if $(ODB),--odb $(ODB)) $(if $(SHAPES),--shapes $(SHAPES))
 
 # the check must fail on the hand-made grid with one Metal1 segment over its bar, and on nothing else
 current-density-bad:
@@ -145,7 +145,7 @@ VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEW_DIR)/funchal_%.spef)
 VIEWS = $(VIEW_DIR)/funchal.gds $(VIEW_DIR)/funchal.lef $(VIEW_DIR)/funchal.v $(VIEW_SPEFS) \
 	$(VIEW_CORNERS:%=$(VIEW_DIR)/funchal_%.lib) $(VIEW_MODES:%=$(VIEW_DIR)/funchal_%.sdc) $(VIEW_DIR)/pinout.csv
 
-.PHONY: views views-bad gds-view-bad pinout-table pinout-bad
+.PHONY: views views-bad gds-view-bad pinout-table pinout-bad ir-drop ir-drop-bad pad-current-bad
 views: $(VIEWS)
 	python3 scripts/check_views.py $(VIEW_DIR)
 	@echo "views: written to $(VIEW_DIR)"
@@ -212,10 +212,12 @@ gds-view-bad:
 	    cat build/gds_bad.log; echo "gds-view-bad: failed, but not on the fill"; exit 1; \
 	else tail -1 build/gds_bad.log; echo "gds-view-bad: failed as it must"; fi
 
-# The committed pinout table and ring picture, from the pinout view of a named run
+# The integration notes' pinout table and ring picture, from the pinout view of a named run. The
+# table loses its comment lines, which the notes' table directive would read as rows.
 pinout-table: $(VIEW_DIR)/pinout.csv
-	cp $< doc/pinout.csv
-	$(PYTHON_EXE) scripts/pinout_picture.py doc/pinout.csv doc/pinout.png
+	grep -v '^#' $< > doc/pinout.csv
+	python3 scripts/check_pinout.py doc/pinout.csv
+	$(PYTHON_EXE) scripts/pinout_picture.py $< doc/pinout.png
 
 # The pinout check must fail on a table with the fifth pair moved and one port missing
 pinout-bad:
@@ -225,3 +227,29 @@ pinout-bad:
 	elif ! grep -q "VDD5" build/pinout_bad.log || ! grep -q "dec_valid" build/pinout_bad.log; then \
 	    cat build/pinout_bad.log; echo "pinout-bad: failed, but not on the moved pair and the missing port"; exit 1; \
 	else tail -1 build/pinout_bad.log; echo "pinout-bad: failed as it must"; fi
+
+# Static drop of each rail at 1.25 times the workload's power, from a sign-off run's ir folder, with its map
+IR_MAP ?= build/ir_drop_map.png
+
+ir-drop:
+	$(PYTHON_EXE) scripts/ir_drop.py $(IR_DIR) --map $(IR_MAP) $(if $(IR_RUN),--run $(IR_RUN))
+
+# The drop check must fail on the hand-made rails with VSS over the bar, and on nothing else
+ir-drop-bad:
+	@mkdir -p build
+	@if $(PYTHON_EXE) scripts/ir_drop.py tests/cases/ir_drop_bad > build/ir_drop_bad.log 2>&1; then \
+	    cat build/ir_drop_bad.log; echo "ir-drop-bad: the check passed a rail over the bar"; exit 1; \
+	elif ! grep -qx "ir drop: FAIL (VSS over the bar)" build/ir_drop_bad.log; then \
+	    cat build/ir_drop_bad.log; echo "ir-drop-bad: failed, but not on VSS alone"; exit 1; \
+	else tail -1 build/ir_drop_bad.log; echo "ir-drop-bad: failed as it must"; fi
+
+# The current density check must fail on a supply pad that carries no current, and on nothing else
+pad-current-bad:
+	@mkdir -p build
+	@if python3 scripts/current_density.py tests/cases/pad_current_bad \
+	    --shapes tests/cases/pad_current_bad/shapes.tsv > build/pad_current_bad.log 2>&1; then \
+	    cat build/pad_current_bad.log; echo "pad-current-bad: the check passed a pad without current"; exit 1; \
+	elif ! grep -qx "current density: FAIL (1 error)" build/pad_current_bad.log || \
+	    ! grep -q "carries no current" build/pad_current_bad.log; then \
+	    cat build/pad_current_bad.log; echo "pad-current-bad: failed, but not on that pad alone"; exit 1; \
+	else grep "carries no current" build/pad_current_bad.log; echo "pad-current-bad: failed as it must"; fi

@@ -5,6 +5,7 @@ import argparse
 import csv
 import math
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -22,6 +23,13 @@ FIRST_REACH_UM = 1.0
 LAST_REACH_UM = 160.0
 # Merged solver nodes lie within 10 um of their via, the solver's node pitch on the top layers
 VIA_REACH_UM = 10.0
+# A supply pad's connection runs from its bond pad through the pad cell, 180 um deep, and the strap
+# fingers across the 35 um space to the core ring. It is taken as the bond pad's box drawn inward by
+# this reach, and widened on each side to the pad cell's 80 um.
+PAD_REACH_UM = 215.0
+PAD_SIDE_UM = 5.0
+# The grid solver's scripts give the source boxes in database units, 1000 to the micron on this design
+DBU_PER_UM = 1000
 
 # Dump every supply shape that the grid solver sees: special wires, via enclosures and cuts,
 # instance pins and port pins. This runs inside OpenROAD's Python, because the current files give
@@ -157,6 +165,43 @@ def read_currents(path, problems):
     if not rows:
         problems.add(f"{path} has no segment")
     return rows
+
+
+def read_sources(path, problems):
+    """The boxes that sign-off fed the net at: the bond pads of its supply pads."""
+    if not path.is_file():
+        problems.add(f"{path} is missing, so the supply pads are not known")
+        return []
+    line = re.search(r"^set ::so::sources (.*)$", path.read_text(), re.M)
+    boxes = re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line[1]) if line else []
+    if not boxes:
+        problems.add(f"{path} gives no source box")
+    return [(layer, *(int(value) / DBU_PER_UM for value in box)) for layer, *box in boxes]
+
+
+def pad_regions(sources, metal):
+    """Each source box with its connection: drawn inward, away from the nearest edge of the net's metal."""
+    rects = [rect for layer_rects in metal.values() for rect in layer_rects]
+    if not rects:
+        return []
+    left, bottom = min(r[0] for r in rects), min(r[1] for r in rects)
+    right, top = max(r[2] for r in rects), max(r[3] for r in rects)
+    regions = []
+    for layer, x0, y0, x1, y1 in sources:
+        edges = {"west": x0 - left, "east": right - x1, "south": y0 - bottom, "north": top - y1}
+        side = min(edges, key=edges.get)
+        reach, width = PAD_REACH_UM, PAD_SIDE_UM
+        area = {"west": (x0, y0 - width, x1 + reach, y1 + width),
+                "east": (x0 - reach, y0 - width, x1, y1 + width),
+                "south": (x0 - width, y0, x1 + width, y1 + reach),
+                "north": (x0 - width, y0 - reach, x1 + width, y1)}[side]
+        regions.append({"layer": layer, "box": (x0, y0, x1, y1), "area": area, "side": side,
+                        "name": f"{side} pad at ({(x0 + x1) / 2:.1f}, {(y0 + y1) / 2:.1f})"})
+    return regions
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
 def read_shapes(path, nets, problems):
@@ -331,6 +376,7 @@ def main():
     parser.add_argument("--keep-shapes", type=Path, help="write the shapes taken from the database here")
     parser.add_argument("--nets", nargs="+", default=NETS)
     parser.add_argument("--worst", type=int, default=5, help="items over the bar to list")
+    parser.add_argument("--pinout", type=Path, help="pinout table, to name each supply pad by its instance")
     args = parser.parse_args()
     problems = Problems()
 
@@ -347,6 +393,14 @@ def main():
 
     # read the solver's currents
     currents = {net: read_currents(args.ir_dir / f"{net}.current.csv", problems) for net in args.nets}
+
+    # read the supply pads that sign-off fed each net at, and their names
+    sources = {net: read_sources(args.ir_dir / f"{net}.tcl", problems) for net in args.nets}
+    pad_names = {}
+    if args.pinout:
+        with open(args.pinout, newline="") as stream:
+            for row in csv.DictReader(line for line in stream if not line.startswith("#")):
+                pad_names[float(row["x_um"]), float(row["y_um"])] = row["instance"]
 
     # read the supply shapes
     shapes = {}
@@ -371,6 +425,7 @@ def main():
 
     table = []
     offenders = []
+    pads = []
     for net in args.nets:
         rows = currents[net]
         if net not in shapes:
@@ -379,11 +434,24 @@ def main():
         metal_index = {layer: Index(rects) for layer, rects in shapes[net]["metal"].items()}
         via_index = {layer: Index(arrays) for layer, arrays in shapes[net]["via"].items()}
 
+        regions = pad_regions(sources[net], shapes[net]["metal"])
+        for region in regions:
+            centre = ((region["box"][0] + region["box"][2]) / 2, (region["box"][1] + region["box"][3]) / 2)
+            if centre in pad_names:
+                region["name"] = f"{pad_names[centre]} ({region['side']})"
+
         # give each row its layer, and sum the via rows of each via array
         per_layer = defaultdict(list)
         via_current = defaultdict(float)
         for layer0, x0, y0, layer1, x1, y1, amperes, line in rows:
             where = f"{net}.current.csv:{line}"
+
+            # A row with one node over a bond pad and one off it carries that pad's current, on any
+            # layer: the solver joins the pad cell's pin shapes without a resistor, so current that
+            # goes down under the bond pad leaves it on Metal2 to TopMetal1 as well as on TopMetal2.
+            for region in regions:
+                if inside(region["box"], x0, y0) != inside(region["box"], x1, y1):
+                    region["amperes"] = region.get("amperes", 0.0) + amperes
             if layer0 not in layer_by_name or layer1 not in layer_by_name:
                 problems.add(f"{where}: unknown layer {layer0 if layer0 not in layer_by_name else layer1}")
                 continue
@@ -398,7 +466,8 @@ def main():
                     problems.add(f"{where}: the segment ({x0}, {y0}) to ({x1}, {y1}) on {layer0} leaves the {net} metal")
                     continue
                 kind, width = ("wire", widths[1]) if widths[1] is not None else ("cell", widths[0])
-                per_layer[layer0, kind].append((amperes, width, f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})"))
+                per_layer[layer0, kind].append((amperes, width, f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})",
+                                                ((x0, y0), (x1, y1))))
                 continue
 
             # a via row joins two routing layers with one cut layer between them
@@ -423,8 +492,8 @@ def main():
                 continue
             via_current[cut, best[1]] += amperes
         for (cut, array), amperes in via_current.items():
-            centre = f"({(array[0] + array[2]) / 2:.2f}, {(array[1] + array[3]) / 2:.2f})"
-            per_layer[cut, "via"].append((amperes, array[4], centre))
+            x, y = (array[0] + array[2]) / 2, (array[1] + array[3]) / 2
+            per_layer[cut, "via"].append((amperes, array[4], f"({x:.2f}, {y:.2f})", ((x, y),)))
 
         # judge each layer against its bar
         for layer in stack:
@@ -437,10 +506,17 @@ def main():
                     continue
                 worst = None
                 over = 0
-                for amperes, size, where in per_layer[layer, kind]:
+                for amperes, size, where, points in per_layer[layer, kind]:
                     load_ma = amperes * 1000.0 * args.scale
                     bar_ma = SHARE_OF_LIMIT * limit * size
                     use = load_ma / bar_ma
+
+                    # an item wholly in a pad's connection counts for that pad too
+                    for region in regions if kind != "cell" else ():
+                        if all(inside(region["area"], x, y) for x, y in points):
+                            region["items"] = region.get("items", 0) + 1
+                            if use > region.get("worst", (0.0,))[0]:
+                                region["worst"] = (use, layer, kind, load_ma, where)
                     if use > 1.0:
                         over += 1
                         if kind != "cell":
@@ -448,6 +524,12 @@ def main():
                     if worst is None or use > worst[0]:
                         worst = (use, load_ma, size, load_ma / size, where)
                 table.append((net, layer, kind, len(per_layer[layer, kind]), limit, worst, over))
+
+        # every pad must carry current
+        for region in regions:
+            if not region.get("amperes"):
+                problems.add(f"{net} {region['name']} carries no current: no solver row leaves its bond pad")
+            pads.append((net, region))
 
     # print the worst of each layer
     print()
@@ -464,6 +546,26 @@ def main():
     if any(row[2] == "cell" for row in table):
         print("Rows of kind cell lie only in the pins of standard cells. They are the library's metal, so they are"
               " shown and not judged.")
+    if pads:
+        print(f"\nsupply pads at {args.scale} times the workload's power, each with its worst item from the bond pad to "
+              f"the core ring:")
+        print(f"{'net':4} {'pad':32} {'current mA':>10} {'items':>6} {'of bar':>7}  worst item")
+        for net, region in pads:
+            current = region.get("amperes", 0.0) * 1000.0 * args.scale
+            worst = region.get("worst")
+            worst_text = f"{worst[0]:7.1%}  {worst[1]} {worst[2]} {worst[4]}, {worst[3]:.4f} mA" if worst else f"{'':7}  none"
+            print(f"{net:4} {region['name']:32} {current:10.3f} {region.get('items', 0):6d} {worst_text}")
+        for net in args.nets:
+            total = sum(region.get("amperes", 0.0) for pad_net, region in pads if pad_net == net) * 1000.0 * args.scale
+            text = f"{net}: {total:.3f} mA through {sum(1 for pad_net, region in pads if pad_net == net)} pads"
+            log = args.ir_dir / f"{net}.log"
+            watts = re.search(r"Total power\s*:\s*(\S+) W", log.read_text()) if log.is_file() else None
+            script = args.ir_dir / f"{net}.tcl"
+            volts = re.search(r'^set ::so::volts "([^"]+)"', script.read_text(), re.M) if script.is_file() else None
+            if watts and volts:
+                text += (f"; the solver's {float(watts[1]) * 1000:.1f} mW over {float(volts[1])} V is "
+                         f"{float(watts[1]) / float(volts[1]) * 1000 * args.scale:.3f} mA at that load")
+            print(text)
     if offenders:
         print(f"\nworst items over {SHARE_OF_LIMIT:.0%} of the DC limit:")
         for use, net, layer, load_ma, size, kind, where in sorted(offenders, reverse=True)[:args.worst]:

@@ -51,6 +51,16 @@ reset-sim-bad: build/flow/synth.v
 	    echo "reset-sim-bad: the check passed without a reset"; exit 1; \
 	else echo "reset-sim-bad: failed as it must"; fi
 
+# the clean-up guard must fail on a clean-up that made setup TNS and shift recovery worse
+.PHONY: eco-guard-bad
+eco-guard-bad:
+	@mkdir -p build
+	@if python3 flow/eco_guard.py tests/cases/eco_guard_bad before after > build/eco_guard_bad.log 2>&1; then \
+	    cat build/eco_guard_bad.log; echo "eco-guard-bad: the guard passed a worse clean-up"; exit 1; \
+	elif [ "$$(grep -c '^eco guard: worse' build/eco_guard_bad.log)" -ne 2 ]; then \
+	    cat build/eco_guard_bad.log; echo "eco-guard-bad: failed, but not on those two figures alone"; exit 1; \
+	else tail -1 build/eco_guard_bad.log; echo "eco-guard-bad: failed as it must"; fi
+
 # the README's layout picture, drawn from the final database's DEF (make gds writes it)
 picture:
 	@test -s $(FLOW_DIR)/final.def || { echo "picture: no $(FLOW_DIR)/final.def; run make gds first"; exit 1; }

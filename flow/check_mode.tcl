@@ -10,7 +10,7 @@ set sdc_log [utl::teeStringEnd]
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*} $sdc_log]
 
 # List the unconstrained endpoints, leaving out the ports that carry a clock
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 set sources {}
 foreach clock [all_clocks] {

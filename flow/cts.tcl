@@ -4,7 +4,7 @@ read_db $flow_dir/5_resize.odb
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 read_sdc constraints/flow.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use
 
 # Put an antenna diode beside each SRAM input and beside each gate that an SRAM output drives. The

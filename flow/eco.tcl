@@ -4,13 +4,21 @@ read_db $flow_dir/8_droute.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source constraints/flow.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use
 
-# Time on the extracted wires, which the extraction stage wrote from this same database
-foreach corner $corner_names {
-    read_spef -corner $corner $flow_dir/8_droute.spef
+# Time on the extracted wires of each corner, which the extraction stage wrote from this database.
+# Estimate every net first and read the extraction over it, so that each net that a repair adds or
+# changes is estimated from its placement: with the extraction alone, such nets had no wires and
+# the repairs sized their drivers as if unloaded (run route-7).
+proc read_extraction {} {
+    foreach corner $::corner_names {
+        read_spef -corner $corner $::flow_dir/8_droute.$corner.spef
+    }
 }
+read_extraction
+estimate_parasitics -placement
+read_extraction
 
 # Worst setup and hold slack in ns, and the count of electrical misses
 proc timing_summary {} {
@@ -64,8 +72,15 @@ set decision_port [get_ports {dec_data[*] dec_valid}]
 set_false_path -hold -to $decision_port
 set_false_path -hold -to [get_clocks dec_clk]
 repair_timing -hold -hold_margin $hold_margin -verbose
-unset_path_exceptions -hold -to $decision_port
-unset_path_exceptions -hold -to [get_clocks dec_clk]
+
+# Repair shift-mode hold on the shift constraints laid over the flow's. The test clock muxes put
+# every register on clk in shift, so scan paths between the functional domains, and the
+# synchronizers' own inputs, get a hold check there that the flow's constraints don't give.
+read_sdc constraints/shift.sdc
+set_false_path -hold -to $decision_port
+set_false_path -hold -to [get_clocks dec_clk]
+puts [format "shift hold wns fast %.3f slow %.3f" [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]]
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize only new and resized cells: lock the others in place while the placer runs
 set locked {}
@@ -161,13 +176,10 @@ set routed [design_is_routed -verbose]
 set route_log [utl::teeStringEnd]
 set open_nets [regexp -all -line {^\s*\S.*is not routed} $route_log]
 
-# Report; the rerouted nets are timed without parasitics here, sign-off extracts them all
-set after [timing_summary]
+# Report the flow's figures before the repairs; the check stage that follows extracts the result
 set report [open $flow_dir/reports/8_eco.rpt w]
-foreach {label values} [list before $before after $after] {
-    lassign $values wns tns hold_fast hold_slow electrical
-    puts $report "$label wns slow $wns tns slow $tns hold wns fast $hold_fast hold wns slow $hold_slow electrical $electrical"
-}
+lassign $before wns tns hold_fast hold_slow electrical
+puts $report "before wns slow $wns tns slow $tns hold wns fast $hold_fast hold wns slow $hold_slow electrical $electrical"
 puts $report "cells added $added"
 puts $report "nets rerouted [dict size $dirty]"
 puts $report "antenna rounds $antenna_rounds"
@@ -177,4 +189,4 @@ puts $report "open nets [expr {$routed ? 0 : max($open_nets, 1)}]"
 close $report
 puts [exec cat $flow_dir/reports/8_eco.rpt]
 
-write_db $flow_dir/8_eco.odb
+write_db $flow_dir/8_eco_candidate.odb

@@ -11,7 +11,7 @@ FLOW_PLACE_QUICK ?= 0
 export FLOW_PLACE_QUICK
 FLOW_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))" 2>/dev/null)
 FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
-FLOW_COMMON := flow/settings.tcl flow/open.tcl
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/layer_rc.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
 # Run one stage, keep its log, and note its run time
@@ -113,10 +113,10 @@ droute: $(FLOW_DIR)/8_droute.odb
 eco: $(FLOW_DIR)/8_eco.odb
 
 $(eval $(call flow_inputs,6_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)))
-$(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/settings.tcl $(FLOW_SDC)))
+$(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
 $(eval $(call flow_inputs,7_groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,8_droute,flow/droute.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $(FLOW_COMMON) $(FLOW_SDC)))
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_resize.odb $(FLOW_DIR)/stamps/6_cts.sum
 	$(call flow_stage,6_cts,$(FLOW_ROUTE_OPENROAD) flow/cts.tcl)
@@ -132,11 +132,19 @@ $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_hold.odb $(FLOW_DIR)/stamps/7_groute.sum
 $(FLOW_DIR)/8_droute.odb: $(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/stamps/8_droute.sum
 	$(call flow_stage,8_droute,$(FLOW_ROUTE_OPENROAD) flow/droute.tcl)
 
-# Clean-up on the routed database: extraction in a session of its own, then the repairs on the
-# extracted wires, antenna diodes and an incremental route
+# Clean-up on the routed database: extraction and timing of every mode and corner, the repairs on
+# the extracted wires, antenna diodes and an incremental route, then extraction and timing again.
+# The result is kept only if no mode's setup TNS or recovery got worse.
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/8_eco.sum
-	$(call flow_stage,8_eco_extract,$(FLOW_OPENROAD) flow/eco_extract.tcl)
+	@rm -f $@
+	$(call flow_stage,8_eco_extract,env EXTRACT_STAGE=8_droute $(FLOW_OPENROAD) flow/eco_extract.tcl)
+	$(call flow_stage,8_eco_check_before,flow/eco_checks.sh 8_droute)
 	$(call flow_stage,8_eco,$(FLOW_ROUTE_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,8_eco_extract_after,env EXTRACT_STAGE=8_eco_candidate $(FLOW_OPENROAD) flow/eco_extract.tcl)
+	$(call flow_stage,8_eco_check_after,flow/eco_checks.sh 8_eco_candidate)
+	$(call flow_stage,8_eco_guard,python3 flow/eco_guard.py $(FLOW_DIR)/reports 8_droute 8_eco_candidate)
+	@cat $(FLOW_DIR)/logs/8_eco_guard.log
+	cp $(FLOW_DIR)/8_eco_candidate.odb $@
 
 # Final database and GDS
 PYTHON_EXE ?= python3

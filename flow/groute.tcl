@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source constraints/flow.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use
 
 # Check that the floorplan's tracks are on the cells' grid

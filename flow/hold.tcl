@@ -14,7 +14,8 @@ foreach lib [concat $cell_libs($corner) $pad_libs($corner) $sram_libs($corner)] 
 set_thread_count $threads
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-source $platform/setRC.tcl
+set rc_corner $corner
+source flow/layer_rc.tcl
 set_dont_use $dont_use
 estimate_parasitics -placement
 

@@ -14,7 +14,7 @@ if {$unmatched} {
     lappend failures "$unmatched warnings while reading the SDC"
 }
 
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 

@@ -3,7 +3,7 @@ source flow/open.tcl
 read_db $flow_dir/5_place.odb
 set block [ord::get_db_block]
 read_sdc constraints/flow.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 

@@ -19,6 +19,18 @@ foreach master $sram_masters {
 }
 
 set corner_names {slow fast}
+# Sign-off extracts once with the kit's rules and scales wire capacitance to 1.12 at the slow corner
+# and 0.88 at the fast one, resistance unscaled. Every estimate and extraction here does the same,
+# so that the flow's slack is sign-off's.
+set wire_cap_scale(slow) 1.12
+set wire_cap_scale(fast) 0.88
+# Extracted over estimated wire values on route-7's routed nets of more than 20 fF (7,236 nets):
+# capacitance 1.18 and resistance 0.89 against the placement estimate, 1.06 and 0.86 against the
+# global-routing one
+set estimate_cap_fit(wire) 1.18
+set estimate_res_fit(wire) 0.89
+set estimate_cap_fit(layer) 1.06
+set estimate_res_fit(layer) 0.86
 set cell_libs(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_libs(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set pad_libs(slow) $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -199,8 +211,8 @@ set eco_slew_margin 50
 set eco_cap_margin 20
 set eco_droute_end_iter 10
 # A round of diodes costs another detailed route of 30 to 40 minutes on this die (a trial of the
-# stage on run route-6's database)
-set eco_antenna_rounds 1
+# stage on run route-6's database). One round left 12 nets over the ratio on run route-7.
+set eco_antenna_rounds 2
 
 # final database, GDS and hand-off views
 set physical_only_types {COVER COVER_BUMP RING PAD_SPACER CORE_SPACER CORE_FEEDTHROUGH CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}

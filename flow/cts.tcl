@@ -111,6 +111,67 @@ foreach inst [$block getInsts] {
     }
 }
 puts "split leaf nets with $split buffers"
+
+# Split the leaf nets whose registers lie far apart. The registers behind one clock gate are placed
+# by their data, so the tree builder hung up to 7 registers 1.35 mm apart on one buffer, and their
+# clock pins saw 298 ps of slew at the typical corner against 150 (run route-7). Each net is halved
+# across its longer side until every part spans at most the set distance, and each part gets a
+# buffer like the leaf's own at its centre.
+proc span_groups {sinks limit depth} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || $width + $height <= $limit || $depth == 0} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $limit [expr {$depth - 1}]] \
+        [span_groups [lrange $sorted $half end] $limit [expr {$depth - 1}]]]
+}
+set span_limit [expr {round($clock_leaf_span * $microns)}]
+set spread 0
+set spread_nets 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match clock_split_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+        }
+    }
+    set groups [span_groups $sinks $span_limit 3]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    incr spread_nets
+    foreach part $groups {
+        set buffer [odb::dbInst_create $block [$inst getMaster] "clock_spread_$spread"]
+        set leaf [odb::dbNet_create $block "clock_spread_net_$spread"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        set x 0
+        set y 0
+        foreach sink $part {
+            [lindex $sink 2] disconnect
+            [lindex $sink 2] connect $leaf
+            incr x [lindex $sink 0]
+            incr y [lindex $sink 1]
+        }
+        $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+        $buffer setPlacementStatus PLACED
+        incr spread
+    }
+}
+puts "split $spread_nets wide leaf nets with $spread buffers"
 global_connect
 
 # Legalize the tree's buffers at once, so that the SRAM leads and every repair below are measured on
@@ -212,7 +273,7 @@ proc net_driver {net} {
 
 # Move an SRAM's clock pins up the tree, from a buffer's output to the nearest net above it that
 # has room for them under the fanout limit. The old buffer goes if nothing else hangs on it.
-proc raise_sram_clock {clock_pins} {
+proc raise_clock_pins {clock_pins} {
     set moved 0
     set by_net {}
     foreach pin $clock_pins {
@@ -259,7 +320,7 @@ for {set round 0} {$round < 4} {incr round} {
         lassign $entry role clock_pins neighbours
         set lead [sram_lead $clock_pins $neighbours]
         if {$lead < $lead_min} {
-            incr changed [raise_sram_clock $clock_pins]
+            incr changed [raise_clock_pins $clock_pins]
         } elseif {$lead > $lead_max} {
             insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pins -load_pins_on_diff_nets \
                 -buffer_name "sram_clock_delay_${role}_$round"
@@ -272,6 +333,17 @@ for {set round 0} {$round < 4} {incr round} {
     }
     estimate_parasitics -placement
 }
+
+# Take the SPI clock mux's test input two levels up the clk tree. In shift the SPI registers are
+# clocked through it, and with the input on a leaf, spi_miso_reg was clocked 1.32 ns after the mean
+# of the port registers at the slow corner, against 1.2 ns allowed (run route-7).
+set spi_test_clock [get_pins u_clock_mux_spi.u_cell/A1]
+for {set level 0} {$level < 2} {incr level} {
+    if {![raise_clock_pins $spi_test_clock]} {
+        error "the SPI clock mux's test input can't be raised in the clk tree"
+    }
+}
+estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
 repair_design

@@ -58,9 +58,8 @@ foreach net [$block getNets] {
     }
 }
 
-# Free the filler space, and keep the global routes for the incremental router
+# Free the filler space
 remove_fillers
-global_route -start_incremental
 
 # Repair slew, capacitance and fanout on the extracted wires, with margins so that weak drivers on
 # long wires are caught below the limits, then setup within a pass budget, then
@@ -129,12 +128,21 @@ foreach net [$block getNets] {
         dict set dirty $name $net
     }
 }
+# Start the incremental router only now: started ahead of the repairs, it was asked for the routes
+# of nets that the repairs had just changed, and stopped with GRT-0703. Each touched net is
+# disconnected from one pin and connected again, so that the router takes it as changed.
+global_route -start_incremental
 set rewired 0
 foreach net [dict values $dirty] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr rewired
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
     }
 }
 set added 0

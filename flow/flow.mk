@@ -113,7 +113,7 @@ droute: $(FLOW_DIR)/8_droute.odb
 eco: $(FLOW_DIR)/8_eco.odb
 
 $(eval $(call flow_inputs,6_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)))
-$(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
+$(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/hold_shift.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
 $(eval $(call flow_inputs,7_groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,8_droute,flow/droute.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $(FLOW_COMMON) $(FLOW_SDC)))
@@ -121,10 +121,12 @@ $(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/eco_check
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_resize.odb $(FLOW_DIR)/stamps/6_cts.sum
 	$(call flow_stage,6_cts,$(FLOW_ROUTE_OPENROAD) flow/cts.tcl)
 
-# Hold of the decision clock domain, one corner a session: slow first, then fast
+# Hold of the decision clock domain, then hold in scan shift, one corner a session: slow first, then fast
 $(FLOW_DIR)/6_hold.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/stamps/6_hold.sum
 	$(call flow_stage,6_hold_slow,env CORNER=slow HOLD_INPUT=6_cts.odb HOLD_OUTPUT=6_hold_slow.odb $(FLOW_OPENROAD) flow/hold.tcl)
-	$(call flow_stage,6_hold_fast,env CORNER=fast HOLD_INPUT=6_hold_slow.odb HOLD_OUTPUT=6_hold.odb $(FLOW_OPENROAD) flow/hold.tcl)
+	$(call flow_stage,6_hold_fast,env CORNER=fast HOLD_INPUT=6_hold_slow.odb HOLD_OUTPUT=6_hold_fast.odb $(FLOW_OPENROAD) flow/hold.tcl)
+	$(call flow_stage,6_hold_shift_slow,env CORNER=slow HOLD_INPUT=6_hold_fast.odb HOLD_OUTPUT=6_hold_shift_slow.odb $(FLOW_OPENROAD) flow/hold_shift.tcl)
+	$(call flow_stage,6_hold_shift_fast,env CORNER=fast HOLD_INPUT=6_hold_shift_slow.odb HOLD_OUTPUT=6_hold.odb $(FLOW_OPENROAD) flow/hold_shift.tcl)
 
 $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_hold.odb $(FLOW_DIR)/stamps/7_groute.sum
 	$(call flow_stage,7_groute,$(FLOW_ROUTE_OPENROAD) flow/groute.tcl)

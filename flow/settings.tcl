@@ -174,6 +174,8 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 # sinks, and the long wire from each clock pad to its tree root is buffered every cts_buffer_distance um
 set cts_cluster_size 8
 set cts_buffer_distance 200
+# Longest half perimeter, in um, of the registers on one leaf of the tree
+set clock_leaf_span 300
 # Window, in ns at the slow corner, by which each SRAM's clock pins lead the mean clock arrival at
 # the registers wired to its pins. The lead gives the SRAM inputs their hold time.
 set sram_clock_lead {0.5 0.8}

@@ -68,8 +68,9 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
 
-# SPI frames cross by a toggle handshake and the read data stay stable until it returns. Bound each
-# crossing to one core period and leave hold unchecked, since the clocks have no phase relation.
+# SPI frames cross by a toggle handshake into the core's request registers, and the read data stay
+# stable until it returns. Bound each crossing to one core period and leave hold unchecked, since the
+# clocks have no phase relation.
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]

@@ -145,6 +145,15 @@ the scan data paths get hold repair. Run ``place-5`` meets setup at the slow
 corner with ideal clocks (0.000 ns, from -2.52 ns before repair), against the
 trial netlist's target of -0.43 ns.
 
+The SPI crossings are bounded to 8.5 ns without clock latency, so each of them
+must run from a register straight into a register. The register file copies a
+frame's address, direction and write data into its request registers
+(``request_addr``, ``request_write`` and ``request_data``) in the cycle after
+the synchronized request or end toggle shows the frame, and the address decode
+and read select start from those copies. In run ``route-7`` the decode still
+started at the SPI side's ``frame_addr`` and missed the bound by 3.58 ns at
+sign-off.
+
 Clock tree
 ----------
 

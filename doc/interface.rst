@@ -80,7 +80,7 @@ Bits  Content
 high for at least 200 ns between frames. A frame that ends before its 48th
 bit is discarded and has no effect. A write takes effect in the core within
 six core cycles after the 48th rising edge. A read captures the register
-within 24 core cycles after the 8th rising edge (four for a register, more for
+within 25 core cycles after the 8th rising edge (five for a register, more for
 a gate-table word that waits for a free cycle), and ``spi_miso`` carries it
 from the falling edge after the 16th rising edge. ``spi_miso`` is 0 outside the
 data bits. Frames need ``rst_n`` to have been released at least 1 us earlier.

@@ -584,6 +584,14 @@ operands from one register that drives all four merges.
 A later RTL change needs a reason from a report, a review or a failing test,
 and is listed here with that reason.
 
+The register file copies an SPI frame's address, direction and write data into
+``clk`` registers once the synchronized request or end toggle shows the frame,
+and decodes only the copies. Sign-off of run ``route-7`` found its worst setup
+path (-3.58 ns at the slow corner) from the SPI-side address register through
+the address decode into the read data register, inside the 8.5 ns bound of the
+crossing. A read now takes one core cycle more (see the interface's section
+"SPI").
+
 Supply pads and power integrity
 -------------------------------
 

@@ -63,6 +63,8 @@ module register_file (
   // requests from the SPI domain
   logic read_sync;
   logic end_sync;
+  logic read_seen;
+  logic end_seen;
   logic end_served;
   logic read_pending;
   logic end_pending;
@@ -74,8 +76,48 @@ module register_file (
     .q({end_sync, read_sync})
   );
 
-  assign read_pending = (read_sync != read_ack);
-  assign end_pending = (end_sync != end_served);
+  // Capture the frame's header and data in the core domain as soon as a
+  // synchronized toggle shows them held still, and decode only the copies.
+  // The SPI-side registers then reach no logic of this domain but these flops.
+  logic        read_arrived;
+  logic        end_arrived;
+  logic        request_write;
+  logic [6:0]  request_addr;
+  logic [31:0] request_data;
+  logic        request_clk;
+
+  assign read_arrived = (read_sync != read_seen);
+  assign end_arrived = (end_sync != end_seen);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_seen <= 1'b0;
+      end_seen <= 1'b0;
+      request_write <= 1'b0;
+      request_addr <= 7'd0;
+    end else begin
+      read_seen <= read_sync;
+      end_seen <= end_sync;
+      if (read_arrived || end_arrived) begin
+        request_write <= frame_write;
+        request_addr <= frame_addr;
+      end
+    end
+  end
+
+  // take write data only at a frame end, since they shift during a read
+  clock_gate u_cg_request (.clk(clk), .enable(end_arrived), .test_enable(scan_en), .gclk(request_clk));
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_data <= 32'd0;
+    end else begin
+      request_data <= frame_data;
+    end
+  end
+
+  assign read_pending = (read_seen != read_ack);
+  assign end_pending = (end_seen != end_served);
 
   // A finished frame is served before a pending read, so a write is seen by
   // the next frame. A gate table access blocks both until it is acknowledged.
@@ -86,8 +128,8 @@ module register_file (
 
   assign serve_end = end_pending & ~host_req;
   assign serve_read = read_pending & ~end_pending & ~host_req;
-  assign write_strobe = serve_end & frame_write;
-  assign commit_read = serve_end & ~frame_write;
+  assign write_strobe = serve_end & request_write;
+  assign commit_read = serve_end & ~request_write;
 
   // address decode
   logic       counter_addr;
@@ -105,10 +147,10 @@ module register_file (
   logic [31:0] gate_data_hi;
   logic [31:0] word_hold;
 
-  assign counter_addr = (frame_addr[6:3] == 4'b0010);
-  assign header_addr = (frame_addr[6:5] == 2'b01);
+  assign counter_addr = (request_addr[6:3] == 4'b0010);
+  assign header_addr = (request_addr[6:5] == 2'b01);
   assign word_gate = gate_addr[6:2];
-  assign header_gate = frame_addr[4:0];
+  assign header_gate = request_addr[4:0];
   assign word_locked = gate_enable[word_gate] | gate_in_use[word_gate];
   assign header_locked = gate_enable[header_gate] | gate_in_use[header_gate];
 
@@ -143,20 +185,20 @@ module register_file (
   logic take_word;
   logic finish_read;
 
-  assign write_control = write_strobe && (frame_addr == ADDR_CONTROL);
-  assign write_threshold = write_strobe && (frame_addr == ADDR_THRESHOLD);
-  assign write_background = write_strobe && (frame_addr == ADDR_BACKGROUND);
-  assign write_flight = write_strobe && (frame_addr == ADDR_FLIGHT);
-  assign write_line_time = write_strobe && (frame_addr == ADDR_LINE_TIME);
-  assign write_enable = write_strobe && (frame_addr == ADDR_GATE_ENABLE);
-  assign write_addr = write_strobe && (frame_addr == ADDR_GATE_ADDR);
-  assign write_hi = write_strobe && (frame_addr == ADDR_GATE_DATA_HI);
-  assign write_word = write_strobe && (frame_addr == ADDR_GATE_DATA_LO);
+  assign write_control = write_strobe && (request_addr == ADDR_CONTROL);
+  assign write_threshold = write_strobe && (request_addr == ADDR_THRESHOLD);
+  assign write_background = write_strobe && (request_addr == ADDR_BACKGROUND);
+  assign write_flight = write_strobe && (request_addr == ADDR_FLIGHT);
+  assign write_line_time = write_strobe && (request_addr == ADDR_LINE_TIME);
+  assign write_enable = write_strobe && (request_addr == ADDR_GATE_ENABLE);
+  assign write_addr = write_strobe && (request_addr == ADDR_GATE_ADDR);
+  assign write_hi = write_strobe && (request_addr == ADDR_GATE_DATA_HI);
+  assign write_word = write_strobe && (request_addr == ADDR_GATE_DATA_LO);
   assign write_header = write_strobe && header_addr;
-  assign clear_refused = write_strobe && (frame_addr == ADDR_STATUS) && frame_data[2];
+  assign clear_refused = write_strobe && (request_addr == ADDR_STATUS) && request_data[2];
   assign host_done = host_req && host_ack;
   assign take_word = write_word && !word_locked;
-  assign finish_read = commit_read && (frame_addr == ADDR_GATE_DATA_LO);
+  assign finish_read = commit_read && (request_addr == ADDR_GATE_DATA_LO);
 
   // handshake, gate table requests and small fields
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,15 +213,15 @@ module register_file (
       gate_addr <= 7'd0;
     end else begin
       if (serve_end) begin
-        end_served <= end_sync;
+        end_served <= end_seen;
       end
 
       if (write_control) begin
-        control <= frame_data[7:0];
+        control <= request_data[7:0];
       end
 
       if (write_line_time) begin
-        cfg_line_time <= frame_data[9:0];
+        cfg_line_time <= request_data[9:0];
       end
 
       // refusals are sticky until a write of 1 to bit 2 of STATUS
@@ -191,7 +233,7 @@ module register_file (
 
       // a word access advances GATE_ADDR whether or not it was refused
       if (write_addr) begin
-        gate_addr <= frame_data[6:0];
+        gate_addr <= request_data[6:0];
       end else if ((write_word && word_locked) || finish_read || (host_done && host_write)) begin
         gate_addr <= gate_addr + 7'd1;
       end
@@ -199,15 +241,15 @@ module register_file (
       if (take_word) begin
         host_req <= 1'b1;
         host_write <= 1'b1;
-      end else if (serve_read && (frame_addr == ADDR_GATE_DATA_LO)) begin
+      end else if (serve_read && (request_addr == ADDR_GATE_DATA_LO)) begin
         host_req <= 1'b1;
         host_write <= 1'b0;
       end else if (host_done) begin
         host_req <= 1'b0;
       end
 
-      if ((serve_read && (frame_addr != ADDR_GATE_DATA_LO)) || (host_done && !host_write)) begin
-        read_ack <= read_sync;
+      if ((serve_read && (request_addr != ADDR_GATE_DATA_LO)) || (host_done && !host_write)) begin
+        read_ack <= read_seen;
       end
     end
   end
@@ -222,7 +264,7 @@ module register_file (
   logic read_clk;
   logic load_read;
 
-  assign load_read = (serve_read && (frame_addr != ADDR_GATE_DATA_LO)) || (host_done && !host_write);
+  assign load_read = (serve_read && (request_addr != ADDR_GATE_DATA_LO)) || (host_done && !host_write);
 
   clock_gate u_cg_threshold (.clk(clk), .enable(write_threshold), .test_enable(scan_en), .gclk(threshold_clk));
   clock_gate u_cg_background (.clk(clk), .enable(write_background), .test_enable(scan_en), .gclk(background_clk));
@@ -236,7 +278,7 @@ module register_file (
     if (!rst_n) begin
       threshold <= 16'hC040;
     end else begin
-      threshold <= frame_data[15:0];
+      threshold <= request_data[15:0];
     end
   end
 
@@ -244,7 +286,7 @@ module register_file (
     if (!rst_n) begin
       background <= 16'h8420;
     end else begin
-      background <= frame_data[15:0];
+      background <= request_data[15:0];
     end
   end
 
@@ -252,7 +294,7 @@ module register_file (
     if (!rst_n) begin
       cfg_flight <= 24'h004000;
     end else begin
-      cfg_flight <= frame_data[23:0];
+      cfg_flight <= request_data[23:0];
     end
   end
 
@@ -261,7 +303,7 @@ module register_file (
     if (!rst_n) begin
       gate_enable <= 32'd0;
     end else begin
-      gate_enable <= bist_clear_gates ? 32'd0 : frame_data;
+      gate_enable <= bist_clear_gates ? 32'd0 : request_data;
     end
   end
 
@@ -269,7 +311,7 @@ module register_file (
     if (!rst_n) begin
       gate_data_hi <= 32'd0;
     end else begin
-      gate_data_hi <= finish_read ? word_hold : frame_data;
+      gate_data_hi <= finish_read ? word_hold : request_data;
     end
   end
 
@@ -280,7 +322,7 @@ module register_file (
     if (!rst_n) begin
       word_hold <= 32'd0;
     end else begin
-      word_hold <= take_word ? frame_data : host_rdata[63:32];
+      word_hold <= take_word ? request_data : host_rdata[63:32];
     end
   end
 
@@ -300,7 +342,7 @@ module register_file (
       if (!rst_n) begin
         header <= 9'd0;
       end else begin
-        header <= frame_data[8:0];
+        header <= request_data[8:0];
       end
     end
 
@@ -319,7 +361,7 @@ module register_file (
     logic        count_clk;
     logic [31:0] count;
 
-    assign clear = write_strobe && counter_addr && (frame_addr[2:0] == 3'(i));
+    assign clear = write_strobe && counter_addr && (request_addr[2:0] == 3'(i));
 
     clock_gate u_cg_counter (
       .clk(clk),
@@ -347,7 +389,7 @@ module register_file (
 
   always_comb begin
     read_value = 32'd0;
-    case (frame_addr)
+    case (request_addr)
       ADDR_ID: read_value = CHIP_ID;
       ADDR_CONTROL: read_value = {24'd0, control};
       ADDR_STATUS: read_value = {27'd0, learning, stream_busy, write_refused, bist_fail, bist_done};
@@ -361,7 +403,7 @@ module register_file (
       ADDR_BIST_FAIL: read_value = {20'd0, bist_fail_bits};
       default: begin
         if (counter_addr) begin
-          read_value = counter[frame_addr[2:0]];
+          read_value = counter[request_addr[2:0]];
         end else if (header_addr) begin
           read_value = {23'd0, gate_header[9*header_gate +: 9]};
         end

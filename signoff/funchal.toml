@@ -82,7 +82,8 @@ reason = "pixel FIFO words: the core reads a word only once the synchronized Gra
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi_slave.frame_addr[*]_reg", "u_core.u_spi_slave.frame_write_reg", "u_core.u_spi_slave.shift[*]_reg"]
-reason = "an SPI frame's address, direction and data hold still from its read or end toggle to the next frame, and the core takes them after that toggle's synchronizer"
+to = ["u_core.u_register_file.request_addr[*]_reg", "u_core.u_register_file.request_write_reg", "u_core.u_register_file.request_data[*]_reg"]
+reason = "an SPI frame's address, direction and data hold still from its read or end toggle to the next frame; the core copies them into its request registers in the cycle after that toggle's synchronizer shows it, and decodes only the copies"
 
 [[crossing]]
 scheme = "qualified"

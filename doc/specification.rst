@@ -592,6 +592,14 @@ the address decode into the read data register, inside the 8.5 ns bound of the
 crossing. A read now takes one core cycle more (see the interface's section
 "SPI").
 
+The sum of a run's step 6 in the record merge is the product alone, whatever
+the keep decision. That step comes two cycles ahead of the run's own sweep,
+when ``update_keep`` still holds the previous sweep's decision, or none after
+power-up. In the four-state gate-level BIST simulation of run ``route-7``'s
+netlists, the unknown select made the first run write an unknown word 6 into
+slot 0 of channel 0's record memory, and ``dec_data[7:4]`` went unknown at core
+cycle 25,626. The keep decision still selects after the adders.
+
 Supply pads and power integrity
 -------------------------------
 

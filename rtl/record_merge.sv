@@ -211,10 +211,13 @@ module record_merge #(
     end
 
     // Add each product to its word. The stored word of step 6 enters
-    // unmasked, and the keep decision selects after the adder.
-    assign sum_addend = step[6] ? (step_run ? 32'd0 : captured_word) : addend_early;
+    // unmasked, and the keep decision selects after the adder. A run's step 6
+    // comes ahead of its own sweep, so update_keep still holds the previous
+    // sweep's decision (unknown after power-up), and the run takes the product
+    // without it.
+    assign sum_addend = step[6] ? captured_word : addend_early;
 
-    assign sum = (step[6] && !update_keep) ? product : product + sum_addend;
+    assign sum = (step[6] && (step_run || !update_keep)) ? product : product + sum_addend;
 
     // form 2 Sx + dx S and 2 Sy + dy S for the second-order words
     assign twice_addend = step[5] ? words[3][30:0] : words[2][30:0];

@@ -257,9 +257,14 @@ for line in open(setting("tech_lef")):
 # fits between the rails. Above Metal1 the fill keeps its distance from the cells' own shapes.
 # The platform's bars cross each layer's wires, so they are turned to run along them; at its
 # distance of 1.0 um from the wires, Metal2 to Metal5 stayed under the deck's coverage minimum
-# (run route-6). The distance here is the deck's 0.42 um (MFil.c) with a margin, and squares of
-# the least width fill what the bars leave.
-fill_wire_distance = 0.6
+# (run route-6). With the bars and 2 um squares at the platform's 1.2 um apart, Metal2 still held
+# 33.1% of the die against 35%, and the windows over the core's middle 18.5 to 24.2% against 25%
+# (run route-7): there the gaps between signal wires are too narrow for either shape. Later passes
+# therefore keep the deck's 0.42 um (MFil.b, MFil.c) with a margin to wires and to earlier fill,
+# and bars of the least width (1 um) along the routing direction take the narrow gaps.
+fill_wire_distance = 0.5
+fill_gap_spacing = 0.5
+fill_least_width = 1.0
 fill_square = 2.0
 for name, rule in fill_rules.items():
     layer = rule["layer"]
@@ -271,20 +276,25 @@ for name, rule in fill_rules.items():
     metal = name.startswith("Metal")
     if metal:
         keepout = fill_wire_distance
-    if directions.get(name) == "VERTICAL":
+    vertical = directions.get(name) == "VERTICAL"
+    if vertical:
         width, height = short_side, long_side
     else:
         width, height = long_side, short_side
     blocking = {cell for cell in drawn_on.get(layer, set()) if cell not in standard_cells or layer == 8}
     blocked = db.Region([bbox for cell in blocking for bbox in instances_of[cell]]).merged()
-    blocked = blocked.sized(um(keepout - spacing / 2))
-    keepouts = [([(layer, 0), (layer, 2), (layer, 22), (layer, 23), (layer, 24), (layer, 29), (160, 0), (26, 0)], keepout)]
-    passes = [(width, height)] + ([(fill_square, fill_square)] if metal else [])
-    for pass_width, pass_height in passes:
+    wires = [(layer, 0), (layer, 2), (layer, 23), (layer, 24), (layer, 29), (160, 0), (26, 0)]
+    passes = [(width, height, spacing)]
+    if metal:
+        narrow = (fill_least_width, 2 * fill_square) if vertical else (2 * fill_square, fill_least_width)
+        passes += [(fill_square, fill_square, fill_gap_spacing), narrow + (fill_gap_spacing,)]
+    for pass_width, pass_height, pass_spacing in passes:
         layer_started = time.time()
         box = db.Box(0, 0, um(pass_width), um(pass_height))
-        count = fill_layer(name, [(layer, shape["datatype"], box)], box, pass_width + spacing, pass_height + spacing,
-                           spacing, blocked, keepouts, blocking)
+        pass_blocked = blocked.sized(um(keepout - pass_spacing / 2))
+        keepouts = [(wires, keepout), ([(layer, 22)], pass_spacing)]
+        count = fill_layer(name, [(layer, shape["datatype"], box)], box, pass_width + pass_spacing,
+                           pass_height + pass_spacing, pass_spacing, pass_blocked, keepouts, blocking)
         step(f"fill: {name} {count} shapes of {pass_width} x {pass_height} um, {time.time() - layer_started:.0f} s")
 
 # Fill Activ with squares, each crossed by a GatPoly bar with end caps. Every instance keeps this

@@ -193,6 +193,73 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $scan_
     lappend failures "scan chains of $lengths flops are not balanced within $scan_balance"
 }
 
+# Put each clock gate at the centre of the cells that its gated clock reaches. Global placement pulls
+# a gate towards its enable cone as much as towards its registers, and on route-7 it left the register
+# file's header gates south of the gate table's SRAMs with their registers north of them: 1.3 mm
+# gated clock nets and 5 ns enable slews. Detailed placement then legalizes the moved gates.
+set gate_moves {}
+set gate_kept 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {round(10.0 * $microns)}]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sx 0.0
+    set sy 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $inst} {
+            continue
+        }
+        set box [$sink getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr sinks
+    }
+    if {$sinks == 0} {
+        continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set tx [expr {$sx / $sinks}]
+    set ty [expr {$sy / $sinks}]
+    # A centre over an SRAM (or within 10 um of one) keeps the gate where it was
+    set over 0
+    foreach macro $macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        if {$tx > $x0 && $tx < $x1 && $ty > $y0 && $ty < $y1} {
+            set over 1
+        }
+    }
+    if {$over} {
+        incr gate_kept
+        continue
+    }
+    $inst setLocation [expr {round($tx - ([$box xMax] - [$box xMin]) / 2.0)}] \
+        [expr {round($ty - ([$box yMax] - [$box yMin]) / 2.0)}]
+    $inst setPlacementStatus PLACED
+    lappend gate_moves [expr {hypot($tx - $cx, $ty - $cy) / $microns}]
+}
+if {[llength $gate_moves]} {
+    puts [format "clock gates moved to their sinks' centre: %d, mean %.1f um, largest %.1f um; %d kept off the SRAMs" \
+        [llength $gate_moves] [expr {[tcl::mathop::+ {*}$gate_moves] / [llength $gate_moves]}] \
+        [tcl::mathfunc::max {*}$gate_moves] $gate_kept]
+}
+
 # Spread the tie cells and repair slew, capacitance and fanout
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI

@@ -2,9 +2,9 @@
 source flow/settings.tcl
 read_db $flow_dir/final.odb
 
-# Capacitance scale of each view corner over the nominal extraction, as sign-off takes it: the kit's
-# rules hold one nominal corner, so max RC at slow and min RC at fast scale the capacitance alone
-set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+# Scale the capacitance alone for each view corner, with the flow's factors for slow and fast, because
+# the kit's rules hold one nominal corner
+set capacitance_scale [list slow $wire_cap_scale(slow) typ 1.0 fast $wire_cap_scale(fast)]
 
 # Take the via resistances from the technology LEF, as sign-off does
 set cut_layer ""

@@ -47,8 +47,7 @@ conditions = {}
 for corner in CORNERS:
     match = re.search(r"_(\d)p(\d+)V_(m?)(\d+)C\.lib$", tcl.eval(f"set cell_libs({corner})"))
     conditions[corner] = (float(f"{match[1]}.{match[2]}"), -float(match[4]) if match[3] else float(match[4]))
-scale_text = re.search(r"^set capacitance_scale \{(.*)\}", Path("flow/extract.tcl").read_text(), re.M)[1].split()
-scales = {corner: float(scale) for corner, scale in zip(scale_text[::2], scale_text[1::2])}
+scales = {corner: float(tcl.eval(f"set wire_cap_scale({corner})")) if corner != "typ" else 1.0 for corner in CORNERS}
 print(f"check_views: {view_dir}", flush=True)
 
 # Check that every view is there

@@ -20,6 +20,8 @@ help:
 	@echo "make unit-timing UNIT=name   one RTL module synthesized alone and timed without wires"
 	@echo "make ci         everything CI runs"
 	@echo "make signoff    every stage to GDS, then the full sign-off run and the own checks"
+	@echo "make handoff RUN=name        views, drop, current density and BIST run of the final database"
+	@echo "make release VERSION=1.0    make signoff in a fresh clone, the hand-off, sign-off's release bars, a tag"
 
 # run the protocol models
 model:
@@ -117,15 +119,9 @@ bist-sim-bad:
 	    tail -3 $(BIST_OUT)_bad/run.log; echo "bist-sim-bad: failed, but not on the BIST result"; exit 1; \
 	else tail -1 $(BIST_OUT)_bad/run.log; echo "bist-sim-bad: failed as it must"; fi
 
-.PHONY: current-density current-density-bad power-map
+.PHONY: current-density-bad power-map
 
-# current density of the supply grid at 1.25 times the workload's power, from a sign-off run's ir folder
-IR_DIR ?= build/signoff/funchal/ir
-
-current-density:
-	python3 scripts/current_density.py $(IR_DIR) --pinout doc/pinout.csv $(if $(ODB),--odb $(ODB)) $(if $(SHAPES),--shapes $(SHAPES))
-
-# the check must fail on the hand-made grid with one Metal1 segment over its bar, and on nothing else
+# the current density check must fail on the hand-made grid with one Metal1 segment over its bar, and on nothing else
 current-density-bad:
 	@mkdir -p build
 	@if python3 scripts/current_density.py tests/cases/current_density_bad \
@@ -142,23 +138,40 @@ POWER_DEF ?= build/flow/final.def
 power-map:
 	python3 scripts/power_map.py $(POWER_TSV) $(POWER_DEF) --out build/power_map
 
-# Hand-off views of the final database, in $(FLOW_DIR)/views. The views read the final database, its
-# netlist and GDS as they stand and never rebuild them, because a database taken from another run's
-# folder has no flow stages behind it here; make gds writes them. Each view follows the content of
-# its inputs through the stamps. VIEW_RUN names the run in the pinout's header, and is not an input.
+# Hand-off of a final database, into $(FLOW_DIR)/views. Every step reads the final database, its
+# netlist and GDS as they stand and never rebuilds them, because a database taken from another run's
+# folder has no flow stages behind it here (make gds writes them). Every step names the run that made
+# the database (RUN=route-8), and each view follows the content of its inputs through the stamps.
+RUN ?=
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift bist
-VIEW_RUN ?= unnamed
 VIEW_DATABASE = $(FLOW_DIR)/stamps/view_database.sum
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEW_DIR)/funchal_%.spef)
 VIEWS = $(VIEW_DIR)/funchal.gds $(VIEW_DIR)/funchal.lef $(VIEW_DIR)/funchal.v $(VIEW_SPEFS) \
 	$(VIEW_CORNERS:%=$(VIEW_DIR)/funchal_%.lib) $(VIEW_MODES:%=$(VIEW_DIR)/funchal_%.sdc) $(VIEW_DIR)/pinout.csv
 
-.PHONY: views views-bad gds-view-bad pinout-table pinout-bad ir-drop ir-drop-bad pad-current-bad
+.PHONY: handoff views views-bad gds-view-bad pinout-table pinout-bad ir-drop ir-drop-bad \
+	current-density pad-current-bad handoff-bist release release-bad
+
+# Stop before any work when a hand-off step has no run name
+HANDOFF_GOALS = handoff views views-bad pinout-table ir-drop current-density handoff-bist
+ifneq ($(filter $(HANDOFF_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(RUN),)
+$(error name the run that made $(FLOW_DIR)/final.odb, as in make $(firstword $(filter $(HANDOFF_GOALS),$(MAKECMDGOALS))) RUN=route-8)
+endif
+endif
+
+# every hand-off step of one final database; make -k goes on past a failing step
+handoff: views ir-drop current-density handoff-bist
+	@echo "handoff: run $(RUN), views and reports in $(VIEW_DIR)"
+
+# Check the views as a set, and list them with their sums under the run's name
 views: $(VIEWS)
 	python3 scripts/check_views.py $(VIEW_DIR)
-	@echo "views: written to $(VIEW_DIR)"
+	@{ echo "# Funchal-SDE hand-off views of run $(RUN), written by make views with the scripts of commit $$(git rev-parse --short HEAD)"; \
+	    cd $(VIEW_DIR) && sha256sum $(notdir $(VIEWS)); } > $(VIEW_DIR)/manifest.txt
+	@echo "views: run $(RUN), written to $(VIEW_DIR), listed in $(VIEW_DIR)/manifest.txt"
 
 $(eval $(call flow_inputs,view_database,$(FLOW_DIR)/final.odb))
 $(eval $(call flow_inputs,view_gds,$(FLOW_DIR)/final.gds scripts/check_gds.py flow/settings.tcl))
@@ -167,7 +180,7 @@ $(eval $(call flow_inputs,view_lef,flow/abstract.tcl flow/settings.tcl))
 $(eval $(call flow_inputs,view_spef,flow/extract.tcl flow/settings.tcl))
 $(eval $(call flow_inputs,view_lib,flow/timing_model.tcl flow/settings.tcl $(FLOW_SDC)))
 $(eval $(call flow_inputs,view_sdc,flow/mode_sdc.tcl $(FLOW_COMMON) $(FLOW_SDC)))
-$(eval $(call flow_inputs,view_pinout,flow/pinout.tcl flow/settings.tcl scripts/check_pinout.py))
+$(eval $(call flow_inputs,view_pinout,flow/pinout.tcl flow/settings.tcl scripts/check_pinout.py,RUN=$(RUN)))
 
 # Check the seal ring and the fill before the GDS is handed off
 $(VIEW_DIR)/funchal.gds: $(FLOW_DIR)/stamps/view_gds.sum
@@ -194,9 +207,10 @@ $(VIEW_DIR)/funchal_%.sdc: $(VIEW_DIR)/funchal_slow.spef $(VIEW_DIR)/funchal_fas
 		$(FLOW_DIR)/stamps/view_sdc.sum
 	$(call flow_stage,view_sdc_$*,env MODE=$* $(FLOW_OPENROAD) flow/mode_sdc.tcl)
 
+# The pinout's header names the run, so a new name writes it again
 $(VIEW_DIR)/pinout.csv: $(VIEW_DATABASE) $(FLOW_DIR)/stamps/view_pinout.sum
-	$(call flow_stage,view_pinout,env VIEW_RUN=$(VIEW_RUN) $(FLOW_OPENROAD) flow/pinout.tcl)
-	python3 scripts/check_pinout.py $@
+	$(call flow_stage,view_pinout,env VIEW_RUN=$(RUN) $(FLOW_OPENROAD) flow/pinout.tcl)
+	python3 scripts/check_pinout.py $@ || { rm -f $@; exit 1; }
 
 # The view check must fail on a set whose fast Liberty and SPEF are the slow and typical ones
 VIEW_BAD_DIR = $(FLOW_DIR)/views_bad
@@ -222,12 +236,12 @@ gds-view-bad:
 	    cat build/gds_bad.log; echo "gds-view-bad: failed, but not on the fill"; exit 1; \
 	else tail -1 build/gds_bad.log; echo "gds-view-bad: failed as it must"; fi
 
-# The integration notes' pinout table and ring picture, from the pinout view of a named run. The
-# table loses its comment lines, which the notes' table directive would read as rows.
+# The pinout table, its page and the ring picture in doc/, from the pinout view of the named run
 pinout-table: $(VIEW_DIR)/pinout.csv
-	grep -v '^#' $< > doc/pinout.csv
+	cp $< doc/pinout.csv
 	python3 scripts/check_pinout.py doc/pinout.csv
-	$(PYTHON_EXE) scripts/pinout_picture.py $< doc/pinout.png
+	python3 scripts/pinout_page.py doc/pinout.csv doc/pinout.rst
+	$(PYTHON_EXE) scripts/pinout_picture.py doc/pinout.csv doc/pinout.png
 
 # The pinout check must fail on a table with the fifth pair moved and one port missing
 pinout-bad:
@@ -238,11 +252,22 @@ pinout-bad:
 	    cat build/pinout_bad.log; echo "pinout-bad: failed, but not on the moved pair and the missing port"; exit 1; \
 	else tail -1 build/pinout_bad.log; echo "pinout-bad: failed as it must"; fi
 
-# Static drop of each rail at 1.25 times the workload's power, from a sign-off run's ir folder, with its map
-IR_MAP ?= build/ir_drop_map.png
+# Sign-off's power and drop checks on the final database. Its ir folder holds each rail's solved pin
+# voltages and segment currents, which the drop and current density steps scale to 1.25 times the
+# workload's power. A full sign-off run of the same database has the same folder, and
+# IR_DIR=build/signoff/funchal/ir takes that one instead.
+IR_SIGNOFF_DIR = $(FLOW_DIR)/signoff_ir
+comma := ,
+IR_DIR ?= $(IR_SIGNOFF_DIR)/ir
 
-ir-drop:
-	$(PYTHON_EXE) scripts/ir_drop.py $(IR_DIR) --map $(IR_MAP) $(if $(IR_RUN),--run $(IR_RUN))
+$(IR_SIGNOFF_DIR)/ir/VDD.current.csv: $(VIEW_DATABASE)
+	$(call flow_stage,view_signoff_ir,$(SIGNOFF) -D flow=$(FLOW_DIR) --only power$(comma)ir --out $(IR_SIGNOFF_DIR) -j $(THREADS))
+
+# Static drop of each rail at 1.25 times the workload's power, with its map
+ir-drop: $(IR_DIR)/VDD.current.csv
+	@mkdir -p $(VIEW_DIR)
+	@set -o pipefail; $(PYTHON_EXE) scripts/ir_drop.py $(IR_DIR) --run $(RUN) --map $(VIEW_DIR)/ir_drop_map.png 2>&1 \
+	    | tee $(VIEW_DIR)/ir_drop.txt
 
 # The drop check must fail on the hand-made rails with VSS over the bar, and on nothing else
 ir-drop-bad:
@@ -252,6 +277,13 @@ ir-drop-bad:
 	elif ! grep -qx "ir drop: FAIL (VSS over the bar)" build/ir_drop_bad.log; then \
 	    cat build/ir_drop_bad.log; echo "ir-drop-bad: failed, but not on VSS alone"; exit 1; \
 	else tail -1 build/ir_drop_bad.log; echo "ir-drop-bad: failed as it must"; fi
+
+# Current density of every grid wire, via and supply pad connection at 1.25 times the workload's power,
+# with each supply pad's current named from the pinout view. SHAPES= reuses the supply shapes of an
+# earlier run of the check (written with --keep-shapes) instead of reading them from the database.
+current-density: $(IR_DIR)/VDD.current.csv $(VIEW_DIR)/pinout.csv
+	@set -o pipefail; python3 scripts/current_density.py $(IR_DIR) --run $(RUN) --pinout $(VIEW_DIR)/pinout.csv \
+	    $(if $(SHAPES),--shapes $(SHAPES),--odb $(FLOW_DIR)/final.odb) 2>&1 | tee $(VIEW_DIR)/current_density.txt
 
 # The current density check must fail on a supply pad that carries no current, and on nothing else
 pad-current-bad:
@@ -263,3 +295,25 @@ pad-current-bad:
 	    ! grep -q "carries no current" build/pad_current_bad.log; then \
 	    cat build/pad_current_bad.log; echo "pad-current-bad: failed, but not on that pad alone"; exit 1; \
 	else grep "carries no current" build/pad_current_bad.log; echo "pad-current-bad: failed as it must"; fi
+
+# The bench's BIST run on the hand-off netlist
+handoff-bist: $(VIEW_DIR)/funchal.v
+	@set -o pipefail; { echo "bist_gate: run $(RUN), netlist $(VIEW_DIR)/funchal.v"; \
+	    BIST_SIM_OUT=$(FLOW_DIR)/bist_gate scripts/bist_gate_sim.sh $(VIEW_DIR)/funchal.v; } 2>&1 \
+	    | tee $(VIEW_DIR)/bist_sim.txt
+
+# Release from a fresh clone of the committed tree: every stage, the full sign-off and the own checks,
+# the hand-off, then sign-off with the release bars. The tag is made only on SIGNOFF PASS.
+VERSION ?=
+
+release:
+	scripts/release.sh $(VERSION)
+
+# The release must refuse a sign-off log whose verdict is open
+release-bad:
+	@mkdir -p build
+	@if scripts/release.sh --judge tests/cases/release_bad/signoff.log > build/release_bad.log 2>&1; then \
+	    cat build/release_bad.log; echo "release-bad: an open verdict was taken for a release"; exit 1; \
+	elif ! grep -q "SIGNOFF OPEN" build/release_bad.log; then \
+	    cat build/release_bad.log; echo "release-bad: refused, but not on the verdict"; exit 1; \
+	else tail -1 build/release_bad.log; echo "release-bad: refused as it must"; fi

@@ -377,12 +377,13 @@ def main():
     parser.add_argument("--nets", nargs="+", default=NETS)
     parser.add_argument("--worst", type=int, default=5, help="items over the bar to list")
     parser.add_argument("--pinout", type=Path, help="pinout table, to name each supply pad by its instance")
+    parser.add_argument("--run", help="the run whose final database sign-off analysed, named in the report")
     args = parser.parse_args()
     problems = Problems()
 
     # read the layer stack and its limits
-    print(f"current density: {SHARE_OF_LIMIT:.0%} of the DC limits of {args.lef}, currents scaled by {args.scale}",
-          flush=True)
+    print(f"current density: run {args.run or 'not named'}, {args.ir_dir}, {SHARE_OF_LIMIT:.0%} of the DC limits "
+          f"of {args.lef}, currents scaled by {args.scale}", flush=True)
     if not args.lef.is_file():
         problems.add(f"{args.lef} is missing")
         layers = []

@@ -33,6 +33,7 @@ check signoff signoff run signoff/funchal.toml -D flow=$flow -j $jobs
 check scan_shift env SCAN_NETLIST=$flow/final.v scripts/scan_shift_sim.sh $flow/reports/5_place.rpt
 check reset_x scripts/reset_x_sim.sh $flow/final.v
 check bist_gate env BIST_SIM_OUT=build/bist_gate_final scripts/bist_gate_sim.sh $flow/final.v
+check ir_drop python3 scripts/ir_drop.py build/signoff/funchal/ir
 check current_density python3 scripts/current_density.py build/signoff/funchal/ir --odb $flow/final.odb
 check floorplan python3 scripts/check_floorplan.py $flow/final.odb flow/settings.tcl
 check power_map python3 scripts/power_map.py build/signoff/funchal/power/instances.tsv $flow/final.def \

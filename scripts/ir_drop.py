@@ -159,14 +159,14 @@ def main():
     parser.add_argument("ir_dir", type=Path, help="the ir folder of a signoff run")
     parser.add_argument("--scale", type=float, default=1.25, help="load over the workload's power")
     parser.add_argument("--map", type=Path, help="write the drop map here (PNG)")
-    parser.add_argument("--run", help="run name for the map")
+    parser.add_argument("--run", help="the run whose final database sign-off analysed, named in the report and the map")
     parser.add_argument("--nets", nargs="+", default=NETS)
     args = parser.parse_args()
     problems = []
 
     # read each rail and find its worst pin
-    print(f"ir drop: {args.ir_dir}, drop scaled by {args.scale}, bar {SHARE_OF_SUPPLY:.0%} of the rail voltage",
-          flush=True)
+    print(f"ir drop: run {args.run or 'not named'}, {args.ir_dir}, drop scaled by {args.scale}, "
+          f"bar {SHARE_OF_SUPPLY:.0%} of the rail voltage", flush=True)
     rails = {}
     for net in args.nets:
         log = read_log(args.ir_dir / f"{net}.log", problems)

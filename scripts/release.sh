@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Funchal-SDE release from a fresh clone
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+
+fail() {
+  echo "release: FAIL, $1"
+  exit 1
+}
+
+# Take a release only on a sign-off log whose last line is SIGNOFF PASS
+judge() {
+  local log=$1
+  [ -s "$log" ] || fail "no sign-off log $log"
+  local verdict
+  verdict=$(grep -v '^\s*$' "$log" | tail -1)
+  echo "release: sign-off verdict: $verdict"
+  [[ $verdict == "SIGNOFF PASS"* ]] || fail "the verdict is not SIGNOFF PASS"
+}
+
+if [ "${1:-}" = "--judge" ]; then
+  judge "${2:-}"
+  echo "release: the log allows a release"
+  exit 0
+fi
+
+version=${1:-}
+[ -n "$version" ] || fail "no version given, as in make release VERSION=1.0"
+tag=v$version
+run=release-$version
+
+# Release only committed work, once
+[ -z "$(git status --porcelain --untracked-files=no)" ] || fail "the work tree has uncommitted changes"
+! git rev-parse -q --verify "refs/tags/$tag" > /dev/null || fail "tag $tag exists"
+commit=$(git rev-parse HEAD)
+
+# Clone the commit into a folder of its own, whose build folder starts empty
+clone=build/$run
+rm -rf "$clone"
+git clone -q --no-local . "$clone" || fail "git clone"
+git -C "$clone" checkout -q "$commit" || fail "checkout of $commit"
+echo "release: $tag from commit $commit in $clone"
+
+# Build and sign off every stage, then the hand-off of its final database
+(cd "$clone" && make signoff) || fail "make signoff, see $clone/build"
+(cd "$clone" && make -k handoff RUN="$run" IR_DIR=build/signoff/funchal/ir) || fail "make handoff, see $clone/build/flow/views"
+
+# Sign off with the release bars
+echo "release: signoff run signoff/funchal.toml --release"
+(cd "$clone" && signoff run signoff/funchal.toml --release -j "$jobs" --out build/signoff-release) \
+  > "$clone/build/signoff_release.log" 2>&1
+judge "$clone/build/signoff_release.log"
+
+git tag -a "$tag" -m "Funchal-SDE $version: commit $commit, signed off with the release bars; views in $clone/build/flow/views" "$commit" \
+  || fail "git tag"
+echo "release: PASS, tag $tag on $commit"

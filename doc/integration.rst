@@ -1,66 +1,474 @@
 Integration notes
 =================
 
-These notes are for the team that places Funchal-SDE on its board and in the
-sorter's firmware. The pins and registers are in :doc:`interface`, and the
-function in :doc:`specification`.
+Funchal-SDE is a 3,130 um square die in IHP SG13G2 with 80 pads: 64 signal
+pads, five VDD and VSS pairs for the 1.2 V core and three IOVDD and IOVSS
+pairs for the 3.3 V pad ring. These notes are for you if you take the die
+into a package, onto the sorter's board and under its firmware. The pins and
+registers are specified in :doc:`interface`, and the function in
+:doc:`specification`.
 
-Bringing the chip up
---------------------
+The design is **not signed off**, and no hand-off views exist at the moment.
+Every figure on this page names the run that produced it. Most come from run
+``route-7``, whose final database was built from the RTL before its last two
+changes (the SPI request registers and the record merge's step 6) and has
+since been lost. Take the views and figures again from the final database of
+the release, as described in "Views and reports". The section "What is
+signed off and what is open" lists what has not been produced on a final
+database yet.
 
-#. Hold ``rst_n`` low for at least 20 core cycles with ``clk`` running,
-   ``test_mode``, ``scan_en`` and ``bist_en`` low.
-#. Release ``rst_n`` and wait at least 1 us before the first SPI frame.
-#. Read ``ID`` (0x46534445) to check the SPI link.
-#. Write ``THRESHOLD``, ``BACKGROUND``, ``FLIGHT`` and ``LINE_TIME``, then
-   each gate's header and four words, then ``GATE_ENABLE``.
-#. Start the camera. The first ``BACKGROUND.learn_lines`` lines (at least 16)
-   teach the background, and the next 16 fill the delay lines, so objects are
-   found from the line after that.
+Views and reports
+-----------------
 
-Changing settings in operation
-------------------------------
+You receive these files, written into ``build/flow/views/`` from one final
+database by ``make handoff RUN=name``, where the name is that of the run
+that built the database. Every step reads the final database, its netlist
+and its GDS as they stand, and none of them reruns a flow stage.
+``FLOW_DIR=`` points the steps at a database in another folder.
 
-Threshold and background registers take effect on the next pixel. To change a
-gate, clear its enable bit, write its header and words, and set the bit
-again. Each SPI frame lasts at least 4.8 us, longer than one object's
-evaluation, so a write that follows the frame that cleared the enable is never
-refused in practice. Read ``STATUS.gate_write_refused`` after a reload to be
-sure, and clear it by writing 1.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - File
+     - Content
+     - Step
+   * - ``funchal.gds``
+     - The layout with seal ring and fill, copied once ``scripts/check_gds.py``
+       has found a closed seal ring inside the die and fill on all seven
+       metals, Activ and GatPoly.
+     - ``make views``
+   * - ``funchal.lef``
+     - The abstract, with every layer in use blocked over the whole die.
+     - ``make views``
+   * - ``funchal.v``
+     - The final netlist, without the physical-only cells (fillers, antenna
+       diodes, pad fillers and bond pads).
+     - ``make views``
+   * - ``funchal_slow.spef``, ``funchal_typ.spef``, ``funchal_fast.spef``
+     - One extraction with the kit's rules and the technology LEF's via
+       resistances, written with the wire capacitance scaled by 1.12, 1.0 and
+       0.88 and the resistance unscaled, as sign-off takes them.
+     - ``make views``
+   * - ``funchal_slow.lib``, ``funchal_typ.lib``, ``funchal_fast.lib``
+     - The timing model at each corner, with the functional constraints and
+       without the board's driving cell and the clock source latency.
+     - ``make views``
+   * - ``funchal_func.sdc``, ``funchal_shift.sdc``, ``funchal_bist.sdc``
+     - Each mode's constraints as read on the final database with its clock
+       tree.
+     - ``make views``
+   * - ``pinout.csv``
+     - Every pad in ring order, with a header that names the run.
+     - ``make views``
+   * - ``manifest.txt``
+     - The run's name, the commit of the scripts and the SHA-256 sum of every
+       view.
+     - ``make views``
+   * - ``ir_drop.txt``, ``ir_drop_map.png``
+     - Static drop of each rail at 1.25 times the workload's power, with its
+       map.
+     - ``make ir-drop``
+   * - ``current_density.txt``
+     - Current density of every grid wire, via and supply pad connection at
+       1.25 times the workload's power, and each supply pad's current.
+     - ``make current-density``
+   * - ``bist_sim.txt``
+     - The testbench's BIST run on ``funchal.v``.
+     - ``make handoff-bist``
+
+``make views`` ends with ``scripts/check_views.py``, which checks the set: the
+ports of the netlist against the pins of the LEF and of each Liberty view, the
+conditions of each corner, outputs that get faster from slow to typical to
+fast, one extraction behind the three SPEF files, a clock in every mode and
+the pinout. The drop and current density steps read the ``ir`` folder of
+sign-off's power and drop checks on the same database, which ``make ir-drop``
+runs first when the folder is missing (``IR_DIR=build/signoff/funchal/ir``
+takes the folder of a full sign-off run instead).
+
+Run ``route-7``'s view set passed this check, and its three SPEF files equal
+sign-off's own, apart from the date line.
+
+Pad ring
+--------
+
+The pads stand on all four sides, the bond pads (70 um square) at the die's
+outer edge and the pad cells (180 um deep) behind them. Every pad, with its
+offset along its side and its bond pad's centre, is listed in ring order in
+:doc:`pinout`, which is generated from run ``route-7``'s pinout view by
+``make pinout-table``. The ring's order and sides are fixed by the flow
+settings, and ``scripts/check_pinout.py`` checks every pinout view against
+them and against the top level's ports.
+
+====== ===== ===================================================================
+Side   Pads  Signals
+====== ===== ===================================================================
+west   22    ``pix_data[15:0]``, ``pix_lval``, ``pix_dval``
+north  23    ``pix_clk``, ``pix_data[31:16]``
+east   18    ``dec_clk``, ``dec_valid``, ``dec_data[7:0]``, the four SPI pins
+south  17    ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
+             ``scan_out[3:0]``, ``bist_en``, ``bist_done``, ``bist_fail``
+====== ===== ===================================================================
+
+Every input pad is ``sg13g2_IOPadIn`` and every output pad
+``sg13g2_IOPadOut16mA``.
+
+Supplies
+--------
+
+======= ===== ======= =================================================================
+Net     Pads  Supply  Places (run ``route-7``)
+======= ===== ======= =================================================================
+VDD     5     1.2 V   the middle of each side, and the fifth on the north side between
+                      ``pix_data[20]`` and ``pix_data[21]``
+VSS     5     0 V     beside each VDD pad, east or north of it
+IOVDD   3     3.3 V   west, north and east sides, about a quarter of the way along
+IOVSS   3     0 V     west, north and east sides, about three quarters of the way along
+======= ===== ======= =================================================================
+
+The core grid is a ring on TopMetal1 and TopMetal2 with a mesh of 4 um straps
+every 50 um, and every VDD and VSS pad joins the ring through strap fingers.
+You must bond every supply pad, because the drop and current figures below
+assume all five pairs fed from the package.
+
+The fifth pair stands on the side nearest the centre of the current drawn on
+the peak-current workload, following "Chip-Level Power Integrity: Trend and
+Challenge for On-chip PDN Design" (Junho Lee, Ansoft Workshop 2007), sections
+"How to Optimize On-chip PDN?" and "Circuit-Pad Location Optimization", which
+name the position of the pads against where the current is drawn as a lever
+on static drop. The derivation is in the specification's section "Supply pads
+and power integrity".
+
+Power
+-----
+
+The dense-stream workload (testbench ``test=dense_workload``: an object on
+every line in all four channels, the merge loops busy every cycle and both
+gate lanes back to back) is the peak-current mode, and the grid is signed off
+at it. This follows the same document's section "Voltage Drop @PERI", which
+sets its drop targets at the peak-current operation of its example.
+
+============================ ========== ========================================
+Figure                       Value      Source
+============================ ========== ========================================
+total, typical corner        101.2 mW   sign-off ``power``, run ``route-7``
+                                        before the clean-up stage
+of which clock network       52.2 mW    the same
+of which SRAMs               5.4 mW     the same
+of which pads                4.3 mW     the same
+core, in the drop analysis   96.9 mW    sign-off ``ir``, run ``route-7``, final
+                                        database
+core current from VDD        80.8 mA    96.9 mW at 1.2 V
+============================ ========== ========================================
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out, and the SRAMs' power comes from the kit's typical-corner Liberty
+alone.
+
+Drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is solved as drawn, fed at the bond pads of the ten core supply pads
+and loaded with the workload's power. The grid is linear, so ``make ir-drop``
+and ``make current-density`` scale its drops and currents by 1.25. The drop
+must stay within 2% of the rail (24 mV), and the current in every grid wire,
+via and pad connection under 70% of the technology LEF's DC limit.
+
+========================= ================= ============ =========================
+Figure                    Run ``route-7``,  Bar          Step
+                          final database
+========================= ================= ============ =========================
+VDD static drop           4.37 mV           24 mV        ``make ir-drop``
+VSS static drop           5.86 mV           24 mV        ``make ir-drop``
+worst grid item           50.4% of the bar  100%         ``make current-density``
+current through each      100.9 mA          none         ``make current-density``
+net's five pads
+========================= ================= ============ =========================
+
+Each supply pad carries, at 1.25 times the workload's power (run ``route-7``,
+final database):
+
+============= ======== ======== ===================================
+Pad           Side     Current  Worst item from bond pad to ring
+============= ======== ======== ===================================
+u_pad_w_vdd   west     23.5 mA  40.7% of the bar
+u_pad_vdd5    north    16.0 mA  10.0% or less
+u_pad_s_vdd   south    19.2 mA  9.7%
+u_pad_n_vdd   north    15.9 mA  9.9% or less
+u_pad_e_vdd   east     26.3 mA  45.0%
+u_pad_w_vss   west     28.3 mA  50.4%
+u_pad_vss5    north    15.5 mA  10.0% or less
+u_pad_s_vss   south    16.2 mA  8.5%
+u_pad_n_vss   north    11.8 mA  9.8% or less
+u_pad_e_vss   east     29.2 mA  20.1%
+============= ======== ======== ===================================
+
+The check may take a width short on items under a tenth of their bar, so
+figures near 10% are upper bounds. The record of these figures, with every
+layer and the drop map, is in ``runs/route-7-ir.rst``.
+
+The figures are estimates in three ways. Each SRAM draws its current at the
+pins of its abstract, since its own grid is not in the analysis. The pads'
+own current (4.3 mW) is left out of the core grid, and IOVDD and IOVSS are
+not analysed, since they feed no logic cell or SRAM. The pad cells' own metal
+is not judged, since the solver joins a pad cell's pin shapes without a
+resistor. Dynamic drop, supply impedance and decoupling are not analysed on
+the die, so the package's and the board's decoupling are for you to size.
+
+Clocks
+------
+
+========== ================================ ============ ===============================
+Clock      Source                           Period       Drives
+========== ================================ ============ ===============================
+clk        pad ``clk``, from the board      8.510 ns     the core in func and bist;
+                                            (40 ns in    every register in scan shift
+                                            scan shift)
+pix_clk    pad ``pix_clk``, from the camera 10 ns        pixel capture, FIFO write side
+spi_sclk   pad ``spi_sclk``, from the host  100 ns       SPI shift logic, mode 0
+dec_clk    ``clk`` divided by 2 on chip,    17.02 ns     the decision registers, and
+           forwarded on pad ``dec_clk``                  the droplet charging driver
+========== ================================ ============ ===============================
+
+``pix_clk`` and ``spi_sclk`` have no phase relation to ``clk``. The decision
+byte leaves on the same ``dec_clk`` edge that the chip forwards, so any skew
+between the ``dec_clk`` trace and the data traces comes out of the driver's
+7.7 ns of setup. ``spi_sclk`` needs to run only inside a frame.
+
+Resets
+------
+
+Hold ``rst_n`` low with ``clk`` running, and ``test_mode``, ``scan_en`` and
+``bist_en`` low. The testbench holds it for 20 core cycles, and shorter
+pulses are not verified. It asserts at once in every domain and releases
+through a two-flop synchronizer in each of the core, pixel, SPI and decision
+domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` low
+     - Every register, counter and setting goes to its reset value, and every
+       domain is held. SRAM contents are kept. An SPI frame in flight is lost.
+   * - ``CONTROL.pixel_reset`` or ``CONTROL.pipeline_reset``
+     - The stream reset. The pixel port, its FIFO and the whole object
+       pipeline are held and emptied, open and queued objects are dropped,
+       and ``dec_valid`` goes low at the next ``dec_clk`` edge. Registers,
+       thresholds, gate headers and the gate table are kept. The first line
+       taken after release is the first whose ``pix_lval`` rises after the
+       pixel domain has left reset. The two bits act alike.
+   * - ``spi_cs_n`` high
+     - Resets the SPI frame logic and discards a frame in progress.
+   * - ``bist_en`` rising
+     - Asserts the stream reset, clears every gate enable and runs the
+       memory BIST. The stream reset stays until ``rst_n``.
+
+While ``test_mode`` is 1, the stream reset and the ``spi_cs_n`` reset are held
+off, and ``rst_n`` reaches every flop directly.
+
+Start-up and SPI programming
+----------------------------
+
+#. With the supplies up and ``test_mode``, ``scan_en`` and ``bist_en`` low,
+   start ``clk``, hold ``rst_n`` low for 20 core cycles, then release it.
+#. Wait at least 1 us before the first SPI frame. ``spi_cs_n`` must stay high
+   for at least 200 ns between frames.
+#. Read ``ID`` to check the SPI link.
+#. Write the stream settings, then each gate's header and four words, then
+   ``GATE_ENABLE`` (table below).
+#. Start the camera. The mask is held at 0 for the first
+   ``BACKGROUND.learn_lines`` lines (32 by default, at least 16) while the
+   background is learned, and each
+   line reaches the labeller 16 lines after it arrives, so the first
+   decisions come from the lines after the learning lines.
+
+A frame is 48 bits in SPI mode 0, and a write takes effect in the core within
+six core cycles after its 48th rising edge. The frame format and every
+register are specified in :doc:`interface`. These are the registers you
+write at start-up:
+
+======= ================ ============ ===============================================
+Address Register         Reset        Write
+======= ================ ============ ===============================================
+0x00    ID               0x46534445   read only, to check the link
+0x03    THRESHOLD        0x0000C040   offset and k of the trigger channel's threshold
+0x04    BACKGROUND       0x00008420   learning lines and the background shifts
+0x05    FLIGHT           0x00004000   flight time to the charging point, core cycles
+0x06    LINE_TIME        0x0000012D   core cycles per camera line
+0x01    CONTROL          0x000000C0   trigger channel, default and abort actions
+0x20+g  GATE_HEADER[g]   0x00000000   type, features and action of gate g
+0x08    GATE_ADDR        0x00000000   gate (6:2) and word (1:0) to write next
+0x09    GATE_DATA_HI     0x00000000   bits 63:32 of the word
+0x0A    GATE_DATA_LO     0x00000000   bits 31:0, which stores the word and steps
+                                      ``GATE_ADDR``
+0x07    GATE_ENABLE      0x00000000   one bit a gate, written last
+======= ================ ============ ===============================================
+
+To change a gate in operation, clear its enable bit, write its header and
+words, and set the bit again. A frame lasts at least 4.8 us, longer than one
+object's evaluation, so a write in the frame after the one that cleared the
+enable is never refused in practice. Read ``STATUS.gate_write_refused`` after
+a reload to be sure, and clear it by writing 1.
 
 To drop everything in flight, for example after the camera's line rate has
-changed, write ``CONTROL.pipeline_reset`` to 1 and back to 0. Registers and
-gates are kept.
+changed, write ``CONTROL.pipeline_reset`` to 1 and back to 0.
 
-Memory test
------------
+Timing at the pins
+------------------
 
-Raise ``bist_en``. Functional traffic stops, and after about 5,400 core cycles
-``bist_done`` rises with ``bist_fail`` showing the result. ``BIST_FAIL`` names
-the failing SRAM. Lower ``bist_en`` and pulse ``rst_n``, then load the
-registers and gates again, because the test overwrites every SRAM.
+Every budget counts from the clock's edge at its own pad, so the pad and
+clock tree delays inside the chip are already taken out of it. Every input is
+timed as driven by a ``sg13g2_buf_4`` cell, and every output into 5 pF.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
 
-With ``test_mode`` at 1, all four clock domains run on ``clk`` and every
-internal reset is held off. ``scan_en`` at 1 shifts the four chains from
-``scan_in[3:0]`` to ``scan_out[3:0]`` at up to 25 MHz.
+   * - Interface
+     - Reference
+     - Budget at the pins
+   * - ``pix_data``, ``pix_lval``, ``pix_dval``
+     - ``pix_clk`` rising
+     - change 0 to 4.5 ns after a rising edge, sampled on the next
+   * - ``dec_data``, ``dec_valid``
+     - ``dec_clk`` rising
+     - change after a rising edge and settle by 9.32 ns after it, which
+       leaves 7.7 ns of setup at the driver
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` rising
+     - change 0 to 40 ns after a rising edge, sampled on the next
+   * - ``spi_miso``
+     - ``spi_sclk`` falling
+     - changes on the falling edge and settles within 10 ns of it
+   * - ``scan_in``
+     - ``clk`` in scan shift
+     - change 0 to 10 ns after a rising edge
+   * - ``scan_out``
+     - ``clk`` in scan shift
+     - change after a rising edge and settle by 30 ns after it
 
-Clocks and timing at the pins
------------------------------
+The Liberty views give the clock-to-output delay of every output at each
+corner. On run ``route-7`` the slowest, ``dec_data[2]``, took 11.03 ns from
+``dec_clk`` at the largest load of the slow view, 6.86 ns at the typical and
+4.67 ns at the fast corner.
 
-====================== ===================== =====================================
-Interface              Reference             Budget at the pins
-====================== ===================== =====================================
-pix_data, lval, dval   ``pix_clk``           input delay 0 to 4.5 ns
-dec_data, dec_valid    ``dec_clk``           output delay 0 to 7.7 ns
-spi_mosi, spi_cs_n     ``spi_sclk``          input delay 0 to 40 ns
-spi_miso               ``spi_sclk``          output delay 0 to 40 ns
-scan_in, scan_out      ``clk`` in shift      10 ns each way
-====================== ===================== =====================================
+Test modes
+----------
 
-Every input is timed as driven by a mid-size buffer, and every output drives
-5 pF. The decision byte leaves on the same ``dec_clk``
-edge that the chip forwards, so the board needs no clock adjustment beyond
-matched traces.
+===== ============= =========== =========== ======================================
+Mode  ``test_mode`` ``scan_en`` ``bist_en`` Use
+===== ============= =========== =========== ======================================
+func  0             0           0           normal operation
+shift 1             1           0           scan shift at up to 25 MHz on ``clk``
+bist  0             0           1           memory BIST at the core clock
+===== ============= =========== =========== ======================================
+
+Scan test
+~~~~~~~~~
+
+#. Drive ``test_mode`` to 1 and ``bist_en`` to 0, and hold ``rst_n`` high.
+   In test mode the pixel, SPI and decision registers run on ``clk``, and
+   every internal reset is held off.
+#. Drive ``scan_en`` to 1 and shift on ``clk`` at up to 25 MHz, driving each
+   ``scan_in`` bit 0 to 10 ns after the rising edge and sampling ``scan_out``
+   before the next rising edge.
+#. Drive ``scan_en`` to 0 for the capture cycles, then shift again.
+
+The four chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 15,712
+flops, 3,928 on each chain (run ``route-7``). The head of chain 3 is the SPI
+output register, which shifts on the falling edge and takes ``scan_in[3]`` in
+the cycle it changes, so chain 3 shifts in 3,927 cycles and the others in
+3,928. Give your pattern tool the same counts. A load or unload takes 157 us
+at 25 MHz. Shift is simulated on run ``route-7``'s final netlist. Capture is
+not simulated, and no test patterns are delivered.
+
+Memory BIST
+~~~~~~~~~~~
+
+#. With ``clk`` running and the chip out of reset, raise ``bist_en``.
+   Functional traffic stops at once (the stream reset).
+#. Wait for ``bist_done``. It rises 5,387 core cycles after ``bist_en`` rises
+   at its pin, give or take one cycle of synchronization, which is 45.8 us at
+   117.5 MHz.
+#. Read the result (table below). Both pins hold until ``rst_n``.
+#. Lower ``bist_en``, pulse ``rst_n``, and load the registers and gates again,
+   because the test leaves 0 in every SRAM word and the stream reset holds
+   until ``rst_n``.
+
+=================== =============================================================
+Result              Meaning
+=================== =============================================================
+``bist_fail`` = 0   all 12 SRAMs passed
+``bist_fail`` = 1   at least one SRAM failed
+``BIST_FAIL``       one bit per SRAM: 0 bg_stats, 1 bg_mask, 2 to 5 delay lines
+                    0 to 3, 6 to 9 records 0 to 3, 10 and 11 gate table banks
+=================== =============================================================
+
+The BIST runs March C- on all 12 SRAMs in parallel, with all-zero and all-one
+data on every bit, at the core clock.
+
+What is signed off and what is open
+-----------------------------------
+
+Nothing is signed off yet. Sign-off on run ``route-7``'s final database left
+setup, hold, slew, clock and antenna checks open, and DRC and LVS did not
+finish, as the table shows. The RTL has changed since that run (the SPI
+request registers and the record merge's step 6), so no final database of the
+current RTL exists yet.
+
+================================== ===================================== ============================
+Deliverable                        State                                 Final database
+================================== ===================================== ============================
+Views (GDS, LEF, Liberty, SPEF,    written and checked on run            none now: route-7's
+netlist, SDC) and manifest         ``route-7``, then lost with its       database and views are lost
+                                   database
+Pinout in ring order               :doc:`pinout`, ``pinout.csv``         route-7
+Static drop at 1.25 times the      passes, VSS 5.86 mV of 24 mV          route-7
+workload's power
+Current density at 1.25 times      passes, worst 50.4% of the bar        route-7
+the workload's power
+BIST run on the final netlist      **fails**: the four-state simulation  not produced on any final
+                                   stops on unknown ``dec_data[7:4]``    netlist
+                                   at core cycle 25,626, after the
+                                   first decision
+Release 1.0                        not made                              not produced
+================================== ===================================== ============================
+
+These deliverables have not been produced on a final database yet:
+
+- The BIST run on the final netlist. It has never passed on a final netlist.
+  On run ``route-7`` it fails as the table shows, where sign-off's own
+  gate-level simulation, which starts from known random states, passes the
+  same run. The record merge change in the current RTL is meant to remove the
+  unknowns, and no layout has it yet.
+- Release 1.0. ``make release VERSION=1.0`` builds every stage in a fresh
+  clone with ``make signoff``, runs the hand-off, runs sign-off with the
+  release bars (``signoff run signoff/funchal.toml --release``) and tags the
+  commit only on SIGNOFF PASS. It has not been run, because there is no final
+  database and sign-off still has open items, which the release bars do not
+  allow.
+- Every view and figure for the current RTL. The route-7 figures above are
+  the latest, and every one must be taken again from the release's database.
+
+The checks left open on run ``route-7``'s final database:
+
+- Setup misses by 2.14 ns at the slow corner in func and bist (2,128
+  endpoints, TNS -2,068 ns), so the chip does not yet meet 117.5 MHz at
+  1.08 V and 125 C.
+- Hold: ``dec_data[1]`` output hold misses by 0.026 ns at the fast corner. In
+  scan shift, scan paths into synchronizer stages miss hold by 0.31 ns, and
+  ``rst_n`` recovery misses by 0.69 ns at the slow corner.
+- Slew and capacitance: 98 slew and 21 capacitance misses at the slow corner.
+  Clock slew is 298 ps on 55 clock pins at the typical corner (limit 150 ps),
+  and the scan shift mode's port skew is 1.33 ns (limit 1.2 ns).
+- Antennas: 12 nets over the ratio.
+- DRC and LVS have not finished on the final GDS. On the GDS before the
+  clean-up stage the density deck found Metal2 at 33.12% (at least 35%) and
+  17 windows under 25% on Metal2 and Metal3.
+- The final netlist is not proved equal to the RTL, since run ``route-7`` was
+  synthesized before the fix of the array flops' names.
+- The drop and current density figures are estimates, for the reasons given
+  in the section "Drop and current density".

@@ -291,3 +291,39 @@ wires had no capacitance. The stage needs an estimate for new nets (global-
 route parasitics for the nets it touches) before its figures can be trusted;
 until then the database before the clean-up stage has the better setup
 total, and the one after it the better worst slack, hold and antennas.
+
+Hand-off views and supply pads
+------------------------------
+
+``make views`` on the final database (copied into a folder of its own, two
+views at a time on two threads each) wrote every view, and the view check
+passed. The three SPEF files equal those of sign-off's run on the same
+database, apart from the date line.
+
+=========================== ================= ====================================
+view                        time              note
+=========================== ================= ====================================
+GDS (with its check)        8 s               seal ring closed, fill on every layer
+abstract LEF                19 s
+SPEF, three corners         60 s              one extraction
+Liberty slow, typ, fast     48, 50 and 60 s   slowest output ``dec_data[2]``:
+                                              11.03, 6.86 and 4.67 ns at the
+                                              largest load
+SDC func, shift, bist       70, 72 and 74 s
+pinout                      6 s               80 pads
+=========================== ================= ====================================
+
+The pinout holds the 80 pads of the settings' side lists, with the fifth VDD
+and VSS pair between ``pix_data[20]`` and ``pix_data[21]`` on the north side.
+
+At 1.25 times the workload's power the static drop is 4.37 mV on VDD and
+5.86 mV on VSS (bar 24 mV), the worst grid item is at 50.4% of the current
+density bar, and each net's five pads carry 100.9 mA, from 11.8 mA
+(``u_pad_n_vss``) to 29.2 mA (``u_pad_e_vss``). The figures and the drop map
+are in the record "route-7: drop and current density at 1.25 times the
+workload's power".
+
+The final database was lost afterwards, and its views with it. The pinout
+table, its page and picture in ``doc/``, the drop map and the figures in
+these records are all that remain of route-7's hand-off, and the BIST run on
+its final netlist failed as described above.

@@ -54,12 +54,14 @@ target against its measured result and the run that measured it.
 | Clock tree and timing, every mode and corner (sign-off) | no negative slack | final: setup -2.14 ns func/bist slow (2,128 endpoints, TNS -2,068); hold passes in func and bist but for `dec_data[1]` output hold -0.026 ns fast; shift hold -0.31 ns, shift recovery -0.69 ns from `rst_n`. Before the clean-up stage: setup -3.58 ns (1,015 endpoints, TNS -523.5), hold -0.16 ns fast. Route-6: setup -7.13, hold -1.09 | sign-off `slack`, run `route-7` |
 | Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | final: 98 slew and 21 capacitance misses at slow, no fanout miss (153 and 52 before the clean-up stage; route-6: 151, 107 and 5); clock slew 298 ps on 55 pins at typical (limit 150); shift port skew 1.33 ns (limit 1.2) | sign-off `electrical`, `clocks`, run `route-7` |
 | Routing and antennas (sign-off) | no violation | routing passes; 12 antenna nets (worst ratio 467.3, limit 200), 38 before the clean-up stage | sign-off `routing`, `antenna`, run `route-7` (final database) |
-| Power, dense-stream workload | reported | 101.2 mW (52.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-7` (before the clean-up stage) |
-| Static IR drop at the workload's power | locked bar | 0.39% (4.7 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-7` (before the clean-up stage) |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 45.0% of that bar (VDD Metal1 rail), none over | `scripts/current_density.py`, run `route-7` (before the clean-up stage) |
+| Power, dense-stream workload | reported | 101.2 mW (52.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads); on the final database the drop analysis took 96.9 mW of core power | sign-off `power` (before the clean-up stage) and `ir` (final database), run `route-7` |
+| Static IR drop at the workload's power | locked bar | 0.39% (4.7 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-7` (before and after the clean-up stage) |
+| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.37 mV, VSS 5.86 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py`, run `route-7` (final database, [drop map](runs/route-7-ir.rst)) |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 50.4% of that bar (VSS Metal1 rail at the west VSS pad), none over; each net's five pads carry 100.9 mA, 11.8 to 29.2 mA each | `scripts/current_density.py`, run `route-7` (final database; 45.0% before the clean-up stage) |
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, size, structure | sign-off | pass | sign-off, run `route-7` (before the clean-up stage) |
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-7` (before the clean-up stage); early sign-off in CI |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout | written from route-6's final database by the view scripts | run `route-6` |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
+| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items | none |
 | DRC, LVS | sign-off | density deck: Metal2 global density 33.12% (at least 35%) and 17 windows under 25% on Metal2 and Metal3 (route-6: 40 windows on Metal2 to Metal5); the other decks and LVS not finished | sign-off `drc`, `lvs`, run `route-7` (GDS before the clean-up stage) |
 
 What is open, in order of work:
@@ -81,6 +83,10 @@ What is open, in order of work:
   keep decision select after them. Which unknown word reaches them is not
   yet found; a failing test of this kind is a reason for an RTL change after
   the freeze.
+- The hand-off has no final database of the current RTL: route-7's database
+  and views are lost, the BIST run has never passed on a final netlist, and
+  release 1.0 is not made. `make handoff RUN=name` takes every view and
+  report from the next final database.
 - The rtl check's cause is fixed in synthesis (run `rtl-1`), but no layout
   has the fix yet: route-7 was synthesized before it.
 - Clock slew: 298 ps on 55 clock pins at the typical corner (limit 150).
@@ -125,14 +131,19 @@ models need Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off, the last three side by side (22 minutes on a clean clone of commit c9464ea, beside other runs) |
+| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the bad-input checks of current density, supply pads, drop, pinout and GDS, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off, the last three side by side (22 minutes on a clean clone of commit c9464ea, beside other runs) |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make resize` | the timing repair after placement |
 | `make droute` | the clock tree, the `dec_clk` hold stage, global and detailed routing (`cts`, `hold`, `groute`, `droute` for each stage) |
 | `make eco` | the clean-up stage on the routed database: extraction, repairs, antenna diodes and an incremental route |
 | `make gds` | the final database, netlist, DEF and the GDS with seal ring and fill |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout |
+| `make handoff RUN=name` | every hand-off step of the final database as it stands, into `build/flow/views/`, each naming the run (`FLOW_DIR=` names another folder); the steps one at a time: |
+| `make views RUN=name` | GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout, their check and a manifest of sums |
+| `make ir-drop RUN=name`, `make current-density RUN=name` | static drop with its map, and current density with each supply pad's current, at 1.25 times the workload's power, from sign-off's power and drop checks on the database, which they run first unless `IR_DIR=` names the ir folder of a finished sign-off run |
+| `make handoff-bist RUN=name` | the bench's BIST run on the view netlist |
+| `make pinout-table RUN=name` | the pinout table, its page and the pad ring picture in `doc/` from the pinout view |
+| `make release VERSION=1.0` | `make signoff` in a fresh clone of the committed tree, the hand-off, sign-off with the release bars, and the tag on SIGNOFF PASS alone |
 | `make signoff` | every stage to GDS, then the full sign-off run and the own checks on the final database |
 | `make bist-sim` | the bench's BIST run on a netlist (`NETLIST=`), the final one by default |
 | `make unit-timing UNIT=name` | one RTL module synthesized alone and timed without wires |

@@ -260,11 +260,11 @@ IR_SIGNOFF_DIR = $(FLOW_DIR)/signoff_ir
 comma := ,
 IR_DIR ?= $(IR_SIGNOFF_DIR)/ir
 
-$(IR_SIGNOFF_DIR)/ir/VDD.current.csv: $(VIEW_DATABASE)
+$(IR_SIGNOFF_DIR)/ir/VDD.voltage.csv $(IR_SIGNOFF_DIR)/ir/VDD.current.csv &: $(VIEW_DATABASE)
 	$(call flow_stage,view_signoff_ir,$(SIGNOFF) -D flow=$(FLOW_DIR) --only power$(comma)ir --out $(IR_SIGNOFF_DIR) -j $(THREADS))
 
 # Static drop of each rail at 1.25 times the workload's power, with its map
-ir-drop: $(IR_DIR)/VDD.current.csv
+ir-drop: $(IR_DIR)/VDD.voltage.csv
 	@mkdir -p $(VIEW_DIR)
 	@set -o pipefail; $(PYTHON_EXE) scripts/ir_drop.py $(IR_DIR) --run $(RUN) --map $(VIEW_DIR)/ir_drop_map.png 2>&1 \
 	    | tee $(VIEW_DIR)/ir_drop.txt

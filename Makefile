@@ -160,6 +160,11 @@ ifneq ($(filter $(HANDOFF_GOALS),$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
 $(error name the run that made $(FLOW_DIR)/final.odb, as in make $(firstword $(filter $(HANDOFF_GOALS),$(MAKECMDGOALS))) RUN=route-8)
 endif
+ifneq ($(filter-out ir-drop,$(filter $(HANDOFF_GOALS),$(MAKECMDGOALS))),)
+ifeq ($(wildcard $(FLOW_DIR)/final.odb),)
+$(error $(FLOW_DIR) holds no final database: run make gds, or name a run's folder with FLOW_DIR=)
+endif
+endif
 endif
 
 # every hand-off step of one final database; make -k goes on past a failing step

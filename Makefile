@@ -307,8 +307,9 @@ handoff-bist: $(VIEW_DIR)/funchal.v
 	    BIST_SIM_OUT=$(FLOW_DIR)/bist_gate scripts/bist_gate_sim.sh $(VIEW_DIR)/funchal.v; } 2>&1 \
 	    | tee $(VIEW_DIR)/bist_sim.txt
 
-# Release from a fresh clone of the committed tree: every stage, the full sign-off and the own checks,
-# the hand-off, then sign-off with the release bars. The tag is made only on SIGNOFF PASS.
+# Release from a fresh clone of the committed tree beside this checkout (RELEASE_DIR= names another
+# folder): every stage, the full sign-off and the own checks, the hand-off, then sign-off with the
+# release bars. The tag is made only on SIGNOFF PASS.
 VERSION ?=
 
 release:

@@ -36,9 +36,10 @@ run=release-$version
 ! git rev-parse -q --verify "refs/tags/$tag" > /dev/null || fail "tag $tag exists"
 commit=$(git rev-parse HEAD)
 
-# Clone the commit into a folder of its own, whose build folder starts empty
-clone=build/$run
-rm -rf "$clone"
+# Clone the commit beside this checkout, so that sign-off's lock check finds the same surroundings, into
+# a folder of its own whose build folder starts empty
+clone=${RELEASE_DIR:-$(dirname "$PWD")/funchal-$run}
+[ ! -e "$clone" ] || fail "$clone exists"
 git clone -q --no-local . "$clone" || fail "git clone"
 git -C "$clone" checkout -q "$commit" || fail "checkout of $commit"
 echo "release: $tag from commit $commit in $clone"

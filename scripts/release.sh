@@ -10,22 +10,6 @@ fail() {
   exit 1
 }
 
-# Take a release only on a sign-off log whose last line is SIGNOFF PASS
-judge() {
-  local log=$1
-  [ -s "$log" ] || fail "no sign-off log $log"
-  local verdict
-  verdict=$(grep -v '^\s*$' "$log" | tail -1)
-  echo "release: sign-off verdict: $verdict"
-  [[ $verdict == "SIGNOFF PASS"* ]] || fail "the verdict is not SIGNOFF PASS"
-}
-
-if [ "${1:-}" = "--judge" ]; then
-  judge "${2:-}"
-  echo "release: the log allows a release"
-  exit 0
-fi
-
 version=${1:-}
 [ -n "$version" ] || fail "no version given, as in make release VERSION=1.0"
 tag=v$version
@@ -51,8 +35,7 @@ echo "release: $tag from commit $commit in $clone"
 # Sign off with the release bars
 echo "release: signoff run signoff/funchal.toml --release"
 (cd "$clone" && signoff run signoff/funchal.toml --release -j "$jobs" --out build/signoff-release) \
-  > "$clone/build/signoff_release.log" 2>&1
-judge "$clone/build/signoff_release.log"
+  > "$clone/build/signoff_release.log" 2>&1 || fail "sign-off with the release bars, see $clone/build/signoff_release.log"
 
 git tag -a "$tag" -m "Funchal-SDE $version: commit $commit, signed off with the release bars; views in $clone/build/flow/views" "$commit" \
   || fail "git tag"

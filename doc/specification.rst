@@ -280,13 +280,32 @@ Overflow
     queued first when a place frees, with the line and ``t_close`` of the
     first line end it holds.
 
-    Two overload cases are not yet handled. An object merge dropped for a full
-    command queue leaves the absorbed slot's ``written`` bit set, so the next
-    object that takes that slot adds to stale words and is not marked
-    ``lost``. A run dropped for want of a slot does not mark the object that
-    its pixels later join, so that object is decided on part of its pixels.
-    Both need the command queue or the slot pool to overflow, which the port
-    budget keeps clear of.
+    Both overflows can be reached from the pins, the slots by more than 32
+    objects open at once and the command queue by more object merges on one
+    line than it holds while the record port is busy. An object is then marked
+    ``lost`` by the following rules whenever it may lack pixels or hold stale
+    words, so that it is never decided as if whole.
+
+    * A column that a run covers while the run has no label is an overflow
+      column of its line, and is read on the next line under the same parity
+      and reset rules as a stored label. A run that starts without a slot and
+      later joins a labelled object marks that object ``lost`` at the run's
+      last column, because the next line may start a separate object below
+      the columns before the join.
+    * A run that finds an overflow column of the line above at ``c - 1``,
+      ``c`` or ``c + 1`` of any of its columns ``c`` marks ``lost`` the object
+      that holds the run at its last column, whether that object is old,
+      joined on this line or allocated at this run. A run that finds one and
+      ends without a label is dropped and counted like any other, and its own
+      columns are overflow columns for the next line.
+    * An object merge that the command queue cannot take leaves the absorbed
+      slot's words in its record with the ``written`` bit set. From then on,
+      every object that takes that slot is marked ``lost`` as it is
+      allocated, until an object in the slot is read out or is absorbed by an
+      object merge that is queued.
+
+    Each object marked by these rules is counted once, at its readout, as
+    above. ``SLOT_OVERFLOW`` counts every run that ends without a label.
 
 Run sums
 --------

@@ -641,6 +641,66 @@ def late_readout_scene():
 
 
 ALIAS_LINE = 28
+SLOT_SCENE_LINE = 112
+MERGE_SCENE_LINE = 154
+LARGEST_LINE = 166
+
+
+def slot_overflow_scene(scene, first):
+    """Dropped runs whose columns a labelled object, a chain of dropped runs or a new object touch."""
+    bar = (0xC4, 0x98, 0x90, 0x90)
+    mark = (0xE8, 0xA0, 0xA0, 0xA0)
+
+    # bar 31 closes first, so its slot is the one free two lines later, and the others close one a line
+    # because a second readout on a line of 32 run entries would hold the port past the run data queue
+    for number in range(31):
+        scene.paint("bar", first, 8 * number, rectangle(1, 6 + 30 - number), bar)
+    scene.paint("short bar", first, 248, rectangle(1, 3), bar)
+
+    # the bar at column 0 widens under a dropped dot
+    scene.paint("no slot", first + 2, 4, [(0, 0)], mark)
+    scene.paint("widened", first + 3, 1, rectangle(3, 1), bar)
+
+    # two dropped dots in a chain, then the bar at column 24 widens under the second
+    scene.paint("no slot", first + 2, 21, [(0, 0)], mark)
+    scene.paint("no slot", first + 3, 22, [(0, 0)], mark)
+    scene.paint("widened", first + 4, 23, [(0, 0)], bar)
+
+    # a run that starts without a slot and joins the bar at column 48
+    scene.paint("late join", first + 3, 42, rectangle(6, 1), mark)
+
+    # a new object in slot 31 under a dropped dot
+    scene.paint("no slot", first + 3, 252, [(0, 0)], mark)
+    scene.paint("heir", first + 4, 253, rectangle(2, 3), (0xD8, 0xB0, 0xA0, 0xA0))
+
+
+MERGE_CLOSERS = 10
+MERGE_TEETH = 21
+
+
+def merge_overflow_scene(scene, first):
+    """Object merges dropped while readouts hold the record port, and a new object in a stale slot."""
+    tooth = (0xCC, 0x90, 0x90, 0x90)
+    first_tooth = 8 * MERGE_CLOSERS
+    last_tooth = first_tooth + 8 * MERGE_TEETH
+
+    # the last tooth starts a line early and takes slot 0
+    scene.paint("tooth", first, last_tooth, rectangle(1, 2), tooth)
+
+    # one-line objects that close together, so their readouts hold the port through the next line
+    for number in range(MERGE_CLOSERS):
+        scene.paint("closer", first + 1, 8 * number, [(0, 0)], (0xD0 + 2 * number, 0x90, 0x90, 0x90))
+    for number in range(MERGE_TEETH):
+        scene.paint("tooth", first + 1, first_tooth + 8 * number, [(0, 0)], tooth)
+
+    # one oversize run absorbs every tooth, the last merges finding the command queue full
+    scene.paint("comb", first + 2, first_tooth, rectangle(last_tooth - first_tooth + 1, 1), tooth)
+
+    # two lines later the lowest free slot is the last tooth's
+    scene.paint("victim", first + 4, 100, rectangle(3, 3), (0xDC, 0xA8, 0x90, 0x90))
+
+    # the victim's readout clears the stale words, so the next object in slot 0 is whole
+    scene.paint("heir", first + 9, 140, rectangle(3, 2), (0xDC, 0xB8, 0x90, 0x90))
 
 
 def limits_scene():
@@ -660,11 +720,22 @@ def limits_scene():
         for dot in range(4):
             column = 196 + 14 * dot + 7 * (row % 2)
             scene.paint("queue", 56 + row, column, [(0, 0)], (0xC0 + dot, 0x90 + row, 0x90, 0x90))
+    slot_overflow_scene(scene, SLOT_SCENE_LINE)
+    merge_overflow_scene(scene, MERGE_SCENE_LINE)
     full = (0xFF, 0xFF, 0xFF, 0xFF)
-    scene.paint("largest", 110, 8, rectangle(38, 38), full)
-    scene.paint("wide", 110, 60, rectangle(39, 4), (0xD0, 0xA0, 0xA0, 0xA0))
-    scene.paint("tall", 110, 110, rectangle(2, 39), (0xD0, 0xA0, 0xA0, 0xA0))
+    scene.paint("largest", LARGEST_LINE, 8, rectangle(38, 38), full)
+    scene.paint("wide", LARGEST_LINE, 60, rectangle(39, 4), (0xD0, 0xA0, 0xA0, 0xA0))
+    scene.paint("tall", LARGEST_LINE, 110, rectangle(2, 39), (0xD0, 0xA0, 0xA0, 0xA0))
     return scene
+
+
+def overload_gates(case, probe):
+    """Exact window gates on every object that the overflow rules mark lost, so a whole decision shows."""
+    targets = [(0, SLOT_SCENE_LINE), (23, SLOT_SCENE_LINE), (42, SLOT_SCENE_LINE), (253, SLOT_SCENE_LINE + 4),
+               (100, MERGE_SCENE_LINE + 4), (140, MERGE_SCENE_LINE + 9)]
+    for gate, (column, line) in enumerate(targets, start=3):
+        features = find(probe, lambda obj: (obj["xmin"], obj["ymin"]) == (column, line + fm.HISTORY))[0]["features"]
+        case.window(gate, 0, features[0], 1, features[1], 2)
 
 
 def limits(probe):
@@ -679,7 +750,8 @@ def limits(probe):
         case.window(1, 0, 8, 6, 0, 2)
         hooked = find(probe, lambda obj: obj["xmin"] == 8 * 10 - 4)[0]["features"]
         case.window(2, 0, hooked[0], 5, hooked[5], 2)
-        case.write(fm.GATE_ENABLE, 0x7)
+        overload_gates(case, probe)
+        case.write(fm.GATE_ENABLE, 0x1FF)
     inserts = {
         66: [lambda: case.read(fm.LOST_OBJECTS, value="range+1"), lambda: case.write(fm.LOST_OBJECTS, 0)],
         106: [lambda: case.read(fm.SCHED_OVERFLOW, value="range"), lambda: case.write(fm.SCHED_OVERFLOW, 0),
@@ -688,6 +760,31 @@ def limits(probe):
     case.blank(16)
     case.lines(scene, 16, scene.height() - 16 + 18, inserts=inserts)
     return case
+
+
+def overload_alone(name, paint, targets):
+    """One overflow scene of the limits run on its own, for a look at one rule at a time."""
+    def builder(probe):
+        case = Case(name)
+        case.setup(control_value=control(1, 3), flight=0x100000)
+        scene = Scene()
+        paint(scene, 16)
+        if probe is not None:
+            for gate, (column, line) in enumerate(targets):
+                features = find(probe, lambda obj: (obj["xmin"], obj["ymin"]) == (column, 16 + line + fm.HISTORY))
+                case.window(gate, 0, features[0]["features"][0], 1, features[0]["features"][1], 2)
+            case.write(fm.GATE_ENABLE, (1 << len(targets)) - 1)
+        case.blank(16)
+        case.lines(scene, 16, scene.height() - 16 + 18)
+        return case
+    builder.__name__ = name
+    return builder
+
+
+SCENES = [
+    overload_alone("slot_overflow", slot_overflow_scene, [(0, 0), (23, 0), (42, 0), (253, 4)]),
+    overload_alone("merge_overflow", merge_overflow_scene, [(100, 4), (140, 9)]),
+]
 
 
 def bumped(width, height, bump_row):
@@ -1051,7 +1148,8 @@ CASES = [dense_workload, latency, shapes, limits, deadline, gates, reset_rst_n, 
 def build(name_filter, lanes, out, check=False):
     failures = 0
     rows = []
-    for builder in CASES:
+    # the scenes alone are built only when named
+    for builder in CASES + [scene for scene in SCENES if scene.__name__ in (name_filter or [])]:
         if name_filter and builder.__name__ not in name_filter:
             continue
         probe = Run(builder(None), variants(lanes)[0][1])

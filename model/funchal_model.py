@@ -474,6 +474,7 @@ class Chip:
         self.dev = np.full(COLUMNS, background_start, dtype=np.int64)
         self.history = np.zeros(COLUMNS, dtype=np.int64)
         self.label = np.full(COLUMNS, INVALID, dtype=np.int64)
+        self.overflow = np.zeros(COLUMNS, dtype=bool)
         self.parity = np.zeros(COLUMNS, dtype=np.int64)
         self.delay = np.zeros((HISTORY, COLUMNS, CHANNELS), dtype=np.int64)
         self.records = [[[0] * 8 for _ in range(CHANNELS)] for _ in range(SLOTS)]
@@ -613,6 +614,7 @@ class Chip:
         self.slots = [Slot() for _ in range(SLOTS)]
         self.alias = list(range(SLOTS))
         self.written = [False] * SLOTS
+        self.stale = [False] * SLOTS
         self.pending = None
         self.sequence = 0
         self.pipe = RecordPipe(self.timing)
@@ -640,6 +642,7 @@ class Chip:
         self.dev[:] = fill
         self.history[:] = 0
         self.label[:] = INVALID
+        self.overflow[:] = False
         self.delay[:] = 0
         self.records = [[[0] * 8 for _ in range(CHANNELS)] for _ in range(SLOTS)]
         self.gate_table = [0] * (4 * GATES)
@@ -741,7 +744,7 @@ class Chip:
                 slot.seen = False
                 slot.cont = False
                 slot.oversize = False
-                slot.lost = False
+                slot.lost = self.stale[number]
                 self.alias[number] = number
                 return number
         return INVALID
@@ -786,11 +789,13 @@ class Chip:
                 self.records[survivor][channel] = add_merge(self.records[survivor][channel], self.written[survivor],
                                                             self.records[absorbed][channel], dx, dy, origin)
             self.written[survivor] = True
+            self.written[absorbed] = False
+            self.stale[absorbed] = False
         else:
+            # the absorbed words stay written, so every later owner is lost until they are cleared
             keep.lost = True
+            self.stale[absorbed] = True
             self.notes.append("object merge dropped")
-        # the merge read the absorbed record, so a later owner of the slot starts afresh
-        self.written[absorbed] = False
         self.alias[absorbed] = survivor
         for number in range(SLOTS):
             if self.alias[number] == absorbed:
@@ -806,9 +811,11 @@ class Chip:
         self._retire(absorbed, "aliased")
 
     def _label(self, mask, below, values, line, lss):
-        usable = (self.label >= 0) & (self.parity == ((line - 1) & 1)) & (lss >= 1)
-        previous = np.where(usable, self.label, INVALID)
+        current = (self.parity == ((line - 1) & 1)) & (lss >= 1)
+        previous = np.where(current & (self.label >= 0), self.label, INVALID)
+        overflow_above = current & self.overflow
         written = np.full(COLUMNS, INVALID, dtype=np.int64)
+        overflow = np.zeros(COLUMNS, dtype=bool)
         self.stats = {"entries": 0, "closes": 0, "merges": 0, "runs": 0}
         self.pending = None
 
@@ -818,9 +825,13 @@ class Chip:
             self.stats["runs"] += 1
             run = None
             provisional = False
+            tainted = False
             for column in range(first, last + 1):
                 for neighbour in (column - 1, column, column + 1):
-                    if neighbour < 0 or neighbour >= COLUMNS or previous[neighbour] < 0:
+                    if neighbour < 0 or neighbour >= COLUMNS:
+                        continue
+                    tainted |= bool(overflow_above[neighbour])
+                    if previous[neighbour] < 0:
                         continue
                     other = self.alias[previous[neighbour]]
                     if run is None:
@@ -840,12 +851,18 @@ class Chip:
                     run = self._allocate(column, line)
                     provisional = run != INVALID
                 written[column] = run
+                if run == INVALID:
+                    overflow[column] = True
+                    tainted = True
 
             end_time = self._column_time(last)
             if run == INVALID:
                 self.count(SLOT_OVERFLOW)
                 continue
             slot = self.slots[run]
+            if tainted:
+                slot.lost = True
+                self.notes.append("overflow column joined")
             slot.seen = True
             if below[max(first - 1, 0):last + 2].any():
                 slot.cont = True
@@ -868,6 +885,7 @@ class Chip:
         end_time = self._column_time(COLUMNS)
         self._flush(end_time, line)
         self.label = written
+        self.overflow = overflow
         self.parity[:] = line & 1
         self._line_end(end_time, line)
 
@@ -897,6 +915,7 @@ class Chip:
             slot.release = read
             words = [list(channel) for channel in self.records[number]]
             self.written[number] = False
+            self.stale[number] = False
             features, my = transform(words[0], [words[channel][1] for channel in range(CHANNELS)])
             last_y = (line - slot.oy) & 0xFF
             abort = "oversize" if slot.oversize else ("lost" if slot.lost else "")

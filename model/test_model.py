@@ -415,5 +415,91 @@ def test_stream_reset_drops_open_objects():
     assert chip.objects == []
 
 
+# Overflow rules
+
+def bars_with(extra):
+    """32 bars that hold every slot from line 20 to 29, and extra pixels {(line, column)}."""
+    def paint(line):
+        row = {8 * k: 0xC0 for k in range(32)} if 20 <= line < 30 else {}
+        row.update({column: 0xE0 for at, column in extra if at == line})
+        return row
+    return paint
+
+
+def lost_columns(chip):
+    return sorted(obj["xmin"] for obj in chip.objects if obj["abort"] == "lost")
+
+
+def test_dropped_run_marks_the_bar_that_touches_it():
+    chip = play(bars_with({(22, 4), (23, 1), (23, 2), (23, 3)}), 60)
+    assert chip.counters[fm.SLOT_OVERFLOW] == 1
+    assert lost_columns(chip) == [0]
+    assert chip.counters[fm.LOST_OBJECTS] == 1
+
+
+def test_dropped_run_not_touched_marks_nothing():
+    chip = play(bars_with({(22, 4), (23, 2)}), 60)
+    assert chip.counters[fm.SLOT_OVERFLOW] == 2
+    assert lost_columns(chip) == []
+
+
+def test_overflow_passes_down_a_chain_of_dropped_runs():
+    chip = play(bars_with({(22, 21), (23, 22), (24, 23)}), 60)
+    assert chip.counters[fm.SLOT_OVERFLOW] == 2
+    assert lost_columns(chip) == [23]
+
+
+def test_slotless_run_that_joins_marks_the_object():
+    chip = play(bars_with({(22, x) for x in range(42, 48)}), 60)
+    assert chip.counters[fm.SLOT_OVERFLOW] == 0
+    assert lost_columns(chip) == [42]
+
+
+def test_new_object_under_a_dropped_run_is_lost():
+    def paint(line):
+        row = {8 * k: 0xC0 for k in range(31) if 20 <= line < 30}
+        if 20 <= line < 22:
+            row[248] = 0xC0
+        if line == 22:
+            row[252] = 0xE0
+        if 23 <= line < 25:
+            row.update({253: 0xE0, 254: 0xE0})
+        return row
+    chip = play(paint, 60)
+    heir = [obj for obj in chip.objects if obj["xmin"] == 253]
+    assert [(obj["slot"], obj["abort"]) for obj in heir] == [(31, "lost")]
+    assert chip.counters[fm.SLOT_OVERFLOW] == 1
+
+
+def test_overflow_column_is_forgotten_after_one_line():
+    chip = play(bars_with({(22, 4), (24, 1), (24, 2), (24, 3)}), 60)
+    assert lost_columns(chip) == []
+
+
+def test_dropped_merge_marks_later_owners_of_the_absorbed_slot(monkeypatch):
+    monkeypatch.setattr(fm, "COMMAND_QUEUE", 1)
+    rows = {20: {100 + 8 * k: 0xD0 for k in range(6)}, 21: {x: 0xD0 for x in range(100, 141)},
+            24: {10 + 10 * k: 0xD0 for k in range(5)}, 30: {10 + 10 * k: 0xD0 for k in range(5)}}
+    chip = play(lambda line: rows.get(line, {}), 70)
+    first = [obj for obj in chip.objects if obj["close"] == 24 + fm.HISTORY]
+    stale = [obj["slot"] for obj in first if obj["abort"] == "lost"]
+    assert stale and all(1 <= slot <= 5 for slot in stale)
+    assert chip.counters[fm.LOST_OBJECTS] == len(stale)
+
+    # the readouts cleared the stale words, so the same slots are whole six lines later
+    again = [obj for obj in chip.objects if obj["close"] == 30 + fm.HISTORY]
+    assert sorted(obj["slot"] for obj in again) == sorted(obj["slot"] for obj in first)
+    assert all(obj["abort"] == "" for obj in again)
+    assert chip.stale == [False] * fm.SLOTS
+
+
+def test_queued_merge_leaves_no_stale_slot():
+    rows = {20: {100 + 8 * k: 0xD0 for k in range(4)}, 21: {x: 0xD0 for x in range(100, 125)},
+            24: {10 + 10 * k: 0xD0 for k in range(3)}}
+    chip = play(lambda line: rows.get(line, {}), 60)
+    assert all(obj["abort"] in ("", "oversize") for obj in chip.objects)
+    assert chip.counters[fm.LOST_OBJECTS] == 0
+
+
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-v"]))

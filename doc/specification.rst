@@ -549,10 +549,23 @@ Latency
     cycles with nothing else pending. With two lanes the path is: line end and
     queue 7, run update 11, readout 14, transform 50, scheduler 3, gate
     engine 128 plus 7 of prefetch and finish, decision FIFO and half-rate
-    output 6, for about 226 cycles. The bench measures 235 from the pads. Each object merge queued in the last
-    columns of the closing line adds up to 21 cycles, so one such merge fits
-    and more than one can exceed the bound. The bench measures the path from
-    the pads, which adds the FIFO crossing.
+    output 6, for about 226 cycles. The bench measures the path from the pads,
+    which adds the FIFO crossing.
+
+    Object merges queued in the last columns of the closing line come on top,
+    16 port A cycles each, and 8 more for a run entry queued ahead of a merge.
+    Each merge joins an object that ended a run on the line above within the
+    same 38 columns. The run data queue takes those runs' entries without a
+    loss for at most five objects with one-column gaps between them and then
+    one every seven columns, which makes nine objects and eight merges. Gaps in the closing
+    line at four of these objects queue an entry ahead of four merges, and a
+    fifth gap overflows the run data queue, which leaves the object ``lost``
+    and aborted without the gate engine. This worst case is the bench run
+    ``test=latency``: one-column objects at columns 218, 220, 222, 224, 226,
+    233, 240, 247 and 254 over seven lines, joined by a closing line from 218
+    to 255 with gaps at 222, 233, 240 and 247. It measures 347 cycles from the pads on the RTL
+    of the freeze, over the bound, against 235 for one object with no merge
+    on its closing line.
 
 Decision interval
     One object takes 128 cycles of the gate engine at two lanes, and the

@@ -530,9 +530,19 @@ def dense_workload(probe):
     return case
 
 
-def ragged(width, height):
-    pixels = [(y, x) for y in range(height - 1) for x in range(width)]
-    pixels += [(height - 1, x) for x in range(1, width, 2)]
+# Nine separate objects on the line above the closing line, five one column apart and then one every seven
+# columns. Any closer and the run data queue drops an entry of that line, so the object is lost and aborted
+# without the gate engine.
+LATENCY_TEETH = (218, 220, 222, 224, 226, 233, 240, 247, 254)
+
+# The closing line joins them with eight object merges, and the gaps at four teeth split it into five runs, so
+# an entry is queued ahead of four of the merges. A fifth gap would overflow the run data queue.
+LATENCY_GAPS = (222, 233, 240, 247)
+
+
+def combed(teeth, gaps, height, right=255):
+    pixels = [(y, column - teeth[0]) for column in teeth for y in range(height - 1)]
+    pixels += [(height - 1, column - teeth[0]) for column in range(teeth[0], right + 1) if column not in gaps]
     return pixels
 
 
@@ -541,9 +551,10 @@ def latency(probe):
     case.setup(control_value=control(1, 3))
     scene = Scene()
     scene.paint("warm", 18, 40, rectangle(6, 5), (0xD0, 0x90, 0x90, 0x90))
-    scene.paint("lone", 30, 256 - 38, ragged(38, 8), lambda dy, dx: (0xC4 + (dx % 3), 0xA0, 0x98 + dy, 0x90))
+    scene.paint("lone", 30, LATENCY_TEETH[0], combed(LATENCY_TEETH, LATENCY_GAPS, 8),
+                lambda dy, dx: (0xC4 + (dx % 3), 0xA0, 0x98 + dy, 0x90))
     if probe is not None:
-        lone = find(probe, lambda obj: obj["xmin"] == 256 - 38)[0]["features"]
+        lone = find(probe, lambda obj: obj["xmin"] == LATENCY_TEETH[0])[0]["features"]
         case.window(0, 0, lone[0], 5, lone[5], 2)
         case.write(fm.GATE_ENABLE, 0x1)
     last = scene.objects[-1]["last"]

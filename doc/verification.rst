@@ -77,7 +77,18 @@ A difference in the RTL shows as a failing run.
   ``OBJECTS_CLOSED``. An object that is both counts in ``ABORTED_OVERSIZE``.
 * The tag sequence restarts at 0 after ``rst_n``, a stream reset and BIST.
 * An object merge clears the absorbed slot's ``written`` bit, as a readout
-  does. Otherwise a new object in that slot would add to stale words.
+  does. A merge that the command queue drops leaves the bit set, so the model
+  keeps a stale flag on the absorbed slot and marks every object that takes
+  the slot ``lost`` until a readout or a queued merge of that slot clears it.
+* An overflow column is remembered for one line only, beside the labels, and
+  a run reads it in the same window of three columns as a label. A run that
+  takes a label after starting without a slot marks its object ``lost`` even
+  where no later line shows the difference.
+* A run entry leaves the run data queue when its update starts on port A.
+  The RTL frees it five cycles later, at the translation step, so it drops an
+  entry one run earlier than the model in a burst of one-pixel runs one
+  column apart (six such runs in a row on an empty queue). Every run keeps
+  at least one run clear of that edge.
 * ``dy`` of a merge and ``y`` of a run are differences of 8-bit line numbers,
   taken modulo 256.
 * Scheduler entries with equal deadlines leave in either order, so their
@@ -149,19 +160,22 @@ Runs
 
 The lines and core cycles are those of the stimulus. The testbench adds the
 drain, 2,000 quiet cycles and nine register reads, about 7,500 cycles a run.
-All twelve runs take about 720,000 core cycles of stimulus.
+All twelve runs take about 765,000 core cycles of stimulus.
 
 ============== ====== =========== ========= ================================================
 Run            Lines  Core cycles Decisions Checks
 ============== ====== =========== ========= ================================================
 dense_workload 110    47,000      130       two closes a line for 56 lines, no lost object,
                                             decision interval, power activity
-latency        71     29,000      2         latency from the pins of one lone object
+latency        71     29,000      2         latency from the pins of the worst closing
+                                            line, bound of 256 cycles
 shapes         89     54,000      26        merges, aliases, slot reuse, tilted ellipses,
                                             four closes on one line, a readout held past
                                             the next line end
-limits         167    72,000      145       slot, run data queue and scheduler overflow,
-                                            alias of slot 22, largest object and oversize
+limits         223    117,000     191       slot, run data queue, scheduler and command
+                                            queue overflow, objects marked lost by the
+                                            overflow rules, alias of slot 22, largest object
+                                            and oversize
 deadline       123    48,000      62        deadline aborts, earliest-deadline order,
                                             fourteen objects pending
 gates          116    77,000      73        polygon and ellipse gates, gate rewrite in
@@ -196,12 +210,16 @@ dense_workload
     the rate of two closes in a 302-cycle line. ``LOST_OBJECTS`` must read 0.
 
 latency
-    One object 38 columns wide and eight lines tall lies at the right end of
-    the line. Its last line has a pixel at every second column from 219 to 255,
-    which gives 19 one-pixel runs of one object ending on column 255. The mark
-    is placed on the line that closes it, and nothing else is pending. The
-    model estimates 225 cycles from the last pixel of that line to the
-    decision.
+    The worst closing line of the specification's section "Latency" ends the
+    only object on the stream at column 255. Nine one-column objects at
+    columns 218 to 254 run down seven lines, and the closing line joins them
+    with eight object merges in five runs, so four merges queue behind a run
+    entry. The mark is placed on the line that closes it, an exact window gate
+    takes the object, and the testbench fails when the decision leaves more
+    than 256 cycles after the last pixel. The model estimates 342 cycles. A
+    tenth object or a fifth gap makes the object lost, and its abort then
+    leaves within about 150 cycles, so no other scene comes closer to the
+    bound.
 
 shapes
     Two ellipses with semi-axes of 9.5 and 4 pixels, tilted +30 and -30
@@ -246,6 +264,25 @@ limits
     (an exact window gate on f0 and f5), a 39 x 4 object and a 2 x 39 object,
     which abort as oversize. The largest object is placed last because its
     columns keep a raised background for tens of lines.
+
+    Before it come two scenes for the overflow rules, with the abort action 3
+    and an exact window gate (action 2) on every object that a rule marks
+    lost, set on the features that the model gives it as it stands. A design
+    that misses a rule therefore decides that object by its gate. In the
+    first, 31 bars close one a line and a short bar at column 248 closes
+    first, so all 32 slots are busy for two lines. The bar at column 0 widens
+    under a dropped dot at column 4, the bar at column 24 widens under the
+    second of two dropped dots in a chain (columns 21 and 22), a run from
+    column 42 starts without a slot and joins the bar at column 48, and a new
+    object at columns 253 and 254 takes slot 31 under a dropped dot at column
+    252. All four are lost, and four dots count in ``SLOT_OVERFLOW``. In the
+    second, a nine-line object in slot 0 and 31 one-pixel objects share one
+    line. Ten of them close there, and their readouts hold the record port
+    through the next line, on which one run of 169 columns absorbs the other
+    21. The last five merges find the command queue full in every variant,
+    among them the one of slot 0. Two lines later a 3 x 3 object takes slot 0
+    and is lost, and after its readout a 3 x 2 object in the same slot is
+    decided whole. The oversize survivor aborts as oversize.
 
 deadline
     ``FLIGHT`` is 3,500 cycles and ``LINE_TIME`` 302. Six lone objects are 2,
@@ -341,7 +378,7 @@ Figures
 Figure                                  Model estimate   Limit    Run
 ======================================= ================ ======== =================
 ``bench_decision_interval_cycles``      151              160      dense_workload
-``bench_latency_cycles``                225 and the FIFO 256      latency
+``bench_latency_cycles``                342 and the FIFO 256      latency
 ``bench_lost_objects``                  0                0        dense_workload
 ======================================= ================ ======== =================
 
@@ -361,8 +398,14 @@ What is not covered
   few objects pending. Those two scenes need more closes a line first.
 * Lines longer or shorter than 256 pixels are played only one pixel off, so
   the count per event and per pixel agree.
-* An object merge dropped for a full command queue is not provoked, and no
-  object is both oversize and lost.
+* Object merges are dropped only while the command queue is full and the
+  labeller's queue of merges and line ends (``command_issue``) drains. A
+  merge that finds that four-entry queue itself full, behind a line end held
+  for want of room, is not provoked. The one object that is both oversize and
+  lost is the survivor of the dropped merges in the limits run.
+* A provisional object that takes a stale slot and is then aliased to an
+  older object is not played, nor is a stale slot whose next object is
+  absorbed by a queued merge.
 * The 24-bit deadline arithmetic never wraps within a run.
 * Power-up memory contents other than 0 are checked only in the background
   run, and BIST results other than zeros only in the bist run.
@@ -471,5 +514,10 @@ Command                     Does
 =========================== =============================================
 
 The generator prints each run with its lines, cycles and decisions and the
-facts quoted above. It needs Python 3.11 with numpy, and the tests need
+facts quoted above. The two overflow scenes of the limits run can also be
+written alone, each with its own gates, for a look at one rule at a time:
+``python3 model/cases.py --out build/scenes slot_overflow merge_overflow``
+writes them under ``build/scenes``, and the testbench plays one from a
+folder whose ``tests/cases`` holds it. They are not bench runs, since the
+bench takes twelve at most. It needs Python 3.11 with numpy, and the tests need
 pytest.

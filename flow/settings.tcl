@@ -19,6 +19,18 @@ foreach master $sram_masters {
 }
 
 set corner_names {slow fast}
+# Sign-off extracts once with the kit's rules and scales wire capacitance to 1.12 at the slow corner
+# and 0.88 at the fast one, resistance unscaled. Every estimate and extraction here does the same,
+# so that the flow's slack is sign-off's.
+set wire_cap_scale(slow) 1.12
+set wire_cap_scale(fast) 0.88
+# Extracted over estimated wire values on route-7's routed nets of more than 20 fF (7,236 nets):
+# capacitance 1.18 and resistance 0.89 against the placement estimate, 1.06 and 0.86 against the
+# global-routing one
+set estimate_cap_fit(wire) 1.18
+set estimate_res_fit(wire) 0.89
+set estimate_cap_fit(layer) 1.06
+set estimate_res_fit(layer) 0.86
 set cell_libs(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_libs(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set pad_libs(slow) $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -162,6 +174,8 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 # sinks, and the long wire from each clock pad to its tree root is buffered every cts_buffer_distance um
 set cts_cluster_size 8
 set cts_buffer_distance 200
+# Longest half perimeter, in um, of the registers on one leaf of the tree
+set clock_leaf_span 300
 # Window, in ns at the slow corner, by which each SRAM's clock pins lead the mean clock arrival at
 # the registers wired to its pins. The lead gives the SRAM inputs their hold time.
 set sram_clock_lead {0.5 0.8}
@@ -199,8 +213,8 @@ set eco_slew_margin 50
 set eco_cap_margin 20
 set eco_droute_end_iter 10
 # A round of diodes costs another detailed route of 30 to 40 minutes on this die (a trial of the
-# stage on run route-6's database)
-set eco_antenna_rounds 1
+# stage on run route-6's database). One round left 12 nets over the ratio on run route-7.
+set eco_antenna_rounds 2
 
 # final database, GDS and hand-off views
 set physical_only_types {COVER COVER_BUMP RING PAD_SPACER CORE_SPACER CORE_FEEDTHROUGH CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}

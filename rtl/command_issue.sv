@@ -24,6 +24,10 @@ module command_issue
   output logic [4:0]       check_label,
   input  logic [4:0]       check_root,
   output logic [SLOTS-1:0] lost_set,
+  output logic             stale_set,
+  output logic [4:0]       stale_set_slot,
+  output logic             stale_clear,
+  output logic [4:0]       stale_clear_slot,
   output logic             entry_load,
   output logic             entry_add,
 
@@ -138,6 +142,27 @@ module command_issue
     end
     if (merge_lost) begin
       lost_set[label] = 1'b1;
+    end
+  end
+
+  // Mark the absorbed slot stale when its merge is dropped, and clean when
+  // the merge is queued. The marks go through a register, as the slot is not
+  // allocated again before two line ends. A merge is dropped at the push only
+  // when nothing pops, so the two never fall in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_set <= 1'b0;
+      stale_set_slot <= '0;
+      stale_clear <= 1'b0;
+      stale_clear_slot <= '0;
+    end else if (stream_reset) begin
+      stale_set <= 1'b0;
+      stale_clear <= 1'b0;
+    end else begin
+      stale_set <= merge_lost || head_lost;
+      stale_set_slot <= merge_lost ? absorbed : head.absorbed;
+      stale_clear <= head_send && !head.line_end;
+      stale_clear_slot <= head.absorbed;
     end
   end
 
@@ -262,6 +287,11 @@ module command_issue
   // check the room for a line end, as the queue only fills behind a waiting one
   always_comb begin
     assert (!push_line_end || push_room);
+  end
+
+  // check that a slot is never left stale and cleaned in one cycle
+  always_comb begin
+    assert (!(stale_set && stale_clear));
   end
 
 endmodule

@@ -90,25 +90,30 @@ module labeller
   logic write_en;
   logic [7:0] write_addr;
   logic [31:0] write_data;
-  logic [22:0] fresh;
+  logic [23:0] fresh;
 
   logic [15:0] history;
   logic left_mask;
   logic left_below;
   logic left_known;
   logic [4:0] left_label;
+  logic left_overflow;
   logic mid_known;
   logic [4:0] mid_label;
+  logic mid_overflow;
 
   logic [4:0] run_label;
   logic [1:0] run_state;
   logic [7:0] run_first;
   logic run_cont;
+  logic run_tainted;
   logic [8:0] run_n;
 
   logic has_right;
   logic expected_parity;
+  logic right_current;
   logic right_known;
+  logic right_overflow;
   logic right_mask;
   logic right_below;
   logic [4:0] right_root;
@@ -128,6 +133,7 @@ module labeller
   logic [4:0] next_label;
   logic [1:0] next_state;
   logic next_cont;
+  logic next_tainted;
   logic [8:0] next_n;
 
   logic event_run_end;
@@ -139,6 +145,7 @@ module labeller
   logic [7:0] event_first;
   logic [7:0] event_last;
   logic event_cont;
+  logic event_tainted;
   logic [8:0] event_n;
   logic [7:0] event_line;
 
@@ -153,6 +160,10 @@ module labeller
   logic [4:0] check_root;
   logic entry_load;
   logic entry_add;
+  logic stale_set;
+  logic [4:0] stale_set_slot;
+  logic stale_clear;
+  logic [4:0] stale_clear_slot;
 
   // take the line state at column 0 and carry it with the tokens, because
   // line_count advances before the last columns of a line arrive here
@@ -245,15 +256,16 @@ module labeller
 
   // capture the macro output in every cycle, as it holds the last word read
   always_ff @(posedge clk) begin
-    fresh <= read_data[22:0];
+    fresh <= read_data[23:0];
   end
 
-  // check the stored label of the right-hand column
+  // check the stored label and overflow flag of the right-hand column
   assign has_right = token3.col != LAST_COLUMN;
   assign expected_parity = token3.line_end ? token3.line_info.line[0] : !token3.line_info.line[0];
-  assign right_known = fresh[21]
-                    && fresh[22] == expected_parity
-                    && (token3.line_end || (token3.column && token3.line_info.labels_usable && has_right));
+  assign right_current = fresh[22] == expected_parity
+                      && (token3.line_end || (token3.column && token3.line_info.labels_usable && has_right));
+  assign right_known = fresh[21] && right_current;
+  assign right_overflow = fresh[23] && right_current;
   assign right_mask = fresh[15] && token3.line_info.mask_usable && has_right;
   assign right_below = fresh[14] && has_right;
 
@@ -324,6 +336,11 @@ module labeller
   assign next_label = (right_found && base_state != LABELLED) ? right_root : base_label;
   assign next_state = right_found ? LABELLED : base_state;
   assign next_cont = (!start && run_cont) || left_below || history[14] || right_below;
+
+  // taint a run that meets an overflow column above or covers one itself
+  assign next_tainted = (start ? left_overflow || mid_overflow : run_tainted)
+                     || right_overflow
+                     || next_state == UNLABELLED;
   assign next_n = start ? 9'd1 : run_n + 9'd1;
 
   // slide the window
@@ -341,21 +358,27 @@ module labeller
       left_below <= 1'b0;
       left_known <= 1'b0;
       left_label <= '0;
+      left_overflow <= 1'b0;
       mid_known <= 1'b0;
       mid_label <= '0;
+      mid_overflow <= 1'b0;
     end else if (token3.column) begin
       left_mask <= mask;
       left_below <= history[14];
       left_known <= mid_known;
       left_label <= mid_label;
+      left_overflow <= mid_overflow;
       mid_known <= right_known;
       mid_label <= (right_found && base_state == LABELLED) ? base_label : right_root;
+      mid_overflow <= right_overflow;
     end else if (token3.line_end || token3.prefetch) begin
       left_mask <= 1'b0;
       left_below <= 1'b0;
       left_known <= 1'b0;
+      left_overflow <= 1'b0;
       mid_known <= right_known;
       mid_label <= right_root;
+      mid_overflow <= right_overflow;
     end
   end
 
@@ -366,11 +389,13 @@ module labeller
       run_state <= UNLABELLED;
       run_first <= '0;
       run_cont <= 1'b0;
+      run_tainted <= 1'b0;
       run_n <= '0;
     end else if (in_run) begin
       run_label <= next_label;
       run_state <= next_state;
       run_cont <= next_cont;
+      run_tainted <= next_tainted;
       run_n <= next_n;
       if (start) begin
         run_first <= token3.col;
@@ -388,7 +413,8 @@ module labeller
       write_en <= !stream_reset && token3.column;
       write_addr <= token3.col;
       write_data <= {
-        9'd0,
+        8'd0,
+        in_run && next_state == UNLABELLED,
         token3.line_info.line[0],
         in_run && next_state != UNLABELLED,
         in_run ? next_label : 5'd0,
@@ -410,6 +436,7 @@ module labeller
       event_first <= '0;
       event_last <= '0;
       event_cont <= 1'b0;
+      event_tainted <= 1'b0;
       event_n <= '0;
       event_line <= '0;
       inc_slot_overflow <= 1'b0;
@@ -428,6 +455,7 @@ module labeller
       event_first <= start ? token3.col : run_first;
       event_last <= token3.col;
       event_cont <= next_cont;
+      event_tainted <= next_tainted;
       event_n <= next_n;
       event_line <= token3.line_info.line;
       inc_slot_overflow <= event_run_end && !event_labelled;
@@ -456,6 +484,7 @@ module labeller
     .run_first(event_first),
     .run_last(event_last),
     .run_cont(event_cont),
+    .run_tainted(event_tainted),
     .line(event_line),
     .line_close(event_line_end),
     .close_mask(close_mask),
@@ -465,6 +494,10 @@ module labeller
     .absorbed_oy(absorbed_oy),
     .abort_flags(abort_flags),
     .lost_set(lost_set),
+    .stale_set(stale_set),
+    .stale_set_slot(stale_set_slot),
+    .stale_clear(stale_clear),
+    .stale_clear_slot(stale_clear_slot),
     .readout_done(readout_done),
     .readout_slot(readout_slot),
     .slot_abort(slot_abort),
@@ -495,6 +528,10 @@ module labeller
     .check_label(check_label),
     .check_root(check_root),
     .lost_set(lost_set),
+    .stale_set(stale_set),
+    .stale_set_slot(stale_set_slot),
+    .stale_clear(stale_clear),
+    .stale_clear_slot(stale_clear_slot),
     .entry_load(entry_load),
     .entry_add(entry_add),
     .cmd_valid(cmd_valid),

@@ -25,6 +25,7 @@ module slot_table
   input  logic [7:0]            run_first,
   input  logic [7:0]            run_last,
   input  logic                  run_cont,
+  input  logic                  run_tainted,
   input  logic [7:0]            line,
   input  logic                  line_close,
   output logic [SLOTS-1:0]      close_mask,
@@ -35,6 +36,10 @@ module slot_table
   output logic [SLOTS-1:0]      abort_flags,
 
   input  logic [SLOTS-1:0]      lost_set,
+  input  logic                  stale_set,
+  input  logic [4:0]            stale_set_slot,
+  input  logic                  stale_clear,
+  input  logic [4:0]            stale_clear_slot,
   input  logic                  readout_done,
   input  logic [4:0]            readout_slot,
   output logic [SLOTS-1:0]      slot_abort,
@@ -147,7 +152,7 @@ module slot_table
   assign update = run_end || merge;
   assign updated_seen = seen[survivor] || run_end || (merge && seen[absorbed]);
   assign updated_cont = cont[survivor] || (run_end && run_cont) || (merge && cont[absorbed]);
-  assign updated_lost = lost[survivor] || (merge && lost[absorbed]);
+  assign updated_lost = lost[survivor] || (merge && lost[absorbed]) || (run_end && run_tainted);
   assign updated_oversize = oversize[survivor]
                          || (merge && oversize[absorbed])
                          || too_wide
@@ -171,6 +176,7 @@ module slot_table
     logic cont_bit;
     logic oversize_bit;
     logic lost_bit;
+    logic stale_bit;
     logic allocated;
     logic retired;
     logic updated;
@@ -232,7 +238,21 @@ module slot_table
       end
     end
 
-    // keep the object flags
+    // Keep a slot stale from a dropped merge of its object until a readout or
+    // a queued merge clears its record words.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stale_bit <= 1'b0;
+      end else if (stream_reset) begin
+        stale_bit <= 1'b0;
+      end else if (stale_set && stale_set_slot == 5'(slot)) begin
+        stale_bit <= 1'b1;
+      end else if ((stale_clear && stale_clear_slot == 5'(slot)) || read_out) begin
+        stale_bit <= 1'b0;
+      end
+    end
+
+    // keep the object flags, and mark an object lost that takes a stale slot
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         seen_bit <= 1'b0;
@@ -243,7 +263,7 @@ module slot_table
         seen_bit <= 1'b0;
         cont_bit <= 1'b0;
         oversize_bit <= 1'b0;
-        lost_bit <= 1'b0;
+        lost_bit <= !stream_reset && stale_bit;
       end else begin
         if (line_close) begin
           seen_bit <= 1'b0;
@@ -271,6 +291,13 @@ module slot_table
     // check that no closing slot is joined on the next line
     always_comb begin
       assert (!(retired && closing));
+    end
+
+    // check that only an absorbed slot is marked stale
+    always_ff @(posedge clk) begin
+      if (!stream_reset && stale_set && stale_set_slot == 5'(slot)) begin
+        stale_only_retired: assert (state == RETIRED);
+      end
     end
   end
 

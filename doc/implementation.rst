@@ -291,3 +291,43 @@ added, and the nets it split, as if they had no wire (``buf_1`` cells on the
 reset net then drove 100 to 220 fF). The stage is to estimate those nets
 from their global routes before it is trusted again.
 
+
+RTL changes after the freeze
+----------------------------
+
+The overflow rules of the specification (section "Labelling", paragraph
+"Overflow") were added after the freeze, because the limits run's two
+overflow scenes failed on the frozen RTL. Each change and the scene that
+needs it:
+
+================================= ============================================
+Change                            Scene of the limits run
+================================= ============================================
+Bit 23 of the ``bg_mask`` word    Slot overflow: the bar at column 0 widens
+marks an overflow column. The     under a dropped dot, the bar at column 24
+labeller writes it for every      under the second of two dropped dots, and a
+column that a run covers without  new object in slot 31 starts under a dropped
+a label and reads it in the       dot. Each is decided by its gate without
+window of three columns, with     the flag.
+the label's parity and reset
+checks.
+Each run carries a taint flag,    Slot overflow: the run from column 42 starts
+set when its window finds an      without a slot and joins the bar at column
+overflow column or when it has    48, which is otherwise decided whole.
+no label at a column. At the run
+end the slot table marks the
+run's object lost.
+The slot table keeps a stale bit  Command queue overflow: the 3 x 3 object
+per slot. The command issue sets  that takes slot 0 two lines after the
+it for the absorbed slot of a     dropped merges adds to slot 0's stale words.
+dropped merge and clears it when  Without the bit it is decided by its gate,
+a merge of that slot is queued,   and the 3 x 2 object that follows its
+and a readout clears it too. An   readout must still be decided whole.
+object that takes a stale slot
+is marked lost.
+================================= ============================================
+
+The stale marks pass through one register in the command issue, since an
+absorbed slot is not allocated again before two line ends. The overflow bit
+and the taint flag feed registers only, so no new path reaches the label
+alias table.

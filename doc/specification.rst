@@ -190,7 +190,8 @@ Bits    Field
 20:16   label of the column on the last labelled line
 21      label valid
 22      line parity of the last labelled line
-31:23   0
+23      overflow column on the last labelled line
+31:24   0
 ======= ====================================================================
 
 At column ``c`` of new line ``n`` the word is read once and written once. Bit

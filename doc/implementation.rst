@@ -291,43 +291,36 @@ added, and the nets it split, as if they had no wire (``buf_1`` cells on the
 reset net then drove 100 to 220 fF). The stage is to estimate those nets
 from their global routes before it is trusted again.
 
-
 RTL changes after the freeze
 ----------------------------
 
 The overflow rules of the specification (section "Labelling", paragraph
 "Overflow") were added after the freeze, because the limits run's two
-overflow scenes failed on the frozen RTL. Each change and the scene that
-needs it:
+overflow scenes failed on the frozen RTL. Each change is listed with the
+scene that fails without it.
 
-================================= ============================================
-Change                            Scene of the limits run
-================================= ============================================
-Bit 23 of the ``bg_mask`` word    Slot overflow: the bar at column 0 widens
-marks an overflow column. The     under a dropped dot, the bar at column 24
-labeller writes it for every      under the second of two dropped dots, and a
-column that a run covers without  new object in slot 31 starts under a dropped
-a label and reads it in the       dot. Each is decided by its gate without
-window of three columns, with     the flag.
-the label's parity and reset
-checks.
-Each run carries a taint flag,    Slot overflow: the run from column 42 starts
-set when its window finds an      without a slot and joins the bar at column
-overflow column or when it has    48, which is otherwise decided whole.
-no label at a column. At the run
-end the slot table marks the
-run's object lost.
-The slot table keeps a stale bit  Command queue overflow: the 3 x 3 object
-per slot. The command issue sets  that takes slot 0 two lines after the
-it for the absorbed slot of a     dropped merges adds to slot 0's stale words.
-dropped merge and clears it when  Without the bit it is decided by its gate,
-a merge of that slot is queued,   and the 3 x 2 object that follows its
-and a readout clears it too. An   readout must still be decided whole.
-object that takes a stale slot
-is marked lost.
-================================= ============================================
+Bit 23 of the ``bg_mask`` word marks an overflow column. The labeller writes
+it for every column that a run covers without a label, and reads it in the
+window of three columns with the label's parity and reset checks. It is
+needed by the slot overflow scene, in which the bar at column 0 widens under a
+dropped dot, the bar at column 24 widens under the second of two dropped dots,
+and a new object in slot 31 starts under a dropped dot.
 
-The stale marks pass through one register in the command issue, since an
-absorbed slot is not allocated again before two line ends. The overflow bit
-and the taint flag feed registers only, so no new path reaches the label
-alias table.
+Each run carries a taint flag, set when its window finds an overflow column
+or when the run has no label at one of its columns. At the run end the slot
+table marks the run's object lost. The slot overflow scene needs it for the
+run from column 42, which starts without a slot and joins the bar at column
+48.
+
+The slot table keeps a stale bit per slot. The command issue sets it for the
+absorbed slot of a dropped merge and clears it when a merge of that slot is
+queued, and a readout clears it too. An object that takes a stale slot is
+marked lost. The command queue overflow scene needs it for the 3 x 3 object
+that takes slot 0 two lines after the dropped merges, and checks that the
+3 x 2 object after that object's readout is decided whole.
+
+With any one of the three left out, the scene named, played alone, decides
+the object by its gate (action 2) instead of aborting it, and fails. The stale marks pass through one
+register in the command issue, since an absorbed slot is not allocated again
+before two line ends. The overflow bit and the taint flag feed registers only,
+so no new path reaches the label alias table.

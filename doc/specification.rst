@@ -190,7 +190,8 @@ Bits    Field
 20:16   label of the column on the last labelled line
 21      label valid
 22      line parity of the last labelled line
-31:23   0
+23      overflow column on the last labelled line
+31:24   0
 ======= ====================================================================
 
 At column ``c`` of new line ``n`` the word is read once and written once. Bit
@@ -280,13 +281,32 @@ Overflow
     queued first when a place frees, with the line and ``t_close`` of the
     first line end it holds.
 
-    Two overload cases are not yet handled. An object merge dropped for a full
-    command queue leaves the absorbed slot's ``written`` bit set, so the next
-    object that takes that slot adds to stale words and is not marked
-    ``lost``. A run dropped for want of a slot does not mark the object that
-    its pixels later join, so that object is decided on part of its pixels.
-    Both need the command queue or the slot pool to overflow, which the port
-    budget keeps clear of.
+    Both overflows can be reached from the pins, the slots by more than 32
+    objects open at once and the command queue by more object merges on one
+    line than it holds while the record port is busy. An object is then marked
+    ``lost`` by the following rules whenever it may lack pixels or hold stale
+    words, so that it is never decided as if whole.
+
+    * A column that a run covers while the run has no label is an overflow
+      column of its line, and is read on the next line under the same parity
+      and reset rules as a stored label. A run that starts without a slot and
+      later joins a labelled object marks that object ``lost`` at the run's
+      last column, because the next line may start a separate object below
+      the columns before the join.
+    * A run that finds an overflow column of the line above at ``c - 1``,
+      ``c`` or ``c + 1`` of any of its columns ``c`` marks ``lost`` the object
+      that holds the run at its last column, whether that object is old,
+      joined on this line or allocated at this run. A run that finds one and
+      ends without a label is dropped and counted like any other, and its own
+      columns are overflow columns for the next line.
+    * An object merge that the command queue cannot take leaves the absorbed
+      slot's words in its record with the ``written`` bit set. From then on,
+      every object that takes that slot is marked ``lost`` as it is
+      allocated, until an object in the slot is read out or is absorbed by an
+      object merge that is queued.
+
+    Each object marked by these rules is counted once, at its readout, as
+    above. ``SLOT_OVERFLOW`` counts every run that ends without a label.
 
 Run sums
 --------
@@ -530,10 +550,23 @@ Latency
     cycles with nothing else pending. With two lanes the path is: line end and
     queue 7, run update 11, readout 14, transform 50, scheduler 3, gate
     engine 128 plus 7 of prefetch and finish, decision FIFO and half-rate
-    output 6, for about 226 cycles. The bench measures 235 from the pads. Each object merge queued in the last
-    columns of the closing line adds up to 21 cycles, so one such merge fits
-    and more than one can exceed the bound. The bench measures the path from
-    the pads, which adds the FIFO crossing.
+    output 6, for about 226 cycles. The bench measures the path from the pads,
+    which adds the FIFO crossing.
+
+    Object merges queued in the last columns of the closing line come on top,
+    16 port A cycles each, and 8 more for a run entry queued ahead of a merge.
+    Each merge joins an object that ended a run on the line above within the
+    same 38 columns. The run data queue takes those runs' entries without a
+    loss for at most five objects with one-column gaps between them and then
+    one every seven columns, which makes nine objects and eight merges. Gaps in the closing
+    line at four of these objects queue an entry ahead of four merges, and a
+    fifth gap overflows the run data queue, which leaves the object ``lost``
+    and aborted without the gate engine. This worst case is the bench run
+    ``test=latency``: one-column objects at columns 218, 220, 222, 224, 226,
+    233, 240, 247 and 254 over seven lines, joined by a closing line from 218
+    to 255 with gaps at 222, 233, 240 and 247. It measures 347 cycles from the pads on the RTL
+    of the freeze, over the bound, against 235 for one object with no merge
+    on its closing line.
 
 Decision interval
     One object takes 128 cycles of the gate engine at two lanes, and the

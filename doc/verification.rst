@@ -215,8 +215,10 @@ latency
     columns 218 to 254 run down seven lines, and the closing line joins them
     with eight object merges in five runs, so four merges queue behind a run
     entry. The mark is placed on the line that closes it, an exact window gate
-    takes the object, and the testbench fails when the decision leaves more
-    than 256 cycles after the last pixel. The model estimates 342 cycles. A
+    takes the object, and the run prints the cycles from the last pixel to the
+    decision. Sign-off's goal on ``bench_latency_cycles`` holds that figure to
+    256, so a longer path fails there and not in the testbench. The model
+    estimates 342 cycles. A
     tenth object or a fifth gap makes the object lost, and its abort then
     leaves within about 150 cycles, so no other scene comes closer to the
     bound.

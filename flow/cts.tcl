@@ -320,7 +320,9 @@ for {set round 0} {$round < 4} {incr round} {
         lassign $entry role clock_pins neighbours
         set lead [sram_lead $clock_pins $neighbours]
         if {$lead < $lead_min} {
+            # Estimate again at once, since insert_buffer refuses a database edited after the estimate
             incr changed [raise_clock_pins $clock_pins]
+            estimate_parasitics -placement
         } elseif {$lead > $lead_max} {
             insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pins -load_pins_on_diff_nets \
                 -buffer_name "sram_clock_delay_${role}_$round"

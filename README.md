@@ -16,26 +16,29 @@ and the logic, covered by its wiring, in the channels between them.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit fc0b7e8 with a
-core of 2,419.20 um and a die of 3,130 um square (the specification's section
-"RTL freeze"). Run `route-7` built the frozen RTL and outline through detailed
-routing to no violation and no open net, then through the new clean-up stage
-to its final database and GDS. Sign-off ran on the routed database before the
-clean-up stage and on the final one; every check that failed on the final
-database stands in [signoff/pending](signoff/pending) with its figure. The
-clean-up stage improved the worst setup slack, hold, slews and antennas but
-made the total negative slack worse, since it sized its new buffers without
-wire parasitics ([runs/route-7.rst](runs/route-7.rst)). The table gives each
-target against its measured result and the run that measured it.
+The design is **not signed off**. The outline is frozen with a core of
+2,419.20 um and a die of 3,130 um square (the specification's section "RTL
+freeze"). Run `route-7` built the RTL of the freeze (commit fc0b7e8) through
+detailed routing, its clean-up stage and GDS, and sign-off ran on it; its
+figures below name it. Its databases, GDS and views were lost with the
+machine they were on, so none exists now. Since then the RTL has changed for
+reasons that sign-off and the testbench gave (the specification's section
+"RTL freeze" and the implementation notes): the SPI frame is captured in
+core-clock registers, a record merge select no longer passes an unknown keep
+decision, and the two overload cases are handled by their exact rules. Run
+`route-8` builds that RTL with the flow's corner parasitics and its clean-up
+stage guard; it is in progress. Every check that failed stands in
+[signoff/pending](signoff/pending) with its figure. The table gives each
+target against its measured result and the run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | 235 cycles | bench `test=latency`, on the frozen RTL (sign-off `bench`, 17 of 17 items) |
-| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, frozen RTL |
-| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, frozen RTL |
-| Bench on the RTL | 12 runs pass | 17 of 17 items | sign-off `bench` on the frozen RTL; CI on commit c9464ea |
-| RTL coverage | 90% lines and branches | 99.0% lines, 97.2% branches | sign-off `coverage` on the frozen RTL (commit fc0b7e8); in CI |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 70.0% | sign-off `mutants` on the frozen RTL (commit fc0b7e8); in CI |
+| Latency, last pixel of the closing line to decision | at most 256 cycles | **347 cycles** on the worst closing line that the specification admits (nine objects joined by eight object merges); 235 with no merge on the closing line | bench `test=latency` and sign-off `goals`, commit eaeb255 (RTL with the overflow changes) |
+| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, commit eaeb255 |
+| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, commit eaeb255 |
+| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit eaeb255 |
+| RTL coverage | 90% lines and branches | 99.0% lines, 97.1% branches | sign-off `coverage`, commit eaeb255 |
+| Mutants caught | 85% of 30, 70% of 20 control | 90.0%, 70.0% (three survivors of all and six of control, listed by sign-off) | sign-off `mutants`, commit eaeb255 |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (final database, and before the clean-up stage) |
@@ -66,10 +69,19 @@ target against its measured result and the run that measured it.
 
 What is open, in order of work:
 
-- The clean-up stage must estimate the wires of the nets that it adds or
-  splits: on route-7 it sized its buffers without wire parasitics, so setup
-  TNS went from -523.5 to -2,068 ns at sign-off (WNS -3.58 to -2.14 ns) and
-  the reset net's new `buf_1` buffers broke shift-mode recovery by 0.69 ns.
+- Latency: the worst closing line that the specification admits (nine
+  objects joined by eight object merges, four behind a run entry) takes 347
+  cycles from the last pixel to the decision, against 256. The record port
+  is busy for 168 cycles with the merges before the readout starts, and the
+  back end after the readout takes about 215. No RTL change short of a new
+  record merge design (the survivor's words kept in registers, a second
+  translation multiplier per channel) and a faster transform has been found
+  to fit; sign-off's `goals` check lists it.
+- The clean-up stage now estimates the nets that it adds or changes and
+  keeps its result only if no mode's setup TNS or recovery got worse; on
+  route-7 it had sized its buffers without wire parasitics, so setup TNS went
+  from -523.5 to -2,068 ns and shift recovery failed by 0.69 ns. Its first
+  full use is route-8.
 - Setup at sign-off, -2.14 ns at the slow corner on the final database, from
   the labeller's `token3` into an alias table entry, and before the clean-up
   stage -3.58 ns behind slews of up to 5 ns.
@@ -102,13 +114,11 @@ What is open, in order of work:
 - CI takes 22 minutes beside other runs (1,328 s on a clean clone of commit
   c9464ea, with an empty HOME, 9 of 9 checks passed, while route-7's
   clean-up stage and sign-off ran), over the 20-minute aim.
-- Two overload cases found by the slot ownership model (a dropped object merge
-  and a run dropped for want of a slot) are listed as open in the
-  specification.
-- Eight mutants survive. Seven are argued unreachable from the pins and the
-  eighth, in the lane's split ellipse comparison, is shown unable to change
-  an output, in [doc/verification.rst](doc/verification.rst). The control
-  bar is met with no margin.
+- Nine mutants survive on the current RTL (three of all, six of control),
+  new ones in the slot table's release, the register file's request end and
+  header lock among them; the control bar is met with no margin. The eight
+  survivors of the frozen RTL are argued in
+  [doc/verification.rst](doc/verification.rst); the new ones are not yet.
 
 Closed in this pass: RTL freeze with the outline, which the finished layout
 fills to 56.16%; detailed routing to no violation; the reset simulation and

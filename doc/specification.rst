@@ -318,8 +318,10 @@ Each accumulator expands its channel and sums every run with absolute columns
     S1 = sum c * v               S2 = sum c * c * v        (all modulo 2^32)
 
 Successive runs on one line with the same label are added into one entry. The
-entry is queued when a run with another label ends, before an object merge is
-queued, and at the line end. Absolute columns make this an addition, and no
+entry is queued when a run with another label ends, before an object merge
+into another object is queued, and at the line end. A merge into the entry's
+own object leaves the entry pending, because a record is a sum and the order of
+its updates does not matter. Absolute columns make this an addition, and no
 object needs to be known when a run starts.
 
 Records

@@ -777,7 +777,9 @@ class Chip:
         slot.release = -math.inf
 
     def _absorb(self, survivor, absorbed, time, line):
-        self._flush(time, line)
+        # a line entry of the survivor itself stays pending
+        if self.pending is not None and self.pending[0] != survivor:
+            self._flush(time, line)
         keep = self.slots[survivor]
         gone = self.slots[absorbed]
         self.stats["merges"] += 1

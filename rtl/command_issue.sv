@@ -100,8 +100,10 @@ module command_issue
   assign command_room = cmd_free > {4'd0, cmd_valid};
   assign run_room = run_free > {2'd0, cmd_valid && cmd_type == RUN};
 
-  // queue the line entry before another label, a merge or the line end
-  assign flush = pending && (merge || line_end || (run_end && labelled && label != pending_label));
+  // Queue the line entry before another label, the line end or a merge into
+  // another object. A merge into the entry's own object leaves it pending,
+  // because the record sums do not depend on the order of the two.
+  assign flush = pending && ((merge && label != pending_label) || line_end || (run_end && labelled && label != pending_label));
   assign flush_send = flush && !abort_flags[pending_label] && command_room && run_room;
   assign flush_lost = flush && !abort_flags[pending_label] && !(command_room && run_room);
 

@@ -413,8 +413,10 @@ begin
     run.slot := x;
     run.provisional := false;
   else
-    -- absorb x into the run's object
-    send_pending();
+    -- absorb x into the run's object; an entry of that object stays pending
+    if !(pending.valid & pending.slot = r) then
+      send_pending();
+    endif;
     for t: slot_t do
       if slots[t].state != FREE & slots[t].target = x then
         slots[t].target := r;

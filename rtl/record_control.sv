@@ -32,6 +32,9 @@ module record_control (
   // sweep control to the record merges
   output logic         read_request,
   output logic [7:0]   read_address,
+  output logic         fetch_keep,
+  output logic         fill_load,
+  output logic [2:0]   fill_word,
   output logic         update_write,
   output logic         update_keep,
   output logic [2:0]   update_word,
@@ -60,26 +63,18 @@ module record_control (
 
   typedef enum logic [1:0] {
     SOURCE  = 2'd0,
-    RUN     = 2'd1,
-    MERGE   = 2'd2,
-    READOUT = 2'd3
-  } sweep_kind_t;
+    FILL    = 2'd1,
+    READOUT = 2'd2
+  } fetch_kind_t;
 
-  // Port A cycles still reserved after the next one when a sweep starts now.
-  // A run reads its first word seven cycles after it starts, when the first
-  // translated words are ready, so it may start while port_busy is up to 6.
-  localparam logic [3:0] RUN_PORT = 4'd13;
-  localparam logic [3:0] MERGE_PORT = 4'd15;
-  localparam logic [3:0] READOUT_PORT = 4'd7;
-  localparam logic [3:0] RUN_WAIT = 4'd6;
+  // Port A sweeps read words 0 to 6. Word 7 holds the origin, which no reader uses.
+  localparam logic [2:0] LAST_WORD = 3'd6;
 
-  // cycles until the next run or merge may start
-  localparam logic [3:0] RUN_TRANSLATE = 4'd7;
-  localparam logic [3:0] MERGE_TRANSLATE = 4'd9;
-
-  // cycles from the start to the update sweep, less two
-  localparam logic [2:0] RUN_DELAY = 3'd5;
-  localparam logic [2:0] MERGE_DELAY = 3'd7;
+  // Cycles from the start of a run or merge to its update's first add:
+  // five after step 0, or later when a fill of the survivor comes first.
+  localparam logic [4:0] RUN_ADD = 5'd6;
+  localparam logic [4:0] MERGE_ADD = 5'd8;
+  localparam logic [4:0] FILL_ADD = 5'd11;
 
   logic [57:0]  command_in;
   logic [57:0]  command;
@@ -103,6 +98,8 @@ module record_control (
   logic         start_merge;
   logic         start_line;
   logic         start_readout;
+  logic         run_ready;
+  logic         merge_ready;
   logic         buffer_free;
   logic         buffer_claimed;
   logic         readout_last;
@@ -118,42 +115,61 @@ module record_control (
   logic [31:0]  lowest;
   logic [4:0]   lowest_slot;
 
-  logic [3:0]   port_busy;
-  logic [3:0]   translate_busy;
+  logic         held_valid;
+  logic [4:0]   held_slot;
+  logic         survivor_held;
+  logic         absorbed_settled;
+  logic [4:0]   add_offset;
+  logic [4:0]   fetch_wait;
+  logic [4:0]   step_wait;
+  logic [4:0]   update_wait;
+  logic [4:0]   settle_wait;
+
   logic         run_started;
   logic [10:1]  step_shift;
+  logic         staged_run;
+  logic [8:0]   staged_shift_x;
+  logic [8:0]   staged_shift_y;
+  logic [15:0]  staged_origin;
   logic         translate_run;
   logic [15:0]  translate_origin;
 
+  logic         fill_queued;
+  logic [4:0]   fill_slot;
+
   logic         pending_valid;
-  logic [2:0]   pending_delay;
+  logic [3:0]   pending_delay;
   logic [4:0]   pending_slot;
-  sweep_kind_t  pending_kind;
+  logic         pending_run;
   logic         pending_keep;
   logic         pending_start;
 
   logic         read_valid;
-  sweep_kind_t  read_kind;
+  fetch_kind_t  read_kind;
   logic [4:0]   read_slot;
   logic [2:0]   read_word;
   logic         read_keep;
   logic         next_valid;
-  sweep_kind_t  next_kind;
+  fetch_kind_t  next_kind;
   logic [4:0]   next_slot;
   logic [2:0]   next_word;
   logic         next_keep;
 
   logic         data_valid;
-  sweep_kind_t  data_kind;
-  logic [4:0]   data_slot;
+  fetch_kind_t  data_kind;
   logic [2:0]   data_word;
   logic         data_keep;
   logic         add_valid;
-  sweep_kind_t  add_kind;
+  fetch_kind_t  add_kind;
   logic [4:0]   add_slot;
   logic [2:0]   add_word;
+  logic [4:0]   data_slot;
 
-  logic         data_write;
+  logic         update_valid;
+  logic         update_run;
+  logic [4:0]   update_slot;
+  logic         update_last;
+
   logic         write_valid;
   logic [7:0]   write_address;
   logic         read_meets_write;
@@ -225,12 +241,24 @@ module record_control (
     end
   end
 
+  // The record merges hold the words of the slot they updated last. An
+  // update of that slot adds to them and needs no port A sweep; any other
+  // survivor is first read into them by a fill sweep.
+  assign survivor_held = held_valid && head_slot == held_slot;
+
+  // A sweep that reads the slot updated last waits for the update's writes.
+  assign absorbed_settled = !(held_valid && head_absorbed == held_slot) || settle_wait == '0;
+
   // decide what starts in this cycle
+  assign run_ready = step_wait <= 5'd1 && update_wait <= RUN_ADD && (survivor_held || fetch_wait == '0);
+  assign merge_ready = step_wait <= 5'd3 && update_wait <= add_offset && fetch_wait == '0 && absorbed_settled;
+  assign add_offset = survivor_held ? MERGE_ADD : FILL_ADD;
+
   assign buffer_free = !buffer_claimed || (ro_valid && ro_ready);
-  assign start_run = command_valid && closing == '0 && head_type == 2'd0 && translate_busy == '0 && port_busy <= RUN_WAIT;
-  assign start_merge = command_valid && closing == '0 && head_type == 2'd1 && translate_busy == '0 && port_busy == '0;
+  assign start_run = command_valid && closing == '0 && head_type == 2'd0 && run_ready;
+  assign start_merge = command_valid && closing == '0 && head_type == 2'd1 && merge_ready;
   assign start_line = command_valid && closing == '0 && head_type[1];
-  assign start_readout = closing != '0 && port_busy == '0 && buffer_free;
+  assign start_readout = closing != '0 && fetch_wait == '0 && settle_wait == '0 && buffer_free;
   assign command_pop = start_run || start_merge || start_line;
 
   // track which slots hold a record
@@ -281,46 +309,77 @@ module record_control (
     end
   end
 
-  // count down the port A and translation reservations
+  // Count down the cycles until port A, the next step 0 and the next update
+  // are free, and until the last update has written its words. Steps of two
+  // operations are at least seven apart, and eight behind a fill.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_busy <= '0;
-      translate_busy <= '0;
+      held_valid <= 1'b0;
+      held_slot <= '0;
+      fetch_wait <= '0;
+      step_wait <= '0;
+      update_wait <= '0;
+      settle_wait <= '0;
     end else if (stream_reset) begin
-      port_busy <= '0;
-      translate_busy <= '0;
+      held_valid <= 1'b0;
+      fetch_wait <= '0;
+      step_wait <= '0;
+      update_wait <= '0;
+      settle_wait <= '0;
     end else begin
-      if (start_run) begin
-        port_busy <= RUN_PORT;
-      end else if (start_merge) begin
-        port_busy <= MERGE_PORT;
-      end else if (start_readout) begin
-        port_busy <= READOUT_PORT;
-      end else if (port_busy != '0) begin
-        port_busy <= port_busy - 4'd1;
+      if (start_run || start_merge) begin
+        held_valid <= 1'b1;
+        held_slot <= head_slot;
       end
+
+      if (start_merge) begin
+        fetch_wait <= survivor_held ? 5'd6 : 5'd13;
+      end else if ((start_run && !survivor_held) || start_readout) begin
+        fetch_wait <= 5'd6;
+      end else if (fetch_wait != '0) begin
+        fetch_wait <= fetch_wait - 5'd1;
+      end
+
       if (start_run) begin
-        translate_busy <= RUN_TRANSLATE;
+        step_wait <= 5'd7;
+        update_wait <= RUN_ADD + 5'd7;
+        settle_wait <= RUN_ADD;
       end else if (start_merge) begin
-        translate_busy <= MERGE_TRANSLATE;
-      end else if (translate_busy != '0) begin
-        translate_busy <= translate_busy - 4'd1;
+        step_wait <= survivor_held ? 5'd9 : 5'd10;
+        update_wait <= add_offset + 5'd6;
+        settle_wait <= add_offset;
+      end else begin
+        if (step_wait != '0) begin
+          step_wait <= step_wait - 5'd1;
+        end
+        if (update_wait != '0) begin
+          update_wait <= update_wait - 5'd1;
+        end
+        if (settle_wait != '0) begin
+          settle_wait <= settle_wait - 5'd1;
+        end
       end
     end
   end
 
-  // Translation parameters stay put until the next run or merge starts,
-  // which is never before step 7 of this one.
+  // Stage the translation parameters at the start. They take over at step
+  // 0, as the previous operation may still be in its steps 7 to 10.
   always_ff @(posedge clk) begin
     if (start_run || start_merge) begin
-      translate_run <= start_run;
-      shift_x <= start_run ? 9'd0 - {1'b0, head_ox} : head_dx;
-      shift_y <= start_run ? {1'b0, head_y} : head_dy;
-      translate_origin <= {head_oy, head_ox};
+      staged_run <= start_run;
+      staged_shift_x <= start_run ? 9'd0 - {1'b0, head_ox} : head_dx;
+      staged_shift_y <= start_run ? {1'b0, head_y} : head_dy;
+      staged_origin <= {head_oy, head_ox};
+    end
+    if (step[0]) begin
+      translate_run <= staged_run;
+      shift_x <= staged_shift_x;
+      shift_y <= staged_shift_y;
+      translate_origin <= staged_origin;
     end
   end
 
-  assign step_run = translate_run;
+  assign step_run = step[0] ? staged_run : translate_run;
 
   // A run translates from the cycle after its start. A merge translates
   // its absorbed words as they arrive from port A.
@@ -349,54 +408,44 @@ module record_control (
   // release the run entry once its words are in the record merges
   assign run_pop = step[4] && translate_run;
 
-  // queue the update sweep of a run or of a merge survivor
-  assign pending_start = pending_valid && pending_delay == '0;
-
+  // queue the fill of a merge survivor behind the absorbed words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_valid <= 1'b0;
-      pending_delay <= '0;
+      fill_queued <= 1'b0;
     end else if (stream_reset) begin
-      pending_valid <= 1'b0;
-      pending_delay <= '0;
-    end else if (start_run) begin
-      pending_valid <= 1'b1;
-      pending_delay <= RUN_DELAY;
-    end else if (start_merge) begin
-      pending_valid <= 1'b1;
-      pending_delay <= MERGE_DELAY;
-    end else if (pending_start) begin
-      pending_valid <= 1'b0;
-    end else if (pending_valid) begin
-      pending_delay <= pending_delay - 3'd1;
+      fill_queued <= 1'b0;
+    end else if (start_merge && !survivor_held) begin
+      fill_queued <= 1'b1;
+    end else if (read_valid && read_word == LAST_WORD) begin
+      fill_queued <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_run || start_merge) begin
-      pending_slot <= head_slot;
-      pending_kind <= start_run ? RUN : MERGE;
-      pending_keep <= written_slot;
+    if (start_merge) begin
+      fill_slot <= head_slot;
     end
   end
 
-  // sweep words 0 to 7 on port A, one per cycle
+  // sweep words 0 to 6 on port A, one per cycle
   always_comb begin
     next_valid = 1'b1;
     next_kind = read_kind;
     next_slot = read_slot;
     next_word = read_word + 3'd1;
     next_keep = read_keep;
-    if (!read_valid || read_word == 3'd7) begin
+    if (!read_valid || read_word == LAST_WORD) begin
       next_word = 3'd0;
-      if (pending_start) begin
-        next_kind = pending_kind;
-        next_slot = pending_slot;
-        next_keep = pending_keep;
+      if (fill_queued) begin
+        next_kind = FILL;
+        next_slot = fill_slot;
       end else if (start_merge) begin
         next_kind = SOURCE;
         next_slot = head_absorbed;
         next_keep = written_absorbed;
+      end else if (start_run && !survivor_held) begin
+        next_kind = FILL;
+        next_slot = head_slot;
       end else if (start_readout) begin
         next_kind = READOUT;
         next_slot = lowest_slot;
@@ -441,17 +490,78 @@ module record_control (
     add_word <= data_word;
   end
 
-  // Decide a cycle early whether the stored word counts, because it gates
-  // the adders and the multiplier operand of every record merge.
+  // Decide a cycle early whether a read word counts, because it masks the
+  // stored word of every record merge.
   always_ff @(posedge clk) begin
-    update_keep <= data_keep && !(data_kind == RUN && data_word == 3'd7);
+    fetch_keep <= data_keep;
   end
 
-  // Word 7 of a run is written, not added, and a merge leaves the
-  // survivor's origin as it is.
-  assign update_write = add_valid && (add_kind == RUN || (add_kind == MERGE && add_word != 3'd7));
-  assign update_word = add_word;
-  assign update_address = {add_slot, add_word};
+  assign fill_load = add_valid && add_kind == FILL;
+  assign fill_word = add_word;
+
+  // queue the update of a run or merge survivor
+  assign pending_start = pending_valid && pending_delay == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_delay <= '0;
+    end else if (stream_reset) begin
+      pending_valid <= 1'b0;
+      pending_delay <= '0;
+    end else if (start_run) begin
+      pending_valid <= 1'b1;
+      pending_delay <= 4'(RUN_ADD - 5'd2);
+    end else if (start_merge) begin
+      pending_valid <= 1'b1;
+      pending_delay <= 4'(add_offset - 5'd2);
+    end else if (pending_start) begin
+      pending_valid <= 1'b0;
+    end else if (pending_valid) begin
+      pending_delay <= pending_delay - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_run || start_merge) begin
+      pending_slot <= head_slot;
+      pending_run <= start_run;
+      pending_keep <= written_slot;
+    end
+  end
+
+  // Add words 0 to 7 of a run, or 0 to 6 of a merge, to the held words and
+  // write each sum on port B. Word 7 of a run takes the origin alone.
+  assign update_last = update_word == (update_run ? 3'd7 : 3'd6);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else if (stream_reset) begin
+      update_valid <= 1'b0;
+    end else if (pending_start) begin
+      update_valid <= 1'b1;
+    end else if (update_last) begin
+      update_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_start) begin
+      update_slot <= pending_slot;
+      update_run <= pending_run;
+      update_word <= '0;
+      update_keep <= pending_keep;
+    end else begin
+      update_word <= update_word + 3'd1;
+      if (update_word == 3'd6) begin
+        update_keep <= 1'b0;
+      end
+    end
+  end
+
+  assign update_write = update_valid;
+  assign update_address = {update_slot, update_word};
 
   // load the readout buffer
   always_comb begin
@@ -467,7 +577,7 @@ module record_control (
     end
   end
 
-  assign readout_last = add_valid && add_kind == READOUT && add_word == 3'd7;
+  assign readout_last = add_valid && add_kind == READOUT && add_word == LAST_WORD;
   assign tag_load = start_readout;
   assign tag_abort = (slot_abort & lowest) != '0;
   assign tag_t_close = close_time;
@@ -494,11 +604,11 @@ module record_control (
     end
   end
 
-  // Check at every read that no write to the same word is still in flight.
-  // Sweep order alone keeps them apart, so no forwarding path is built.
-  assign data_write = data_valid && (data_kind == RUN || (data_kind == MERGE && data_word != 3'd7));
-  assign read_meets_write = (data_write && {data_slot, data_word} == {read_slot, read_word})
-                         || (update_write && update_address == {read_slot, read_word})
+  // Check at every read of a record that no write to the same word is queued
+  // or in flight. A fill reads its survivor ahead of that survivor's own
+  // update, by design, and no other update of that slot can be in flight.
+  assign read_meets_write = (read_kind != FILL && pending_valid && pending_slot == read_slot)
+                         || (read_kind != FILL && update_valid && update_slot == read_slot && update_word <= read_word)
                          || (write_valid && write_address == {read_slot, read_word});
 
   always_ff @(posedge clk) begin
@@ -515,10 +625,13 @@ module record_control (
         run_entry_present: assert (run_valid);
       end
       if (start_run || start_merge) begin
-        one_pending_sweep: assert (!pending_valid);
+        one_pending_update: assert (!pending_valid || pending_start);
       end
       if (pending_start) begin
-        port_free_for_pending: assert (!(read_valid && read_word != 3'd7) && !start_merge && !start_readout);
+        update_free_for_pending: assert (!update_valid || update_last);
+      end
+      if (fetch_wait == '0) begin
+        port_free_when_counted: assert (!read_valid || read_word == LAST_WORD);
       end
     end
   end

@@ -87,6 +87,9 @@ module record_group (
 
   logic         read_request;
   logic [7:0]   read_address;
+  logic         fetch_keep;
+  logic         fill_load;
+  logic [2:0]   fill_word;
   logic         update_write;
   logic         update_keep;
   logic [2:0]   update_word;
@@ -135,6 +138,9 @@ module record_group (
     .readout_slot(readout_slot),
     .read_request(read_request),
     .read_address(read_address),
+    .fetch_keep(fetch_keep),
+    .fill_load(fill_load),
+    .fill_word(fill_word),
     .update_write(update_write),
     .update_keep(update_keep),
     .update_word(update_word),
@@ -166,6 +172,9 @@ module record_group (
     .scan_en(scan_en),
     .read_request(read_request),
     .read_address(read_address),
+    .fetch_keep(fetch_keep),
+    .fill_load(fill_load),
+    .fill_word(fill_word),
     .update_write(update_write),
     .update_keep(update_keep),
     .update_word(update_word),
@@ -201,6 +210,9 @@ module record_group (
     .scan_en(scan_en),
     .read_request(read_request),
     .read_address(read_address),
+    .fetch_keep(fetch_keep),
+    .fill_load(fill_load),
+    .fill_word(fill_word),
     .update_write(update_write),
     .update_keep(update_keep),
     .update_word(update_word),
@@ -236,6 +248,9 @@ module record_group (
     .scan_en(scan_en),
     .read_request(read_request),
     .read_address(read_address),
+    .fetch_keep(fetch_keep),
+    .fill_load(fill_load),
+    .fill_word(fill_word),
     .update_write(update_write),
     .update_keep(update_keep),
     .update_word(update_word),
@@ -271,6 +286,9 @@ module record_group (
     .scan_en(scan_en),
     .read_request(read_request),
     .read_address(read_address),
+    .fetch_keep(fetch_keep),
+    .fill_load(fill_load),
+    .fill_word(fill_word),
     .update_write(update_write),
     .update_keep(update_keep),
     .update_word(update_word),

@@ -10,6 +10,9 @@ module record_merge #(
   // sweep control from record_control
   input  logic        read_request,
   input  logic [7:0]  read_address,
+  input  logic        fetch_keep,
+  input  logic        fill_load,
+  input  logic [2:0]  fill_word,
   input  logic        update_write,
   input  logic        update_keep,
   input  logic [2:0]  update_word,
@@ -53,6 +56,8 @@ module record_merge #(
   logic        read_next;
   logic        write_next;
   logic [31:0] contribution;
+  logic [31:0] held_word;
+  logic [31:0] update_sum;
 
   sram_2p_256x32 u_record (
     .clk(clk),
@@ -92,10 +97,11 @@ module record_merge #(
   end
 
   // drop the stored word of a slot that holds no record
-  assign stored_word = captured_word & {32{update_keep}};
+  assign stored_word = captured_word & {32{fetch_keep}};
 
-  // Add the translated word and write it back on port B. A slot that holds
-  // no record takes the contribution alone.
+  // Add the translated word to the held word and write the sum on port B.
+  // A slot that holds no record takes the contribution alone.
+  assign update_sum = update_keep ? held_word + contribution : contribution;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_write_enable <= 1'b0;
@@ -108,7 +114,7 @@ module record_merge #(
 
   always_ff @(posedge clk) begin
     sram_write_address <= update_address;
-    sram_write_data <= update_keep ? captured_word + contribution : contribution;
+    sram_write_data <= update_sum;
   end
 
   if (MOMENTS) begin : g_moments
@@ -125,9 +131,36 @@ module record_merge #(
     logic [30:0] twice_addend;
     logic [31:0] twice_sum;
 
+    logic [31:0] held [7];
+
     assign read_next = read_request;
     assign write_next = update_write;
     assign contribution = update_word == 3'd7 ? {16'd0, origin} : words[update_word];
+    assign held_word = update_word == 3'd7 ? 32'd0 : held[update_word];
+
+    // hold the survivor's words, from a fill or from each sum written
+    for (genvar k = 0; k < 7; k++) begin : g_held
+      logic        held_clock;
+      logic        fill_here;
+      logic        sum_here;
+      logic [31:0] word;
+
+      assign fill_here = fill_load && fill_word == 3'(k);
+      assign sum_here = update_write && update_word == 3'(k);
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(fill_here || sum_here),
+        .test_enable(scan_en),
+        .gclk(held_clock)
+      );
+
+      always_ff @(posedge held_clock) begin
+        word <= fill_here ? captured_word : update_sum;
+      end
+
+      assign held[k] = word;
+    end
 
     // A run enters as a record on its own line with the origin at column 0
     // (Sy, Syy and Sxy zero), translated by (-ox, y) like an absorbed object.
@@ -211,13 +244,12 @@ module record_merge #(
     end
 
     // Add each product to its word. The stored word of step 6 enters
-    // unmasked, and the keep decision selects after the adder. A run's step 6
-    // comes ahead of its own sweep, so update_keep still holds the previous
-    // sweep's decision (unknown after power-up), and the run takes the product
-    // without it.
+    // unmasked, and the keep decision selects after the adder. A run takes
+    // the product alone, because fetch_keep then belongs to whatever sweep is
+    // on port A (unknown after power-up).
     assign sum_addend = step[6] ? captured_word : addend_early;
 
-    assign sum = (step[6] && (step_run || !update_keep)) ? product : product + sum_addend;
+    assign sum = (step[6] && (step_run || !fetch_keep)) ? product : product + sum_addend;
 
     // form 2 Sx + dx S and 2 Sy + dy S for the second-order words
     assign twice_addend = step[5] ? words[3][30:0] : words[2][30:0];
@@ -229,10 +261,25 @@ module record_merge #(
     logic        sum_clock;
     logic [31:0] sum_v;
 
+    logic        held_clock;
+    logic [31:0] held_sum;
+
     // read and write word 1 only, the others are never used
     assign read_next = read_request && read_address[2:0] == 3'd1;
     assign write_next = update_write && update_word == 3'd1;
     assign contribution = sum_v;
+    assign held_word = held_sum;
+
+    clock_gate u_held_gate (
+      .clk(clk),
+      .enable((fill_load && fill_word == 3'd1) || write_next),
+      .test_enable(scan_en),
+      .gclk(held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      held_sum <= fill_load ? captured_word : update_sum;
+    end
 
     clock_gate u_gate (
       .clk(clk),

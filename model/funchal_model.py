@@ -777,9 +777,9 @@ class Chip:
         slot.release = -math.inf
 
     def _absorb(self, survivor, absorbed, time, line):
-        # a line entry of the survivor itself stays pending
-        if self.pending is not None and self.pending[0] != survivor:
-            self._flush(time, line)
+        # the line entry stays pending, and moves to the survivor with the absorbed object
+        if self.pending is not None and self.pending[0] == absorbed:
+            self.pending = (survivor, self.pending[1])
         keep = self.slots[survivor]
         gone = self.slots[absorbed]
         self.stats["merges"] += 1

@@ -77,6 +77,8 @@ module command_issue
   logic [31:0] waiting_mask;
   logic [23:0] waiting_time;
 
+  logic moved;
+  logic [4:0] entry_label;
   logic command_room;
   logic run_room;
   logic flush;
@@ -100,10 +102,13 @@ module command_issue
   assign command_room = cmd_free > {4'd0, cmd_valid};
   assign run_room = run_free > {2'd0, cmd_valid && cmd_type == RUN};
 
-  // Queue the line entry before another label, the line end or a merge into
-  // another object. A merge into the entry's own object leaves it pending,
-  // because the record sums do not depend on the order of the two.
-  assign flush = pending && ((merge && label != pending_label) || line_end || (run_end && labelled && label != pending_label));
+  // Queue the line entry before another label or the line end. A merge
+  // leaves it pending, and moves it to the survivor when it absorbs the
+  // entry's object, because a record does not depend on the order of its
+  // updates.
+  assign moved = merge && absorbed == pending_label;
+  assign entry_label = moved ? label : pending_label;
+  assign flush = pending && (line_end || (run_end && labelled && label != entry_label));
   assign flush_send = flush && !abort_flags[pending_label] && command_room && run_room;
   assign flush_lost = flush && !abort_flags[pending_label] && !(command_room && run_room);
 
@@ -181,11 +186,13 @@ module command_issue
       pending <= 1'b0;
     end else begin
       pending <= load || add || (pending && !flush);
-      if (load) begin
+      if (load || moved) begin
         pending_label <= label;
         pending_ox <= survivor_ox;
         pending_oy <= survivor_oy;
         pending_y <= line - survivor_oy;
+      end
+      if (load) begin
         pending_n <= run_n;
       end else if (add) begin
         pending_n <= pending_n + run_n;

@@ -33,6 +33,7 @@ module record_control (
   output logic         read_request,
   output logic [7:0]   read_address,
   output logic         fetch_keep,
+  output logic         source_held,
   output logic         fill_load,
   output logic [2:0]   fill_word,
   output logic         update_write,
@@ -118,7 +119,8 @@ module record_control (
   logic         held_valid;
   logic [4:0]   held_slot;
   logic         survivor_held;
-  logic         absorbed_settled;
+  logic         absorbed_held;
+  logic         merge_fill;
   logic [4:0]   add_offset;
   logic [4:0]   fetch_wait;
   logic [4:0]   step_wait;
@@ -149,20 +151,24 @@ module record_control (
   logic [4:0]   read_slot;
   logic [2:0]   read_word;
   logic         read_keep;
+  logic         read_held;
   logic         next_valid;
   fetch_kind_t  next_kind;
   logic [4:0]   next_slot;
   logic [2:0]   next_word;
   logic         next_keep;
+  logic         next_held;
 
   logic         data_valid;
   fetch_kind_t  data_kind;
   logic [2:0]   data_word;
   logic         data_keep;
+  logic         data_held;
   logic         add_valid;
   fetch_kind_t  add_kind;
   logic [4:0]   add_slot;
   logic [2:0]   add_word;
+  logic         add_held;
   logic [4:0]   data_slot;
 
   logic         update_valid;
@@ -243,16 +249,16 @@ module record_control (
 
   // The record merges hold the words of the slot they updated last. An
   // update of that slot adds to them and needs no port A sweep; any other
-  // survivor is first read into them by a fill sweep.
+  // survivor is first read into them by a fill sweep. A merge that absorbs
+  // the held slot translates the held words while the fill replaces them.
   assign survivor_held = held_valid && head_slot == held_slot;
-
-  // A sweep that reads the slot updated last waits for the update's writes.
-  assign absorbed_settled = !(held_valid && head_absorbed == held_slot) || settle_wait == '0;
+  assign absorbed_held = held_valid && head_absorbed == held_slot;
+  assign merge_fill = !survivor_held && !absorbed_held;
 
   // decide what starts in this cycle
   assign run_ready = step_wait <= 5'd1 && update_wait <= RUN_ADD && (survivor_held || fetch_wait == '0);
-  assign merge_ready = step_wait <= 5'd3 && update_wait <= add_offset && fetch_wait == '0 && absorbed_settled;
-  assign add_offset = survivor_held ? MERGE_ADD : FILL_ADD;
+  assign merge_ready = step_wait <= 5'd3 && update_wait <= add_offset && fetch_wait == '0;
+  assign add_offset = merge_fill ? FILL_ADD : MERGE_ADD;
 
   assign buffer_free = !buffer_claimed || (ro_valid && ro_ready);
   assign start_run = command_valid && closing == '0 && head_type == 2'd0 && run_ready;
@@ -333,7 +339,7 @@ module record_control (
       end
 
       if (start_merge) begin
-        fetch_wait <= survivor_held ? 5'd6 : 5'd13;
+        fetch_wait <= merge_fill ? 5'd13 : 5'd6;
       end else if ((start_run && !survivor_held) || start_readout) begin
         fetch_wait <= 5'd6;
       end else if (fetch_wait != '0) begin
@@ -345,7 +351,7 @@ module record_control (
         update_wait <= RUN_ADD + 5'd7;
         settle_wait <= RUN_ADD;
       end else if (start_merge) begin
-        step_wait <= survivor_held ? 5'd9 : 5'd10;
+        step_wait <= merge_fill ? 5'd10 : 5'd9;
         update_wait <= add_offset + 5'd6;
         settle_wait <= add_offset;
       end else begin
@@ -382,8 +388,8 @@ module record_control (
   assign step_run = step[0] ? staged_run : translate_run;
 
   // A run translates from the cycle after its start. A merge translates
-  // its absorbed words as they arrive from port A.
-  assign step[0] = run_started || (add_valid && add_kind == SOURCE && add_word == 3'd0);
+  // its absorbed words as they arrive from port A or from the held words.
+  assign step[0] = run_started || (add_valid && (add_kind == SOURCE || add_held) && add_word == 3'd0);
   assign step[10:1] = step_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -414,7 +420,7 @@ module record_control (
       fill_queued <= 1'b0;
     end else if (stream_reset) begin
       fill_queued <= 1'b0;
-    end else if (start_merge && !survivor_held) begin
+    end else if (start_merge && merge_fill) begin
       fill_queued <= 1'b1;
     end else if (read_valid && read_word == LAST_WORD) begin
       fill_queued <= 1'b0;
@@ -434,11 +440,18 @@ module record_control (
     next_slot = read_slot;
     next_word = read_word + 3'd1;
     next_keep = read_keep;
+    next_held = read_held;
     if (!read_valid || read_word == LAST_WORD) begin
       next_word = 3'd0;
+      next_held = 1'b0;
       if (fill_queued) begin
         next_kind = FILL;
         next_slot = fill_slot;
+      end else if (start_merge && absorbed_held) begin
+        next_kind = FILL;
+        next_slot = head_slot;
+        next_keep = written_absorbed;
+        next_held = 1'b1;
       end else if (start_merge) begin
         next_kind = SOURCE;
         next_slot = head_absorbed;
@@ -481,6 +494,9 @@ module record_control (
     read_slot <= next_slot;
     read_word <= next_word;
     read_keep <= next_keep;
+    read_held <= next_held;
+    data_held <= read_held;
+    add_held <= data_held;
     data_kind <= read_kind;
     data_slot <= read_slot;
     data_word <= read_word;
@@ -494,6 +510,7 @@ module record_control (
   // stored word of every record merge.
   always_ff @(posedge clk) begin
     fetch_keep <= data_keep;
+    source_held <= data_valid && data_held;
   end
 
   assign fill_load = add_valid && add_kind == FILL;

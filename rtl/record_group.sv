@@ -88,6 +88,7 @@ module record_group (
   logic         read_request;
   logic [7:0]   read_address;
   logic         fetch_keep;
+  logic         source_held;
   logic         fill_load;
   logic [2:0]   fill_word;
   logic         update_write;
@@ -139,6 +140,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .fetch_keep(fetch_keep),
+    .source_held(source_held),
     .fill_load(fill_load),
     .fill_word(fill_word),
     .update_write(update_write),
@@ -173,6 +175,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .fetch_keep(fetch_keep),
+    .source_held(source_held),
     .fill_load(fill_load),
     .fill_word(fill_word),
     .update_write(update_write),
@@ -211,6 +214,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .fetch_keep(fetch_keep),
+    .source_held(source_held),
     .fill_load(fill_load),
     .fill_word(fill_word),
     .update_write(update_write),
@@ -249,6 +253,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .fetch_keep(fetch_keep),
+    .source_held(source_held),
     .fill_load(fill_load),
     .fill_word(fill_word),
     .update_write(update_write),
@@ -287,6 +292,7 @@ module record_group (
     .read_request(read_request),
     .read_address(read_address),
     .fetch_keep(fetch_keep),
+    .source_held(source_held),
     .fill_load(fill_load),
     .fill_word(fill_word),
     .update_write(update_write),

@@ -11,6 +11,7 @@ module record_merge #(
   input  logic        read_request,
   input  logic [7:0]  read_address,
   input  logic        fetch_keep,
+  input  logic        source_held,
   input  logic        fill_load,
   input  logic [2:0]  fill_word,
   input  logic        update_write,
@@ -57,6 +58,8 @@ module record_merge #(
   logic        write_next;
   logic [31:0] contribution;
   logic [31:0] held_word;
+  logic [31:0] held_source;
+  logic [31:0] source_word;
   logic [31:0] update_sum;
 
   sram_2p_256x32 u_record (
@@ -96,8 +99,11 @@ module record_merge #(
     captured_word <= sram_read_data;
   end
 
-  // drop the stored word of a slot that holds no record
-  assign stored_word = captured_word & {32{fetch_keep}};
+  // Take the absorbed word from port A, or from the held words when the
+  // absorbed slot is the one updated last, and drop it if the slot holds no
+  // record.
+  assign source_word = source_held ? held_source : captured_word;
+  assign stored_word = source_word & {32{fetch_keep}};
 
   // Add the translated word to the held word and write the sum on port B.
   // A slot that holds no record takes the contribution alone.
@@ -137,6 +143,7 @@ module record_merge #(
     assign write_next = update_write;
     assign contribution = update_word == 3'd7 ? {16'd0, origin} : words[update_word];
     assign held_word = update_word == 3'd7 ? 32'd0 : held[update_word];
+    assign held_source = fill_word == 3'd7 ? 32'd0 : held[fill_word];
 
     // hold the survivor's words, from a fill or from each sum written
     for (genvar k = 0; k < 7; k++) begin : g_held
@@ -247,7 +254,7 @@ module record_merge #(
     // unmasked, and the keep decision selects after the adder. A run takes
     // the product alone, because fetch_keep then belongs to whatever sweep is
     // on port A (unknown after power-up).
-    assign sum_addend = step[6] ? captured_word : addend_early;
+    assign sum_addend = step[6] ? source_word : addend_early;
 
     assign sum = (step[6] && (step_run || !fetch_keep)) ? product : product + sum_addend;
 
@@ -269,6 +276,7 @@ module record_merge #(
     assign write_next = update_write && update_word == 3'd1;
     assign contribution = sum_v;
     assign held_word = held_sum;
+    assign held_source = held_sum;
 
     clock_gate u_held_gate (
       .clk(clk),

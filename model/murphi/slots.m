@@ -413,9 +413,9 @@ begin
     run.slot := x;
     run.provisional := false;
   else
-    -- absorb x into the run's object; an entry of that object stays pending
-    if !(pending.valid & pending.slot = r) then
-      send_pending();
+    -- absorb x into the run's object; a pending entry of x moves to r
+    if pending.valid & pending.slot = x then
+      pending.slot := r;
     endif;
     for t: slot_t do
       if slots[t].state != FREE & slots[t].target = x then

@@ -324,3 +324,47 @@ the object by its gate (action 2) instead of aborting it, and fails. The stale m
 register in the command issue, since an absorbed slot is not allocated again
 before two line ends. The overflow bit and the taint flag feed registers only,
 so no new path reaches the label alias table.
+
+The record merge and the line entry rule were changed after the freeze
+because the bench run ``test=latency`` measured 347 cycles from the last
+pixel to the decision, over the specification's bound of 256. On the frozen
+RTL the closing line held port A for 168 cycles from its first merge to the
+readout (eight merges of 16 cycles and five run updates of 8), and the
+readout started 129 cycles after the labeller's line end.
+
+Three changes remove most of that time. An object merge no longer queues the
+line entry, so the closing line queues one run entry instead of five. Each
+record merge keeps the words of the slot it updated last in registers, and
+an update of that slot adds to them and writes the sums on port B without a
+port A sweep. Port A sweeps read words 0 to 6 only, and the translations of
+two operations overlap from seven cycles apart, with the shifts and the
+origin taken over at step 0. A merge that absorbs the held slot takes the
+absorbed words from the registers while a fill reads the survivor, and the
+entry of the absorbed object moves to the survivor. Without these two, a
+closing line whose survivor changes at every merge became the worst case.
+
+You can compare the figures in the table. The first two rows are bench runs.
+The other three are closing lines played through the same testbench as
+scratch cases outside the bench's case set: a 38-column object with no merge,
+a comb whose survivor changes at each of four merges, and a comb with a
+separate part that is joined later in the line.
+
+================================== ====== =====
+Run or closing line                Freeze Now
+================================== ====== =====
+``test=latency`` (cycles)          347    251
+``test=dense_workload`` (interval) 151.22 151.2
+no merge (cycles)                  235    229
+survivor changes (cycles)          291    235
+part joined later (cycles)         307    247
+================================== ====== =====
+
+Every bench run passes, the bench cases from the reference model are
+unchanged, and ``make model`` passes with the slot model's new entry rule.
+Synthesized alone at the slow corner without wires, the record merge group
+has 15,624 cells instead of 13,969. Its worst path between flip-flops has
+2.88 ns of slack instead of 3.05 ns, and the new paths through the held words
+into the adders and the translation have at least 2.93 ns. The labeller's worst such path, which
+holds the command issue, went from 2.96 to 2.94 ns. No layout, gate-level
+simulation or formal check has been run on this RTL, and the merge-pipeline
+Murphi model still describes the pipeline of the freeze.

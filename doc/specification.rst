@@ -318,11 +318,11 @@ Each accumulator expands its channel and sums every run with absolute columns
     S1 = sum c * v               S2 = sum c * c * v        (all modulo 2^32)
 
 Successive runs on one line with the same label are added into one entry. The
-entry is queued when a run with another label ends, before an object merge
-into another object is queued, and at the line end. A merge into the entry's
-own object leaves the entry pending, because a record is a sum and the order of
-its updates does not matter. Absolute columns make this an addition, and no
-object needs to be known when a run starts.
+entry is queued when a run with another label ends and at the line end. An
+object merge leaves the entry pending, and when it absorbs the entry's object
+the entry moves to the survivor, with the survivor's origin. A record is a sum,
+so the order of its updates does not matter. Absolute columns make this an
+addition, and no object needs to be known when a run starts.
 
 Records
 -------
@@ -382,32 +382,59 @@ queue), object merge (absorbed slot, survivor, ``dx``, ``dy``), and line end
 (with the mask of slots that closed on that line). The command queue holds 16
 commands and the run data queue 4 entries.
 
-A run update reads the slot's words 0 to 7 on port A in eight successive
-cycles, registers each, adds, and writes it on port B three cycles after its
-read. An object merge reads the absorbed slot's eight words, forms the
-translated words with one 16 x 32-bit multiplier, then reads, adds and writes
-the survivor's words in the same way: 16 port A cycles. A line-end command
-reads out the closed slots in ascending slot order, eight words each, into the
-transform's input buffer, waiting while the buffer is full. Word 7 is read but
-not used.
+Each record merge holds words 0 to 6 of one slot in registers, the held
+words. Every update adds to the held words, writes each sum on port B and
+keeps it, so the held words are always those of the slot updated last, equal
+to its record once the writes are done. Port A serves three sweeps, each of
+words 0 to 6 in order, one per cycle, registered three cycles after the read:
 
-Every operation sweeps words 0 to 7 in order, one per cycle, and the next
-operation starts no earlier than the cycle after the last read of the one
-before. A word is therefore read again at least eight cycles after its
-previous read and at least five cycles after its write, so no read ever falls
-within the three-cycle read-to-write window of the same word. The forwarding
-that back-to-back runs of one object would need can never fire, and the
-pipeline has no bypass. An assertion in the record merge checks, at every
-read, that no write to the same address is in flight. The merge-pipeline
-model in ``model/murphi`` checks the same property for every command order.
+========= ==========================================================
+Sweep     Use
+========= ==========================================================
+source    the absorbed slot's words, to the translation
+fill      a survivor's words, into the held words
+readout   a closed slot's words, to the transform's input buffer
+========= ==========================================================
+
+Word 7, the origin, is written by every run update and read by no sweep.
+
+A run translates its entry from the cycle after it starts. If its slot is not
+the held slot, a fill reads the slot's words first. An object merge whose
+survivor is held reads the absorbed words in a source sweep. One that absorbs
+the held slot fills the survivor instead and takes the absorbed words from the
+held words, which the fill replaces one word at a time after reading it. One
+that finds neither slot held reads the source and then fills. The translation
+uses one 16 x 32-bit multiplier. The update adds word ``w`` in step ``5 + w``
+of the translation (step 0 is the first word), or after the fill, and writes
+it on port B a cycle later. Words 0 to 7 of a run and 0 to 6 of a merge are
+updated, so a run's update takes eight cycles and a merge's seven.
+
+Steps 0 of two operations are at least seven cycles apart, and eight behind
+a merge that fills after its source, so a word of the translation is reloaded
+only after the update has taken it, and the multiplier is never asked twice
+in one cycle. The translation shifts and the origin are taken over at step 0.
+A merge therefore takes seven port A cycles, or 14 with both a source and a
+fill, a run seven with a fill and none without, and a readout seven. A
+line-end command reads out the closed slots in ascending slot order into the
+transform's input buffer, waiting while the buffer is full.
+
+A sweep that reads a slot waits until every update of that slot ordered
+before it has written its words, and a readout waits for the last update in
+all cases. A fill never overwrites held words that an update has still to add
+to. An assertion in the record merge checks, at every source or readout read,
+that no update of the same slot is queued or in flight, and at every read that
+no write to the same address lands in that cycle. The merge-pipeline model
+in ``model/murphi`` follows the pipeline of the freeze, with a survivor
+sweep on port A and no held words, and does not cover this one.
 
 Port budget
-    Per line, ``8 * entries + 8 * closes + 16 * merges`` port A cycles must
-    stay below 301. Entries are counted after runs of one object on a line are
-    added together. A burst is absorbed by the queues. The transform's input
-    buffer holds one object and the transform takes about 56 cycles, so more
-    than two closes on one line hold the record port beyond this budget while
-    the readouts wait.
+    Per line, ``8 * entries + 8 * closes + 16 * merges`` cycles of the record
+    merge must stay below 301. The budget counts every operation at its
+    longest, and a held slot makes an update or a merge shorter. Entries are
+    counted after runs of one object on a line are added together. A burst is
+    absorbed by the queues. The transform's input buffer holds one object and
+    the transform takes about 56 cycles, so more than two closes on one line
+    hold the record port beyond this budget while the readouts wait.
 
 Transform
 ---------
@@ -550,25 +577,33 @@ Latency
     The bound is counted from the last pixel of the closing line entering the
     accumulators to ``dec_valid`` at the pins, and must be at most 256 core
     cycles with nothing else pending. With two lanes the path is: line end and
-    queue 7, run update 11, readout 14, transform 50, scheduler 3, gate
+    queue 7, run update 7, readout 10, transform 50, scheduler 3, gate
     engine 128 plus 7 of prefetch and finish, decision FIFO and half-rate
-    output 6, for about 226 cycles. The bench measures the path from the pads,
+    output 6, for about 218 cycles. The bench measures the path from the pads,
     which adds the FIFO crossing.
 
-    Object merges queued in the last columns of the closing line come on top,
-    16 port A cycles each, and 8 more for a run entry queued ahead of a merge.
-    Each merge joins an object that ended a run on the line above within the
-    same 38 columns. The run data queue takes those runs' entries without a
-    loss for at most five objects with one-column gaps between them and then
-    one every seven columns, which makes nine objects and eight merges. Gaps in the closing
-    line at four of these objects queue an entry ahead of four merges, and a
-    fifth gap overflows the run data queue, which leaves the object ``lost``
-    and aborted without the gate engine. This worst case is the bench run
-    ``test=latency``: one-column objects at columns 218, 220, 222, 224, 226,
-    233, 240, 247 and 254 over seven lines, joined by a closing line from 218
-    to 255 with gaps at 222, 233, 240 and 247. It measures 347 cycles from the pads on the RTL
-    of the freeze, over the bound, against 235 for one object with no merge
-    on its closing line.
+    Object merges queued in the last columns of the closing line come on top.
+    The first takes 14 port A cycles, as it reads the absorbed slot and fills
+    the survivor, and each later one seven, because the survivor or the
+    absorbed slot is then held. The closing line's run entry is queued at the
+    line end behind them. Each merge joins an object that ended a run on the
+    line above within the same 38 columns. The run data queue takes those
+    runs' entries without a loss for at most five objects with one-column gaps
+    between them and then one every seven columns, which makes nine objects
+    and eight merges. A tenth object is ``lost`` and aborted without the gate
+    engine.
+
+    A merge whose survivor and absorbed slot are both not held costs seven
+    cycles more, and an entry queued when the label changes within the
+    closing line costs one more update. Both need a part of the object that
+    is joined only later on the line, which takes another run on the line
+    above, and that run would otherwise add a merge of seven cycles. The worst
+    case is therefore the bench run ``test=latency``: one-column objects at
+    columns 218, 220, 222, 224, 226, 233, 240, 247 and 254 over seven lines,
+    joined by a closing line from 218 to 255 with gaps at 222, 233, 240 and
+    247. It measures 251 cycles from the pads (347 on the RTL of the freeze),
+    against 229 for one object with no merge on its closing line (235 on the
+    RTL of the freeze).
 
 Decision interval
     One object takes 128 cycles of the gate engine at two lanes, and the
@@ -634,6 +669,16 @@ power-up. In the four-state gate-level BIST simulation of run ``route-7``'s
 netlists, the unknown select made the first run write an unknown word 6 into
 slot 0 of channel 0's record memory, and ``dec_data[7:4]`` went unknown at core
 cycle 25,626. The keep decision still selects after the adders.
+
+The record merge holds the words of the slot it updated last, reads words 0
+to 6 in each port A sweep, and overlaps the translations of two operations
+from seven cycles apart (section "Record merge pipeline"). An object merge no
+longer queues the line entry, which moves to the survivor when its object is
+absorbed (section "Run sums"). The bench run ``test=latency`` measured 347
+cycles on the RTL of the freeze, over the bound of 256, and measures 251 with
+these changes. Without the move of the entry, a closing line whose survivor
+changes at every merge took 263 cycles, so the entry moves rather than being
+queued ahead of such a merge.
 
 Supply pads and power integrity
 -------------------------------

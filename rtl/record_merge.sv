@@ -269,6 +269,7 @@ module record_merge #(
     logic [31:0] sum_v;
 
     logic        held_clock;
+    logic        held_fill;
     logic [31:0] held_sum;
 
     // read and write word 1 only, the others are never used
@@ -278,15 +279,17 @@ module record_merge #(
     assign held_word = held_sum;
     assign held_source = held_sum;
 
+    assign held_fill = fill_load && fill_word == 3'd1;
+
     clock_gate u_held_gate (
       .clk(clk),
-      .enable((fill_load && fill_word == 3'd1) || write_next),
+      .enable(held_fill || write_next),
       .test_enable(scan_en),
       .gclk(held_clock)
     );
 
     always_ff @(posedge held_clock) begin
-      held_sum <= fill_load ? captured_word : update_sum;
+      held_sum <= held_fill ? captured_word : update_sum;
     end
 
     clock_gate u_gate (

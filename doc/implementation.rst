@@ -368,3 +368,10 @@ into the adders and the translation have at least 2.93 ns. The labeller's worst 
 holds the command issue, went from 2.96 to 2.94 ns. No layout, gate-level
 simulation or formal check has been run on this RTL, and the merge-pipeline
 Murphi model still describes the pipeline of the freeze.
+
+Sign-off's coverage check passes on this RTL, and its mutant check fails: 12
+of the 20 mutants drawn in the control logic are caught, against a bar of 70%
+(the frozen RTL's own draw caught 14 of 20). One survivor releases slot 4 at
+any readout. The shapes run catches it on the frozen RTL, whose slower merges
+hold slot 4's readout past the next line end, and no longer does, so that
+scene needs more record port work on its line to keep testing the rule.

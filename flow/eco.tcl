@@ -79,6 +79,11 @@ read_sdc constraints/shift.sdc
 set_false_path -hold -to $decision_port
 set_false_path -hold -to [get_clocks dec_clk]
 puts [format "shift hold wns fast %.3f slow %.3f" [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]]
+
+# Repair the reset pad's paths to every flop, which in shift run through the reset bypass ahead of the
+# synchronizer's tree
+puts [format "shift setup wns slow %.3f" [sta::worst_slack -corner slow -max]]
+repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize only new and resized cells: lock the others in place while the placer runs

@@ -24,6 +24,15 @@ read_sdc constraints/shift.sdc
 estimate_parasitics -placement
 set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
 puts [format "shift hold wns %s before %.3f" $corner [sta::worst_slack -min]]
+
+# Repair the reset pad's paths at the slow corner first. In shift the pad reaches every flop through
+# the reset bypass, ahead of the tree that the synchronizer drives in func, and on route-8 that path
+# took 9.48 ns against its 8.5 ns bound behind weak buffers on long nets (TNS -1,488 ns)
+if {$corner eq "slow"} {
+    puts [format "shift setup wns %s before %.3f" $corner [sta::worst_slack -max]]
+    repair_design
+    repair_timing -setup -setup_margin 0.0 -max_passes $repair_passes -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize the new buffers

@@ -135,6 +135,9 @@ First word    Record
 ``E9000000``  latency mark on the last pixel of the next line
 ``EA000000``  start of the decision interval window
 ``EB000000``  end of the decision interval window
+``EC00000S``  SPI frames from here at the bench's spacing (``S`` = 0) or at the interface's
+              shortest (``S`` = 1): ``spi_cs_n`` 40 ns ahead of the first rising edge and
+              after the last falling edge, and 200 ns high between frames
 ``EF000000``  wait for every expected decision
 ``FFFFFFFF``  end
 ============= ============================================================================
@@ -149,7 +152,7 @@ Runs
 
 The lines and core cycles are those of the stimulus. The testbench adds the
 drain, 2,000 quiet cycles and nine register reads, about 7,500 cycles a run.
-All twelve runs take about 720,000 core cycles of stimulus.
+All twelve runs take about 735,000 core cycles of stimulus.
 
 ============== ====== =========== ========= ================================================
 Run            Lines  Core cycles Decisions Checks
@@ -174,7 +177,8 @@ reset_spi      82     42,000      38        aborted SPI frames, a good frame and
 bist           111    63,000      29        BIST during traffic and its duration, then
                                             ``rst_n`` and reload
 background     148    52,000      38        wrong background at power-up, illumination step
-registers      48     123,000     4         reset values, read and write, counters
+registers      48     136,000     4         reset values, read and write, counters,
+                                            frames at the shortest spacing
 ============== ====== =========== ========= ================================================
 
 Every run starts with SPI writes that load its thresholds and gates. All runs
@@ -327,7 +331,11 @@ registers
     with its unused bits at 0, and every gate header with its own pattern. Writes to ``ID``,
     ``BIST_FAIL`` and ``STATUS`` change nothing. A gate word is written and
     read back through ``GATE_DATA_LO``, which advances ``GATE_ADDR`` and loads
-    ``GATE_DATA_HI``. ``CONTROL`` = 0xC3 sets ``STATUS.stream_in_reset``. A
+    ``GATE_DATA_HI``. Then frames run at the interface's shortest spacing: each
+    RW register is read right after a write of a new value, another register
+    is read between a write and its read back, reads follow reads, and a gate
+    word is written and read back through ``GATE_DATA_LO``.
+    ``CONTROL`` = 0xC3 sets ``STATUS.stream_in_reset``. A
     long and a short line by one pixel, an oversize object and a deadline
     abort then move the counters, which are read, cleared by a write and read
     as 0 at the end. A dark patch with trigger codes 0x1E to 0x21, in the two
@@ -367,6 +375,17 @@ What is not covered
 * Power-up memory contents other than 0 are checked only in the background
   run, and BIST results other than zeros only in the bist run.
 * The decision FIFO never fills, because decisions leave every two cycles.
+* No SPI frame arrives while the core still copies the previous one. At the
+  shortest spacing the next frame's ``spi_cs_n`` falls 290 ns (34 core
+  cycles) after the 48th rising edge, and its 8th rising edge comes
+  1,030 ns (121 core cycles) after it, while the copy takes at most four core cycles
+  and a gate table access at most eight more. A read whose data are not
+  ready at the 16th rising edge, and a frame longer than 48 bits, cannot be
+  provoked within the interface's rules either.
+* The read capture bounds (five core cycles for a register, 25 for a
+  ``GATE_DATA_LO`` read that waits for the lanes) and the six-cycle bound of a
+  write show at no pin and are not checked. A write is seen by a read in the
+  next frame at the shortest spacing.
 * Scan shift, the clock muxes and ``test_mode`` are outside these runs; the
   scan shift simulation below covers shift alone.
 * A gate write refused only because the object in evaluation sampled the

@@ -20,6 +20,9 @@ READBACK = {fm.CONTROL, fm.THRESHOLD, fm.BACKGROUND, fm.FLIGHT, fm.LINE_TIME, fm
             fm.GATE_DATA_HI}
 FINAL_REGISTERS = list(fm.COUNTERS) + [fm.STATUS]
 
+# A frame at the interface's shortest spacing (spi_cs_n 40 ns ahead and after, 200 ns high) is 70 ns shorter
+SHORTEST_SAVING = 70.0 / 8.51
+
 
 def pack(codes):
     return codes[0] | (codes[1] << 8) | (codes[2] << 16) | (codes[3] << 24)
@@ -139,6 +142,9 @@ class Case:
     def mark(self, kind):
         self.records.append(("mark", kind))
 
+    def spacing(self, shortest):
+        self.records.append(("spacing", shortest))
+
     # common sequences
 
     def lines(self, scene, first, count, background=BACKGROUND_CODES, inserts=None, gap=1):
@@ -197,6 +203,7 @@ class Run:
         after_reset = True
         enabled = 0
         latency = False
+        saving = 0.0
         for record in case.records:
             kind = record[0]
             if kind == "line":
@@ -215,6 +222,7 @@ class Run:
                 _, address, data = record
                 chip.time = max(chip.time, rst_rise + timing.reset_to_frame)
                 chip.spi_write(address, data)
+                chip.time -= saving
                 if address == fm.GATE_ENABLE:
                     enabled = data
                 # the testbench reads back the first write after a reset
@@ -222,13 +230,17 @@ class Run:
                 disabled_header = 0 <= gate < fm.GATES and not (enabled >> gate) & 1
                 if after_reset and (address in READBACK or disabled_header):
                     chip.spi_read(address)
+                    chip.time -= saving
                 after_reset = False
             elif kind == "read":
                 chip.time = max(chip.time, rst_rise + timing.reset_to_frame)
                 self.reads.append(chip.spi_read(record[1]))
+                chip.time -= saving
                 after_reset = False
             elif kind == "event":
                 event = (record[1], record[2])
+            elif kind == "spacing":
+                saving = SHORTEST_SAVING if record[1] else 0.0
             elif kind == "mark":
                 if record[1] == "latency":
                     latency = True
@@ -442,6 +454,8 @@ def stimulus_words(case, reads):
             words.append(0xE0000000 | (code << 24) | record[2])
         elif kind == "mark":
             words.append({"latency": 0xE9000000, "open": 0xEA000000, "close": 0xEB000000}[record[1]])
+        elif kind == "spacing":
+            words.append(0xEC000000 | int(record[1]))
     words.append(0xFFFFFFFF)
     return words
 
@@ -1013,6 +1027,32 @@ def registers(probe):
     case.write(fm.GATE_ADDR, 0x29)
     case.read(fm.GATE_DATA_LO, value=0x2468ACE0)
     case.read(fm.GATE_DATA_HI, value=0x13579BDF)
+
+    # frames at the shortest spacing: each read right after a write, a read or a gate word access
+    case.spacing(True)
+    case.write(fm.THRESHOLD, 0x5A5A)
+    case.read(fm.THRESHOLD, value=0x5A5A)
+    case.write(fm.BACKGROUND, 0xA5A5)
+    case.read(fm.THRESHOLD, value=0x5A5A)
+    case.read(fm.BACKGROUND, value=0xA5A5)
+    case.write(fm.FLIGHT, 0x123456)
+    case.write(fm.LINE_TIME, 0x2AA)
+    case.read(fm.LINE_TIME, value=0x2AA)
+    case.read(fm.FLIGHT, value=0x123456)
+    case.write(fm.CONTROL, 0x3C)
+    case.read(fm.ID, value=fm.ID_VALUE)
+    case.read(fm.CONTROL, value=0x3C)
+    case.write(fm.GATE_HEADER + 7, 0x1C3)
+    case.read(fm.GATE_HEADER + 7, value=0x1C3)
+    case.write(fm.GATE_ADDR, 0x31)
+    case.write(fm.GATE_DATA_HI, 0x0F1E2D3C)
+    case.write(fm.GATE_DATA_LO, 0x4B5A6978)
+    case.read(fm.GATE_ADDR, value=0x32)
+    case.write(fm.GATE_ADDR, 0x31)
+    case.read(fm.GATE_DATA_LO, value=0x4B5A6978)
+    case.read(fm.GATE_DATA_HI, value=0x0F1E2D3C)
+    case.read(fm.GATE_ADDR, value=0x32)
+    case.spacing(False)
 
     # stream reset bits
     case.write(fm.CONTROL, 0xC3)

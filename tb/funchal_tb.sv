@@ -25,6 +25,9 @@ module funchal_tb;
   localparam real SPI_LEAD = 50.0;
   localparam real SPI_LAG = 50.0;
   localparam real SPI_GAP = 250.0;
+  localparam real SPI_LEAD_MIN = 40.0;
+  localparam real SPI_LAG_MIN = 40.0;
+  localparam real SPI_GAP_MIN = 200.0;
   localparam real RESET_TO_FRAME = 1000.0;
 
   localparam logic [6:0] REG_CONTROL = 7'h01;
@@ -113,6 +116,9 @@ module funchal_tb;
   real rst_rise_time = 0.0;
   real cs_rise_time = -1000.0;
   bit spi_busy = 1'b0;
+  real spi_lead = SPI_LEAD;
+  real spi_lag = SPI_LAG;
+  real spi_gap = SPI_GAP;
   logic [31:0] gate_enable_shadow = '0;
 
   bit latency_armed = 1'b0;
@@ -380,8 +386,8 @@ module funchal_tb;
     while (spi_busy) begin
       @(posedge clk);
     end
-    if ($realtime < cs_rise_time + SPI_GAP) begin
-      #(cs_rise_time + SPI_GAP - $realtime);
+    if ($realtime < cs_rise_time + spi_gap) begin
+      #(cs_rise_time + spi_gap - $realtime);
     end
     if ($realtime < rst_rise_time + RESET_TO_FRAME) begin
       #(rst_rise_time + RESET_TO_FRAME - $realtime);
@@ -398,7 +404,7 @@ module funchal_tb;
     spi_busy = 1'b1;
     spi_cs_n = 1'b0;
     spi_mosi = frame[47];
-    #(SPI_LEAD - 1.0);
+    #(spi_lead - 1.0);
     for (int count = 1; count <= bits; count++) begin
       // Sample spi_miso just ahead of the rising edge
       sampled = spi_miso;
@@ -419,7 +425,7 @@ module funchal_tb;
         #(SPI_HALF - 1.0);
       end
     end
-    #(SPI_LAG);
+    #(spi_lag);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     cs_rise_time = $realtime;
@@ -428,7 +434,7 @@ module funchal_tb;
 
   // Time of the 48th rising edge of a frame that starts now
   function automatic real frame_end_from_now();
-    return $realtime + SPI_LEAD + 47.0 * 2.0 * SPI_HALF;
+    return $realtime + spi_lead + 47.0 * 2.0 * SPI_HALF;
   endfunction
 
   task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
@@ -441,6 +447,15 @@ module funchal_tb;
 
   task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
     spi_frame(1'b0, address, 32'h0, 48, data);
+  endtask
+
+  // Switch between the bench's own frame spacing and the shortest the interface allows
+  task automatic set_spi_spacing(input bit shortest);
+    spi_lead = shortest ? SPI_LEAD_MIN : SPI_LEAD;
+    spi_lag = shortest ? SPI_LAG_MIN : SPI_LAG;
+    spi_gap = shortest ? SPI_GAP_MIN : SPI_GAP;
+    $display("SPI spacing: spi_cs_n falls %0.0f ns ahead of the first rising edge, rises %0.0f ns after the last falling edge and stays high %0.0f ns",
+             spi_lead, spi_lag, spi_gap);
   endtask
 
   // Used bits of the registers that read back what was written
@@ -776,6 +791,8 @@ module funchal_tb;
         if ((value & mask) !== data) begin
           fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address[6:0], value, data, mask));
         end
+      end else if (header[31:24] == 8'hEC && header[23:1] == 23'd0) begin
+        set_spi_spacing(header[0]);
       end else if (header[31:24] == 8'hE3) begin
         arm_watchdog("wait", 1000 + longint'(header[23:0]));
         repeat (int'(header[23:0])) @(posedge clk);

@@ -174,8 +174,9 @@ reset_stream   165    68,000      37        pixel reset and pipeline reset, each
                                             and during a run update
 reset_spi      82     42,000      38        aborted SPI frames, a good frame and a read
                                             right after
-bist           111    63,000      29        BIST during traffic and its duration, then
-                                            ``rst_n`` and reload
+bist           111    64,000      29        BIST during traffic and its duration, a
+                                            timed ``STATUS`` read, then ``rst_n`` and
+                                            reload
 background     148    52,000      38        wrong background at power-up, illumination step
 registers      48     136,000     4         reset values, read and write, counters,
                                             frames at the shortest spacing
@@ -309,7 +310,13 @@ bist
     ``bist_en`` rises at column 100 of line 50. The testbench counts the core
     clock edges from ``bist_en`` to ``bist_done`` and requires 5,387, give or
     take one, which shows the length of every March element and of the port B
-    pass. After BIST and ``rst_n`` a line follows, then the thresholds and the
+    pass. During the BIST the testbench reads ``STATUS`` with the frame's 8th
+    rising edge placed 5.5 core cycles ahead of the earliest edge that this
+    tolerance allows for ``bist_done``. A read captures a register within five
+    core cycles of its 8th rising edge, so the read must show ``bist_done`` at 0, and the
+    testbench judges it by the distance it measures to the rise at the pin. A
+    second read after the BIST must show ``bist_done`` without ``bist_fail``.
+    After BIST and ``rst_n`` a line follows, then the thresholds and the
     whole gates are reloaded, because BIST overwrote the gate table, and
     traffic is decided as usual.
 
@@ -382,10 +389,11 @@ What is not covered
   and a gate table access at most eight more. A read whose data are not
   ready at the 16th rising edge, and a frame longer than 48 bits, cannot be
   provoked within the interface's rules either.
-* The read capture bounds (five core cycles for a register, 25 for a
-  ``GATE_DATA_LO`` read that waits for the lanes) and the six-cycle bound of a
-  write show at no pin and are not checked. A write is seen by a read in the
-  next frame at the shortest spacing.
+* The five-cycle read capture bound is checked for ``STATUS`` alone, in the
+  bist run. The 25-cycle bound of a ``GATE_DATA_LO`` read that waits for the
+  lanes and the six-cycle bound of a write show at no pin and are not
+  checked. A write is seen by a read in the next frame at the shortest
+  spacing.
 * Scan shift, the clock muxes and ``test_mode`` are outside these runs; the
   scan shift simulation below covers shift alone.
 * A gate write refused only because the object in evaluation sampled the

@@ -271,7 +271,7 @@ class Timing:
         self.output = 6.0
         self.rst_pulse = 24.0
         self.restore_wait = 620.0
-        self.bist = 5700.0
+        self.bist = 6800.0
         for name, value in changes.items():
             if not hasattr(self, name):
                 raise AttributeError(name)

@@ -28,9 +28,12 @@ module funchal_tb;
   localparam real SPI_LEAD_MIN = 40.0;
   localparam real SPI_LAG_MIN = 40.0;
   localparam real SPI_GAP_MIN = 200.0;
+  localparam real STATUS_READ_LEAD = 5.5;
+  localparam int READ_CAPTURE_CYCLES = 5;
   localparam real RESET_TO_FRAME = 1000.0;
 
   localparam logic [6:0] REG_CONTROL = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h02;
   localparam logic [6:0] REG_GATE_ENABLE = 7'h07;
   localparam logic [6:0] REG_LOST_OBJECTS = 7'h13;
   localparam logic [31:0] CONTROL_RESET_VALUE = 32'h0000_00C0;
@@ -119,6 +122,7 @@ module funchal_tb;
   real spi_lead = SPI_LEAD;
   real spi_lag = SPI_LAG;
   real spi_gap = SPI_GAP;
+  real spi_eighth_rise = 0.0;
   logic [31:0] gate_enable_shadow = '0;
 
   bit latency_armed = 1'b0;
@@ -416,6 +420,9 @@ module funchal_tb;
       end
       #1.0;
       spi_sclk = 1'b1;
+      if (count == 8) begin
+        spi_eighth_rise = $realtime;
+      end
       #(SPI_HALF);
       spi_sclk = 1'b0;
       if (count < 48) begin
@@ -505,6 +512,48 @@ module funchal_tb;
     bist_done_rise = $realtime;
   end
 
+  // STATUS read during the BIST
+  bit status_read_busy = 1'b0;
+  real status_read_rise = 0.0;
+  logic [31:0] status_read_value = '0;
+
+  // Place the read's 8th rising edge 5.5 core cycles ahead of the earliest edge that the BIST duration allows
+  // for bist_done. A read that captures within five core cycles of that edge must still show bist_done at 0.
+  task automatic timed_status_read();
+    real done_edge;
+    real frame_start;
+    status_read_busy = 1'b1;
+    @(posedge clk);
+    done_edge = $realtime + (BIST_DONE_CYCLES - 2.0) * period_ns;
+    frame_start = done_edge - STATUS_READ_LEAD * period_ns - spi_lead - 14.0 * SPI_HALF;
+    #(frame_start - $realtime);
+    spi_read(REG_STATUS, status_read_value);
+    status_read_rise = spi_eighth_rise;
+    status_read_busy = 1'b0;
+  endtask
+
+  task automatic check_status_reads();
+    real ahead;
+    logic [31:0] value;
+    while (status_read_busy) begin
+      @(posedge clk);
+    end
+    ahead = (bist_done_rise - status_read_rise) / period_ns;
+    $display("bist: STATUS read %08h, its 8th rising edge %0.1f core cycles ahead of bist_done", status_read_value, ahead);
+    if (ahead < real'(READ_CAPTURE_CYCLES)) begin
+      fail($sformatf("the timed STATUS read came only %0.1f core cycles ahead of bist_done", ahead));
+    end
+    if (status_read_value[0] !== 1'b0) begin
+      fail($sformatf("STATUS shows bist_done %0.1f core cycles before it rose, so the read captured later than %0d core cycles after its 8th rising edge",
+                     ahead, READ_CAPTURE_CYCLES));
+    end
+    spi_read(REG_STATUS, value);
+    $display("bist: STATUS reads %08h after bist_done", value);
+    if (value[1:0] !== 2'b01) begin
+      fail($sformatf("STATUS reads %08h after a BIST without fault, not bist_done alone", value));
+    end
+  endtask
+
   task automatic run_bist();
     bit done;
     real elapsed;
@@ -514,6 +563,7 @@ module funchal_tb;
     bist_start = $realtime;
     fork
       open_window_after($realtime);
+      timed_status_read();
     join_none
     done = 1'b0;
     for (int cycle = 0; cycle < BIST_CYCLES && !done; cycle++) begin
@@ -535,6 +585,7 @@ module funchal_tb;
       fail("bist_fail is set after the BIST");
     end
     $display("bist: done without fault");
+    check_status_reads();
     repeat (4) @(posedge clk);
     bist_en = 1'b0;
     repeat (4) @(posedge clk);

@@ -10,7 +10,8 @@ SIGNOFF := signoff run signoff/funchal.toml
 -include flow/flow.mk
 -include model/cases.mk
 
-.PHONY: help model test ci early signoff reset-sim reset-sim-bad picture picture-placed scan-sim scan-sim-bad bist-sim bist-sim-bad unit-timing
+.PHONY: help model test ci early signoff reset-sim reset-sim-bad picture picture-placed scan-sim scan-sim-bad bist-sim bist-sim-bad \
+	bist-sim-flip unit-timing
 
 help:
 	@echo "make cases      regenerate the bench cases from the reference model"
@@ -116,6 +117,15 @@ bist-sim-bad:
 	elif ! grep -q "bist_fail is set after the BIST" $(BIST_OUT)_bad/run.log; then \
 	    tail -3 $(BIST_OUT)_bad/run.log; echo "bist-sim-bad: failed, but not on the BIST result"; exit 1; \
 	else tail -1 $(BIST_OUT)_bad/run.log; echo "bist-sim-bad: failed as it must"; fi
+
+# the BIST run must fail when one bit of a word stored in a record SRAM is inverted during the March
+bist-sim-flip:
+	@mkdir -p $(BIST_OUT)_flip
+	@if BIST_SIM_OUT=$(BIST_OUT)_flip scripts/bist_gate_sim.sh $(NETLIST) +flip_word > $(BIST_OUT)_flip/run.log 2>&1; then \
+	    echo "bist-sim-flip: the check passed with a wrong stored bit"; exit 1; \
+	elif ! grep -q "bist_fail is set after the BIST" $(BIST_OUT)_flip/run.log; then \
+	    tail -3 $(BIST_OUT)_flip/run.log; echo "bist-sim-flip: failed, but not on the BIST result"; exit 1; \
+	else tail -1 $(BIST_OUT)_flip/run.log; echo "bist-sim-flip: failed as it must"; fi
 
 .PHONY: current-density current-density-bad power-map
 

@@ -465,6 +465,12 @@ to 1 while ``bist_en`` is high, and passes only if the bench reports that
 column of run place-4 (placement without timing repair), the run passed (``bist_done`` 5,386 core cycles after ``bist_en``) in
 about 9 minutes, and the forced bit failed it as it must.
 
+A stuck read bit fails every read of one bit position, so ``make
+bist-sim-flip`` adds an error in one stored word instead. It inverts bit 13
+of word 10 in channel 0's record SRAM 1,000 core cycles after ``bist_en``,
+while the March is in its second element, and passes only if the bench
+reports that ``bist_fail`` is set after the BIST.
+
 On the netlist written from run route-6's global routing database (its
 logic is that of the routed design: detailed routing adds no cell, and the
 final netlist leaves the diodes and fillers out):
@@ -483,6 +489,24 @@ reset            **fails**: all four ``scan_out`` pins are unknown in all 400
                  so the miss stands
 BIST             passes, ``bist_done`` 5,386 core cycles after ``bist_en``
 ================ ============================================================
+
+Run route-8's synthesized netlist has the register file that copies the SPI
+frame header and the record merge whose step 6 takes a run's product alone.
+Each BIST run below took about 17 minutes in Icarus:
+
+======================== ======================================================
+check                    result
+======================== ======================================================
+BIST, bench of 82b30a6   passes, 29 of 29 decisions and 9 registers,
+                         ``bist_done`` 5,386 core cycles after ``bist_en``, no
+                         unknown output (``dec_data`` included) at any core
+                         clock edge after reset
+BIST, timed read bench   passes as above, and ``STATUS`` reads 0x18 with its
+                         8th rising edge 5.5 core cycles ahead of ``bist_done``
+                         and 0x19 after the BIST
+``make bist-sim-bad``    fails as it must, ``bist_fail`` set after the BIST
+``make bist-sim-flip``   fails as it must, ``bist_fail`` set after the BIST
+======================== ======================================================
 
 Running
 -------

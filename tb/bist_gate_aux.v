@@ -42,6 +42,18 @@ module bist_gate_aux;
     end
   end
 
+  // Invert bit 13 of word 10 in channel 0's record SRAM about 1,000 cycles into the BIST. The March is then
+  // in its second element near address 244, so the next read of that word must see the error.
+  initial begin
+    if ($test$plusargs("flip_word")) begin
+      $display("bist_gate: bit 13 of record 0 word 10 inverted during the BIST");
+      @(posedge funchal_tb.bist_en);
+      repeat (1000) @(posedge funchal_tb.clk);
+      funchal_tb.dut.\u_core.u_record_group.u_record_merge0.u_record.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[10] =
+        funchal_tb.dut.\u_core.u_record_group.u_record_merge0.u_record.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[10] ^ 32'h0000_2000;
+    end
+  end
+
   // Report progress, since a run takes minutes
   initial begin
     cycles = 0;

@@ -58,6 +58,7 @@ gate engine per object      134     140    128    8 x ceil(32 / LANES) + prefetc
 issue to decision at pins   140     152    134    gate engine and decision port
 deadline test threshold     144     144    144    ``EVAL_CYCLES`` at two lanes
 SPI frame and gap           599     635    597    testbench timing
+read capture after bit 8    4       25     3      register file, interface bound
 =========================== ======= ====== ====== ==============================
 
 The transform is assumed to take one object at a time through an input buffer

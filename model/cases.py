@@ -261,9 +261,10 @@ def variants(lanes):
     return [
         ("nominal", fm.Timing(**nominal), 0),
         ("slow", fm.Timing(**dict(nominal, gate=gate + 12, result=gate + 24, transform=64.0, readout=11.0,
-                                  entry=10.0, spi_frame=5400.0 / 8.51, front=10.0)), 0),
+                                  entry=10.0, spi_frame=5400.0 / 8.51, spi_capture=750.0 / 8.51 + 25.0,
+                                  front=10.0)), 0),
         ("fast", fm.Timing(**dict(nominal, gate=gate, result=gate + 6, transform=40.0, entry=2.0,
-                                  spi_frame=5080.0 / 8.51, front=4.0)), 0),
+                                  spi_frame=5080.0 / 8.51, spi_capture=750.0 / 8.51 + 3.0, front=4.0)), 0),
     ]
 
 

@@ -256,7 +256,7 @@ class Timing:
         self.front = 6.0
         self.spi_frame = 5100.0 / 8.51
         self.spi_effect = 4750.0 / 8.51 + 6.0
-        self.spi_capture = 750.0 / 8.51 + 1.0
+        self.spi_capture = 750.0 / 8.51 + 4.0
         self.reset_to_frame = 1000.0 / 8.51
         self.entry = 4.0
         self.update = 8.0

@@ -400,10 +400,19 @@ What is not covered
 * A gate write refused only because the object in evaluation sampled the
   gate's enable cannot be provoked. The write that clears the enable and the
   next write are at least one SPI frame apart (about 5 us, 590 core cycles),
-  while an object holds its sampled enables for at most 140 cycles.
+  while an object holds its sampled enables for at most 140 cycles. The
+  mutant that drops ``gate_in_use`` from the register file's
+  ``header_locked`` therefore survives.
 * For the same reason no frame ends while a gate table access is in flight.
   An access follows the end or the eighth bit of a frame and takes at most
-  about ten cycles, while the next frame end is at least 4 us later.
+  about ten cycles, while the next frame end is at least 4 us later. The
+  mutant that drops ``~host_req`` from the register file's ``serve_end``
+  therefore survives.
+* The register file's ``end_seen`` flop without its reset cannot be told
+  apart at the pins. During any core reset ``clk`` runs, the request
+  synchronizer holds 0, and the reset synchronizer keeps the reset for two
+  edges after ``rst_n`` rises, so the flop loads 0 before the reset ends. That
+  mutant survives sign-off's one-minute proof.
 * A stream reset always lasts hundreds of cycles (a ``CONTROL`` frame, or
   BIST until ``rst_n``), so no sweep in progress outlives it.
 * The BIST sees fault-free memories only, so a memory group that the March

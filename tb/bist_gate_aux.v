@@ -42,8 +42,8 @@ module bist_gate_aux;
     end
   end
 
-  // Invert bit 13 of word 10 in channel 0's record SRAM about 1,000 cycles into the BIST. The March is then
-  // in its second element near address 244, so the next read of that word must see the error.
+  // Invert bit 13 of word 10 in channel 0's record SRAM 1,000 cycles into the BIST. The March is then in its
+  // second element and well past that word, so the read of the third element must see the error.
   initial begin
     if ($test$plusargs("flip_word")) begin
       $display("bist_gate: bit 13 of record 0 word 10 inverted during the BIST");

@@ -313,10 +313,11 @@ bist
     take one, which shows the length of every March element and of the port B
     pass. During the BIST the testbench reads ``STATUS`` with the frame's 8th
     rising edge placed 5.5 core cycles ahead of the earliest edge that this
-    tolerance allows for ``bist_done``. A read captures a register within five
-    core cycles of its 8th rising edge, so the read must show ``bist_done`` at 0, and the
-    testbench judges it by the distance it measures to the rise at the pin. A
-    second read after the BIST must show ``bist_done`` without ``bist_fail``.
+    tolerance allows for ``bist_done``. A read captures a register within
+    five core cycles of its 8th rising edge, so the read must show
+    ``bist_done`` at 0, and the testbench judges it by the distance it
+    measures to the rise at the pin. A second read after the BIST must show
+    ``bist_done`` without ``bist_fail``.
     After BIST and ``rst_n`` a line follows, then the thresholds and the
     whole gates are reloaded, because BIST overwrote the gate table, and
     traffic is decided as usual.
@@ -386,8 +387,8 @@ What is not covered
 * No SPI frame arrives while the core still copies the previous one. At the
   shortest spacing the next frame's ``spi_cs_n`` falls 290 ns (34 core
   cycles) after the 48th rising edge, and its 8th rising edge comes
-  1,030 ns (121 core cycles) after it, while the copy takes at most four core cycles
-  and a gate table access at most eight more. A read whose data are not
+  1,030 ns (121 core cycles) after it, while the copy takes at most four
+  core cycles and a gate table access at most eight more. A read whose data are not
   ready at the 16th rising edge, and a frame longer than 48 bits, cannot be
   provoked within the interface's rules either.
 * The five-cycle read capture bound is checked for ``STATUS`` alone, in the
@@ -409,10 +410,10 @@ What is not covered
   mutant that drops ``~host_req`` from the register file's ``serve_end``
   therefore survives.
 * The register file's ``end_seen`` flop without its reset cannot be told
-  apart at the pins. During any core reset ``clk`` runs, the request
-  synchronizer holds 0, and the reset synchronizer keeps the reset for two
-  edges after ``rst_n`` rises, so the flop loads 0 before the reset ends. That
-  mutant survives sign-off's one-minute proof.
+  apart at the pins. The reset synchronizer holds the core reset for two
+  ``clk`` edges after ``rst_n`` rises, and the request synchronizer holds 0
+  throughout, so the flop loads 0 before the reset ends. That mutant
+  survives sign-off's one-minute proof.
 * A stream reset always lasts hundreds of cycles (a ``CONTROL`` frame, or
   BIST until ``rst_n``), so no sweep in progress outlives it.
 * The BIST sees fault-free memories only, so a memory group that the March

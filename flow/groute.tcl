@@ -89,6 +89,10 @@ if {$repair_at_global_route} {
     repair_timing -hold -hold_margin $hold_margin -verbose
     unset_path_exceptions -hold -to $decision_port
     unset_path_exceptions -hold -to [get_clocks dec_clk]
+
+    # Repair slew and capacitance once more: after the setup repair on route-8, an a221oi_1 behind the
+    # bg_mask BIST check register drove 156 fF at a 3.04 ns slew into the alias table's worst path
+    repair_design
     global_route -start_incremental
     detailed_placement
     file delete -force $flow_dir/reports/7_groute_congestion.rpt

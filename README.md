@@ -33,12 +33,12 @@ target against its measured result and the run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | **347 cycles** on the worst closing line that the specification admits (nine objects joined by eight object merges); 235 with no merge on the closing line | bench `test=latency` and sign-off `goals`, commit eaeb255 (RTL with the overflow changes) |
-| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, commit eaeb255 |
-| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, commit eaeb255 |
-| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit eaeb255 |
-| RTL coverage | 90% lines and branches | 99.0% lines, 97.1% branches | sign-off `coverage`, commit eaeb255 |
-| Mutants caught | 85% of 30, 70% of 20 control | 90.0%, 70.0% (three survivors of all and six of control, listed by sign-off) | sign-off `mutants`, commit eaeb255 |
+| Latency, last pixel of the closing line to decision | at most 256 cycles | 251 cycles on the worst closing line that the specification admits (nine objects joined by eight object merges; 347 on the RTL of the freeze) | bench `test=latency` and sign-off `goals`, commit 7f6dd01 (record merge with held survivor words) |
+| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, commit 7f6dd01 |
+| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, commit 7f6dd01 |
+| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit 7f6dd01 and after the SPI cases (merge of the SPI bench work) |
+| RTL coverage | 90% lines and branches | 99.0% lines, 97.1% branches | sign-off `coverage`, commit eaeb255; passes on commit 7f6dd01 with the SPI cases |
+| Mutants caught | 85% of 30, 70% of 20 control | **fails** on the current RTL: control 12 of 20 (60%); 90.0% and 70.0% on commit eaeb255, before the record merge change | sign-off `mutants`, commit 7f6dd01 with the SPI cases |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (final database, and before the clean-up stage) |
@@ -69,14 +69,10 @@ target against its measured result and the run or commit that measured it.
 
 What is open, in order of work:
 
-- Latency: the worst closing line that the specification admits (nine
-  objects joined by eight object merges, four behind a run entry) takes 347
-  cycles from the last pixel to the decision, against 256. The record port
-  is busy for 168 cycles with the merges before the readout starts, and the
-  back end after the readout takes about 215. No RTL change short of a new
-  record merge design (the survivor's words kept in registers, a second
-  translation multiplier per channel) and a faster transform has been found
-  to fit; sign-off's `goals` check lists it.
+- Mutants: the control draw catches 12 of 20 on the record merge that holds
+  its survivor's words (70% needed). A slot release mutant that the shapes
+  run caught with the frozen merge timing now survives; tests are being
+  written for the survivors.
 - The clean-up stage now estimates the nets that it adds or changes and
   keeps its result only if no mode's setup TNS or recovery got worse; on
   route-7 it had sized its buffers without wire parasitics, so setup TNS went

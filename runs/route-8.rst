@@ -1,0 +1,95 @@
+route-8: corner parasitics in the flow, with the overflow RTL
+==============================================================
+
+``make FLOW_DIR=build/route8 FLOW_THREADS=8 FLOW_ROUTE_THREADS=10
+build/route8/final.gds`` on commit a09e64c, from synthesis. The clean-up stage
+reads ``flow/eco.tcl`` of commit 95ae7e5 (shift-mode setup repair added before
+the stage began). A first start on commit 82b30a6 stopped in the clock tree
+stage on ``[ERROR EST-0104] inconsistent parasitics state``: ``insert_buffer``
+refuses a database edited since the last estimate, and one SRAM's clock pins
+had just been raised when the next SRAM got its delay buffer. The stage now
+estimates again after each raise. The restart took in the RTL merged
+meanwhile, so synthesis ran again.
+
+What changed against route-7:
+
+- RTL: the SPI frame is captured in core-clock registers before the
+  register file decodes it (route-7's worst path at sign-off, -3.58 ns); a
+  record merge select no longer passes an unknown keep decision (the
+  four-state BIST simulation); the overflow rules of the specification
+  (overflow columns, run taint, stale slots).
+- Every estimate and the clean-up stage's extraction use sign-off's corner
+  RC: capacitance 1.12 times nominal at slow and 0.88 at fast.
+- Each clock gate is placed at the centre of its gated cells after global
+  placement; clock leaf nets wider than 300 um are split.
+- Hold is repaired under the shift constraints too, at slow and fast.
+- The clean-up stage estimates every net it adds or changes, and keeps its
+  result only if no mode's setup TNS or recovery got worse.
+- Fill takes the deck's 0.42 um spacing with 1 um bars in its later passes.
+
+Placement, clock tree and hold
+------------------------------
+
+============================================= ==============
+Figure                                        route-8
+============================================= ==============
+cells after synthesis, with the pads          75,321
+placement (timing driven, eight threads), s   1,526
+clock gates moved / mean / largest move       142 / 150 um / 626 um (19 left, over an SRAM)
+setup WNS / TNS before repair, slow (ns)      -1.980 / -318.3
+setup after repair at placement (ns)          -0.412 / TNS -1.5
+utilization after repair                      51.54%
+clock tree stage, s                           597
+wide leaf nets split                          455, with 996 buffers
+setup WNS after the tree, slow (ns)           -0.468 (TNS -2.5)
+hold WNS on clk after the tree, fast (ns)     +0.027
+``dec_clk`` hold after its stage, slow / fast +0.136 / +0.099
+shift hold before / after, slow               -0.769 / +0.032 (65 buffers)
+shift hold before / after, fast               -0.187 / +0.030
+============================================= ==============
+
+The placement repair left the transform multiplier's final adder at
+-0.412 ns: ``carry_reg[1][7]`` to ``product[52]`` through about 40 levels of
+``nand2`` at slow-corner wire load. The same unit synthesized alone reaches
+``product`` in 4.88 ns without wires. A tighter delay target for ABC
+(``map -D 6500``) gave 5.67 ns and less area, since ABC then recovers area
+up to the target, so synthesis is unchanged.
+
+After the tree, shift-mode setup read -1.324 ns at the slow corner (TNS
+-1,488 ns): the reset pad reaches every flop through the reset bypass in
+shift, behind three ``buf_2`` on 0.3 pF nets and a chain of ``buf_1``
+fanning out by eight::
+
+    ^ u_pad_s_rst_n/p2c (sg13g2_IOPadIn)          0.288    0.586
+    ^ place39369/X (sg13g2_buf_2)                 0.916    1.502
+    ^ place39368/X (sg13g2_buf_2)                 0.954    2.456
+    v _094189_/Y (sg13g2_nand2_2)                 1.346    4.517
+    ...
+    ^ u_core.u_labeller.u_slot_table.g_slot[31].stored[41]_reg/RESET_B   9.478
+      max_delay 8.500, library recovery time -0.347, slack -1.324
+
+The shift hold stage and the clean-up stage now repair setup under the
+shift constraints as well (commit 95ae7e5); in this run only the clean-up
+stage does.
+
+Global routing (1,290 s)
+------------------------
+
+Zero overflow after extra iterations; 16.9% of the adjusted capacity in
+use, 8.82 m of global wire. On global-route parasitics at the slow corner
+setup read -3.666 ns before repair (TNS -2,478 ns, 2,438 endpoints) and
+-1.284 ns after (TNS -96.6 ns). On route-7 the nominal estimate had read
+-1.114 ns after repair where sign-off then read -3.58 ns.
+
+The worst paths after repair end in the labeller's alias table entries and
+slot states. They start at the bg_mask SRAM's BIST check register, whose
+first gate, an ``a221oi_1``, drives 156 fF at a 3.04 ns slew::
+
+    ^ u_core.u_mbist.u_check_bg_mask_a.data[17]_reg/Q    0.717    4.636
+    ^ _058083_/Y (sg13g2_a221oi_1)   0.156 pF  3.040   2.419    7.844
+    ...
+    ^ u_core.u_labeller.u_alias_table.g_entry[16].entry[3]_reg/D   13.023
+      slack -1.418
+
+The global routing stage now repairs slew and capacitance once more after
+its setup and hold repairs (commit f25256f, from route-9 on).

@@ -63,6 +63,18 @@ eco-guard-bad:
 	    cat build/eco_guard_bad.log; echo "eco-guard-bad: failed, but not on those two figures alone"; exit 1; \
 	else tail -1 build/eco_guard_bad.log; echo "eco-guard-bad: failed as it must"; fi
 
+# The bench's latency check must fail on a second mark that arms before the first mark's decision. The case
+# is the latency run with one more mark on the line after its first one, written under tests/cases/latency_bad,
+# from whose folder the bench plays it as test=latency.
+LATENCY_BAD = tests/cases/latency_bad/tests/cases/latency
+
+.PHONY: latency-bad-case
+latency-bad-case:
+	@mkdir -p $(LATENCY_BAD)
+	awk 'BEGIN {m = 0} /^E9000000$$/ && m == 0 {m = 1; print; next} m == 1 && /^A/ {m = 2; print; next} \
+	    m == 2 && /^A/ {print "E9000000"; m = 3} {print}' tests/cases/latency/stimulus.hex > $(LATENCY_BAD)/stimulus.hex
+	cp tests/cases/latency/expected.hex $(LATENCY_BAD)/expected.hex
+
 # the README's layout picture, drawn from the final database's DEF (make gds writes it)
 picture:
 	@test -s $(FLOW_DIR)/final.def || { echo "picture: no $(FLOW_DIR)/final.def; run make gds first"; exit 1; }

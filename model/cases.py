@@ -204,7 +204,8 @@ class Run:
                 name, column = event if event else (None, 0)
                 start = chip.line(line_codes(background, segments), gap, pixels, name, column)
                 if latency:
-                    self.marks["latency"] = start + pixels * timing.pixel
+                    mark = (start + pixels * timing.pixel, chip.line_index - 1)
+                    self.marks.setdefault("latency", []).append(mark)
                     latency = False
                 after_reset = name in ("rst_n", "bist", "pixel_reset", "pipeline_reset")
                 if name in ("rst_n", "bist"):
@@ -393,10 +394,24 @@ def facts(run):
                      "%d to %d" % (len(window), (window[-1] - window[0]) / (len(window) - 1),
                                    sorted({line["budget"] for line in steady}), steady[0]["index"],
                                    steady[-1]["index"]))
-    if "latency" in run.marks:
-        after = [decision["time"] for decision in run.decisions if decision["time"] > run.marks["latency"]]
-        found.append("latency estimate %.0f cycles" % (after[0] - run.marks["latency"]))
+    for mark, _ in run.marks.get("latency", []):
+        after = [decision["time"] for decision in run.decisions if decision["time"] > mark]
+        found.append("latency estimate %.0f cycles" % (after[0] - mark))
     return found
+
+
+def latency_problems(run):
+    """Each latency mark must be followed first by the decision of the one object that closes on its line."""
+    problems = []
+    for mark, line in run.marks.get("latency", []):
+        after = [decision for decision in run.decisions if decision["time"] > mark]
+        pending = [decision for decision in run.decisions if decision["time"] > mark and decision["close"] < line]
+        closing = [obj for obj in run.chip.objects if obj["close"] == line]
+        if not after or len(closing) != 1 or after[0]["object"] is not closing[0]:
+            problems.append("the first decision after the latency mark on line %d is not its closing object" % line)
+        elif pending or after[0]["path"] != "gates":
+            problems.append("the closing object of line %d is not decided alone by its gates" % line)
+    return problems
 
 
 def deadline_margins(run):
@@ -535,9 +550,13 @@ def dense_workload(probe):
 # without the gate engine.
 LATENCY_TEETH = (218, 220, 222, 224, 226, 233, 240, 247, 254)
 
-# The closing line joins them with eight object merges, and the gaps at four teeth split it into five runs, so
-# an entry is queued ahead of four of the merges. A fifth gap would overflow the run data queue.
+# The closing line joins them with eight object merges in five runs. A fifth gap would overflow the run data
+# queue on the closing line.
 LATENCY_GAPS = (222, 233, 240, 247)
+
+# Every closing line of the run is eight lines tall and ends at column 255
+LATENCY_HEIGHT = 8
+LATENCY_LEFT = 218
 
 
 def combed(teeth, gaps, height, right=255):
@@ -546,22 +565,60 @@ def combed(teeth, gaps, height, right=255):
     return pixels
 
 
+def pocketed(teeth, pockets, closing, height=LATENCY_HEIGHT):
+    """A comb whose teeth hang from a bar, with separate pockets between them, joined by the closing runs."""
+    pixels = [(0, x) for x in range(max(teeth) + 1)]
+    pixels += [(y, x) for x in teeth for y in range(1, height - 1)]
+    pixels += [(y, x) for x in pockets for y in range(2, height - 1)]
+    return pixels + [(height - 1, x) for x in closing]
+
+
+def nested(teeth, closing, height=LATENCY_HEIGHT):
+    """Two nested cups and a stalk inside them, with separate teeth on the right, joined by the closing runs."""
+    pixels = [(0, x) for x in range(9)] + [(y, x) for x in (0, 8) for y in range(1, height - 1)]
+    pixels += [(2, x) for x in range(2, 7)] + [(y, x) for x in (2, 6) for y in range(3, height - 1)]
+    pixels += [(y, 4) for y in range(4, height - 1)]
+    pixels += [(y, x) for x in teeth for y in range(1, height - 1)]
+    return pixels + [(height - 1, x) for x in closing]
+
+
+# Closing lines of the latency run, each alone on the stream: the worst case of the specification, one object
+# with no merge, a survivor that changes at each of four merges, and a part joined only later in the line whose
+# entry is queued when the label changes
+LATENCY_LINES = [
+    ("eight merges", combed(LATENCY_TEETH, LATENCY_GAPS, LATENCY_HEIGHT)),
+    ("no merge", pocketed([0, 37], [], list(range(38)))),
+    ("survivor changes", pocketed([0, 4, 8, 22, 36], [2, 6, 15, 29],
+                                  [0, 2, 3, 6, 7] + list(range(15, 22)) + list(range(29, 36)))),
+    ("part joined later", nested([15, 22, 29, 36], [0, 2, 3, 4] + list(range(6, 37)))),
+]
+
+
 def latency(probe):
     case = Case("latency")
     case.setup(control_value=control(1, 3))
     scene = Scene()
     scene.paint("warm", 18, 40, rectangle(6, 5), (0xD0, 0x90, 0x90, 0x90))
-    scene.paint("lone", 30, LATENCY_TEETH[0], combed(LATENCY_TEETH, LATENCY_GAPS, 8),
-                lambda dy, dx: (0xC4 + (dx % 3), 0xA0, 0x98 + dy, 0x90))
+
+    # stack the closing lines five lines apart, so each decision leaves before the next line closes
+    first = 30
+    for number, (name, pixels) in enumerate(LATENCY_LINES):
+        scene.paint(name, first, LATENCY_LEFT, pixels,
+                    lambda dy, dx, number=number: (0xC4 + (dx % 3), 0xA0 + number, 0x98 + dy, 0x90))
+        first = scene.objects[-1]["last"] + 5
+    closing = [obj["last"] for obj in scene.objects[1:]]
+
+    # an exact window gate takes each object, so every one is decided by the gate engine
     if probe is not None:
-        lone = find(probe, lambda obj: obj["xmin"] == LATENCY_TEETH[0])[0]["features"]
-        case.window(0, 0, lone[0], 5, lone[5], 2)
-        case.write(fm.GATE_ENABLE, 0x1)
-    last = scene.objects[-1]["last"]
+        for gate, last in enumerate(closing):
+            features = find(probe, lambda obj: obj["ymin"] == last - LATENCY_HEIGHT + 1 + fm.HISTORY)[0]["features"]
+            case.window(gate, 0, features[0], 5, features[5], 2)
+        case.write(fm.GATE_ENABLE, (1 << len(closing)) - 1)
+
+    # mark the line that the labeller closes each object on, 16 lines after the camera
+    inserts = {last + fm.HISTORY: [lambda: case.mark("latency")] for last in closing}
     case.blank(16)
-    case.lines(scene, 16, last)
-    case.mark("latency")
-    case.lines(scene, last + 16, 18)
+    case.lines(scene, 16, closing[-1] + 18, inserts=inserts)
     return case
 
 
@@ -1180,6 +1237,7 @@ def build(name_filter, lanes, out, check=False):
         base = runs[0]
         for run in runs:
             problems += reset_margins(run)
+            problems += latency_problems(run)
             if run.chip.backend.most_pending < case.least_pending:
                 problems.append("at most %d scheduler entries pending in %s, the case needs %d"
                                 % (run.chip.backend.most_pending, run.label, case.least_pending))

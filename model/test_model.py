@@ -503,3 +503,21 @@ def test_queued_merge_leaves_no_stale_slot():
 
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-v"]))
+
+
+def test_latency_mark_needs_its_object_alone():
+    import cases
+
+    # two objects close on the marked line, so the first decision after the mark is not one object's alone
+    case = cases.Case("latency")
+    case.setup()
+    scene = cases.Scene()
+    scene.paint("first", 18, 40, cases.rectangle(4, 4), (0xD0, 0x90, 0x90, 0x90))
+    scene.paint("second", 18, 120, cases.rectangle(4, 4), (0xD8, 0x90, 0x90, 0x90))
+    case.blank(16)
+    case.lines(scene, 16, 21 - 16 + fm.HISTORY)
+    case.mark("latency")
+    case.lines(scene, 21 + fm.HISTORY, 18)
+    run = cases.Run(case, cases.variants(2)[0][1])
+    assert cases.latency_problems(run) == ["the first decision after the latency mark on line %d is not its closing "
+                                           "object" % (21 + fm.HISTORY)]

@@ -117,8 +117,10 @@ module funchal_tb;
 
   bit latency_armed = 1'b0;
   real latency_start = 0.0;
-  bit latency_printed = 1'b0;
+  int latency_marks = 0;
+  int latency_measured = 0;
   int latency_cycles = 0;
+  int latency_worst = 0;
 
   bit window_open = 1'b0;
   bit window_used = 1'b0;
@@ -241,12 +243,13 @@ module funchal_tb;
     // Measure
     if (latency_armed && launched > latency_start) begin
       latency_armed = 1'b0;
-      latency_printed = 1'b1;
+      latency_measured = latency_measured + 1;
       latency_cycles = $rtoi($ceil((launched - latency_start) / period_ns));
-      $display("latency %0d core cycles (%0.3f ns)", latency_cycles, launched - latency_start);
-      if (test_name == "latency") begin
-        $display("FIGURE latency_cycles %0d", latency_cycles);
+      if (latency_cycles > latency_worst) begin
+        latency_worst = latency_cycles;
       end
+      $display("latency of mark %0d: %0d core cycles (%0.3f ns)", latency_measured, latency_cycles,
+               launched - latency_start);
     end
     if (window_open) begin
       if (window_decisions == 0) begin
@@ -625,8 +628,12 @@ module funchal_tb;
         start_line_event();
       end
       if (column == pixels - 1 && latency_mark) begin
+        if (latency_armed) begin
+          fail("a latency mark before the decision of the mark ahead of it");
+        end
         latency_mark = 1'b0;
         latency_armed = 1'b1;
+        latency_marks = latency_marks + 1;
         latency_start = $realtime - PIXEL_DRIVE + PIXEL_PERIOD;
       end
       @(posedge pix_clk);
@@ -887,8 +894,15 @@ module funchal_tb;
       $display("FIGURE decision_interval_cycles %0.2f", (window_last - window_first) / real'(window_decisions - 1) / period_ns);
       $display("FIGURE lost_objects %0d", lost);
     end
-    if (test_name == "latency" && !latency_printed) begin
-      fail("no decision followed the latency mark");
+    // The latency figure is the worst closing line of the run
+    if (latency_measured != latency_marks) begin
+      fail($sformatf("%0d of %0d latency marks were followed by a decision", latency_measured, latency_marks));
+    end
+    if (test_name == "latency") begin
+      if (latency_marks == 0) begin
+        fail("the latency run holds no latency mark");
+      end
+      $display("FIGURE latency_cycles %0d", latency_worst);
     end
 
     arm_watchdog("end", 1000);

@@ -671,6 +671,8 @@ def shapes(probe):
     case.lines(scene, 16, scene.height() - 16 + 18)
     late = late_readout_scene()
     case.lines(late, 0, late.height() + 18)
+    held = held_readout_scene()
+    case.lines(held, 0, held.height() + 18)
     return case
 
 
@@ -705,6 +707,27 @@ def late_readout_scene():
     # four new objects two lines later, closing one a line, so their slots never order their tags
     for k in range(4):
         scene.paint("after", 8, 2 * k, rectangle(1, k + 1), (0xC8, 0x98 + k, 0x90, 0x90))
+    return scene
+
+
+HELD_CLOSERS = 14
+
+
+def held_readout_scene():
+    """Slot 4's readout held past the second line end after its close by readouts of the line before."""
+    scene = Scene()
+
+    # four dots take slots 0 to 3 a line early, and a run too wide for any object takes slot 4
+    for k in range(4):
+        scene.paint("dot", 1, 50 + 3 * k, rectangle(1, 3), (0xD0 + k, 0x98, 0x90, 0x90))
+    scene.paint("oversize", 2, 0, rectangle(40, 2), (0xE0, 0x94, 0x90, 0x90))
+
+    # one-pixel objects in slots 5 and up close a line earlier, so their readouts hold port A through the next line
+    for k in range(HELD_CLOSERS):
+        scene.paint("closer", 2, 70 + 7 * k, [(0, 0)], (0xC8 + k, 0x90, 0x98, 0x90))
+
+    # a new object two lines after the close takes the lowest free slot, which is 5 while slot 4 waits
+    scene.paint("after", 5, 0, rectangle(2, 2), (0xD8, 0xA4, 0x90, 0x90))
     return scene
 
 

@@ -344,20 +344,23 @@ entry of the absorbed object moves to the survivor. Without these two, a
 closing line whose survivor changes at every merge became the worst case.
 
 You can compare the figures in the table. The first two rows are bench runs.
-The other three are closing lines played through the same testbench as
-scratch cases outside the bench's case set: a 38-column object with no merge,
-a comb whose survivor changes at each of four merges, and a comb with a
-separate part that is joined later in the line.
+The other three closing lines were first played as cases outside the bench's
+case set: a 38-column object with no merge, a comb whose survivor changes at
+each of four merges, and a comb with a separate part that is joined later in
+the line. Their "Now" column is from those cases. Each is now a closing line
+of the latency run, which reports the worst of its four lines, and the last
+column gives the figures that the run measures with all four in one stream
+(the bench on commit da21d34).
 
-================================== ====== =====
-Run or closing line                Freeze Now
-================================== ====== =====
-``test=latency`` (cycles)          347    251
-``test=dense_workload`` (interval) 151.22 151.2
-no merge (cycles)                  235    229
-survivor changes (cycles)          291    235
-part joined later (cycles)         307    247
-================================== ====== =====
+================================== ====== ===== ============
+Run or closing line                Freeze Now   Latency run
+================================== ====== ===== ============
+``test=latency`` (cycles)          347    251   252
+``test=dense_workload`` (interval) 151.22 151.2 151.2
+no merge (cycles)                  235    229   228
+survivor changes (cycles)          291    235   236
+part joined later (cycles)         307    247   246
+================================== ====== ===== ============
 
 Every bench run passes, the bench cases from the reference model are
 unchanged, and ``make model`` passes with the slot model's new entry rule.
@@ -371,7 +374,13 @@ Murphi model still describes the pipeline of the freeze.
 
 Sign-off's coverage check passes on this RTL, and its mutant check fails: 12
 of the 20 mutants drawn in the control logic are caught, against a bar of 70%
-(the frozen RTL's own draw caught 14 of 20). One survivor releases slot 4 at
-any readout. The shapes run catches it on the frozen RTL, whose slower merges
-hold slot 4's readout past the next line end, and no longer does, so that
-scene needs more record port work on its line to keep testing the rule.
+(the frozen RTL's own draw caught 14 of 20). One survivor frees slot 4 while
+the last readout was slot 4's. The shapes run catches it on the frozen RTL,
+whose slower merges hold slot 4's readout past the next line start, and no
+longer does. A third shapes scene now holds a readout past that line start
+with readouts of the line before, which tests the release rule but not this
+mutant, since that needs no readout between the two objects in slot 4. The
+other survivors are argued in :doc:`verification`, section "What is not
+covered". With the new latency and shapes runs (commit da21d34) sign-off
+gives the same draw and the same 12 of 20, 90% of all mutants, 99.1% of
+lines and 97.2% of branches, and 32.4 s of bench simulation.

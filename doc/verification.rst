@@ -60,6 +60,10 @@ deadline test threshold     144     144    144    ``EVAL_CYCLES`` at two lanes
 SPI frame and gap           599     635    597    testbench timing
 =========================== ======= ====== ====== ==============================
 
+The port A times are those of the record merge at the freeze. The current
+record merge takes 7 or 14 port A cycles for an object merge, 7 or none for a
+run update and 7 for a readout, so the model's port times are upper bounds.
+
 The transform is assumed to take one object at a time through an input buffer
 of one object, so a line that closes more than two objects holds the record
 port while the readout waits.
@@ -160,18 +164,18 @@ Runs
 
 The lines and core cycles are those of the stimulus. The testbench adds the
 drain, 2,000 quiet cycles and nine register reads, about 7,500 cycles a run.
-All twelve runs take about 765,000 core cycles of stimulus.
+All twelve runs take about 802,000 core cycles of stimulus.
 
 ============== ====== =========== ========= ================================================
 Run            Lines  Core cycles Decisions Checks
 ============== ====== =========== ========= ================================================
 dense_workload 110    47,000      130       two closes a line for 56 lines, no lost object,
                                             decision interval, power activity
-latency        71     29,000      2         latency from the pins of the worst closing
-                                            line, bound of 256 cycles
-shapes         89     54,000      26        merges, aliases, slot reuse, tilted ellipses,
-                                            four closes on one line, a readout held past
-                                            the next line end
+latency        107    55,000      5         latency from the pins of four closing lines,
+                                            the worst against the bound of 256 cycles
+shapes         114    63,000      46        merges, aliases, slot reuse, tilted ellipses,
+                                            four closes on one line, readouts held past
+                                            the next line ends
 limits         223    117,000     191       slot, run data queue, scheduler and command
                                             queue overflow, objects marked lost by the
                                             overflow rules, alias of slot 22, largest object
@@ -210,18 +214,35 @@ dense_workload
     the rate of two closes in a 302-cycle line. ``LOST_OBJECTS`` must read 0.
 
 latency
-    The worst closing line of the specification's section "Latency" ends the
-    only object on the stream at column 255. Nine one-column objects at
-    columns 218 to 254 run down seven lines, and the closing line joins them
-    with eight object merges in five runs, so four merges queue behind a run
-    entry. The mark is placed on the line that closes it, an exact window gate
-    takes the object, and the run prints the cycles from the last pixel to the
-    decision. Sign-off's goal on ``bench_latency_cycles`` holds that figure to
-    256, so a longer path fails there and not in the testbench. The model
-    estimates 342 cycles. A
-    tenth object or a fifth gap makes the object lost, and its abort then
-    leaves within about 150 cycles, so no other scene comes closer to the
-    bound.
+    Four closing lines follow one another five lines apart, each ending the
+    only object on the stream at column 255, with an exact window gate on
+    each object and a mark on the line that closes it. The testbench prints
+    the cycles from the last pixel of each marked line to the next decision
+    and reports the largest as ``bench_latency_cycles``. It fails if a mark
+    gets no decision or a second mark arrives first, and the generator
+    refuses a mark whose first decision is not that of the object it
+    closes. Sign-off's goal holds the figure to 256 cycles, so a longer path
+    fails there and not in the testbench.
+
+    The first closing line is the worst case of the specification's section
+    "Latency". Nine one-column objects at columns 218 to 254 run down seven
+    lines, and the closing line joins them with eight object merges in five
+    runs. A tenth object or a fifth gap makes the object lost, and its abort
+    then leaves within about 150 cycles. The second is one object 38 columns
+    wide with no merge on its closing line. In the third, four pockets hang
+    between the teeth of a comb, and each run of the closing line starts on a
+    pocket and absorbs the survivor so far, so the survivor changes at each
+    of four merges. In the fourth, two nested cups and a stalk inside them
+    are joined in the first columns, the outer cup's own run is queued as an
+    entry before a later run absorbs it, and four teeth on the right are
+    joined after that. The last two are the cases that the section argues
+    cost less than the first.
+
+    ``make latency-bad-case`` writes the run with a second mark on the line
+    after its first one into ``tests/cases/latency_bad``. Played from that
+    folder as ``test=latency``, the bench must fail with "a latency mark
+    before the decision of the mark ahead of it", and it did on the RTL of
+    commit 41f25c6.
 
 shapes
     Two ellipses with semi-axes of 9.5 and 4 pixels, tilted +30 and -30
@@ -241,10 +262,21 @@ shapes
     lines later, when four dots take slots 0 to 3 and a run 40 columns wide
     takes slot 4. On the same line one run joins 26 dots to the collector and
     queues 26 object merges up to the line end, so the oversize object is read
-    out after the four dots, well into the line after next. Four new objects
-    start on that line, each closing on its own line so that their slots
-    never order their tags. The oversize object must get its abort decision,
-    which shows that slot 4 stayed closed until its own readout.
+    out after the four dots. Four new objects start on the line after next,
+    each closing on its own line so that their slots never order their
+    tags, and the oversize object must get its abort decision. With the held
+    words of the record merge the 26 merges keep pace with the comb, so the
+    readout now comes before that line starts.
+
+    A third scene holds a readout past the start of the line after next.
+    Four dots take slots 0 to 3 a line early, and a run 40 columns wide
+    takes slot 4 as 14 one-pixel objects in slots 5 to 18 start and close on
+    the same line. Their readouts hold port A through the next line, on
+    which the dots and the oversize object close, so slot 4 is still unread
+    when the line after next starts. A new object on that line must take
+    slot 5, and the oversize object must get its abort decision, which shows
+    that slot 4 stayed closed until its own readout while other slots were
+    read out.
 
 limits
     32 one-pixel bars at columns 0, 8 and so on to 248 open together, so a dot
@@ -380,9 +412,22 @@ Figures
 Figure                                  Model estimate   Limit    Run
 ======================================= ================ ======== =================
 ``bench_decision_interval_cycles``      151              160      dense_workload
-``bench_latency_cycles``                342 and the FIFO 256      latency
+``bench_latency_cycles``                310 and the FIFO 256      latency
 ``bench_lost_objects``                  0                0        dense_workload
 ======================================= ================ ======== =================
+
+The latency run measures each of its closing lines. On the RTL of commit
+da21d34 (Verilator, the bench's own build) they took:
+
+===================== ============== =====
+Closing line          Model estimate Bench
+                      (no FIFO)
+===================== ============== =====
+eight merges          310            252
+no merge              225            228
+survivor changes      248            236
+part joined later     288            246
+===================== ============== =====
 
 The testbench measures these figures on the RTL. The model's figures are
 estimates from the timing table, and the decision interval in dense_workload
@@ -417,14 +462,70 @@ What is not covered
 * A gate write refused only because the object in evaluation sampled the
   gate's enable cannot be provoked. The write that clears the enable and the
   next write are at least one SPI frame apart (about 5 us, 590 core cycles),
-  while an object holds its sampled enables for at most 140 cycles.
+  while an object holds its sampled enables for at most 140 cycles. The
+  mutants that drop a sampled enable from the header lock
+  (``register_file.sv``, ``gate_in_use[header_gate]`` held at 0, and
+  ``gate_engine.sv``, bit 8 of the fetched enables held at 0) survive for
+  this reason.
 * For the same reason no frame ends while a gate table access is in flight.
   An access follows the end or the eighth bit of a frame and takes at most
-  about ten cycles, while the next frame end is at least 4 us later.
+  about ten cycles, because the lanes read the gate table in four cycles of
+  every eight, while the next frame end is at least 4 us later. The mutant
+  that serves a frame end during an access (``register_file.sv``,
+  ``~host_req`` held at 1 in ``serve_end``) survives for this reason.
 * A stream reset always lasts hundreds of cycles (a ``CONTROL`` frame, or
-  BIST until ``rst_n``), so no sweep in progress outlives it.
+  BIST until ``rst_n``), so no sweep in progress outlives it. For the same
+  reason the mutant that keeps the translation steps running through a
+  stream reset (``record_control.sv``, ``step_shift`` not cleared) changes
+  no output. Its steps run out within ten cycles, while the run data queue,
+  the port B write enables and the held slot are still held in reset, and
+  the next operation loads every translation word at its own step before
+  it uses it. In the reset_stream run both resets arrive in step 3 of a
+  run's translation, so the mutant's extra pop falls inside the reset.
 * The BIST sees fault-free memories only, so a memory group that the March
-  skips shows only where a later function reads it.
+  skips shows only where a later function reads it. No function reads a
+  record word before its slot's first update has written it, so the mutant
+  that takes records 2 and 3 out of the March (``mbist_stage.sv``,
+  ``in_range`` held at 0 in their stage) changes no output. The mutant that
+  removes the reset of that stage's read enable changes the register only
+  until the first clock edge in reset, when it takes the idle controller's
+  0, and its readers (the SRAMs' BIST read enables while their BIST enable
+  is reset, and the checkers, held in reset) ignore it. A fault injected in
+  the record memories is not played.
+* A slot's readout is held past the start of the line after next only by
+  readouts of earlier lines or of lower slots, as in the third scene of the
+  shapes run. The mutant that frees slot 4 whenever the last readout was
+  slot 4's (``slot_table.sv``, ``readout_done`` held at 1 in slot 4's
+  ``read_out``) needs such a hold with no readout at all between the
+  previous object's readout in slot 4 and the close of the next one, so
+  the hold must come from run updates and object merges alone. Since the
+  record merge holds the survivor's words, a merge takes seven port A
+  cycles and keeps pace with objects seven columns apart, and no scene
+  found within the run data queue and the 32 slots holds port A that long
+  (on the RTL of the freeze, 16-cycle merges did, and the shapes run caught
+  it). The mutant survives.
+* A slot is read out only after its line end closed it, and it stays closed
+  until that readout or a stream reset, which also empties the command
+  queue. The mutant that lets any readout of slot 1 mark it releasable
+  (``slot_table.sv``, ``state == CLOSED`` held at 1) therefore changes no
+  output.
+* After a stream reset the labeller reads column 0 of the line above with a
+  prefetch token, whose word it does not take, and no run can start on the
+  16 lines after a reset, while the line end token reloads the window
+  before every line. At column 255 nothing is read ahead, and the word held
+  is column 255's own, which the window already holds as its middle column.
+  The mutant that takes the right-hand word on its parity alone
+  (``labeller.sv``, ``token3.line_end`` held at 1 in ``right_current``)
+  therefore changes no output.
+* The transform hands a result to the scheduler's intake, which is free
+  again one cycle after it takes an object unless the scheduler is full
+  with two aborts waiting, and aborts leave at once. The mutant that takes
+  the early abort path's ready signal for every result (``backend.sv``,
+  ``tf_abort`` held at 1 in ``tf_ready``) differs only when a result
+  arrives in a cycle in which the decision port is taking a gate result or
+  a scheduler abort and stays busy for the next cycle too, which duplicates
+  the object, or in a cycle in which the intake is still full, which loses
+  it. No run places a result in such a window, so the mutant survives.
 * The lane's ellipse comparison, split over several cycles for timing, has a
   surviving mutant that no test can kill: the load condition of the low
   borrow register in lane 0 held at 1 (``gate_lane.sv``, ``term_stage[4]``).
@@ -501,6 +602,17 @@ reset            **fails**: all four ``scan_out`` pins are unknown in all 400
                  so the miss stands
 BIST             passes, ``bist_done`` 5,386 core cycles after ``bist_en``
 ================ ============================================================
+
+On the synthesized netlist of run route-9, whose RTL is that of commit
+a9c2ec2 with the held words of the record merge, both simulations in
+Icarus passed. The reset simulation found no unknown control output in the
+400 cycles after reset, and the BIST run decided all 29 objects and read
+all 9 registers with ``dec_data`` known throughout (``bist_done`` 5,386
+core cycles after ``bist_en``, 1,144 s). The held words have no reset, and
+no unknown from them reached an output in either run. On route-7's netlists
+the same BIST run had stopped on unknown ``dec_data[7:4]`` at core cycle
+25,626. ``make bist-sim-bad`` on the same netlist failed as it must, with
+``bist_fail`` set after the BIST.
 
 Running
 -------

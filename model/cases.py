@@ -242,6 +242,11 @@ class Run:
     def bytes(self):
         return [decision["byte"] for decision in self.decisions]
 
+    def ordered_count(self):
+        """Decisions ahead of the mark that ends the ordered part of an ordered case."""
+        end = self.marks.get("unordered", math.inf)
+        return sum(1 for decision in self.decisions if decision["time"] < end)
+
 
 def variants(lanes):
     gate = 8 * math.ceil(fm.GATES / lanes)
@@ -322,7 +327,10 @@ def check_agreement(case, runs):
     for run in runs[1:]:
         if collections.Counter(base.bytes()) != collections.Counter(run.bytes()):
             problems.append("decisions differ in %s: %s" % (run.label, diff_bytes(base, run)))
-        elif case.ordered and base.bytes() != run.bytes():
+        elif case.ordered and run.ordered_count() != base.ordered_count():
+            problems.append("the ordered part holds %d decisions in %s, %d in %s"
+                            % (run.ordered_count(), run.label, base.ordered_count(), base.label))
+        elif case.ordered and base.bytes()[:base.ordered_count()] != run.bytes()[:base.ordered_count()]:
             problems.append("decision order differs in %s" % run.label)
         if base.final != run.final:
             problems.append("final registers differ in %s: %s %s" % (run.label, base.final, run.final))
@@ -455,7 +463,7 @@ def stimulus_words(case, reads):
         elif kind == "event":
             code = {"rst_n": 4, "pixel_reset": 5, "pipeline_reset": 6, "bist": 7, "spi_abort": 8}[record[1]]
             words.append(0xE0000000 | (code << 24) | record[2])
-        elif kind == "mark":
+        elif kind == "mark" and record[1] != "unordered":
             words.append({"latency": 0xE9000000, "open": 0xEA000000, "close": 0xEB000000}[record[1]])
     words.append(0xFFFFFFFF)
     return words
@@ -464,15 +472,16 @@ def stimulus_words(case, reads):
 def expected_words(case, runs):
     base = runs[0]
     words = []
-    if case.ordered:
-        for position, decision in enumerate(base.decisions):
+    ordered = base.ordered_count() if case.ordered else 0
+    cuts = set(barrier_cuts(runs))
+    for position, decision in enumerate(base.decisions):
+        if position < ordered:
             words.append(0xD1000000 | (position << 16) | decision["byte"])
-    else:
-        cuts = set(barrier_cuts(runs))
-        for position, decision in enumerate(base.decisions):
-            if position in cuts:
-                words.append(0xD2000000)
-            words.append(0xD0000000 | decision["byte"])
+            continue
+        # the first decision after the ordered part opens a group of its own
+        if position in cuts or position == ordered > 0:
+            words.append(0xD2000000)
+        words.append(0xD0000000 | decision["byte"])
     for address in FINAL_REGISTERS:
         words += [0xC0000000 | address, base.final[address]]
     words.append(0xFFFFFFFF)
@@ -908,6 +917,30 @@ def pending_scene():
     return scene
 
 
+# Four dots close on a line and keep the gate engine busy back to back, two objects whose deadline has passed
+# close on the next line and wait behind them, and a dot after them reaches the scheduler in the cycle the
+# engine frees, while the two late aborts take the decision port in that cycle and the next. The gap after
+# the four dots' line sets the dot's arrival against the engine in steps of 1.2 cycles.
+BURST_FLIGHT = 900
+BURST_GAPS = list(range(92, 100))
+BURST_TEE = [(0, x) for x in range(7)] + [(y, 3) for y in range(1, 5)]
+
+
+def burst_scene():
+    scene = Scene()
+    gaps = {}
+    line = 6
+    for block, gap in enumerate(BURST_GAPS):
+        for k in range(2):
+            scene.paint("late", line - 3, 20 + 20 * k, BURST_TEE, (0xD0 + k, 0xA0, 0x90, 0x90))
+        for k in range(4):
+            scene.paint("busy", line, 104 + 12 * k, [(0, 0)], (0xC8 + k, 0x90 + block, 0x90, 0x90))
+        scene.paint("after", line + 1, 200, [(0, 0)], (0xE0, 0x90 + block, 0x98, 0x90))
+        gaps[line + fm.HISTORY] = gap
+        line += 8
+    return scene, gaps
+
+
 def deadline(probe):
     case = Case("deadline")
     case.ordered = True
@@ -925,6 +958,16 @@ def deadline(probe):
     case.write(fm.FLIGHT, PENDING_FLIGHT)
     pending = pending_scene()
     case.lines(pending, 0, pending.height() + 18)
+
+    # Late aborts that take the decision port as a result reaches the scheduler. Their order against the
+    # gates' decisions differs between the timing variants, so this part is checked by groups, once the
+    # pending objects have left.
+    case.blank(16)
+    case.mark("unordered")
+    case.write(fm.FLIGHT, BURST_FLIGHT)
+    burst, gaps = burst_scene()
+    for line in range(burst.height() + 18):
+        case.line(burst.segments(line), gap=gaps.get(line, 1))
     return case
 
 

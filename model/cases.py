@@ -682,6 +682,8 @@ def shapes(probe):
     case.lines(late, 0, late.height() + 18)
     held = held_readout_scene()
     case.lines(held, 0, held.height() + 18)
+    stale = stale_readout_scene()
+    case.lines(stale, 0, stale.height() + 18)
     return case
 
 
@@ -737,6 +739,42 @@ def held_readout_scene():
 
     # a new object two lines after the close takes the lowest free slot, which is 5 while slot 4 waits
     scene.paint("after", 5, 0, rectangle(2, 2), (0xD8, 0xA4, 0x90, 0x90))
+    return scene
+
+
+STALE_CELLS = 13
+STALE_LINE = 42
+
+
+def stale_readout_scene():
+    """Slot 4's readout held past the line start after next by object merges alone, with slot 4's last
+    readout the previous object's."""
+    scene = Scene()
+    bar = (0xC4, 0x98, 0x90, 0x90)
+    merge_line = STALE_LINE
+
+    # four dots and the first object in slot 4 close together, so slot 4's readout is the last
+    for k in range(5):
+        scene.paint("first", 0, 2 * k, rectangle(1, 2), (0xD0 + k, 0x90, 0x90, 0x90))
+
+    # Bars taller than 38 lines fill the slots above 4, so their runs queue nothing. On the merge line each
+    # run joins a pair, neither of which the record merge holds, so every merge reads both slots on port A.
+    left = 192
+    for k in range(2 * STALE_CELLS + 1):
+        scene.paint("bar", 1, left + 2 * k, rectangle(1, merge_line), bar)
+    for k in range(STALE_CELLS):
+        scene.paint("bar", merge_line, left + 1 + 4 * k, [(0, 0)], bar)
+        scene.paint("bar", merge_line + 1, left + 4 * k, rectangle(1, 12), bar)
+    scene.paint("bar", merge_line, left + 4 * STALE_CELLS - 1, [(0, 0)], bar)
+
+    # four objects in slots 0 to 3 right of the bars, and a run too wide for any object in slot 4
+    for k in range(4):
+        scene.paint("right", merge_line - 2, 249 + 2 * k, rectangle(1, 3), (0xD8 + k, 0x90, 0x90, 0x90))
+    scene.paint("oversize", merge_line - 1, 0, rectangle(40, 2), (0xE0, 0x90, 0x90, 0x90))
+
+    # five new objects two lines after the close, each closing on its own line
+    for k in range(5):
+        scene.paint("after", merge_line + 2, 2 * k, rectangle(1, k + 1), (0xC8, 0x98 + k, 0x90, 0x90))
     return scene
 
 

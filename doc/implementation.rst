@@ -372,15 +372,28 @@ holds the command issue, went from 2.96 to 2.94 ns. No layout, gate-level
 simulation or formal check has been run on this RTL, and the merge-pipeline
 Murphi model still describes the pipeline of the freeze.
 
-Sign-off's coverage check passes on this RTL, and its mutant check fails: 12
-of the 20 mutants drawn in the control logic are caught, against a bar of 70%
-(the frozen RTL's own draw caught 14 of 20). One survivor frees slot 4 while
-the last readout was slot 4's. The shapes run catches it on the frozen RTL,
-whose slower merges hold slot 4's readout past the next line start, and no
-longer does. A third shapes scene now holds a readout past that line start
-with readouts of the line before, which tests the release rule but not this
-mutant, since that needs no readout between the two objects in slot 4. The
-other survivors are argued in :doc:`verification`, section "What is not
-covered". With the new latency and shapes runs (commit da21d34) sign-off
-gives the same draw and the same 12 of 20, 90% of all mutants, 99.1% of
-lines and 97.2% of branches, and 32.4 s of bench simulation.
+Sign-off's mutant check failed on this RTL with the bench of the freeze: 12
+of the 20 mutants drawn in the control logic were caught, against a bar of
+70% (the frozen RTL's own draw caught 14 of 20). One survivor frees slot 4
+while the last readout was slot 4's. The shapes run catches it on the frozen
+RTL, whose slower merges hold slot 4's readout past the next line start, and
+no longer did. Another takes the early abort path's ready signal for every
+transform result. Two new scenes catch them (commits 157ccbc and eaaba43,
+described in :doc:`verification`): a shapes scene whose merges of oversize
+bars hold slot 4's readout past that line start with no other readout, and a
+deadline part in which a result reaches the scheduler as two late aborts
+take the decision port. The other survivors are argued in the same
+document, section "What is not covered".
+
+========================== ============= =============
+Sign-off figure            Bench before  Bench after
+========================== ============= =============
+control mutants caught     12 of 20, 60% 14 of 20, 70%
+all mutants caught         90%           90%
+lines covered              98.8%         99.2%
+branches covered           96.9%         97.3%
+bench simulation           31.6 s        33.6 s
+``bench_latency_cycles``   251           252
+========================== ============= =============
+
+The draw is the same in both runs. The after column is from commit 157ccbc.

@@ -120,7 +120,8 @@ cycles.
 Decisions go into ``expected.hex`` in groups. Within a group they may arrive
 in any order, and a barrier is placed between two groups only where their
 objects closed at least two lines apart and every variant keeps them apart.
-In the deadline run every decision has its place in the order. A register
+In the deadline run every decision up to its last part has its place in
+the order. A register
 count that depends on cycle timing (the scheduler overflow count) is read over
 SPI with a mask that accepts the aligned range the variants give, and then
 cleared. The testbench reads every counter and ``STATUS`` after each run.
@@ -164,7 +165,7 @@ Runs
 
 The lines and core cycles are those of the stimulus. The testbench adds the
 drain, 2,000 quiet cycles and nine register reads, about 7,500 cycles a run.
-All twelve runs take about 802,000 core cycles of stimulus.
+All twelve runs take about 853,000 core cycles of stimulus.
 
 ============== ====== =========== ========= ================================================
 Run            Lines  Core cycles Decisions Checks
@@ -173,15 +174,16 @@ dense_workload 110    47,000      130       two closes a line for 56 lines, no l
                                             decision interval, power activity
 latency        107    55,000      5         latency from the pins of four closing lines,
                                             the worst against the bound of 256 cycles
-shapes         114    63,000      46        merges, aliases, slot reuse, tilted ellipses,
+shapes         187    84,000      74        merges, aliases, slot reuse, tilted ellipses,
                                             four closes on one line, readouts held past
                                             the next line ends
 limits         223    117,000     191       slot, run data queue, scheduler and command
                                             queue overflow, objects marked lost by the
                                             overflow rules, alias of slot 22, largest object
                                             and oversize
-deadline       123    48,000      62        deadline aborts, earliest-deadline order,
-                                            fourteen objects pending
+deadline       221    78,000      118       deadline aborts, earliest-deadline order,
+                                            fourteen objects pending, late aborts as a
+                                            result reaches the scheduler
 gates          116    77,000      73        polygon and ellipse gates, gate rewrite in
                                             traffic, refused writes, threshold change
 reset_rst_n    106    48,000      22        ``rst_n`` in mid-line with objects open
@@ -278,6 +280,18 @@ shapes
     that slot 4 stayed closed until its own readout while other slots were
     read out.
 
+    A fourth scene holds slot 4's readout past the start of the line after
+    next with no readout at all between it and the previous object's in slot
+    4. Five objects close together, the last in slot 4. Bars taller than 38
+    lines fill slots 5 to 31, so their runs queue nothing, and 13 runs on one
+    line each join a pair of them that the record merge does not hold, so
+    each merge reads both slots on port A. Four objects in slots 0 to 3 and
+    an oversize object in slot 4 close on that line, behind the merges and
+    the four objects' run updates. Five new objects start on the line after
+    next, and the fifth must not take slot 4, whose readout starts about six
+    cycles after that allocation on the RTL. The oversize object must get its
+    abort decision.
+
 limits
     32 one-pixel bars at columns 0, 8 and so on to 248 open together, so a dot
     at column 4 finds no slot (``SLOT_OVERFLOW`` = 1), and a run at columns 10
@@ -329,8 +343,21 @@ deadline
     ``FLIGHT`` is raised to 0x8000, and one-pixel objects close four a line
     for eight lines and two a line for six more. This keeps 14 to 16 objects
     pending in the scheduler while new ones arrive, with no overflow, and the
-    generator refuses the run if any variant stays below 14. Every decision of
-    this run is checked for its place in the order.
+    generator refuses the run if any variant stays below 14. Every decision up
+    to here is checked for its place in the order.
+
+    The last part has ``FLIGHT`` at 900 and eight pairs of lines. On the
+    first line of a pair four dots close and keep the gate engine busy back to
+    back. On the second, two objects whose deadline has passed close and wait
+    behind them, and a dot after them reaches the scheduler in the cycle in
+    which the engine frees and the first of the two late aborts takes the
+    decision port. The gap after the first line differs from pair to pair (92
+    to 99 pixels), so the dot's arrival moves against the engine in steps of
+    about 1.2 cycles, and on the RTL one pair lands it in that cycle. A
+    transform that took the early abort path's ready signal for the dot would
+    then hand it over twice. The timing variants order the late aborts
+    differently against the gates' decisions, so this part is checked by
+    groups.
 
 gates
     Gate 0 is a concave 8-vertex polygon on (f2, f3), gate 1 a tilted ellipse
@@ -492,23 +519,11 @@ What is not covered
   0, and its readers (the SRAMs' BIST read enables while their BIST enable
   is reset, and the checkers, held in reset) ignore it. A fault injected in
   the record memories is not played.
-* A slot's readout is held past the start of the line after next only by
-  readouts of earlier lines or of lower slots, as in the third scene of the
-  shapes run. The mutant that frees slot 4 whenever the last readout was
-  slot 4's (``slot_table.sv``, ``readout_done`` held at 1 in slot 4's
-  ``read_out``) needs such a hold with no readout at all between the
-  previous object's readout in slot 4 and the close of the next one, so
-  the hold must come from run updates and object merges alone. Since the
-  record merge holds the survivor's words, a merge takes seven port A
-  cycles and keeps pace with objects seven columns apart, and no scene
-  found within the run data queue and the 32 slots holds port A that long
-  (on the RTL of the freeze, 16-cycle merges did, and the shapes run caught
-  it). The mutant survives.
 * A slot is read out only after its line end closed it, and it stays closed
   until that readout or a stream reset, which also empties the command
-  queue. The mutant that lets any readout of slot 1 mark it releasable
-  (``slot_table.sv``, ``state == CLOSED`` held at 1) therefore changes no
-  output.
+  queue. The mutant that lets a readout of slot 1 mark it releasable in any
+  state (``slot_table.sv``, ``state == CLOSED`` held at 1) therefore changes
+  no output.
 * After a stream reset the labeller reads column 0 of the line above with a
   prefetch token, whose word it does not take, and no run can start on the
   16 lines after a reset, while the line end token reloads the window
@@ -517,15 +532,6 @@ What is not covered
   The mutant that takes the right-hand word on its parity alone
   (``labeller.sv``, ``token3.line_end`` held at 1 in ``right_current``)
   therefore changes no output.
-* The transform hands a result to the scheduler's intake, which is free
-  again one cycle after it takes an object unless the scheduler is full
-  with two aborts waiting, and aborts leave at once. The mutant that takes
-  the early abort path's ready signal for every result (``backend.sv``,
-  ``tf_abort`` held at 1 in ``tf_ready``) differs only when a result
-  arrives in a cycle in which the decision port is taking a gate result or
-  a scheduler abort and stays busy for the next cycle too, which duplicates
-  the object, or in a cycle in which the intake is still full, which loses
-  it. No run places a result in such a window, so the mutant survives.
 * The lane's ellipse comparison, split over several cycles for timing, has a
   surviving mutant that no test can kill: the load condition of the low
   borrow register in lane 0 held at 1 (``gate_lane.sv``, ``term_stage[4]``).

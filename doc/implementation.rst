@@ -368,9 +368,11 @@ Synthesized alone at the slow corner without wires, the record merge group
 has 15,624 cells instead of 13,969. Its worst path between flip-flops has
 2.88 ns of slack instead of 3.05 ns, and the new paths through the held words
 into the adders and the translation have at least 2.93 ns. The labeller's worst such path, which
-holds the command issue, went from 2.96 to 2.94 ns. No layout, gate-level
-simulation or formal check has been run on this RTL, and the merge-pipeline
-Murphi model still describes the pipeline of the freeze.
+holds the command issue, went from 2.96 to 2.94 ns. No layout or formal
+check has been run on this RTL, and the merge-pipeline Murphi model still
+describes the pipeline of the freeze. The reset and BIST simulations pass on
+the synthesized netlist of run route-9 (:doc:`verification`, section "Checks
+of the netlists").
 
 Sign-off's mutant check failed on this RTL with the bench of the freeze: 12
 of the 20 mutants drawn in the control logic were caught, against a bar of
@@ -385,15 +387,15 @@ deadline part in which a result reaches the scheduler as two late aborts
 take the decision port. The other survivors are argued in the same
 document, section "What is not covered".
 
-========================== ============= =============
-Sign-off figure            Bench before  Bench after
-========================== ============= =============
-control mutants caught     12 of 20, 60% 14 of 20, 70%
-all mutants caught         90%           90%
-lines covered              98.8%         99.2%
-branches covered           96.9%         97.3%
-bench simulation           31.6 s        33.6 s
-``bench_latency_cycles``   251           252
-========================== ============= =============
+========================== ============== ==============
+Sign-off figure            Commit 7f6dd01 Commit 157ccbc
+========================== ============== ==============
+control mutants caught     12 of 20, 60%  14 of 20, 70%
+all mutants caught         90%            90%
+lines covered              98.8%          99.2%
+branches covered           96.9%          97.3%
+bench simulation           31.6 s         33.6 s
+``bench_latency_cycles``   251            252
+========================== ============== ==============
 
-The draw is the same in both runs. The after column is from commit 157ccbc.
+The draw is the same in both runs.

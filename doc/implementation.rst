@@ -344,20 +344,23 @@ entry of the absorbed object moves to the survivor. Without these two, a
 closing line whose survivor changes at every merge became the worst case.
 
 You can compare the figures in the table. The first two rows are bench runs.
-The other three are closing lines played through the same testbench as
-scratch cases outside the bench's case set: a 38-column object with no merge,
-a comb whose survivor changes at each of four merges, and a comb with a
-separate part that is joined later in the line.
+The other three closing lines were first played as cases outside the bench's
+case set: a 38-column object with no merge, a comb whose survivor changes at
+each of four merges, and a comb with a separate part that is joined later in
+the line. Their "Now" column is from those cases. Each is now a closing line
+of the latency run, which reports the worst of its four lines, and the last
+column gives the figures that the run measures with all four in one stream
+(the bench on commit da21d34).
 
-================================== ====== =====
-Run or closing line                Freeze Now
-================================== ====== =====
-``test=latency`` (cycles)          347    251
-``test=dense_workload`` (interval) 151.22 151.2
-no merge (cycles)                  235    229
-survivor changes (cycles)          291    235
-part joined later (cycles)         307    247
-================================== ====== =====
+================================== ====== ===== ============
+Run or closing line                Freeze Now   Latency run
+================================== ====== ===== ============
+``test=latency`` (cycles)          347    251   252
+``test=dense_workload`` (interval) 151.22 151.2 151.2
+no merge (cycles)                  235    229   228
+survivor changes (cycles)          291    235   236
+part joined later (cycles)         307    247   246
+================================== ====== ===== ============
 
 Every bench run passes, the bench cases from the reference model are
 unchanged, and ``make model`` passes with the slot model's new entry rule.
@@ -365,13 +368,34 @@ Synthesized alone at the slow corner without wires, the record merge group
 has 15,624 cells instead of 13,969. Its worst path between flip-flops has
 2.88 ns of slack instead of 3.05 ns, and the new paths through the held words
 into the adders and the translation have at least 2.93 ns. The labeller's worst such path, which
-holds the command issue, went from 2.96 to 2.94 ns. No layout, gate-level
-simulation or formal check has been run on this RTL, and the merge-pipeline
-Murphi model still describes the pipeline of the freeze.
+holds the command issue, went from 2.96 to 2.94 ns. No layout or formal
+check has been run on this RTL, and the merge-pipeline Murphi model still
+describes the pipeline of the freeze. The reset and BIST simulations pass on
+the synthesized netlist of run route-9 (:doc:`verification`, section "Checks
+of the netlists").
 
-Sign-off's coverage check passes on this RTL, and its mutant check fails: 12
-of the 20 mutants drawn in the control logic are caught, against a bar of 70%
-(the frozen RTL's own draw caught 14 of 20). One survivor releases slot 4 at
-any readout. The shapes run catches it on the frozen RTL, whose slower merges
-hold slot 4's readout past the next line end, and no longer does, so that
-scene needs more record port work on its line to keep testing the rule.
+Sign-off's mutant check failed on this RTL with the bench of the freeze: 12
+of the 20 mutants drawn in the control logic were caught, against a bar of
+70% (the frozen RTL's own draw caught 14 of 20). One survivor frees slot 4
+while the last readout was slot 4's. The shapes run catches it on the frozen
+RTL, whose slower merges hold slot 4's readout past the next line start, and
+no longer did. Another takes the early abort path's ready signal for every
+transform result. Two new scenes catch them (commits 157ccbc and eaaba43,
+described in :doc:`verification`): a shapes scene whose merges of oversize
+bars hold slot 4's readout past that line start with no other readout, and a
+deadline part in which a result reaches the scheduler as two late aborts
+take the decision port. The other survivors are argued in the same
+document, section "What is not covered".
+
+========================== ============== ==============
+Sign-off figure            Commit 7f6dd01 Commit 157ccbc
+========================== ============== ==============
+control mutants caught     12 of 20, 60%  14 of 20, 70%
+all mutants caught         90%            90%
+lines covered              98.8%          99.2%
+branches covered           96.9%          97.3%
+bench simulation           31.6 s         33.6 s
+``bench_latency_cycles``   251            252
+========================== ============== ==============
+
+The draw is the same in both runs.

@@ -211,7 +211,8 @@ class Run:
                 name, column = event if event else (None, 0)
                 start = chip.line(line_codes(background, segments), gap, pixels, name, column)
                 if latency:
-                    self.marks["latency"] = start + pixels * timing.pixel
+                    mark = (start + pixels * timing.pixel, chip.line_index - 1)
+                    self.marks.setdefault("latency", []).append(mark)
                     latency = False
                 after_reset = name in ("rst_n", "bist", "pixel_reset", "pipeline_reset")
                 if name in ("rst_n", "bist"):
@@ -252,6 +253,11 @@ class Run:
 
     def bytes(self):
         return [decision["byte"] for decision in self.decisions]
+
+    def ordered_count(self):
+        """Decisions ahead of the mark that ends the ordered part of an ordered case."""
+        end = self.marks.get("unordered", math.inf)
+        return sum(1 for decision in self.decisions if decision["time"] < end)
 
 
 def variants(lanes):
@@ -334,7 +340,10 @@ def check_agreement(case, runs):
     for run in runs[1:]:
         if collections.Counter(base.bytes()) != collections.Counter(run.bytes()):
             problems.append("decisions differ in %s: %s" % (run.label, diff_bytes(base, run)))
-        elif case.ordered and base.bytes() != run.bytes():
+        elif case.ordered and run.ordered_count() != base.ordered_count():
+            problems.append("the ordered part holds %d decisions in %s, %d in %s"
+                            % (run.ordered_count(), run.label, base.ordered_count(), base.label))
+        elif case.ordered and base.bytes()[:base.ordered_count()] != run.bytes()[:base.ordered_count()]:
             problems.append("decision order differs in %s" % run.label)
         if base.final != run.final:
             problems.append("final registers differ in %s: %s %s" % (run.label, base.final, run.final))
@@ -406,10 +415,24 @@ def facts(run):
                      "%d to %d" % (len(window), (window[-1] - window[0]) / (len(window) - 1),
                                    sorted({line["budget"] for line in steady}), steady[0]["index"],
                                    steady[-1]["index"]))
-    if "latency" in run.marks:
-        after = [decision["time"] for decision in run.decisions if decision["time"] > run.marks["latency"]]
-        found.append("latency estimate %.0f cycles" % (after[0] - run.marks["latency"]))
+    for mark, _ in run.marks.get("latency", []):
+        after = [decision["time"] for decision in run.decisions if decision["time"] > mark]
+        found.append("latency estimate %.0f cycles" % (after[0] - mark))
     return found
+
+
+def latency_problems(run):
+    """Each latency mark must be followed first by the decision of the one object that closes on its line."""
+    problems = []
+    for mark, line in run.marks.get("latency", []):
+        after = [decision for decision in run.decisions if decision["time"] > mark]
+        pending = [decision for decision in run.decisions if decision["time"] > mark and decision["close"] < line]
+        closing = [obj for obj in run.chip.objects if obj["close"] == line]
+        if not after or len(closing) != 1 or after[0]["object"] is not closing[0]:
+            problems.append("the first decision after the latency mark on line %d is not its closing object" % line)
+        elif pending or after[0]["path"] != "gates":
+            problems.append("the closing object of line %d is not decided alone by its gates" % line)
+    return problems
 
 
 def deadline_margins(run):
@@ -453,7 +476,7 @@ def stimulus_words(case, reads):
         elif kind == "event":
             code = {"rst_n": 4, "pixel_reset": 5, "pipeline_reset": 6, "bist": 7, "spi_abort": 8}[record[1]]
             words.append(0xE0000000 | (code << 24) | record[2])
-        elif kind == "mark":
+        elif kind == "mark" and record[1] != "unordered":
             words.append({"latency": 0xE9000000, "open": 0xEA000000, "close": 0xEB000000}[record[1]])
         elif kind == "spacing":
             words.append(0xEC000000 | int(record[1]))
@@ -464,15 +487,16 @@ def stimulus_words(case, reads):
 def expected_words(case, runs):
     base = runs[0]
     words = []
-    if case.ordered:
-        for position, decision in enumerate(base.decisions):
+    ordered = base.ordered_count() if case.ordered else 0
+    cuts = set(barrier_cuts(runs))
+    for position, decision in enumerate(base.decisions):
+        if position < ordered:
             words.append(0xD1000000 | (position << 16) | decision["byte"])
-    else:
-        cuts = set(barrier_cuts(runs))
-        for position, decision in enumerate(base.decisions):
-            if position in cuts:
-                words.append(0xD2000000)
-            words.append(0xD0000000 | decision["byte"])
+            continue
+        # the first decision after the ordered part opens a group of its own
+        if position in cuts or position == ordered > 0:
+            words.append(0xD2000000)
+        words.append(0xD0000000 | decision["byte"])
     for address in FINAL_REGISTERS:
         words += [0xC0000000 | address, base.final[address]]
     words.append(0xFFFFFFFF)
@@ -550,9 +574,13 @@ def dense_workload(probe):
 # without the gate engine.
 LATENCY_TEETH = (218, 220, 222, 224, 226, 233, 240, 247, 254)
 
-# The closing line joins them with eight object merges, and the gaps at four teeth split it into five runs, so
-# an entry is queued ahead of four of the merges. A fifth gap would overflow the run data queue.
+# The closing line joins them with eight object merges in five runs. A fifth gap would overflow the run data
+# queue on the closing line.
 LATENCY_GAPS = (222, 233, 240, 247)
+
+# Every closing line of the run is eight lines tall and ends at column 255
+LATENCY_HEIGHT = 8
+LATENCY_LEFT = 218
 
 
 def combed(teeth, gaps, height, right=255):
@@ -561,22 +589,60 @@ def combed(teeth, gaps, height, right=255):
     return pixels
 
 
+def pocketed(teeth, pockets, closing, height=LATENCY_HEIGHT):
+    """A comb whose teeth hang from a bar, with separate pockets between them, joined by the closing runs."""
+    pixels = [(0, x) for x in range(max(teeth) + 1)]
+    pixels += [(y, x) for x in teeth for y in range(1, height - 1)]
+    pixels += [(y, x) for x in pockets for y in range(2, height - 1)]
+    return pixels + [(height - 1, x) for x in closing]
+
+
+def nested(teeth, closing, height=LATENCY_HEIGHT):
+    """Two nested cups and a stalk inside them, with separate teeth on the right, joined by the closing runs."""
+    pixels = [(0, x) for x in range(9)] + [(y, x) for x in (0, 8) for y in range(1, height - 1)]
+    pixels += [(2, x) for x in range(2, 7)] + [(y, x) for x in (2, 6) for y in range(3, height - 1)]
+    pixels += [(y, 4) for y in range(4, height - 1)]
+    pixels += [(y, x) for x in teeth for y in range(1, height - 1)]
+    return pixels + [(height - 1, x) for x in closing]
+
+
+# Closing lines of the latency run, each alone on the stream: the worst case of the specification, one object
+# with no merge, a survivor that changes at each of four merges, and a part joined only later in the line whose
+# entry is queued when the label changes
+LATENCY_LINES = [
+    ("eight merges", combed(LATENCY_TEETH, LATENCY_GAPS, LATENCY_HEIGHT)),
+    ("no merge", pocketed([0, 37], [], list(range(38)))),
+    ("survivor changes", pocketed([0, 4, 8, 22, 36], [2, 6, 15, 29],
+                                  [0, 2, 3, 6, 7] + list(range(15, 22)) + list(range(29, 36)))),
+    ("part joined later", nested([15, 22, 29, 36], [0, 2, 3, 4] + list(range(6, 37)))),
+]
+
+
 def latency(probe):
     case = Case("latency")
     case.setup(control_value=control(1, 3))
     scene = Scene()
     scene.paint("warm", 18, 40, rectangle(6, 5), (0xD0, 0x90, 0x90, 0x90))
-    scene.paint("lone", 30, LATENCY_TEETH[0], combed(LATENCY_TEETH, LATENCY_GAPS, 8),
-                lambda dy, dx: (0xC4 + (dx % 3), 0xA0, 0x98 + dy, 0x90))
+
+    # stack the closing lines five lines apart, so each decision leaves before the next line closes
+    first = 30
+    for number, (name, pixels) in enumerate(LATENCY_LINES):
+        scene.paint(name, first, LATENCY_LEFT, pixels,
+                    lambda dy, dx, number=number: (0xC4 + (dx % 3), 0xA0 + number, 0x98 + dy, 0x90))
+        first = scene.objects[-1]["last"] + 5
+    closing = [obj["last"] for obj in scene.objects[1:]]
+
+    # an exact window gate takes each object, so every one is decided by the gate engine
     if probe is not None:
-        lone = find(probe, lambda obj: obj["xmin"] == LATENCY_TEETH[0])[0]["features"]
-        case.window(0, 0, lone[0], 5, lone[5], 2)
-        case.write(fm.GATE_ENABLE, 0x1)
-    last = scene.objects[-1]["last"]
+        for gate, last in enumerate(closing):
+            features = find(probe, lambda obj: obj["ymin"] == last - LATENCY_HEIGHT + 1 + fm.HISTORY)[0]["features"]
+            case.window(gate, 0, features[0], 5, features[5], 2)
+        case.write(fm.GATE_ENABLE, (1 << len(closing)) - 1)
+
+    # mark the line that the labeller closes each object on, 16 lines after the camera
+    inserts = {last + fm.HISTORY: [lambda: case.mark("latency")] for last in closing}
     case.blank(16)
-    case.lines(scene, 16, last)
-    case.mark("latency")
-    case.lines(scene, last + 16, 18)
+    case.lines(scene, 16, closing[-1] + 18, inserts=inserts)
     return case
 
 
@@ -629,6 +695,10 @@ def shapes(probe):
     case.lines(scene, 16, scene.height() - 16 + 18)
     late = late_readout_scene()
     case.lines(late, 0, late.height() + 18)
+    held = held_readout_scene()
+    case.lines(held, 0, held.height() + 18)
+    stale = stale_readout_scene()
+    case.lines(stale, 0, stale.height() + 18)
     return case
 
 
@@ -663,6 +733,63 @@ def late_readout_scene():
     # four new objects two lines later, closing one a line, so their slots never order their tags
     for k in range(4):
         scene.paint("after", 8, 2 * k, rectangle(1, k + 1), (0xC8, 0x98 + k, 0x90, 0x90))
+    return scene
+
+
+HELD_CLOSERS = 14
+
+
+def held_readout_scene():
+    """Slot 4's readout held past the second line end after its close by readouts of the line before."""
+    scene = Scene()
+
+    # four dots take slots 0 to 3 a line early, and a run too wide for any object takes slot 4
+    for k in range(4):
+        scene.paint("dot", 1, 50 + 3 * k, rectangle(1, 3), (0xD0 + k, 0x98, 0x90, 0x90))
+    scene.paint("oversize", 2, 0, rectangle(40, 2), (0xE0, 0x94, 0x90, 0x90))
+
+    # one-pixel objects in slots 5 and up close a line earlier, so their readouts hold port A through the next line
+    for k in range(HELD_CLOSERS):
+        scene.paint("closer", 2, 70 + 7 * k, [(0, 0)], (0xC8 + k, 0x90, 0x98, 0x90))
+
+    # a new object two lines after the close takes the lowest free slot, which is 5 while slot 4 waits
+    scene.paint("after", 5, 0, rectangle(2, 2), (0xD8, 0xA4, 0x90, 0x90))
+    return scene
+
+
+STALE_CELLS = 13
+STALE_LINE = 42
+
+
+def stale_readout_scene():
+    """Slot 4's readout held past the line start after next by object merges alone, with slot 4's last
+    readout the previous object's."""
+    scene = Scene()
+    bar = (0xC4, 0x98, 0x90, 0x90)
+    merge_line = STALE_LINE
+
+    # four dots and the first object in slot 4 close together, so slot 4's readout is the last
+    for k in range(5):
+        scene.paint("first", 0, 2 * k, rectangle(1, 2), (0xD0 + k, 0x90, 0x90, 0x90))
+
+    # Bars taller than 38 lines fill the slots above 4, so their runs queue nothing. On the merge line each
+    # run joins a pair, neither of which the record merge holds, so every merge reads both slots on port A.
+    left = 192
+    for k in range(2 * STALE_CELLS + 1):
+        scene.paint("bar", 1, left + 2 * k, rectangle(1, merge_line), bar)
+    for k in range(STALE_CELLS):
+        scene.paint("bar", merge_line, left + 1 + 4 * k, [(0, 0)], bar)
+        scene.paint("bar", merge_line + 1, left + 4 * k, rectangle(1, 12), bar)
+    scene.paint("bar", merge_line, left + 4 * STALE_CELLS - 1, [(0, 0)], bar)
+
+    # four objects in slots 0 to 3 right of the bars, and a run too wide for any object in slot 4
+    for k in range(4):
+        scene.paint("right", merge_line - 2, 249 + 2 * k, rectangle(1, 3), (0xD8 + k, 0x90, 0x90, 0x90))
+    scene.paint("oversize", merge_line - 1, 0, rectangle(40, 2), (0xE0, 0x90, 0x90, 0x90))
+
+    # five new objects two lines after the close, each closing on its own line
+    for k in range(5):
+        scene.paint("after", merge_line + 2, 2 * k, rectangle(1, k + 1), (0xC8, 0x98 + k, 0x90, 0x90))
     return scene
 
 
@@ -843,6 +970,30 @@ def pending_scene():
     return scene
 
 
+# Four dots close on a line and keep the gate engine busy back to back, two objects whose deadline has passed
+# close on the next line and wait behind them, and a dot after them reaches the scheduler in the cycle the
+# engine frees, while the two late aborts take the decision port in that cycle and the next. The gap after
+# the four dots' line sets the dot's arrival against the engine in steps of 1.2 cycles.
+BURST_FLIGHT = 900
+BURST_GAPS = list(range(92, 100))
+BURST_TEE = [(0, x) for x in range(7)] + [(y, 3) for y in range(1, 5)]
+
+
+def burst_scene():
+    scene = Scene()
+    gaps = {}
+    line = 6
+    for block, gap in enumerate(BURST_GAPS):
+        for k in range(2):
+            scene.paint("late", line - 3, 20 + 20 * k, BURST_TEE, (0xD0 + k, 0xA0, 0x90, 0x90))
+        for k in range(4):
+            scene.paint("busy", line, 104 + 12 * k, [(0, 0)], (0xC8 + k, 0x90 + block, 0x90, 0x90))
+        scene.paint("after", line + 1, 200, [(0, 0)], (0xE0, 0x90 + block, 0x98, 0x90))
+        gaps[line + fm.HISTORY] = gap
+        line += 8
+    return scene, gaps
+
+
 def deadline(probe):
     case = Case("deadline")
     case.ordered = True
@@ -860,6 +1011,16 @@ def deadline(probe):
     case.write(fm.FLIGHT, PENDING_FLIGHT)
     pending = pending_scene()
     case.lines(pending, 0, pending.height() + 18)
+
+    # Late aborts that take the decision port as a result reaches the scheduler. Their order against the
+    # gates' decisions differs between the timing variants, so this part is checked by groups, once the
+    # pending objects have left.
+    case.blank(16)
+    case.mark("unordered")
+    case.write(fm.FLIGHT, BURST_FLIGHT)
+    burst, gaps = burst_scene()
+    for line in range(burst.height() + 18):
+        case.line(burst.segments(line), gap=gaps.get(line, 1))
     return case
 
 
@@ -1221,6 +1382,7 @@ def build(name_filter, lanes, out, check=False):
         base = runs[0]
         for run in runs:
             problems += reset_margins(run)
+            problems += latency_problems(run)
             if run.chip.backend.most_pending < case.least_pending:
                 problems.append("at most %d scheduler entries pending in %s, the case needs %d"
                                 % (run.chip.backend.most_pending, run.label, case.least_pending))

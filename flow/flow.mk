@@ -26,12 +26,13 @@ define flow_stage
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan scan pdn place resize check-placed check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan scan pdn gplace place resize check-placed check-floorplan check-floorplan-bad flow-clean
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 scan: $(FLOW_DIR)/3_scan.odb
 pdn: $(FLOW_DIR)/4_pdn.odb
+gplace: $(FLOW_DIR)/5_gplace.odb
 place: $(FLOW_DIR)/5_place.odb
 resize: $(FLOW_DIR)/5_resize.odb
 
@@ -49,7 +50,8 @@ $(eval $(call flow_inputs,1_synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow
 $(eval $(call flow_inputs,2_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,3_scan,flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,4_pdn,flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,5_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC),PLACE_QUICK=$(FLOW_PLACE_QUICK)))
+$(eval $(call flow_inputs,5_gplace,flow/gplace.tcl $(FLOW_COMMON) $(FLOW_SDC),PLACE_QUICK=$(FLOW_PLACE_QUICK)))
+$(eval $(call flow_inputs,5_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,5_resize,flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 
 .PHONY: FORCE
@@ -67,7 +69,12 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/stamps/3_scan.su
 $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/stamps/4_pdn.sum
 	$(call flow_stage,4_pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 
-$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/stamps/5_place.sum
+# Placement runs in two sessions, which hand over the database and the chain report. The second
+# reads the constraints and wire values again and goes on with the same commands.
+$(FLOW_DIR)/5_gplace.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/stamps/5_gplace.sum
+	$(call flow_stage,5_gplace,$(FLOW_OPENROAD) flow/gplace.tcl)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_gplace.odb $(FLOW_DIR)/stamps/5_place.sum
 	$(call flow_stage,5_place,$(FLOW_OPENROAD) flow/place.tcl)
 
 $(FLOW_DIR)/5_resize.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/stamps/5_resize.sum

@@ -16,6 +16,7 @@ help:
 	@echo "make cases      regenerate the bench cases from the reference model"
 	@echo "make model      run the Murphi protocol models (outside CI)"
 	@echo "make test       the function checks: lock, design, bench, coverage and mutants"
+	@echo "make gplace     the flow through global placement and scan stitching (CI's build)"
 	@echo "make place      the flow through detailed placement"
 	@echo "make unit-timing UNIT=name   one RTL module synthesized alone and timed without wires"
 	@echo "make ci         everything CI runs"
@@ -26,12 +27,13 @@ model:
 	$(MAKE) -C model/murphi model
 
 # run the function checks that CI runs
+TEST_THREADS ?= 8
 test:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-test -j 8
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-test -j $(TEST_THREADS)
 
 # constraints and taps of the placed design in every mode
-early: build/flow/5_place.odb
-	$(SIGNOFF) --early build/flow/5_place.odb --out build/signoff-early -j $(THREADS)
+early: $(FLOW_DIR)/$(FLOW_PLACED).odb
+	$(SIGNOFF) --early $(FLOW_DIR)/$(FLOW_PLACED).odb --out build/signoff-early -j $(THREADS)
 
 # run everything CI runs
 ci:
@@ -71,16 +73,25 @@ picture-placed: build/flow/5_place.odb
 	openroad -exit -no_init -no_splash flow/write_def.tcl > build/flow/logs/picture.log 2>&1
 	DEF=build/flow/picture.def PNG=doc/layout.png klayout -zz -r scripts/layout_picture.py
 
-# shift a stream through every scan chain of the placed netlist
-scan-sim: build/flow/5_place.odb
-	scripts/scan_shift_sim.sh build/flow/reports/5_place.rpt
+# the placed netlist, which both scan simulations read
+$(FLOW_DIR)/$(FLOW_PLACED).v: $(FLOW_DIR)/$(FLOW_PLACED).odb flow/write_netlist.tcl
+	$(call flow_stage,write_netlist,openroad -exit -no_init -no_splash flow/write_netlist.tcl)
 
-# the scan simulation must fail when chain 0 is taken one flop longer than it is
-scan-sim-bad: build/flow/5_place.odb
-	@awk '/^chain 0:/ {$$3 = $$3 + 1} {print}' build/flow/reports/5_place.rpt > build/flow/reports/5_place_bad.rpt
-	@if scripts/scan_shift_sim.sh build/flow/reports/5_place_bad.rpt > build/scan_shift_bad.log 2>&1; then \
+# shift a stream through every scan chain of the placed netlist
+scan-sim: $(FLOW_DIR)/$(FLOW_PLACED).v
+	SCAN_NETLIST=$< scripts/scan_shift_sim.sh $(FLOW_DIR)/reports/$(FLOW_PLACED).rpt
+
+# The scan simulation must fail when chain 0 is taken one flop longer than it is. It works in a
+# folder of its own, so that make -j2 scan-sim scan-sim-bad runs the two side by side.
+scan-sim-bad: $(FLOW_DIR)/$(FLOW_PLACED).v
+	@awk '/^chain 0:/ {$$3 = $$3 + 1} {print}' $(FLOW_DIR)/reports/$(FLOW_PLACED).rpt > $(FLOW_DIR)/reports/$(FLOW_PLACED)_bad.rpt
+	@echo "scan-sim-bad: running, log in build/scan_shift_bad.log"
+	@if SCAN_NETLIST=$< SCAN_SIM_OUT=build/scan_shift_bad scripts/scan_shift_sim.sh \
+	    $(FLOW_DIR)/reports/$(FLOW_PLACED)_bad.rpt > build/scan_shift_bad.log 2>&1; then \
 	    echo "scan-sim-bad: the check passed a wrong chain length"; exit 1; \
-	else echo "scan-sim-bad: failed as it must"; fi
+	elif ! grep -q "^scan_shift: FAIL, [0-9]* of [0-9]* bits wrong" build/scan_shift_bad.log; then \
+	    tail -5 build/scan_shift_bad.log; echo "scan-sim-bad: failed, but not on the shifted bits"; exit 1; \
+	else grep "^scan_shift: FAIL" build/scan_shift_bad.log; echo "scan-sim-bad: failed as it must"; fi
 
 # synthesize one module alone and time it at the slow corner without wires
 UNIT_DIR = build/units/$(UNIT)

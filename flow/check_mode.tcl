@@ -1,6 +1,7 @@
 # Funchal-SDE constraint check of one mode on the placed design
 source flow/open.tcl
-read_db $flow_dir/5_place.odb
+set placed [expr {[info exists ::env(FLOW_PLACED)] ? $::env(FLOW_PLACED) : "5_place"}]
+read_db $flow_dir/$placed.odb
 set mode $::env(MODE)
 
 # Count every warning while reading the SDC as a constraint that matches nothing

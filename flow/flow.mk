@@ -9,6 +9,9 @@ export FLOW_THREADS
 # 1 places without the timing-driven mode (CI's own build only)
 FLOW_PLACE_QUICK ?= 0
 export FLOW_PLACE_QUICK
+# Stage whose database the placed-design checks read: 5_place, or 5_gplace in CI's own build
+FLOW_PLACED ?= 5_place
+export FLOW_PLACED
 FLOW_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))" 2>/dev/null)
 FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/layer_rc.tcl
@@ -87,15 +90,19 @@ CHECK_MODES := func shift bist
 check-placed: $(addprefix check-mode-,$(CHECK_MODES)) flow/check_placed.tcl
 	tclsh flow/check_placed.tcl
 
-$(addprefix check-mode-,$(CHECK_MODES)): check-mode-%: $(FLOW_DIR)/5_place.odb flow/check_mode.tcl
+$(addprefix check-mode-,$(CHECK_MODES)): check-mode-%: $(FLOW_DIR)/$(FLOW_PLACED).odb flow/check_mode.tcl
 	$(call flow_stage,6_check_$*,env MODE=$* $(FLOW_OPENROAD) flow/check_mode.tcl)
 
-check-floorplan: $(FLOW_DIR)/5_place.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/5_place.odb flow/settings.tcl
+# On global placement the floorplan check takes utilization as a ceiling and leaves out the keep-outs
+FLOORPLAN_STAGE = $(if $(filter 5_gplace,$(FLOW_PLACED)),--global-placement)
 
-# The checker must reject settings that rotate an SRAM and put a port on the wrong side
-check-floorplan-bad: $(FLOW_DIR)/5_place.odb
-	@if python3 scripts/check_floorplan.py $(FLOW_DIR)/5_place.odb tests/cases/floorplan_bad/settings.tcl \
+check-floorplan: $(FLOW_DIR)/$(FLOW_PLACED).odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/$(FLOW_PLACED).odb flow/settings.tcl $(FLOORPLAN_STAGE)
+
+# The checker must reject settings that rotate an SRAM and put a port on the wrong side, and a growth
+# after placement that puts the placed design's target below the design
+check-floorplan-bad: $(FLOW_DIR)/$(FLOW_PLACED).odb
+	@if python3 scripts/check_floorplan.py $(FLOW_DIR)/$(FLOW_PLACED).odb tests/cases/floorplan_bad/settings.tcl $(FLOORPLAN_STAGE) \
 	    > $(FLOW_DIR)/reports/check_floorplan_bad.txt 2>&1; then \
 	    cat $(FLOW_DIR)/reports/check_floorplan_bad.txt; echo "check-floorplan-bad: the bad settings passed"; exit 1; \
 	fi
@@ -103,6 +110,13 @@ check-floorplan-bad: $(FLOW_DIR)/5_place.odb
 	@grep -q "faces R90" $(FLOW_DIR)/reports/check_floorplan_bad.txt && \
 	    grep -q "dec_valid is listed on the west side" $(FLOW_DIR)/reports/check_floorplan_bad.txt || \
 	    { echo "check-floorplan-bad: failed for another reason"; exit 1; }
+	@if python3 scripts/check_floorplan.py $(FLOW_DIR)/$(FLOW_PLACED).odb tests/cases/floorplan_bad/growth.tcl $(FLOORPLAN_STAGE) \
+	    > $(FLOW_DIR)/reports/check_floorplan_growth.txt 2>&1; then \
+	    cat $(FLOW_DIR)/reports/check_floorplan_growth.txt; echo "check-floorplan-bad: the growth of a quarter passed"; exit 1; \
+	fi
+	@cat $(FLOW_DIR)/reports/check_floorplan_growth.txt
+	@grep -qx "FAIL: utilization" $(FLOW_DIR)/reports/check_floorplan_growth.txt || \
+	    { echo "check-floorplan-bad: the growth of a quarter failed for another reason"; exit 1; }
 	@echo "check-floorplan-bad: rejected as expected"
 
 flow-clean:

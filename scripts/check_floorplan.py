@@ -63,6 +63,7 @@ def read_settings(path):
 class Check:
     def __init__(self):
         self.failures = []
+        self.left_out = []
 
     def step(self, title, problems, summary):
         print(f"checking {title}: " + ("ok, " + summary if not problems else "FAILED"), flush=True)
@@ -72,6 +73,10 @@ class Check:
             print(f"    and {len(problems) - 10} more")
         if problems:
             self.failures.append(title)
+
+    def leave_out(self, title, reason):
+        print(f"checking {title}: not judged, {reason}", flush=True)
+        self.left_out.append(title)
 
 
 def check_settings(check, settings):
@@ -98,7 +103,7 @@ def check_settings(check, settings):
     check.step("flow settings", problems, "utilization, halo, orientations, pad sides, chains and layers as specified")
 
 
-def check_database(check, settings, path):
+def check_database(check, settings, path, global_placement):
     import odb
 
     db = odb.dbDatabase.create()
@@ -126,9 +131,18 @@ def check_database(check, settings, path):
     finished = any(inst.getMaster().getType() == "CORE_SPACER" for inst in insts)
     wanted = UTILIZATION if finished else UTILIZATION / (1.0 + settings["finish_growth"])
     stage = "finished layout" if finished else "placed design"
-    problems = [] if abs(utilization - wanted) <= UTILIZATION_TOLERANCE else [
-        f"utilization {utilization:.2f} % of the {stage}, wanted {wanted:.2f} +/- {UTILIZATION_TOLERANCE}"]
-    check.step("utilization", problems, f"{utilization:.2f} % of the core, {stage} (wanted {wanted:.2f} %)")
+
+    # Global placement comes before the tie cells and repair buffers, so it is held to the placed
+    # design's target as a ceiling only
+    if global_placement:
+        ceiling = wanted + UTILIZATION_TOLERANCE
+        problems = [] if utilization <= ceiling else [
+            f"utilization {utilization:.2f} % at global placement, over the placed design's {ceiling:.2f}"]
+        check.step("utilization", problems, f"{utilization:.2f} % of the core at global placement (at most {ceiling:.2f} %)")
+    else:
+        problems = [] if abs(utilization - wanted) <= UTILIZATION_TOLERANCE else [
+            f"utilization {utilization:.2f} % of the {stage}, wanted {wanted:.2f} +/- {UTILIZATION_TOLERANCE}"]
+        check.step("utilization", problems, f"{utilization:.2f} % of the core, {stage} (wanted {wanted:.2f} %)")
 
     # Macros: orientation, halos, and no cell inside a halo
     problems = []
@@ -153,7 +167,10 @@ def check_database(check, settings, path):
         for name, x1, y1, x2, y2 in keepouts:
             if box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax():
                 problems.append(f"{inst.getName()} lies in the keep-out of {name}")
-    check.step("keep-outs", problems, f"no standard cell within {LEAST_HALO_UM} um of an SRAM")
+    if global_placement:
+        check.leave_out("keep-outs", f"{len(problems)} cells reach into a halo until detailed placement legalizes them")
+    else:
+        check.step("keep-outs", problems, f"no standard cell within {LEAST_HALO_UM} um of an SRAM")
 
     # Pins on the plan's sides, on signal layers
     def side_of(box):
@@ -282,8 +299,10 @@ def check_database(check, settings, path):
 
 
 def main():
-    database = sys.argv[1] if len(sys.argv) > 1 else "build/flow/5_place.odb"
-    settings_path = sys.argv[2] if len(sys.argv) > 2 else "flow/settings.tcl"
+    global_placement = "--global-placement" in sys.argv
+    arguments = [argument for argument in sys.argv[1:] if argument != "--global-placement"]
+    database = arguments[0] if arguments else "build/flow/5_place.odb"
+    settings_path = arguments[1] if len(arguments) > 1 else "flow/settings.tcl"
     check = Check()
 
     try:
@@ -297,15 +316,19 @@ def main():
             return 1
         print(f"reading {database} in openroad", flush=True)
         environment = dict(os.environ, FLOORPLAN_SETTINGS=json.dumps(settings), FLOORPLAN_FAILURES=json.dumps(check.failures))
-        os.execvpe("openroad", ["openroad", "-python", "-exit", "-no_init", "-no_splash", __file__, database, settings_path],
-                   environment)
+        command = ["openroad", "-python", "-exit", "-no_init", "-no_splash", __file__, database, settings_path]
+        os.execvpe("openroad", command + (["--global-placement"] if global_placement else []), environment)
 
     settings = json.loads(os.environ["FLOORPLAN_SETTINGS"])
     check.failures = json.loads(os.environ["FLOORPLAN_FAILURES"])
-    check_database(check, settings, database)
+    check_database(check, settings, database, global_placement)
     if check.failures:
         print(f"FAIL: {', '.join(check.failures)}")
         return 1
+    if check.left_out:
+        print(f"PASS: floorplan and scan targets hold at global placement, but for {', '.join(check.left_out)}, "
+              "which only the placed design can show")
+        return 0
     print("PASS: floorplan and scan targets hold")
     return 0
 

@@ -2,9 +2,11 @@
 # Scan shift simulation of the placed netlist in Icarus
 set -euo pipefail
 
-report=${1:-build/flow/reports/5_place.rpt}
-netlist=build/flow/5_place.v
-out=build/scan_shift
+flow=${FLOW_DIR:-build/flow}
+placed=${FLOW_PLACED:-5_place}
+report=${1:-$flow/reports/$placed.rpt}
+netlist=$flow/$placed.v
+out=${SCAN_SIM_OUT:-build/scan_shift}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $out
 

@@ -3,10 +3,11 @@ source flow/open.tcl
 set placed [expr {[info exists ::env(FLOW_PLACED)] ? $::env(FLOW_PLACED) : "5_place"}]
 read_db $flow_dir/$placed.odb
 set mode $::env(MODE)
+set sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints/$mode.sdc"}]
 
 # Count every warning while reading the SDC as a constraint that matches nothing
 utl::teeStringBegin
-read_sdc constraints/$mode.sdc
+read_sdc $sdc
 set sdc_log [utl::teeStringEnd]
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*} $sdc_log]
 
@@ -41,5 +42,5 @@ puts -nonewline $handle [join [lsort -unique $loose] \n]
 close $handle
 puts "mode $mode: $unmatched SDC warnings, [llength $loose] unconstrained endpoints"
 if {$unmatched} {
-    error "constraints/$mode.sdc names objects that the placed design lacks"
+    error "$sdc names objects that the placed design lacks"
 }

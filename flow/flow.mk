@@ -29,7 +29,7 @@ define flow_stage
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan scan pdn gplace place resize check-placed check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan scan pdn gplace place resize check-placed check-placed-bad check-floorplan check-floorplan-bad flow-clean
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -53,8 +53,8 @@ $(eval $(call flow_inputs,1_synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow
 $(eval $(call flow_inputs,2_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,3_scan,flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,4_pdn,flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,5_gplace,flow/gplace.tcl $(FLOW_COMMON) $(FLOW_SDC),PLACE_QUICK=$(FLOW_PLACE_QUICK)))
-$(eval $(call flow_inputs,5_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_inputs,5_gplace,flow/gplace.tcl flow/placement_checks.tcl $(FLOW_COMMON) $(FLOW_SDC),PLACE_QUICK=$(FLOW_PLACE_QUICK)))
+$(eval $(call flow_inputs,5_place,flow/place.tcl flow/placement_checks.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,5_resize,flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 
 .PHONY: FORCE
@@ -92,6 +92,33 @@ check-placed: $(addprefix check-mode-,$(CHECK_MODES)) flow/check_placed.tcl
 
 $(addprefix check-mode-,$(CHECK_MODES)): check-mode-%: $(FLOW_DIR)/$(FLOW_PLACED).odb flow/check_mode.tcl
 	$(call flow_stage,6_check_$*,env MODE=$* $(FLOW_OPENROAD) flow/check_mode.tcl)
+
+# The placement stages' checks must fail on a turned SRAM and a cell off its supply, the mode check on
+# a constraint that names a missing port, and check_placed.tcl on an endpoint that no mode constrains
+PLACED_BAD := tests/cases/placed_bad
+check-placed-bad: $(FLOW_DIR)/$(FLOW_PLACED).odb flow/placement_checks.tcl flow/check_mode.tcl flow/check_placed.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	@echo "check-placed-bad: damaged database"
+	@if $(FLOW_OPENROAD) $(PLACED_BAD)/damage.tcl > $(FLOW_DIR)/reports/placed_bad_damage.txt 2>&1; then \
+	    cat $(FLOW_DIR)/reports/placed_bad_damage.txt; echo "check-placed-bad: the damaged database passed"; exit 1; \
+	elif ! grep -q "faces R90" $(FLOW_DIR)/reports/placed_bad_damage.txt || \
+	    ! grep -q "1 supply pins are on no net" $(FLOW_DIR)/reports/placed_bad_damage.txt; then \
+	    tail -5 $(FLOW_DIR)/reports/placed_bad_damage.txt; echo "check-placed-bad: the damaged database failed for another reason"; exit 1; \
+	else grep "^checks:" $(FLOW_DIR)/reports/placed_bad_damage.txt; fi
+	@echo "check-placed-bad: constraint on a missing port"
+	@if env MODE=func_unmatched MODE_SDC=$(PLACED_BAD)/unmatched.sdc $(FLOW_OPENROAD) flow/check_mode.tcl \
+	    > $(FLOW_DIR)/reports/placed_bad_unmatched.txt 2>&1; then \
+	    cat $(FLOW_DIR)/reports/placed_bad_unmatched.txt; echo "check-placed-bad: the unmatched constraint passed"; exit 1; \
+	elif ! grep -q "unmatched.sdc names objects that the placed design lacks" $(FLOW_DIR)/reports/placed_bad_unmatched.txt; then \
+	    tail -5 $(FLOW_DIR)/reports/placed_bad_unmatched.txt; echo "check-placed-bad: the unmatched constraint failed for another reason"; exit 1; \
+	else grep "^mode func_unmatched" $(FLOW_DIR)/reports/placed_bad_unmatched.txt; fi
+	@echo "check-placed-bad: endpoint that no mode constrains"
+	@if env FLOW_DIR=$(PLACED_BAD) tclsh flow/check_placed.tcl > $(FLOW_DIR)/reports/placed_bad_loose.txt 2>&1; then \
+	    cat $(FLOW_DIR)/reports/placed_bad_loose.txt; echo "check-placed-bad: the loose endpoint passed"; exit 1; \
+	elif ! grep -qx "no mode constrains 1 endpoints:" $(FLOW_DIR)/reports/placed_bad_loose.txt; then \
+	    cat $(FLOW_DIR)/reports/placed_bad_loose.txt; echo "check-placed-bad: the loose endpoint failed for another reason"; exit 1; \
+	else tail -2 $(FLOW_DIR)/reports/placed_bad_loose.txt; fi
+	@echo "check-placed-bad: rejected as expected"
 
 # On global placement the floorplan check takes utilization as a ceiling and leaves out the keep-outs
 FLOORPLAN_STAGE = $(if $(filter 5_gplace,$(FLOW_PLACED)),--global-placement)

@@ -262,46 +262,12 @@ if {[llength $gate_moves]} {
 }
 
 # Macros must lie inside the core on the manufacturing grid, facing R0 or MX, apart from each other
-set core [$block getCoreArea]
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend failures "$name lies outside the core"
-    }
-    if {[$box xMin] % $grid || [$box yMin] % $grid} {
-        lappend failures "$name is off the manufacturing grid"
-    }
-    if {[$inst getOrient] ni {R0 MX}} {
-        lappend failures "$name faces [$inst getOrient]"
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        lappend failures "$name is not fixed"
-    }
-    foreach other $macro_boxes {
-        lassign $other other_name x1 y1 x2 y2
-        if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
-            lappend failures "$name overlaps $other_name"
-        }
-    }
-    lappend macro_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+source flow/placement_checks.tcl
+lappend failures {*}[macro_problems $block]
 
 # Count supply pins on no net. The power grid stage connected every cell, and this stage adds none,
 # so the count is taken without another global_connect, which would change what placement reads.
-set floating 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr floating
-        }
-    }
-}
+set floating [floating_supply_pins $block]
 if {$floating} {
     lappend failures "$floating supply pins are on no net"
 }

@@ -40,46 +40,12 @@ if {[regexp {\[ERROR} $placement_log]} {
 }
 
 # Macros must lie inside the core on the manufacturing grid, facing R0 or MX, apart from each other
-set core [$block getCoreArea]
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend failures "$name lies outside the core"
-    }
-    if {[$box xMin] % $grid || [$box yMin] % $grid} {
-        lappend failures "$name is off the manufacturing grid"
-    }
-    if {[$inst getOrient] ni {R0 MX}} {
-        lappend failures "$name faces [$inst getOrient]"
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        lappend failures "$name is not fixed"
-    }
-    foreach other $macro_boxes {
-        lassign $other other_name x1 y1 x2 y2
-        if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
-            lappend failures "$name overlaps $other_name"
-        }
-    }
-    lappend macro_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+source flow/placement_checks.tcl
+lappend failures {*}[macro_problems $block]
 
 # Every supply pin must be on a supply net, and each core supply must form one grid
 global_connect
-set floating 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr floating
-        }
-    }
-}
+set floating [floating_supply_pins $block]
 if {$floating} {
     lappend failures "$floating supply pins are on no net"
 }
@@ -106,6 +72,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
+set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 puts $report [format "utilization %.2f %%" [expr {100 * $cell_area / $core_area}]]
 puts $report "checks: [expr {[llength $failures] ? [join $failures {; }] : {all passed}}]"

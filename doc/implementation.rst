@@ -291,3 +291,87 @@ added, and the nets it split, as if they had no wire (``buf_1`` cells on the
 reset net then drove 100 to 220 fF). The stage is to estimate those nets
 from their global routes before it is trusted again.
 
+RTL changes after the freeze
+----------------------------
+
+The overflow rules of the specification (section "Labelling", paragraph
+"Overflow") were added after the freeze, because the limits run's two
+overflow scenes failed on the frozen RTL. Each change is listed with the
+scene that fails without it.
+
+Bit 23 of the ``bg_mask`` word marks an overflow column. The labeller writes
+it for every column that a run covers without a label, and reads it in the
+window of three columns with the label's parity and reset checks. It is
+needed by the slot overflow scene, in which the bar at column 0 widens under a
+dropped dot, the bar at column 24 widens under the second of two dropped dots,
+and a new object in slot 31 starts under a dropped dot.
+
+Each run carries a taint flag, set when its window finds an overflow column
+or when the run has no label at one of its columns. At the run end the slot
+table marks the run's object lost. The slot overflow scene needs it for the
+run from column 42, which starts without a slot and joins the bar at column
+48.
+
+The slot table keeps a stale bit per slot. The command issue sets it for the
+absorbed slot of a dropped merge and clears it when a merge of that slot is
+queued, and a readout clears it too. An object that takes a stale slot is
+marked lost. The command queue overflow scene needs it for the 3 x 3 object
+that takes slot 0 two lines after the dropped merges, and checks that the
+3 x 2 object after that object's readout is decided whole.
+
+With any one of the three left out, the scene named, played alone, decides
+the object by its gate (action 2) instead of aborting it, and fails. The stale marks pass through one
+register in the command issue, since an absorbed slot is not allocated again
+before two line ends. The overflow bit and the taint flag feed registers only,
+so no new path reaches the label alias table.
+
+The record merge and the line entry rule were changed after the freeze
+because the bench run ``test=latency`` measured 347 cycles from the last
+pixel to the decision, over the specification's bound of 256. On the frozen
+RTL the closing line held port A for 168 cycles from its first merge to the
+readout (eight merges of 16 cycles and five run updates of 8), and the
+readout started 129 cycles after the labeller's line end.
+
+Three changes remove most of that time. An object merge no longer queues the
+line entry, so the closing line queues one run entry instead of five. Each
+record merge keeps the words of the slot it updated last in registers, and
+an update of that slot adds to them and writes the sums on port B without a
+port A sweep. Port A sweeps read words 0 to 6 only, and the translations of
+two operations overlap from seven cycles apart, with the shifts and the
+origin taken over at step 0. A merge that absorbs the held slot takes the
+absorbed words from the registers while a fill reads the survivor, and the
+entry of the absorbed object moves to the survivor. Without these two, a
+closing line whose survivor changes at every merge became the worst case.
+
+You can compare the figures in the table. The first two rows are bench runs.
+The other three are closing lines played through the same testbench as
+scratch cases outside the bench's case set: a 38-column object with no merge,
+a comb whose survivor changes at each of four merges, and a comb with a
+separate part that is joined later in the line.
+
+================================== ====== =====
+Run or closing line                Freeze Now
+================================== ====== =====
+``test=latency`` (cycles)          347    251
+``test=dense_workload`` (interval) 151.22 151.2
+no merge (cycles)                  235    229
+survivor changes (cycles)          291    235
+part joined later (cycles)         307    247
+================================== ====== =====
+
+Every bench run passes, the bench cases from the reference model are
+unchanged, and ``make model`` passes with the slot model's new entry rule.
+Synthesized alone at the slow corner without wires, the record merge group
+has 15,624 cells instead of 13,969. Its worst path between flip-flops has
+2.88 ns of slack instead of 3.05 ns, and the new paths through the held words
+into the adders and the translation have at least 2.93 ns. The labeller's worst such path, which
+holds the command issue, went from 2.96 to 2.94 ns. No layout, gate-level
+simulation or formal check has been run on this RTL, and the merge-pipeline
+Murphi model still describes the pipeline of the freeze.
+
+Sign-off's coverage check passes on this RTL, and its mutant check fails: 12
+of the 20 mutants drawn in the control logic are caught, against a bar of 70%
+(the frozen RTL's own draw caught 14 of 20). One survivor releases slot 4 at
+any readout. The shapes run catches it on the frozen RTL, whose slower merges
+hold slot 4's readout past the next line end, and no longer does, so that
+scene needs more record port work on its line to keep testing the rule.

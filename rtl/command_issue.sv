@@ -24,6 +24,10 @@ module command_issue
   output logic [4:0]       check_label,
   input  logic [4:0]       check_root,
   output logic [SLOTS-1:0] lost_set,
+  output logic             stale_set,
+  output logic [4:0]       stale_set_slot,
+  output logic             stale_clear,
+  output logic [4:0]       stale_clear_slot,
   output logic             entry_load,
   output logic             entry_add,
 
@@ -73,6 +77,8 @@ module command_issue
   logic [31:0] waiting_mask;
   logic [23:0] waiting_time;
 
+  logic moved;
+  logic [4:0] entry_label;
   logic command_room;
   logic run_room;
   logic flush;
@@ -96,8 +102,13 @@ module command_issue
   assign command_room = cmd_free > {4'd0, cmd_valid};
   assign run_room = run_free > {2'd0, cmd_valid && cmd_type == RUN};
 
-  // queue the line entry before another label, a merge or the line end
-  assign flush = pending && (merge || line_end || (run_end && labelled && label != pending_label));
+  // Queue the line entry before another label or the line end. A merge
+  // leaves it pending, and moves it to the survivor when it absorbs the
+  // entry's object, because a record does not depend on the order of its
+  // updates.
+  assign moved = merge && absorbed == pending_label;
+  assign entry_label = moved ? label : pending_label;
+  assign flush = pending && (line_end || (run_end && labelled && label != entry_label));
   assign flush_send = flush && !abort_flags[pending_label] && command_room && run_room;
   assign flush_lost = flush && !abort_flags[pending_label] && !(command_room && run_room);
 
@@ -141,6 +152,27 @@ module command_issue
     end
   end
 
+  // Mark the absorbed slot stale when its merge is dropped, and clean when
+  // the merge is queued. The marks go through a register, as the slot is not
+  // allocated again before two line ends. A merge is dropped at the push only
+  // when nothing pops, so the two never fall in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_set <= 1'b0;
+      stale_set_slot <= '0;
+      stale_clear <= 1'b0;
+      stale_clear_slot <= '0;
+    end else if (stream_reset) begin
+      stale_set <= 1'b0;
+      stale_clear <= 1'b0;
+    end else begin
+      stale_set <= merge_lost || head_lost;
+      stale_set_slot <= merge_lost ? absorbed : head.absorbed;
+      stale_clear <= head_send && !head.line_end;
+      stale_clear_slot <= head.absorbed;
+    end
+  end
+
   // keep the line entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,11 +186,13 @@ module command_issue
       pending <= 1'b0;
     end else begin
       pending <= load || add || (pending && !flush);
-      if (load) begin
+      if (load || moved) begin
         pending_label <= label;
         pending_ox <= survivor_ox;
         pending_oy <= survivor_oy;
         pending_y <= line - survivor_oy;
+      end
+      if (load) begin
         pending_n <= run_n;
       end else if (add) begin
         pending_n <= pending_n + run_n;
@@ -262,6 +296,11 @@ module command_issue
   // check the room for a line end, as the queue only fills behind a waiting one
   always_comb begin
     assert (!push_line_end || push_room);
+  end
+
+  // check that a slot is never left stale and cleaned in one cycle
+  always_comb begin
+    assert (!(stale_set && stale_clear));
   end
 
 endmodule

@@ -413,8 +413,10 @@ begin
     run.slot := x;
     run.provisional := false;
   else
-    -- absorb x into the run's object
-    send_pending();
+    -- absorb x into the run's object; a pending entry of x moves to r
+    if pending.valid & pending.slot = x then
+      pending.slot := r;
+    endif;
     for t: slot_t do
       if slots[t].state != FREE & slots[t].target = x then
         slots[t].target := r;

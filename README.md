@@ -16,26 +16,29 @@ and the logic, covered by its wiring, in the channels between them.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit fc0b7e8 with a
-core of 2,419.20 um and a die of 3,130 um square (the specification's section
-"RTL freeze"). Run `route-7` built the frozen RTL and outline through detailed
-routing to no violation and no open net, then through the new clean-up stage
-to its final database and GDS. Sign-off ran on the routed database before the
-clean-up stage and on the final one; every check that failed on the final
-database stands in [signoff/pending](signoff/pending) with its figure. The
-clean-up stage improved the worst setup slack, hold, slews and antennas but
-made the total negative slack worse, since it sized its new buffers without
-wire parasitics ([runs/route-7.rst](runs/route-7.rst)). The table gives each
-target against its measured result and the run that measured it.
+The design is **not signed off**. The outline is frozen with a core of
+2,419.20 um and a die of 3,130 um square (the specification's section "RTL
+freeze"). Run `route-7` built the RTL of the freeze (commit fc0b7e8) through
+detailed routing, its clean-up stage and GDS, and sign-off ran on it; its
+figures below name it. Its databases, GDS and views were lost with the
+machine they were on, so none exists now. Since then the RTL has changed for
+reasons that sign-off and the testbench gave (the specification's section
+"RTL freeze" and the implementation notes): the SPI frame is captured in
+core-clock registers, a record merge select no longer passes an unknown keep
+decision, and the two overload cases are handled by their exact rules. Run
+`route-8` builds that RTL with the flow's corner parasitics and its clean-up
+stage guard; it is in progress. Every check that failed stands in
+[signoff/pending](signoff/pending) with its figure. The table gives each
+target against its measured result and the run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | 235 cycles | bench `test=latency`, on the frozen RTL (sign-off `bench`, 17 of 17 items) |
-| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, frozen RTL |
-| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, frozen RTL |
-| Bench on the RTL | 12 runs pass | 17 of 17 items | sign-off `bench` on the frozen RTL; CI on commit c9464ea |
-| RTL coverage | 90% lines and branches | 99.0% lines, 97.2% branches | sign-off `coverage` on the frozen RTL (commit fc0b7e8); in CI |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3%, 70.0% | sign-off `mutants` on the frozen RTL (commit fc0b7e8); in CI |
+| Latency, last pixel of the closing line to decision | at most 256 cycles | **347 cycles** on the worst closing line that the specification admits (nine objects joined by eight object merges); 235 with no merge on the closing line | bench `test=latency` and sign-off `goals`, commit eaeb255 (RTL with the overflow changes) |
+| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, commit eaeb255 |
+| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, commit eaeb255 |
+| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit eaeb255 |
+| RTL coverage | 90% lines and branches | 99.0% lines, 97.1% branches | sign-off `coverage`, commit eaeb255 |
+| Mutants caught | 85% of 30, 70% of 20 control | 90.0%, 70.0% (three survivors of all and six of control, listed by sign-off) | sign-off `mutants`, commit eaeb255 |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (final database, and before the clean-up stage) |
@@ -54,20 +57,31 @@ target against its measured result and the run that measured it.
 | Clock tree and timing, every mode and corner (sign-off) | no negative slack | final: setup -2.14 ns func/bist slow (2,128 endpoints, TNS -2,068); hold passes in func and bist but for `dec_data[1]` output hold -0.026 ns fast; shift hold -0.31 ns, shift recovery -0.69 ns from `rst_n`. Before the clean-up stage: setup -3.58 ns (1,015 endpoints, TNS -523.5), hold -0.16 ns fast. Route-6: setup -7.13, hold -1.09 | sign-off `slack`, run `route-7` |
 | Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | final: 98 slew and 21 capacitance misses at slow, no fanout miss (153 and 52 before the clean-up stage; route-6: 151, 107 and 5); clock slew 298 ps on 55 pins at typical (limit 150); shift port skew 1.33 ns (limit 1.2) | sign-off `electrical`, `clocks`, run `route-7` |
 | Routing and antennas (sign-off) | no violation | routing passes; 12 antenna nets (worst ratio 467.3, limit 200), 38 before the clean-up stage | sign-off `routing`, `antenna`, run `route-7` (final database) |
-| Power, dense-stream workload | reported | 101.2 mW (52.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-7` (before the clean-up stage) |
-| Static IR drop at the workload's power | locked bar | 0.39% (4.7 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-7` (before the clean-up stage) |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 45.0% of that bar (VDD Metal1 rail), none over | `scripts/current_density.py`, run `route-7` (before the clean-up stage) |
+| Power, dense-stream workload | reported | 101.2 mW (52.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads); on the final database the drop analysis took 96.9 mW of core power | sign-off `power` (before the clean-up stage) and `ir` (final database), run `route-7` |
+| Static IR drop at the workload's power | locked bar | 0.39% (4.7 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-7` (before and after the clean-up stage) |
+| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.37 mV, VSS 5.86 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py`, run `route-7` (final database, [drop map](runs/route-7-ir.rst)) |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 50.4% of that bar (VSS Metal1 rail at the west VSS pad), none over; each net's five pads carry 100.9 mA, 11.8 to 29.2 mA each | `scripts/current_density.py`, run `route-7` (final database; 45.0% before the clean-up stage) |
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, size, structure | sign-off | pass | sign-off, run `route-7` (before the clean-up stage) |
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-7` (before the clean-up stage); early sign-off in CI |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout | written from route-6's final database by the view scripts | run `route-6` |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
+| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items | none |
 | DRC, LVS | sign-off | density deck: Metal2 global density 33.12% (at least 35%) and 17 windows under 25% on Metal2 and Metal3 (route-6: 40 windows on Metal2 to Metal5); the other decks and LVS not finished | sign-off `drc`, `lvs`, run `route-7` (GDS before the clean-up stage) |
 
 What is open, in order of work:
 
-- The clean-up stage must estimate the wires of the nets that it adds or
-  splits: on route-7 it sized its buffers without wire parasitics, so setup
-  TNS went from -523.5 to -2,068 ns at sign-off (WNS -3.58 to -2.14 ns) and
-  the reset net's new `buf_1` buffers broke shift-mode recovery by 0.69 ns.
+- Latency: the worst closing line that the specification admits (nine
+  objects joined by eight object merges, four behind a run entry) takes 347
+  cycles from the last pixel to the decision, against 256. The record port
+  is busy for 168 cycles with the merges before the readout starts, and the
+  back end after the readout takes about 215. No RTL change short of a new
+  record merge design (the survivor's words kept in registers, a second
+  translation multiplier per channel) and a faster transform has been found
+  to fit; sign-off's `goals` check lists it.
+- The clean-up stage now estimates the nets that it adds or changes and
+  keeps its result only if no mode's setup TNS or recovery got worse; on
+  route-7 it had sized its buffers without wire parasitics, so setup TNS went
+  from -523.5 to -2,068 ns and shift recovery failed by 0.69 ns. Its first
+  full use is route-8.
 - Setup at sign-off, -2.14 ns at the slow corner on the final database, from
   the labeller's `token3` into an alias table entry, and before the clean-up
   stage -3.58 ns behind slews of up to 5 ns.
@@ -81,6 +95,10 @@ What is open, in order of work:
   keep decision select after them. Which unknown word reaches them is not
   yet found; a failing test of this kind is a reason for an RTL change after
   the freeze.
+- The hand-off has no final database of the current RTL: route-7's database
+  and views are lost, the BIST run has never passed on a final netlist, and
+  release 1.0 is not made. `make handoff RUN=name` takes every view and
+  report from the next final database.
 - The rtl check's cause is fixed in synthesis (run `rtl-1`), but no layout
   has the fix yet: route-7 was synthesized before it.
 - Clock slew: 298 ps on 55 clock pins at the typical corner (limit 150).
@@ -96,13 +114,11 @@ What is open, in order of work:
 - CI takes 22 minutes beside other runs (1,328 s on a clean clone of commit
   c9464ea, with an empty HOME, 9 of 9 checks passed, while route-7's
   clean-up stage and sign-off ran), over the 20-minute aim.
-- Two overload cases found by the slot ownership model (a dropped object merge
-  and a run dropped for want of a slot) are listed as open in the
-  specification.
-- Eight mutants survive. Seven are argued unreachable from the pins and the
-  eighth, in the lane's split ellipse comparison, is shown unable to change
-  an output, in [doc/verification.rst](doc/verification.rst). The control
-  bar is met with no margin.
+- Nine mutants survive on the current RTL (three of all, six of control),
+  new ones in the slot table's release, the register file's request end and
+  header lock among them; the control bar is met with no margin. The eight
+  survivors of the frozen RTL are argued in
+  [doc/verification.rst](doc/verification.rst); the new ones are not yet.
 
 Closed in this pass: RTL freeze with the outline, which the finished layout
 fills to 56.16%; detailed routing to no violation; the reset simulation and
@@ -125,14 +141,19 @@ models need Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the current density bad-input check, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off, the last three side by side (22 minutes on a clean clone of commit c9464ea, beside other runs) |
+| `bash .ci/run` | the CI test command: model tests, case check, sign-off function checks, the bad-input checks of current density, supply pads, drop, pinout and GDS, the flow through placement (without the timing-driven mode, `FLOW_PLACE_QUICK=1`), the floorplan check and early sign-off, the last three side by side (22 minutes on a clean clone of commit c9464ea, beside other runs) |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make resize` | the timing repair after placement |
 | `make droute` | the clock tree, the `dec_clk` hold stage, global and detailed routing (`cts`, `hold`, `groute`, `droute` for each stage) |
 | `make eco` | the clean-up stage on the routed database: extraction, repairs, antenna diodes and an incremental route |
 | `make gds` | the final database, netlist, DEF and the GDS with seal ring and fill |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC per mode, pinout |
+| `make handoff RUN=name` | every hand-off step of the final database as it stands, into `build/flow/views/`, each naming the run (`FLOW_DIR=` names another folder); the steps one at a time: |
+| `make views RUN=name` | GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout, their check and a manifest of sums |
+| `make ir-drop RUN=name`, `make current-density RUN=name` | static drop with its map, and current density with each supply pad's current, at 1.25 times the workload's power, from sign-off's power and drop checks on the database, which they run first unless `IR_DIR=` names the ir folder of a finished sign-off run |
+| `make handoff-bist RUN=name` | the bench's BIST run on the view netlist |
+| `make pinout-table RUN=name` | the pinout table, its page and the pad ring picture in `doc/` from the pinout view |
+| `make release VERSION=1.0` | `make signoff` in a fresh clone of the committed tree, the hand-off, sign-off with the release bars, and the tag on SIGNOFF PASS alone |
 | `make signoff` | every stage to GDS, then the full sign-off run and the own checks on the final database |
 | `make bist-sim` | the bench's BIST run on a netlist (`NETLIST=`), the final one by default |
 | `make unit-timing UNIT=name` | one RTL module synthesized alone and timed without wires |

@@ -58,6 +58,7 @@ gate engine per object      134     140    128    8 x ceil(32 / LANES) + prefetc
 issue to decision at pins   140     152    134    gate engine and decision port
 deadline test threshold     144     144    144    ``EVAL_CYCLES`` at two lanes
 SPI frame and gap           599     635    597    testbench timing
+read capture after bit 8    4       25     3      register file, interface bound
 =========================== ======= ====== ====== ==============================
 
 The transform is assumed to take one object at a time through an input buffer
@@ -146,6 +147,9 @@ First word    Record
 ``E9000000``  latency mark on the last pixel of the next line
 ``EA000000``  start of the decision interval window
 ``EB000000``  end of the decision interval window
+``EC00000S``  SPI frames from here at the bench's spacing (``S`` = 0) or at the interface's
+              shortest (``S`` = 1): ``spi_cs_n`` 40 ns ahead of the first rising edge and
+              after the last falling edge, and 200 ns high between frames
 ``EF000000``  wait for every expected decision
 ``FFFFFFFF``  end
 ============= ============================================================================
@@ -160,7 +164,7 @@ Runs
 
 The lines and core cycles are those of the stimulus. The testbench adds the
 drain, 2,000 quiet cycles and nine register reads, about 7,500 cycles a run.
-All twelve runs take about 765,000 core cycles of stimulus.
+All twelve runs take about 780,000 core cycles of stimulus.
 
 ============== ====== =========== ========= ================================================
 Run            Lines  Core cycles Decisions Checks
@@ -185,10 +189,12 @@ reset_stream   165    68,000      37        pixel reset and pipeline reset, each
                                             and during a run update
 reset_spi      82     42,000      38        aborted SPI frames, a good frame and a read
                                             right after
-bist           111    63,000      29        BIST during traffic and its duration, then
-                                            ``rst_n`` and reload
+bist           111    64,000      29        BIST during traffic and its duration, a
+                                            timed ``STATUS`` read, then ``rst_n`` and
+                                            reload
 background     148    52,000      38        wrong background at power-up, illumination step
-registers      48     123,000     4         reset values, read and write, counters
+registers      48     136,000     4         reset values, read and write, counters,
+                                            frames at the shortest spacing
 ============== ====== =========== ========= ================================================
 
 Every run starts with SPI writes that load its thresholds and gates. All runs
@@ -344,7 +350,14 @@ bist
     ``bist_en`` rises at column 100 of line 50. The testbench counts the core
     clock edges from ``bist_en`` to ``bist_done`` and requires 5,387, give or
     take one, which shows the length of every March element and of the port B
-    pass. After BIST and ``rst_n`` a line follows, then the thresholds and the
+    pass. During the BIST the testbench reads ``STATUS`` with the frame's 8th
+    rising edge placed 5.5 core cycles ahead of the earliest edge that this
+    tolerance allows for ``bist_done``. A read captures a register within
+    five core cycles of its 8th rising edge, so the read must show
+    ``bist_done`` at 0, and the testbench judges it by the distance it
+    measures to the rise at the pin. A second read after the BIST must show
+    ``bist_done`` without ``bist_fail``.
+    After BIST and ``rst_n`` a line follows, then the thresholds and the
     whole gates are reloaded, because BIST overwrote the gate table, and
     traffic is decided as usual.
 
@@ -366,7 +379,11 @@ registers
     with its unused bits at 0, and every gate header with its own pattern. Writes to ``ID``,
     ``BIST_FAIL`` and ``STATUS`` change nothing. A gate word is written and
     read back through ``GATE_DATA_LO``, which advances ``GATE_ADDR`` and loads
-    ``GATE_DATA_HI``. ``CONTROL`` = 0xC3 sets ``STATUS.stream_in_reset``. A
+    ``GATE_DATA_HI``. Then frames run at the interface's shortest spacing: each
+    RW register is read right after a write of a new value, another register
+    is read between a write and its read back, reads follow reads, and a gate
+    word is written and read back through ``GATE_DATA_LO``.
+    ``CONTROL`` = 0xC3 sets ``STATUS.stream_in_reset``. A
     long and a short line by one pixel, an oversize object and a deadline
     abort then move the counters, which are read, cleared by a write and read
     as 0 at the end. A dark patch with trigger codes 0x1E to 0x21, in the two
@@ -412,15 +429,36 @@ What is not covered
 * Power-up memory contents other than 0 are checked only in the background
   run, and BIST results other than zeros only in the bist run.
 * The decision FIFO never fills, because decisions leave every two cycles.
+* No SPI frame arrives while the core still copies the previous one. At the
+  shortest spacing the next frame's ``spi_cs_n`` falls 290 ns (34 core
+  cycles) after the 48th rising edge, and its 8th rising edge comes
+  1,030 ns (121 core cycles) after it, while the copy takes at most four
+  core cycles and a gate table access at most eight more. A read whose data are not
+  ready at the 16th rising edge, and a frame longer than 48 bits, cannot be
+  provoked within the interface's rules either.
+* The five-cycle read capture bound is checked for ``STATUS`` alone, in the
+  bist run. The 25-cycle bound of a ``GATE_DATA_LO`` read that waits for the
+  lanes and the six-cycle bound of a write show at no pin and are not
+  checked. A write is seen by a read in the next frame at the shortest
+  spacing.
 * Scan shift, the clock muxes and ``test_mode`` are outside these runs; the
   scan shift simulation below covers shift alone.
 * A gate write refused only because the object in evaluation sampled the
   gate's enable cannot be provoked. The write that clears the enable and the
   next write are at least one SPI frame apart (about 5 us, 590 core cycles),
-  while an object holds its sampled enables for at most 140 cycles.
+  while an object holds its sampled enables for at most 140 cycles. The
+  mutant that drops ``gate_in_use`` from the register file's
+  ``header_locked`` therefore survives.
 * For the same reason no frame ends while a gate table access is in flight.
   An access follows the end or the eighth bit of a frame and takes at most
-  about ten cycles, while the next frame end is at least 4 us later.
+  about ten cycles, while the next frame end is at least 4 us later. The
+  mutant that drops ``~host_req`` from the register file's ``serve_end``
+  therefore survives.
+* The register file's ``end_seen`` flop without its reset cannot be told
+  apart at the pins. The reset synchronizer holds the core reset for two
+  ``clk`` edges after ``rst_n`` rises, and the request synchronizer holds 0
+  throughout, so the flop loads 0 before the reset ends. That mutant
+  survives sign-off's one-minute proof.
 * A stream reset always lasts hundreds of cycles (a ``CONTROL`` frame, or
   BIST until ``rst_n``), so no sweep in progress outlives it.
 * The BIST sees fault-free memories only, so a memory group that the March
@@ -483,6 +521,12 @@ to 1 while ``bist_en`` is high, and passes only if the bench reports that
 column of run place-4 (placement without timing repair), the run passed (``bist_done`` 5,386 core cycles after ``bist_en``) in
 about 9 minutes, and the forced bit failed it as it must.
 
+A stuck read bit fails every read of one bit position, so ``make
+bist-sim-flip`` adds an error in one stored word instead. It inverts bit 13
+of word 10 in channel 0's record SRAM 1,000 core cycles after ``bist_en``,
+while the March is in its second element, and passes only if the bench
+reports that ``bist_fail`` is set after the BIST.
+
 On the netlist written from run route-6's global routing database (its
 logic is that of the routed design: detailed routing adds no cell, and the
 final netlist leaves the diodes and fillers out):
@@ -501,6 +545,24 @@ reset            **fails**: all four ``scan_out`` pins are unknown in all 400
                  so the miss stands
 BIST             passes, ``bist_done`` 5,386 core cycles after ``bist_en``
 ================ ============================================================
+
+Run route-8's synthesized netlist has the register file that copies the SPI
+frame header and the record merge whose step 6 takes a run's product alone.
+Each BIST run below took about 17 minutes in Icarus:
+
+======================== ======================================================
+check                    result
+======================== ======================================================
+BIST, bench of 82b30a6   passes, 29 of 29 decisions and 9 registers,
+                         ``bist_done`` 5,386 core cycles after ``bist_en``, no
+                         unknown output (``dec_data`` included) at any core
+                         clock edge after reset
+BIST, timed read bench   passes as above, and ``STATUS`` reads 0x18 with its
+                         8th rising edge 5.5 core cycles ahead of ``bist_done``
+                         and 0x19 after the BIST
+``make bist-sim-bad``    fails as it must, ``bist_fail`` set after the BIST
+``make bist-sim-flip``   fails as it must, ``bist_fail`` set after the BIST
+======================== ======================================================
 
 Running
 -------

@@ -256,7 +256,7 @@ class Timing:
         self.front = 6.0
         self.spi_frame = 5100.0 / 8.51
         self.spi_effect = 4750.0 / 8.51 + 6.0
-        self.spi_capture = 750.0 / 8.51 + 1.0
+        self.spi_capture = 750.0 / 8.51 + 4.0
         self.reset_to_frame = 1000.0 / 8.51
         self.entry = 4.0
         self.update = 8.0
@@ -271,7 +271,7 @@ class Timing:
         self.output = 6.0
         self.rst_pulse = 24.0
         self.restore_wait = 620.0
-        self.bist = 5700.0
+        self.bist = 6800.0
         for name, value in changes.items():
             if not hasattr(self, name):
                 raise AttributeError(name)

@@ -9,6 +9,9 @@ export FLOW_THREADS
 # 1 places without the timing-driven mode (CI's own build only)
 FLOW_PLACE_QUICK ?= 0
 export FLOW_PLACE_QUICK
+# Stage whose database the placed-design checks read: 5_place, or 5_gplace in CI's own build
+FLOW_PLACED ?= 5_place
+export FLOW_PLACED
 FLOW_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))" 2>/dev/null)
 FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/layer_rc.tcl
@@ -26,12 +29,13 @@ define flow_stage
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan scan pdn place resize check-placed check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan scan pdn gplace place resize check-placed check-placed-bad check-floorplan check-floorplan-bad flow-clean
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 scan: $(FLOW_DIR)/3_scan.odb
 pdn: $(FLOW_DIR)/4_pdn.odb
+gplace: $(FLOW_DIR)/5_gplace.odb
 place: $(FLOW_DIR)/5_place.odb
 resize: $(FLOW_DIR)/5_resize.odb
 
@@ -49,7 +53,8 @@ $(eval $(call flow_inputs,1_synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow
 $(eval $(call flow_inputs,2_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,3_scan,flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,4_pdn,flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,5_place,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC),PLACE_QUICK=$(FLOW_PLACE_QUICK)))
+$(eval $(call flow_inputs,5_gplace,flow/gplace.tcl flow/placement_checks.tcl $(FLOW_COMMON) $(FLOW_SDC),PLACE_QUICK=$(FLOW_PLACE_QUICK)))
+$(eval $(call flow_inputs,5_place,flow/place.tcl flow/placement_checks.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,5_resize,flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 
 .PHONY: FORCE
@@ -67,7 +72,12 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/stamps/3_scan.su
 $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/stamps/4_pdn.sum
 	$(call flow_stage,4_pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 
-$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/stamps/5_place.sum
+# Placement runs in two sessions, which hand over the database and the chain report. The second
+# reads the constraints and wire values again and goes on with the same commands.
+$(FLOW_DIR)/5_gplace.odb: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/stamps/5_gplace.sum
+	$(call flow_stage,5_gplace,$(FLOW_OPENROAD) flow/gplace.tcl)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_gplace.odb $(FLOW_DIR)/stamps/5_place.sum
 	$(call flow_stage,5_place,$(FLOW_OPENROAD) flow/place.tcl)
 
 $(FLOW_DIR)/5_resize.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/stamps/5_resize.sum
@@ -80,15 +90,46 @@ CHECK_MODES := func shift bist
 check-placed: $(addprefix check-mode-,$(CHECK_MODES)) flow/check_placed.tcl
 	tclsh flow/check_placed.tcl
 
-$(addprefix check-mode-,$(CHECK_MODES)): check-mode-%: $(FLOW_DIR)/5_place.odb flow/check_mode.tcl
+$(addprefix check-mode-,$(CHECK_MODES)): check-mode-%: $(FLOW_DIR)/$(FLOW_PLACED).odb flow/check_mode.tcl
 	$(call flow_stage,6_check_$*,env MODE=$* $(FLOW_OPENROAD) flow/check_mode.tcl)
 
-check-floorplan: $(FLOW_DIR)/5_place.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/5_place.odb flow/settings.tcl
+# The placement stages' checks must fail on a turned SRAM and a cell off its supply, the mode check on
+# a constraint that names a missing port, and check_placed.tcl on an endpoint that no mode constrains
+PLACED_BAD := tests/cases/placed_bad
+check-placed-bad: $(FLOW_DIR)/$(FLOW_PLACED).odb flow/placement_checks.tcl flow/check_mode.tcl flow/check_placed.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	@echo "check-placed-bad: damaged database"
+	@if $(FLOW_OPENROAD) $(PLACED_BAD)/damage.tcl > $(FLOW_DIR)/reports/placed_bad_damage.txt 2>&1; then \
+	    cat $(FLOW_DIR)/reports/placed_bad_damage.txt; echo "check-placed-bad: the damaged database passed"; exit 1; \
+	elif ! grep -q "faces R90" $(FLOW_DIR)/reports/placed_bad_damage.txt || \
+	    ! grep -q "1 supply pins are on no net" $(FLOW_DIR)/reports/placed_bad_damage.txt; then \
+	    tail -5 $(FLOW_DIR)/reports/placed_bad_damage.txt; echo "check-placed-bad: the damaged database failed for another reason"; exit 1; \
+	else grep "^checks:" $(FLOW_DIR)/reports/placed_bad_damage.txt; fi
+	@echo "check-placed-bad: constraint on a missing port"
+	@if env MODE=func_unmatched MODE_SDC=$(PLACED_BAD)/unmatched.sdc $(FLOW_OPENROAD) flow/check_mode.tcl \
+	    > $(FLOW_DIR)/reports/placed_bad_unmatched.txt 2>&1; then \
+	    cat $(FLOW_DIR)/reports/placed_bad_unmatched.txt; echo "check-placed-bad: the unmatched constraint passed"; exit 1; \
+	elif ! grep -q "unmatched.sdc names objects that the placed design lacks" $(FLOW_DIR)/reports/placed_bad_unmatched.txt; then \
+	    tail -5 $(FLOW_DIR)/reports/placed_bad_unmatched.txt; echo "check-placed-bad: the unmatched constraint failed for another reason"; exit 1; \
+	else grep "^mode func_unmatched" $(FLOW_DIR)/reports/placed_bad_unmatched.txt; fi
+	@echo "check-placed-bad: endpoint that no mode constrains"
+	@if env FLOW_DIR=$(PLACED_BAD) tclsh flow/check_placed.tcl > $(FLOW_DIR)/reports/placed_bad_loose.txt 2>&1; then \
+	    cat $(FLOW_DIR)/reports/placed_bad_loose.txt; echo "check-placed-bad: the loose endpoint passed"; exit 1; \
+	elif ! grep -qx "no mode constrains 1 endpoints:" $(FLOW_DIR)/reports/placed_bad_loose.txt; then \
+	    cat $(FLOW_DIR)/reports/placed_bad_loose.txt; echo "check-placed-bad: the loose endpoint failed for another reason"; exit 1; \
+	else tail -2 $(FLOW_DIR)/reports/placed_bad_loose.txt; fi
+	@echo "check-placed-bad: rejected as expected"
 
-# The checker must reject settings that rotate an SRAM and put a port on the wrong side
-check-floorplan-bad: $(FLOW_DIR)/5_place.odb
-	@if python3 scripts/check_floorplan.py $(FLOW_DIR)/5_place.odb tests/cases/floorplan_bad/settings.tcl \
+# On global placement the floorplan check takes utilization as a ceiling and leaves out the keep-outs
+FLOORPLAN_STAGE = $(if $(filter 5_gplace,$(FLOW_PLACED)),--global-placement)
+
+check-floorplan: $(FLOW_DIR)/$(FLOW_PLACED).odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/$(FLOW_PLACED).odb flow/settings.tcl $(FLOORPLAN_STAGE)
+
+# The checker must reject settings that rotate an SRAM and put a port on the wrong side, and a growth
+# after placement that puts the placed design's target below the design
+check-floorplan-bad: $(FLOW_DIR)/$(FLOW_PLACED).odb
+	@if python3 scripts/check_floorplan.py $(FLOW_DIR)/$(FLOW_PLACED).odb tests/cases/floorplan_bad/settings.tcl $(FLOORPLAN_STAGE) \
 	    > $(FLOW_DIR)/reports/check_floorplan_bad.txt 2>&1; then \
 	    cat $(FLOW_DIR)/reports/check_floorplan_bad.txt; echo "check-floorplan-bad: the bad settings passed"; exit 1; \
 	fi
@@ -96,6 +137,13 @@ check-floorplan-bad: $(FLOW_DIR)/5_place.odb
 	@grep -q "faces R90" $(FLOW_DIR)/reports/check_floorplan_bad.txt && \
 	    grep -q "dec_valid is listed on the west side" $(FLOW_DIR)/reports/check_floorplan_bad.txt || \
 	    { echo "check-floorplan-bad: failed for another reason"; exit 1; }
+	@if python3 scripts/check_floorplan.py $(FLOW_DIR)/$(FLOW_PLACED).odb tests/cases/floorplan_bad/growth.tcl $(FLOORPLAN_STAGE) \
+	    > $(FLOW_DIR)/reports/check_floorplan_growth.txt 2>&1; then \
+	    cat $(FLOW_DIR)/reports/check_floorplan_growth.txt; echo "check-floorplan-bad: the growth of a quarter passed"; exit 1; \
+	fi
+	@cat $(FLOW_DIR)/reports/check_floorplan_growth.txt
+	@grep -qx "FAIL: utilization" $(FLOW_DIR)/reports/check_floorplan_growth.txt || \
+	    { echo "check-floorplan-bad: the growth of a quarter failed for another reason"; exit 1; }
 	@echo "check-floorplan-bad: rejected as expected"
 
 flow-clean:

@@ -33,12 +33,12 @@ target against its measured result and the run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | 251 cycles on the worst closing line that the specification admits (nine objects joined by eight object merges; 347 on the RTL of the freeze) | bench `test=latency` and sign-off `goals`, commit 7f6dd01 (record merge with held survivor words) |
+| Latency, last pixel of the closing line to decision | at most 256 cycles | 252 cycles, the worst of four closing lines (nine objects joined by eight object merges; 347 on the RTL of the freeze) | bench `test=latency` and sign-off `goals`, commit 3593ae7 (record merge with held survivor words) |
 | Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, commit 7f6dd01 |
 | Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, commit 7f6dd01 |
-| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit 7f6dd01 and after the SPI cases (merge of the SPI bench work) |
-| RTL coverage | 90% lines and branches | 99.0% lines, 97.1% branches | sign-off `coverage`, commit eaeb255; passes on commit 7f6dd01 with the SPI cases |
-| Mutants caught | 85% of 30, 70% of 20 control | **fails** on the current RTL: control 12 of 20 (60%); 90.0% and 70.0% on commit eaeb255, before the record merge change | sign-off `mutants`, commit 7f6dd01 with the SPI cases |
+| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit 3593ae7 |
+| RTL coverage | 90% lines and branches | 99.2% lines, 97.3% branches | sign-off `coverage`, commit 3593ae7 |
+| Mutants caught | 85% of 30, 70% of 20 control | 90.0%, 70.0% (three survivors of all and six of control, each argued in the verification plan) | sign-off `mutants`, commit 3593ae7 |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (final database, and before the clean-up stage) |
@@ -47,7 +47,7 @@ target against its measured result and the run or commit that measured it.
 | Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items on the final database, after the SPI counter's entry names its flops by output net too (8 of 10 before: one flop left unnamed by synthesis) | sign-off `crossings`, run `route-7` |
 | Scan shift through every chain | all chains shift | passes, 4 of 4 chains, on the final netlist and on the one before the clean-up stage | `scripts/scan_shift_sim.sh`, run `route-7` |
 | No unknown control output after reset | none | passes on the final netlist and on the one before the clean-up stage (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
-| BIST on a gate-level netlist | bench's BIST run passes | **fails** in the four-state simulation: `dec_data[7:4]` unknown at core cycle 25,626, after the first decision (passed on route-6); sign-off's gatesim passes the bench's BIST run on the same netlist | `scripts/bist_gate_sim.sh`, run `route-7` (final netlist, the one before the clean-up stage, and the synthesized one, all at the same cycle) |
+| BIST on a gate-level netlist | bench's BIST run passes | passes on the synthesized netlists of route-8 and route-9, `dec_data` known throughout; a stuck and an inverted stored bit fail as they must; no final netlist of the current RTL yet (route-7's stopped on unknown `dec_data[7:4]`) | `scripts/bist_gate_sim.sh`, runs `route-8`, `route-9` |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
 | Setup after the clock tree, slow corner | 0 or better | +0.005 ns | run `route-7` |
 | Hold after the clock tree | 0 or better | +0.028 ns on `clk` (fast); `dec_clk` +0.107 ns slow, +0.138 ns fast after its own stage | run `route-7` |
@@ -69,10 +69,6 @@ target against its measured result and the run or commit that measured it.
 
 What is open, in order of work:
 
-- Mutants: the control draw catches 12 of 20 on the record merge that holds
-  its survivor's words (70% needed). A slot release mutant that the shapes
-  run caught with the frozen merge timing now survives; tests are being
-  written for the survivors.
 - The clean-up stage now estimates the nets that it adds or changes and
   keeps its result only if no mode's setup TNS or recovery got worse; on
   route-7 it had sized its buffers without wire parasitics, so setup TNS went
@@ -83,14 +79,11 @@ What is open, in order of work:
   stage -3.58 ns behind slews of up to 5 ns.
 - Hold: the `dec_data[1]` output hold by 0.026 ns at the fast corner, and in
   shift mode scan paths into synchronizer stages (-0.31 ns, 26 endpoints).
-- The four-state gate-level BIST simulation stops on unknown `dec_data` bits,
-  where sign-off's gatesim passes the same run. Route-7's synthesized
-  netlist fails the same way, and one synthesized with the record merge of
-  before the freeze passes the whole run, so the unknowns enter through the
-  record merge's adders, which now take the stored word unmasked and let the
-  keep decision select after them. Which unknown word reaches them is not
-  yet found; a failing test of this kind is a reason for an RTL change after
-  the freeze.
+- The four-state gate-level BIST run now passes on the synthesized
+  netlists of the current RTL (routes 8 and 9). Route-7's stopped on
+  unknown `dec_data[7:4]` from a record merge select on an unknown keep
+  decision; the select now takes a run's product without it. No final
+  netlist of the current RTL has been simulated yet.
 - The hand-off has no final database of the current RTL: route-7's database
   and views are lost, the BIST run has never passed on a final netlist, and
   release 1.0 is not made. `make handoff RUN=name` takes every view and

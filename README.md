@@ -27,7 +27,12 @@ reasons that sign-off and the testbench gave (the specification's section
 core-clock registers, a record merge select no longer passes an unknown keep
 decision, and the two overload cases are handled by their exact rules. Run
 `route-8` builds that RTL with the flow's corner parasitics and its clean-up
-stage guard; it is in progress. Every check that failed stands in
+stage guard; it is in detailed routing ([runs/route-8.rst](runs/route-8.rst)).
+The RTL then changed once more, so that the worst closing line meets the
+latency goal (the record merge holds its survivor's words), and run
+`route-9` built it to global routing, where it reads -0.832 ns after repair
+against route-8's -1.284 ns ([runs/route-9.rst](runs/route-9.rst)); its
+detailed routing waits for the cores. Every check that failed stands in
 [signoff/pending](signoff/pending) with its figure. The table gives each
 target against its measured result and the run or commit that measured it.
 

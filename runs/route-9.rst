@@ -47,3 +47,18 @@ the RTL that meets the latency goal, and its global-route timing is the
 closest to met of any run on corner parasitics.
 
 Not run: detailed routing, the clean-up stage, GDS and sign-off.
+
+Sign-off's ``rtl`` check on the globally routed database
+--------------------------------------------------------
+
+``signoff run signoff/funchal.toml --only rtl -D flow=build/r9gr -j 2``, with
+``final.odb`` in that folder linked to ``7_groute.odb``, passed all seven of
+its items in 990 s (an eighth item asked for the pending row of route-7's
+failure to go). It is the first layout whose synthesis maps the RTL's arrays
+to flops first (run rtl-1)::
+
+    note: compared only with scan_en = 0
+    note: not a full proof: 117 of 53948 compare points rest on 20000 random
+          cycles (u_core.u_backend.u_gate_engine.g_lane[0].u_lane.u_p.product[16], ...)
+    note: always X in the RTL's random cycles, so not compared there:
+          u_core.u_record_group.u_record_merge2.u_record.u_macro/A_ADDR[3], ... and 10 more

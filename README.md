@@ -48,7 +48,7 @@ target against its measured result and the run or commit that measured it.
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (final database, and before the clean-up stage) |
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-7` (final database) |
-| Final netlist matches the RTL | proved | **fails** on route-7 (4,312 registers differ), which was synthesized before the fix; cause found: synthesis named array flops after merged memory words; with arrays mapped first, 7 of 7 items pass on the synthesized netlist | sign-off `rtl`, runs `route-7` and `rtl-1` |
+| Final netlist matches the RTL | proved | passes, 7 of 7 items, on route-9's globally routed database (990 s; 117 of 53,948 compare points rest on 20,000 random cycles, as sign-off notes); no final database of the current RTL yet; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `route-9` and `rtl-1` |
 | Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items on the final database, after the SPI counter's entry names its flops by output net too (8 of 10 before: one flop left unnamed by synthesis) | sign-off `crossings`, run `route-7` |
 | Scan shift through every chain | all chains shift | passes, 4 of 4 chains, on the final netlist and on the one before the clean-up stage | `scripts/scan_shift_sim.sh`, run `route-7` |
 | No unknown control output after reset | none | passes on the final netlist and on the one before the clean-up stage (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
@@ -93,8 +93,9 @@ What is open, in order of work:
   and views are lost, the BIST run has never passed on a final netlist, and
   release 1.0 is not made. `make handoff RUN=name` takes every view and
   report from the next final database.
-- The rtl check's cause is fixed in synthesis (run `rtl-1`), but no layout
-  has the fix yet: route-7 was synthesized before it.
+- The rtl check passes on route-9's globally routed database, the first
+  layout whose synthesis maps arrays to flops first; no final database of
+  the current RTL has been checked.
 - Clock slew: 298 ps on 55 clock pins at the typical corner (limit 150).
   Gated clock branches of the record control's run queue and the readout
   buffer span 0.7 to 1.4 mm, since their registers lie near all four record

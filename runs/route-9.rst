@@ -46,7 +46,7 @@ At global routing the worst endpoint after repair was the transform's
 the RTL that meets the latency goal, and its global-route timing is the
 closest to met of any run on corner parasitics.
 
-Not run: detailed routing, the clean-up stage, GDS and sign-off.
+Not run: detailed routing, the clean-up stage, GDS, and every sign-off check but ``rtl``.
 
 Sign-off's ``rtl`` check on the globally routed database
 --------------------------------------------------------

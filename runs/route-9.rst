@@ -62,3 +62,10 @@ to flops first (run rtl-1)::
           cycles (u_core.u_backend.u_gate_engine.g_lane[0].u_lane.u_p.product[16], ...)
     note: always X in the RTL's random cycles, so not compared there:
           u_core.u_record_group.u_record_merge2.u_record.u_macro/A_ADDR[3], ... and 10 more
+
+In the same folder, ``--only crossings,structure,placement,macros`` passed:
+crossings 10 of 10 (the SPI frame capture's entries included), structure 6 of
+6, placement 3 of 3, macros 15 of 15. ``grid`` failed on 382,354 supply pins
+on no net, since the final stage ties the cells added after the power grid;
+``size``, ``sdc``, ``constrained`` and ``exceptions`` could not run on this
+database (no ``build/flow/synth.v``, no routed net to extract).

@@ -74,46 +74,49 @@ target against its measured result and the run or commit that measured it.
 
 What is open, in order of work:
 
+- A final database of the current RTL. Route-8 (the RTL before the latency
+  change) is in detailed routing; route-9 (the current RTL) reached global
+  routing at -0.832 ns after repair and waits for its detailed routing.
+  Every sign-off figure of a routed design below is still route-7's.
+- Setup: on route-7's final database -2.14 ns at sign-off; at global routing
+  on corner parasitics route-9 reads -0.832 ns (TNS -43.0). The worst paths
+  there end in the labeller's alias table entries and slot states behind a
+  weak gate after the bg_mask BIST check register, and in the transform's
+  deadline register. The flow's estimates now use sign-off's corner RC.
 - The clean-up stage now estimates the nets that it adds or changes and
   keeps its result only if no mode's setup TNS or recovery got worse; on
   route-7 it had sized its buffers without wire parasitics, so setup TNS went
-  from -523.5 to -2,068 ns and shift recovery failed by 0.69 ns. Its first
-  full use is route-8.
-- Setup at sign-off, -2.14 ns at the slow corner on the final database, from
-  the labeller's `token3` into an alias table entry, and before the clean-up
-  stage -3.58 ns behind slews of up to 5 ns.
-- Hold: the `dec_data[1]` output hold by 0.026 ns at the fast corner, and in
-  shift mode scan paths into synchronizer stages (-0.31 ns, 26 endpoints).
-- The four-state gate-level BIST run now passes on the synthesized
-  netlists of the current RTL (routes 8 and 9). Route-7's stopped on
-  unknown `dec_data[7:4]` from a record merge select on an unknown keep
-  decision; the select now takes a run's product without it. No final
-  netlist of the current RTL has been simulated yet.
+  from -523.5 to -2,068 ns and shift recovery failed by 0.69 ns. It has not
+  run on a routed design yet.
+- Hold and recovery: on route-7 `dec_data[1]` output hold missed by 0.026 ns
+  at the fast corner, shift-mode scan paths into synchronizer stages by
+  0.31 ns and shift recovery from `rst_n` by 0.69 ns. Stages now repair hold
+  and the reset pad's paths under the shift constraints (route-9: shift hold
+  +0.033 ns slow, +0.030 ns fast; shift setup +0.126 ns slow, before the
+  tree's wires are routed).
 - The hand-off has no final database of the current RTL: route-7's database
   and views are lost, the BIST run has never passed on a final netlist, and
   release 1.0 is not made. `make handoff RUN=name` takes every view and
   report from the next final database.
-- The rtl check passes on route-9's globally routed database, the first
-  layout whose synthesis maps arrays to flops first; no final database of
-  the current RTL has been checked.
-- Clock slew: 298 ps on 55 clock pins at the typical corner (limit 150).
-  Gated clock branches of the record control's run queue and the readout
-  buffer span 0.7 to 1.4 mm, since their registers lie near all four record
-  merges. The shift mode's port skew is 1.33 ns at `spi_miso_reg` (limit 1.2).
-- Antennas: 38 nets over the ratio after detailed routing, 12 after the
-  clean-up stage.
-- DRC and LVS: the decks take hours on this die and had not finished on
-  route-7's GDS, except the density deck: Metal2 is at 33.12% against 35%,
-  and 17 windows on Metal2 and Metal3 are under 25% (40 on Metal2 to Metal5
-  in route-6, before the fill ran along the routing direction).
+- Clock slew on route-7: 298 ps on 55 clock pins at the typical corner
+  (limit 150), on gated branches 0.7 to 1.4 mm long; the shift mode's port
+  skew 1.33 ns at `spi_miso_reg` (limit 1.2). The clock tree stage now splits
+  leaf nets wider than 300 um and raises the SPI mux's test clock input, and
+  placement puts each clock gate at the centre of its cells; not yet
+  measured at sign-off.
+- Antennas on route-7: 38 nets over the ratio after detailed routing, 12
+  after the clean-up stage.
+- DRC and LVS: the decks take hours on this die and have not finished on any
+  GDS, except the density deck on route-7: Metal2 at 33.12% against 35%, and
+  17 windows on Metal2 and Metal3 under 25%. The fill now keeps the deck's
+  0.42 um in its later passes; not yet run through the deck.
 - CI takes 24 minutes on a loaded machine (1,428 s on commit 6d3197d, 21 of
   21 checks passing), over the 20-minute aim (see Continuous integration
   below).
-- Nine mutants survive on the current RTL (three of all, six of control),
-  new ones in the slot table's release, the register file's request end and
-  header lock among them; the control bar is met with no margin. The eight
-  survivors of the frozen RTL are argued in
-  [doc/verification.rst](doc/verification.rst); the new ones are not yet.
+- Survivors on the current RTL (three of all, six of control) are each
+  argued in [doc/verification.rst](doc/verification.rst); the control bar is
+  met with no margin, and the slot release scene that catches one more has a
+  margin of about six cycles.
 
 Closed in this pass: RTL freeze with the outline, which the finished layout
 fills to 56.16%; detailed routing to no violation; the reset simulation and

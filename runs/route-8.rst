@@ -93,3 +93,13 @@ first gate, an ``a221oi_1``, drives 156 fF at a 3.04 ns slew::
 
 The global routing stage now repairs slew and capacitance once more after
 its setup and hold repairs (commit f25256f, from route-9 on).
+
+Detailed routing (9,932 s on ten threads)
+-----------------------------------------
+
+The router ended with no violation and no open net, 6.67 m of wire and
+814,730 vias. Its first three iterations shared the machine with route-9's
+stages and took about 50 minutes each; the violations after each iteration
+were 34,605, 15,331, 14,469, 693, 128, 41, 34, 20, 20 and 0. The antenna
+check found 37 nets over the ratio (route-7: 38), which the clean-up stage
+takes.

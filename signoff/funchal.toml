@@ -22,7 +22,7 @@ sdc = ["constraints/bist.sdc"]
 flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 

@@ -80,10 +80,9 @@ set_false_path -hold -to $decision_port
 set_false_path -hold -to [get_clocks dec_clk]
 puts [format "shift hold wns fast %.3f slow %.3f" [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]]
 
-# Repair the reset pad's paths to every flop, which in shift run through the reset bypass ahead of the
-# synchronizer's tree
-puts [format "shift setup wns slow %.3f" [sta::worst_slack -corner slow -max]]
-repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
+# Setup is not repaired here under the shift constraints: laid over the flow's, they leave the other
+# clocks' exceptions behind, and on route-8 the session read -37.8 ns where the shift check read
+# -0.68 ns. The shift hold stage repairs the reset pad's paths on the shift constraints alone.
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize only new and resized cells: lock the others in place while the placer runs

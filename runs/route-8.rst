@@ -103,3 +103,79 @@ stages and took about 50 minutes each; the violations after each iteration
 were 34,605, 15,331, 14,469, 693, 128, 41, 34, 20, 20 and 0. The antenna
 check found 37 nets over the ratio (route-7: 38), which the clean-up stage
 takes.
+
+Sign-off on the routed database, before the clean-up stage
+----------------------------------------------------------
+
+``flow/final.tcl`` and ``flow/gds.py`` wrote the final database, netlist and
+GDS from a copy of ``8_droute.odb`` in a folder of its own (``build/r8pre``;
+GDS in 398 s), and sign-off ran there with ``-D flow=build/r8pre``: the
+decks in two runs of their own (``drc`` on three threads, ``lvs`` on one),
+started at 16:07, and the other checks on six threads. ``size``, ``equiv``
+and gatesim's synthesized netlist could not run, since the configuration
+named the synthesized netlist under ``build/flow`` only; it now takes it
+from the folder that ``-D flow=`` names.
+
+Correlation with the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean-up stage's checks before its repairs time the same database on
+the flow's own extraction of each corner, one mode and corner a session.
+Sign-off's figures on the same database:
+
+============================ ============================ ============================
+Check                        flow (``8_droute_*.tsv``)    sign-off (``slack``)
+============================ ============================ ============================
+setup, func, slow            -2.125 ns, TNS -439.499 ns,  -2.1254 ns, TNS -439.5 ns,
+                             471 endpoints                471 of 33,489 endpoints
+setup, bist, slow            -2.125, -439.499, 471        -2.1254, -439.5, 471
+hold, func, fast             -0.041 ns, TNS -0.378 ns, 16 -0.040837 ns, TNS -0.3776, 16
+recovery, shift, slow        -0.681 ns, TNS -104.642 ns,  -0.68092 ns, TNS -104.6 ns,
+                             544 endpoints                544 of 4,078 endpoints
+hold, shift, fast            -0.041, -0.377, 16           -0.04084, -0.3773, 16
+============================ ============================ ============================
+
+The five worst setup endpoints at slow agree to the picosecond (slot table
+``lost_bit`` registers of slots 23, 20, 21, 22 and 5: -2.125, -2.098, -2.095,
+-2.082 and -2.080 ns in both), and so do the five worst hold endpoints at
+fast (``u_bg_mask`` ``B_DIN[22]`` -0.041, ``u_delay_line0`` ``A_DIN[25]``
+-0.038, gate lane 1 ``word2[42]`` -0.037, ``A_DIN[30]`` -0.036, ``B_DIN[21]``
+-0.035 ns). Sign-off prints five endpoints a group, so the flow's other five
+were not compared. The flow checks no typical corner: sign-off's hold
+at typical found 6 endpoints, worst -0.0286 ns (``u_delay_line0``
+``mem_wdata[25]`` into the SRAM's ``A_DIN[25]``), which no stage repairs.
+
+Setup, electrical and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path runs from the labeller's ``event_label[0]`` into the
+slot table's ``lost_bit`` of every slot (a register of the overflow rules).
+Its delay is a slew, not logic depth: a ``nand3_1`` drives 266 fF at a
+3.58 ns slew behind a ``buf_1`` on 163 fF::
+
+    ^ place29549/X (sg13g2_buf_8)      270.06 fF  0.2227  0.2936   6.3487
+    ^ place29548/X (sg13g2_buf_1)      163.34 fF  1.0326  0.9447   7.2934
+    v _091402_/Y (sg13g2_nand3_1)      265.53 fF  3.5823  3.1759  10.4693
+    ...
+    ^ u_core.u_labeller.u_slot_table.g_slot[23].lost_bit_reg/D            13.1419
+      slack -2.1254
+
+The same two pins head the slew misses (57 pins at slow, worst
+``_091415_/A1`` 3.593 ns against 2.507 ns). Capacitance misses 37 pins at
+slow, the worst on the gate table SRAM's ``A_DOUT[43]`` (179.4 fF against
+64 fF) and on ``g_capture[1].captured_q[4]`` (387.2 fF against 300 fF): the
+capture registers of the gate table do not sit at the SRAM's pin edge.
+
+Clock slew at typical is 234.6 ps on 26 of 15,803 clock pins, the worst at
+``u_reset_sync_core.stage1_reg/CLK`` (route-7: 298 ps on 55 pins). The
+shift mode's port skew at ``spi_miso_reg`` passes (route-7: 1.33 ns against
+1.2 ns).
+
+Other checks
+~~~~~~~~~~~~
+
+``placement``, ``structure``, ``crossings`` (10 of 10), ``grid`` (11 of 11),
+``parasitics``, ``corners``, ``power``, ``macros``, ``ir``, ``exceptions``,
+``constrained``, ``sdc`` (34 of 34) passed. ``antenna``: 37 nets over the
+ratio, worst 306.41 on Metal4 at ``u_record_merge0.sram_write_data[22]``.
+Gatesim passed its 12 items on the final netlist.

@@ -179,3 +179,11 @@ Other checks
 ``constrained``, ``sdc`` (34 of 34) passed. ``antenna``: 37 nets over the
 ratio, worst 306.41 on Metal4 at ``u_record_merge0.sram_write_data[22]``.
 Gatesim passed its 12 items on the final netlist.
+
+``rtl`` failed (5,455 of 16,416 registers and 908 of 3,540 SRAM inputs
+differ, the command issue's ``cmd_dx`` first), but not for the cause of
+route-7: sign-off reads the RTL of the checkout, which by then had the
+latency change (commit 26a79a9), while route-8 was synthesized from the RTL
+before it. The check on route-9's globally routed database, whose RTL is
+the checkout's, passed 7 of 7 items. For the same reason gatesim here ran
+the newer bench on route-8's netlist.

@@ -178,7 +178,12 @@ Other checks
 ``parasitics``, ``corners``, ``power``, ``macros``, ``ir``, ``exceptions``,
 ``constrained``, ``sdc`` (34 of 34) passed. ``antenna``: 37 nets over the
 ratio, worst 306.41 on Metal4 at ``u_record_merge0.sram_write_data[22]``.
-Gatesim passed its 12 items on the final netlist.
+Gatesim passed its 12 items on the final netlist. ``routing`` passed 6 of
+6 (2,262 s). The workload's power is 107.5 mW (58.2 mW clock, 5.4 mW SRAMs,
+4.3 mW pads), and the static drop 0.366% (4.39 mV). ``goals`` found no
+bench figures, since the bench did not run here, and ``record`` asks for a
+run with ``--record`` whose row is committed in ``runs/signoff.csv``; no run
+has been made with it yet.
 
 ``rtl`` failed (5,455 of 16,416 registers and 908 of 3,540 SRAM inputs
 differ, the command issue's ``cmd_dx`` first), but not for the cause of

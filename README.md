@@ -44,7 +44,7 @@ target against its measured result and the run or commit that measured it.
 | Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit 3593ae7 |
 | RTL coverage | 90% lines and branches | 99.2% lines, 97.3% branches | sign-off `coverage`, commit 3593ae7 |
 | Mutants caught | 85% of 30, 70% of 20 control | 90.0%, 70.0% (three survivors of all and six of control, each argued in the verification plan) | sign-off `mutants`, commit 3593ae7 |
-| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 74,586 with the pads (74,619 with the array mapping of commit d195fa1) | run `route-7`, run `rtl-1` |
+| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,181 with the pads on the current RTL (75,321 on route-8's; 74,586 on route-7's) | runs `route-9`, `route-8`, `route-7` |
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (final database, and before the clean-up stage) |
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-7` (final database) |
@@ -54,20 +54,20 @@ target against its measured result and the run or commit that measured it.
 | No unknown control output after reset | none | passes on the final netlist and on the one before the clean-up stage (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
 | BIST on a gate-level netlist | bench's BIST run passes | passes on the synthesized netlists of route-8 and route-9, `dec_data` known throughout; a stuck and an inverted stored bit fail as they must; no final netlist of the current RTL yet (route-7's stopped on unknown `dec_data[7:4]`) | `scripts/bist_gate_sim.sh`, runs `route-8`, `route-9` |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
-| Setup after the clock tree, slow corner | 0 or better | +0.005 ns | run `route-7` |
-| Hold after the clock tree | 0 or better | +0.028 ns on `clk` (fast); `dec_clk` +0.107 ns slow, +0.138 ns fast after its own stage | run `route-7` |
-| Global routing overflow | 0 | 0, without extra iterations | run `route-7` |
-| Setup at global routing, slow corner | 0 or better | -1.114 ns (TNS -36.4) after repair (-2.02 before); route-6: -2.42 | run `route-7` |
-| Detailed routing | no violation | 0 violations, no open net; 38 antenna nets, 12 after the clean-up stage (route-6: 21 violations) | run `route-7` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | final: setup -2.14 ns func/bist slow (2,128 endpoints, TNS -2,068); hold passes in func and bist but for `dec_data[1]` output hold -0.026 ns fast; shift hold -0.31 ns, shift recovery -0.69 ns from `rst_n`. Before the clean-up stage: setup -3.58 ns (1,015 endpoints, TNS -523.5), hold -0.16 ns fast. Route-6: setup -7.13, hold -1.09 | sign-off `slack`, run `route-7` |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | final: 98 slew and 21 capacitance misses at slow, no fanout miss (153 and 52 before the clean-up stage; route-6: 151, 107 and 5); clock slew 298 ps on 55 pins at typical (limit 150); shift port skew 1.33 ns (limit 1.2) | sign-off `electrical`, `clocks`, run `route-7` |
-| Routing and antennas (sign-off) | no violation | routing passes; 12 antenna nets (worst ratio 467.3, limit 200), 38 before the clean-up stage | sign-off `routing`, `antenna`, run `route-7` (final database) |
-| Power, dense-stream workload | reported | 101.2 mW (52.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads); on the final database the drop analysis took 96.9 mW of core power | sign-off `power` (before the clean-up stage) and `ir` (final database), run `route-7` |
-| Static IR drop at the workload's power | locked bar | 0.39% (4.7 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-7` (before and after the clean-up stage) |
+| Setup after the clock tree, slow corner | 0 or better | -0.065 ns (route-8: -0.468; route-7 +0.005 on nominal wires) | run `route-9`, corner parasitics |
+| Hold after the clock tree | 0 or better | route-9: -0.659 ns on `clk` at fast after the tree, -0.04 ns after the global routing stage's repair (placement wires); `dec_clk` +0.277 ns slow, +0.134 ns fast after its own stage; shift hold +0.033 ns slow, +0.030 ns fast after its stage | run `route-9` |
+| Global routing overflow | 0 | 0, after extra iterations | runs `route-8`, `route-9` |
+| Setup at global routing, slow corner | 0 or better | -0.832 ns (TNS -43.0) after repair, -3.707 before, on corner parasitics; route-8 -1.284 (TNS -96.6) | run `route-9` |
+| Detailed routing | no violation | 0 violations, no open net, 37 antenna nets (9,932 s on ten threads) | run `route-8` |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-8 before its clean-up stage: setup -2.125 ns func/bist slow (471 endpoints, TNS -439.5; a weak gate's 3.58 ns slew into the slot table's lost bits); hold -0.041 ns fast (16 endpoints, SRAM inputs), -0.029 ns typical (6); shift recovery -0.681 ns slow (544 endpoints, reset pad through the bypass). The flow's own checks gave the same figures to the picosecond. Route-7 final: setup -2.14 ns | sign-off `slack`, run `route-8` (routed database before the clean-up stage) |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-8 before its clean-up stage: 57 slew and 37 capacitance misses at slow (worst 3.59 ns; gate table SRAM `A_DOUT[43]` 179 fF against 64), no fanout miss; clock slew 234.6 ps on 26 of 15,803 pins at typical (route-7: 298 ps on 55); shift port skew passes (route-7: 1.33 ns) | sign-off `electrical`, `clocks`, run `route-8` |
+| Routing and antennas (sign-off) | no violation | routing passes 6 of 6; 37 antenna nets before the clean-up stage (worst ratio 306.4, limit 200) | sign-off `routing`, `antenna`, run `route-8` (before the clean-up stage) |
+| Power, dense-stream workload | reported | 107.5 mW (58.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-8` (before the clean-up stage) |
+| Static IR drop at the workload's power | locked bar | 0.366% (4.39 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-8` (before the clean-up stage) |
 | Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.37 mV, VSS 5.86 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py`, run `route-7` (final database, [drop map](runs/route-7-ir.rst)) |
 | Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 50.4% of that bar (VSS Metal1 rail at the west VSS pad), none over; each net's five pads carry 100.9 mA, 11.8 to 29.2 mA each | `scripts/current_density.py`, run `route-7` (final database; 45.0% before the clean-up stage) |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained, size, structure | sign-off | pass | sign-off, run `route-7` (before the clean-up stage) |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-7` (before the clean-up stage); early sign-off in CI |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, crossings | sign-off | pass | sign-off, run `route-8` (before the clean-up stage); `size` and `equiv` did not run there (synthesized netlist looked for under `build/flow`) |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-8` (before the clean-up stage); early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items | none |
 | DRC, LVS | sign-off | density deck: Metal2 global density 33.12% (at least 35%) and 17 windows under 25% on Metal2 and Metal3 (route-6: 40 windows on Metal2 to Metal5); the other decks and LVS not finished | sign-off `drc`, `lvs`, run `route-7` (GDS before the clean-up stage) |

@@ -192,3 +192,22 @@ latency change (commit 26a79a9), while route-8 was synthesized from the RTL
 before it. The check on route-9's globally routed database, whose RTL is
 the checkout's, passed 7 of 7 items. For the same reason gatesim here ran
 the newer bench on route-8's netlist.
+
+Decks
+~~~~~
+
+The kit's density deck ran on the GDS that sign-off prepared from the
+routed database (with the fill of commit 82b30a6) from 16:29 and finished
+in 2,583 s with no marker: Metal2 now covers 37.24% of the die (route-7:
+33.12% against 35%), and no 800 um window on Metal1 to Metal5 is under its
+minimum (route-7: 17 windows on Metal2 and Metal3). The global figures from
+its log::
+
+    Metal1     Density % = 39.42%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 37.24%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 54.93%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 55.16%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 57.08%  [Min = 35.00%,  Max = 60.00%]
+
+The main deck's tiles and the extra rules (on three threads) and LVS's
+Magic extraction (one thread, from 16:26) were still running at 17:15.

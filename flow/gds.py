@@ -202,8 +202,11 @@ def fill_tile(corner):
     tile = db.Box(x, y, min(x + um(tile_size), die.right), min(y + um(tile_size), die.top))
     window = tile.enlarged(um(10), um(10))
     free = (interior & db.Region(tile)) - (job["blocked"] & db.Region(window))
+    # Grow each obstacle by what its distance needs beyond the footprint's half spacing, and never
+    # shrink it: sized by -0.1 um, the 0.2 um wires of Metal2 to Metal5 vanished, and the fill crossed
+    # them (route-8: 1,165 shorts at LVS)
     for layers, distance in job["keepouts"]:
-        free -= obstacles(window, layers, um(distance - job["spacing"] / 2), job["skipped"], job["depth"])
+        free -= obstacles(window, layers, um(max(0.0, distance - job["spacing"] / 2)), job["skipped"], job["depth"])
     if free.is_empty():
         return []
     patterns = job["patterns"]
@@ -291,7 +294,7 @@ for name, rule in fill_rules.items():
     for pass_width, pass_height, pass_spacing in passes:
         layer_started = time.time()
         box = db.Box(0, 0, um(pass_width), um(pass_height))
-        pass_blocked = blocked.sized(um(keepout - pass_spacing / 2))
+        pass_blocked = blocked.sized(um(max(0.0, keepout - pass_spacing / 2)))
         keepouts = [(wires, keepout), ([(layer, 22)], pass_spacing)]
         count = fill_layer(name, [(layer, shape["datatype"], box)], box, pass_width + pass_spacing,
                            pass_height + pass_spacing, pass_spacing, pass_blocked, keepouts, blocking)

@@ -211,3 +211,21 @@ its log::
 
 The main deck's tiles and the extra rules (on three threads) and LVS's
 Magic extraction (one thread, from 16:26) were still running at 17:15.
+
+LVS finished for the first time on this die, in 4,903 s (Magic's
+extraction on one thread, from 16:26): 25 of 26 items passed, and
+``shorts`` failed with 1,165 shorts, VDD and VSS among them::
+
+    fail shorts: 1165 shorts: VDD [_057566_/VDD (431.28, 2254.77)] with net53975
+      [_057566_/A (431.28, 2254.77)] with VSS [_057566_/VSS (431.28, 2254.77)],
+      u_core.u_record_group.u_record_control.u_command_queue.entries[868]
+      [_057647_/A_N (1155.12, 1589.49)] with _006168_ [_057659_/Y (1152.72, 1589.49)], ...
+
+The fill caused them. Around (1155.12, 1589.49) a Metal4 fill bar
+(1154.2 to 1156.2 um wide) lies over a Metal4 wire at x 1154.78 to 1154.98,
+and a Metal5 bar over a Metal5 wire. The fill script keeps its distance by
+growing the wires by the distance less half the fill spacing; with the new
+0.5 um distance and the platform's 1.2 um spacing for the first pass that
+growth was -0.1 um, which erased every 0.2 um wire from the obstacles. The
+script now never shrinks an obstacle (commit after this record's first
+part). The density deck's pass above was measured on this faulty fill.

@@ -70,7 +70,7 @@ target against its measured result and the run or commit that measured it.
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-8` (before the clean-up stage); early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items | none |
-| DRC, LVS | sign-off | density deck passes with no marker on route-8's routed GDS (Metal2 37.24%, at least 35%; 2,583 s), after the fill change (route-7: 33.12% and 17 windows); the main deck, the extra rules and LVS had not finished when this landed; none has ever finished on this die | sign-off `drc`, `lvs`, run `route-8` (GDS before the clean-up stage) |
+| DRC, LVS | sign-off | LVS finished for the first time on this die (4,903 s): 25 of 26 items pass, `shorts` fails with 1,165 shorts, from fill laid over 0.2 um wires (fixed in the fill script since); the density deck passes with no marker (Metal2 37.24%, at least 35%; 2,583 s), measured on that faulty fill; the main deck and the extra rules had not finished when this landed | sign-off `drc`, `lvs`, run `route-8` (GDS before the clean-up stage) |
 
 What is open, in order of work:
 
@@ -106,10 +106,13 @@ What is open, in order of work:
   measured at sign-off.
 - Antennas on route-7: 38 nets over the ratio after detailed routing, 12
   after the clean-up stage.
-- DRC and LVS: the main deck, the extra rules and LVS take hours on this die
-  and have not finished on any GDS. The density deck now passes on
-  route-8's routed GDS (Metal2 37.24%; route-7 33.12% with 17 windows under
-  25%), after the fill's later passes took the deck's 0.42 um.
+- DRC and LVS: LVS finished on route-8's routed GDS in 82 minutes with
+  1,165 shorts, all from fill bars laid over 0.2 um wires: the fill script
+  shrank its obstacles by 0.1 um, which erased those wires. It now never
+  shrinks them; no GDS with the fixed fill has been through LVS yet. The
+  density deck passed on the faulty fill (Metal2 37.24%), so its pass must
+  be taken again. The main deck and the extra rules have not finished on
+  any GDS.
 - CI takes 24 minutes on a loaded machine (1,428 s on commit 6d3197d, 21 of
   21 checks passing), over the 20-minute aim (see Continuous integration
   below).

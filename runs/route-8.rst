@@ -229,3 +229,9 @@ growing the wires by the distance less half the fill spacing; with the new
 growth was -0.1 um, which erased every 0.2 um wire from the obstacles. The
 script now never shrinks an obstacle (commit after this record's first
 part). The density deck's pass above was measured on this faulty fill.
+
+The fixed fill script wrote the GDS of the same routed database again
+(``build/r8fill``, 221 s of fill). Measured with KLayout on that GDS, no
+fill shape on Metal1 to Metal5 overlaps a wire (datatype 0) or lies within
+0.41 um of one (109,205 to 387,109 fill shapes a layer). LVS has not run on
+it.

@@ -235,3 +235,32 @@ The fixed fill script wrote the GDS of the same routed database again
 fill shape on Metal1 to Metal5 overlaps a wire (datatype 0) or lies within
 0.41 um of one (109,205 to 387,109 fill shapes a layer). LVS has not run on
 it.
+
+Clean-up stage (not finished)
+-----------------------------
+
+The stage extracted the routed database (112 s) and timed every mode and
+corner on it (162 s), which gave the flow's side of the table above. Its
+repairs, in the session on the extraction with estimates for changed nets:
+
+============================================== ========================
+step                                           result
+============================================== ========================
+slew and capacitance, with margins             678 slew and 60 capacitance misses; 271 resized, 480 buffers
+setup, slow                                    -2.125 ns (TNS -439.5) to -0.334 ns (TNS -2.3)
+hold, flow constraints                         109 buffers, +0.031 ns
+shift constraints laid over the flow's         setup read -37.8 ns (-36.1 at ``spi_miso``): 30 buffers
+                                               removed, 18 added, 64 resized; removed since
+============================================== ========================
+
+The slew repair took away the cause of the worst paths, the weak gates on
+long nets. The setup repair under the shift constraints chased paths that
+exist only when those constraints are laid over the flow's, whose
+exceptions between the other clocks stay behind; the stage no longer does
+it (commit after ``95ae7e5``).
+
+The incremental route of the 2,162 changed nets (630 new cells) did not
+converge: 1,311 router violations were left after ten iterations, and the
+first antenna round's route went from there to over 2,800. The stage was
+still running when this was written, so neither its guard nor the final
+database and GDS were reached, and no sign-off ran on them.

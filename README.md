@@ -83,11 +83,11 @@ What is open, in order of work:
   there end in the labeller's alias table entries and slot states behind a
   weak gate after the bg_mask BIST check register, and in the transform's
   deadline register. The flow's estimates now use sign-off's corner RC.
-- The clean-up stage now estimates the nets that it adds or changes and
-  keeps its result only if no mode's setup TNS or recovery got worse; on
-  route-7 it had sized its buffers without wire parasitics, so setup TNS went
-  from -523.5 to -2,068 ns and shift recovery failed by 0.69 ns. It has not
-  run on a routed design yet.
+- The clean-up stage: on route-8 its repairs took setup from -2.125 ns (TNS
+  -439.5) to -0.334 ns (TNS -2.3) in its own session, by fixing the weak
+  gates on long nets, but the incremental route of its 2,162 changed nets
+  did not converge (1,311 router violations after ten iterations), so no
+  final database came of it. Its guard has not yet judged a result.
 - Hold and recovery: on route-7 `dec_data[1]` output hold missed by 0.026 ns
   at the fast corner, shift-mode scan paths into synchronizer stages by
   0.31 ns and shift recovery from `rst_n` by 0.69 ns. Stages now repair hold

@@ -227,8 +227,8 @@ and a Metal5 bar over a Metal5 wire. The fill script keeps its distance by
 growing the wires by the distance less half the fill spacing; with the new
 0.5 um distance and the platform's 1.2 um spacing for the first pass that
 growth was -0.1 um, which erased every 0.2 um wire from the obstacles. The
-script now never shrinks an obstacle (commit after this record's first
-part). The density deck's pass above was measured on this faulty fill.
+script now never shrinks an obstacle (commit b90ad0d). The density deck's
+pass above was measured on this faulty fill.
 
 The fixed fill script wrote the GDS of the same routed database again
 (``build/r8fill``, 221 s of fill). Measured with KLayout on that GDS, no
@@ -257,7 +257,7 @@ The slew repair took away the cause of the worst paths, the weak gates on
 long nets. The setup repair under the shift constraints chased paths that
 exist only when those constraints are laid over the flow's, whose
 exceptions between the other clocks stay behind; the stage no longer does
-it (commit after ``95ae7e5``).
+it (commit 1184484).
 
 The incremental route of the 2,162 changed nets (630 new cells) did not
 converge: 1,311 router violations were left after ten iterations, and the

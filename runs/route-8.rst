@@ -264,3 +264,9 @@ converge: 1,311 router violations were left after ten iterations, and the
 first antenna round's route went from there to over 2,800. The stage was
 still running when this was written, so neither its guard nor the final
 database and GDS were reached, and no sign-off ran on them.
+
+The kit's density deck, run by hand on that GDS as a trial (2,433 s; not a
+sign-off run), found Metal2 at 36.11% of the die (at least 35%), Metal3
+47.51%, Metal4 51.55%, Metal5 54.83%, and one marker: the Metal2 window
+from (1200, 1200) to (2000, 2000) um at 23.38% against 25% (``M2Fil.h``,
+10,391 um2 short). The faulty fill had hidden it by covering wires.

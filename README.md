@@ -110,9 +110,10 @@ What is open, in order of work:
   1,165 shorts, all from fill bars laid over 0.2 um wires: the fill script
   shrank its obstacles by 0.1 um, which erased those wires. It now never
   shrinks them; no GDS with the fixed fill has been through LVS yet. The
-  density deck passed on the faulty fill (Metal2 37.24%), so its pass must
-  be taken again. The main deck and the extra rules have not finished on
-  any GDS.
+  density deck passed on the faulty fill only; on the fixed fill a trial of
+  the kit's density deck finds one Metal2 window at the core's centre at
+  23.38% against 25% (Metal2 36.11% of the die). The main deck and the
+  extra rules have not finished on any GDS.
 - CI takes 24 minutes on a loaded machine (1,428 s on commit 6d3197d, 21 of
   21 checks passing), over the 20-minute aim (see Continuous integration
   below).

@@ -264,9 +264,12 @@ for line in open(setting("tech_lef")):
 # 33.1% of the die against 35%, and the windows over the core's middle 18.5 to 24.2% against 25%
 # (run route-7): there the gaps between signal wires are too narrow for either shape. Later passes
 # therefore keep the deck's 0.42 um (MFil.b, MFil.c) with a margin to wires and to earlier fill,
-# and bars of the least width (1 um) along the routing direction take the narrow gaps.
-fill_wire_distance = 0.5
-fill_gap_spacing = 0.5
+# and bars of the least width (1 um) along the routing direction take the narrow gaps, 4 um long and
+# then 2 um long. With 0.5 um and the 4 um bars alone, the Metal2 window from (1200, 1200) to
+# (2000, 2000) um held 23.38% against 25% on route-8's GDS; with 0.45 um and the 2 um bars it holds
+# 25.76% (KLayout, on the same routed database).
+fill_wire_distance = 0.45
+fill_gap_spacing = 0.45
 fill_least_width = 1.0
 fill_square = 2.0
 for name, rule in fill_rules.items():
@@ -290,7 +293,8 @@ for name, rule in fill_rules.items():
     passes = [(width, height, spacing)]
     if metal:
         narrow = (fill_least_width, 2 * fill_square) if vertical else (2 * fill_square, fill_least_width)
-        passes += [(fill_square, fill_square, fill_gap_spacing), narrow + (fill_gap_spacing,)]
+        short = (fill_least_width, fill_square) if vertical else (fill_square, fill_least_width)
+        passes += [(fill_square, fill_square, fill_gap_spacing), narrow + (fill_gap_spacing,), short + (fill_gap_spacing,)]
     for pass_width, pass_height, pass_spacing in passes:
         layer_started = time.time()
         box = db.Box(0, 0, um(pass_width), um(pass_height))

@@ -67,6 +67,59 @@ remove_fillers
 # after the tree repaired it one corner at a time.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
+
+# Useful skew for the endpoints that the setup repair left. On route-8 it stopped at -0.334 ns with
+# three endpoints left, multiplier products whose logic it could no longer speed up. Where the capture
+# register's own launched paths have the slack to give, buffers on its clock pin alone delay its
+# clock: one buffer at a time while the endpoint fails and the launched paths keep a margin. Hold
+# into the register gets worse by the same delay, and the hold repairs that follow take that up.
+proc worst_path_slack {args} {
+    set paths [find_timing_paths {*}$args]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    return [expr {$slack eq "INF" || $slack eq "" ? 1e9 : $slack}]
+}
+set skew_buffers 0
+set skew_ends 0
+# Take the endpoints' names first: a path found before an edit points into the old timing graph
+set skew_candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count $eco_skew_endpoints -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -slack_max 0.0] {
+    lappend skew_candidates [get_full_name [get_property $path endpoint]]
+}
+foreach end_name $skew_candidates {
+    set end [get_pins $end_name]
+    if {![regexp {^(.*)/D$} $end_name -> register] || ![llength [get_pins -quiet $register/CLK]]} {
+        continue
+    }
+    set clock_pin [get_pins $register/CLK]
+    set before [worst_path_slack -to $end -path_delay max]
+    set launched_before [worst_path_slack -from $clock_pin -path_delay max]
+    set added 0
+    while {$added < $eco_skew_depth} {
+        set slack [worst_path_slack -to $end -path_delay max]
+        set launched [worst_path_slack -from $clock_pin -path_delay max]
+        if {$slack >= $eco_skew_margin || $launched < $eco_skew_step + $eco_skew_margin} {
+            break
+        }
+        incr skew_buffers
+        insert_buffer -buffer_cell $eco_skew_cell -load_pins $clock_pin -buffer_name useful_skew_$skew_buffers \
+            -net_name useful_skew_net_$skew_buffers
+        incr added
+    }
+    if {$added} {
+        incr skew_ends
+        puts [format "useful skew: %s, %d buffers, slack %.3f -> %.3f, launched paths %.3f -> %.3f" $register $added \
+            $before [worst_path_slack -to $end -path_delay max] $launched_before \
+            [worst_path_slack -from $clock_pin -path_delay max]]
+    }
+}
+puts "useful skew: $skew_buffers buffers on the clocks of $skew_ends registers"
+puts [format "setup wns slow after useful skew %.3f tns %.3f" [sta::worst_slack -corner slow -max] \
+    [sta::total_negative_slack -corner slow -max]]
+
 set decision_port [get_ports {dec_data[*] dec_valid}]
 set_false_path -hold -to $decision_port
 set_false_path -hold -to [get_clocks dec_clk]
@@ -132,6 +185,31 @@ foreach net [$block getNets] {
         dict set dirty $name $net
     }
 }
+# Keep the new routes off the SRAMs on Metal4 and Metal5. The full detailed route lays no signal
+# wire there (route-8: two Metal5 segments over one SRAM, none on Metal4), but route-8's incremental
+# route laid the touched nets across the gate table SRAMs on Metal4, between the SRAMs' own supply
+# pins and under the SRAM grid's Metal5 straps, and every one of its 1,311 violations lay over an
+# SRAM. Routing obstructions over each SRAM hold both routers off; they go again before the database
+# is written. The routers get the layers and capacities of the global routing stage as well.
+set tech [[ord::get_db] getTech]
+set sram_obstructions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        foreach layer {Metal4 Metal5} {
+            lappend sram_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+if {[llength $sram_obstructions] != 24} {
+    error "expected obstructions over 12 SRAMs on two layers, made [llength $sram_obstructions]"
+}
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Start the incremental router only now: started ahead of the repairs, it was asked for the routes
 # of nets that the repairs had just changed, and stopped with GRT-0703. Each touched net is
 # disconnected from one pin and connected again, so that the router takes it as changed.
@@ -159,7 +237,6 @@ puts "clean-up: $added cells added, [dict size $dirty] nets to route again, $rew
 
 # Route the touched nets globally, then in detail
 global_route -end_incremental -allow_congestion
-set_routing_layers -signal [join $signal_layers -]
 detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
 
 # Put diodes on the nets still over the antenna ratio, and route those again
@@ -170,6 +247,41 @@ while {[check_antennas] > 0 && $antenna_rounds < $eco_antenna_rounds} {
     incr antenna_rounds
 }
 set violations [drt::detailed_route_num_drvs]
+
+# If the router left violations, take the wires off every signal net that it names and route those
+# nets again from new global routes, once
+if {$violations > 0} {
+    set report_file [open $flow_dir/reports/8_eco_drc.rpt]
+    set drc_text [read $report_file]
+    close $report_file
+    set offenders {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
+        set name [string map {\\ {}} $name]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set offenders $name $net
+        }
+    }
+    puts "clean-up: $violations violations left; routing [dict size $offenders] nets named in them again"
+    global_route -start_incremental
+    foreach net [dict values $offenders] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+}
+foreach obstruction $sram_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 set antenna_nets [check_antennas -report_file $flow_dir/reports/8_eco_antennas.rpt]
 
 # Fill the rows again and join the new cells to the supplies

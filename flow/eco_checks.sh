@@ -5,11 +5,13 @@ set -uo pipefail
 stage=${1:?name the database, as in 8_droute}
 flow_dir=${FLOW_DIR:-build/flow}
 threads=${CHECK_THREADS:-2}
+# the corners that the stage times, as settings.tcl reads them
+corners=${FLOW_CORNERS:-slow fast}
 mkdir -p "$flow_dir/logs" "$flow_dir/reports"
 
 # Time the three modes side by side, one corner at a time
 failed=0
-for corner in slow fast; do
+for corner in $corners; do
   pids=()
   for mode in func shift bist; do
     echo "checks: $stage $mode $corner"
@@ -25,7 +27,7 @@ for corner in slow fast; do
 done
 
 # Fail on a session that stopped or left no report
-for corner in slow fast; do
+for corner in $corners; do
   for mode in func shift bist; do
     report=$flow_dir/reports/${stage}_${mode}_$corner.tsv
     if [ ! -s "$report" ] || [ "$(grep -c '^summary' "$report")" -ne 4 ]; then

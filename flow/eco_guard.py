@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Funchal-SDE clean-up guard"""
 import argparse
+import os
 import sys
 
 MODES = ("func", "shift", "bist")
-CORNERS = ("slow", "fast")
+# the corners that the clean-up stage times, as the flow settings read them
+CORNERS = tuple(os.environ.get("FLOW_CORNERS", "slow fast").split())
 CHECKS = ("setup", "recovery", "hold", "removal")
 
 

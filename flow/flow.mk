@@ -185,14 +185,16 @@ $(FLOW_DIR)/8_droute.odb: $(FLOW_DIR)/7_groute.odb $(FLOW_DIR)/stamps/8_droute.s
 # Clean-up on the routed database: extraction and timing of every mode and corner, the repairs on
 # the extracted wires, antenna diodes and an incremental route, then extraction and timing again.
 # The result is kept only if no mode's setup TNS or recovery got worse.
+# It times and repairs the typical corner too, as sign-off judges it.
+ECO_CORNERS := env FLOW_CORNERS="slow typ fast"
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/8_eco.sum
 	@rm -f $@
-	$(call flow_stage,8_eco_extract,env EXTRACT_STAGE=8_droute $(FLOW_OPENROAD) flow/eco_extract.tcl)
-	$(call flow_stage,8_eco_check_before,flow/eco_checks.sh 8_droute)
-	$(call flow_stage,8_eco,$(FLOW_ROUTE_OPENROAD) flow/eco.tcl)
-	$(call flow_stage,8_eco_extract_after,env EXTRACT_STAGE=8_eco_candidate $(FLOW_OPENROAD) flow/eco_extract.tcl)
-	$(call flow_stage,8_eco_check_after,flow/eco_checks.sh 8_eco_candidate)
-	$(call flow_stage,8_eco_guard,python3 flow/eco_guard.py $(FLOW_DIR)/reports 8_droute 8_eco_candidate)
+	$(call flow_stage,8_eco_extract,$(ECO_CORNERS) EXTRACT_STAGE=8_droute $(FLOW_OPENROAD) flow/eco_extract.tcl)
+	$(call flow_stage,8_eco_check_before,$(ECO_CORNERS) flow/eco_checks.sh 8_droute)
+	$(call flow_stage,8_eco,$(ECO_CORNERS) $(FLOW_ROUTE_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,8_eco_extract_after,$(ECO_CORNERS) EXTRACT_STAGE=8_eco_candidate $(FLOW_OPENROAD) flow/eco_extract.tcl)
+	$(call flow_stage,8_eco_check_after,$(ECO_CORNERS) flow/eco_checks.sh 8_eco_candidate)
+	$(call flow_stage,8_eco_guard,$(ECO_CORNERS) python3 flow/eco_guard.py $(FLOW_DIR)/reports 8_droute 8_eco_candidate)
 	@cat $(FLOW_DIR)/logs/8_eco_guard.log
 	cp $(FLOW_DIR)/8_eco_candidate.odb $@
 

@@ -18,12 +18,16 @@ foreach master $sram_masters {
     lappend cell_lefs $sram_views/lef/$master.lef
 }
 
-set corner_names {slow fast}
+# The stages before routing time and repair the slow and fast corners. The clean-up stage on the
+# routed database adds the typical one (FLOW_CORNERS), where sign-off found a hold miss at SRAM data
+# inputs that the other two corners pass (route-8: -0.029 ns at the delay lines' A_DIN).
+set corner_names [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
 # Sign-off extracts once with the kit's rules and scales wire capacitance to 1.12 at the slow corner
 # and 0.88 at the fast one, resistance unscaled. Every estimate and extraction here does the same,
 # so that the flow's slack is sign-off's.
 set wire_cap_scale(slow) 1.12
 set wire_cap_scale(fast) 0.88
+set wire_cap_scale(typ) 1.0
 # Extracted over estimated wire values on route-7's routed nets of more than 20 fF (7,236 nets):
 # capacitance 1.18 and resistance 0.89 against the placement estimate, 1.06 and 0.86 against the
 # global-routing one
@@ -35,11 +39,15 @@ set cell_libs(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_libs(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set pad_libs(slow) $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 set pad_libs(fast) $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+set cell_libs(typ) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set pad_libs(typ) $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 set sram_libs(slow) {}
 set sram_libs(fast) {}
+set sram_libs(typ) {}
 foreach master $sram_masters {
     lappend sram_libs(slow) $sram_views/lib/${master}_slow_1p08V_125C.lib
     lappend sram_libs(fast) $sram_views/lib/${master}_fast_1p32V_m55C.lib
+    lappend sram_libs(typ) $sram_views/lib/${master}_typ_1p20V_25C.lib
 }
 
 # synthesis
@@ -212,6 +220,14 @@ set eco_setup_passes 10
 set eco_slew_margin 50
 set eco_cap_margin 20
 set eco_droute_end_iter 10
+# Useful skew in the clean-up stage: at most this many failing endpoints, buffers per register clock,
+# and the slack margin kept at the endpoint and on the register's launched paths (ns)
+set eco_skew_endpoints 40
+set eco_skew_depth 6
+set eco_skew_margin 0.02
+set eco_skew_cell sg13g2_buf_2
+# the most that one such buffer may delay a clock, at the slow corner (ns)
+set eco_skew_step 0.15
 # A round of diodes costs another detailed route of 30 to 40 minutes on this die (a trial of the
 # stage on run route-6's database). One round left 12 nets over the ratio on run route-7.
 set eco_antenna_rounds 2
@@ -227,14 +243,6 @@ set fill_rules $platform/fill.json
 set rcx_rules $platform/rcx_patterns.rules
 set mode_names {func shift bist}
 set view_dir $flow_dir/views
-
-# The views add the typical corner, which the flow itself never loads
-set cell_libs(typ) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set pad_libs(typ) $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-set sram_libs(typ) {}
-foreach master $sram_masters {
-    lappend sram_libs(typ) $sram_views/lib/${master}_typ_1p20V_25C.lib
-}
 
 # A trial folder may override any setting above from a file of its own (never used by make's own runs)
 if {[info exists ::env(FLOW_SETTINGS_TRIAL)]} {

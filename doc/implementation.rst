@@ -291,6 +291,29 @@ added, and the nets it split, as if they had no wire (``buf_1`` cells on the
 reset net then drove 100 to 220 fF). The stage is to estimate those nets
 from their global routes before it is trusted again.
 
+Since run ``route-8`` the stage estimates every net from its placement and
+reads the extraction over that, so that only new and changed nets rest on
+estimates, and it times the typical corner beside slow and fast (sign-off's
+typical hold check found SRAM data inputs that the other two pass). After
+the setup repair it gives useful skew to the registers whose endpoints still
+fail: buffers (``sg13g2_buf_2``, at most six) on the register's own clock pin,
+one at a time while the endpoint fails and the paths that the register
+launches keep 0.15 ns plus a margin. On route-8's routed database the setup
+repair stopped at -0.334 ns with three endpoints, two transform multiplier
+products and a gate lane product, whose logic it could not speed up; eight
+buffers on those three registers took the slow corner to +0.016 ns, and the
+hold repair that follows inserted the same 109 buffers as without them.
+
+Route-8's incremental route left 1,311 violations after ten iterations, every
+one of them over an SRAM: it laid the touched nets across the gate table
+SRAMs on Metal4, between the SRAMs' own supply pins, and under the SRAM
+grid's Metal5 straps, where the full detailed route lays no signal wire (two
+Metal5 segments on route-8, none on Metal4). The stage now puts routing
+obstructions on Metal4 and Metal5 over each SRAM for its incremental route,
+gives the global router the routing stage's layers and capacities, routes
+the nets that a violation names once more from new global routes, and takes
+the obstructions away before it writes the database.
+
 RTL changes after the freeze
 ----------------------------
 

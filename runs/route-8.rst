@@ -233,8 +233,18 @@ pass above was measured on this faulty fill.
 The fixed fill script wrote the GDS of the same routed database again
 (``build/r8fill``, 221 s of fill). Measured with KLayout on that GDS, no
 fill shape on Metal1 to Metal5 overlaps a wire (datatype 0) or lies within
-0.41 um of one (109,205 to 387,109 fill shapes a layer). LVS has not run on
-it.
+0.41 um of one (109,205 to 387,109 fill shapes a layer).
+
+LVS on that GDS (``signoff run signoff/funchal.toml --only lvs -D
+flow=build/r8fill -j 1``, started 18:41 in the next session) passed every
+item in 3,926 s; sign-off asked for the pending row to go::
+
+    FAIL  lvs          26 of 27 items passed, 3926 s
+            fail pending/*: nothing fails under the pending row funchal:lvs: remove the row
+
+The kit's density deck in the same session's ``drc`` run took 2,285 s on that
+GDS. The fill has changed again since (0.45 um and 1 x 2 um bars, commit
+fa3cec6), so the next GDS goes through LVS again.
 
 Clean-up stage (not finished)
 -----------------------------

@@ -65,7 +65,28 @@ remove_fillers
 # long wires are caught below the limits, then setup within a pass budget, then
 # hold. The dec_clk domain is left out of hold here, as in every two-corner session: the hold stage
 # after the tree repaired it one corner at a time.
+# The margins leave the nets on SRAM pins alone: on route-8 the stage buffered the gate table SRAMs'
+# outputs for the margin, and the incremental route of those nets could not reach the crowded pin edge
+# again (242 violations left, 226 of them at the gate table's pins). Nets on SRAM pins keep the
+# repairs at the limits themselves, from the global routing stage, and setup and hold repairs below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend sram_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+set sram_net_list [get_nets -of_objects [get_pins $sram_pins]]
+puts "clean-up: [llength $sram_net_list] nets on SRAM pins kept out of the repair with margins"
+set_dont_touch $sram_net_list
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+unset_dont_touch $sram_net_list
+repair_design
 repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
 
 # Useful skew for the endpoints that the setup repair left. On route-8 it stopped at -0.334 ns with

@@ -246,6 +246,13 @@ The kit's density deck in the same session's ``drc`` run took 2,285 s on that
 GDS. The fill has changed again since (0.45 um and 1 x 2 um bars, commit
 fa3cec6), so the next GDS goes through LVS again.
 
+With that fill the same routed database's GDS (``build/r8fill2``) went
+through the kit's density deck by hand as a trial (2,085 s; not a sign-off
+run): no marker, Metal2 37.17% of the die (Metal1 39.32%, Metal3 49.35%,
+Metal4 52.29%, Metal5 56.39%). KLayout measures the Metal2 window from
+(1200, 1200) to (2000, 2000) um at 25.76% (23.38% before), with no fill
+within 0.42 um of a wire or of other fill in that window.
+
 Clean-up stage (not finished)
 -----------------------------
 

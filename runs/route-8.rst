@@ -246,6 +246,33 @@ The kit's density deck in the same session's ``drc`` run took 2,285 s on that
 GDS. The fill has changed again since (0.45 um and 1 x 2 um bars, commit
 fa3cec6), so the next GDS goes through LVS again.
 
+The ``drc`` run on that GDS (``--only drc -D flow=build/r8fill -j 3``,
+started 18:41) is the first on this die in which every deck finished: 15,068
+s in all, the density deck 2,285 s, the main deck's three tables 1,157 s
+(wells), 1,447 s (front end) and 1,830 s (back end), and the six extra
+rule sets 1,565 to 4,930 s, but for the first, which took 13,971 s. Three of
+seven items passed; open::
+
+    fail rule/M2Fil.h: 1 of 'Min. Metal2 and Metal2:filler coverage ratio for
+      any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1600.00, 1600.00)
+    fail rule/Pad.gR: 1164 of 'Min. recommended TopMetal1 (within dfpad)
+      enclosure of TopVia2 = 1.40' at (1565.00, 2990.61) and 1163 more
+    fail rule/Pad.kR: 9367 of 'TopVia2 under Pad not allowed (TopVia2 may be
+      damaged during packaging process, we recommend not to use them below
+      Passiv.)' at (1565.00, 114.80) and 9366 more
+    fail rule/TM2.b: 1 of 'Min. TopMetal2 space or notch: 2.0 um.' at
+      (332.24, 1540.66)
+
+The first extra rule set's markers (10,890 Pad.kR and 1,400 Pad.gR before
+sign-off's own sorting) gather at the supply pads: around (100, 1,500) and
+(100, 1,600) um on the west side, (3,000, 1,500) on the east, and at the
+supply pads of the north and south sides. The vias that join the supply
+straps and the core ring to the pads' top metals lie inside the pad
+openings, where the kit's recommended rules allow no TopVia2. Keeping the
+vias out of each bond pad's area is the fix still to make (``flow/pdn.tcl``);
+no run has it. Sign-off did not count 891 further markers where a bond pad
+meets its I/O cell, inside the kit's cells.
+
 With that fill the same routed database's GDS (``build/r8fill2``) went
 through the kit's density deck by hand as a trial (2,085 s; not a sign-off
 run): no marker, Metal2 37.17% of the die (Metal1 39.32%, Metal3 49.35%,

@@ -46,7 +46,104 @@ At global routing the worst endpoint after repair was the transform's
 the RTL that meets the latency goal, and its global-route timing is the
 closest to met of any run on corner parasitics.
 
-Not run: detailed routing, the clean-up stage, GDS, and every sign-off check but ``rtl``.
+Detailed routing and the clean-up stage
+---------------------------------------
+
+Detailed routing was started again from the globally routed database in the
+next session, on commit b288568 (``make -o build/route9/7_groute.odb
+FLOW_DIR=build/route9 FLOW_ROUTE_THREADS=8 build/route9/8_droute.odb``),
+beside sign-off's decks on route-8's GDS and a trial of the clean-up stage
+on route-8 (three threads). It took 10,491 s on eight threads and left one
+violation (a Metal1 short with VSS at (2159.0, 1807.4) um), 25 antenna nets
+and no open net. Its violations after each iteration::
+
+    53513 16515 14899 729 278 135 39 27 27 1 1
+
+The clean-up stage then ran on commit ad87730 with ``-o`` on the routed
+database (the settings file, one of the routing stage's inputs, had changed
+since for the clean-up stage alone). Its extraction and timing of every mode
+at the three corners, before any repair (the flow's checks, which equalled
+sign-off's to the picosecond on route-8):
+
+============== ====================== ====================== =====================
+corner         setup (ns, TNS, ends)  hold (ns, TNS, ends)   recovery (ns)
+============== ====================== ====================== =====================
+slow           -1.743, -91.2, 92      -0.251, -1.92, 30      +1.812 (shift +0.657)
+typical        +2.537                 -0.161, -0.93, 19      +4.384
+fast           +4.094                 -0.111, -1.40, 51      +5.855
+============== ====================== ====================== =====================
+
+The worst setup endpoints are gate lane 0's ``fb`` registers (the feature
+products of the ellipse test); the hold misses at slow and typical are SRAM
+data inputs (delay line 2's ``A_DIN[58]`` -0.251 ns, record merge 0's
+``B_DIN[17]``), which the SRAMs' hold times at those corners make worse than
+at fast. Shift-mode recovery, -0.681 ns on route-8, now passes.
+
+The stage's repairs, in its own session on the extraction:
+
+============================================== ========================
+step                                           result
+============================================== ========================
+slew, capacitance, fanout with margins         349 slew, 8 capacitance, 10 fanout pins; 277 resized, 55 buffers (4,308 nets on SRAM pins left out)
+the same at the limits                         31 slew, 7 capacitance; 6 buffers
+setup, slow                                    72 endpoints; -1.743 to +0.015 ns (18 resized, 3 buffers)
+useful skew                                    none needed
+hold, three corners                            123 endpoints; -0.251 to +0.031 ns, 32 buffers
+shift hold on the shift constraints            -0.051 to +0.031 ns, 15 buffers
+============================================== ========================
+
+It added 196 cells and routed 1,285 nets again (route-8's trial: 620 cells,
+2,078 nets).
+
+Sign-off on the routed database, before the clean-up stage
+-----------------------------------------------------------
+
+As on route-8, ``flow/final.tcl`` and ``flow/gds.py`` wrote a final database,
+netlist and GDS from a copy of ``8_droute.odb`` in a folder of its own
+(``build/r9pre``; fill of commit fa3cec6, 462 s), and sign-off ran there with
+``-D flow=build/r9pre`` on four jobs (``--only`` every check of the layout,
+logic and timing groups but the decks; LVS in a run of its own on one
+thread, the DRC decks not run on this GDS). Results (seconds are the time
+each check finished within the run):
+
+=============== ========== ============================================================
+check           result     figure
+=============== ========== ============================================================
+slack           open       setup -1.7429 ns func/bist slow (92 endpoints, TNS -91.19,
+                           ``flight_gate[2][4]`` to gate lane 0's ``fb[11]``); hold -0.251
+                           slow (30), -0.161 typical (19), -0.111 fast (51), all at
+                           ``u_delay_line2`` ``A_DIN[58]`` from ``mem_wdata[58]``; shift
+                           recovery passes (route-8: -0.681)
+electrical      open       slow: 80 slew pins over (worst 4.392 ns at the register file's
+                           ``u_cg_hold`` clock gate ``GATE`` input, limit 2.507), 26
+                           capacitance (worst 383.4 fF at ``_058899_/Y``, limit 300;
+                           ``u_bg_stats`` ``A_DOUT[14]`` 131.1 fF, limit 64); typical 5 and 9,
+                           fast 2 and 4
+clocks          open       clock slew 265.34 ps at typical on 64 of 16,197 clock pins
+                           (limit 150), worst at ``g_header[13].header[5]_reg/CLK``; the
+                           other 24 items pass
+antenna         open       25 nets, worst ratio 342.74 on Metal3 at ``_079884_/A1``
+routing         fail       4 of 6: the one Metal1 short the router left (VSS and
+                           ``net37824`` at (2159.1, 1807.5) um)
+size, structure, placement, equiv, crossings (10 of 10), grid (11 of 11),
+parasitics, corners, macros, power, exceptions, constrained, sdc (34 of 34),
+ir, gatesim (24 of 24)  pass
+=============== ========== ============================================================
+
+Sign-off's setup and hold figures equal the flow's own checks on the same
+database (the table above) to the picosecond, as on route-8. The clock slew
+misses sit on gated register file header groups: the nine registers behind
+``g_header[13]``'s clock gate lie from y 1,538 to 1,901 um, and the leaf
+buffers that the tree stage placed for them sit at their northern end, so
+that ``header[5]_reg`` is about 270 um of wire from its buffer. The tree
+stage splits a leaf only when its registers span more than 300 um of half
+perimeter; placing each header group's registers together, or splitting at
+a smaller span, is the fix still to make.
+
+The clean-up stage (above) was still routing when this was written; the
+figures of its result are not in this record.
+
+Not run on route-9: the DRC decks; sign-off on a final database.
 
 Sign-off's ``rtl`` check on the globally routed database
 --------------------------------------------------------

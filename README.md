@@ -9,32 +9,31 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final layout of run `route-7` on the frozen outline
-([runs/](runs/README.md)), after its clean-up stage, drawn from its final DEF
-by `make picture`: pads on all four sides, the twelve SRAMs in facing pairs,
-and the logic, covered by its wiring, in the channels between them.
+The picture is route-9's layout after detailed routing, before its clean-up
+stage ([runs/](runs/README.md)), drawn from the DEF that `flow/final.tcl`
+wrote of that routed database (`make picture FLOW_DIR=build/r9pre`): pads on
+all four sides, the twelve SRAMs in facing pairs, and the logic, covered by
+its wiring, in the channels between them.
 
 ## Status
 
 The design is **not signed off**. The outline is frozen with a core of
 2,419.20 um and a die of 3,130 um square (the specification's section "RTL
-freeze"). Run `route-7` built the RTL of the freeze (commit fc0b7e8) through
-detailed routing, its clean-up stage and GDS, and sign-off ran on it; its
-figures below name it. Its databases, GDS and views were lost with the
-machine they were on, so none exists now. Since then the RTL has changed for
-reasons that sign-off and the testbench gave (the specification's section
-"RTL freeze" and the implementation notes): the SPI frame is captured in
-core-clock registers, a record merge select no longer passes an unknown keep
-decision, and the two overload cases are handled by their exact rules. Run
-`route-8` builds that RTL with the flow's corner parasitics and its clean-up
-stage guard; it is in detailed routing ([runs/route-8.rst](runs/route-8.rst)).
-The RTL then changed once more, so that the worst closing line meets the
-latency goal (the record merge holds its survivor's words), and run
-`route-9` built it to global routing, where it reads -0.832 ns after repair
-against route-8's -1.284 ns ([runs/route-9.rst](runs/route-9.rst)); its
-detailed routing waits for the cores. Every check that failed stands in
-[signoff/pending](signoff/pending) with its figure. The table gives each
-target against its measured result and the run or commit that measured it.
+freeze"). Since the freeze the RTL has changed for reasons that sign-off and
+the testbench gave (the specification's section "RTL freeze" and the
+implementation notes): the SPI frame is captured in core-clock registers, a
+record merge select no longer passes an unknown keep decision, the two
+overload cases are handled by their exact rules, and the record merge holds
+its survivor's words so that the worst closing line meets the latency goal.
+Run `route-9` builds that RTL (commit 7f6dd01): it is routed in detail
+(10,491 s, one violation left) and sign-off ran on its routed database before
+the clean-up stage; its clean-up stage was still routing when this landed, so
+no final database of the current RTL exists yet
+([runs/route-9.rst](runs/route-9.rst)). Figures from route-8 (the RTL before
+the latency change) and route-7 (the RTL of the freeze) are named as such.
+Every check that failed stands in [signoff/pending](signoff/pending) with its
+figure. The table gives each target against its measured result and the run
+or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,10 +45,10 @@ target against its measured result and the run or commit that measured it.
 | Mutants caught | 85% of 30, 70% of 20 control | 90.0%, 70.0% (three survivors of all and six of control, each argued in the verification plan) | sign-off `mutants`, commit 3593ae7 |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,181 with the pads on the current RTL (75,321 on route-8's; 74,586 on route-7's) | runs `route-9`, `route-8`, `route-7` |
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
-| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `route-7` (final database, and before the clean-up stage) |
-| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-7` (final database) |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 on route-9's routed netlist (before the clean-up stage) and synthesized one | sign-off `gatesim`, run `route-9` (routed database before the clean-up stage); route-7 final database: 24 of 24 |
+| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-9` (routed database before the clean-up stage), and route-7 (final database) |
 | Final netlist matches the RTL | proved | passes, 7 of 7 items, on route-9's globally routed database (990 s; 117 of 53,948 compare points rest on 20,000 random cycles, as sign-off notes); no final database of the current RTL yet; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `route-9` and `rtl-1` |
-| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items on the final database, after the SPI counter's entry names its flops by output net too (8 of 10 before: one flop left unnamed by synthesis) | sign-off `crossings`, run `route-7` |
+| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `route-9` (routed database before the clean-up stage; also on its globally routed database) |
 | Scan shift through every chain | all chains shift | passes, 4 of 4 chains, on the final netlist and on the one before the clean-up stage | `scripts/scan_shift_sim.sh`, run `route-7` |
 | No unknown control output after reset | none | passes on the final netlist and on the one before the clean-up stage (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
 | BIST on a gate-level netlist | bench's BIST run passes | passes on the synthesized netlists of route-8 and route-9, `dec_data` known throughout; a stuck and an inverted stored bit fail as they must; no final netlist of the current RTL yet (route-7's stopped on unknown `dec_data[7:4]`) | `scripts/bist_gate_sim.sh`, runs `route-8`, `route-9` |
@@ -58,62 +57,55 @@ target against its measured result and the run or commit that measured it.
 | Hold after the clock tree | 0 or better | route-9: -0.659 ns on `clk` at fast after the tree, -0.04 ns after the global routing stage's repair (placement wires); `dec_clk` +0.277 ns slow, +0.134 ns fast after its own stage; shift hold +0.033 ns slow, +0.030 ns fast after its stage | run `route-9` |
 | Global routing overflow | 0 | 0, after extra iterations | runs `route-8`, `route-9` |
 | Setup at global routing, slow corner | 0 or better | -0.832 ns (TNS -43.0) after repair, -3.707 before, on corner parasitics; route-8 -1.284 (TNS -96.6) | run `route-9` |
-| Detailed routing | no violation | 0 violations, no open net, 37 antenna nets (9,932 s on ten threads) | run `route-8` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-8 before its clean-up stage: setup -2.125 ns func/bist slow (471 endpoints, TNS -439.5; a weak gate's 3.58 ns slew into the slot table's lost bits); hold -0.041 ns fast (16 endpoints, SRAM inputs), -0.029 ns typical (6); shift recovery -0.681 ns slow (544 endpoints, reset pad through the bypass). The flow's own checks gave the same figures to the picosecond. Route-7 final: setup -2.14 ns | sign-off `slack`, run `route-8` (routed database before the clean-up stage) |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-8 before its clean-up stage: 57 slew and 37 capacitance misses at slow (worst 3.59 ns; gate table SRAM `A_DOUT[43]` 179 fF against 64), no fanout miss; clock slew 234.6 ps on 26 of 15,803 pins at typical (route-7: 298 ps on 55); shift port skew passes (route-7: 1.33 ns) | sign-off `electrical`, `clocks`, run `route-8` |
-| Routing and antennas (sign-off) | no violation | routing passes 6 of 6; 37 antenna nets before the clean-up stage (worst ratio 306.4, limit 200) | sign-off `routing`, `antenna`, run `route-8` (before the clean-up stage) |
+| Detailed routing | no violation | route-9: one Metal1 short with VSS, no open net, 25 antenna nets (10,491 s on eight threads); route-8: 0 violations, 37 antenna nets (9,932 s) | runs `route-9`, `route-8` |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-9 before its clean-up stage: setup -1.743 ns func/bist slow (92 endpoints, TNS -91.2; gate lane 0's feature products); hold -0.251 ns slow (30 endpoints), -0.161 ns typical (19), -0.111 ns fast (51), all SRAM data inputs first; shift recovery passes (route-8: -0.681 ns). The flow's own checks gave the same figures to the picosecond. The clean-up stage's own checks after its repairs: setup +0.015 ns, hold +0.031 ns at three corners (not signed off) | sign-off `slack`, run `route-9` (routed database before the clean-up stage) |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-9 before its clean-up stage: 80 slew and 26 capacitance misses at slow (worst 4.39 ns at a register file clock gate's enable; `u_bg_stats` `A_DOUT[14]` 131 fF against 64), no fanout miss; clock slew 265 ps on 64 of 16,197 pins at typical (register file header groups spread over 360 um); shift port skew passes | sign-off `electrical`, `clocks`, run `route-9` |
+| Routing and antennas (sign-off) | no violation | route-9 before its clean-up stage: routing 4 of 6 (the one Metal1 short); 25 antenna nets (worst ratio 342.7, limit 200) | sign-off `routing`, `antenna`, run `route-9` |
 | Power, dense-stream workload | reported | 107.5 mW (58.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-8` (before the clean-up stage) |
 | Static IR drop at the workload's power | locked bar | 0.366% (4.39 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-8` (before the clean-up stage) |
 | Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.37 mV, VSS 5.86 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py`, run `route-7` (final database, [drop map](runs/route-7-ir.rst)) |
 | Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 50.4% of that bar (VSS Metal1 rail at the west VSS pad), none over; each net's five pads carry 100.9 mA, 11.8 to 29.2 mA each | `scripts/current_density.py`, run `route-7` (final database; 45.0% before the clean-up stage) |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, crossings | sign-off | pass | sign-off, run `route-8` (before the clean-up stage); `size` and `equiv` did not run there (synthesized netlist looked for under `build/flow`) |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-8` (before the clean-up stage); early sign-off in CI |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir | sign-off | pass | sign-off, run `route-9` (routed database before the clean-up stage) |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-9` (routed database before the clean-up stage); early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items | none |
-| DRC, LVS | sign-off | LVS finished for the first time on this die (4,903 s): 25 of 26 items pass, `shorts` fails with 1,165 shorts, from fill laid over 0.2 um wires (fixed in the fill script since); the density deck passes with no marker (Metal2 37.24%, at least 35%; 2,583 s), measured on that faulty fill; the main deck and the extra rules had not finished when this landed | sign-off `drc`, `lvs`, run `route-8` (GDS before the clean-up stage) |
+| DRC, LVS | sign-off | LVS passes, 26 of 26 items, on route-8's routed GDS with the fixed fill (3,926 s). Every DRC deck finished on that GDS for the first time (15,068 s on three jobs): one Metal2 density window at 23.38% (a trial of the density deck on the new fill of commit fa3cec6 finds none), 9,367 `Pad.kR` and 1,164 `Pad.gR` markers (TopVia2 inside the supply pads' openings) and one TopMetal2 space; the other rules pass | sign-off `lvs`, `drc`, run `route-8` (GDS before the clean-up stage) |
 
 What is open, in order of work:
 
-- A final database of the current RTL. Route-8 (the RTL before the latency
-  change) is in detailed routing; route-9 (the current RTL) reached global
-  routing at -0.832 ns after repair and waits for its detailed routing.
-  Every sign-off figure of a routed design below is still route-7's.
-- Setup: on route-7's final database -2.14 ns at sign-off; at global routing
-  on corner parasitics route-9 reads -0.832 ns (TNS -43.0). The worst paths
-  there end in the labeller's alias table entries and slot states behind a
-  weak gate after the bg_mask BIST check register, and in the transform's
-  deadline register. The flow's estimates now use sign-off's corner RC.
-- The clean-up stage: on route-8 its repairs took setup from -2.125 ns (TNS
-  -439.5) to -0.334 ns (TNS -2.3) in its own session, by fixing the weak
-  gates on long nets, but the incremental route of its 2,162 changed nets
-  did not converge (1,311 router violations after ten iterations), so no
-  final database came of it. Its guard has not yet judged a result.
-- Hold and recovery: on route-7 `dec_data[1]` output hold missed by 0.026 ns
-  at the fast corner, shift-mode scan paths into synchronizer stages by
-  0.31 ns and shift recovery from `rst_n` by 0.69 ns. Stages now repair hold
-  and the reset pad's paths under the shift constraints (route-9: shift hold
-  +0.033 ns slow, +0.030 ns fast; shift setup +0.126 ns slow, before the
-  tree's wires are routed).
+- A final database of the current RTL. Route-9's clean-up stage was still
+  in its incremental route when this landed. Its repairs, in its own
+  session, took setup from -1.743 ns to +0.015 ns and hold at the three
+  corners to +0.031 ns (196 cells added, 1,285 nets routed again), but its
+  router counted 126 violations after the first route, 113 of them Metal4
+  shorts over the gate table's second SRAM: the incremental global routes of
+  resized gate lane nets cross that SRAM, where the full route lays no wire.
+  The routing obstructions that the stage puts over the SRAMs did not hold
+  the incremental global router off them.
+- Setup: -1.743 ns at sign-off on route-9's routed database (gate lane 0's
+  feature products); the clean-up stage meets it in its own session, and
+  gives useful skew to endpoints that sizing cannot mend (route-8's trial:
+  -0.334 to +0.016 ns with eight clock buffers).
+- Hold at SRAM data inputs at every corner (-0.251 ns slow, -0.161 ns
+  typical, -0.111 ns fast on route-9's routed database); the clean-up stage
+  now times and repairs the typical corner too.
+- Electrical: 80 slew and 26 capacitance pins at slow on route-9's routed
+  database, among them the SRAMs' own output pins (`u_bg_stats` `A_DOUT[14]`
+  131 fF against 64).
+- Clock slew at typical: 265 ps on 64 clock pins (limit 150), on the
+  register file's header groups, whose registers lie up to 360 um apart
+  behind one clock gate; the tree stage splits leaves only above 300 um.
+- Antennas: 25 nets on route-9's routed database; the clean-up stage adds
+  diodes.
+- DRC: the supply pads' vias (TopVia2 inside the pad openings, `Pad.kR` and
+  `Pad.gR`, recommended rules of the kit) and one TopMetal2 space, on
+  route-8's GDS; the Metal2 density window is mended by the new fill (trial
+  only). LVS passed on route-8's GDS with the fixed fill; no GDS with the
+  newest fill has finished LVS.
 - The hand-off has no final database of the current RTL: route-7's database
   and views are lost, the BIST run has never passed on a final netlist, and
   release 1.0 is not made. `make handoff RUN=name` takes every view and
   report from the next final database.
-- Clock slew on route-7: 298 ps on 55 clock pins at the typical corner
-  (limit 150), on gated branches 0.7 to 1.4 mm long; the shift mode's port
-  skew 1.33 ns at `spi_miso_reg` (limit 1.2). The clock tree stage now splits
-  leaf nets wider than 300 um and raises the SPI mux's test clock input, and
-  placement puts each clock gate at the centre of its cells; not yet
-  measured at sign-off.
-- Antennas on route-7: 38 nets over the ratio after detailed routing, 12
-  after the clean-up stage.
-- DRC and LVS: LVS finished on route-8's routed GDS in 82 minutes with
-  1,165 shorts, all from fill bars laid over 0.2 um wires: the fill script
-  shrank its obstacles by 0.1 um, which erased those wires. It now never
-  shrinks them; no GDS with the fixed fill has been through LVS yet. The
-  density deck passed on the faulty fill only; on the fixed fill a trial of
-  the kit's density deck finds one Metal2 window at the core's centre at
-  23.38% against 25% (Metal2 36.11% of the die). The main deck and the
-  extra rules have not finished on any GDS.
 - CI takes 24 minutes on a loaded machine (1,428 s on commit 6d3197d, 21 of
   21 checks passing), over the 20-minute aim (see Continuous integration
   below).
@@ -122,15 +114,15 @@ What is open, in order of work:
   met with no margin, and the slot release scene that catches one more has a
   margin of about six cycles.
 
-Closed in this pass: RTL freeze with the outline, which the finished layout
-fills to 56.16%; detailed routing to no violation; the reset simulation and
-scan shift on the routed netlist; the alias table's clock
-gates replaced by load enables and the record merges' keep decision moved
-after their adders (the two worst setup paths of route-6 are gone at global
-routing); the `dec_clk` hold repaired one corner at a time (the decision registers
-pass at sign-off); the fanout of the tree's leaf nets (no fanout miss at
-sign-off); the cause of the rtl check's failure; scan_in hold and the
-shift and BIST output bounds in the constraints.
+Closed so far: the RTL freeze with the outline; the latency goal (252
+cycles on the worst closing line); shift-mode recovery from `rst_n` (passes
+on route-9's routed database, -0.681 ns on route-8's); the LVS shorts from
+fill over wires (LVS passes on route-8's GDS with the fixed fill); the flow's
+timing equals sign-off's to the picosecond on routed databases (routes 8 and
+9); every DRC deck now runs to the end on this die (4.2 hours on three
+jobs); the `dec_clk` hold repaired one corner at a time; the fanout of the
+tree's leaf nets; the shift port skew; the cause of the rtl check's failure
+(passes on route-9's globally routed database).
 
 
 ## Using the repository

@@ -93,7 +93,22 @@ shift hold on the shift constraints            -0.051 to +0.031 ns, 15 buffers
 ============================================== ========================
 
 It added 196 cells and routed 1,285 nets again (route-8's trial: 620 cells,
-2,078 nets).
+2,078 nets). The incremental detailed route's violations after each
+iteration::
+
+    8626 3030 2901 162 145 139 133 133 133 126
+
+Of the 126 left, 113 are Metal4 shorts over the gate table's second SRAM
+(``u_bank1``, from (1867.7, 1379.7) to (2652.2, 1444.1) um) and 2 over the
+first; the rest are Metal1 shorts, among them the one that detailed routing
+left. The nets are gate lane 0's ``fb`` and ``fa`` products, their
+``odd_clk`` leaves, the scheduler's ``intake_clk`` leaf and a gate table
+output, whose drivers the setup repair resized: the router reports them as
+shorts with the stage's own obstructions over the SRAM and with the SRAM's
+supply pins. The routed database before the stage has no Metal4 wire over
+any SRAM, so the incremental global route laid these nets across the SRAM
+although the obstruction was there. The first antenna round then found 24
+nets and inserted 53 diodes, and the stage went on routing.
 
 Sign-off on the routed database, before the clean-up stage
 -----------------------------------------------------------

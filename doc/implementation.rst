@@ -312,7 +312,14 @@ Metal5 segments on route-8, none on Metal4). The stage now puts routing
 obstructions on Metal4 and Metal5 over each SRAM for its incremental route,
 gives the global router the routing stage's layers and capacities, routes
 the nets that a violation names once more from new global routes, and takes
-the obstructions away before it writes the database.
+the obstructions away before it writes the database. It also leaves the
+nets on SRAM pins out of the repair with margins. On route-8's database the
+obstructions took the incremental route from 1,311 to 242 violations, 226 of
+them still at the gate table SRAMs; on route-9's, with the SRAM nets left
+out, 126 remained after the first route, 113 of them Metal4 shorts over the
+gate table's second SRAM on nets whose drivers the setup repair had resized.
+The router reports them against the obstruction itself, so the incremental
+global route still crosses the SRAMs; that is not solved.
 
 RTL changes after the freeze
 ----------------------------

@@ -25,5 +25,5 @@ runs follow the table.
 | route-6 | 2026-12-20 | placement at density 0.60, clock tree with the diodes, global and detailed routing, GDS, sign-off in parts | -0.268 after the tree; -2.42 at global routing after repair (-5.70 before); -7.127 at sign-off, slow | -97.7 at global routing; -1,082 at sign-off | -0.956 slow, -0.407 fast at sign-off (decision registers) | 0 | 21 after detailed routing; sign-off: 11 router violations, 43 antenna nets | 5.28 (utilization 62.3% finished) | [route-6](route-6.rst) |
 | rtl-1 | 2026-12-21 | sign-off `rtl` on the synthesized netlist (unplaced), with and without arrays mapped to flops first | | | | | | | fails without (4,314 registers differ), passes 7 of 7 with; [rtl-1](rtl-1.rst) |
 | route-7 | 2026-12-21 | frozen RTL and outline: placement, clock tree, `dec_clk` hold stage, global and detailed routing, clean-up stage, GDS; sign-off on the routed database before the clean-up stage | -1.871 before repair at placement, 0.000 after; +0.005 after the tree; -1.114 at global routing after repair; -2.517 on extracted wires before the clean-up stage, +0.014 after; -3.580 at sign-off before the clean-up stage | -36.4 at global routing; -523.5 at sign-off before the clean-up stage | `dec_clk` +0.107 slow, +0.138 fast after its stage; -0.161 fast at sign-off (scan data paths) | 0 without extra iterations | 0 router violations, 38 antenna nets (12 after the clean-up stage); density deck: Metal2 33.12%, 17 windows | 5.85 (56.16% finished, 51.18% placed) | [route-7](route-7.rst) |
-| route-8 | 2026-12-21 | corner parasitics in every estimate, clock gates at their cells, shift hold stage, overflow RTL: to detailed routing, sign-off on the routed database; clean-up stage did not converge | -1.980 before repair at placement, -0.412 after; -0.468 after the tree; -1.284 at global routing after repair; -2.125 at sign-off before the clean-up stage (flow's extraction: the same) | -96.6 at global routing; -439.5 at sign-off | -0.041 fast, -0.029 typical at sign-off; shift recovery -0.681 | 0 after extra iterations | 0 router violations, 37 antenna nets; LVS 1,165 shorts from fill over wires (fixed since); density deck passes | 5.85 (51.54% placed) | [route-8](route-8.rst) |
-| route-9 | 2026-12-21 | route-8 with the latency RTL: placement to global routing; detailed routing stopped for route-8's | -1.219 before repair at placement, 0.000 after; -0.065 after the tree; -3.707 at global routing before repair, -0.832 after | -43.0 at global routing | -0.659 on clk fast after the tree; shift setup +0.126 slow after its stage | 0 after extra iterations | not routed | 5.85 | [route-9](route-9.rst) |
+| route-8 | 2026-12-21 | corner parasitics in every estimate, clock gates at their cells, shift hold stage, overflow RTL: to detailed routing, sign-off on the routed database; clean-up stage did not converge | -1.980 before repair at placement, -0.412 after; -0.468 after the tree; -1.284 at global routing after repair; -2.125 at sign-off before the clean-up stage (flow's extraction: the same) | -96.6 at global routing; -439.5 at sign-off | -0.041 fast, -0.029 typical at sign-off; shift recovery -0.681 | 0 after extra iterations | 0 router violations, 37 antenna nets; LVS 1,165 shorts from fill over wires, then 26 of 26 on the fixed fill; every DRC deck finished (15,068 s): supply pad vias, one TopMetal2 space, one Metal2 window | 5.85 (51.54% placed) | [route-8](route-8.rst) |
+| route-9 | 2026-12-21 | route-8 with the latency RTL: placement to detailed routing; sign-off on the routed database; clean-up stage still routing at the record's landing | -1.219 before repair at placement, 0.000 after; -0.065 after the tree; -0.832 at global routing after repair; -1.743 at sign-off on the routed database (flow's extraction: the same); +0.015 in the clean-up session after repair | -43.0 at global routing; -91.2 at sign-off | -0.251 slow, -0.161 typical, -0.111 fast at sign-off (SRAM data inputs); shift recovery passes | 0 after extra iterations | 1 after detailed routing (10,491 s), 25 antenna nets; clean-up route: 126 after its first route | 5.85 | [route-9](route-9.rst) |

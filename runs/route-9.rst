@@ -142,8 +142,19 @@ routing         fail       4 of 6: the one Metal1 short the router left (VSS and
                            ``net37824`` at (2159.1, 1807.5) um)
 size, structure, placement, equiv, crossings (10 of 10), grid (11 of 11),
 parasitics, corners, macros, power, exceptions, constrained, sdc (34 of 34),
-ir, gatesim (24 of 24)  pass
+ir, gatesim (24 of 24), rtl (7 of 7)  pass
 =============== ========== ============================================================
+
+The run's verdict line::
+
+    SIGNOFF FAIL funchal (not signed off): 16 passed; failed: routing; open: antenna,
+      slack, clocks, electrical; not run: lock, design, bench, coverage, mutants,
+      frozen, drc, lvs, rebuilt, levels, goals, faults, record
+
+Its figures: 77,153 cells after synthesis, 119,459 placed, utilisation
+58.42%, 6,703,779 um of wire, power on the dense-stream workload 107.55 mW
+(57.0 mW clock, 5.33 mW SRAMs, 4.31 mW pads), static drop 0.319% (3.83 mV),
+clock slew 265.3 ps, port skew 0.714 ns.
 
 Sign-off's setup and hold figures equal the flow's own checks on the same
 database (the table above) to the picosecond, as on route-8. The clock slew

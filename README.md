@@ -47,7 +47,7 @@ or commit that measured it.
 | Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 on route-9's routed netlist (before the clean-up stage) and synthesized one | sign-off `gatesim`, run `route-9` (routed database before the clean-up stage); route-7 final database: 24 of 24 |
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-9` (routed database before the clean-up stage), and route-7 (final database) |
-| Final netlist matches the RTL | proved | passes, 7 of 7 items, on route-9's globally routed database (990 s; 117 of 53,948 compare points rest on 20,000 random cycles, as sign-off notes); no final database of the current RTL yet; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `route-9` and `rtl-1` |
+| Final netlist matches the RTL | proved | passes, 7 of 7 items, on route-9's routed database (3,153 s; 117 of 53,948 compare points rest on 20,000 random cycles, as sign-off notes) and on its globally routed one; no final database of the current RTL yet; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `route-9` and `rtl-1` |
 | Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `route-9` (routed database before the clean-up stage; also on its globally routed database) |
 | Scan shift through every chain | all chains shift | passes, 4 of 4 chains, on the final netlist and on the one before the clean-up stage | `scripts/scan_shift_sim.sh`, run `route-7` |
 | No unknown control output after reset | none | passes on the final netlist and on the one before the clean-up stage (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
@@ -61,8 +61,8 @@ or commit that measured it.
 | Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-9 before its clean-up stage: setup -1.743 ns func/bist slow (92 endpoints, TNS -91.2; gate lane 0's feature products); hold -0.251 ns slow (30 endpoints), -0.161 ns typical (19), -0.111 ns fast (51), all SRAM data inputs first; shift recovery passes (route-8: -0.681 ns). The flow's own checks gave the same figures to the picosecond. The clean-up stage's own checks after its repairs: setup +0.015 ns, hold +0.031 ns at three corners (not signed off) | sign-off `slack`, run `route-9` (routed database before the clean-up stage) |
 | Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-9 before its clean-up stage: 80 slew and 26 capacitance misses at slow (worst 4.39 ns at a register file clock gate's enable; `u_bg_stats` `A_DOUT[14]` 131 fF against 64), no fanout miss; clock slew 265 ps on 64 of 16,197 pins at typical (register file header groups spread over 360 um); shift port skew passes | sign-off `electrical`, `clocks`, run `route-9` |
 | Routing and antennas (sign-off) | no violation | route-9 before its clean-up stage: routing 4 of 6 (the one Metal1 short); 25 antenna nets (worst ratio 342.7, limit 200) | sign-off `routing`, `antenna`, run `route-9` |
-| Power, dense-stream workload | reported | 107.5 mW (58.2 mW clock, 5.4 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-8` (before the clean-up stage) |
-| Static IR drop at the workload's power | locked bar | 0.366% (4.39 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-8` (before the clean-up stage) |
+| Power, dense-stream workload | reported | 107.55 mW (57.0 mW clock, 5.3 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-9` (routed database before the clean-up stage) |
+| Static IR drop at the workload's power | locked bar | 0.319% (3.83 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-9` (routed database before the clean-up stage) |
 | Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.37 mV, VSS 5.86 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py`, run `route-7` (final database, [drop map](runs/route-7-ir.rst)) |
 | Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 50.4% of that bar (VSS Metal1 rail at the west VSS pad), none over; each net's five pads carry 100.9 mA, 11.8 to 29.2 mA each | `scripts/current_density.py`, run `route-7` (final database; 45.0% before the clean-up stage) |
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir | sign-off | pass | sign-off, run `route-9` (routed database before the clean-up stage) |

@@ -318,8 +318,9 @@ obstructions took the incremental route from 1,311 to 242 violations, 226 of
 them still at the gate table SRAMs; on route-9's, with the SRAM nets left
 out, 126 remained after the first route, 113 of them Metal4 shorts over the
 gate table's second SRAM on nets whose drivers the setup repair had resized.
-The router reports them against the obstruction itself, so the incremental
-global route still crosses the SRAMs; that is not solved.
+The router reports them against the obstruction itself. The global routes
+of those nets do not cross the SRAM (route-9's record), so the detailed
+router leaves their guides there; that is not solved.
 
 RTL changes after the freeze
 ----------------------------

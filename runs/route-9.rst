@@ -106,9 +106,21 @@ left. The nets are gate lane 0's ``fb`` and ``fa`` products, their
 output, whose drivers the setup repair resized: the router reports them as
 shorts with the stage's own obstructions over the SRAM and with the SRAM's
 supply pins. The routed database before the stage has no Metal4 wire over
-any SRAM, so the incremental global route laid these nets across the SRAM
-although the obstruction was there. The first antenna round then found 24
-nets and inserted 53 diodes, and the stage went on routing.
+any SRAM. The first antenna round then found 24 nets and inserted 53
+diodes, and the stage went on routing.
+
+Two trial sessions of the stage on three threads each (``build/eco9b`` as
+committed, ``build/eco9t`` with a global routing adjustment of 1.0 over each
+SRAM on Metal4 and Metal5 as well) repeated its repairs exactly (196 cells,
+1,285 nets) and wrote the global routes instead of routing in detail. The
+two guide files are identical, so the adjustment changes nothing, and no
+guide of any net crosses an SRAM (none lies more than 8 um inside one). The
+guides of the four clock leaves among the 31 nets named in the Metal4
+violations lie north of the second gate table SRAM, from y 1,468 um up,
+while the violations span that SRAM's whole height (1,379.7 to 1,444.1 um).
+So the detailed router, not the global one, lays these wires across the
+SRAM, outside their guides and through the obstruction; why it does so in
+the incremental route, and not in the full one, is not found yet.
 
 Sign-off on the routed database, before the clean-up stage
 -----------------------------------------------------------

@@ -319,8 +319,8 @@ them still at the gate table SRAMs; on route-9's, with the SRAM nets left
 out, 126 remained after the first route, 113 of them Metal4 shorts over the
 gate table's second SRAM on nets whose drivers the setup repair had resized.
 The router reports them against the obstruction itself. The global routes
-of those nets do not cross the SRAM (route-9's record), so the detailed
-router leaves their guides there; that is not solved.
+of those nets do not cross the SRAM (route-9's record); what the detailed
+router does there is not yet read, and the misses are not solved.
 
 RTL changes after the freeze
 ----------------------------

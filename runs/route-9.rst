@@ -118,9 +118,12 @@ guide of any net crosses an SRAM (none lies more than 8 um inside one). The
 guides of the four clock leaves among the 31 nets named in the Metal4
 violations lie north of the second gate table SRAM, from y 1,468 um up,
 while the violations span that SRAM's whole height (1,379.7 to 1,444.1 um).
-So the detailed router, not the global one, lays these wires across the
-SRAM, outside their guides and through the obstruction; why it does so in
-the incremental route, and not in the full one, is not found yet.
+Several of those violations are reported between the obstruction, the
+SRAM's supply pins and such a net, with a box of the SRAM's full height.
+Whether the detailed router lays wires of these nets across the SRAM,
+outside their guides, or only reports its own shapes there against the
+obstruction, has not been read from the routed result yet (the stage had not
+written it); either way the global routes are not the cause.
 
 Sign-off on the routed database, before the clean-up stage
 -----------------------------------------------------------

@@ -79,9 +79,9 @@ What is open, in order of work:
   corners to +0.031 ns (196 cells added, 1,285 nets routed again), but its
   router counted 126 violations after the first route, 113 of them Metal4
   shorts over the gate table's second SRAM, where the full route lays no
-  wire. The global routes of those nets keep off the SRAM; the detailed
-  router lays them across it, through the obstructions that the stage puts
-  there, and the cause is not found yet.
+  wire. The global routes of those nets keep off the SRAM, and the router
+  reports the shorts against the obstructions that the stage puts there;
+  the cause is not found yet.
 - Setup: -1.743 ns at sign-off on route-9's routed database (gate lane 0's
   feature products); the clean-up stage meets it in its own session, and
   gives useful skew to endpoints that sizing cannot mend (route-8's trial:

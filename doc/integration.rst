@@ -10,9 +10,11 @@ registers are specified in :doc:`interface`, and the function in
 
 The design is **not signed off**, and no hand-off views exist at the moment.
 Every figure on this page names the run that produced it. Most come from run
-``route-7``, whose final database was built from the RTL before its last two
-changes (the SPI request registers and the record merge's step 6) and has
-since been lost. Take the views and figures again from the final database of
+``route-7``, whose final database was built from the RTL before its later
+changes (the SPI request registers, the record merge's step 6, the overload
+rules and the record merge's held words) and has since been lost. Run
+``route-9`` has the current RTL and is routed, but its clean-up stage, and so
+its final database, was not finished when these notes were last changed. Take the views and figures again from the final database of
 the release, as described in "Views and reports". The section "What is
 signed off and what is open" lists what has not been produced on a final
 database yet.
@@ -472,3 +474,16 @@ The checks left open on run ``route-7``'s final database:
   synthesized before the fix of the array flops' names.
 - The drop and current density figures are estimates, for the reasons given
   in the section "Drop and current density".
+
+On the current RTL, sign-off ran on run ``route-9``'s routed database before
+its clean-up stage (not a final database): setup misses by 1.743 ns at the
+slow corner in func and bist (92 endpoints), hold at SRAM data inputs by
+0.251 ns (slow), 0.161 ns (typical) and 0.111 ns (fast); shift-mode recovery
+passes; 80 slew and 26 capacitance misses at the slow corner; clock slew 265 ps
+on 64 clock pins at the typical corner; 25 antenna nets and one router short.
+The final netlist matches the RTL there (``rtl``, 7 of 7), the dense-stream
+workload draws 107.55 mW and the static drop is 0.319%. On run ``route-8``'s
+GDS, LVS passes and every DRC deck finished: the supply pads' vias lie inside
+the pad openings (the kit's recommended rules ``Pad.kR`` and ``Pad.gR``), and
+one TopMetal2 space is short; no GDS of the current RTL has been through the
+DRC decks.

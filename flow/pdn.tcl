@@ -185,6 +185,40 @@ define_pdn_grid -name pad_joins -existing
 add_pdn_connect -grid pad_joins -layers {TopMetal1 TopMetal2}
 pdngen
 
+# pdngen also joins the two top metals of each supply pad's bond pad, whose pin covers every metal,
+# with a 70 um square array of TopVia2. The kit's recommended rules allow no TopVia2 under a pad
+# opening (Pad.kR) and ask for a wide TopMetal1 enclosure there (Pad.gR): route-8's GDS had 9,367
+# and 1,164 such markers at the ten core supply pads. The bond pad cell joins its own metals with
+# its own vias, so these arrays are taken out again.
+set bond_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+        lappend bond_boxes [$inst getBBox]
+    }
+}
+set pad_vias 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach box $bond_boxes {
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    odb::dbSBox_destroy $sbox
+                    incr pad_vias
+                    break
+                }
+            }
+        }
+    }
+}
+if {$pad_vias != 10} {
+    error "expected a via array on each of the ten core supply pads' bond pads, found $pad_vias"
+}
+
 # Report the grid
 set report [open $flow_dir/reports/4_pdn.rpt w]
 foreach net {VDD VSS} {
@@ -196,6 +230,7 @@ foreach net {VDD VSS} {
 }
 puts $report "supply pad straps to the core ring: $joins drawn here in $finger_count fingers of at most $strap_finger_width um, the west and east VSS pads by pdngen"
 puts $report "core mesh: TopMetal1 and TopMetal2 $mesh_width um every $mesh_pitch um"
+puts $report "supply bond pads: $pad_vias via arrays taken out from under the pad openings"
 puts $report "SRAM straps: Metal5 $macro_strap_width um, VDD and VSS $macro_strap_spacing um apart, every $macro_strap_pitch um"
 close $report
 puts [exec cat $flow_dir/reports/4_pdn.rpt]

@@ -184,6 +184,22 @@ a smaller span, is the fix still to make.
 The clean-up stage (above) was still routing when this was written; the
 figures of its result are not in this record.
 
+Supply pad vias
+~~~~~~~~~~~~~~~
+
+The ``Pad.kR`` and ``Pad.gR`` markers of route-8's DRC run come from ten
+via arrays of 35 x 35 TopVia2 cuts, one under each core supply pad's bond
+pad (centres at 105 or 3,025 um from the die edge), which pdngen adds when it
+joins the top metals of the supply nets: the bond pad's pin covers every
+metal. The kit's bond pad joins its own metals with its own vias (its GDS
+holds 144 TopVia2 cuts, and vias on every lower cut layer), so the power grid
+stage now takes those ten arrays out again (``flow/pdn.tcl``; on route-9's
+scan database it found and removed exactly ten). With the ten arrays
+removed from a copy of route-9's routed database (``build/r9pad``), sign-off's
+``grid`` check passed 11 of 11 items (206 s): every supply pin is on its net,
+and each net is in one piece and fed from outside. No GDS without them has
+been through the DRC decks or LVS yet.
+
 Not run on route-9: the DRC decks; sign-off on a final database.
 
 Sign-off's ``rtl`` check on the globally routed database

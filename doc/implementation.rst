@@ -109,7 +109,12 @@ straps 2 um wide cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
 every 20 um, VDD and VSS 8 um apart, which leaves most Metal5 tracks over the
 macros to signals. The straps from the supply pads to the ring are split into
 fingers of at most 25 um with 4 um gaps, since the kit's top metals need slots
-above 30 um of width; drawn whole, they were 42 to 65 um wide.
+above 30 um of width; drawn whole, they were 42 to 65 um wide. When pdngen
+joins the two top metals it also puts a 70 um square TopVia2 array under each
+core supply pad's bond pad, whose pin covers every metal; the kit's
+recommended rules allow no TopVia2 under a pad opening (route-8's DRC run:
+9,367 ``Pad.kR`` and 1,164 ``Pad.gR`` markers), and the bond pad joins its
+metals with its own vias, so the stage takes those ten arrays out again.
 
 Scan
 ----

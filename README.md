@@ -99,7 +99,10 @@ What is open, in order of work:
   diodes.
 - DRC: the supply pads' vias (TopVia2 inside the pad openings, `Pad.kR` and
   `Pad.gR`, recommended rules of the kit) and one TopMetal2 space, on
-  route-8's GDS; the Metal2 density window is mended by the new fill (trial
+  route-8's GDS. The vias were arrays that pdngen put under the ten core
+  supply pads' bond pads; the power grid stage now takes them out (sign-off's
+  grid check passes without them), but no GDS without them has been through
+  the decks; the Metal2 density window is mended by the new fill (trial
   only). LVS passed on route-8's GDS with the fixed fill; no GDS with the
   newest fill has finished LVS.
 - The hand-off has no final database of the current RTL: route-7's database

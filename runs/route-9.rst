@@ -166,6 +166,13 @@ The run's verdict line::
       slack, clocks, electrical; not run: lock, design, bench, coverage, mutants,
       frozen, drc, lvs, rebuilt, levels, goals, faults, record
 
+LVS on that GDS (``--only lvs``, one thread) passed 25 of 26 items in 3,806
+s; ``shorts`` found the one short that detailed routing left, and nothing
+else, so the fill of commit fa3cec6 adds no short::
+
+    fail shorts: 1 shorts: VSS [_058892_/VSS (405.84, 2190.51)] with net37824
+      [_085832_/B1 (2158.32, 1808.73)]
+
 Its figures: 77,153 cells after synthesis, 119,459 placed, utilisation
 58.42%, 6,703,779 um of wire, power on the dense-stream workload 107.55 mW
 (57.0 mW clock, 5.33 mW SRAMs, 4.31 mW pads), static drop 0.319% (3.83 mV),

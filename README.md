@@ -69,7 +69,7 @@ or commit that measured it.
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-9` (routed database before the clean-up stage); early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items | none |
-| DRC, LVS | sign-off | LVS passes, 26 of 26 items, on route-8's routed GDS with the fixed fill (3,926 s). Every DRC deck finished on that GDS for the first time (15,068 s on three jobs): one Metal2 density window at 23.38% (a trial of the density deck on the new fill of commit fa3cec6 finds none), 9,367 `Pad.kR` and 1,164 `Pad.gR` markers (TopVia2 inside the supply pads' openings) and one TopMetal2 space; the other rules pass | sign-off `lvs`, `drc`, run `route-8` (GDS before the clean-up stage) |
+| DRC, LVS | sign-off | LVS passes, 26 of 26 items, on route-8's routed GDS with the fixed fill (3,926 s); on route-9's (newest fill) 25 of 26, the one short being the router's Metal1 short (3,806 s). Every DRC deck finished on that GDS for the first time (15,068 s on three jobs): one Metal2 density window at 23.38% (a trial of the density deck on the new fill of commit fa3cec6 finds none), 9,367 `Pad.kR` and 1,164 `Pad.gR` markers (TopVia2 inside the supply pads' openings) and one TopMetal2 space; the other rules pass | sign-off `lvs`, `drc`, run `route-8` (GDS before the clean-up stage) |
 
 What is open, in order of work:
 
@@ -103,8 +103,8 @@ What is open, in order of work:
   supply pads' bond pads; the power grid stage now takes them out (sign-off's
   grid check passes without them), but no GDS without them has been through
   the decks; the Metal2 density window is mended by the new fill (trial
-  only). LVS passed on route-8's GDS with the fixed fill; no GDS with the
-  newest fill has finished LVS.
+  only). LVS passed on route-8's GDS with the fixed fill; on route-9's routed
+  GDS with the newest fill it finds only the router's one Metal1 short.
 - The hand-off has no final database of the current RTL: route-7's database
   and views are lost, the BIST run has never passed on a final netlist, and
   release 1.0 is not made. `make handoff RUN=name` takes every view and

@@ -160,7 +160,7 @@ parasitics, corners, macros, power, exceptions, constrained, sdc (34 of 34),
 ir, gatesim (24 of 24), rtl (7 of 7)  pass
 =============== ========== ============================================================
 
-The run's verdict line::
+The checks' lines are in ``runs/route-9-signoff.txt``. The run's verdict line::
 
     SIGNOFF FAIL funchal (not signed off): 16 passed; failed: routing; open: antenna,
       slack, clocks, electrical; not run: lock, design, bench, coverage, mutants,

@@ -186,7 +186,15 @@ buffers that the tree stage placed for them sit at their northern end, so
 that ``header[5]_reg`` is about 270 um of wire from its buffer. The tree
 stage splits a leaf only when its registers span more than 300 um of half
 perimeter; placing each header group's registers together, or splitting at
-a smaller span, is the fix still to make.
+a smaller span, is the fix still to make. The clock path to that register at
+the typical corner, timed by hand on the database with sign-off's typical
+SPEF, shows where the slew comes from: the leaf buffer
+``clkbuf_1_0__f_...g_header[13].header_clk`` (``buf_16``, at (2089, 1788) um)
+drives five registers and 278 fF with a 37 ps edge at its output, and the
+edge reaches ``header[5]_reg/CLK`` at 265 ps after 124 ps of wire. The five
+registers span more than the 300 um limit, so the leaf was either split
+before the registers took their final places or not measured; that is not
+yet read from the tree stage's log.
 
 The clean-up stage (above) was still routing when this was written; the
 figures of its result are not in this record.

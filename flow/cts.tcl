@@ -172,6 +172,52 @@ foreach inst [$block getInsts] {
     }
 }
 puts "split $spread_nets wide leaf nets with $spread buffers"
+
+# Bring each leaf buffer to its registers. The tree builder placed some leaf buffers of a gated
+# group far from the registers they drive: on route-9 a buf_16 sat 250 um north of its five header
+# registers, whose own span was 145 um, and its 124 ps of wire gave a 265 ps edge at the typical
+# corner against 150. A leaf buffer (one that drives no other buffer) farther than the set distance
+# from its sinks' centre is moved to that centre.
+set leaf_moves 0
+set leaf_limit [expr {round($clock_leaf_offset * $microns)}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf* $name] && ![string match clock_split_* $name] && ![string match clock_spread_* $name]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        incr x [lindex [$iterm getAvgXY] 1]
+        incr y [lindex [$iterm getAvgXY] 2]
+        incr count
+    }
+    if {!$leaf || !$count} {
+        continue
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    lassign [$inst getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) > $leaf_limit} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr leaf_moves
+    }
+}
+puts "moved $leaf_moves leaf buffers to their registers"
 global_connect
 
 # Legalize the tree's buffers at once, so that the SRAM leads and every repair below are measured on

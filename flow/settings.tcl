@@ -184,6 +184,8 @@ set cts_cluster_size 8
 set cts_buffer_distance 200
 # Longest half perimeter, in um, of the registers on one leaf of the tree
 set clock_leaf_span 300
+# Farthest, in um, that a leaf buffer may sit from the centre of the registers it drives
+set clock_leaf_offset 60
 # Window, in ns at the slow corner, by which each SRAM's clock pins lead the mean clock arrival at
 # the registers wired to its pins. The lead gives the SRAM inputs their hold time.
 set sram_clock_lead {0.5 0.8}

@@ -192,9 +192,14 @@ SPEF, shows where the slew comes from: the leaf buffer
 ``clkbuf_1_0__f_...g_header[13].header_clk`` (``buf_16``, at (2089, 1788) um)
 drives five registers and 278 fF with a 37 ps edge at its output, and the
 edge reaches ``header[5]_reg/CLK`` at 265 ps after 124 ps of wire. The five
-registers span more than the 300 um limit, so the leaf was either split
-before the registers took their final places or not measured; that is not
-yet read from the tree stage's log.
+registers themselves span only 145 um (43 by 102 um), so the split did not
+touch them: the leaf buffer sits 250 um north of its registers. The tree
+stage now moves every leaf buffer that lies more than 60 um from the centre
+of its registers to that centre (commit 75027aa). A trial of the tree stage
+with it on route-9's placed database (``build/ctst``, four threads) moved 364
+leaf buffers, and its setup (-0.065 ns), hold on ``clk`` at fast (-0.660
+ns) and SRAM leads came out as in route-9's own tree stage; its effect on
+the routed clock slew is not measured yet.
 
 The clean-up stage (above) was still routing when this was written; the
 figures of its result are not in this record.

@@ -93,6 +93,36 @@ proc free_span {block layer net lo hi across_lo across_hi along_x margin} {
     return $best
 }
 
+# Ends of a strap finger (lo..hi along the side) moved onto a shape of the finger's own net on the
+# layer when the two lie less than margin apart: route-8's GDS had a TopMetal2 notch of 0.32 um
+# (rule TM2.b, 2.0 um) between a west VDD pad's finger and the VDD mesh stripe beside it
+proc close_own_gap {block layer net lo hi across_lo across_hi along_x margin} {
+    set across_lo_n [expr {min($across_lo, $across_hi)}]
+    set across_hi_n [expr {max($across_lo, $across_hi)}]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                continue
+            }
+            if {$along_x} {
+                lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] a1 a2 c1 c2
+            } else {
+                lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] a1 a2 c1 c2
+            }
+            if {!($c1 < $across_hi_n && $across_lo_n < $c2)} {
+                continue
+            }
+            if {$a1 > $hi && $a1 - $hi < $margin} {
+                set hi $a1
+            }
+            if {$a2 < $lo && $lo - $a2 < $margin} {
+                set lo $a2
+            }
+        }
+    }
+    return [list $lo $hi]
+}
+
 # Draw a strap from each supply pad to its ring segment: VDD on TopMetal2 from the pad's TopMetal2
 # pin, VSS on TopMetal1 from its TopMetal1 rail, which lies on the pad's inner edge
 set joins 0
@@ -167,6 +197,7 @@ foreach {master net pin layer_name} {
         for {set k 0} {$k < $fingers} {incr k} {
             set f1 [expr {$s1 + $k * ($finger + $gap)}]
             set f2 [expr {$f1 + $finger}]
+            lassign [close_own_gap $block $layer $net $f1 $f2 {*}$across $along_x $margin] f1 f2
             if {$along_x} {
                 odb::dbSBox_create $swire $layer $f1 [lindex $across 0] $f2 [lindex $across 1] STRIPE
             } else {

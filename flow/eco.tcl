@@ -159,21 +159,122 @@ puts [format "shift hold wns fast %.3f slow %.3f" [sta::worst_slack -corner fast
 # -0.68 ns. The shift hold stage repairs the reset pad's paths on the shift constraints alone.
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Legalize only new and resized cells: lock the others in place while the placer runs
-set locked {}
+# Legalize new and resized cells. Cells near them may move a little to make room; the others are
+# locked in place while the placer runs, and no cell may move further than the set displacement.
+# Locking every unchanged cell sent resized registers across an SRAM to the nearest free rows (route-9).
+# A buffer that the repairs put over an SRAM or its halo, where no rows are, goes first to the
+# nearest point outside the halo (a route-9 trial: 47 such cells; without this step nine cells, most
+# of them wire buffers, found no site within 40 by 20 um)
+set halo_dbu [expr {round($halo * 1000)}]
+set keepouts {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+            [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+    }
+}
+set off_macro 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $cells_before [$inst getName]]} {
         continue
     }
-    if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    foreach keepout $keepouts {
+        lassign $keepout k1 k2 k3 k4
+        if {$x2 <= $k1 || $x1 >= $k3 || $y2 <= $k2 || $y1 >= $k4} {
+            continue
+        }
+        # the shortest of the four ways out
+        set ways [list [list [expr {$k1 - $x2}] 0] [list [expr {$k3 - $x1}] 0] \
+            [list 0 [expr {$k2 - $y2}]] [list 0 [expr {$k4 - $y1}]]]
+        set best [lindex [lsort -integer -index 0 [lmap way $ways {
+            list [expr {abs([lindex $way 0]) + abs([lindex $way 1])}] {*}$way}]] 0]
+        lassign [$inst getLocation] lx ly
+        $inst setLocation [expr {$lx + [lindex $best 1]}] [expr {$ly + [lindex $best 2]}]
+        incr off_macro
+        break
+    }
+}
+puts "clean-up: $off_macro new cells taken off SRAMs and their halos before legalization"
+# The displacement bound must keep every cell from jumping across an SRAM with its two halos
+foreach keepout $keepouts {
+    lassign $keepout k1 k2 k3 k4
+    if {[lindex $eco_max_displacement 0] * 1000 >= $k3 - $k1 || [lindex $eco_max_displacement 1] * 1000 >= $k4 - $k2} {
+        error "eco_max_displacement $eco_max_displacement lets a cell cross an SRAM and its halos"
+    }
+}
+
+set radius [expr {round($eco_unlock_radius * 1000)}]
+set bin [expr {2 * $radius}]
+set changed_bins {}
+set unchanged {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        lappend unchanged $inst
+        continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - $radius) / $bin}]} {$bx <= ([$box xMax] + $radius) / $bin} {incr bx} {
+        for {set by [expr {([$box yMin] - $radius) / $bin}]} {$by <= ([$box yMax] + $radius) / $bin} {incr by} {
+            dict set changed_bins "$bx,$by" 1
+        }
+    }
+}
+set locked {}
+foreach inst $unchanged {
+    set box [$inst getBBox]
+    set near 0
+    foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box xMin] [$box yMax] [$box xMax] [$box yMin]] {
+        if {[dict exists $changed_bins "[expr {$x / $bin}],[expr {$y / $bin}]"]} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-detailed_placement
+puts "clean-up: [expr {[llength $unchanged] - [llength $locked]}] unchanged cells near new or resized ones free to move, [llength $locked] locked"
+set before_legal {}
+foreach inst [$block getInsts] {
+    dict set before_legal [$inst getName] [$inst getLocation]
+}
+detailed_placement -max_displacement $eco_max_displacement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+set moved_far 0
+set moved 0
+set worst_move 0.0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_legal $name]} {
+        continue
+    }
+    lassign [dict get $before_legal $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set dx [expr {abs($x1 - $x0) / 1000.0}]
+    set dy [expr {abs($y1 - $y0) / 1000.0}]
+    if {$dx > 0 || $dy > 0} {
+        incr moved
+    }
+    set worst_move [expr {max($worst_move, $dx + $dy)}]
+    if {$dx > [lindex $eco_max_displacement 0] || $dy > [lindex $eco_max_displacement 1]} {
+        puts "clean-up: $name moved $dx um across and $dy um up or down in legalization"
+        incr moved_far
+    }
+}
+puts "clean-up: legalization moved $moved cells, the furthest [format %.2f $worst_move] um"
+if {$moved_far > 0} {
+    error "legalization moved $moved_far cells further than $eco_max_displacement um"
 }
 utl::teeStringBegin
 check_placement -verbose

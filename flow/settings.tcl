@@ -233,6 +233,14 @@ set eco_skew_step 0.15
 # A round of diodes costs another detailed route of 30 to 40 minutes on this die (a trial of the
 # stage on run route-6's database). One round left 12 nets over the ratio on run route-7.
 set eco_antenna_rounds 2
+# Legalizing the repaired cells: cells within eco_unlock_radius um of a new or resized cell may move
+# to make room, the rest stay; no cell moves further than eco_max_displacement um (x y). With every
+# unchanged cell locked, route-9's clean-up moved six resized gate lane registers 140 to 187 um,
+# across the gate table's second SRAM, and the incremental route laid their nets over the SRAM
+# (113 of its 126 violations). The bounds are below the smallest SRAM's height and width with two
+# halos, so that no cell can cross one; at 40 by 20 um four cells found no site (route-9 trial).
+set eco_unlock_radius 15
+set eco_max_displacement {80 60}
 
 # final database, GDS and hand-off views
 set physical_only_types {COVER COVER_BUMP RING PAD_SPACER CORE_SPACER CORE_FEEDTHROUGH CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}

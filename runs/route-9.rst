@@ -113,17 +113,47 @@ Two trial sessions of the stage on three threads each (``build/eco9b`` as
 committed, ``build/eco9t`` with a global routing adjustment of 1.0 over each
 SRAM on Metal4 and Metal5 as well) repeated its repairs exactly (196 cells,
 1,285 nets) and wrote the global routes instead of routing in detail. The
-two guide files are identical, so the adjustment changes nothing, and no
-guide of any net crosses an SRAM (none lies more than 8 um inside one). The
-guides of the four clock leaves among the 31 nets named in the Metal4
-violations lie north of the second gate table SRAM, from y 1,468 um up,
-while the violations span that SRAM's whole height (1,379.7 to 1,444.1 um).
-Several of those violations are reported between the obstruction, the
-SRAM's supply pins and such a net, with a box of the SRAM's full height.
-Whether the detailed router lays wires of these nets across the SRAM,
-outside their guides, or only reports its own shapes there against the
-obstruction, has not been read from the routed result yet (the stage had not
-written it); either way the global routes are not the cause.
+two guide files are identical and no guide in them crosses an SRAM, but they
+hold 114,200 nets, the routed database's own guides: none of the 196 new
+cells' nets is in them. ``write_guides`` after the incremental global route
+wrote the old guides, so these trials showed nothing about the stage's own
+global routes (an earlier version of this record concluded otherwise).
+
+Cause, found in the next session. A third trial session (``build/eco9c``,
+eight threads) ran the stage to the end of its legalization and listed every
+cell that the legalizer moved more than 20 um. The stage had locked every
+unchanged cell in place, so a resized cell could go only to free sites. The
+rows north of the gate table's second SRAM had none near gate lane 0, and the
+legalizer took six of its registers, upsized from ``sdfrbpq_1`` to
+``sdfrbpq_2`` by the setup repair, to the nearest free rows south of the SRAM
+(the SRAM with its halos is 104 um tall):
+
+====================================== ==================== ==================== =========
+register (gate lane 0)                 before (um)          after (um)           moved (um)
+====================================== ==================== ==================== =========
+``fa[8]_reg``                          (2358.7, 1485.5)     (2364.5, 1353.2)     138.1
+``fb[0]_reg``                          (2310.7, 1523.3)     (2307.4, 1353.2)     173.5
+``fb[1]_reg``                          (2366.9, 1481.8)     (2349.6, 1311.7)     187.4
+``fb[2]_reg``                          (2393.3, 1470.4)     (2434.1, 1338.1)     173.1
+``fb[3]_reg``                          (2376.0, 1474.2)     (2422.6, 1334.3)     186.4
+``fb[6]_reg``                          (2310.7, 1508.2)     (2326.6, 1353.2)     170.8
+====================================== ==================== ==================== =========
+
+Two scheduler registers (``intake_features[45]``, ``[47]``) went the same
+way, and 162 cells in all moved more than 20 um (85 of them new cells,
+measured from where the repairs had put them). The nets of those registers
+(their data, scan and clock leaves, the ``odd_clk`` and ``intake_clk``
+leaves named in the report) then had pins on both sides of the SRAM, and the
+Metal4 wires of the report run straight across it. The fix (commit
+2348251): cells within 15 um of a new or resized cell may move to make room,
+the others stay locked, no cell may move more than 80 um across or 60 um up
+or down (less than any SRAM with its two halos, which the stage checks), and
+new cells that the repairs put over an SRAM or its halo go first to the
+nearest point outside it (47 on route-9). A trial to the end of
+legalization (``build/eco9d``) then moved 2,184 cells, 1,716 of them less
+than 10 um, the furthest 67 um; under that bound no cell can
+cross an SRAM. With 40 by 20 um as
+the bound, four cells found no site.
 
 Sign-off on the routed database, before the clean-up stage
 -----------------------------------------------------------

@@ -1,0 +1,57 @@
+route-10: supply pad vias, the pad strap notch and the clock tree's leaf moves
+==============================================================================
+
+``make FLOW_DIR=build/route10 FLOW_THREADS=6 FLOW_ROUTE_THREADS=8
+build/route10/8_droute.odb``, from synthesis, with the scripts of commit
+2348251. The RTL is route-9's (commit 7f6dd01). The stages up to global
+placement started before that commit landed, with a settings file that
+differed from it only in the clean-up stage's two legalization values, which
+those stages do not read. What changed since route-9:
+
+- the power grid stage takes out the TopVia2 arrays that pdngen put under the
+  ten core supply pads' bond pads (commit 8bbb8ec; route-8's ``Pad.kR`` and
+  ``Pad.gR`` markers), and draws a supply pad strap finger up to a stripe of
+  its own net when the two would lie less than 2 um apart (commit a39f845;
+  route-8's one ``TM2.b`` marker, a 0.32 um TopMetal2 notch at (332.24,
+  1540.66) um between a west VDD pad finger and the VDD mesh stripe);
+- the clock tree stage moves each leaf buffer more than 60 um from the centre
+  of its registers to that centre (commit 75027aa; route-9's 265 ps clock
+  slew);
+- the global placement stage joins the supply pins of the buffers that the
+  timing-driven mode keeps (commit a6be6eb). The first start of this run
+  stopped there: its own check found 25,346 supply pins on no net. Route-9
+  placed in one session, which joined them before its check.
+
+The first start also ran synthesis to the power grid on commit a39f845; the
+run was started again from synthesis after the fix, since the settings file,
+an input of every stage, had changed.
+
+Stages
+------
+
+============================================= ============================= =============================
+Figure                                        route-10                      route-9
+============================================= ============================= =============================
+synthesis, floorplan, scan, grid (s)          139, 17, 4, 53                in its record
+global placement (s)                          1,014                         in its record
+detailed placement, repair (s)                186, 179                      in its record
+setup before / after repair at placement (ns) -1.219 / 0.000                -1.219 / 0.000
+utilization after repair                      52.36%                        52.36%
+tree stage                                    596 s, 364 leaf buffers moved no leaf moves
+setup after the tree, slow (ns)               -0.065                        -0.065
+hold on clk after the tree, fast (ns)         -0.660                        -0.659
+global routing stage (s)                      3,028                         in its record
+setup at global routing before repair (ns)    -2.638 (TNS -644, 1,354 ends) -3.707 (TNS -572, 1,243 ends)
+setup after its setup repair (ns)             -0.864                        -0.762
+setup at the end of the stage (ns)            -1.591 (TNS -94.9)            -0.832 (TNS -43.0)
+overflow                                      0                             0
+============================================= ============================= =============================
+
+Up to the tree stage the run repeats route-9 to the picosecond. At global
+routing the setup repair reached -0.864 ns, and the stage ended at -1.591 ns:
+after the hold and electrical repairs, legalization moved cells by up to 79
+um (68,376 um in all), and the antenna repair added 170 diodes and 292
+jumpers with two more legalizations. Route-9's stage lost 0.07 ns the same
+way; this one lost 0.73 ns. Which paths lost it has not been read yet.
+
+Detailed routing started at the end of global routing, on eight threads.

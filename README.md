@@ -73,15 +73,20 @@ or commit that measured it.
 
 What is open, in order of work:
 
-- A final database of the current RTL. Route-9's clean-up stage was still
-  in its incremental route when this landed. Its repairs, in its own
-  session, took setup from -1.743 ns to +0.015 ns and hold at the three
-  corners to +0.031 ns (196 cells added, 1,285 nets routed again), but its
-  router counted 126 violations after the first route, 113 of them Metal4
-  shorts over the gate table's second SRAM, where the full route lays no
-  wire. The global routes of those nets keep off the SRAM, and the router
-  reports the shorts against the obstructions that the stage puts there;
-  the cause is not found yet.
+- A final database of the current RTL. Route-9's first clean-up run left
+  126 violations after its first route, 113 of them Metal4 shorts over the
+  gate table's second SRAM. The cause: its legalization locked every
+  unchanged cell, so six upsized gate lane registers went 138 to 187 um
+  across that SRAM, and their nets had pins on both sides. The stage now
+  lets the cells near a repaired one make room and bounds every move below
+  an SRAM's size (commit 2348251). Its second run on route-9's routed
+  database, with that fix, left 8 violations after its first route (two
+  nets across two SRAMs, whose pins lie on both sides of them), and was in
+  its antenna rounds when this was written
+  ([runs/route-9.rst](runs/route-9.rst)). Run route-10 (the current scripts:
+  supply pad vias out, the pad strap notch closed, leaf buffers moved to
+  their registers) is in detailed routing
+  ([runs/route-10.rst](runs/route-10.rst)).
 - Setup: -1.743 ns at sign-off on route-9's routed database (gate lane 0's
   feature products); the clean-up stage meets it in its own session, and
   gives useful skew to endpoints that sizing cannot mend (route-8's trial:
@@ -101,7 +106,9 @@ What is open, in order of work:
   diodes.
 - DRC: the supply pads' vias (TopVia2 inside the pad openings, `Pad.kR` and
   `Pad.gR`, recommended rules of the kit) and one TopMetal2 space, on
-  route-8's GDS. The vias were arrays that pdngen put under the ten core
+  route-8's GDS. The space is a 0.32 um notch between a west VDD pad strap
+  finger and the VDD mesh stripe beside it; the grid stage now draws such a
+  finger up to the stripe (commit a39f845, first in route-10). The vias were arrays that pdngen put under the ten core
   supply pads' bond pads; the power grid stage now takes them out (sign-off's
   grid check passes without them), but no GDS without them has been through
   the decks; the Metal2 density window is mended by the new fill (trial

@@ -155,6 +155,33 @@ than 10 um, the furthest 67 um; under that bound no cell can
 cross an SRAM. With 40 by 20 um as
 the bound, four cells found no site.
 
+Second clean-up run, with the legalization fix
+----------------------------------------------
+
+``make -o build/route9/8_droute.odb FLOW_DIR=build/route9 FLOW_THREADS=4
+FLOW_ROUTE_THREADS=8 build/route9/8_eco.odb`` on commit 2348251, beside
+route-10 on six and then eight threads. Its repairs repeated the first run's
+exactly (277 resized and 61 buffers for slew and capacitance, setup -1.743 to
++0.015 ns, no useful skew needed, 32 and 15 hold buffers to +0.031 ns). Then:
+47 new cells went off SRAMs and their halos, 30,528 unchanged cells near new
+or resized ones were free to move (88,639 locked), and legalization moved
+2,380 cells, the furthest 67.44 um. That made 3,851 nets to route again
+(1,285 in the first run). Violations after each iteration of the first
+incremental route::
+
+    11494 2991 2762 242 204 31 31 10 10 8 8
+
+All eight left are Metal4 shorts of two nets across two SRAMs, each with
+pins on both sides: ``_014176_`` (a ``nand3b_1`` at (2023.7, 1625.4) um
+driving a ``nand2_1`` at (2018.4, 1965.6) um, across the SRAM from 1682.1 to
+1746.5 um) and ``net33168`` (across the SRAM from 759.8 to 896.8 um). The
+routed database before the stage takes ``_014176_`` round the SRAM's west
+end. A trial session that gave the incremental global router only these two
+nets, with the stage's obstructions, layers and adjustments, routed both
+round their SRAMs too. In the stage, with 3,851 nets to route, their wires
+went straight across; whether their global routes did as well was not read. The first antenna round found 27 nets and added 50 diodes (16
+violations after its route), the second 1 net and 1 diode.
+
 Sign-off on the routed database, before the clean-up stage
 -----------------------------------------------------------
 

@@ -332,10 +332,9 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Start the incremental router only now: started ahead of the repairs, it was asked for the routes
-# of nets that the repairs had just changed, and stopped with GRT-0703. Each touched net is
-# disconnected from one pin and connected again, so that the router takes it as changed.
-global_route -start_incremental
+# Take the wires off the touched nets. Each touched net is also disconnected from one pin and
+# connected again, a step left from the incremental global route that the stage used before; the full
+# global route below does not need it.
 set rewired 0
 foreach net [dict values $dirty] {
     set wire [$net getWire]
@@ -357,8 +356,13 @@ foreach inst [$block getInsts] {
 }
 puts "clean-up: $added cells added, [dict size $dirty] nets to route again, $rewired of them had wires"
 
-# Route the touched nets globally, then in detail
-global_route -end_incremental -allow_congestion
+# Route globally, then in detail. The incremental global router laid no route in this session, which
+# has not routed globally before: on route-9 (commit 2348251) it left the nets of the 196 new cells
+# with neither guide nor wire, and every other touched net kept its old guides, so that the nets of
+# registers moved across an SRAM were laid straight over it. A full global route (42 s on route-9)
+# gives every net new guides that keep off the SRAMs; the detailed router keeps the wires of the
+# nets that have them and routes the rest.
+global_route -allow_congestion -verbose
 detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
 
 # Put diodes on the nets still over the antenna ratio, and route those again
@@ -385,19 +389,13 @@ if {$violations > 0} {
         }
     }
     puts "clean-up: $violations violations left; routing [dict size $offenders] nets named in them again"
-    global_route -start_incremental
     foreach net [dict values $offenders] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -allow_congestion -verbose
     detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }

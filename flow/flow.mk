@@ -164,7 +164,7 @@ $(eval $(call flow_inputs,6_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/hold_shift.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
 $(eval $(call flow_inputs,7_groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,8_droute,flow/droute.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $(FLOW_COMMON) $(FLOW_SDC)))
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_resize.odb $(FLOW_DIR)/stamps/6_cts.sum
 	$(call flow_stage,6_cts,$(FLOW_ROUTE_OPENROAD) flow/cts.tcl)
@@ -192,6 +192,7 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/8_eco.sum
 	$(call flow_stage,8_eco_extract,$(ECO_CORNERS) EXTRACT_STAGE=8_droute $(FLOW_OPENROAD) flow/eco_extract.tcl)
 	$(call flow_stage,8_eco_check_before,$(ECO_CORNERS) flow/eco_checks.sh 8_droute)
 	$(call flow_stage,8_eco,$(ECO_CORNERS) $(FLOW_ROUTE_OPENROAD) flow/eco.tcl)
+	$(call flow_stage,8_eco_routed,env CHECK_STAGE=8_eco_candidate $(FLOW_OPENROAD) flow/check_routed.tcl)
 	$(call flow_stage,8_eco_extract_after,$(ECO_CORNERS) EXTRACT_STAGE=8_eco_candidate $(FLOW_OPENROAD) flow/eco_extract.tcl)
 	$(call flow_stage,8_eco_check_after,$(ECO_CORNERS) flow/eco_checks.sh 8_eco_candidate)
 	$(call flow_stage,8_eco_guard,$(ECO_CORNERS) python3 flow/eco_guard.py $(FLOW_DIR)/reports 8_droute 8_eco_candidate)

@@ -182,6 +182,59 @@ round their SRAMs too. In the stage, with 3,851 nets to route, their wires
 went straight across; whether their global routes did as well was not read. The first antenna round found 27 nets and added 50 diodes (16
 violations after its route), the second 1 net and 1 diode.
 
+After the second antenna round 24 violations were left, and the stage routed
+the two nets named in them again (``global_route -start_incremental`` and
+``-end_incremental`` around the removal of their wires): 60 violations after
+its first iteration, 28 at the end, all Metal4 shorts of the same two nets
+across the same two SRAMs. The stage took 12,633 s. Its report::
+
+    cells added 196
+    nets rerouted 3851
+    antenna rounds 2
+    drc 28
+    antenna nets 0
+    open nets 196
+
+and its guard passed: the extraction of its result (the flow's, at the three
+corners) against the routed database's:
+
+=========================== ====================== ======================
+mode, corner, check         before (ns, TNS)       after (ns, TNS)
+=========================== ====================== ======================
+func and bist, slow, setup  -1.743, -91.19         -1.603, -59.71
+func, slow, hold            -0.251, -1.92          +0.041, 0
+func, typical, hold         -0.161, -0.93          +0.044, 0
+func, fast, hold            -0.111, -1.40          +0.008, 0
+func, slow, recovery        +1.812                 +2.493
+shift, slow, recovery       +0.657                 +1.277
+=========================== ====================== ======================
+
+Hold is met at every corner in the flow's extraction, but setup is not: the
+repair's own figure, +0.015 ns on placement estimates of the nets it touched,
+became -1.603 ns on the routed wires, the worst endpoints again gate lane 0's
+and 1's ``fb`` registers. The gap between the estimate and the wires of those
+nets is not yet read path by path.
+
+The 196 open nets are the nets of the 196 new cells. None has a guide or a
+wire. A trial session on the stage's result (``build/route9``
+``8_eco_candidate.odb``) that touched all of them between
+``global_route -start_incremental`` and ``-end_incremental`` gave none a
+guide, and printed nothing: the incremental global router laid no route in
+these sessions, which had not routed globally before. The nets with wires
+were routed again by the detailed router on their old guides (the routed
+database's); why it laid the two nets across their SRAMs, while their old
+guides go round the SRAM's end, was not found. A full ``global_route`` in a
+second trial session on the same database took 42 s and gave all 196 nets
+guides, and the two nets guides that keep off the SRAMs. The stage now runs a
+full global route before each detailed route (commit f67e5d6), and a routed
+check after the stage fails on any net without a wire: on this result it
+fails with 196 nets, on route-9's routed database it passes
+(``flow/check_routed.tcl``). The stage's guard, which compares slack only,
+had passed the result with its open nets.
+
+This result is not used: with 196 open nets and 28 shorts it is no final
+database. No sign-off run was made on it.
+
 Sign-off on the routed database, before the clean-up stage
 -----------------------------------------------------------
 

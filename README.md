@@ -75,25 +75,30 @@ What is open, in order of work:
 
 - A final database of the current RTL. Route-9's first clean-up run left
   126 violations after its first route, 113 of them Metal4 shorts over the
-  gate table's second SRAM. The cause: its legalization locked every
-  unchanged cell, so six upsized gate lane registers went 138 to 187 um
-  across that SRAM, and their nets had pins on both sides. The stage now
-  lets the cells near a repaired one make room and bounds every move below
-  an SRAM's size (commit 2348251). Its second run on route-9's routed
-  database, with that fix, left 8 violations after its first route (two
-  nets across two SRAMs, whose pins lie on both sides of them), and was in
-  its antenna rounds when this was written
-  ([runs/route-9.rst](runs/route-9.rst)). Run route-10 (the current scripts:
-  supply pad vias out, the pad strap notch closed, leaf buffers moved to
-  their registers) is in detailed routing
-  ([runs/route-10.rst](runs/route-10.rst)).
+  gate table's second SRAM: its legalization locked every unchanged cell, so
+  six upsized gate lane registers went 138 to 187 um across that SRAM. The
+  stage now lets the cells near a repaired one make room and bounds every
+  move below an SRAM's size (commit 2348251). Its second run on route-9's
+  routed database, with that fix, ended with 28 Metal4 shorts of two nets
+  across two SRAMs and 196 open nets, the nets of its new cells: its
+  incremental global route had laid no route at all. The stage now routes
+  globally in full before each detailed route (42 s) and fails on any open
+  net (commit f67e5d6); a trial of that stage to the end of its first
+  detailed route was running at landing. That result was not signed off
+  ([runs/route-9.rst](runs/route-9.rst)). Run route-10 (the current scripts
+  but the last clean-up fix: supply pad vias out, the pad strap notch
+  closed, leaf buffers moved to their registers) was in detailed routing at
+  landing ([runs/route-10.rst](runs/route-10.rst)).
 - Setup: -1.743 ns at sign-off on route-9's routed database (gate lane 0's
-  feature products); the clean-up stage meets it in its own session, and
-  gives useful skew to endpoints that sizing cannot mend (route-8's trial:
-  -0.334 to +0.016 ns with eight clock buffers).
+  feature products). The clean-up stage's repair reaches +0.015 ns on its
+  own placement estimates of the nets it touches, but its second run on
+  route-9 measured -1.603 ns (TNS -59.7) on the routed result, the worst
+  endpoints still the gate lanes' `fb` registers; the estimates of those
+  nets are far from their wires, and the paths are not yet read one by one.
 - Hold at SRAM data inputs at every corner (-0.251 ns slow, -0.161 ns
-  typical, -0.111 ns fast on route-9's routed database); the clean-up stage
-  now times and repairs the typical corner too.
+  typical, -0.111 ns fast on route-9's routed database); the clean-up
+  stage's second run met hold at all three corners in the flow's
+  extraction (+0.041, +0.044, +0.008 ns), not yet signed off.
 - Electrical: 80 slew and 26 capacitance pins at slow on route-9's routed
   database, among them the SRAMs' own output pins (`u_bg_stats` `A_DOUT[14]`
   131 fF against 64).

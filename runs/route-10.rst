@@ -54,4 +54,13 @@ um (68,376 um in all), and the antenna repair added 170 diodes and 292
 jumpers with two more legalizations. Route-9's stage lost 0.07 ns the same
 way; this one lost 0.73 ns. Which paths lost it has not been read yet.
 
-Detailed routing started at the end of global routing, on eight threads.
+Detailed routing started at the end of global routing, on eight threads,
+beside the clean-up stage's second run on route-9 (eight threads) and CI.
+Violations after each iteration (route-9's in brackets)::
+
+    55981 (53513)  16424 (16515)  14703 (14899)  654 (729)  111 (278)
+    34 (135)  16 (39)  16 (27)
+
+Its first eight iterations took 2.6 hours. The clean-up stage is set to
+start on its result with the scripts of commit f67e5d6 (full global route,
+the routed check).

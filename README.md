@@ -27,9 +27,12 @@ overload cases are handled by their exact rules, and the record merge holds
 its survivor's words so that the worst closing line meets the latency goal.
 Run `route-9` builds that RTL (commit 7f6dd01): it is routed in detail
 (10,491 s, one violation left) and sign-off ran on its routed database before
-the clean-up stage; its clean-up stage was still routing when this landed, so
-no final database of the current RTL exists yet
-([runs/route-9.rst](runs/route-9.rst)). Figures from route-8 (the RTL before
+the clean-up stage. Two runs of its clean-up stage gave no usable result
+(126 violations; then 28 shorts and 196 open nets), and each showed a fault
+of the stage that is now fixed ([runs/route-9.rst](runs/route-9.rst)). Run
+`route-10` builds the same RTL with the current scripts and was in detailed
+routing when this landed ([runs/route-10.rst](runs/route-10.rst)). No final
+database of the current RTL exists yet. Figures from route-8 (the RTL before
 the latency change) and route-7 (the RTL of the freeze) are named as such.
 Every check that failed stands in [signoff/pending](signoff/pending) with its
 figure. The table gives each target against its measured result and the run
@@ -68,7 +71,7 @@ or commit that measured it.
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir | sign-off | pass | sign-off, run `route-9` (routed database before the clean-up stage) |
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-9` (routed database before the clean-up stage); early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
-| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items | none |
+| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items. At the measured stage times (synthesis to global routing 1.6 h on route-10, detailed routing about 3 h, the clean-up stage 3.5 h on route-9, sign-off without the decks 0.9 h, the DRC decks 4.2 h) a release run takes about 12 hours, more than one session on this machine | runs `route-9`, `route-10`, `route-8` (decks) |
 | DRC, LVS | sign-off | LVS passes, 26 of 26 items, on route-8's routed GDS with the fixed fill (3,926 s); on route-9's (newest fill) 25 of 26, the one short being the router's Metal1 short (3,806 s). Every DRC deck finished on that GDS for the first time (15,068 s on three jobs): one Metal2 density window at 23.38% (a trial of the density deck on the new fill of commit fa3cec6 finds none), 9,367 `Pad.kR` and 1,164 `Pad.gR` markers (TopVia2 inside the supply pads' openings) and one TopMetal2 space; the other rules pass | sign-off `lvs`, `drc`, run `route-8` (GDS before the clean-up stage) |
 
 What is open, in order of work:
@@ -119,6 +122,11 @@ What is open, in order of work:
   the decks; the Metal2 density window is mended by the new fill (trial
   only). LVS passed on route-8's GDS with the fixed fill; on route-9's routed
   GDS with the newest fill it finds only the router's one Metal1 short.
+- Release run time: `make signoff` from a fresh clone, then the hand-off and
+  sign-off with the release bars, adds up to about 12 hours at the stage
+  times measured here, and a session ends at eight; the clean-up stage (3.5
+  hours on route-9, three detailed routes) and the first DRC rule set (3.9
+  hours alone) are the longest steps.
 - The hand-off has no final database of the current RTL: route-7's database
   and views are lost, the BIST run has never passed on a final netlist, and
   release 1.0 is not made. `make handoff RUN=name` takes every view and

@@ -212,8 +212,15 @@ shift, slow, recovery       +0.657                 +1.277
 Hold is met at every corner in the flow's extraction, but setup is not: the
 repair's own figure, +0.015 ns on placement estimates of the nets it touched,
 became -1.603 ns on the routed wires, the worst endpoints again gate lane 0's
-and 1's ``fb`` registers. The gap between the estimate and the wires of those
-nets is not yet read path by path.
+and 1's ``fb`` registers. The worst path on the extracted result (OpenSTA on
+the stage's slow SPEF, read after the run) runs from
+``flight_gate[2][4]_reg`` to ``g_lane[0].u_lane.fb[3]_reg``, and two weak
+drivers on long wires take 4.56 ns of it: the register's own ``Q``
+(``sdfrbpq_1``, 8 loads, 324 fF, 2.04 ns slew, 1.66 ns) and ``_085823_``
+(``nand3_1``, 1 load, 270 fF, 3.63 ns slew against the 2.5 ns limit, 2.90 ns).
+Neither was repaired in the stage, whose own timing had the path at +0.015
+ns; which of the two nets the stage estimated differently from their routed
+wires, and why, is not yet read.
 
 The 196 open nets are the nets of the 196 new cells. None has a guide or a
 wire. A trial session on the stage's result (``build/route9``

@@ -219,8 +219,18 @@ drivers on long wires take 4.56 ns of it: the register's own ``Q``
 (``sdfrbpq_1``, 8 loads, 324 fF, 2.04 ns slew, 1.66 ns) and ``_085823_``
 (``nand3_1``, 1 load, 270 fF, 3.63 ns slew against the 2.5 ns limit, 2.90 ns).
 Neither was repaired in the stage, whose own timing had the path at +0.015
-ns; which of the two nets the stage estimated differently from their routed
-wires, and why, is not yet read.
+ns. The same path on the routed database before the stage (its slow SPEF)
+reads -1.707 ns with the same two drivers (320 fF and 261 fF, 3.52 ns slew at
+``_085823_/Y``). ``_085823_`` sits at (2071.7, 1806.8) um and its one load
+``_085824_`` at (2094.7, 1644.3) um, on either side of the SRAM that spans y
+1682.1 to 1746.5 um and some 784 um in x: 186 um apart in x and y, but the
+routed net goes round an end of the SRAM, about 1.3 mm at the kit's wire
+capacitance. The repairs size and buffer on the resizer's own estimates of
+the nets they visit, which follow the placement and do not go round an SRAM,
+so the stage saw neither miss. That is the likely cause of the stage's gap
+(+0.015 ns estimated, -1.603 ns extracted); it has not been tried: repairs on
+global-routing estimates (now that the stage routes globally in full) or on
+the extraction itself.
 
 The 196 open nets are the nets of the 196 new cells. None has a guide or a
 wire. A trial session on the stage's result (``build/route9``

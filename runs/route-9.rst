@@ -224,8 +224,8 @@ reads -1.707 ns with the same two drivers (320 fF and 261 fF, 3.52 ns slew at
 ``_085823_/Y``). ``_085823_`` sits at (2071.7, 1806.8) um and its one load
 ``_085824_`` at (2094.7, 1644.3) um, on either side of the SRAM that spans y
 1682.1 to 1746.5 um and some 784 um in x: 186 um apart in x and y, but the
-routed net goes round an end of the SRAM, about 1.3 mm at the kit's wire
-capacitance. The repairs size and buffer on the resizer's own estimates of
+routed net (``_030471_`` in the routed DEF) goes round the SRAM's west end at
+x 1,669 um and back, on Metal5 and Metal4. The repairs size and buffer on the resizer's own estimates of
 the nets they visit, which follow the placement and do not go round an SRAM,
 so the stage saw neither miss. That is the likely cause of the stage's gap
 (+0.015 ns estimated, -1.603 ns extracted); it has not been tried: repairs on

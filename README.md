@@ -96,8 +96,12 @@ What is open, in order of work:
   feature products). The clean-up stage's repair reaches +0.015 ns on its
   own placement estimates of the nets it touches, but its second run on
   route-9 measured -1.603 ns (TNS -59.7) on the routed result, the worst
-  endpoints still the gate lanes' `fb` registers; the estimates of those
-  nets are far from their wires, and the paths are not yet read one by one.
+  endpoints still the gate lanes' `fb` registers. On the worst path a
+  `nand3_1` drives a net whose two ends lie 186 um apart on either side of
+  an SRAM and whose wire goes round the SRAM's end (261 fF, 3.5 ns slew):
+  the stage's repairs work on placement estimates, which do not see such
+  detours. Repairs on global-routing estimates or on the extraction are the
+  next step.
 - Hold at SRAM data inputs at every corner (-0.251 ns slow, -0.161 ns
   typical, -0.111 ns fast on route-9's routed database); the clean-up
   stage's second run met hold at all three corners in the flow's

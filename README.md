@@ -135,10 +135,10 @@ What is open, in order of work:
   and views are lost, the BIST run has never passed on a final netlist, and
   release 1.0 is not made. `make handoff RUN=name` takes every view and
   report from the next final database.
-- CI's time sits at the 20-minute aim: 1,198 s on commit c471ecf (21 of 21
-  checks passing, in a fresh clone with an empty HOME, at a load average of
-  about 10), 1,428 s on commit 6d3197d under a heavier load (see Continuous
-  integration below).
+- CI's time sits at the 20-minute aim: 1,235 s on commit 86aa594 (21 of 21
+  checks passing, in a fresh clone with an empty HOME, beside two routing
+  sessions of eight threads each), 1,198 s on commit c471ecf at a load
+  average of about 10 (see Continuous integration below).
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
   met with no margin, and the slot release scene that catches one more has a
@@ -220,7 +220,11 @@ last bad cases joined, took 1,202 s. On commit c471ecf, in a fresh clone
 with an empty HOME beside a routing run on eight threads (load average about
 10), the whole run passed 21 of 21 checks in 1,198 s: synthesis 155 s, the
 flow to global placement 378 s, the function checks 792 s, scan shift and
-its bad case 494 and 484 s, early sign-off 384 s.
+its bad case 494 and 484 s, early sign-off 384 s. On commit 86aa594, in a
+fresh clone with an empty HOME beside two routing sessions of eight threads
+each, it passed 21 of 21 in 1,235 s: synthesis 177 s, the flow to global
+placement 438 s, the function checks 885 s, scan shift and its bad case 502
+and 459 s, early sign-off 326 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|

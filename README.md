@@ -136,8 +136,8 @@ What is open, in order of work:
   release 1.0 is not made. `make handoff RUN=name` takes every view and
   report from the next final database.
 - CI's time sits at the 20-minute aim: 1,235 s on commit 86aa594 (21 of 21
-  checks passing, in a fresh clone with an empty HOME, beside two routing
-  sessions of eight threads each), 1,198 s on commit c471ecf at a load
+  checks passing, in a fresh clone with an empty HOME, beside a detailed
+  routing run on eight threads), 1,198 s on commit c471ecf at a load
   average of about 10 (see Continuous integration below).
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
@@ -221,8 +221,8 @@ with an empty HOME beside a routing run on eight threads (load average about
 10), the whole run passed 21 of 21 checks in 1,198 s: synthesis 155 s, the
 flow to global placement 378 s, the function checks 792 s, scan shift and
 its bad case 494 and 484 s, early sign-off 384 s. On commit 86aa594, in a
-fresh clone with an empty HOME beside two routing sessions of eight threads
-each, it passed 21 of 21 in 1,235 s: synthesis 177 s, the flow to global
+fresh clone with an empty HOME beside a detailed routing run on eight
+threads, it passed 21 of 21 in 1,235 s: synthesis 177 s, the flow to global
 placement 438 s, the function checks 885 s, scan shift and its bad case 502
 and 459 s, early sign-off 326 s.
 

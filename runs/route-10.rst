@@ -61,6 +61,25 @@ Violations after each iteration (route-9's in brackets)::
     55981 (53513)  16424 (16515)  14703 (14899)  654 (729)  111 (278)
     34 (135)  16 (39)  16 (27)
 
-Its first eight iterations took 2.6 hours. The clean-up stage is set to
-start on its result with the scripts of commit f67e5d6 (full global route,
-the routed check).
+The ninth iteration ended with none: detailed routing took 10,927 s, and
+its report reads ``drc 0``, ``antenna nets 39``, ``open nets 0`` (route-9:
+one Metal1 short and 25 antenna nets).
+
+The clean-up stage's extraction and timing of the routed database (the flow's
+checks, which equalled sign-off's to the picosecond on routes 8 and 9):
+
+======== ============================ ====================== ==============
+corner   setup (ns, TNS, endpoints)   hold (ns, TNS, ends)   recovery (ns)
+======== ============================ ====================== ==============
+slow     -1.447, -88.57, 131          -0.167, -0.58, 12      +0.492 (shift +0.126)
+typical  +2.597                       -0.092, -0.40, 15      +3.488
+fast     +4.133                       -0.078, -1.84, 76      +5.158
+======== ============================ ====================== ==============
+
+Route-9's were -1.743 (TNS -91.2), and hold -0.251, -0.161 and -0.111 ns.
+The worst setup endpoints are gate lane 1's ``fa`` and ``fb`` registers
+(-1.447 ns at ``fa[4]``), the worst hold an SRAM data input again (delay line
+2's ``A_DIN[28]``). The clean-up stage started on it at the end of detailed
+routing with the scripts of commit f67e5d6 (full global route, the routed
+check) and was in its repairs when this was written; a session ends before
+such a stage can finish (3.5 hours on route-9).

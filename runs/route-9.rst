@@ -225,12 +225,18 @@ reads -1.707 ns with the same two drivers (320 fF and 261 fF, 3.52 ns slew at
 ``_085824_`` at (2094.7, 1644.3) um, on either side of the SRAM that spans y
 1682.1 to 1746.5 um and some 784 um in x: 186 um apart in x and y, but the
 routed net (``_030471_`` in the routed DEF) goes round the SRAM's west end at
-x 1,669 um and back, on Metal5 and Metal4. The repairs size and buffer on the resizer's own estimates of
-the nets they visit, which follow the placement and do not go round an SRAM,
-so the stage saw neither miss. That is the likely cause of the stage's gap
-(+0.015 ns estimated, -1.603 ns extracted); it has not been tried: repairs on
-global-routing estimates (now that the stage routes globally in full) or on
-the extraction itself.
+x 1,669 um and back, on Metal5 and Metal4. A trial session that loads the routed
+database as the stage does shows the two views of that net: with the slow
+SPEF read, ``_030471_`` has 258 fF of wire and ``_085823_/Y`` a 3.520 ns
+slew; after ``estimate_parasitics -placement`` 43 fF and 0.634 ns; with the
+SPEF read again, 258 fF and 3.520 ns. The stage times on the SPEF, but its
+repairs ran with the placement estimates as the resizer's source and left
+the pin as it was, though the stage's timing before them counted it among
+150 electrical misses; the resizer's estimate of a net it visits follows the
+placement and does not go round an SRAM. That explains the stage's gap on
+this path (+0.015 ns in its own timing after repair, -1.603 ns extracted);
+repairs on global-routing estimates (the stage now routes globally in full)
+or on the extraction itself have not been tried.
 
 The 196 open nets are the nets of the 196 new cells. None has a guide or a
 wire. A trial session on the stage's result (``build/route9``

@@ -83,3 +83,37 @@ The worst setup endpoints are gate lane 1's ``fa`` and ``fb`` registers
 routing with the scripts of commit f67e5d6 (full global route, the routed
 check) and was in its repairs when this was written; a session ends before
 such a stage can finish (3.5 hours on route-9).
+
+Sign-off on the routed database, before the clean-up stage
+-----------------------------------------------------------
+
+``flow/final.tcl`` wrote a final database and netlist from route-10's
+``8_droute.odb`` in a folder of its own (``build/r10pre``, no GDS), and
+``signoff run signoff/funchal.toml -D flow=build/r10pre -j 4 --only
+clocks,slack,electrical,antenna,routing`` ran there beside the clean-up
+stage:
+
+=========== ======= ==================================================================
+check       result  figure
+=========== ======= ==================================================================
+slack       open    setup -1.4472 ns func/bist slow (131 endpoints, TNS -88.57;
+                    ``flight_gate[2][2]`` to gate lane 1's ``fa[4]``); hold -0.16731
+                    slow (12), -0.09227 typical (15), -0.07793 fast (76); the flow's
+                    checks read the same to the picosecond
+electrical  open    slow: 64 slew pins over (worst 3.992 ns at
+                    ``gate_data_hi[5]_reg/D``), 20 capacitance (worst 540.7 fF at
+                    ``place36606/X``; ``u_bg_stats`` ``A_DOUT[14]`` 143.7 fF, limit 64)
+clocks      open    24 of 27: clock slew 1,159.9 ps at typical at
+                    ``g_header[9].header[4]_reg/CLK``, 11 of 16,197 pins over (route-9:
+                    265.3 ps, 64 pins)
+antenna     open    39 nets, worst ratio 246.70 on Metal3 at ``_113143_/A1``
+routing     fail    6 of 7: every rule item passes; the seventh asks for the pending
+                    row of route-9's router short to go
+=========== ======= ==================================================================
+
+The leaf buffer moves took the clock pins over the slew limit from 64 to 11,
+but the worst grew to 1,159.9 ps at a register file header register; its
+clock path has not been read yet. The run's figures line::
+
+    figures: wire_length_um=6.826e+06 period_ns=8.51 setup_slack_ns=-1.4472
+      hold_slack_ns=-0.16733

@@ -113,7 +113,7 @@ routing     fail    6 of 7: every rule item passes; the seventh asks for the pen
 
 The leaf buffer moves took the clock pins over the slew limit from 64 to 11,
 but the worst grew to 1,159.9 ps at a register file header register; its
-clock path has not been read yet. The run's figures line::
+clock path has not been read yet. The checks' first lines are in ``runs/route-10-signoff.txt``. The run's figures line::
 
     figures: wire_length_um=6.826e+06 period_ns=8.51 setup_slack_ns=-1.4472
       hold_slack_ns=-0.16733

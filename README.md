@@ -109,11 +109,13 @@ What is open, in order of work:
 - Electrical: 80 slew and 26 capacitance pins at slow on route-9's routed
   database, among them the SRAMs' own output pins (`u_bg_stats` `A_DOUT[14]`
   131 fF against 64).
-- Clock slew at typical: 265 ps on 64 clock pins (limit 150), the worst
-  on a register file header group whose leaf buffer the tree builder placed
-  250 um from its five registers. The tree stage now moves such leaf buffers
-  to their registers (364 in a trial of the stage on route-9's placed
-  database, with setup and hold after the tree unchanged); not yet routed.
+- Clock slew at typical: 265 ps on 64 clock pins (limit 150) on route-9,
+  the worst on a register file header group whose leaf buffer the tree
+  builder placed 250 um from its five registers. The tree stage now moves
+  such leaf buffers to their registers; on route-10's routed database (364
+  moved) 11 pins are over, but the worst is 1,159.9 ps at
+  `g_header[9].header[4]_reg/CLK`, whose clock path is not read yet
+  ([runs/route-10-signoff.txt](runs/route-10-signoff.txt)).
 - Antennas: 25 nets on route-9's routed database; the clean-up stage adds
   diodes.
 - DRC: the supply pads' vias (TopVia2 inside the pad openings, `Pad.kR` and

@@ -61,8 +61,8 @@ or commit that measured it.
 | Global routing overflow | 0 | 0, after extra iterations | runs `route-8`, `route-9` |
 | Setup at global routing, slow corner | 0 or better | -0.832 ns (TNS -43.0) after repair, -3.707 before, on corner parasitics; route-8 -1.284 (TNS -96.6) | run `route-9` |
 | Detailed routing | no violation | route-10: 0 violations, no open net, 39 antenna nets (10,927 s on eight threads); route-9: one Metal1 short with VSS, 25 antenna nets (10,491 s); route-8: 0 violations, 37 antenna nets (9,932 s) | runs `route-10`, `route-9`, `route-8` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-9 before its clean-up stage: setup -1.743 ns func/bist slow (92 endpoints, TNS -91.2; gate lane 0's feature products); hold -0.251 ns slow (30 endpoints), -0.161 ns typical (19), -0.111 ns fast (51), all SRAM data inputs first; shift recovery passes (route-8: -0.681 ns). The flow's own checks gave the same figures to the picosecond. The clean-up stage's own checks after its repairs: setup +0.015 ns, hold +0.031 ns at three corners (not signed off) | sign-off `slack`, run `route-9` (routed database before the clean-up stage) |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-9 before its clean-up stage: 80 slew and 26 capacitance misses at slow (worst 4.39 ns at a register file clock gate's enable; `u_bg_stats` `A_DOUT[14]` 131 fF against 64), no fanout miss; clock slew 265 ps on 64 of 16,197 pins at typical (register file header groups spread over 360 um); shift port skew passes | sign-off `electrical`, `clocks`, run `route-9` |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-10 before its clean-up stage: setup -1.447 ns func/bist slow (131 endpoints, TNS -88.6; gate lane 1's `fa[4]`), hold -0.167 ns slow, -0.092 typical, -0.078 fast, the flow's checks the same. route-9 before its clean-up stage: setup -1.743 ns func/bist slow (92 endpoints, TNS -91.2; gate lane 0's feature products); hold -0.251 ns slow (30 endpoints), -0.161 ns typical (19), -0.111 ns fast (51), all SRAM data inputs first; shift recovery passes (route-8: -0.681 ns). The flow's own checks gave the same figures to the picosecond. The clean-up stage's own checks after its repairs: setup +0.015 ns, hold +0.031 ns at three corners (not signed off) | sign-off `slack`, runs `route-10` and `route-9` (routed databases before the clean-up stage) |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-10 before its clean-up stage: 64 slew and 20 capacitance misses at slow, clock slew 1,159.9 ps on 11 pins at typical. route-9 before its clean-up stage: 80 slew and 26 capacitance misses at slow (worst 4.39 ns at a register file clock gate's enable; `u_bg_stats` `A_DOUT[14]` 131 fF against 64), no fanout miss; clock slew 265 ps on 64 of 16,197 pins at typical (register file header groups spread over 360 um); shift port skew passes | sign-off `electrical`, `clocks`, runs `route-10` and `route-9` |
 | Routing and antennas (sign-off) | no violation | route-9 before its clean-up stage: routing 4 of 6 (the one Metal1 short); 25 antenna nets (worst ratio 342.7, limit 200) | sign-off `routing`, `antenna`, run `route-9` |
 | Power, dense-stream workload | reported | 107.55 mW (57.0 mW clock, 5.3 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-9` (routed database before the clean-up stage) |
 | Static IR drop at the workload's power | locked bar | 0.319% (3.83 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-9` (routed database before the clean-up stage) |

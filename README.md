@@ -86,8 +86,8 @@ What is open, in order of work:
   across two SRAMs and 196 open nets, the nets of its new cells: its
   incremental global route had laid no route at all. The stage now routes
   globally in full before each detailed route (42 s) and fails on any open
-  net (commit f67e5d6); a trial of that stage to the end of its first
-  detailed route was running at landing. That result was not signed off
+  net (commit f67e5d6); route-10's clean-up stage, the first with both
+  fixes, was routing at landing. That result was not signed off
   ([runs/route-9.rst](runs/route-9.rst)). Run route-10 (the current scripts
   but the last clean-up fix: supply pad vias out, the pad strap notch
   closed, leaf buffers moved to their registers) was in detailed routing at

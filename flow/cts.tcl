@@ -116,21 +116,11 @@ puts "split leaf nets with $split buffers"
 # by their data, so the tree builder hung up to 7 registers 1.35 mm apart on one buffer, and their
 # clock pins saw 298 ps of slew at the typical corner against 150 (run route-7). Each net is halved
 # across its longer side until every part spans at most the set distance, and each part gets a
-# buffer like the leaf's own at its centre.
-proc span_groups {sinks limit depth} {
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] < 2 || $width + $height <= $limit || $depth == 0} {
-        return [list $sinks]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $limit [expr {$depth - 1}]] \
-        [span_groups [lrange $sorted $half end] $limit [expr {$depth - 1}]]]
-}
+# buffer like the leaf's own at its centre. A leaf net whose registers lie on two sides of an SRAM is
+# first split by those sides (flow/clock_groups.tcl).
+source flow/clock_groups.tcl
 set span_limit [expr {round($clock_leaf_span * $microns)}]
+set keepouts [sram_keepouts $block $halo_dbu]
 set spread 0
 set spread_nets 0
 foreach inst [$block getInsts] {
@@ -142,34 +132,23 @@ foreach inst [$block getInsts] {
         continue
     }
     set sinks {}
+    set leaf 1
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend sinks [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+            if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
         }
     }
-    set groups [span_groups $sinks $span_limit 3]
+    # The sides of an SRAM count on leaf nets only: the tree's upper nets join buffers, whose
+    # arrivals the tree builder balanced
+    set groups [span_groups $sinks $span_limit 3 [expr {$leaf ? $keepouts : {}}]]
     if {[llength $groups] < 2} {
         continue
     }
     incr spread_nets
-    foreach part $groups {
-        set buffer [odb::dbInst_create $block [$inst getMaster] "clock_spread_$spread"]
-        set leaf [odb::dbNet_create $block "clock_spread_net_$spread"]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
-        set x 0
-        set y 0
-        foreach sink $part {
-            [lindex $sink 2] disconnect
-            [lindex $sink 2] connect $leaf
-            incr x [lindex $sink 0]
-            incr y [lindex $sink 1]
-        }
-        $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
-        $buffer setPlacementStatus PLACED
-        incr spread
-    }
+    hang_groups $block $inst $net $groups clock_spread spread
 }
 puts "split $spread_nets wide leaf nets with $spread buffers"
 

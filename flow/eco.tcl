@@ -61,6 +61,70 @@ foreach net [$block getNets] {
 # Free the filler space
 remove_fillers
 
+# Give the clock sinks over the clock slew limit at the typical corner, on the extraction, buffers of
+# their own: the sinks of one net that are over the limit are grouped by the sides of an SRAM between
+# them and by span (flow/clock_groups.tcl), and each group hangs on a new buffer like the net's
+# driver, whose input joins the net. On route-10's routed database 12 clock pins were over 150 ps at
+# typical, the worst (1,160 ps) a register file header register across the gate table's first SRAM
+# from the two others on its leaf net, whose routed wire went 1.49 mm round the SRAM row. The new
+# buffers come before the repairs, so that setup and hold are repaired on the new arrivals.
+source flow/clock_groups.tcl
+set clock_scenes [sta::find_scenes $eco_clock_corner]
+proc sink_slew {pin} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach rf {rise fall} {
+            set value [string trim [$vertex slew_scenes_string $rf $::clock_scenes max 0 4]]
+            if {![string is double -strict $value]} {
+                error "unparsed slew '$value' at [get_full_name $pin]"
+            }
+            set worst [expr {max($worst, $value)}]
+        }
+    }
+    return $worst
+}
+sta::worst_slack -max
+set clock_over {}
+set clock_pins 0
+foreach pin [all_registers -clock_pins] {
+    incr clock_pins
+    set slew [sink_slew $pin]
+    if {$slew > $eco_clock_slew_limit} {
+        set name [get_full_name $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            error "clock pin $name is not in the database"
+        }
+        dict lappend clock_over [[$iterm getNet] getName] [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
+        puts [format "clock slew: %s %.1f ps" $name [expr {$slew * 1000}]]
+    }
+}
+if {$clock_pins == 0} {
+    error "no clock pin found to check the clock slew"
+}
+set keepouts [sram_keepouts $block [expr {round($halo * 1000)}]]
+set span_limit [expr {round($clock_leaf_span * 1000)}]
+set clock_eco 0
+set clock_nets 0
+dict for {net_name sinks} $clock_over {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        puts "clock slew: net $net_name has no buffer driving it; left as it is"
+        continue
+    }
+    incr clock_nets
+    hang_groups $block $driver $net [span_groups $sinks $span_limit 3 $keepouts] clock_eco clock_eco
+}
+puts "clock slew: [dict size $clock_over] nets with [llength [join [dict values $clock_over]]] pins over\
+    $eco_clock_slew_limit ns at $eco_clock_corner of $clock_pins; $clock_eco buffers on $clock_nets nets"
+global_connect
+
 # Repair slew, capacitance and fanout on the extracted wires, with margins so that weak drivers on
 # long wires are caught below the limits, then setup within a pass budget, then
 # hold. The dec_clk domain is left out of hold here, as in every two-corner session: the hold stage
@@ -87,7 +151,43 @@ set_dont_touch $sram_net_list
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 unset_dont_touch $sram_net_list
 repair_design
-repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
+
+# Repair setup in rounds. The resizer estimates every net that it touches from its placement, and a
+# net routed round an SRAM is far longer than that: on route-9 the clean-up stage's worst path had
+# a nand3_1 on a net whose ends lie 186 um apart across an SRAM, 43 fF on the estimate and 258 fF on
+# the routed result, and the stage read +0.015 ns where its result measured -1.603 ns. After each
+# round the extraction is laid again over every net whose pins the repairs left as they were (their
+# wires stay), so that the next round sees the routed wires of the nets whose drivers it resized.
+# Repairs on global-routing estimates were tried on route-10's routed database: the router keeps no
+# route of a net that has wires, and the resizer's incremental global route warned of missing routes
+# (EST-0026) and crashed (signal 11) within its first passes.
+proc lay_extraction {} {
+    set changed [open $::flow_dir/8_eco_changed_nets.txt w]
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_pins $net]} {
+            puts $changed $name
+        }
+    }
+    close $changed
+    foreach corner $::corner_names {
+        puts [exec python3 flow/spef_subset.py $::flow_dir/8_droute.$corner.spef \
+            $::flow_dir/8_eco_changed_nets.txt $::flow_dir/8_eco_unchanged.$corner.spef]
+        read_spef -corner $corner $::flow_dir/8_eco_unchanged.$corner.spef
+    }
+}
+for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+    repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
+    puts [format "setup round %d: wns slow %.3f tns %.3f on the repairs' estimates" $round \
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+    lay_extraction
+    puts [format "setup round %d: wns slow %.3f tns %.3f with the extraction on the unchanged nets" $round \
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+    repair_design
+}
 
 # Useful skew for the endpoints that the setup repair left. On route-8 it stopped at -0.334 ns with
 # three endpoints left, multiplier products whose logic it could no longer speed up. Where the capture

@@ -160,11 +160,11 @@ hold: $(FLOW_DIR)/6_hold.odb
 droute: $(FLOW_DIR)/8_droute.odb
 eco: $(FLOW_DIR)/8_eco.odb
 
-$(eval $(call flow_inputs,6_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_inputs,6_cts,flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/hold_shift.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
 $(eval $(call flow_inputs,7_groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,8_droute,flow/droute.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $(FLOW_COMMON) $(FLOW_SDC)))
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_resize.odb $(FLOW_DIR)/stamps/6_cts.sum
 	$(call flow_stage,6_cts,$(FLOW_ROUTE_OPENROAD) flow/cts.tcl)

@@ -217,6 +217,12 @@ set droute_end_iter 10
 
 # clean-up on the routed database
 set eco_setup_passes 10
+# Setup repair rounds, the extraction laid again over the unchanged nets after each (flow/eco.tcl)
+set eco_setup_rounds 3
+# The clock slew limit at the clock sinks and its corner (sign-off's clock slew bar, 150 ps
+# at the typical corner); sinks over it get buffers of their own in the clean-up stage
+set eco_clock_slew_limit 0.150
+set eco_clock_corner typ
 # An xnor2_1 that drove 0.136 pF at a 1.75 ns slew, inside the 2.5 ns limit, cost the worst setup path
 # 1.4 ns at global routing (run route-7)
 set eco_slew_margin 50

@@ -112,8 +112,74 @@ routing     fail    6 of 7: every rule item passes; the seventh asks for the pen
 =========== ======= ==================================================================
 
 The leaf buffer moves took the clock pins over the slew limit from 64 to 11,
-but the worst grew to 1,159.9 ps at a register file header register; its
-clock path has not been read yet. The checks' first lines are in ``runs/route-10-signoff.txt``. The run's figures line::
+but the worst grew to 1,159.9 ps at a register file header register. The checks' first lines are in ``runs/route-10-signoff.txt``. The run's figures line::
 
     figures: wire_length_um=6.826e+06 period_ns=8.51 setup_slack_ns=-1.4472
       hold_slack_ns=-0.16733
+
+The worst clock pin
+-------------------
+
+``report_checks -through`` the pin on route-10's routed database with its
+typical extraction: the header group's gate ``g_header[9].u_cg_header`` feeds
+two tree levels and ``clock_spread_182`` (``buf_16``), whose net
+``clock_spread_net_182`` carries three registers, ``header[1]`` and
+``header[5]`` at y 1,586 to 1,609 um and ``header[4]`` at y 1,788 um. The gate
+table's first SRAM (x 1,868 to 2,652 um, y 1,682 to 1,746 um) lies between
+them. The buffer at (2,155, 1,656) drives 0.555 pF with a 42 ps edge, and
+``header[4]_reg/CLK`` sees 1,160 ps. The routed wire (the net in the DEF of
+the routed database) is 1,491 um long: 874 um of Metal3, 493 of Metal2, 110 of
+Metal4 and 14 of Metal5, reaching x 1,275 um, round the west end of the SRAM
+row; its extraction has 2,983 ohm and 546 fF. The register stood there at the
+tree stage already (``6_cts.odb``: the same place, ``sdfrbpq_1``), so the
+placement put one register of the group across the SRAM and the tree's split
+by span (300 um, Manhattan) did not see the SRAM. The other 11 pins over 150 ps
+(160 to 310 ps) are register file header registers, three gate table read
+data registers, an SRAM BIST check register and record merge 3's SRAM clock.
+
+Fixes (commit 68e6151): the tree stage splits a leaf net by the sides of an
+SRAM that lies between its registers before splitting by span
+(``flow/clock_groups.tcl``; not yet in a routed run), and the clean-up stage
+gives every clock sink over 150 ps at typical, on the extraction, a buffer
+of its own, grouped the same way. A trial of that step on this routed
+database found the 12 pins on 9 nets and made 10 buffers; ``header[4]``'s
+edge became 17 ps on placement estimates, and setup went from -1.447 to
+-1.567 ns before any repair (the new arrivals).
+
+Repairs on global-routing estimates: trial
+------------------------------------------
+
+A trial session on this routed database ran ``global_route`` (it routed no
+net: every net has wires) and ``estimate_parasitics -global_routing``, which
+took the stored guides (setup -1.592 ns, the global routing stage's end
+figure, against -1.447 on the extraction), laid the extraction over it and
+ran ``repair_timing -setup`` with three passes. The resizer's incremental
+global route warned ``EST-0026 Missing route to pin`` on the nets of each
+resized driver and the session crashed (signal 11) at its 30th move. The
+clean-up stage therefore stays on placement estimates for the nets it
+changes, and repairs setup in three rounds: after each, every net is
+estimated again and the extraction is laid over each net whose pins did not
+change (``flow/spef_subset.py`` copies the extraction without the changed
+nets, 3 s a corner), so a resized driver's net has its routed wire again in
+the next round. Nets that the repairs split keep placement estimates; a
+detour round an SRAM on such a net is still not seen before it is routed.
+
+The first start of the stage with these fixes stopped at its first repair
+with ``EST-0104 inconsistent parasitics state``: the clock buffers were
+made through the database, which invalidated their nets' parasitics. The
+stage now estimates every net again after them and lays the extraction back.
+
+Decks on the routed database's GDS
+----------------------------------
+
+``flow/gds.py`` wrote the GDS of ``build/r10pre`` (the routed database before
+the clean-up stage: supply pad vias out, the pad strap finger drawn up to the
+stripe; fill in 276 s, 297 MB), and the decks ran on it at the start of the
+session, each in an ``--out`` of its own: ``--only lvs`` on one job and
+``--only drc`` on three.
+
+LVS: 26 of 27 items pass in 3,850 s; ``top/funchal`` compared 306,585
+instances, 115,917 nets and 68 ports with 0 opens and 0 shorts. The one
+failing item is the pending row of route-9's router short, which sign-off
+asks to remove; the row is gone. The SRAMs, pads, corner, fillers and bond
+pads are black boxes (the kit's cells), as sign-off notes.

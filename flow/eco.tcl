@@ -61,6 +61,27 @@ foreach net [$block getNets] {
 # Free the filler space
 remove_fillers
 
+# Lay the extraction again over every net whose pins are as they were before the stage's edits (their
+# wires stay): the nets that changed keep the placement estimates of the last estimate_parasitics
+proc lay_extraction {} {
+    set changed [open $::flow_dir/8_eco_changed_nets.txt w]
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_pins $net]} {
+            puts $changed $name
+        }
+    }
+    close $changed
+    foreach corner $::corner_names {
+        puts [exec python3 flow/spef_subset.py $::flow_dir/8_droute.$corner.spef \
+            $::flow_dir/8_eco_changed_nets.txt $::flow_dir/8_eco_unchanged.$corner.spef]
+        read_spef -corner $corner $::flow_dir/8_eco_unchanged.$corner.spef
+    }
+}
+
 # Give the clock sinks over the clock slew limit at the typical corner, on the extraction, buffers of
 # their own: the sinks of one net that are over the limit are grouped by the sides of an SRAM between
 # them and by span (flow/clock_groups.tcl), and each group hangs on a new buffer like the net's
@@ -124,6 +145,13 @@ dict for {net_name sinks} $clock_over {
 puts "clock slew: [dict size $clock_over] nets with [llength [join [dict values $clock_over]]] pins over\
     $eco_clock_slew_limit ns at $eco_clock_corner of $clock_pins; $clock_eco buffers on $clock_nets nets"
 global_connect
+# The edits invalidate the parasitics of the nets they touch, and the resizer stopped on them
+# (EST-0104, inconsistent parasitics state): estimate every net again and lay the extraction back
+# over the unchanged ones
+estimate_parasitics -placement
+lay_extraction
+puts [format "after the clock buffers: setup wns slow %.3f tns %.3f" [sta::worst_slack -corner slow -max] \
+    [sta::total_negative_slack -corner slow -max]]
 
 # Repair slew, capacitance and fanout on the extracted wires, with margins so that weak drivers on
 # long wires are caught below the limits, then setup within a pass budget, then
@@ -161,28 +189,11 @@ repair_design
 # Repairs on global-routing estimates were tried on route-10's routed database: the router keeps no
 # route of a net that has wires, and the resizer's incremental global route warned of missing routes
 # (EST-0026) and crashed (signal 11) within its first passes.
-proc lay_extraction {} {
-    set changed [open $::flow_dir/8_eco_changed_nets.txt w]
-    foreach net [$::block getNets] {
-        set name [$net getName]
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [net_pins $net]} {
-            puts $changed $name
-        }
-    }
-    close $changed
-    foreach corner $::corner_names {
-        puts [exec python3 flow/spef_subset.py $::flow_dir/8_droute.$corner.spef \
-            $::flow_dir/8_eco_changed_nets.txt $::flow_dir/8_eco_unchanged.$corner.spef]
-        read_spef -corner $corner $::flow_dir/8_eco_unchanged.$corner.spef
-    }
-}
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
     repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
     puts [format "setup round %d: wns slow %.3f tns %.3f on the repairs' estimates" $round \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+    estimate_parasitics -placement
     lay_extraction
     puts [format "setup round %d: wns slow %.3f tns %.3f with the extraction on the unchanged nets" $round \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]

@@ -183,3 +183,25 @@ instances, 115,917 nets and 68 ports with 0 opens and 0 shorts. The one
 failing item is the pending row of route-9's router short, which sign-off
 asks to remove; the row is gone. The SRAMs, pads, corner, fillers and bond
 pads are black boxes (the kit's cells), as sign-off notes.
+
+Own checks on the routed netlist
+--------------------------------
+
+On ``build/r10pre/final.v`` (the netlist of the routed database before the
+clean-up stage), each in a folder of its own:
+
+- ``scripts/bist_gate_sim.sh``: the bench's BIST run in the four-state
+  gate-level simulation passes (``bist_done`` 5,386 core cycles after
+  ``bist_en``, ``bist_fail`` clear, 29 decisions and 9 registers checked,
+  1,028 s); the first pass on a routed netlist of the current RTL (route-7's
+  final netlist stopped on unknown ``dec_data[7:4]``).
+- ``make bist-sim-bad`` on the same netlist (``A_DOUT[5]`` of delay line 0
+  stuck at 1 during the March): fails as it must, ``bist_fail is set after
+  the BIST`` at core cycle 32,707.
+- ``scripts/scan_shift_sim.sh``: passes, four chains of 4,049, 4,000 cycles
+  shifted, 800 bits compared.
+- ``scripts/reset_x_sim.sh``: passes, no unknown control output in 400 cycles
+  after reset.
+
+These are not the final netlist's checks; the clean-up stage changes the
+netlist.

@@ -4,7 +4,9 @@ FLOW_DIR ?= build/flow
 export FLOW_DIR
 FLOW_DESIGN ?= design.json
 FLOW_LANES ?= 2
-FLOW_THREADS ?= 4
+# Thread counts are pinned, since placement and routing repeat exactly only at one count. Run
+# route-11 and later use these; CI sets its own.
+FLOW_THREADS ?= 12
 export FLOW_THREADS
 # 1 places without the timing-driven mode (CI's own build only)
 FLOW_PLACE_QUICK ?= 0
@@ -151,7 +153,7 @@ flow-clean:
 
 # Clock tree and routing, on their own pinned thread count
 .PHONY: cts hold groute droute eco
-FLOW_ROUTE_THREADS ?= 8
+FLOW_ROUTE_THREADS ?= 12
 FLOW_ROUTE_OPENROAD := env FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_ROUTE_THREADS)
 
 cts: $(FLOW_DIR)/6_cts.odb

@@ -205,3 +205,50 @@ clean-up stage), each in a folder of its own:
 
 These are not the final netlist's checks; the clean-up stage changes the
 netlist.
+
+The clean-up stage on the routed database
+-----------------------------------------
+
+``make -o build/route10/8_droute.odb FLOW_DIR=build/route10 FLOW_THREADS=6
+FLOW_ROUTE_THREADS=8 build/route10/final.gds`` started the stage with the
+scripts of commit 7e2bc27. Its log was read while it ran, and the session
+ended during its antenna reroute, which stopped the run and lost its
+databases with the machine. What the log showed by then:
+
+============================================== =========================================
+step                                           figure (slow corner, flow's timing)
+============================================== =========================================
+before the stage (extraction)                  setup -1.447 ns, TNS -88.6
+clock step                                     12 pins on 9 nets, 10 buffers; setup -1.567
+setup round 1                                  +0.007 on estimates; -0.615 (TNS -7.76)
+                                               with the extraction laid back
+setup round 2                                  +0.040 on estimates; -0.054 (TNS -0.122)
+                                               with the extraction laid back
+setup round 3                                  +0.040 on estimates; +0.042 laid back
+useful skew                                    no buffer needed
+shift hold                                     +0.005 fast, +0.058 slow
+legalization                                   37 cells off SRAM halos first; 33,461 cells
+                                               free, 86,141 locked; 2,755 moved, at most
+                                               68.76 um; 239 cells added, 4,500 nets
+                                               taken up
+first detailed route                           0 violations (about 2 h 20 min from the
+                                               stage's start)
+antenna check                                  14 pins over; one round of diodes (13)
+second detailed route                          1,163 violations after its first
+                                               iteration, still converging at the cut
+============================================== =========================================
+
+So the rounds with the extraction laid back brought the setup figure from
+-1.447 to +0.042 ns before routing, where route-9's single round had read
++0.015 ns on estimates and -1.603 ns routed. The routed result was never
+extracted, so the stage's end figures, its guard and sign-off of a final
+database are missing. The stage takes longer than the room left in a session
+after detailed routing on eight threads; run route-11 routes on twelve.
+
+DRC on the routed database's GDS
+--------------------------------
+
+``signoff run signoff/funchal.toml -D flow=build/r10pre -j 3 --only drc``
+started at 06:44 beside the clean-up stage, and the session ended before it
+finished (route-8's decks took 15,068 s). No marker of it was read, so the
+supply pad via and TopMetal2 notch fixes have not been through the decks.

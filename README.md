@@ -17,26 +17,27 @@ its wiring, in the channels between them.
 
 ## Status
 
-The design is **not signed off**. The outline is frozen with a core of
-2,419.20 um and a die of 3,130 um square (the specification's section "RTL
-freeze"). Since the freeze the RTL has changed for reasons that sign-off and
-the testbench gave (the specification's section "RTL freeze" and the
-implementation notes): the SPI frame is captured in core-clock registers, a
-record merge select no longer passes an unknown keep decision, the two
-overload cases are handled by their exact rules, and the record merge holds
-its survivor's words so that the worst closing line meets the latency goal.
-Run `route-9` builds that RTL (commit 7f6dd01): it is routed in detail
-(10,491 s, one violation left) and sign-off ran on its routed database before
-the clean-up stage. Two runs of its clean-up stage gave no usable result
-(126 violations; then 28 shorts and 196 open nets), and each showed a fault
-of the stage that is now fixed ([runs/route-9.rst](runs/route-9.rst)). Run
-`route-10` builds the same RTL with the current scripts and was in detailed
-routing when this landed ([runs/route-10.rst](runs/route-10.rst)). No final
-database of the current RTL exists yet. Figures from route-8 (the RTL before
-the latency change) and route-7 (the RTL of the freeze) are named as such.
-Every check that failed stands in [signoff/pending](signoff/pending) with its
-figure. The table gives each target against its measured result and the run
-or commit that measured it.
+The design is **not signed off**, and no final database of the current RTL
+exists. The outline is frozen with a core of 2,419.20 um and a die of 3,130
+um square (the specification's section "RTL freeze"). Since the freeze the
+RTL has changed for reasons that sign-off and the testbench gave (the
+specification's section "RTL freeze" and the implementation notes): the SPI
+frame is captured in core-clock registers, a record merge select no longer
+passes an unknown keep decision, the two overload cases are handled by their
+exact rules, and the record merge holds its survivor's words so that the
+worst closing line meets the latency goal. Runs `route-9` and `route-10`
+build that RTL (commit 7f6dd01) and were routed in detail; sign-off, LVS and
+the own checks ran on route-10's routed database before its clean-up stage,
+and that stage was cut by the end of a session in its last reroute, with the
+machine and every database
+([runs/route-10.rst](runs/route-10.rst)). Run `route-11` rebuilds the same
+RTL from synthesis with the current scripts (the tree stage's split of leaf
+nets by the sides of an SRAM is its first change over route-10), on twelve
+threads, and was running when this landed. Figures from route-8 (the RTL
+before the latency change) and route-7 (the RTL of the freeze) are named as
+such. Every check that failed stands in [signoff/pending](signoff/pending)
+with its figure. The table gives each target against its measured result
+and the run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,9 +53,9 @@ or commit that measured it.
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-9` (routed database before the clean-up stage), and route-7 (final database) |
 | Final netlist matches the RTL | proved | passes, 7 of 7 items, on route-9's routed database (3,153 s; 117 of 53,948 compare points rest on 20,000 random cycles, as sign-off notes) and on its globally routed one; no final database of the current RTL yet; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `route-9` and `rtl-1` |
 | Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `route-9` (routed database before the clean-up stage; also on its globally routed database) |
-| Scan shift through every chain | all chains shift | passes, 4 of 4 chains, on the final netlist and on the one before the clean-up stage | `scripts/scan_shift_sim.sh`, run `route-7` |
-| No unknown control output after reset | none | passes on the final netlist and on the one before the clean-up stage (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-7` |
-| BIST on a gate-level netlist | bench's BIST run passes | passes on the synthesized netlists of route-8 and route-9, `dec_data` known throughout; a stuck and an inverted stored bit fail as they must; no final netlist of the current RTL yet (route-7's stopped on unknown `dec_data[7:4]`) | `scripts/bist_gate_sim.sh`, runs `route-8`, `route-9` |
+| Scan shift through every chain | all chains shift | passes, 4 of 4 chains of 4,049, on route-10's routed netlist before its clean-up stage, and on route-7's final netlist | `scripts/scan_shift_sim.sh`, runs `route-10`, `route-7` |
+| No unknown control output after reset | none | passes, 400 cycles after reset, on route-10's routed netlist before its clean-up stage and on route-7's final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, runs `route-10`, `route-7` |
+| BIST on a gate-level netlist | bench's BIST run passes | passes on route-10's routed netlist before its clean-up stage (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked), the first routed netlist of the current RTL; a stuck stored bit fails as it must (cycle 32,707); no final netlist of the current RTL yet | `scripts/bist_gate_sim.sh`, `make bist-sim-bad`, run `route-10` |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
 | Setup after the clock tree, slow corner | 0 or better | -0.065 ns (route-8: -0.468; route-7 +0.005 on nominal wires) | run `route-9`, corner parasitics |
 | Hold after the clock tree | 0 or better | route-9: -0.659 ns on `clk` at fast after the tree, -0.04 ns after the global routing stage's repair (placement wires); `dec_clk` +0.277 ns slow, +0.134 ns fast after its own stage; shift hold +0.033 ns slow, +0.030 ns fast after its stage | run `route-9` |
@@ -71,72 +72,53 @@ or commit that measured it.
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir | sign-off | pass | sign-off, run `route-9` (routed database before the clean-up stage) |
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-9` (routed database before the clean-up stage); early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
-| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items. At the measured stage times (synthesis to global routing 1.6 h on route-10, detailed routing about 3 h, the clean-up stage 3.5 h on route-9, sign-off without the decks 0.9 h, the DRC decks 4.2 h) a release run takes about 12 hours, more than one session on this machine | runs `route-9`, `route-10`, `route-8` (decks) |
-| DRC, LVS | sign-off | LVS passes, 26 of 26 items, on route-8's routed GDS with the fixed fill (3,926 s); on route-9's (newest fill) 25 of 26, the one short being the router's Metal1 short (3,806 s). Every DRC deck finished on that GDS for the first time (15,068 s on three jobs): one Metal2 density window at 23.38% (a trial of the density deck on the new fill of commit fa3cec6 finds none), 9,367 `Pad.kR` and 1,164 `Pad.gR` markers (TopVia2 inside the supply pads' openings) and one TopMetal2 space; the other rules pass | sign-off `lvs`, `drc`, run `route-8` (GDS before the clean-up stage) |
+| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items. At the measured stage times (synthesis to global routing 1.6 h on route-10, detailed routing about 3 h on eight threads, the clean-up stage over 3 h on route-10, sign-off without the decks 0.9 h, the DRC decks 4.2 h) a release run takes about 12 hours, more than one session on this machine | runs `route-9`, `route-10`, `route-8` (decks) |
+| DRC, LVS | sign-off | LVS on route-10's routed GDS before its clean-up stage: 0 opens and 0 shorts over 306,585 instances and 115,917 nets (3,850 s), 26 of 27 items, the 27th asking for route-9's stale router short row to go, which is done. Every DRC deck finished once, on route-8's GDS (15,068 s on three jobs): one Metal2 density window at 23.38%, 9,367 `Pad.kR` and 1,164 `Pad.gR` markers (TopVia2 inside the supply pads' openings) and one TopMetal2 space; the other rules pass. The decks on route-10's GDS, with the vias out and the notch closed, were cut by the session's end unread | sign-off `lvs`, run `route-10`; sign-off `drc`, run `route-8` |
 
 What is open, in order of work:
 
-- A final database of the current RTL. Route-9's first clean-up run left
-  126 violations after its first route, 113 of them Metal4 shorts over the
-  gate table's second SRAM: its legalization locked every unchanged cell, so
-  six upsized gate lane registers went 138 to 187 um across that SRAM. The
-  stage now lets the cells near a repaired one make room and bounds every
-  move below an SRAM's size (commit 2348251). Its second run on route-9's
-  routed database, with that fix, ended with 28 Metal4 shorts of two nets
-  across two SRAMs and 196 open nets, the nets of its new cells: its
-  incremental global route had laid no route at all. The stage now routes
-  globally in full before each detailed route (42 s) and fails on any open
-  net (commit f67e5d6); route-10's clean-up stage, the first with both
-  fixes, was routing at landing. That result was not signed off
-  ([runs/route-9.rst](runs/route-9.rst)). Run route-10 (the current scripts
-  but the last clean-up fix: supply pad vias out, the pad strap notch
-  closed, leaf buffers moved to their registers) was in detailed routing at
-  landing ([runs/route-10.rst](runs/route-10.rst)).
-- Setup: -1.743 ns at sign-off on route-9's routed database (gate lane 0's
-  feature products). The clean-up stage's repair reaches +0.015 ns on its
-  own placement estimates of the nets it touches, but its second run on
-  route-9 measured -1.603 ns (TNS -59.7) on the routed result, the worst
-  endpoints still the gate lanes' `fb` registers. On the worst path a
-  `nand3_1` drives a net whose two ends lie 186 um apart on either side of
-  an SRAM and whose wire goes round the SRAM's end (261 fF, 3.5 ns slew):
-  the stage's repairs work on placement estimates, which do not see such
-  detours. Repairs on global-routing estimates or on the extraction are the
-  next step.
-- Hold at SRAM data inputs at every corner (-0.251 ns slow, -0.161 ns
-  typical, -0.111 ns fast on route-9's routed database); the clean-up
-  stage's second run met hold at all three corners in the flow's
-  extraction (+0.041, +0.044, +0.008 ns), not yet signed off.
-- Electrical: 80 slew and 26 capacitance pins at slow on route-9's routed
-  database, among them the SRAMs' own output pins (`u_bg_stats` `A_DOUT[14]`
-  131 fF against 64).
-- Clock slew at typical: 265 ps on 64 clock pins (limit 150) on route-9,
-  the worst on a register file header group whose leaf buffer the tree
-  builder placed 250 um from its five registers. The tree stage now moves
-  such leaf buffers to their registers; on route-10's routed database (364
-  moved) 11 pins are over, but the worst is 1,159.9 ps at
-  `g_header[9].header[4]_reg/CLK`, whose clock path is not read yet
-  ([runs/route-10-signoff.txt](runs/route-10-signoff.txt)).
-- Antennas: 25 nets on route-9's routed database; the clean-up stage adds
-  diodes.
-- DRC: the supply pads' vias (TopVia2 inside the pad openings, `Pad.kR` and
-  `Pad.gR`, recommended rules of the kit) and one TopMetal2 space, on
-  route-8's GDS. The space is a 0.32 um notch between a west VDD pad strap
-  finger and the VDD mesh stripe beside it; the grid stage now draws such a
-  finger up to the stripe (commit a39f845, first in route-10). The vias were arrays that pdngen put under the ten core
-  supply pads' bond pads; the power grid stage now takes them out (sign-off's
-  grid check passes without them), but no GDS without them has been through
-  the decks; the Metal2 density window is mended by the new fill (trial
-  only). LVS passed on route-8's GDS with the fixed fill; on route-9's routed
-  GDS with the newest fill it finds only the router's one Metal1 short.
+- A final database of the current RTL. Route-10's clean-up stage, the
+  first with every fix of route-9's two failed runs, routed its repairs
+  with 0 violations, then added 13 antenna diodes and was in that reroute
+  when the session ended. Run route-11 repeats the way on twelve threads.
+- Setup: -1.447 ns (TNS -88.6) on route-10's routed database, gate lane 1's
+  feature products. The clean-up stage repairs in three rounds and lays the
+  extraction back over every unchanged net after each: on route-10 the
+  rounds read -0.615, -0.054 and +0.042 ns, where route-9's single round
+  had read +0.015 ns on estimates and -1.603 ns routed. Nets that the
+  repairs split keep placement estimates until they are routed, so a detour
+  round an SRAM on such a net is not seen by the repair. The global routing
+  stage lost 0.73 ns on route-10 after its setup repair (-0.864 to -1.591
+  ns), in the hold and electrical repairs and their legalization (moves up
+  to 79 um) and the antenna repair; which paths lost it is not read yet.
+- Hold at SRAM data inputs at every corner (-0.167 ns slow, -0.092 ns
+  typical, -0.078 ns fast on route-10's routed database); the clean-up
+  stage repairs hold on the extraction.
+- Electrical: 64 slew and 20 capacitance pins at slow on route-10's routed
+  database, among them an SRAM's own output pin (`u_bg_stats` `A_DOUT[14]`
+  143.7 fF against 64), which no repair can buffer inside the SRAM.
+- Clock slew at typical: 11 pins over 150 ps on route-10's routed database,
+  the worst 1,159.9 ps at `g_header[9].header[4]_reg/CLK`, a register
+  placed across the gate table's first SRAM from the two others of its leaf
+  net, whose routed wire runs 1.49 mm round the SRAM row. The tree stage now
+  splits such a net by the sides of the SRAM (first in route-11), and the
+  clean-up stage gives each sink still over the limit a buffer of its own
+  (route-10: 12 pins on 9 nets, 10 buffers).
+- Antennas: 39 nets on route-10's routed database; the clean-up stage adds
+  diodes and routes again, which made route-10's stage longer than a
+  session's remainder.
+- DRC: the supply pad vias and the TopMetal2 notch found on route-8's GDS
+  are fixed in the grid stage, but the decks on a GDS with those fixes
+  (route-10's) were cut by the session's end, so no deck has confirmed
+  them.
 - Release run time: `make signoff` from a fresh clone, then the hand-off and
   sign-off with the release bars, adds up to about 12 hours at the stage
-  times measured here, and a session ends at eight; the clean-up stage (3.5
-  hours on route-9, three detailed routes) and the first DRC rule set (3.9
-  hours alone) are the longest steps.
+  times measured here, and a session ends at eight. The clean-up stage and
+  the first DRC rule set (3.9 hours alone) are the longest steps; the
+  thread counts are now pinned at twelve for placement and routing.
 - The hand-off has no final database of the current RTL: route-7's database
-  and views are lost, the BIST run has never passed on a final netlist, and
-  release 1.0 is not made. `make handoff RUN=name` takes every view and
-  report from the next final database.
+  and views are lost, and release 1.0 is not made. `make handoff RUN=name`
+  takes every view and report from the next final database.
 - CI's time sits at the 20-minute aim: 1,235 s on commit 86aa594 (21 of 21
   checks passing, in a fresh clone with an empty HOME, beside a detailed
   routing run on eight threads), 1,198 s on commit c471ecf at a load
@@ -150,8 +132,9 @@ Closed so far: the RTL freeze with the outline; the latency goal (252
 cycles on the worst closing line); shift-mode recovery from `rst_n` (passes
 on route-9's routed database, -0.681 ns on route-8's); the LVS shorts from
 fill over wires (LVS passes on route-8's GDS with the fixed fill); the flow's
-timing equals sign-off's to the picosecond on routed databases (routes 8 and
-9); every DRC deck now runs to the end on this die (4.2 hours on three
+timing equals sign-off's to the picosecond on routed databases (routes 8, 9
+and 10); LVS with no open and no short on route-10's routed GDS; the BIST
+run on a routed netlist of the current RTL (route-10); every DRC deck now runs to the end on this die (4.2 hours on three
 jobs); the `dec_clk` hold repaired one corner at a time; the fanout of the
 tree's leaf nets; the shift port skew; the cause of the rtl check's failure
 (passes on route-9's globally routed database).

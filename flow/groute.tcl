@@ -65,6 +65,17 @@ if {$overflow > 0} {
     error "global routing overflows by $overflow, see $flow_dir/reports/7_groute_congestion.rpt"
 }
 
+# Note setup after each step, with its worst endpoints, to see which step loses slack. On route-10
+# the stage ended 0.73 ns below its setup repair's figure.
+proc note_setup {step} {
+    global flow_dir
+    estimate_parasitics -global_routing
+    puts [format "setup after %s: wns %.3f tns %.3f" $step \
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+    report_checks -corner slow -path_delay max -group_path_count 20 -format end \
+        > $flow_dir/reports/7_groute_$step.rpt
+}
+
 # Repairs on global-route parasitics. In run route-4 they took 35 minutes, left setup at -1.94 ns,
 # and their legalization moved cells by up to 150 um, so that the incremental route ended congested;
 # run route-5 left them out and read -3.69 ns, with slews of 2 ns on nets that the repair fixes. The
@@ -83,12 +94,14 @@ if {$repair_at_global_route} {
     # slow latency at the fast corner too.
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -max_passes $groute_setup_passes -repair_tns 0 -verbose
+    note_setup setup_repair
     set decision_port [get_ports {dec_data[*] dec_valid}]
     set_false_path -hold -to $decision_port
     set_false_path -hold -to [get_clocks dec_clk]
     repair_timing -hold -hold_margin $hold_margin -verbose
     unset_path_exceptions -hold -to $decision_port
     unset_path_exceptions -hold -to [get_clocks dec_clk]
+    note_setup hold_repair
 
     # Repair slew and capacitance once more: after the setup repair on route-8, an a221oi_1 behind the
     # bg_mask BIST check register drove 156 fF at a 3.04 ns slew into the alias table's worst path
@@ -111,11 +124,13 @@ if {$repair_at_global_route} {
             close $congestion
         }
     }
+    note_setup design_repair
 }
 
 # Repair antennas on the final global routes
 repair_antennas $antenna_cell -iterations $antenna_iterations
 set antenna_nets [check_antennas -report_file $flow_dir/reports/7_groute_antennas.rpt]
+note_setup antenna_repair
 
 # Fill the rows; filler placed before detailed routing stays clean
 filler_placement $filler_cells

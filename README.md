@@ -119,10 +119,11 @@ What is open, in order of work:
 - The hand-off has no final database of the current RTL: route-7's database
   and views are lost, and release 1.0 is not made. `make handoff RUN=name`
   takes every view and report from the next final database.
-- CI's time sits at the 20-minute aim: 1,235 s on commit 86aa594 (21 of 21
-  checks passing, in a fresh clone with an empty HOME, beside a detailed
-  routing run on eight threads), 1,198 s on commit c471ecf at a load
-  average of about 10 (see Continuous integration below).
+- CI's time depends on the machine's load: 606 s on commit ae56a3e (21 of
+  21 checks passing, in a fresh clone with an empty HOME, beside route-11's
+  placement and clock tree stages at a load average of about 4), 1,235 s on
+  commit 86aa594 beside a detailed routing run on eight threads (see
+  Continuous integration below).
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
   met with no margin, and the slot release scene that catches one more has a
@@ -209,7 +210,11 @@ its bad case 494 and 484 s, early sign-off 384 s. On commit 86aa594, in a
 fresh clone with an empty HOME beside a detailed routing run on eight
 threads, it passed 21 of 21 in 1,235 s: synthesis 177 s, the flow to global
 placement 438 s, the function checks 885 s, scan shift and its bad case 502
-and 459 s, early sign-off 326 s.
+and 459 s, early sign-off 326 s. On commit ae56a3e, in a fresh clone with
+an empty HOME beside route-11's placement and clock tree stages (load
+average about 4), it passed 21 of 21 in 606 s: synthesis 59 s, the flow to
+global placement 152 s, the function checks 445 s, scan shift and its bad
+case 243 and 228 s, early sign-off 152 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|

@@ -75,11 +75,92 @@ proc lay_extraction {} {
         }
     }
     close $changed
+    set detours [write_detours]
     foreach corner $::corner_names {
         puts [exec python3 flow/spef_subset.py $::flow_dir/8_droute.$corner.spef \
-            $::flow_dir/8_eco_changed_nets.txt $::flow_dir/8_eco_unchanged.$corner.spef]
+            $::flow_dir/8_eco_changed_nets.txt $::flow_dir/8_eco_unchanged.$corner.spef \
+            $::flow_dir/8_eco_detours.txt $::detour_ohm_per_um $::detour_pf_per_um($corner)]
         read_spef -corner $corner $::flow_dir/8_eco_unchanged.$corner.spef
     }
+    puts "clean-up: $detours changed nets estimated round an SRAM"
+}
+
+# A net whose pins lie on two sides of an SRAM is routed round the SRAM's end, far longer than its
+# placement estimate. On route-11 the clean-up stage left a nand3_1 driving a single load 197 um away
+# across the gate table's first SRAM; routed, the wire was 1.1 mm and 261 fF (3.58 ns slew), the
+# worst path by 1.7 ns, while the repairs had read the net on its straight estimate. Each changed
+# net of that kind is written with its detour, the shorter way round, for spef_subset.py, which
+# lays a wire of that length over its estimate at each corner.
+proc detour_extra {box keepouts} {
+    lassign $box x1 y1 x2 y2
+    set extra 0
+    foreach keepout $keepouts {
+        lassign $keepout k1 k2 k3 k4
+        set around 0
+        if {$y1 < $k2 && $y2 > $k4 && $x1 >= $k1 && $x2 <= $k3} {
+            set around [expr {2 * min($x1 - $k1, $k3 - $x2)}]
+        } elseif {$x1 < $k1 && $x2 > $k3 && $y1 >= $k2 && $y2 <= $k4} {
+            set around [expr {2 * min($y1 - $k2, $k4 - $y2)}]
+        }
+        set extra [expr {max($extra, $around)}]
+    }
+    return $extra
+}
+
+proc write_detours {} {
+    set names [open $::flow_dir/8_eco_changed_nets.txt]
+    set changed [split [string trim [read $names]] \n]
+    close $names
+    set out [open $::flow_dir/8_eco_detours.txt w]
+    set count 0
+    foreach name $changed {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set pin "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal]} {
+                set driver $pin
+            } else {
+                lappend loads $pin
+            }
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$driver eq "" || ![llength $loads]} {
+            continue
+        }
+        set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+        set extra [detour_extra $box $::detour_keepouts]
+        if {$extra <= 0} {
+            continue
+        }
+        set length [expr {double([lindex $box 2] - [lindex $box 0] + [lindex $box 3] - [lindex $box 1] + $extra) \
+            / $::microns}]
+        puts $out [join [concat [list $name [format %.1f $length] $driver] $loads] \t]
+        incr count
+    }
+    close $out
+    return $count
+}
+
+# Detour wires take the estimates' signal wire values at each corner
+source flow/clock_groups.tcl
+set microns [$block getDbUnitsPerMicron]
+set detour_keepouts [sram_keepouts $block [expr {round($halo * $microns)}]]
+if {![regexp -line {^\s*set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform_rc -> wire_res wire_cap]} {
+    error "no signal wire values in the platform's RC file"
+}
+set detour_ohm_per_um [expr {$wire_res * 1000.0 * $estimate_res_fit(wire)}]
+foreach corner $corner_names {
+    set detour_pf_per_um($corner) [expr {$wire_cap * $estimate_cap_fit(wire) * $wire_cap_scale($corner)}]
 }
 
 # Give the clock sinks over the clock slew limit at the typical corner, on the extraction, buffers of
@@ -89,7 +170,6 @@ proc lay_extraction {} {
 # typical, the worst (1,160 ps) a register file header register across the gate table's first SRAM
 # from the two others on its leaf net, whose routed wire went 1.49 mm round the SRAM row. The new
 # buffers come before the repairs, so that setup and hold are repaired on the new arrivals.
-source flow/clock_groups.tcl
 set clock_scenes [sta::find_scenes $eco_clock_corner]
 proc sink_slew {pin} {
     set worst 0.0

@@ -54,3 +54,151 @@ stays unknown. The worst endpoints at the stage's end are the record merges'
 sum and write data registers (-0.99 ns at record merge 2's
 ``held_sum[31]``), the transform's deadline and a register file read data
 register.
+
+Detailed routing took 2,606 s on twelve threads with the machine otherwise
+idle (route-10: 10,927 s on eight, beside other runs). Violations after each
+iteration (route-10's in brackets)::
+
+    55636 (55981)  15968 (16424)  15005 (14703)  711 (654)  75 (111)
+    18 (34)  14 (16)  14 (16)  0
+
+Its report reads ``drc 0``, ``antenna nets 42``, ``open nets 0``. The clean-up
+stage's extraction and timing of the routed database:
+
+======== ============================ ====================== ==============
+corner   setup (ns, TNS, endpoints)   hold (ns, TNS, ends)   recovery (ns)
+======== ============================ ====================== ==============
+slow     -1.946, -78.98, 117          -0.220, -7.16, 50      +1.963 (shift +0.485)
+typical  +2.365                       -0.240, -7.87, 70      +4.471
+fast     +4.129                       -0.240, -10.66, 151    +5.899
+======== ============================ ====================== ==============
+
+The worst setup endpoint is the register file's ``read_data[6]`` (-1.946 ns),
+then gate lanes 0 and 1's ``fa`` and ``fb`` registers (-1.40 to -1.70 ns),
+which were not among the twenty worst on global-routing estimates at the end
+of the previous stage (worst -0.99 ns there): as on routes 9 and 10, the
+routed wires of the gate lanes' product nets are far longer than their
+estimates. The worst hold endpoints are the transform's ``last_y`` registers
+(-0.240 ns at ``last_y[0]``).
+
+``report_checks`` on the routed database with its slow extraction (func
+mode) shows the same cause on both worst paths: a one-input load driven by
+a weak cell over a long routed wire. To ``read_data[6]``, ``_076320_``
+(``a21oi_1``) drives 0.265 pF with a 3.39 ns slew (2.73 ns of delay) into a
+single ``nand2b_1``; to gate lane 1's ``fb[14]``, ``_085823_`` (``nand3_1``)
+drives 0.265 pF with a 3.57 ns slew (2.80 ns) into a single ``nand3_1``::
+
+     1    0.265    3.389    2.731   10.123 ^ _076320_/Y (sg13g2_a21oi_1)
+     1    0.265    3.570    2.797    7.930 v _085823_/Y (sg13g2_nand3_1)
+
+Route-9's record found the same on its worst path, a net whose ends lie on
+either side of an SRAM and whose wire runs round the SRAM's end. The
+clean-up stage's rounds see these nets on their extraction.
+
+The clean-up stage
+------------------
+
+The stage took 3,302 s (route-10's was cut after more than three hours):
+
+============================================== =========================================
+step                                           figure (slow corner, flow's timing)
+============================================== =========================================
+before the stage (extraction)                  setup -1.946 ns, TNS -78.99; 139
+                                               electrical misses
+clock step                                     2 pins over 150 ps at typical on 2 nets
+                                               (route-10: 12 on 9), 2 buffers
+setup round 1                                  -0.216 on estimates
+setup rounds 2, 3                              +0.004 on estimates and with the
+                                               extraction laid back
+legalization                                   35 cells off SRAM halos first; 4,533
+                                               moved, at most 56.28 um; 426 cells
+                                               added, 7,035 nets taken up
+first detailed route                           0 violations
+antenna rounds                                 two (111 pins, then 6 and 9 diodes);
+                                               each reroute ended with 0 violations
+result                                         0 violations, 1 antenna net, 0 open nets
+============================================== =========================================
+
+The stage's own extraction and timing of its result, against the routed
+database (``8_eco_guard``: PASS, no mode's setup TNS or recovery worse):
+
+======== ============================== ======================
+corner   setup (ns, TNS, endpoints)     hold (ns, TNS, ends)
+======== ============================== ======================
+slow     -1.696, -38.51, 55             +0.036
+typical  +2.489                         +0.051
+fast     +4.129                         -0.062, -0.093, 4
+======== ============================== ======================
+
+Setup read +0.004 ns before routing and -1.696 ns routed. The worst path is
+again a weak driver on a net across an SRAM: ``_086213_`` (``nand3_1``) at
+(2,046.7, 1,814.4) um drives one load, ``_086214_`` at (2,086.1, 1,617.8)
+um, with the gate table's first SRAM (y 1,682 to 1,746 um) between them;
+its routed wire has 0.261 pF and 1,650 ohm, about 1.1 mm, and its slew is
+3.58 ns. That net was among the 213 whose pins the stage had changed, so
+the repairs read it on its placement estimate, a straight wire over the
+SRAM. A hold delay cell in front of the capture register adds 1.04 ns to
+the same path.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/funchal.toml -D flow=build/route11 -j 8 --only`` every
+check but ``drc`` and ``lvs``, ``--record`` (figures into
+``runs/signoff.csv``); LVS ran beside it in an ``--out`` of its own. The
+status lines and each open check's first lines are in
+``runs/route-11-signoff.txt``::
+
+    SIGNOFF FAIL funchal (not signed off): 22 passed; failed: routing, clocks,
+      record; open: antenna, slack, electrical; not applicable: frozen,
+      rebuilt, levels, faults; not run: drc, lvs
+
+The three failed checks failed only on their pending rows, which sign-off
+asks to remove since nothing fails under them: routing (0 violations, no
+open net), clocks (the clock slew at typical now passes: the split of leaf
+nets at the SRAMs' sides and the clean-up stage's two clock buffers) and
+record (the first row of ``runs/signoff.csv``). The rows are gone. What
+stays open:
+
+=========== ==================================================================
+check       figure
+=========== ==================================================================
+slack       setup -1.6963 ns func/bist slow (55 endpoints, TNS -38.51), hold
+            -0.0623 ns fast in every mode (4 endpoints, TNS -0.093); the flow's
+            checks read the same to the picosecond
+electrical  slow: 52 slew pins (worst 3.817 ns at the register file's
+            ``gate_data_hi[4]_reg/D``, limit 2.507) and 7 capacitance pins
+            (``u_bg_stats`` ``A_DOUT[14]`` 146.3 fF, limit 64); typical 4 and 3;
+            fast 3 and 2
+antenna     1 net, ``_022583_`` on Metal3 at ``_076892_/A1``, ratio 242.58
+=========== ==================================================================
+
+The other checks pass: rtl (7 of 7, 570 s), equiv, gatesim (24 of 24),
+crossings, structure, placement, macros, grid, power (108.08 mW), ir,
+parasitics, corners, sdc, constrained, exceptions, goals, and the function
+checks.
+
+Own checks on the final netlist and database
+--------------------------------------------
+
+=============================== ========================================================
+script                          result
+=============================== ========================================================
+``scripts/scan_shift_sim.sh``   PASS, four chains of 4,049 (one of 4,050), 4,000 cycles
+                                shifted, 800 bits compared
+``scripts/reset_x_sim.sh``      PASS, no unknown control output after reset
+``scripts/bist_gate_sim.sh``    PASS, ``bist_done`` 5,386 core cycles after ``bist_en``,
+                                ``bist_fail`` clear, 29 decisions and 9 registers
+                                checked (364 s); the first pass on a final netlist of
+                                the current RTL
+``make bist-sim-bad``           fails as it must: ``bist_fail is set after the BIST``
+                                at core cycle 32,707
+``scripts/check_floorplan.py``  FAIL on utilization: 58.84% of the core in the finished
+                                layout, against 56 +/- 1; every other item passes
+=============================== ========================================================
+
+By cell class the finished layout holds the SRAMs (21.85% of the core),
+flops (17.58%), logic (10.45%), 27,415 buffers and inverters (7.16%), 4,719
+hold delay cells (1.32%) and 5,093 diodes (0.47%). Route-7, on the RTL of
+the freeze, had 56.16%; since then the RTL has grown (77,153 cells after
+synthesis against 74,586) and the repairs and diodes have been added.

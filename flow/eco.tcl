@@ -260,6 +260,70 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 unset_dont_touch $sram_net_list
 repair_design
 
+# Take out the hold delay cells on failing setup paths where every corner keeps its hold margin
+# without them. On route-11 a dlygate4sd3_1 in front of gate lane 1's fa[11] added 1.04 ns at the slow
+# corner to the worst setup path (-1.696 ns), while hold into that register had 0.509 ns at the fast
+# corner, 0.381 ns of it the cell's own delay. The hold repair after the setup rounds puts back the
+# delay that hold needs, where setup allows it.
+set decision_port [get_ports {dec_data[*] dec_valid}]
+set_false_path -hold -to $decision_port
+set_false_path -hold -to [get_clocks dec_clk]
+set delay_cells 0
+set spare_cells {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set input [get_pins [$inst getName]/A]
+    set output [get_pins [$inst getName]/X]
+    if {[get_property $output slack_max] >= 0} {
+        continue
+    }
+    incr delay_cells
+    set spare 1
+    foreach corner $corner_names {
+        set path [find_timing_paths -path_delay min -through $output -scenes [sta::find_scenes $corner]]
+        if {$path eq "" || ![string is double -strict [get_property $path slack]]} {
+            continue
+        }
+        set arrivals {}
+        foreach point [get_property $path points] {
+            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals [get_full_name $input]]}]
+        if {[get_property $path slack] - $delay < $hold_margin} {
+            set spare 0
+            break
+        }
+    }
+    if {$spare && ![llength [[[$inst findITerm X] getNet] getBTerms]]} {
+        lappend spare_cells [$inst getName]
+    }
+}
+unset_path_exceptions -hold -to $decision_port
+unset_path_exceptions -hold -to [get_clocks dec_clk]
+# Join each spare cell's loads to its input net and delete it. The resizer's remove_buffers refuses
+# the delay cells, and given no instance it takes out every buffer of the design.
+foreach name $spare_cells {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+if {[llength $spare_cells]} {
+    estimate_parasitics -placement
+    lay_extraction
+}
+puts [format "clean-up: %d of %d hold delay cells on failing setup paths taken out; setup wns slow %.3f tns %.3f" \
+    [llength $spare_cells] $delay_cells [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+
 # Repair setup in rounds. The resizer estimates every net that it touches from its placement, and a
 # net routed round an SRAM is far longer than that: on route-9 the clean-up stage's worst path had
 # a nand3_1 on a net whose ends lie 186 um apart across an SRAM, 43 fF on the estimate and 258 fF on
@@ -332,7 +396,6 @@ puts "useful skew: $skew_buffers buffers on the clocks of $skew_ends registers"
 puts [format "setup wns slow after useful skew %.3f tns %.3f" [sta::worst_slack -corner slow -max] \
     [sta::total_negative_slack -corner slow -max]]
 
-set decision_port [get_ports {dec_data[*] dec_valid}]
 set_false_path -hold -to $decision_port
 set_false_path -hold -to [get_clocks dec_clk]
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -371,7 +371,7 @@ foreach end_name $skew_candidates {
         continue
     }
     set clock_pin [get_pins $register/CLK]
-    set before [worst_path_slack -to $end -path_delay max]
+    set end_before [worst_path_slack -to $end -path_delay max]
     set launched_before [worst_path_slack -from $clock_pin -path_delay max]
     set added 0
     while {$added < $eco_skew_depth} {
@@ -388,7 +388,7 @@ foreach end_name $skew_candidates {
     if {$added} {
         incr skew_ends
         puts [format "useful skew: %s, %d buffers, slack %.3f -> %.3f, launched paths %.3f -> %.3f" $register $added \
-            $before [worst_path_slack -to $end -path_delay max] $launched_before \
+            $end_before [worst_path_slack -to $end -path_delay max] $launched_before \
             [worst_path_slack -from $clock_pin -path_delay max]]
     }
 }
@@ -631,9 +631,7 @@ set violations [drt::detailed_route_num_drvs]
 # If the router left violations, take the wires off every signal net that it names and route those
 # nets again from new global routes, once
 if {$violations > 0} {
-    set report_file [open $flow_dir/reports/8_eco_drc.rpt]
-    set drc_text [read $report_file]
-    close $report_file
+    set drc_text [exec cat $flow_dir/reports/8_eco_drc.rpt]
     set offenders {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
         set name [string map {\\ {}} $name]

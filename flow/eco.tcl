@@ -334,7 +334,10 @@ puts [format "clean-up: %d of %d hold delay cells on failing setup paths taken o
 # route of a net that has wires, and the resizer's incremental global route warned of missing routes
 # (EST-0026) and crashed (signal 11) within its first passes.
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
-    repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -verbose
+    # No pin swaps or buffer removal here. On route-11 a pin swap moved the load of a 271 fF net round
+    # the gate table's first SRAM from A to B of its nand3_1: the net's pins changed, so it was read on
+    # its straight estimate from then on and left with its nand3_1 driver (3.58 ns slew, the worst path).
+    repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -skip_pin_swap -skip_buffer_removal -verbose
     puts [format "setup round %d: wns slow %.3f tns %.3f on the repairs' estimates" $round \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
     estimate_parasitics -placement

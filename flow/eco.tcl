@@ -632,7 +632,7 @@ while {[check_antennas] > 0 && $antenna_rounds < $eco_antenna_rounds} {
 set violations [drt::detailed_route_num_drvs]
 
 # If the router left violations, take the wires off every signal net that it names and route those
-# nets again from new global routes, once
+# nets again in detail, once
 if {$violations > 0} {
     set drc_text [exec cat $flow_dir/reports/8_eco_drc.rpt]
     set offenders {}
@@ -650,7 +650,8 @@ if {$violations > 0} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -allow_congestion -verbose
+    # The nets keep the guides of the full global route above. A second global_route in this session
+    # stopped with a Tcl error on routes 12 and 13 (wrong # args in foreach, and a missing channel).
     detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }

@@ -202,3 +202,34 @@ flops (17.58%), logic (10.45%), 27,415 buffers and inverters (7.16%), 4,719
 hold delay cells (1.32%) and 5,093 diodes (0.47%). Route-7, on the RTL of
 the freeze, had 56.16%; since then the RTL has grown (77,153 cells after
 synthesis against 74,586) and the repairs and diodes have been added.
+
+Decks
+-----
+
+LVS on the final GDS (``--only lvs``, one job, an ``--out`` of its own):
+``PASS lvs 26 of 26 items passed, 2529 s``. The SRAMs, pads, corner,
+fillers and bond pads are the kit's black boxes, as sign-off notes.
+
+DRC ran on the GDS of the routed database before the clean-up stage
+(``build/r11pre``: ``flow/final.tcl`` and ``flow/gds.py`` on
+``8_droute.odb``, fill in 192 s), on three jobs from the end of detailed
+routing: every deck passes in 6,992 s, and the check failed only on its
+pending row, since nothing fails under it. So the supply pad vias
+(``Pad.kR``, ``Pad.gR``), the TopMetal2 notch (``TM2.b``) and the Metal2
+density window found on route-8's GDS are gone. Sign-off notes 891 markers
+inside black boxes, where a bond pad meets its I/O cell, which it does not
+count. The decks on the final GDS started after that and are not part of
+this record.
+
+Static drop and current density
+-------------------------------
+
+From sign-off's ``ir`` folder of the final database, at 1.25 times the
+workload's power (108.08 mW on the typical corner; 104.0 mW in the drop
+solver's core): ``scripts/ir_drop.py`` VDD 4.83 mV and VSS 4.69 mV against 24
+mV (PASS); ``scripts/current_density.py`` PASS, none of 1,554,657 items over
+70% of the LEF's DC limit, the worst the VSS Metal1 rail at the west VSS pad
+(67.2% of the bar) and the VDD Metal1 rail at the west VDD pad (54.5%); the
+five VDD pads carry 16.5 to 27.5 mA and the five VSS pads 12.6 to 31.0 mA.
+These rest on the SRAMs' abstracts and typical-corner power, so they are
+estimates.

@@ -1,0 +1,93 @@
+Route-12: the clean-up stage with detour estimates, on route-11's routed database
+==================================================================================
+
+``make -o build/route12/8_droute.odb FLOW_DIR=build/route12
+build/route12/final.gds`` in a folder whose earlier stages are route-11's
+(links to its databases and stamps), with the clean-up stage of commit
+85426f2: each changed net whose pins lie on two sides of an SRAM is laid,
+between the setup rounds, with a wire of its detour round the SRAM instead
+of its straight placement estimate (``flow/eco.tcl``, ``write_detours``;
+``flow/spef_subset.py`` writes such a net as two nodes joined by the wire's
+resistance, half its capacitance at each).
+
+Before the run the model was held against route-11's final extraction: over
+every net of that database whose pins straddle an SRAM (1,069, of which 741
+matched by name), the extracted capacitance is a median 0.93 of the model's
+(10th percentile 0.74, 90th 1.34). The worst net of route-11,
+``_030846_``, is modelled at 634 um (145 fF) and was extracted at 261 fF.
+
+The rounds now read the detours: setup round 1 -0.216 ns on the repairs'
+estimates, round 2 -0.020 on estimates and -0.628 (TNS -9.72) with the
+extraction and 60 detours laid, round 3 -0.019 and -0.757 (TNS -9.28) with
+61 detours. The repairs did not converge on them, and the stage went on with
+more change than route-11's: 856 cells added, 7,225 moved (at most 81.54
+um), 10,314 nets taken up. The detailed route ended with 4 violations after
+its antenna rounds and their retry, 1 antenna net, no open net.
+
+The session wrote its candidate database and report and then stopped with
+``Error: eco.tcl, 628 can not find channel named "file4"``, a line past the
+script's end; it had run two branches that route-11's session had not, the
+useful skew step and the retry of the router's violations. The useful skew
+step overwrote the stage's ``before`` figures, so its report line reads
+``before wns slow -0.0585`` with the rest empty; both are fixed (commit
+9df90ec, the retry now reads the report with ``cat``), and whether the exit
+error is gone with them is seen on the next run that takes those branches.
+The rest of the recipe (routed check, extraction, checks, guard) was run by
+hand with the same commands:
+
+======== ============================== ======================
+corner   setup (ns, TNS, endpoints)     hold (ns, TNS, ends)
+======== ============================== ======================
+slow     -2.056, -81.07, 73             +0.042
+typical  +2.280                         +0.008
+fast     +4.129                         -0.076, -0.363
+======== ============================== ======================
+
+``eco guard: FAIL (2 figures worse)``, setup TNS -78.98 to -81.07 ns in func
+and bist, so the result is not taken. The worst path runs through the same
+net as route-11's, ``_086213_`` (``nand3_1``) now driving 0.322 pF with a
+4.35 ns slew. The net's history explains why no round repaired it: on the
+routed database it already carried 271 fF to pin A of ``_086214_``; the
+first round's setup repair swapped that gate's inputs, so the net's pins
+changed (A to B), and from then on it was read as a changed net, on its
+straight estimate (route-11) or on the detour model's 145 fF (route-12),
+each far below the routed wire. The clean-up stage's rounds now skip pin
+swaps and buffer removal (commit 1ec2304), so that such a net keeps its
+extraction until a repair really changes it; route-14 runs with that.
+
+Route-13: hold delay cells taken out as well
+--------------------------------------------
+
+The same way on route-11's routed database (``build/route13``), with the
+clean-up stage of commit 36ac369, which adds one step before the setup
+rounds: every hold delay cell (``dlygate``) on a failing setup path is taken
+out when each corner's hold slack through it, less its own delay there,
+keeps the hold margin (0.03 ns). On route-11's final database a trial
+session of that step took out 19 of 21 such cells and read setup -1.381 ns
+(TNS -26.8) on the extraction against -1.696 (-38.5). The resizer's
+``remove_buffers`` refused the delay cells (``RSZ-0097``) and, given no
+instance it accepted, took out all 23,889 buffers of the trial session, so
+the stage joins each cell's loads to its input net through the database
+and checks nothing else goes.
+
+The stage's log::
+
+    clean-up: 14 of 36 hold delay cells on failing setup paths taken out; setup wns slow -2.945 tns -144.679
+    setup round 1: wns slow -0.757 tns -12.341 with the extraction on the unchanged nets
+    setup round 2: wns slow -0.392 tns -5.047 with the extraction on the unchanged nets
+    setup round 3: wns slow -0.757 tns -5.527 with the extraction on the unchanged nets
+    useful skew: 106 buffers on the clocks of 33 registers
+    clean-up: 801 cells added, 10103 nets to route again, 9302 of them had wires
+    clean-up: 2 violations left; routing 1 nets named in them again
+    Error: eco.tcl, 651 wrong # args: should be "foreach varList list ?varList list ...? command"
+
+The -2.945 ns after the step is the merged nets read with their detours
+before any repair. The rounds again did not converge on the detour figures,
+and the useful skew step, which had nothing to do on route-11, delayed the
+clocks of 33 gate lane registers with 106 buffers. The detailed route left 2
+violations after its antenna rounds, and the session stopped in the retry of
+those, at the second ``global_route`` of the session, before it wrote a
+database. Route-12's session had taken the same branch and stopped at its
+exit. The retry now routes the named nets again in detail on the guides of
+the stage's full global route (commit 8313dec). No result of route-13
+exists.

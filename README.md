@@ -9,35 +9,35 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is route-9's layout after detailed routing, before its clean-up
-stage ([runs/](runs/README.md)), drawn from the DEF that `flow/final.tcl`
-wrote of that routed database (`make picture FLOW_DIR=build/r9pre`): pads on
-all four sides, the twelve SRAMs in facing pairs, and the logic, covered by
-its wiring, in the channels between them.
+The picture is route-11's final layout ([runs/](runs/README.md)), drawn from
+the DEF of its final database (`make picture FLOW_DIR=build/route11`): pads
+on all four sides, the twelve SRAMs in facing pairs, and the logic, covered
+by its wiring, in the channels between them.
 
 ## Status
 
-The design is **not signed off**, and no final database of the current RTL
-exists. The outline is frozen with a core of 2,419.20 um and a die of 3,130
-um square (the specification's section "RTL freeze"). Since the freeze the
-RTL has changed for reasons that sign-off and the testbench gave (the
-specification's section "RTL freeze" and the implementation notes): the SPI
-frame is captured in core-clock registers, a record merge select no longer
-passes an unknown keep decision, the two overload cases are handled by their
-exact rules, and the record merge holds its survivor's words so that the
-worst closing line meets the latency goal. Runs `route-9` and `route-10`
-build that RTL (commit 7f6dd01) and were routed in detail; sign-off, LVS and
-the own checks ran on route-10's routed database before its clean-up stage,
-and that stage was cut by the end of a session in its last reroute, with the
-machine and every database
-([runs/route-10.rst](runs/route-10.rst)). Run `route-11` rebuilds the same
-RTL from synthesis with the current scripts (the tree stage's split of leaf
-nets by the sides of an SRAM is its first change over route-10), on twelve
-threads, and was running when this landed. Figures from route-8 (the RTL
-before the latency change) and route-7 (the RTL of the freeze) are named as
-such. Every check that failed stands in [signoff/pending](signoff/pending)
-with its figure. The table gives each target against its measured result
-and the run or commit that measured it.
+The design is **not signed off**. Run `route-11` built the first final
+database of the current RTL (commit 7f6dd01) from synthesis with the scripts
+of commit ae56a3e, on twelve threads, in 2.6 hours
+([runs/route-11.rst](runs/route-11.rst)). Sign-off of that database passes
+22 checks and LVS; setup (-1.696 ns), hold at the fast corner (-0.062 ns),
+electrical limits (52 slew and 7 capacitance pins) and one antenna net stay
+open, and the DRC decks ran on the GDS of its routed database before the
+clean-up stage. The BIST, scan shift and reset simulations pass on its final
+netlist; the floorplan script fails on utilization (58.84% against 56 +/- 1).
+Runs `route-12`, `route-13` and `route-14` repeat only its clean-up stage on
+its routed database with fixes to that stage
+([runs/route-12.rst](runs/route-12.rst)). The outline is frozen with a
+core of 2,419.20 um and a die of 3,130 um square (the specification's
+section "RTL freeze"). Since the freeze the RTL has changed for reasons that
+sign-off and the testbench gave (the specification's section "RTL freeze"
+and the implementation notes): the SPI frame is captured in core-clock
+registers, a record merge select no longer passes an unknown keep decision,
+the two overload cases are handled by their exact rules, and the record
+merge holds its survivor's words so that the worst closing line meets the
+latency goal. Every check that failed stands in
+[signoff/pending](signoff/pending) with its figure. The table gives each
+target against its measured result and the run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -47,89 +47,77 @@ and the run or commit that measured it.
 | Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit 3593ae7 |
 | RTL coverage | 90% lines and branches | 99.2% lines, 97.3% branches | sign-off `coverage`, commit 3593ae7 |
 | Mutants caught | 85% of 30, 70% of 20 control | 90.0%, 70.0% (three survivors of all and six of control, each argued in the verification plan) | sign-off `mutants`, commit 3593ae7 |
-| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,181 with the pads on the current RTL (75,321 on route-8's; 74,586 on route-7's) | runs `route-9`, `route-8`, `route-7` |
-| Core utilization, square core | 56% of the finished layout | 56.16% of the frozen 2,419.20 um core on the routed layout, fillers left out; 51.18% placed | `scripts/check_floorplan.py` (passes), run `route-7`; CI on commit f779631: 51.24% placed |
-| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 on route-9's routed netlist (before the clean-up stage) and synthesized one | sign-off `gatesim`, run `route-9` (routed database before the clean-up stage); route-7 final database: 24 of 24 |
-| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-9` (routed database before the clean-up stage), and route-7 (final database) |
-| Final netlist matches the RTL | proved | passes, 7 of 7 items, on route-9's routed database (3,153 s; 117 of 53,948 compare points rest on 20,000 random cycles, as sign-off notes) and on its globally routed one; no final database of the current RTL yet; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `route-9` and `rtl-1` |
-| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `route-9` (routed database before the clean-up stage; also on its globally routed database) |
-| Scan shift through every chain | all chains shift | passes, 4 of 4 chains of 4,049, on route-10's routed netlist before its clean-up stage, and on route-7's final netlist | `scripts/scan_shift_sim.sh`, runs `route-10`, `route-7` |
-| No unknown control output after reset | none | passes, 400 cycles after reset, on route-10's routed netlist before its clean-up stage and on route-7's final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, runs `route-10`, `route-7` |
-| BIST on a gate-level netlist | bench's BIST run passes | passes on route-10's routed netlist before its clean-up stage (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked), the first routed netlist of the current RTL; a stuck stored bit fails as it must (cycle 32,707); no final netlist of the current RTL yet | `scripts/bist_gate_sim.sh`, `make bist-sim-bad`, run `route-10` |
+| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,153 with the pads on the current RTL (74,586 on route-7's) | sign-off `size`, run `route-11` |
+| Core utilization, square core | 56% of the finished layout | **58.84%** of the frozen 2,419.20 um core in the finished layout, fillers left out (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), run `route-11` |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 on route-11's final and synthesized netlists | sign-off `gatesim`, run `route-11` |
+| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-11` |
+| Final netlist matches the RTL | proved | passes, 7 of 7 items, on route-11's final database (570 s); failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `route-11` and `rtl-1` |
+| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `route-11` |
+| Scan shift through every chain | all chains shift | passes, 4 chains of 4,049 (one 4,050), 800 bits compared, on route-11's final netlist | `scripts/scan_shift_sim.sh`, run `route-11` |
+| No unknown control output after reset | none | passes on route-11's final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-11` |
+| BIST on a gate-level netlist | bench's BIST run passes | passes on route-11's final netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked), the first final netlist of the current RTL; a stuck stored bit fails as it must (cycle 32,707) | `scripts/bist_gate_sim.sh`, `make bist-sim-bad`, run `route-11` |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
-| Setup after the clock tree, slow corner | 0 or better | -0.065 ns (route-8: -0.468; route-7 +0.005 on nominal wires) | run `route-9`, corner parasitics |
-| Hold after the clock tree | 0 or better | route-9: -0.659 ns on `clk` at fast after the tree, -0.04 ns after the global routing stage's repair (placement wires); `dec_clk` +0.277 ns slow, +0.134 ns fast after its own stage; shift hold +0.033 ns slow, +0.030 ns fast after its stage | run `route-9` |
-| Global routing overflow | 0 | 0, after extra iterations | runs `route-8`, `route-9` |
-| Setup at global routing, slow corner | 0 or better | -0.832 ns (TNS -43.0) after repair, -3.707 before, on corner parasitics; route-8 -1.284 (TNS -96.6) | run `route-9` |
-| Detailed routing | no violation | route-10: 0 violations, no open net, 39 antenna nets (10,927 s on eight threads); route-9: one Metal1 short with VSS, 25 antenna nets (10,491 s); route-8: 0 violations, 37 antenna nets (9,932 s) | runs `route-10`, `route-9`, `route-8` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | route-10 before its clean-up stage: setup -1.447 ns func/bist slow (131 endpoints, TNS -88.6; gate lane 1's `fa[4]`), hold -0.167 ns slow, -0.092 typical, -0.078 fast, the flow's checks the same. route-9 before its clean-up stage: setup -1.743 ns func/bist slow (92 endpoints, TNS -91.2; gate lane 0's feature products); hold -0.251 ns slow (30 endpoints), -0.161 ns typical (19), -0.111 ns fast (51), all SRAM data inputs first; shift recovery passes (route-8: -0.681 ns). The flow's own checks gave the same figures to the picosecond. The clean-up stage's own checks after its repairs: setup +0.015 ns, hold +0.031 ns at three corners (not signed off) | sign-off `slack`, runs `route-10` and `route-9` (routed databases before the clean-up stage) |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | route-10 before its clean-up stage: 64 slew and 20 capacitance misses at slow, clock slew 1,159.9 ps on 11 pins at typical. route-9 before its clean-up stage: 80 slew and 26 capacitance misses at slow (worst 4.39 ns at a register file clock gate's enable; `u_bg_stats` `A_DOUT[14]` 131 fF against 64), no fanout miss; clock slew 265 ps on 64 of 16,197 pins at typical (register file header groups spread over 360 um); shift port skew passes | sign-off `electrical`, `clocks`, runs `route-10` and `route-9` |
-| Routing and antennas (sign-off) | no violation | route-9 before its clean-up stage: routing 4 of 6 (the one Metal1 short); 25 antenna nets (worst ratio 342.7, limit 200) | sign-off `routing`, `antenna`, run `route-9` |
-| Power, dense-stream workload | reported | 107.55 mW (57.0 mW clock, 5.3 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-9` (routed database before the clean-up stage) |
-| Static IR drop at the workload's power | locked bar | 0.319% (3.83 mV), fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-9` (routed database before the clean-up stage) |
-| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.37 mV, VSS 5.86 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py`, run `route-7` (final database, [drop map](runs/route-7-ir.rst)) |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 50.4% of that bar (VSS Metal1 rail at the west VSS pad), none over; each net's five pads carry 100.9 mA, 11.8 to 29.2 mA each | `scripts/current_density.py`, run `route-7` (final database; 45.0% before the clean-up stage) |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir | sign-off | pass | sign-off, run `route-9` (routed database before the clean-up stage) |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-9` (routed database before the clean-up stage); early sign-off in CI |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views` (the SPEF equals sign-off's but for the date line), then lost with that database; **none exists now**, and none of the current RTL | run `route-7` ([integration notes](doc/integration.rst)) |
-| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: no final database of the current RTL, and sign-off has open items. At the measured stage times (synthesis to global routing 1.6 h on route-10, detailed routing about 3 h on eight threads, the clean-up stage over 3 h on route-10, sign-off without the decks 0.9 h, the DRC decks 4.2 h) a release run takes about 12 hours, more than one session on this machine | runs `route-9`, `route-10`, `route-8` (decks) |
-| DRC, LVS | sign-off | LVS on route-10's routed GDS before its clean-up stage: 0 opens and 0 shorts over 306,585 instances and 115,917 nets (3,850 s), 26 of 27 items, the 27th asking for route-9's stale router short row to go, which is done. Every DRC deck finished once, on route-8's GDS (15,068 s on three jobs): one Metal2 density window at 23.38%, 9,367 `Pad.kR` and 1,164 `Pad.gR` markers (TopVia2 inside the supply pads' openings) and one TopMetal2 space; the other rules pass. The decks on route-10's GDS, with the vias out and the notch closed, were cut by the session's end unread | sign-off `lvs`, run `route-10`; sign-off `drc`, run `route-8` |
+| Setup after the clock tree, slow corner | 0 or better | -0.065 ns (route-8: -0.468; route-7 +0.005 on nominal wires) | runs `route-11`, `route-10`, corner parasitics |
+| Hold after the clock tree | 0 or better | -0.660 ns on `clk` at fast after the tree, repaired at global routing; `dec_clk` and shift hold after their own stages | run `route-11` |
+| Global routing overflow | 0 | 0, after extra iterations | run `route-11` |
+| Setup at global routing, slow corner | 0 or better | -0.994 ns (TNS -73.2) at the stage's end, -0.954 after its setup repair; route-10 -1.591 | run `route-11` |
+| Detailed routing | no violation | 0 violations, no open net, 42 antenna nets (2,606 s on twelve threads); route-10: 0 violations (10,927 s on eight, beside other runs) | run `route-11` |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | **setup -1.696 ns** func/bist slow (55 endpoints, TNS -38.5; gate lane 1's `fa[11]`, a `nand3_1` on a 0.263 pF wire round the gate table's first SRAM), **hold -0.062 ns** fast in every mode (4 endpoints); typical meets both; recovery and removal pass; the flow's checks read the same to the picosecond | sign-off `slack`, run `route-11` (final database) |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **52 slew and 7 capacitance pins** over at slow (worst 3.817 ns at the register file's `gate_data_hi[4]_reg/D`; `u_bg_stats` `A_DOUT[14]` 146.3 fF against 64), 4 and 3 at typical, 3 and 2 at fast; no fanout miss; clock slew at typical passes (route-10: 1,159.9 ps) | sign-off `electrical`, `clocks`, run `route-11` |
+| Routing and antennas (sign-off) | no violation | routing passes (0 violations, no open net); **1 antenna net** (`_022583_`, Metal3, ratio 242.58 against 200) | sign-off `routing`, `antenna`, run `route-11` |
+| Power, dense-stream workload | reported | 108.08 mW (57.5 mW clock, 5.3 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-11` |
+| Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.313% VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-11` |
+| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.83 mV, VSS 4.69 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py`, run `route-11` |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none over; each net's five pads carry 108.1 mA, 12.6 to 31.0 mA each | `scripts/current_density.py`, run `route-11` |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals | sign-off | pass | sign-off, run `route-11` (final database) |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-11`; early sign-off in CI |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views`, then lost with that database; none of the current RTL yet | run `route-7` ([integration notes](doc/integration.rst)) |
+| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: sign-off has open items. At route-11's stage times (2.6 hours from synthesis to the final GDS on twelve threads with the machine otherwise idle, sign-off without the decks 13 minutes, LVS 42 minutes, the DRC decks about 2 hours on three jobs) a release run fits in one session | run `route-11` |
+| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items, on route-11's final GDS (2,529 s; the SRAMs, pads, fillers and bond pads are the kit's black boxes). **Every DRC deck passes** on the GDS of route-11's routed database before its clean-up stage (6,992 s on three jobs): the supply pad vias, the TopMetal2 notch and the Metal2 window of route-8's GDS are gone. No deck has finished on a final GDS | sign-off `lvs`, `drc`, run `route-11` |
 
 What is open, in order of work:
 
-- A final database of the current RTL. Route-10's clean-up stage, the
-  first with every fix of route-9's two failed runs, routed its repairs
-  with 0 violations, then added 13 antenna diodes and was in that reroute
-  when the session ended. Run route-11 repeats the way on twelve threads.
-- Setup: -1.447 ns (TNS -88.6) on route-10's routed database, gate lane 1's
-  feature products. The clean-up stage repairs in three rounds and lays the
-  extraction back over every unchanged net after each: on route-10 the
-  rounds read -0.615, -0.054 and +0.042 ns, where route-9's single round
-  had read +0.015 ns on estimates and -1.603 ns routed. Nets that the
-  repairs split keep placement estimates until they are routed, so a detour
-  round an SRAM on such a net is not seen by the repair. The global routing
-  stage lost 0.73 ns on route-10 after its setup repair (-0.864 to -1.591
-  ns), in the hold and electrical repairs and their legalization (moves up
-  to 79 um) and the antenna repair; which paths lost it is not read yet.
-- Hold at SRAM data inputs at every corner (-0.167 ns slow, -0.092 ns
-  typical, -0.078 ns fast on route-10's routed database); the clean-up
-  stage repairs hold on the extraction.
-- Electrical: 64 slew and 20 capacitance pins at slow on route-10's routed
-  database, among them an SRAM's own output pin (`u_bg_stats` `A_DOUT[14]`
-  143.7 fF against 64), which no repair can buffer inside the SRAM.
-- Clock slew at typical: 11 pins over 150 ps on route-10's routed database,
-  the worst 1,159.9 ps at `g_header[9].header[4]_reg/CLK`, a register
-  placed across the gate table's first SRAM from the two others of its leaf
-  net, whose routed wire runs 1.49 mm round the SRAM row. The tree stage now
-  splits such a net by the sides of the SRAM (first in route-11), and the
-  clean-up stage gives each sink still over the limit a buffer of its own
-  (route-10: 12 pins on 9 nets, 10 buffers).
-- Antennas: 39 nets on route-10's routed database; the clean-up stage adds
-  diodes and routes again, which made route-10's stage longer than a
-  session's remainder.
-- DRC: the supply pad vias and the TopMetal2 notch found on route-8's GDS
-  are fixed in the grid stage, but the decks on a GDS with those fixes
-  (route-10's) were cut by the session's end, so no deck has confirmed
-  them.
-- Release run time: `make signoff` from a fresh clone, then the hand-off and
-  sign-off with the release bars, adds up to about 12 hours at the stage
-  times measured here, and a session ends at eight. The clean-up stage and
-  the first DRC rule set (3.9 hours alone) are the longest steps; the
-  thread counts are now pinned at twelve for placement and routing.
-- The hand-off has no final database of the current RTL: route-7's database
-  and views are lost, and release 1.0 is not made. `make handoff RUN=name`
-  takes every view and report from the next final database.
-- CI's time depends on the machine's load: 606 s on commit ae56a3e (21 of
-  21 checks passing, in a fresh clone with an empty HOME, beside route-11's
-  placement and clock tree stages at a load average of about 4), 1,235 s on
-  commit 86aa594 beside a detailed routing run on eight threads (see
-  Continuous integration below).
+- Setup: -1.696 ns (TNS -38.5) on route-11's final database, every failing
+  endpoint a gate lane's feature product register. The worst path carries
+  a `nand3_1` driving a 0.263 pF wire round the gate table's first SRAM.
+  The clean-up stage's repairs work on placement estimates for every net
+  they change; on route-11 a pin swap marked that already long net as
+  changed, so it was read on a straight estimate and kept its weak driver,
+  and a hold delay cell in front of the capture register adds 1.04 ns more.
+  Three fixes to the stage followed: detour estimates for changed nets
+  across an SRAM (route-12: no gain alone, -2.056 ns, its guard failed),
+  taking out hold delay cells that hold does not need on failing setup
+  paths (route-13), and no pin swaps or buffer removal in the setup rounds
+  (route-14). Their records give how far each got.
+- Hold at the fast corner: -0.062 ns on 4 endpoints of route-11 (readout
+  buffer words into the transform's sums).
+- Electrical: 52 slew and 7 capacitance pins at slow on route-11, among
+  them the `u_bg_stats` SRAM's own output `A_DOUT[14]` (146.3 fF against
+  64), whose routed wire no repair has shortened.
+- Antennas: one net on route-11 after the clean-up stage's two diode
+  rounds (ratio 242.58 on Metal3, limit 200).
+- Utilization: 58.84% of the frozen core in the finished layout, against
+  56 +/- 1. The outline and die are locked, so only less cell area brings
+  it back; 27,415 buffers and inverters and 4,719 hold delay cells are the
+  first place to look.
+- DRC on a final GDS: every deck passes on route-11's routed database
+  before its clean-up stage; the final GDS has not been through the decks.
+- The hand-off views, the pinout and the integration notes still carry
+  route-7's figures; `make handoff RUN=name` takes every view and report
+  from a final database, and release 1.0 is not made. With the stage times
+  of route-11 (2.6 hours from synthesis to the final GDS, sign-off without
+  the decks 13 minutes, LVS 42 minutes, the DRC decks about 2 hours on
+  three jobs) a release run now fits in one session.
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
   met with no margin, and the slot release scene that catches one more has a
   margin of about six cycles.
 
-Closed so far: the RTL freeze with the outline; the latency goal (252
+Closed so far: a final database of the current RTL (route-11), with LVS,
+the rtl, equiv and gatesim checks, the BIST, scan shift and reset
+simulations, static drop and current density passing on it; clock slew at
+typical (route-11: passes); routing with no violation after the clean-up
+stage; every DRC deck on a GDS of the current grid; the RTL freeze with the outline; the latency goal (252
 cycles on the worst closing line); shift-mode recovery from `rst_n` (passes
 on route-9's routed database, -0.681 ns on route-8's); the LVS shorts from
 fill over wires (LVS passes on route-8's GDS with the fixed fill); the flow's

@@ -233,3 +233,25 @@ mV (PASS); ``scripts/current_density.py`` PASS, none of 1,554,657 items over
 five VDD pads carry 16.5 to 27.5 mA and the five VSS pads 12.6 to 31.0 mA.
 These rest on the SRAMs' abstracts and typical-corner power, so they are
 estimates.
+
+Hand-off
+--------
+
+``make -k handoff FLOW_DIR=build/route11 RUN=route-11
+IR_DIR=build/so-r11final/ir`` with the scripts of commit 7767ec4 wrote the
+views into ``build/route11/views`` (not committed) and passed every step::
+
+    check_views: funchal_slow.lib, 1.08 V 125.0 C, 68 pins, slowest output dec_data[0] 11.471 ns at the largest load
+    check_views: funchal_typ.lib, 1.2 V 25.0 C, 68 pins, slowest output dec_data[0] 7.132 ns at the largest load
+    check_views: funchal_fast.lib, 1.32 V -40.0 C, 68 pins, slowest output dec_data[1] 4.851 ns at the largest load
+    check_pinout: PASS (80 pads, 64 ports, 5 VDD 5 VSS 3 IOVDD 3 IOVSS)
+    check_views: PASS (13 views)
+    ir drop: PASS (2 rails within 2% at 1.25 times the workload's power)
+    current density: PASS (1554657 items, none over 70% of the DC limit)
+    bist_gate: PASS, bist_done rose 5386 core cycles after bist_en
+
+``make pinout-table`` then wrote ``doc/pinout.csv``, its page and picture
+from route-11's pinout view; the table equals route-7's but for the line
+that names the run. The drop map is ``runs/route-11-ir-map.png``. These
+views are of a database that sign-off has not passed, so they are not a
+release.

@@ -28,3 +28,6 @@ runs follow the table.
 | route-8 | 2026-12-21 | corner parasitics in every estimate, clock gates at their cells, shift hold stage, overflow RTL: to detailed routing, sign-off on the routed database; clean-up stage did not converge | -1.980 before repair at placement, -0.412 after; -0.468 after the tree; -1.284 at global routing after repair; -2.125 at sign-off before the clean-up stage (flow's extraction: the same) | -96.6 at global routing; -439.5 at sign-off | -0.041 fast, -0.029 typical at sign-off; shift recovery -0.681 | 0 after extra iterations | 0 router violations, 37 antenna nets; LVS 1,165 shorts from fill over wires, then 26 of 26 on the fixed fill; every DRC deck finished (15,068 s): supply pad vias, one TopMetal2 space, one Metal2 window | 5.85 (51.54% placed) | [route-8](route-8.rst) |
 | route-9 | 2026-12-21 | route-8 with the latency RTL: placement to detailed routing; sign-off on the routed database; clean-up stage still routing at the record's landing | -1.219 before repair at placement, 0.000 after; -0.065 after the tree; -0.832 at global routing after repair; -1.743 at sign-off on the routed database (flow's extraction: the same); +0.015 in the clean-up session after repair | -43.0 at global routing; -91.2 at sign-off | -0.251 slow, -0.161 typical, -0.111 fast at sign-off (SRAM data inputs); shift recovery passes | 0 after extra iterations | 1 after detailed routing (10,491 s), 25 antenna nets; clean-up route: 126 after its first route | 5.85 | [route-9](route-9.rst) |
 | route-10 | 2026-12-22 | route-9's RTL with the supply pad vias out, the pad strap notch closed and leaf buffers moved to their registers: to detailed routing; clean-up stage started | -1.219 before repair at placement, 0.000 after; -0.065 after the tree; -0.864 after the setup repair at global routing, -1.591 at the end of that stage; -1.447 on the routed database (flow's extraction) | -94.9 at global routing; -88.6 routed | -0.167 slow, -0.092 typical, -0.078 fast on the routed database (SRAM data inputs) | 0 after extra iterations | 0 after detailed routing (10,927 s), 39 antenna nets | 5.85 (52.36% placed) | [route-10](route-10.rst) |
+| route-11 | 2026-12-22 | the whole flow on twelve threads, from synthesis to the final GDS (2.6 h); sign-off, LVS and own checks of the final database; DRC on the routed database's GDS | -0.065 after the tree; -0.994 at the end of global routing; -1.946 routed; -1.696 final (sign-off) | -73.2 at global routing; -79.0 routed; -38.5 final | final: +0.036 slow, +0.051 typical, -0.062 fast (4 endpoints) | 0 after extra iterations | 0 routed and final; 1 antenna net final; every DRC deck passes before the clean-up stage; LVS passes on the final GDS | 5.85 (58.84% finished) | [route-11](route-11.rst) |
+| route-12 | 2026-12-22 | clean-up stage with detour estimates, on route-11's routed database | -2.056 after the stage (guard failed) | -81.1 | +0.042 slow, -0.076 fast | | 4 after the stage | 5.85 | [route-12](route-12.rst) |
+| route-13 | 2026-12-22 | clean-up stage with hold delay cells taken out, on route-11's routed database; stopped in its violation retry | -0.757 on its rounds' estimates, not routed to the end | | | | 2 before the retry | 5.85 | [route-12](route-12.rst) |

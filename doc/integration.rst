@@ -8,16 +8,15 @@ into a package, onto the sorter's board and under its firmware. The pins and
 registers are specified in :doc:`interface`, and the function in
 :doc:`specification`.
 
-The design is **not signed off**, and no hand-off views exist at the moment.
-Every figure on this page names the run that produced it. Most come from run
-``route-7``, whose final database was built from the RTL before its later
-changes (the SPI request registers, the record merge's step 6, the overload
-rules and the record merge's held words) and has since been lost. Run
-``route-9`` has the current RTL and is routed, but its clean-up stage, and so
-its final database, was not finished when these notes were last changed. Take the views and figures again from the final database of
-the release, as described in "Views and reports". The section "What is
-signed off and what is open" lists what has not been produced on a final
-database yet.
+The design is **not signed off**. Every figure on this page names the run
+that produced it. Most come from the final database of run ``route-11``, the
+first of the current RTL, and from the hand-off views written from it. Sign-off
+of that database leaves setup (-1.696 ns at the slow corner), hold at the fast
+corner (-0.062 ns), slew and capacitance limits and one antenna net open. The
+finished layout fills 58.84% of the core against the 56% target, and no DRC
+deck has finished on its final GDS. Take the views and figures again from the
+final database of the release, as described in "Views and reports". The
+section "What is signed off and what is open" lists every open item.
 
 Views and reports
 -----------------
@@ -88,8 +87,13 @@ sign-off's power and drop checks on the same database, which ``make ir-drop``
 runs first when the folder is missing (``IR_DIR=build/signoff/funchal/ir``
 takes the folder of a full sign-off run instead).
 
-Run ``route-7``'s view set passed this check, and its three SPEF files equal
-sign-off's own, apart from the date line.
+Run ``route-11``'s view set was written from its final database by
+``make handoff FLOW_DIR=build/route11 RUN=route-11``, with ``IR_DIR`` naming
+the ``ir`` folder of that database's sign-off run. It passed this check
+(13 views, and the pinout check's 80 pads), and its three SPEF files equal
+sign-off's own, apart from the date line. Its manifest names the run and the
+scripts of commit 7767ec4. The drop, current density and BIST steps of the
+same hand-off passed, with the figures given below.
 
 Pad ring
 --------
@@ -97,10 +101,12 @@ Pad ring
 The pads stand on all four sides, the bond pads (70 um square) at the die's
 outer edge and the pad cells (180 um deep) behind them. Every pad, with its
 offset along its side and its bond pad's centre, is listed in ring order in
-:doc:`pinout`, which is generated from run ``route-7``'s pinout view by
+:doc:`pinout`, which is generated from run ``route-11``'s pinout view by
 ``make pinout-table``. The ring's order and sides are fixed by the flow
 settings, and ``scripts/check_pinout.py`` checks every pinout view against
-them and against the top level's ports.
+them and against the top level's ports. Route-11's view passed that check,
+and apart from its header line, which names the run, it equals route-7's
+line for line.
 
 ====== ===== ===================================================================
 Side   Pads  Signals
@@ -119,7 +125,7 @@ Supplies
 --------
 
 ======= ===== ======= =================================================================
-Net     Pads  Supply  Places (run ``route-7``)
+Net     Pads  Supply  Places (run ``route-11``)
 ======= ===== ======= =================================================================
 VDD     5     1.2 V   the middle of each side, and the fifth on the north side between
                       ``pix_data[20]`` and ``pix_data[21]``
@@ -153,19 +159,19 @@ sets its drop targets at the peak-current operation of its example.
 ============================ ========== ========================================
 Figure                       Value      Source
 ============================ ========== ========================================
-total, typical corner        101.2 mW   sign-off ``power``, run ``route-7``
-                                        before the clean-up stage
-of which clock network       52.2 mW    the same
-of which SRAMs               5.4 mW     the same
+total, typical corner        108.08 mW  sign-off ``power``, run ``route-11``,
+                                        final database
+of which clock network       57.5 mW    the same
+of which SRAMs               5.3 mW     the same (estimate)
 of which pads                4.3 mW     the same
-core, in the drop analysis   96.9 mW    sign-off ``ir``, run ``route-7``, final
+core, in the drop analysis   104.0 mW   sign-off ``ir``, run ``route-11``, final
                                         database
-core current from VDD        80.8 mA    96.9 mW at 1.2 V
+core current from VDD        86.7 mA    104.0 mW at 1.2 V
 ============================ ========== ========================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out, and the SRAMs' power comes from the kit's typical-corner Liberty
-alone.
+alone, so their figure is an estimate.
 
 Drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,37 +183,43 @@ must stay within 2% of the rail (24 mV), and the current in every grid wire,
 via and pad connection under 70% of the technology LEF's DC limit.
 
 ========================= ================= ============ =========================
-Figure                    Run ``route-7``,  Bar          Step
+Figure                    Run ``route-11``, Bar          Step
                           final database
 ========================= ================= ============ =========================
-VDD static drop           4.37 mV           24 mV        ``make ir-drop``
-VSS static drop           5.86 mV           24 mV        ``make ir-drop``
-worst grid item           50.4% of the bar  100%         ``make current-density``
-current through each      100.9 mA          none         ``make current-density``
+VDD static drop           4.83 mV           24 mV        ``make ir-drop``
+VSS static drop           4.69 mV           24 mV        ``make ir-drop``
+worst grid item           67.2% of the bar  100%         ``make current-density``
+current through each      108.1 mA          none         ``make current-density``
 net's five pads
 ========================= ================= ============ =========================
 
-Each supply pad carries, at 1.25 times the workload's power (run ``route-7``,
+The worst item is the VSS Metal1 rail beside the west VSS pad. The VDD
+Metal1 rail beside the west VDD pad follows at 54.5% of the bar, and every
+layer above Metal1 stays at 14.0% of the bar or less.
+
+Each supply pad carries, at 1.25 times the workload's power (run ``route-11``,
 final database):
 
 ============= ======== ======== ===================================
 Pad           Side     Current  Worst item from bond pad to ring
 ============= ======== ======== ===================================
-u_pad_w_vdd   west     23.5 mA  40.7% of the bar
-u_pad_vdd5    north    16.0 mA  10.0% or less
-u_pad_s_vdd   south    19.2 mA  9.7%
-u_pad_n_vdd   north    15.9 mA  9.9% or less
-u_pad_e_vdd   east     26.3 mA  45.0%
-u_pad_w_vss   west     28.3 mA  50.4%
-u_pad_vss5    north    15.5 mA  10.0% or less
-u_pad_s_vss   south    16.2 mA  8.5%
-u_pad_n_vss   north    11.8 mA  9.8% or less
-u_pad_e_vss   east     29.2 mA  20.1%
+u_pad_w_vdd   west     27.1 mA  54.5% of the bar
+u_pad_vdd5    north    16.5 mA  9.9%
+u_pad_s_vdd   south    20.3 mA  10.0%
+u_pad_n_vdd   north    16.6 mA  9.1%
+u_pad_e_vdd   east     27.5 mA  46.8%
+u_pad_w_vss   west     30.6 mA  67.2%
+u_pad_vss5    north    16.4 mA  9.4%
+u_pad_s_vss   south    17.6 mA  9.2%
+u_pad_n_vss   north    12.6 mA  9.7%
+u_pad_e_vss   east     31.0 mA  22.7%
 ============= ======== ======== ===================================
 
 The check may take a width short on items under a tenth of their bar, so
-figures near 10% are upper bounds. The record of these figures, with every
-layer and the drop map, is in ``runs/route-7-ir.rst``.
+figures near 10% are upper bounds. The hand-off's ``current_density.txt``
+gives every layer, and ``ir_drop_map.png`` the drop map. The run record of
+``route-11``, section "Static drop and current density", gives the same
+figures.
 
 The figures are estimates in three ways. Each SRAM draws its current at the
 pins of its abstract, since its own grid is not in the analysis. The pads'
@@ -353,9 +365,16 @@ timed as driven by a ``sg13g2_buf_4`` cell, and every output into 5 pF.
      - change after a rising edge and settle by 30 ns after it
 
 The Liberty views give the clock-to-output delay of every output at each
-corner. On run ``route-7`` the slowest, ``dec_data[2]``, took 11.03 ns from
-``dec_clk`` at the largest load of the slow view, 6.86 ns at the typical and
-4.67 ns at the fast corner.
+corner. In run ``route-11``'s views the slowest, ``dec_data[0]``, takes
+11.47 ns from ``dec_clk`` at the largest load of the slow view and 7.13 ns at
+the typical corner. At the fast corner the slowest is ``dec_data[1]``, with
+4.85 ns.
+
+Sign-off of the same database times the outputs against the budgets above,
+and every output with a budget meets it in every mode and at every corner.
+The least setup slack at the slow corner is 6.11 ns on ``dec_data[0]`` and
+1.80 ns on ``spi_miso``, and 21.49 ns on ``scan_out[1]`` in scan shift. The
+least hold slack is 0.031 ns, on ``dec_data[7]`` at the fast corner.
 
 Test modes
 ----------
@@ -379,13 +398,14 @@ Scan test
    before the next rising edge.
 #. Drive ``scan_en`` to 0 for the capture cycles, then shift again.
 
-The four chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 15,712
-flops, 3,928 on each chain (run ``route-7``). The head of chain 3 is the SPI
-output register, which shifts on the falling edge and takes ``scan_in[3]`` in
-the cycle it changes, so chain 3 shifts in 3,927 cycles and the others in
-3,928. Give your pattern tool the same counts. A load or unload takes 157 us
-at 25 MHz. Shift is simulated on run ``route-7``'s final netlist. Capture is
-not simulated, and no test patterns are delivered.
+The four chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 16,197
+flops (run ``route-11``), 4,049 on each of chains 0 to 2 and 4,050 on chain 3.
+The head of chain 3 is the SPI output register, which shifts on the falling
+edge and takes ``scan_in[3]`` in the cycle it changes, so every chain shifts
+in 4,049 cycles. Give your pattern tool the same counts. A load or unload
+takes 162 us at 25 MHz. Shift is simulated on run ``route-11``'s final netlist
+(4,000 cycles shifted, 800 bits compared). Capture is not simulated, and no
+test patterns are delivered.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -412,78 +432,84 @@ Result              Meaning
 The BIST runs March C- on all 12 SRAMs in parallel, with all-zero and all-one
 data on every bit, at the core clock.
 
+The bench's BIST run passes on run ``route-11``'s final netlist, both in the
+hand-off (``bist_sim.txt``) and in ``scripts/bist_gate_sim.sh``. ``bist_done``
+rises 5,386 core cycles after ``bist_en``, ``bist_fail`` stays clear, and the
+29 decisions and 9 register reads of the run match. With a stored bit held
+stuck (``make bist-sim-bad`` on the same netlist), ``bist_fail`` is set, as it
+must be.
+
 What is signed off and what is open
 -----------------------------------
 
-Nothing is signed off yet. Sign-off on run ``route-7``'s final database left
-setup, hold, slew, clock and antenna checks open, and DRC and LVS did not
-finish, as the table shows. The RTL has changed since that run (the SPI
-request registers and the record merge's step 6), so no final database of the
-current RTL exists yet.
+Nothing is signed off yet. Sign-off of run ``route-11``'s final database,
+the first of the current RTL, passes 22 checks and LVS. The final netlist
+matches the RTL (``rtl``, 7 of 7 items) and the synthesized netlist
+(``equiv``, 6 of 6), and the gate-level bench passes (24 of 24 items) on the
+final and synthesized netlists. Setup, hold, slew and capacitance limits and
+one antenna net stay open, the floorplan check fails on utilization, and no
+DRC deck has finished on the final GDS.
 
 ================================== ===================================== ============================
 Deliverable                        State                                 Final database
 ================================== ===================================== ============================
-Views (GDS, LEF, Liberty, SPEF,    written and checked on run            none now: route-7's
-netlist, SDC) and manifest         ``route-7``, then lost with its       database and views are lost
-                                   database
-Pinout in ring order               :doc:`pinout`, ``pinout.csv``         route-7
-Static drop at 1.25 times the      passes, VSS 5.86 mV of 24 mV          route-7
-workload's power
-Current density at 1.25 times      passes, worst 50.4% of the bar        route-7
-the workload's power
-BIST run on the final netlist      **fails**: the four-state simulation  not produced on any final
-                                   stops on unknown ``dec_data[7:4]``    netlist
-                                   at core cycle 25,626, after the
-                                   first decision
+Views (GDS, LEF, Liberty, SPEF,    written and checked, ``check_views``  route-11, not signed off
+netlist, SDC) and manifest         passes (13 views)
+Pinout in ring order               :doc:`pinout` and ``pinout.csv`` from route-11
+                                   route-11's view, checked
+Static drop at 1.25 times the      passes, VDD 4.83 mV and VSS 4.69 mV   route-11
+workload's power                   of 24 mV (estimate)
+Current density at 1.25 times      passes, worst 67.2% of the bar        route-11
+the workload's power               (estimate)
+BIST run on the final netlist      passes, ``bist_done`` 5,386 core      route-11
+                                   cycles after ``bist_en``,
+                                   ``bist_fail`` clear
+Scan shift on the final netlist    passes, 800 bits compared             route-11
+LVS                                passes, 26 of 26 items, with the      route-11
+                                   SRAMs, pad cells, fillers and bond
+                                   pads as the kit's black boxes
+DRC                                every deck passes on the GDS of the   none (route-11's routed
+                                   routed database before the clean-up   database before the
+                                   stage, none finished on the final GDS clean-up stage)
 Release 1.0                        not made                              not produced
 ================================== ===================================== ============================
 
-These deliverables have not been produced on a final database yet:
+These deliverables have not been produced yet:
 
-- The BIST run on the final netlist. It has never passed on a final netlist.
-  On run ``route-7`` it fails as the table shows, where sign-off's own
-  gate-level simulation, which starts from known random states, passes the
-  same run. The record merge change in the current RTL is meant to remove the
-  unknowns, and no layout has it yet.
 - Release 1.0. ``make release VERSION=1.0`` builds every stage in a fresh
   clone with ``make signoff``, runs the hand-off, runs sign-off with the
   release bars (``signoff run signoff/funchal.toml --release``) and tags the
-  commit only on SIGNOFF PASS. It has not been run, because there is no final
-  database and sign-off still has open items, which the release bars do not
-  allow.
-- Every view and figure for the current RTL. The route-7 figures above are
+  commit only on SIGNOFF PASS. It has not been run, because sign-off still
+  has open items, which the release bars do not allow.
+- Views and figures of a signed-off database. The route-11 figures above are
   the latest, and every one must be taken again from the release's database.
 
-The checks left open on run ``route-7``'s final database:
+The checks left open on run ``route-11``'s final database:
 
-- Setup misses by 2.14 ns at the slow corner in func and bist (2,128
-  endpoints, TNS -2,068 ns), so the chip does not yet meet 117.5 MHz at
-  1.08 V and 125 C.
-- Hold: ``dec_data[1]`` output hold misses by 0.026 ns at the fast corner. In
-  scan shift, scan paths into synchronizer stages miss hold by 0.31 ns, and
-  ``rst_n`` recovery misses by 0.69 ns at the slow corner.
-- Slew and capacitance: 98 slew and 21 capacitance misses at the slow corner.
-  Clock slew is 298 ps on 55 clock pins at the typical corner (limit 150 ps),
-  and the scan shift mode's port skew is 1.33 ns (limit 1.2 ns).
-- Antennas: 12 nets over the ratio.
-- DRC and LVS have not finished on the final GDS. On the GDS before the
-  clean-up stage the density deck found Metal2 at 33.12% (at least 35%) and
-  17 windows under 25% on Metal2 and Metal3.
-- The final netlist is not proved equal to the RTL, since run ``route-7`` was
-  synthesized before the fix of the array flops' names.
+- Setup misses by 1.696 ns at the slow corner in func and bist (55
+  endpoints, TNS -38.51 ns), so the chip does not yet meet 117.5 MHz at
+  1.08 V and 125 C. On the worst path a ``nand3_1`` drives a 0.263 pF wire
+  round the gate table's first SRAM into gate lane 1's ``fa[11]``. The
+  typical corner meets setup and hold.
+- Hold misses by 0.062 ns at the fast corner in every mode (4 endpoints,
+  TNS -0.093 ns), from a readout buffer word into the transform's sums.
+  Recovery and removal pass in every mode, scan shift included.
+- At the slow corner 52 pins miss their slew limit and 7 their capacitance
+  limit. The worst slew is 3.817 ns at the register file's
+  ``gate_data_hi[4]_reg/D`` (limit 2.507 ns), and the worst load 146.3 fF on
+  the ``u_bg_stats`` SRAM's output ``A_DOUT[14]`` (limit 64 fF). The typical
+  corner has 4 slew and 3 capacitance misses, and the fast corner 3 and 2.
+  Clock slew at the typical corner passes (143 ps, limit 150 ps), and so does
+  the scan shift mode's port skew (0.39 ns, limit 1.2 ns).
+- One net breaks the antenna rule, ``_022583_`` on Metal3, with a ratio of
+  242.58 against 200.
+- ``scripts/check_floorplan.py`` fails on utilization, 58.84% of the core in
+  the finished layout against 56 +/- 1%. Every other floorplan item passes.
+- No DRC deck has finished on the final GDS. On the GDS of the routed
+  database before the clean-up stage every deck passes, and the supply pad
+  vias (``Pad.kR``, ``Pad.gR``), the TopMetal2 notch and the Metal2 density
+  window found on run ``route-8``'s GDS are gone. The clean-up stage reroutes
+  part of the design and the fill is drawn again, so the final GDS needs its
+  own run of the decks.
 - The drop and current density figures are estimates, for the reasons given
   in the section "Drop and current density".
-
-On the current RTL, sign-off ran on run ``route-9``'s routed database before
-its clean-up stage (not a final database): setup misses by 1.743 ns at the
-slow corner in func and bist (92 endpoints), hold at SRAM data inputs by
-0.251 ns (slow), 0.161 ns (typical) and 0.111 ns (fast); shift-mode recovery
-passes; 80 slew and 26 capacitance misses at the slow corner; clock slew 265 ps
-on 64 clock pins at the typical corner; 25 antenna nets and one router short.
-The final netlist matches the RTL there (``rtl``, 7 of 7), the dense-stream
-workload draws 107.55 mW and the static drop is 0.319%. On run ``route-8``'s
-GDS, LVS passes and every DRC deck finished: the supply pads' vias lie inside
-the pad openings (the kit's recommended rules ``Pad.kR`` and ``Pad.gR``), and
-one TopMetal2 space is short; no GDS of the current RTL has been through the
-DRC decks.

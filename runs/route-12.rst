@@ -91,3 +91,45 @@ database. Route-12's session had taken the same branch and stopped at its
 exit. The retry now routes the named nets again in detail on the guides of
 the stage's full global route (commit 8313dec). No result of route-13
 exists.
+
+Route-14: no pin swaps or buffer removal in the setup rounds
+-------------------------------------------------------------
+
+The same way again (``build/route14``), with the clean-up stage of commit
+8313dec: route-13's stage, its setup rounds run with ``-skip_pin_swap
+-skip_buffer_removal``, and the violation retry without a second global
+route. The log::
+
+    clean-up: 14 of 36 hold delay cells on failing setup paths taken out; setup wns slow -2.945 tns -144.679
+    setup round 1: wns slow -0.891 tns -28.876 with the extraction on the unchanged nets
+    setup round 2: wns slow -0.594 tns -14.973 with the extraction on the unchanged nets
+    setup round 3: wns slow -0.670 tns -10.176 with the extraction on the unchanged nets
+    useful skew: 138 buffers on the clocks of 40 registers
+    clean-up: legalization moved 7365 cells, the furthest 96.00 um
+    clean-up: 844 cells added, 10492 nets to route again, 9648 of them had wires
+    clean-up: 6 violations left; routing 1 nets named in them again
+
+The stage ran to its end this time and its guard passed. Its own extraction
+and timing of the result (func; shift and bist alike where they apply):
+
+======== ============================== ======================== ==============
+corner   setup (ns, TNS, endpoints)     hold (ns, TNS, ends)     recovery (ns)
+======== ============================== ======================== ==============
+slow     -0.647, -8.44, 35              -0.245, -0.78, 6         +2.667 (shift +1.026)
+typical  +2.982                         -0.190, -0.76, 7         +4.791
+fast     +4.129                         -0.163, -1.00, 16        +5.918
+======== ============================== ======================== ==============
+
+Against route-11's final database (-1.696 ns, TNS -38.5, 55 endpoints) the
+worst setup slack gained 1.05 ns and TNS 30 ns; the worst endpoints are
+still gate lane 1's ``fa`` registers. Hold got worse at every corner (route-11:
++0.036, +0.051, -0.062 ns): the useful skew step delayed 40 capture clocks,
+and the hold repair that follows it did not take all of that up. The retry
+of the router's violations ended with 8 where it started with 6, all
+Metal4 shorts of one clock net, ``clock_spread_net_160``, with VSS and the
+SRAM obstruction at the west end of the gate table's second SRAM (x 1,877.7
+um, y 1,379.7 to 1,444.1 um): without a new global route the net was routed
+again on guides that cross the SRAM. The antenna rounds left no antenna net.
+So route-14 is not a clean final database either: its routing fails, and
+route-11 stays the database of record. Sign-off of route-14's final database
+was started at the stage's end.

@@ -31,3 +31,4 @@ runs follow the table.
 | route-11 | 2026-12-22 | the whole flow on twelve threads, from synthesis to the final GDS (2.6 h); sign-off, LVS and own checks of the final database; DRC on the routed database's GDS | -0.065 after the tree; -0.994 at the end of global routing; -1.946 routed; -1.696 final (sign-off) | -73.2 at global routing; -79.0 routed; -38.5 final | final: +0.036 slow, +0.051 typical, -0.062 fast (4 endpoints) | 0 after extra iterations | 0 routed and final; 1 antenna net final; every DRC deck passes before the clean-up stage; LVS passes on the final GDS | 5.85 (58.84% finished) | [route-11](route-11.rst) |
 | route-12 | 2026-12-22 | clean-up stage with detour estimates, on route-11's routed database | -2.056 after the stage (guard failed) | -81.1 | +0.042 slow, -0.076 fast | | 4 after the stage | 5.85 | [route-12](route-12.rst) |
 | route-13 | 2026-12-22 | clean-up stage with hold delay cells taken out, on route-11's routed database; stopped in its violation retry | -0.757 on its rounds' estimates, not routed to the end | | | | 2 before the retry | 5.85 | [route-12](route-12.rst) |
+| route-14 | 2026-12-22 | clean-up stage without pin swaps or buffer removal in its rounds, on route-11's routed database, to a final GDS | -0.647 after the stage (flow's extraction) | -8.44 | -0.245 slow, -0.190 typical, -0.163 fast | | 8 Metal4 shorts of one clock net after the stage, 0 antenna nets | 5.85 | [route-12](route-12.rst) |

@@ -26,7 +26,8 @@ open, and the DRC decks ran on the GDS of its routed database before the
 clean-up stage. The BIST, scan shift and reset simulations pass on its final
 netlist; the floorplan script fails on utilization (58.84% against 56 +/- 1).
 Runs `route-12`, `route-13` and `route-14` repeat only its clean-up stage on
-its routed database with fixes to that stage
+its routed database with fixes to that stage (route-14: setup -0.647 ns, but
+hold and routing worse)
 ([runs/route-12.rst](runs/route-12.rst)). The outline is frozen with a
 core of 2,419.20 um and a die of 3,130 um square (the specification's
 section "RTL freeze"). Since the freeze the RTL has changed for reasons that
@@ -88,7 +89,13 @@ What is open, in order of work:
   across an SRAM (route-12: no gain alone, -2.056 ns, its guard failed),
   taking out hold delay cells that hold does not need on failing setup
   paths (route-13), and no pin swaps or buffer removal in the setup rounds
-  (route-14). Their records give how far each got.
+  (route-14). With all three, route-14's stage reached -0.647 ns (TNS
+  -8.4) on its own extraction, but its hold got worse (-0.245 ns slow,
+  -0.163 ns fast, after 138 useful skew buffers) and its retry of the
+  router's violations left 8 Metal4 shorts of one clock net across an SRAM,
+  so it is not taken ([runs/route-12.rst](runs/route-12.rst)). Next: a full
+  global route before the retry without the Tcl error, and hold repaired
+  after the useful skew step until it meets.
 - Hold at the fast corner: -0.062 ns on 4 endpoints of route-11 (readout
   buffer words into the transform's sums).
 - Electrical: 52 slew and 7 capacitance pins at slow on route-11, among

@@ -131,5 +131,22 @@ SRAM obstruction at the west end of the gate table's second SRAM (x 1,877.7
 um, y 1,379.7 to 1,444.1 um): without a new global route the net was routed
 again on guides that cross the SRAM. The antenna rounds left no antenna net.
 So route-14 is not a clean final database either: its routing fails, and
-route-11 stays the database of record. Sign-off of route-14's final database
-was started at the stage's end.
+route-11 stays the database of record.
+
+Sign-off of route-14's final database (``--only`` the logic, layout and
+timing checks, without the function checks, the decks and ``record``; no
+``--record``)::
+
+    SIGNOFF FAIL funchal (not signed off): 17 passed; failed: routing, antenna, goals; open: slack, electrical
+
+It reads the flow's figures to the picosecond: setup -0.64703 ns (35
+endpoints, TNS -8.444), hold -0.24533 ns slow, -0.18964 typical, -0.16346
+fast, the worst a scan data input (gate lane 1's ``word0[1]`` into lane 0's
+``fb[1]`` ``SCD``, whose clock the useful skew step delayed). Routing fails
+on the one Metal4 short of ``clock_spread_net_160`` with VSS at (1,879.68,
+1,411.88) um. Antenna fails only on its pending row: no net breaks the
+ratio. Electrical: 50 slew and 15 capacitance pins at slow (worst 414.5 fF
+at ``place31182/X``). The ``goals`` check erred because the bench was not in
+the run's ``--only`` list, so its latency, interval and lost-object figures
+were not measured there; the die area goal passes. Clocks, rtl, equiv,
+gatesim, crossings, structure, ir and the rest pass.

@@ -350,8 +350,11 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
 # Useful skew for the endpoints that the setup repair left. On route-8 it stopped at -0.334 ns with
 # three endpoints left, multiplier products whose logic it could no longer speed up. Where the capture
 # register's own launched paths have the slack to give, buffers on its clock pin alone delay its
-# clock: one buffer at a time while the endpoint fails and the launched paths keep a margin. Hold
-# into the register gets worse by the same delay, and the hold repairs that follow take that up.
+# clock: one buffer at a time while the endpoint fails, the launched paths keep a margin, and hold
+# into the register's data, scan and reset pins keeps the hold margin after the buffer's delay. On
+# route-14, without that last bound, 138 buffers on 40 registers took setup from -0.283 to +0.08 ns
+# at the worst of them, but hold into the same registers fell to -0.21 ns at the fast corner, which
+# the hold repair could not mend without breaking setup (the stage ended at -0.245 ns slow hold).
 proc worst_path_slack {args} {
     set paths [find_timing_paths {*}$args]
     if {![llength $paths]} {
@@ -374,13 +377,21 @@ foreach end_name $skew_candidates {
         continue
     }
     set clock_pin [get_pins $register/CLK]
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+        if {[get_full_name $pin] ne [get_full_name $clock_pin]} {
+            lappend inputs $pin
+        }
+    }
     set end_before [worst_path_slack -to $end -path_delay max]
     set launched_before [worst_path_slack -from $clock_pin -path_delay max]
     set added 0
     while {$added < $eco_skew_depth} {
         set slack [worst_path_slack -to $end -path_delay max]
         set launched [worst_path_slack -from $clock_pin -path_delay max]
-        if {$slack >= $eco_skew_margin || $launched < $eco_skew_step + $eco_skew_margin} {
+        set hold [worst_path_slack -to $inputs -path_delay min]
+        if {$slack >= $eco_skew_margin || $launched < $eco_skew_step + $eco_skew_margin ||
+                $hold < $eco_skew_step + $hold_margin} {
             break
         }
         incr skew_buffers
@@ -390,9 +401,9 @@ foreach end_name $skew_candidates {
     }
     if {$added} {
         incr skew_ends
-        puts [format "useful skew: %s, %d buffers, slack %.3f -> %.3f, launched paths %.3f -> %.3f" $register $added \
-            $end_before [worst_path_slack -to $end -path_delay max] $launched_before \
-            [worst_path_slack -from $clock_pin -path_delay max]]
+        puts [format "useful skew: %s, %d buffers, slack %.3f -> %.3f, launched paths %.3f -> %.3f, hold %.3f" \
+            $register $added $end_before [worst_path_slack -to $end -path_delay max] $launched_before \
+            [worst_path_slack -from $clock_pin -path_delay max] [worst_path_slack -to $inputs -path_delay min]]
     }
 }
 puts "useful skew: $skew_buffers buffers on the clocks of $skew_ends registers"
@@ -587,6 +598,53 @@ if {[llength $sram_obstructions] != 24} {
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+# The global router reads a routing cell that an SRAM's edge crosses as partly free, and lays Metal4
+# and Metal5 guides in it. On route-14 a clock net from below the gate table's second SRAM to a
+# register above it got a Metal4 guide in the column of cells across the SRAM's left edge, 2.9 um
+# of it outside the SRAM, and the detailed router laid the wire 10 um inside the SRAM, a short to its
+# VSS pin (8 markers, the stage's whole routing miss). Every routing cell that an SRAM touches is
+# closed to the global router on Metal4 and Metal5; the detailed router keeps the cell's free part.
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+    error "the routed database has no routing cell grid"
+}
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+proc grid_floor {grid value} {
+    set edge [lindex $grid 0]
+    foreach line $grid {
+        if {$line > $value} {
+            break
+        }
+        set edge $line
+    }
+    return $edge
+}
+proc grid_ceiling {grid value} {
+    foreach line $grid {
+        if {$line >= $value} {
+            return $line
+        }
+    }
+    return [lindex $grid end]
+}
+set sram_regions 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        set region [list [expr {double([grid_floor $grid_x [$box xMin]]) / $microns}] \
+            [expr {double([grid_floor $grid_y [$box yMin]]) / $microns}] \
+            [expr {double([grid_ceiling $grid_x [$box xMax]]) / $microns}] \
+            [expr {double([grid_ceiling $grid_y [$box yMax]]) / $microns}]]
+        foreach layer {Metal4 Metal5} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+        incr sram_regions
+    }
+}
+if {$sram_regions != 12} {
+    error "expected 12 SRAMs to close to the global router, found $sram_regions"
 }
 
 # Take the wires off the touched nets. Each touched net is also disconnected from one pin and

@@ -150,3 +150,47 @@ at ``place31182/X``). The ``goals`` check erred because the bench was not in
 the run's ``--only`` list, so its latency, interval and lost-object figures
 were not measured there; the die area goal passes. Clocks, rtl, equiv,
 gatesim, crossings, structure, ir and the rest pass.
+
+Route-15: useful skew bounded by hold, and no global-routing guide at an SRAM's edge
+-------------------------------------------------------------------------------------
+
+Two fixes to the clean-up stage followed route-14 (commit 5e731e6):
+
+* The useful skew step adds a clock buffer only while hold into the
+  register's data, scan and reset pins keeps the hold margin after one
+  more buffer's delay (0.15 ns + 0.03 ns). On route-14 the unbounded step
+  put 138 buffers on 40 registers and left hold at -0.21 ns at the fast
+  corner on the same registers, where the hold repair could not add delay
+  without breaking setup.
+* Every routing cell that an SRAM touches is closed to the global router on
+  Metal4 and Metal5 (``set_global_routing_region_adjustment``, 1.0, over the
+  SRAM's outline rounded out to the routing cell grid). Route-14's short
+  came from such a cell: the clock net ``clock_spread_net_160`` had a
+  Metal4 guide in the 7.2 um column across the west edge of the gate
+  table's second SRAM (x 1,864.8 to 1,872.0 um, the SRAM from 1,867.68),
+  read from route-14's candidate database, and the detailed router laid the
+  wire 10 um inside the SRAM.
+
+``make -o build/route15/8_droute.odb FLOW_DIR=build/route15 FLOW_THREADS=4
+FLOW_ROUTE_THREADS=4 build/route15/final.gds``, on route-11's routed
+database as before, on four threads beside the release run. The stage's own
+lines::
+
+    setup round 3: wns slow -0.670 tns -10.176 with the extraction on the unchanged nets
+    useful skew: u_core.u_backend.u_gate_engine.g_lane[0].u_lane.fa[2]_reg, 3 buffers, slack -0.343 -> -0.070, launched paths 2.536 -> 2.237, hold 0.152
+    useful skew: 33 buffers on the clocks of 22 registers
+    setup wns slow after useful skew -0.668 tns -7.178
+    [INFO RSZ-0046] Found 546 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 69 hold buffers.        (functional hold: -0.240 -> +0.030 on estimates)
+    shift hold wns fast -0.058 slow 0.059
+    [INFO RSZ-0032] Inserted 25 hold buffers.        (shift hold: -0.058 -> +0.030 on estimates)
+    clean-up: 727 cells added, 10188 nets to route again, 9461 of them had wires
+    Total          4564192        200604            4.40%             0 /  0 /  0
+
+The global router had 4,564,192 resources against route-14's 4,588,808
+(the closed cells) and no overflow. Unlike route-14, the hold repairs
+reached their margin on the stage's estimates. The run was stopped in its
+detailed route (5,941 violations after the third iteration, at 50 minutes
+on four threads) to free the cores for the release run, whose flow runs
+the same stage on the same routed database; its result is in the
+release's record.

@@ -218,8 +218,20 @@ pending row, since nothing fails under it. So the supply pad vias
 (``Pad.kR``, ``Pad.gR``), the TopMetal2 notch (``TM2.b``) and the Metal2
 density window found on route-8's GDS are gone. Sign-off notes 891 markers
 inside black boxes, where a bond pad meets its I/O cell, which it does not
-count. The decks on the final GDS started after that and are not part of
-this record.
+count. The decks on the final GDS were stopped with the session that
+started them.
+
+In the next session the decks ran again on route-11's final GDS
+(``signoff run signoff/funchal.toml -D flow=build/route11 --only drc --out
+build/so-r11final-drc -j 3``, beside the release run)::
+
+    FAIL  drc          3 of 4 items passed, 7202 s
+            fail pending/*: nothing fails under the pending row funchal:drc: remove the row
+            note: not counted: 891 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+Every deck passes on the final GDS too; the check fails only on its
+pending row. The longest deck took 1 h 48 min of the 2 h (``extra0``, as on
+the routed database's GDS).
 
 Static drop and current density
 -------------------------------

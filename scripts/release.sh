@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Funchal-SDE release from a fresh clone: every stage to GDS, make signoff (the sign-off command and
-# the own checks), the hand-off, and sign-off with the release bars, which runs beside make signoff
-# on the same final database. Each step's start and exit are printed with the time; the flow's stage
+# Funchal-SDE release from a fresh clone: every stage to GDS, make signoff with the release bars (the
+# sign-off command with --release, and the own checks), and the hand-off of the final database. Each step's start and exit are printed with the time; the flow's stage
 # times are in build/flow/reports/runtimes.txt of the clone. The tag is made only on SIGNOFF PASS
 # with the release bars and every other step passing.
 set -uo pipefail
@@ -48,31 +47,24 @@ step "flow: make build/flow/final.gds"
 (cd "$clone" && make build/flow/final.gds) || fail "the flow, see $clone/build/flow/logs"
 step "flow: done"
 
-# Sign-off with the release bars, in the background on the same database
-step "signoff run signoff/funchal.toml --release: started"
-(cd "$clone" && { signoff run signoff/funchal.toml --release -j "$jobs" --out build/signoff-release \
-  > build/signoff_release.log 2>&1; echo $? > build/signoff_release.rc; }) &
-release_pid=$!
-
-# make signoff: the flow is up to date, so this is the sign-off command on every check and the own checks
-step "make signoff: started"
-(cd "$clone" && SIGNOFF_JOBS=$jobs make signoff)
+# make signoff with the release bars: one sign-off run (--release, into build/signoff-release) and the
+# own checks on its folders. Release 1.0 ran a plain make signoff and the release bars side by side,
+# and the kernel killed the plain run's sign-off process for want of memory (13 GB resident, two
+# sets of decks beside it on 48 GB); the release bars judge every check that the plain run does.
+step "make signoff SIGNOFF_RELEASE=1: started"
+(cd "$clone" && SIGNOFF_RELEASE=1 SIGNOFF_JOBS=$jobs make signoff)
 signoff_rc=$?
-step "make signoff: exit $signoff_rc"
+step "make signoff: exit $signoff_rc, $(tail -1 "$clone/build/full_signoff_signoff.log")"
 
 step "make handoff: started"
-(cd "$clone" && make -k handoff RUN="$run" IR_DIR=build/signoff/funchal/ir)
+(cd "$clone" && make -k handoff RUN="$run" IR_DIR=build/signoff-release/ir)
 handoff_rc=$?
 step "make handoff: exit $handoff_rc"
 
-wait "$release_pid"
-release_rc=$(cat "$clone/build/signoff_release.rc" 2> /dev/null || echo missing)
-step "signoff --release: exit $release_rc, $(tail -1 "$clone/build/signoff_release.log")"
-
 [ "$signoff_rc" = 0 ] || fail "make signoff, see $clone/build/full_signoff_*.log"
 [ "$handoff_rc" = 0 ] || fail "make handoff, see $clone/build/flow/views"
-[ "$release_rc" = 0 ] && grep -q '^SIGNOFF PASS' "$clone/build/signoff_release.log" \
-  || fail "sign-off with the release bars, see $clone/build/signoff_release.log"
+grep -q '^SIGNOFF PASS' "$clone/build/full_signoff_signoff.log" \
+  || fail "sign-off with the release bars, see $clone/build/full_signoff_signoff.log"
 
 git tag -a "$tag" -m "Funchal-SDE $version: commit $commit, signed off with the release bars; views in $clone/build/flow/views" "$commit" \
   || fail "git tag"

@@ -32,3 +32,5 @@ runs follow the table.
 | route-12 | 2026-12-22 | clean-up stage with detour estimates, on route-11's routed database | -2.056 after the stage (guard failed) | -81.1 | +0.042 slow, -0.076 fast | | 4 after the stage | 5.85 | [route-12](route-12.rst) |
 | route-13 | 2026-12-22 | clean-up stage with hold delay cells taken out, on route-11's routed database; stopped in its violation retry | -0.757 on its rounds' estimates, not routed to the end | | | | 2 before the retry | 5.85 | [route-12](route-12.rst) |
 | route-14 | 2026-12-22 | clean-up stage without pin swaps or buffer removal in its rounds, on route-11's routed database, to a final GDS | -0.647 after the stage (flow's extraction) | -8.44 | -0.245 slow, -0.190 typical, -0.163 fast | | 8 Metal4 shorts of one clock net after the stage, 0 antenna nets | 5.85 | [route-12](route-12.rst) |
+| route-15 | 2026-12-22 | clean-up stage with useful skew bounded by hold and SRAM edge cells closed to the global router, on route-11's routed database; stopped in detailed routing for the release run | -0.668 after useful skew (stage estimates) | -7.18 | +0.030 on the stage's estimates | 0 in the stage's global route | 5,941 after the third iteration (stopped) | 5.85 | [route-12](route-12.rst) |
+| release-1.0 | 2026-12-22 | `make release VERSION=1.0` from a fresh clone of commit 5e731e6: every stage to the final GDS (2 h 47 min), sign-off with the release bars, own checks, hand-off; not signed off | -0.065 after the tree; -1.946 routed (as route-11); -1.3155 final (sign-off) | -20.6 final | final: met slow, -0.078 typical, -0.154 fast (12 endpoints) | 0 after extra iterations | 0 routed and final, no antenna net; main DRC decks pass; LVS passes | 5.85 (58.92% finished) | [release-1.0](release-1.0.rst) |

@@ -9,13 +9,17 @@ registers are specified in :doc:`interface`, and the function in
 :doc:`specification`.
 
 The design is **not signed off**. Every figure on this page names the run
-that produced it. Most come from the final database of run ``route-11``, the
-first of the current RTL, and from the hand-off views written from it. Sign-off
-of that database leaves setup (-1.696 ns at the slow corner), hold at the fast
-corner (-0.062 ns), slew and capacitance limits and one antenna net open. The
-finished layout fills 58.84% of the core against the 56% target, and no DRC
-deck has finished on its final GDS. Take the views and figures again from the
-final database of the release, as described in "Views and reports". The
+that produced it. Most come from the final database of run ``release-1.0``,
+built from a fresh clone of commit 5e731e6, and from the hand-off views
+written from it. Where no figure of release-1.0 is given here, the figure is
+that of run ``route-11``, the first final database of the current RTL, and
+says so. Sign-off of release-1.0's database with the release bars reads
+SIGNOFF FAIL: setup (-1.3155 ns at the slow corner), hold at the fast and
+typical corners (-0.154 ns and -0.078 ns) and slew and capacitance limits
+stay open; the record check failed only on route-11's recorded figures, now
+replaced by release-1.0's, and the antenna and DRC checks only on stale
+pending rows, now removed. The finished layout fills 58.92% of the core against the 56%
+target, and the kit's extra DRC rule decks were not run on its final GDS. The
 section "What is signed off and what is open" lists every open item.
 
 Views and reports
@@ -87,13 +91,22 @@ sign-off's power and drop checks on the same database, which ``make ir-drop``
 runs first when the folder is missing (``IR_DIR=build/signoff/funchal/ir``
 takes the folder of a full sign-off run instead).
 
-Run ``route-11``'s view set was written from its final database by
-``make handoff FLOW_DIR=build/route11 RUN=route-11``, with ``IR_DIR`` naming
-the ``ir`` folder of that database's sign-off run. It passed this check
-(13 views, and the pinout check's 80 pads), and its three SPEF files equal
-sign-off's own, apart from the date line. Its manifest names the run and the
-scripts of commit 7767ec4. The drop, current density and BIST steps of the
-same hand-off passed, with the figures given below.
+Run ``release-1.0``'s view set was written from its final database, in the
+build folder of its clone, by ``make handoff RUN=release-1.0`` with
+``IR_DIR=build/signoff-release/ir``, the ``ir`` folder of that database's
+sign-off run with the release bars. Each Liberty corner was written in a tool
+session of its own (steps ``view_lib_slow``, ``view_lib_typ`` and
+``view_lib_fast``). The set passed this check (13 views, and the pinout
+check's 80 pads): ``funchal.v`` has 64 ports, ``funchal.lef`` is
+3130 x 3130 um with 68 pins, the slow Liberty view has 68 pins, the Liberty
+views stand at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and -40 C, the
+SPEF files scale the capacitance by 1.12, 1 and 0.88, and the func and bist
+SDC files carry the clocks ``clk``, ``pix_clk`` and ``spi_sclk`` and the shift
+SDC file ``clk`` alone. Its manifest names the run and the scripts of commit
+5e731e6. The drop, current density and BIST steps of the same hand-off
+passed, with the figures given below. The comparison of the three SPEF files
+with sign-off's own was made on run ``route-11``'s views, where they are
+equal apart from the date line.
 
 Pad ring
 --------
@@ -101,12 +114,13 @@ Pad ring
 The pads stand on all four sides, the bond pads (70 um square) at the die's
 outer edge and the pad cells (180 um deep) behind them. Every pad, with its
 offset along its side and its bond pad's centre, is listed in ring order in
-:doc:`pinout`, which is generated from run ``route-11``'s pinout view by
+:doc:`pinout`, which is generated from run ``release-1.0``'s pinout view by
 ``make pinout-table``. The ring's order and sides are fixed by the flow
 settings, and ``scripts/check_pinout.py`` checks every pinout view against
-them and against the top level's ports. Route-11's view passed that check,
-and apart from its header line, which names the run, it equals route-7's
-line for line.
+them and against the top level's ports. Release-1.0's view passed that check
+(80 pads, 64 ports, five VDD, five VSS, three IOVDD and three IOVSS pads), and
+apart from its header line, which names the run, it equals route-11's line
+for line.
 
 ====== ===== ===================================================================
 Side   Pads  Signals
@@ -125,7 +139,7 @@ Supplies
 --------
 
 ======= ===== ======= =================================================================
-Net     Pads  Supply  Places (run ``route-11``)
+Net     Pads  Supply  Places (run ``release-1.0``)
 ======= ===== ======= =================================================================
 VDD     5     1.2 V   the middle of each side, and the fifth on the north side between
                       ``pix_data[20]`` and ``pix_data[21]``
@@ -156,18 +170,20 @@ gate lanes back to back) is the peak-current mode, and the grid is signed off
 at it. This follows the same document's section "Voltage Drop @PERI", which
 sets its drop targets at the peak-current operation of its example.
 
-============================ ========== ========================================
+============================ ========== ===========================================
 Figure                       Value      Source
-============================ ========== ========================================
-total, typical corner        108.08 mW  sign-off ``power``, run ``route-11``,
+============================ ========== ===========================================
+total, typical corner        108.18 mW  sign-off ``power``, run ``release-1.0``,
                                         final database
-of which clock network       57.5 mW    the same
-of which SRAMs               5.3 mW     the same (estimate)
-of which pads                4.3 mW     the same
+of which internal power      82.67 mW   the same
+of which clock network       57.5 mW    sign-off ``power``, run ``route-11``, final
+                                        database (total 108.08 mW)
+of which SRAMs               5.3 mW     the same, run ``route-11`` (estimate)
+of which pads                4.3 mW     the same, run ``route-11``
 core, in the drop analysis   104.0 mW   sign-off ``ir``, run ``route-11``, final
                                         database
-core current from VDD        86.7 mA    104.0 mW at 1.2 V
-============================ ========== ========================================
+core current from VDD        86.7 mA    104.0 mW at 1.2 V, run ``route-11``
+============================ ========== ===========================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out, and the SRAMs' power comes from the kit's typical-corner Liberty
@@ -182,48 +198,57 @@ and ``make current-density`` scale its drops and currents by 1.25. The drop
 must stay within 2% of the rail (24 mV), and the current in every grid wire,
 via and pad connection under 70% of the technology LEF's DC limit.
 
-========================= ================= ============ =========================
-Figure                    Run ``route-11``, Bar          Step
+========================= ==================== ============ =========================
+Figure                    Run ``release-1.0``, Bar          Step
                           final database
-========================= ================= ============ =========================
-VDD static drop           4.83 mV           24 mV        ``make ir-drop``
-VSS static drop           4.69 mV           24 mV        ``make ir-drop``
-worst grid item           67.2% of the bar  100%         ``make current-density``
-current through each      108.1 mA          none         ``make current-density``
+========================= ==================== ============ =========================
+VDD static drop           4.830 mV             24 mV        ``make ir-drop``
+VSS static drop           4.712 mV             24 mV        ``make ir-drop``
+worst grid item           67.2% of the bar     100%         ``make current-density``
+current through each      108.2 mA             none         ``make current-density``
 net's five pads
-========================= ================= ============ =========================
+========================= ==================== ============ =========================
 
-The worst item is the VSS Metal1 rail beside the west VSS pad. The VDD
-Metal1 rail beside the west VDD pad follows at 54.5% of the bar, and every
-layer above Metal1 stays at 14.0% of the bar or less.
+Both steps pass on run ``release-1.0``, and the current density step judges
+1,557,128 items, none over 70% of the DC limit. The worst item is the VSS
+Metal1 rail beside the west VSS pad; the VDD Metal1 rail beside the west VDD
+pad follows at 54.6% of the bar. In run ``route-11`` every layer above Metal1
+stayed at 14.0% of the bar or less.
 
-Each supply pad carries, at 1.25 times the workload's power (run ``route-11``,
-final database):
+Sign-off's own ``ir`` check on run ``release-1.0``'s final database, at the
+workload's power itself and fed at the pads, finds a drop of 3.86 mV (0.322%)
+on VDD and 3.77 mV (0.314%) on VSS against its bar of 1.6%. These are
+estimates too, for the reasons given below.
 
-============= ======== ======== ===================================
-Pad           Side     Current  Worst item from bond pad to ring
-============= ======== ======== ===================================
-u_pad_w_vdd   west     27.1 mA  54.5% of the bar
-u_pad_vdd5    north    16.5 mA  9.9%
-u_pad_s_vdd   south    20.3 mA  10.0%
-u_pad_n_vdd   north    16.6 mA  9.1%
-u_pad_e_vdd   east     27.5 mA  46.8%
-u_pad_w_vss   west     30.6 mA  67.2%
-u_pad_vss5    north    16.4 mA  9.4%
-u_pad_s_vss   south    17.6 mA  9.2%
-u_pad_n_vss   north    12.6 mA  9.7%
-u_pad_e_vss   east     31.0 mA  22.7%
-============= ======== ======== ===================================
+Each supply pad carries, at 1.25 times the workload's power (run
+``release-1.0``, final database; the worst item is the highest share of its
+bar on the path from the bond pad to the core ring):
+
+============= ======== ===================== ===================================
+Pad           Side     Current               Worst item from bond pad to ring
+============= ======== ===================== ===================================
+u_pad_w_vdd   west     27.147 mA             54.6% of the bar
+u_pad_vdd5    north    16.537 mA             9.9%
+u_pad_s_vdd   south    20.363 mA             10.0%
+u_pad_n_vdd   north    16.602 mA             9.1%
+u_pad_e_vdd   east     27.555 mA             47.0%
+u_pad_w_vss   west     30.601 mA             67.2%
+u_pad_vss5    north    16.384 mA             9.4%
+u_pad_s_vss   south    17.578 mA             9.2%
+u_pad_n_vss   north    12.565 mA             9.7%
+u_pad_e_vss   east     31.083 mA             22.9%
+============= ======== ===================== ===================================
 
 The check may take a width short on items under a tenth of their bar, so
 figures near 10% are upper bounds. The hand-off's ``current_density.txt``
 gives every layer, and ``ir_drop_map.png`` the drop map. The run record of
-``route-11``, section "Static drop and current density", gives the same
+``route-11``, section "Static drop and current density", gives route-11's
 figures.
 
 The figures are estimates in three ways. Each SRAM draws its current at the
-pins of its abstract, since its own grid is not in the analysis. The pads'
-own current (4.3 mW) is left out of the core grid, and IOVDD and IOVSS are
+pins of its abstract, since its own grid is not in the analysis, and its power
+comes from the typical corner alone. The pads' own current (4.3 mW in run
+``route-11``) is left out of the core grid, and IOVDD and IOVSS are
 not analysed, since they feed no logic cell or SRAM. The pad cells' own metal
 is not judged, since the solver joins a pad cell's pin shapes without a
 resistor. Dynamic drop, supply impedance and decoupling are not analysed on
@@ -365,13 +390,14 @@ timed as driven by a ``sg13g2_buf_4`` cell, and every output into 5 pF.
      - change after a rising edge and settle by 30 ns after it
 
 The Liberty views give the clock-to-output delay of every output at each
-corner. In run ``route-11``'s views the slowest, ``dec_data[0]``, takes
-11.47 ns from ``dec_clk`` at the largest load of the slow view and 7.13 ns at
-the typical corner. At the fast corner the slowest is ``dec_data[1]``, with
-4.85 ns.
+corner. In run ``release-1.0``'s views the slowest at the slow corner,
+``dec_data[0]``, takes 11.326 ns from ``dec_clk`` at the largest load of the
+slow view. At the typical corner the slowest is ``dec_data[1]``, with
+7.086 ns, and at the fast corner ``dec_data[1]`` again, with 4.859 ns.
 
-Sign-off of the same database times the outputs against the budgets above,
-and every output with a budget meets it in every mode and at every corner.
+Sign-off of run ``route-11``'s final database times the outputs against the
+budgets above, and every output with a budget meets it in every mode and at
+every corner.
 The least setup slack at the slow corner is 6.11 ns on ``dec_data[0]`` and
 1.80 ns on ``spi_miso``, and 21.49 ns on ``scan_out[1]`` in scan shift. The
 least hold slack is 0.031 ns, on ``dec_data[7]`` at the fast corner.
@@ -399,12 +425,12 @@ Scan test
 #. Drive ``scan_en`` to 0 for the capture cycles, then shift again.
 
 The four chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 16,197
-flops (run ``route-11``), 4,049 on each of chains 0 to 2 and 4,050 on chain 3.
+flops (run ``release-1.0``, as route-11), 4,049 on each of chains 0 to 2 and 4,050 on chain 3.
 The head of chain 3 is the SPI output register, which shifts on the falling
 edge and takes ``scan_in[3]`` in the cycle it changes, so every chain shifts
 in 4,049 cycles. Give your pattern tool the same counts. A load or unload
-takes 162 us at 25 MHz. Shift is simulated on run ``route-11``'s final netlist
-(4,000 cycles shifted, 800 bits compared). Capture is not simulated, and no
+takes 162 us at 25 MHz. Shift is simulated on run ``release-1.0``'s final
+netlist (4,000 cycles shifted, 800 bits compared: passes). Capture is not simulated, and no
 test patterns are delivered.
 
 Memory BIST
@@ -432,84 +458,99 @@ Result              Meaning
 The BIST runs March C- on all 12 SRAMs in parallel, with all-zero and all-one
 data on every bit, at the core clock.
 
-The bench's BIST run passes on run ``route-11``'s final netlist, both in the
-hand-off (``bist_sim.txt``) and in ``scripts/bist_gate_sim.sh``. ``bist_done``
-rises 5,386 core cycles after ``bist_en``, ``bist_fail`` stays clear, and the
-29 decisions and 9 register reads of the run match. With a stored bit held
-stuck (``make bist-sim-bad`` on the same netlist), ``bist_fail`` is set, as it
-must be.
+The bench's BIST run passes on run ``release-1.0``'s view netlist
+(``funchal.v``), simulated at gate level with four-state values in the
+hand-off (``bist_sim.txt``, 528 s of simulation). ``bist_done`` rises 5,386
+core cycles after ``bist_en``, ``bist_fail`` stays clear, and the 29 decisions
+and 9 registers checked in the run match. On run ``route-11``'s final netlist
+the same run passes, both in the hand-off and in ``scripts/bist_gate_sim.sh``,
+and with a stored bit held stuck (``make bist-sim-bad`` on that netlist),
+``bist_fail`` is set, as it must be.
 
 What is signed off and what is open
 -----------------------------------
 
-Nothing is signed off yet. Sign-off of run ``route-11``'s final database,
-the first of the current RTL, passes 22 checks and LVS. The final netlist
-matches the RTL (``rtl``, 7 of 7 items) and the synthesized netlist
-(``equiv``, 6 of 6), and the gate-level bench passes (24 of 24 items) on the
-final and synthesized netlists. Setup, hold, slew and capacitance limits and
-one antenna net stay open, the floorplan check fails on utilization, and no
-DRC deck has finished on the final GDS.
+Nothing is signed off yet. Sign-off of run ``release-1.0``'s final database
+with the release bars reads SIGNOFF FAIL. The checks that fail are slack,
+electrical and record, and antenna and DRC, which fail only on stale pending
+rows. On that database LVS passes (26 of 26 items), routing has no
+violations, no net breaks the antenna ratio, and the kit's main DRC decks
+pass on the final GDS. Setup, hold, slew and capacitance limits stay open,
+and utilization misses the floorplan target. Sign-off of run ``route-11``'s
+final database, the first of the current RTL, passes 22 checks and LVS; there
+the final netlist matches the RTL (``rtl``, 7 of 7 items) and the synthesized
+netlist (``equiv``, 6 of 6), and the gate-level bench passes (24 of 24 items)
+on the final and synthesized netlists.
 
-================================== ===================================== ============================
-Deliverable                        State                                 Final database
-================================== ===================================== ============================
-Views (GDS, LEF, Liberty, SPEF,    written and checked, ``check_views``  route-11, not signed off
+================================== ======================================= ============================
+Deliverable                        State                                   Final database
+================================== ======================================= ============================
+Views (GDS, LEF, Liberty, SPEF,    written and checked, ``check_views``    release-1.0, not signed off
 netlist, SDC) and manifest         passes (13 views)
-Pinout in ring order               :doc:`pinout` and ``pinout.csv`` from route-11
-                                   route-11's view, checked
-Static drop at 1.25 times the      passes, VDD 4.83 mV and VSS 4.69 mV   route-11
+Pinout in ring order               :doc:`pinout` and ``pinout.csv`` from   release-1.0
+                                   release-1.0's view, checked (80 pads)
+Static drop at 1.25 times the      passes, VDD 4.830 mV and VSS 4.712 mV   release-1.0
 workload's power                   of 24 mV (estimate)
-Current density at 1.25 times      passes, worst 67.2% of the bar        route-11
+Current density at 1.25 times      passes, worst 67.2% of the bar          release-1.0
 the workload's power               (estimate)
-BIST run on the final netlist      passes, ``bist_done`` 5,386 core      route-11
-                                   cycles after ``bist_en``,
-                                   ``bist_fail`` clear
-Scan shift on the final netlist    passes, 800 bits compared             route-11
-LVS                                passes, 26 of 26 items, with the      route-11
+BIST run on the final netlist      passes on the view netlist,             release-1.0
+                                   ``bist_done`` 5,386 core cycles after
+                                   ``bist_en``, ``bist_fail`` clear
+Scan shift on the final netlist    passes, 800 bits compared               release-1.0
+LVS                                passes, 26 of 26 items, with the        release-1.0
                                    SRAMs, pad cells, fillers and bond
                                    pads as the kit's black boxes
-DRC                                every deck passes on the GDS of the   none (route-11's routed
-                                   routed database before the clean-up   database before the
-                                   stage, none finished on the final GDS clean-up stage)
-Release 1.0                        not made                              not produced
-================================== ===================================== ============================
+DRC                                the kit's main decks pass on the final  release-1.0 (main decks);
+                                   GDS, the extra rule decks not run on    route-11 (every deck)
+                                   it; every deck passes on route-11's
+                                   final GDS
+Release 1.0                        built and handed off, sign-off with     release-1.0, not tagged
+                                   the release bars fails
+================================== ======================================= ============================
 
 These deliverables have not been produced yet:
 
-- Release 1.0. ``make release VERSION=1.0`` builds every stage in a fresh
-  clone with ``make signoff``, runs the hand-off, runs sign-off with the
-  release bars (``signoff run signoff/funchal.toml --release``) and tags the
-  commit only on SIGNOFF PASS. It has not been run, because sign-off still
-  has open items, which the release bars do not allow.
-- Views and figures of a signed-off database. The route-11 figures above are
-  the latest, and every one must be taken again from the release's database.
+- A tagged release 1.0. ``make release VERSION=1.0`` builds every stage in a
+  fresh clone, runs ``make signoff`` with the release bars
+  (``SIGNOFF_RELEASE=1``, sign-off with ``--release`` into
+  ``build/signoff-release``), runs the hand-off and tags the commit only on
+  SIGNOFF PASS. Run ``release-1.0`` is a fresh clone of commit 5e731e6 built
+  to its final database, signed off with the release bars and handed off.
+  Its sign-off reads SIGNOFF FAIL, so the commit is not tagged.
+- Views and figures of a signed-off database. The release-1.0 figures above
+  are the latest, and every one must be taken again from a database that
+  passes sign-off.
 
-The checks left open on run ``route-11``'s final database:
+The checks left open on run ``release-1.0``'s final database:
 
-- Setup misses by 1.696 ns at the slow corner in func and bist (55
-  endpoints, TNS -38.51 ns), so the chip does not yet meet 117.5 MHz at
-  1.08 V and 125 C. On the worst path a ``nand3_1`` drives a 0.263 pF wire
-  round the gate table's first SRAM into gate lane 1's ``fa[11]``. The
-  typical corner meets setup and hold.
-- Hold misses by 0.062 ns at the fast corner in every mode (4 endpoints,
-  TNS -0.093 ns), from a readout buffer word into the transform's sums.
-  Recovery and removal pass in every mode, scan shift included.
-- At the slow corner 52 pins miss their slew limit and 7 their capacitance
-  limit. The worst slew is 3.817 ns at the register file's
-  ``gate_data_hi[4]_reg/D`` (limit 2.507 ns), and the worst load 146.3 fF on
-  the ``u_bg_stats`` SRAM's output ``A_DOUT[14]`` (limit 64 fF). The typical
-  corner has 4 slew and 3 capacitance misses, and the fast corner 3 and 2.
-  Clock slew at the typical corner passes (143 ps, limit 150 ps), and so does
-  the scan shift mode's port skew (0.39 ns, limit 1.2 ns).
-- One net breaks the antenna rule, ``_022583_`` on Metal3, with a ratio of
-  242.58 against 200.
-- ``scripts/check_floorplan.py`` fails on utilization, 58.84% of the core in
-  the finished layout against 56 +/- 1%. Every other floorplan item passes.
-- No DRC deck has finished on the final GDS. On the GDS of the routed
-  database before the clean-up stage every deck passes, and the supply pad
-  vias (``Pad.kR``, ``Pad.gR``), the TopMetal2 notch and the Metal2 density
-  window found on run ``route-8``'s GDS are gone. The clean-up stage reroutes
-  part of the design and the fill is drawn again, so the final GDS needs its
-  own run of the decks.
+- Setup misses by 1.3155 ns at the slow corner in func and bist (49 of
+  34,286 endpoints, TNS -20.6 ns), so the chip does not yet meet 117.5 MHz at
+  1.08 V and 125 C. On the worst path, from the register file's
+  ``request_addr[1]`` to its ``gate_data_hi[13]``, an ``o21ai_1`` drives
+  408 fF across the gate table's first SRAM.
+- Hold misses by 0.154 ns at the fast corner (12 endpoints, TNS -0.576 ns)
+  and by 0.078 ns at the typical corner (3 endpoints), worst from the memory
+  BIST checker's ``data[49]`` register into the scan data input (``SCD``) of
+  its ``data[42]``. Hold at the slow corner meets, and recovery and removal
+  pass.
+- At the slow corner 64 pins miss their slew limit and 19 their capacitance
+  limit. The worst slew is 6.718 ns (limit 2.507 ns), and the worst load
+  528.3 fF at the output of the gate table's ``host_rdata[13]`` register
+  (limit 300 fF). The typical corner has 13 slew and 14 capacitance misses,
+  and the fast corner 7 and 10. On run ``route-11``, clock slew at the
+  typical corner passes (143 ps, limit 150 ps), and so does the scan shift
+  mode's port skew (0.39 ns, limit 1.2 ns).
+- The record check failed on route-11's recorded figures, which
+  release-1.0's now replace, and the antenna and DRC checks failed only on
+  their stale pending rows, now removed: no net breaks the antenna ratio, and
+  the kit's main DRC decks pass on the final GDS.
+- Utilization is 58.92% of the frozen core in the finished layout against
+  56 +/- 1%, a miss of the floorplan target that ``scripts/check_floorplan.py``
+  checks; every other floorplan item passes (route-11: 58.84%).
+- The kit's extra DRC rule decks were not run on release-1.0's final GDS,
+  because the release bars skip them for a design over 10,000 cells. On run
+  ``route-11``'s final GDS every deck passes, the extra rule decks included,
+  and the supply pad vias (``Pad.kR``, ``Pad.gR``), the TopMetal2 notch and
+  the Metal2 density window found on run ``route-8``'s GDS are gone.
 - The drop and current density figures are estimates, for the reasons given
   in the section "Drop and current density".

@@ -9,131 +9,133 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is route-11's final layout ([runs/](runs/README.md)), drawn from
-the DEF of its final database (`make picture FLOW_DIR=build/route11`): pads
-on all four sides, the twelve SRAMs in facing pairs, and the logic, covered
-by its wiring, in the channels between them.
+The picture is run release-1.0's final layout ([runs/](runs/README.md)),
+drawn from the DEF of its final database (`make picture
+FLOW_DIR=/var/cache/funchal/release-1.0/flow`): pads on all four sides, the
+twelve SRAMs in facing pairs, and the logic, covered by its wiring, in the
+channels between them.
 
 ## Status
 
-The design is **not signed off**. Run `route-11` built the first final
-database of the current RTL (commit 7f6dd01) from synthesis with the scripts
-of commit ae56a3e, on twelve threads, in 2.6 hours
-([runs/route-11.rst](runs/route-11.rst)). Sign-off of that database passes
-22 checks and LVS; setup (-1.696 ns), hold at the fast corner (-0.062 ns),
-electrical limits (52 slew and 7 capacitance pins) and one antenna net stay
-open, and the DRC decks ran on the GDS of its routed database before the
-clean-up stage. The BIST, scan shift and reset simulations pass on its final
-netlist; the floorplan script fails on utilization (58.84% against 56 +/- 1).
-Runs `route-12`, `route-13` and `route-14` repeat only its clean-up stage on
-its routed database with fixes to that stage (route-14: setup -0.647 ns, but
-hold and routing worse)
-([runs/route-12.rst](runs/route-12.rst)). The outline is frozen with a
-core of 2,419.20 um and a die of 3,130 um square (the specification's
-section "RTL freeze"). Since the freeze the RTL has changed for reasons that
-sign-off and the testbench gave (the specification's section "RTL freeze"
-and the implementation notes): the SPI frame is captured in core-clock
-registers, a record merge select no longer passes an unknown keep decision,
-the two overload cases are handled by their exact rules, and the record
-merge holds its survivor's words so that the worst closing line meets the
-latency goal. Every check that failed stands in
-[signoff/pending](signoff/pending) with its figure. The table gives each
-target against its measured result and the run or commit that measured it.
+**Release 1.0** is run `release-1.0`: `make release VERSION=1.0` from a
+fresh clone of commit 5e731e6, with an empty build folder, built every stage
+to the final GDS in 2 h 47 min on twelve threads, signed it off with the
+release bars, ran the own checks and wrote the hand-off views
+([runs/release-1.0.rst](runs/release-1.0.rst)). The design is **not signed
+off**: sign-off with the release bars reads `SIGNOFF FAIL`, on setup
+(-1.3155 ns), hold at the fast and typical corners (-0.154 and -0.078 ns),
+slew and capacitance limits (64 and 19 pins at slow), and three checks that
+failed only on the project's own bookkeeping (the antenna and drc pending
+rows, which nothing failed under and which are now removed, and the record
+of route-11's figures, now replaced by release-1.0's). No tag was made. The
+plain `make signoff` of that run gave no verdict: the kernel killed its
+sign-off process for want of memory while the release bars' run went beside
+it, and `make signoff` now runs the one sign-off with the release bars
+(commit after the release). The floorplan script fails on utilization
+(58.92% against 56 +/- 1). LVS, routing, antennas, the kit's main DRC decks,
+rtl, equiv, gatesim, bench, coverage, mutants, goals, drop, current density,
+scan shift, reset and the gate-level BIST pass on release-1.0's final
+database; the kit's extra DRC decks were not run on its GDS (the release
+bars skip them at this size) and pass on route-11's final GDS.
+
+Release-1.0 repeats run `route-11` exactly up to detailed routing (equal
+netlist and equal extraction) and differs in the clean-up stage, which
+gained 0.38 ns of setup and 18 ns of TNS, removed the last antenna net and
+routed clean, but left hold at the fast corner and the electrical limits
+worse than route-11's ([runs/route-12.rst](runs/route-12.rst) for the
+stage's fixes, routes 12 to 15). The outline is frozen with a core of
+2,419.20 um and a die of 3,130 um square (the specification's section "RTL
+freeze"). Since the freeze the RTL has changed for reasons that sign-off and
+the testbench gave (the specification's section "RTL freeze" and the
+implementation notes): the SPI frame is captured in core-clock registers, a
+record merge select no longer passes an unknown keep decision, the two
+overload cases are handled by their exact rules, and the record merge holds
+its survivor's words so that the worst closing line meets the latency goal.
+Every check that fails stands in [signoff/pending](signoff/pending) with
+its figure. The table gives each target against its measured result and the
+run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | 252 cycles, the worst of four closing lines (nine objects joined by eight object merges; 347 on the RTL of the freeze) | bench `test=latency` and sign-off `goals`, commit 3593ae7 (record merge with held survivor words) |
-| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | bench `test=dense_workload`, commit 7f6dd01 |
-| Lost objects, dense-stream workload | 0 | 0 | bench `test=dense_workload`, commit 7f6dd01 |
-| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, commit 3593ae7 |
-| RTL coverage | 90% lines and branches | 99.2% lines, 97.3% branches | sign-off `coverage`, commit 3593ae7 |
-| Mutants caught | 85% of 30, 70% of 20 control | 90.0%, 70.0% (three survivors of all and six of control, each argued in the verification plan) | sign-off `mutants`, commit 3593ae7 |
-| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,153 with the pads on the current RTL (74,586 on route-7's) | sign-off `size`, run `route-11` |
-| Core utilization, square core | 56% of the finished layout | **58.84%** of the frozen 2,419.20 um core in the finished layout, fillers left out (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), run `route-11` |
-| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 on route-11's final and synthesized netlists | sign-off `gatesim`, run `route-11` |
-| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `route-11` |
-| Final netlist matches the RTL | proved | passes, 7 of 7 items, on route-11's final database (570 s); failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `route-11` and `rtl-1` |
-| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `route-11` |
-| Scan shift through every chain | all chains shift | passes, 4 chains of 4,049 (one 4,050), 800 bits compared, on route-11's final netlist | `scripts/scan_shift_sim.sh`, run `route-11` |
-| No unknown control output after reset | none | passes on route-11's final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `route-11` |
-| BIST on a gate-level netlist | bench's BIST run passes | passes on route-11's final netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked), the first final netlist of the current RTL; a stuck stored bit fails as it must (cycle 32,707) | `scripts/bist_gate_sim.sh`, `make bist-sim-bad`, run `route-11` |
+| Latency, last pixel of the closing line to decision | at most 256 cycles | 252 cycles, the worst of four closing lines (nine objects joined by eight object merges; 347 on the RTL of the freeze) | bench `test=latency` and sign-off `goals`, run `release-1.0` |
+| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | sign-off `goals`, run `release-1.0` |
+| Lost objects, dense-stream workload | 0 | 0 | sign-off `goals`, run `release-1.0` |
+| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, run `release-1.0` |
+| RTL coverage | 90% lines and branches | 99.23% lines, 97.3% branches | sign-off `coverage`, run `release-1.0` |
+| Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, run `release-1.0` |
+| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,153 with the pads on the current RTL (74,586 on route-7's) | sign-off `size`, run `release-1.0` |
+| Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `release-1.0` |
+| Core utilization, square core | 56% of the finished layout | **58.92%** of the frozen 2,419.20 um core in the finished layout, fillers left out; route-11 58.84% (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), run `release-1.0` |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `release-1.0` |
+| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `release-1.0` |
+| Final netlist matches the RTL | proved | passes, 7 of 7 items; sign-off notes that 115 of 53,948 compare points (gate lane multiplier products) rest on 20,000 random cycles, not a proof; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `release-1.0` and `rtl-1` |
+| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `release-1.0` |
+| Scan shift through every chain | all chains shift | passes, 4 chains of 4,049 (one 4,050), 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, run `release-1.0` |
+| No unknown control output after reset | none | passes on the final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `release-1.0` |
+| BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist and on the hand-off's view netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked); a stuck stored bit fails as it must (cycle 32,707, route-11's netlist) | `scripts/bist_gate_sim.sh`, run `release-1.0`; `make bist-sim-bad`, run `route-11` |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
-| Setup after the clock tree, slow corner | 0 or better | -0.065 ns (route-8: -0.468; route-7 +0.005 on nominal wires) | runs `route-11`, `route-10`, corner parasitics |
-| Hold after the clock tree | 0 or better | -0.660 ns on `clk` at fast after the tree, repaired at global routing; `dec_clk` and shift hold after their own stages | run `route-11` |
-| Global routing overflow | 0 | 0, after extra iterations | run `route-11` |
-| Setup at global routing, slow corner | 0 or better | -0.994 ns (TNS -73.2) at the stage's end, -0.954 after its setup repair; route-10 -1.591 | run `route-11` |
-| Detailed routing | no violation | 0 violations, no open net, 42 antenna nets (2,606 s on twelve threads); route-10: 0 violations (10,927 s on eight, beside other runs) | run `route-11` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | **setup -1.696 ns** func/bist slow (55 endpoints, TNS -38.5; gate lane 1's `fa[11]`, a `nand3_1` on a 0.263 pF wire round the gate table's first SRAM), **hold -0.062 ns** fast in every mode (4 endpoints); typical meets both; recovery and removal pass; the flow's checks read the same to the picosecond | sign-off `slack`, run `route-11` (final database) |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **52 slew and 7 capacitance pins** over at slow (worst 3.817 ns at the register file's `gate_data_hi[4]_reg/D`; `u_bg_stats` `A_DOUT[14]` 146.3 fF against 64), 4 and 3 at typical, 3 and 2 at fast; no fanout miss; clock slew at typical passes (route-10: 1,159.9 ps) | sign-off `electrical`, `clocks`, run `route-11` |
-| Routing and antennas (sign-off) | no violation | routing passes (0 violations, no open net); **1 antenna net** (`_022583_`, Metal3, ratio 242.58 against 200) | sign-off `routing`, `antenna`, run `route-11` |
-| Power, dense-stream workload | reported | 108.08 mW (57.5 mW clock, 5.3 mW SRAMs, 4.3 mW pads) | sign-off `power`, run `route-11` |
-| Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.313% VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, run `route-11` |
-| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.83 mV, VSS 4.69 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py`, run `route-11` |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none over; each net's five pads carry 108.1 mA, 12.6 to 31.0 mA each | `scripts/current_density.py`, run `route-11` |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals | sign-off | pass | sign-off, run `route-11` (final database) |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `route-11`; early sign-off in CI |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked from route-7's final database by `make views`, then lost with that database; none of the current RTL yet | run `route-7` ([integration notes](doc/integration.rst)) |
-| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **not made**: sign-off has open items. At route-11's stage times (2.6 hours from synthesis to the final GDS on twelve threads with the machine otherwise idle, sign-off without the decks 13 minutes, LVS 42 minutes, the DRC decks about 2 hours on three jobs) a release run fits in one session | run `route-11` |
-| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items, on route-11's final GDS (2,529 s; the SRAMs, pads, fillers and bond pads are the kit's black boxes). **Every DRC deck passes** on the GDS of route-11's routed database before its clean-up stage (6,992 s on three jobs): the supply pad vias, the TopMetal2 notch and the Metal2 window of route-8's GDS are gone. No deck has finished on a final GDS | sign-off `lvs`, `drc`, run `route-11` |
+| Setup after the clock tree, slow corner | 0 or better | -0.065 ns (route-8: -0.468; route-7 +0.005 on nominal wires) | runs `route-11` and `release-1.0` (equal), corner parasitics |
+| Hold after the clock tree | 0 or better | -0.660 ns on `clk` at fast after the tree, repaired at global routing; `dec_clk` and shift hold after their own stages | runs `route-11` and `release-1.0` |
+| Global routing overflow | 0 | 0, after extra iterations | runs `route-11` and `release-1.0` |
+| Setup at global routing, slow corner | 0 or better | -0.994 ns (TNS -73.2) at the stage's end | runs `route-11` and `release-1.0` |
+| Detailed routing | no violation | 0 violations, no open net (2,950 s on twelve threads) | run `release-1.0` |
+| Clean-up stage | no violation, TNS and recovery no worse | 0 violations, no antenna net, its guard passes; 727 cells added, 10,188 nets routed again (3,563 s) | run `release-1.0` |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | **setup -1.3155 ns** func/bist slow (49 endpoints, TNS -20.6; the register file's `gate_data_hi[13]`, an `o21ai_1` driving 408 fF across the gate table's first SRAM), **hold -0.154 ns** fast (12 endpoints) and **-0.078 ns** typical (3) in every mode (the BIST checker's `data[42]` scan input); hold at slow meets; recovery and removal pass; route-11: -1.696 ns (55 endpoints, TNS -38.5) and -0.062 ns fast | sign-off `slack`, run `release-1.0` (final database) |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **64 slew and 19 capacitance pins** over at slow (worst 6.718 ns at `_110352_/A`, limit 2.507; 528.3 fF at the gate table's `host_rdata[13]` register, limit 300), 13 and 14 at typical, 7 and 10 at fast; no fanout miss; clock slew passes (27 of 27 clock items); route-11: 52 and 7 at slow | sign-off `electrical`, `clocks`, run `release-1.0` |
+| Routing and antennas (sign-off) | no violation | routing passes (6 of 6); **no antenna net** (route-11: one) | sign-off `routing`, `antenna`, run `release-1.0` |
+| Power, dense-stream workload | reported | 108.18 mW (82.67 mW internal) | sign-off `power`, run `release-1.0` |
+| Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.314% (3.77 mV) VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, run `release-1.0` |
+| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.830 mV, VSS 4.712 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py` on the release bars' drop folder, run `release-1.0` |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none of 1,557,128 items over; each net's five pads carry 108.2 mA, 12.6 to 31.1 mA each | `scripts/current_density.py`, run `release-1.0` |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals | sign-off | pass | sign-off, run `release-1.0` (final database) |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `release-1.0`; early sign-off in CI |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make handoff RUN=release-1.0`; the drop and current density steps by hand on the release bars' drop folder | run `release-1.0` ([integration notes](doc/integration.rst)) |
+| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 5e731e6, `SIGNOFF FAIL` with the release bars, no tag; flow 2 h 47 min, sign-off with the release bars 3,522 s | run `release-1.0` |
+| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes). **The kit's main DRC decks pass** on release-1.0's final GDS (1,902 s); its extra rule decks were not run there (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `release-1.0` and `route-11` |
 
 What is open, in order of work:
 
-- Setup: -1.696 ns (TNS -38.5) on route-11's final database, every failing
-  endpoint a gate lane's feature product register. The worst path carries
-  a `nand3_1` driving a 0.263 pF wire round the gate table's first SRAM.
-  The clean-up stage's repairs work on placement estimates for every net
-  they change; on route-11 a pin swap marked that already long net as
-  changed, so it was read on a straight estimate and kept its weak driver,
-  and a hold delay cell in front of the capture register adds 1.04 ns more.
-  Three fixes to the stage followed: detour estimates for changed nets
-  across an SRAM (route-12: no gain alone, -2.056 ns, its guard failed),
-  taking out hold delay cells that hold does not need on failing setup
-  paths (route-13), and no pin swaps or buffer removal in the setup rounds
-  (route-14). With all three, route-14's stage reached -0.647 ns (TNS
-  -8.4) on its own extraction, but its hold got worse (-0.245 ns slow,
-  -0.163 ns fast, after 138 useful skew buffers) and its retry of the
-  router's violations left 8 Metal4 shorts of one clock net across an SRAM,
-  so it is not taken ([runs/route-12.rst](runs/route-12.rst)). Next: a full
-  global route before the retry without the Tcl error, and hold repaired
-  after the useful skew step until it meets.
-- Hold at the fast corner: -0.062 ns on 4 endpoints of route-11 (readout
-  buffer words into the transform's sums).
-- Electrical: 52 slew and 7 capacitance pins at slow on route-11, among
-  them the `u_bg_stats` SRAM's own output `A_DOUT[14]` (146.3 fF against
-  64), whose routed wire no repair has shortened.
-- Antennas: one net on route-11 after the clean-up stage's two diode
-  rounds (ratio 242.58 on Metal3, limit 200).
-- Utilization: 58.84% of the frozen core in the finished layout, against
+- Setup: -1.3155 ns (TNS -20.6, 49 endpoints) on release-1.0's final
+  database. The gate lanes' feature products, every failing endpoint of
+  route-11, now meet. The worst endpoints left are the register file's
+  `gate_data_hi` reads, the BIST checker's `fail` register and the BIST data
+  inputs of record merge 2's SRAM. Each worst path has a weak cell driving a
+  single net whose ends lie on the two sides of a gate table SRAM, so that
+  the wire goes round the SRAM's end (408 fF from an `o21ai_1`). The cells
+  sit there from placement (the same coordinates in route-11), so the next
+  fix is in placement or in buffering such nets with their detour length,
+  not in the clean-up stage alone.
+- Hold: -0.154 ns fast, -0.078 ns typical (release-1.0), on scan data inputs
+  of the BIST checker and the gate lanes and the transform's sums. The
+  clean-up stage's hold repairs reach their margin on its estimates, and the
+  routed result misses.
+- Electrical: 64 slew and 19 capacitance pins at slow on release-1.0 (52 and
+  7 on route-11), nets of the same kind as the setup paths: weak drivers
+  across a gate table SRAM.
+- Utilization: 58.92% of the frozen core in the finished layout, against
   56 +/- 1. The outline and die are locked, so only less cell area brings
-  it back; 27,415 buffers and inverters and 4,719 hold delay cells are the
-  first place to look.
-- DRC on a final GDS: every deck passes on route-11's routed database
-  before its clean-up stage; the final GDS has not been through the decks.
-- The hand-off views, the pinout and the integration notes still carry
-  route-7's figures; `make handoff RUN=name` takes every view and report
-  from a final database, and release 1.0 is not made. With the stage times
-  of route-11 (2.6 hours from synthesis to the final GDS, sign-off without
-  the decks 13 minutes, LVS 42 minutes, the DRC decks about 2 hours on
-  three jobs) a release run now fits in one session.
+  it back; buffers, inverters and hold delay cells are the first place to
+  look.
+- DRC: the kit's extra rule decks on release-1.0's final GDS (they pass on
+  route-11's).
+- `make signoff` on one final database with its own verdict: release-1.0's
+  was killed for want of memory; the release path now runs one sign-off.
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
-  met with no margin, and the slot release scene that catches one more has a
-  margin of about six cycles.
+  met with no margin.
 
-Closed so far: a final database of the current RTL (route-11), with LVS,
-the rtl, equiv and gatesim checks, the BIST, scan shift and reset
-simulations, static drop and current density passing on it; clock slew at
-typical (route-11: passes); routing with no violation after the clean-up
-stage; every DRC deck on a GDS of the current grid; the RTL freeze with the outline; the latency goal (252
-cycles on the worst closing line); shift-mode recovery from `rst_n` (passes
-on route-9's routed database, -0.681 ns on route-8's); the LVS shorts from
-fill over wires (LVS passes on route-8's GDS with the fixed fill); the flow's
-timing equals sign-off's to the picosecond on routed databases (routes 8, 9
-and 10); LVS with no open and no short on route-10's routed GDS; the BIST
-run on a routed netlist of the current RTL (route-10); every DRC deck now runs to the end on this die (4.2 hours on three
-jobs); the `dec_clk` hold repaired one corner at a time; the fanout of the
-tree's leaf nets; the shift port skew; the cause of the rtl check's failure
-(passes on route-9's globally routed database).
+Closed so far: release 1.0 made from a fresh clone, with its hand-off
+views, pinout, drop and current density reports and the BIST run on its
+view netlist; on its final database LVS, routing with no violation, no
+antenna net, the kit's main DRC decks, the rtl, equiv and gatesim checks,
+and the scan shift, reset and BIST simulations; every DRC deck on
+route-11's final GDS; clock slew; the RTL freeze with the outline; the
+latency goal (252 cycles on the worst closing line); shift-mode recovery
+from `rst_n`; the LVS shorts from fill over wires; the flow's timing equals
+sign-off's to the picosecond on routed databases (routes 8 to 11); the
+`dec_clk` hold repaired one corner at a time; the fanout of the tree's leaf
+nets; the shift port skew; the flow repeats exactly at twelve threads
+(release-1.0 against route-11).
 
 
 ## Using the repository
@@ -158,8 +160,8 @@ models need Debian's `rumur` package.
 | `make ir-drop RUN=name`, `make current-density RUN=name` | static drop with its map, and current density with each supply pad's current, at 1.25 times the workload's power, from sign-off's power and drop checks on the database, which they run first unless `IR_DIR=` names the ir folder of a finished sign-off run |
 | `make handoff-bist RUN=name` | the bench's BIST run on the view netlist |
 | `make pinout-table RUN=name` | the pinout table, its page and the pad ring picture in `doc/` from the pinout view |
-| `make release VERSION=1.0` | `make signoff` in a fresh clone of the committed tree, the hand-off, sign-off with the release bars, and the tag on SIGNOFF PASS alone |
-| `make signoff` | every stage to GDS, then the full sign-off run and the own checks on the final database |
+| `make release VERSION=1.0` | a fresh clone of the committed tree (`RELEASE_BUILD=` an empty folder that its `build/` links to), every stage to GDS, `make signoff` with the release bars, the hand-off, and the tag on SIGNOFF PASS alone; each step printed with its time |
+| `make signoff` | every stage to GDS, then the full sign-off run and the own checks on the final database (`SIGNOFF_RELEASE=1`: the sign-off run with the release bars, into `build/signoff-release`) |
 | `make bist-sim` | the bench's BIST run on a netlist (`NETLIST=`), the final one by default |
 | `make unit-timing UNIT=name` | one RTL module synthesized alone and timed without wires |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |

@@ -211,7 +211,10 @@ and 459 s, early sign-off 326 s. On commit ae56a3e, in a fresh clone with
 an empty HOME beside route-11's placement and clock tree stages (load
 average about 4), it passed 21 of 21 in 606 s: synthesis 59 s, the flow to
 global placement 152 s, the function checks 445 s, scan shift and its bad
-case 243 and 228 s, early sign-off 152 s.
+case 243 and 228 s, early sign-off 152 s. On commit 3e06d40 (release 1.0's records), in a fresh clone with
+an empty HOME on an otherwise idle machine, it passed 21 of 21 in 617 s:
+synthesis 62 s, the flow to global placement 159 s, the function checks
+446 s, scan shift and its bad case 260 and 257 s, early sign-off 163 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|

@@ -64,7 +64,7 @@ repair_clock_inverters
 
 # Build the trees of clk, pix_clk, spi_sclk and dec_clk, through the test clock muxes and the clock gates
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets {*}$cts_buffer_options
 
 # Split the leaf nets that the tree builder left over the fanout limit (behind the gate engine's and the
 # gate table's clock gates it hung 16 to 32 registers on one buffer, run route-6). Each part takes

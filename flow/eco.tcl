@@ -1,6 +1,17 @@
 # Funchal-SDE clean-up of the routed database
 source flow/open.tcl
-read_db $flow_dir/8_droute.odb
+
+# The clean-up runs in rounds: the first (8_eco) on the detailed route and its extraction, each later
+# one on the result of the round before and the extraction of that result. ECO_INPUT names the
+# database, ECO_EXTRACTION its extraction and ECO_NAME the round, which prefixes every file it writes.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_droute"}]
+set eco_extraction [expr {[info exists ::env(ECO_EXTRACTION)] ? $::env(ECO_EXTRACTION) : $eco_input}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "8_eco"}]
+if {![dict exists $eco_unlock_radius $eco_name]} {
+    error "settings.tcl gives no eco_unlock_radius for the round $eco_name"
+}
+puts "clean-up round $eco_name on $eco_input.odb with the extraction $eco_extraction"
+read_db $flow_dir/$eco_input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source constraints/flow.sdc
@@ -13,7 +24,7 @@ set_dont_use $dont_use
 # the repairs sized their drivers as if unloaded (run route-7).
 proc read_extraction {} {
     foreach corner $::corner_names {
-        read_spef -corner $corner $::flow_dir/8_droute.$corner.spef
+        read_spef -corner $corner $::flow_dir/$::eco_extraction.$corner.spef
     }
 }
 read_extraction
@@ -64,7 +75,7 @@ remove_fillers
 # Lay the extraction again over every net whose pins are as they were before the stage's edits (their
 # wires stay): the nets that changed keep the placement estimates of the last estimate_parasitics
 proc lay_extraction {} {
-    set changed [open $::flow_dir/8_eco_changed_nets.txt w]
+    set changed [open $::flow_dir/${::eco_name}_changed_nets.txt w]
     foreach net [$::block getNets] {
         set name [$net getName]
         if {[$net getSigType] in {POWER GROUND}} {
@@ -77,10 +88,10 @@ proc lay_extraction {} {
     close $changed
     set detours [write_detours]
     foreach corner $::corner_names {
-        puts [exec python3 flow/spef_subset.py $::flow_dir/8_droute.$corner.spef \
-            $::flow_dir/8_eco_changed_nets.txt $::flow_dir/8_eco_unchanged.$corner.spef \
-            $::flow_dir/8_eco_detours.txt $::detour_ohm_per_um $::detour_pf_per_um($corner)]
-        read_spef -corner $corner $::flow_dir/8_eco_unchanged.$corner.spef
+        puts [exec python3 flow/spef_subset.py $::flow_dir/$::eco_extraction.$corner.spef \
+            $::flow_dir/${::eco_name}_changed_nets.txt $::flow_dir/${::eco_name}_unchanged.$corner.spef \
+            $::flow_dir/${::eco_name}_detours.txt $::detour_ohm_per_um $::detour_pf_per_um($corner)]
+        read_spef -corner $corner $::flow_dir/${::eco_name}_unchanged.$corner.spef
     }
     puts "clean-up: $detours changed nets estimated round an SRAM"
 }
@@ -108,10 +119,10 @@ proc detour_extra {box keepouts} {
 }
 
 proc write_detours {} {
-    set names [open $::flow_dir/8_eco_changed_nets.txt]
+    set names [open $::flow_dir/${::eco_name}_changed_nets.txt]
     set changed [split [string trim [read $names]] \n]
     close $names
-    set out [open $::flow_dir/8_eco_detours.txt w]
+    set out [open $::flow_dir/${::eco_name}_detours.txt w]
     set count 0
     foreach name $changed {
         set net [$::block findNet $name]
@@ -474,7 +485,7 @@ foreach keepout $keepouts {
     }
 }
 
-set radius [expr {round($eco_unlock_radius * 1000)}]
+set radius [expr {round([dict get $eco_unlock_radius $eco_name] * 1000)}]
 set bin [expr {2 * $radius}]
 set changed_bins {}
 set unchanged {}
@@ -678,13 +689,13 @@ puts "clean-up: $added cells added, [dict size $dirty] nets to route again, $rew
 # gives every net new guides that keep off the SRAMs; the detailed router keeps the wires of the
 # nets that have them and routes the rest.
 global_route -allow_congestion -verbose
-detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
+detailed_route -output_drc $flow_dir/reports/${eco_name}_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
 
 # Put diodes on the nets still over the antenna ratio, and route those again
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < $eco_antenna_rounds} {
     repair_antennas $antenna_cell -iterations 1
-    detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
+    detailed_route -output_drc $flow_dir/reports/${eco_name}_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
     incr antenna_rounds
 }
 set violations [drt::detailed_route_num_drvs]
@@ -692,7 +703,7 @@ set violations [drt::detailed_route_num_drvs]
 # If the router left violations, take the wires off every signal net that it names and route those
 # nets again in detail, once
 if {$violations > 0} {
-    set drc_text [exec cat $flow_dir/reports/8_eco_drc.rpt]
+    set drc_text [exec cat $flow_dir/reports/${eco_name}_drc.rpt]
     set offenders {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
         set name [string map {\\ {}} $name]
@@ -710,13 +721,13 @@ if {$violations > 0} {
     }
     # The nets keep the guides of the full global route above. A second global_route in this session
     # stopped with a Tcl error on routes 12 and 13 (wrong # args in foreach, and a missing channel).
-    detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
+    detailed_route -output_drc $flow_dir/reports/${eco_name}_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }
 foreach obstruction $sram_obstructions {
     odb::dbObstruction_destroy $obstruction
 }
-set antenna_nets [check_antennas -report_file $flow_dir/reports/8_eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $flow_dir/reports/${eco_name}_antennas.rpt]
 
 # Fill the rows again and join the new cells to the supplies
 filler_placement $filler_cells
@@ -735,7 +746,7 @@ set route_log [utl::teeStringEnd]
 set open_nets [regexp -all -line {^\s*\S.*is not routed} $route_log]
 
 # Report the flow's figures before the repairs; the check stage that follows extracts the result
-set report [open $flow_dir/reports/8_eco.rpt w]
+set report [open $flow_dir/reports/$eco_name.rpt w]
 lassign $before wns tns hold_fast hold_slow electrical
 puts $report "before wns slow $wns tns slow $tns hold wns fast $hold_fast hold wns slow $hold_slow electrical $electrical"
 puts $report "cells added $added"
@@ -745,6 +756,6 @@ puts $report "drc $violations"
 puts $report "antenna nets $antenna_nets"
 puts $report "open nets [expr {$routed ? 0 : max($open_nets, 1)}]"
 close $report
-puts [exec cat $flow_dir/reports/8_eco.rpt]
+puts [exec cat $flow_dir/reports/$eco_name.rpt]
 
-write_db $flow_dir/8_eco_candidate.odb
+write_db $flow_dir/${eco_name}_candidate.odb

@@ -1,7 +1,8 @@
 # Funchal-SDE final database
 source flow/open.tcl
 
-set routed $flow_dir/8_eco.odb
+# The last round of the clean-up stage
+set routed $flow_dir/8_eco2.odb
 if {![file exists $routed]} {
     error "$routed is missing"
 }

@@ -182,6 +182,14 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 # sinks, and the long wire from each clock pad to its tree root is buffered every cts_buffer_distance um
 set cts_cluster_size 8
 set cts_buffer_distance 200
+# The tree builder's buffers. Left to itself it took sg13g2_buf_16 for every buffer: on release-1.0
+# the tree's cells had 263,246 um2 after the clock tree stage, an eighth of the standard cell area,
+# and the finished layout was at 58.92% against 56 +/- 1. With sg13g2_buf_8 inside the tree, sg13g2_buf_4
+# at the leaves (at most eight registers each) and no dummy loads, a trial of the stage on release-1.0's
+# placement had 167,395 um2 (89,000 um2 less in all), no clock pin over 150 ps at the typical corner on
+# placement estimates, setup -0.201 ns (release-1.0: -0.065) and fast hold on clk -0.642 ns (-0.660).
+set cts_buffer_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load}
 # Longest half perimeter, in um, of the registers on one leaf of the tree
 set clock_leaf_span 300
 # Farthest, in um, that a leaf buffer may sit from the centre of the registers it drives
@@ -209,6 +217,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_iterations 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set groute_setup_passes 2
+# Slew and capacitance margins (percent) of the first repair at global routing, as in the clean-up stage
+set groute_slew_margin 50
+set groute_cap_margin 20
 
 # detailed routing
 # Run route-6 left 973 violations after the fourth iteration and 21 after the sixth, with 1 to 6
@@ -245,7 +256,13 @@ set eco_antenna_rounds 2
 # across the gate table's second SRAM, and the incremental route laid their nets over the SRAM
 # (113 of its 126 violations). The bounds are below the smallest SRAM's height and width with two
 # halos, so that no cell can cross one; at 40 by 20 um four cells found no site (route-9 trial).
-set eco_unlock_radius 15
+# The radius is set for each round of the clean-up. In release-1.0's first round, 15 um freed 48,339
+# unchanged cells, legalization moved 7,062 of them, and 10,188 nets were routed again, many round
+# longer ways: of the nets whose pins stayed the same, 110 gained more than 50 fF, 82 of the 86 read
+# had a cell that legalization had moved, and the worst setup path's net (an o21ai_1 moved by 4 um)
+# went from 188 to 362 fF. The second round, on the first round's result, frees only the cells
+# beside a new or resized one.
+set eco_unlock_radius {8_eco 15 8_eco2 4}
 set eco_max_displacement {80 60}
 
 # final database, GDS and hand-off views

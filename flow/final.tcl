@@ -2,7 +2,7 @@
 source flow/open.tcl
 
 # The last round of the clean-up stage
-set routed $flow_dir/8_eco2.odb
+set routed $flow_dir/8_eco3.odb
 if {![file exists $routed]} {
     error "$routed is missing"
 }

@@ -152,7 +152,7 @@ flow-clean:
 	rm -rf $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/synth.v $(FLOW_DIR)/*.odb $(FLOW_DIR)/abc.constr
 
 # Clock tree and routing, on their own pinned thread count
-.PHONY: cts hold groute droute eco eco2
+.PHONY: cts hold groute droute eco eco2 eco3
 FLOW_ROUTE_THREADS ?= 12
 FLOW_ROUTE_OPENROAD := env FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_ROUTE_THREADS)
 
@@ -162,6 +162,7 @@ hold: $(FLOW_DIR)/6_hold.odb
 droute: $(FLOW_DIR)/8_droute.odb
 eco: $(FLOW_DIR)/8_eco.odb
 eco2: $(FLOW_DIR)/8_eco2.odb
+eco3: $(FLOW_DIR)/8_eco3.odb
 
 $(eval $(call flow_inputs,6_cts,flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/hold_shift.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
@@ -202,18 +203,23 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/8_eco.sum
 	@cat $(FLOW_DIR)/logs/8_eco_guard.log
 	cp $(FLOW_DIR)/8_eco_candidate.odb $@
 
-# A second round of the clean-up on the first round's result, timed on its extraction, with only the
-# cells beside a repair free to move (flow/settings.tcl, eco_unlock_radius), and the same guard
-$(eval $(call flow_inputs,8_eco2,flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $(FLOW_COMMON) $(FLOW_SDC)))
-$(FLOW_DIR)/8_eco2.odb: $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/stamps/8_eco2.sum
-	@rm -f $@
-	$(call flow_stage,8_eco2,$(ECO_CORNERS) ECO_INPUT=8_eco ECO_EXTRACTION=8_eco_candidate ECO_NAME=8_eco2 $(FLOW_ROUTE_OPENROAD) flow/eco.tcl)
-	$(call flow_stage,8_eco2_routed,env CHECK_STAGE=8_eco2_candidate $(FLOW_OPENROAD) flow/check_routed.tcl)
-	$(call flow_stage,8_eco2_extract_after,$(ECO_CORNERS) EXTRACT_STAGE=8_eco2_candidate $(FLOW_OPENROAD) flow/eco_extract.tcl)
-	$(call flow_stage,8_eco2_check_after,$(ECO_CORNERS) flow/eco_checks.sh 8_eco2_candidate)
-	$(call flow_stage,8_eco2_guard,$(ECO_CORNERS) python3 flow/eco_guard.py $(FLOW_DIR)/reports 8_eco_candidate 8_eco2_candidate)
-	@cat $(FLOW_DIR)/logs/8_eco2_guard.log
-	cp $(FLOW_DIR)/8_eco2_candidate.odb $@
+# Later rounds of the clean-up, each on the round before's result, timed on its extraction, with only
+# the cells beside a repair free to move (flow/settings.tcl, eco_unlock_radius), and the same guard
+# against the round before. Arguments: the round, the database before it.
+define eco_round
+$$(eval $$(call flow_inputs,$(1),flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $$(FLOW_COMMON) $$(FLOW_SDC)))
+$$(FLOW_DIR)/$(1).odb: $$(FLOW_DIR)/$(2).odb $$(FLOW_DIR)/stamps/$(1).sum
+	@rm -f $$@
+	$$(call flow_stage,$(1),$$(ECO_CORNERS) ECO_INPUT=$(2) ECO_EXTRACTION=$(2)_candidate ECO_NAME=$(1) $$(FLOW_ROUTE_OPENROAD) flow/eco.tcl)
+	$$(call flow_stage,$(1)_routed,env CHECK_STAGE=$(1)_candidate $$(FLOW_OPENROAD) flow/check_routed.tcl)
+	$$(call flow_stage,$(1)_extract_after,$$(ECO_CORNERS) EXTRACT_STAGE=$(1)_candidate $$(FLOW_OPENROAD) flow/eco_extract.tcl)
+	$$(call flow_stage,$(1)_check_after,$$(ECO_CORNERS) flow/eco_checks.sh $(1)_candidate)
+	$$(call flow_stage,$(1)_guard,$$(ECO_CORNERS) python3 flow/eco_guard.py $$(FLOW_DIR)/reports $(2)_candidate $(1)_candidate)
+	@cat $$(FLOW_DIR)/logs/$(1)_guard.log
+	cp $$(FLOW_DIR)/$(1)_candidate.odb $$@
+endef
+$(eval $(call eco_round,8_eco2,8_eco))
+$(eval $(call eco_round,8_eco3,8_eco2))
 
 # Final database and GDS
 PYTHON_EXE ?= python3
@@ -224,7 +230,7 @@ gds: $(FLOW_DIR)/final.gds
 $(eval $(call flow_inputs,9_final,flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,10_gds,flow/gds.py flow/settings.tcl))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco2.odb $(FLOW_DIR)/stamps/9_final.sum
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco3.odb $(FLOW_DIR)/stamps/9_final.sum
 	$(call flow_stage,9_final,$(FLOW_OPENROAD) flow/final.tcl)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/10_gds.sum

@@ -260,9 +260,11 @@ set eco_antenna_rounds 2
 # unchanged cells, legalization moved 7,062 of them, and 10,188 nets were routed again, many round
 # longer ways: of the nets whose pins stayed the same, 110 gained more than 50 fF, 82 of the 86 read
 # had a cell that legalization had moved, and the worst setup path's net (an o21ai_1 moved by 4 um)
-# went from 188 to 362 fF. The second round, on the first round's result, frees only the cells
-# beside a new or resized one.
-set eco_unlock_radius {8_eco 15 8_eco2 4}
+# went from 188 to 362 fF. Later rounds, each on the round before's result, free only the cells
+# beside a new or resized one: the second round on release-1.0's result freed 3,191 cells for 71 new
+# ones, moved 599 (the furthest 55 um) and routed 1,223 nets again, and took setup from -1.316 to
+# -0.099 ns and fast hold from -0.154 to +0.022 ns on its extraction.
+set eco_unlock_radius {8_eco 15 8_eco2 4 8_eco3 4}
 set eco_max_displacement {80 60}
 
 # final database, GDS and hand-off views

@@ -271,6 +271,70 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 unset_dont_touch $sram_net_list
 repair_design
 
+# Drive the nets that are still over a slew or capacitance limit on their extracted wires. The
+# resizer finds such a net on its extraction but plans its repair on the net's straight placement
+# estimate, and then reads it as mended: in the second round on release-1.0's result it reported
+# none left, while at sign-off the o21ai_1 into the register file's gate_data_hi[13] still drove
+# 373 fF at a 5.56 ns slew (a wire round the gate table's first SRAM), and the background SRAM's
+# A_DOUT[14] drove 153 fF against its 64 fF limit. Each such net gets a buffer at its driver, strong
+# enough for the extracted load, so that the driver sees only the buffer's input; the clean-up's
+# legalization moves a buffer that lands in an SRAM's halo out of it. Pad pins, which sign-off holds
+# to their tables' range, and clock nets, which the clock steps above handle, are left alone.
+estimate_parasitics -placement
+lay_extraction
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical_report [utl::teeStringEnd]
+set driven_nets {}
+foreach line [split $electrical_report \n] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND CLOCK} || [dict exists $driven_nets [$db_net getName]]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    dict set driven_nets [$db_net getName] $driver
+}
+set driven 0
+foreach {name driver} $driven_nets {
+    set net [get_nets -quiet $name]
+    set load [$net capacitance [sta::cmd_scene] max]
+    set cell [expr {$load > $eco_drive_split ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        lassign [[$driver getInst] getLocation] x y
+    }
+    if {[catch {insert_buffer -buffer_cell $cell -net $name -location [list [expr {double($x) / $microns}] \
+            [expr {double($y) / $microns}]] -buffer_name "${eco_name}_drive_$driven" -net_name "${eco_name}_drive_net_$driven"} message]} {
+        puts "clean-up: no buffer on $name: $message"
+        continue
+    }
+    puts [format "clean-up: %s on %s, driven by %s/%s, %.1f fF extracted" $cell $name \
+        [[$driver getInst] getName] [[$driver getMTerm] getName] [expr {$load * 1e15}]]
+    incr driven
+}
+puts "clean-up: $driven nets over a slew or capacitance limit on their extraction given a buffer at the driver"
+estimate_parasitics -placement
+lay_extraction
+
 # Take out the hold delay cells on failing setup paths where every corner keeps its hold margin
 # without them. On route-11 a dlygate4sd3_1 in front of gate lane 1's fa[11] added 1.04 ns at the slow
 # corner to the worst setup path (-1.696 ns), while hold into that register had 0.509 ns at the fast

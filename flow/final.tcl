@@ -1,8 +1,8 @@
 # Funchal-SDE final database
 source flow/open.tcl
 
-# The last round of the clean-up stage
-set routed $flow_dir/8_eco3.odb
+# The last round of the clean-up stage (a trial folder with more rounds names its last in FINAL_INPUT)
+set routed $flow_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "8_eco3"}].odb
 if {![file exists $routed]} {
     error "$routed is missing"
 }

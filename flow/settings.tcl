@@ -238,6 +238,9 @@ set eco_clock_corner typ
 # 1.4 ns at global routing (run route-7)
 set eco_slew_margin 50
 set eco_cap_margin 20
+# A net left over a slew or capacitance limit on its extraction gets an sg13g2_buf_8 at its driver above
+# this load (farads), an sg13g2_buf_4 below it (flow/eco.tcl)
+set eco_drive_split 150e-15
 set eco_droute_end_iter 10
 # Useful skew in the clean-up stage: at most this many failing endpoints, buffers per register clock,
 # and the slack margin kept at the endpoint and on the register's launched paths (ns)

@@ -298,7 +298,10 @@ foreach line [split $electrical_report \n] {
     if {$net eq ""} {
         continue
     }
-    set db_net [$block findNet [get_full_name $net]]
+    # The database escapes the brackets of a bus net's name, so a net is found from the timer's own
+    # object, not by its name (the third round on release-1.0 missed every such net, the SRAM
+    # outputs among them)
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND CLOCK} || [dict exists $driven_nets [$db_net getName]]} {
         continue
     }
@@ -549,50 +552,75 @@ foreach keepout $keepouts {
     }
 }
 
-set radius [expr {round([dict get $eco_unlock_radius $eco_name] * 1000)}]
-set bin [expr {2 * $radius}]
-set changed_bins {}
-set unchanged {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        lappend unchanged $inst
-        continue
-    }
-    set box [$inst getBBox]
-    for {set bx [expr {([$box xMin] - $radius) / $bin}]} {$bx <= ([$box xMax] + $radius) / $bin} {incr bx} {
-        for {set by [expr {([$box yMin] - $radius) / $bin}]} {$by <= ([$box yMax] + $radius) / $bin} {incr by} {
-            dict set changed_bins "$bx,$by" 1
+# Lock every unchanged cell farther than the radius from a new or resized one, and return them
+proc lock_outside {radius_um} {
+    set radius [expr {round($radius_um * 1000)}]
+    set bin [expr {2 * $radius}]
+    set changed_bins {}
+    set unchanged {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set name [$inst getName]
+        if {[dict exists $::cells_before $name] &&
+            [dict get $::cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend unchanged $inst
+            continue
+        }
+        set box [$inst getBBox]
+        for {set bx [expr {([$box xMin] - $radius) / $bin}]} {$bx <= ([$box xMax] + $radius) / $bin} {incr bx} {
+            for {set by [expr {([$box yMin] - $radius) / $bin}]} {$by <= ([$box yMax] + $radius) / $bin} {incr by} {
+                dict set changed_bins "$bx,$by" 1
+            }
         }
     }
-}
-set locked {}
-foreach inst $unchanged {
-    set box [$inst getBBox]
-    set near 0
-    foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box xMin] [$box yMax] [$box xMax] [$box yMin]] {
-        if {[dict exists $changed_bins "[expr {$x / $bin}],[expr {$y / $bin}]"]} {
-            set near 1
-            break
+    set locked {}
+    foreach inst $unchanged {
+        set box [$inst getBBox]
+        set near 0
+        foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box xMin] [$box yMax] [$box xMax] [$box yMin]] {
+            if {[dict exists $changed_bins "[expr {$x / $bin}],[expr {$y / $bin}]"]} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    if {!$near} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    puts "clean-up: [expr {[llength $unchanged] - [llength $locked]}] unchanged cells within $radius_um um of new or\
+        resized ones free to move, [llength $locked] locked"
+    return $locked
 }
-puts "clean-up: [expr {[llength $unchanged] - [llength $locked]}] unchanged cells near new or resized ones free to move, [llength $locked] locked"
 set before_legal {}
 foreach inst [$block getInsts] {
     dict set before_legal [$inst getName] [$inst getLocation]
 }
-detailed_placement -max_displacement $eco_max_displacement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# The round's radius first. Where the cells beside a repair leave too little room, the legalizer fails
+# (DPL-0036: the third round on release-1.0's result could not place three BIST checker registers with
+# 4 um); every cell goes back where it was, and the legalizer runs again with the first round's radius.
+set legalized 0
+foreach radius_um [lsort -unique -real [list [dict get $eco_unlock_radius $eco_name] [dict get $eco_unlock_radius 8_eco]]] {
+    set locked [lock_outside $radius_um]
+    set failed [catch {detailed_placement -max_displacement $eco_max_displacement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {!$failed} {
+        set legalized 1
+        break
+    }
+    puts "clean-up: legalization with $radius_um um failed ($message); every cell back to its place"
+    foreach inst [$block getInsts] {
+        if {[dict exists $before_legal [$inst getName]]} {
+            $inst setLocation {*}[dict get $before_legal [$inst getName]]
+        }
+    }
+}
+if {!$legalized} {
+    error "legalization failed with every radius"
 }
 set moved_far 0
 set moved 0

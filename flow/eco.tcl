@@ -316,6 +316,8 @@ foreach line [split $electrical_report \n] {
     }
     dict set driven_nets [$db_net getName] $driver
 }
+# The new names start with a letter: eco3-1's names began with the round's number ("8_eco3_drive_..."),
+# which is no Verilog name, and its final netlist did not compile
 set driven 0
 foreach {name driver} $driven_nets {
     set net [get_nets -quiet $name]
@@ -326,7 +328,7 @@ foreach {name driver} $driven_nets {
         lassign [[$driver getInst] getLocation] x y
     }
     if {[catch {insert_buffer -buffer_cell $cell -net $name -location [list [expr {double($x) / $microns}] \
-            [expr {double($y) / $microns}]] -buffer_name "${eco_name}_drive_$driven" -net_name "${eco_name}_drive_net_$driven"} message]} {
+            [expr {double($y) / $microns}]] -buffer_name "drive_${eco_name}_$driven" -net_name "drive_net_${eco_name}_$driven"} message]} {
         puts "clean-up: no buffer on $name: $message"
         continue
     }

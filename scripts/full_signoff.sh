@@ -36,7 +36,9 @@ check() {
 }
 
 # the sign-off command on the final database, every check
-check signoff signoff run signoff/funchal.toml -D flow=$flow -j $jobs "${bars[@]}"
+# SIGNOFF_ARGS adds options of the sign-off command, such as -v (the command refuses --record beside --release)
+read -r -a extra <<< "${SIGNOFF_ARGS:-}"
+check signoff signoff run signoff/funchal.toml -D flow=$flow -j $jobs "${bars[@]}" "${extra[@]}"
 
 # the own checks on the final netlist and database
 check scan_shift env SCAN_NETLIST=$flow/final.v scripts/scan_shift_sim.sh $flow/reports/5_place.rpt

@@ -280,11 +280,16 @@ repair_design
 # enough for the extracted load, so that the driver sees only the buffer's input; the clean-up's
 # legalization moves a buffer that lands in an SRAM's halo out of it. Pad pins, which sign-off holds
 # to their tables' range, and clock nets, which the clock steps above handle, are left alone.
-estimate_parasitics -placement
-lay_extraction
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set electrical_report [utl::teeStringEnd]
+set electrical_report ""
+if {$eco_name in $eco_drive_rounds} {
+    estimate_parasitics -placement
+    lay_extraction
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set electrical_report [utl::teeStringEnd]
+} else {
+    puts "clean-up: round $eco_name gives no driver buffers (eco_drive_rounds: $eco_drive_rounds)"
+}
 set driven_nets {}
 foreach line [split $electrical_report \n] {
     if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
@@ -336,9 +341,11 @@ foreach {name driver} $driven_nets {
         [[$driver getInst] getName] [[$driver getMTerm] getName] [expr {$load * 1e15}]]
     incr driven
 }
-puts "clean-up: $driven nets over a slew or capacitance limit on their extraction given a buffer at the driver"
-estimate_parasitics -placement
-lay_extraction
+if {$eco_name in $eco_drive_rounds} {
+    puts "clean-up: $driven nets over a slew or capacitance limit on their extraction given a buffer at the driver"
+    estimate_parasitics -placement
+    lay_extraction
+}
 
 # Take out the hold delay cells on failing setup paths where every corner keeps its hold margin
 # without them. On route-11 a dlygate4sd3_1 in front of gate lane 1's fa[11] added 1.04 ns at the slow

@@ -82,29 +82,34 @@ proc note_setup {step} {
 # placement now leaves room for them (target density 0.60), and they run again.
 set repair_at_global_route 1
 if {$repair_at_global_route} {
-    # Repair slew and capacitance on routed parasitics, then legalize and reroute what moved. The
-    # repair keeps the clean-up stage's margins, so that weak drivers on long wires are buffered before
-    # detailed routing: on release-1.0 the worst setup path's o21ai_1 drove 155 fF at a 1.55 ns slew
-    # here, inside the 2.5 ns limit and so left alone, and 213 fF at 2.15 ns once routed. Nets on SRAM
-    # pins keep the limits themselves, as in the clean-up stage, whose reasons hold here too.
+    # Repair slew and capacitance on routed parasitics, then legalize and reroute what moved. With
+    # margins set (groute_slew_margin, groute_cap_margin), the repair keeps them first, so that weak
+    # drivers on long wires are buffered before detailed routing: on release-1.0 the worst setup path's
+    # o21ai_1 drove 155 fF at a 1.55 ns slew here, inside the 2.5 ns limit and so left alone, and 213 fF
+    # at 2.15 ns once routed. Nets on SRAM pins then keep the limits themselves, as in the clean-up
+    # stage, whose reasons hold here too.
     estimate_parasitics -global_routing
-    set sram_pins {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "BLOCK"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend sram_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$groute_slew_margin == 0 && $groute_cap_margin == 0} {
+        repair_design
+    } else {
+        set sram_pins {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "BLOCK"} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend sram_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
             }
         }
+        set sram_net_list [get_nets -of_objects [get_pins $sram_pins]]
+        set_dont_touch $sram_net_list
+        repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
+        unset_dont_touch $sram_net_list
+        repair_design
     }
-    set sram_net_list [get_nets -of_objects [get_pins $sram_pins]]
-    set_dont_touch $sram_net_list
-    repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
-    unset_dont_touch $sram_net_list
-    repair_design
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion

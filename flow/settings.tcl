@@ -182,14 +182,17 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 # sinks, and the long wire from each clock pad to its tree root is buffered every cts_buffer_distance um
 set cts_cluster_size 8
 set cts_buffer_distance 200
-# The tree builder's buffers. Left to itself it took sg13g2_buf_16 for every buffer: on release-1.0
-# the tree's cells had 263,246 um2 after the clock tree stage, an eighth of the standard cell area,
-# and the finished layout was at 58.92% against 56 +/- 1. With sg13g2_buf_8 inside the tree, sg13g2_buf_4
-# at the leaves (at most eight registers each) and no dummy loads, a trial of the stage on release-1.0's
-# placement had 167,395 um2 (89,000 um2 less in all), no clock pin over 150 ps at the typical corner on
-# placement estimates, setup -0.201 ns (release-1.0: -0.065) and fast hold on clk -0.642 ns (-0.660).
-set cts_buffer_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load}
+# The tree builder's buffers (empty: its own choice, sg13g2_buf_16 for every buffer). On release-1.0
+# the tree's cells had 263,246 um2 after the clock tree stage, an eighth of the standard cell area, and
+# the finished layout was at 58.92% against 56 +/- 1. Run route-16 took
+#   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+#   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+# (167,395 um2 after the tree, 91,849 um2 less cell area routed), but routed hold at the slow corner
+# fell from -0.220 to -0.360 ns on 227 endpoints, and the hold repair at global routing stopped at its
+# margin (RSZ-0064); it was stopped before its clean-up stage. The flow keeps the builder's own
+# choice, with which the clean-up rounds reached the timing of run eco3-1, until a run with the
+# lighter tree shows its hold closed.
+set cts_buffer_options {}
 # Longest half perimeter, in um, of the registers on one leaf of the tree
 set clock_leaf_span 300
 # Farthest, in um, that a leaf buffer may sit from the centre of the registers it drives
@@ -217,9 +220,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_iterations 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set groute_setup_passes 2
-# Slew and capacitance margins (percent) of the first repair at global routing, as in the clean-up stage
-set groute_slew_margin 50
-set groute_cap_margin 20
+# Slew and capacitance margins (percent) of the first repair at global routing, as in the clean-up
+# stage; 0 and 0 run the plain repair at the limits. Route-16 ran it with 50 and 20 (436 slew and 14
+# capacitance misses found, 319 buffers), beside the lighter tree above, and is not judged alone; the
+# flow keeps the plain repair of the runs that led to eco3-1.
+set groute_slew_margin 0
+set groute_cap_margin 0
 
 # detailed routing
 # Run route-6 left 973 violations after the fourth iteration and 21 after the sixth, with 1 to 6
@@ -241,6 +247,9 @@ set eco_cap_margin 20
 # A net left over a slew or capacitance limit on its extraction gets an sg13g2_buf_8 at its driver above
 # this load (farads), an sg13g2_buf_4 below it (flow/eco.tcl)
 set eco_drive_split 150e-15
+# The clean-up rounds that give those buffers. Run eco3-1 gave them in its third round, after a first
+# and a second round without them (release-1.0 and eco2-1); the flow repeats that.
+set eco_drive_rounds {8_eco3}
 set eco_droute_end_iter 10
 # Useful skew in the clean-up stage: at most this many failing endpoints, buffers per register clock,
 # and the slack margin kept at the endpoint and on the register's launched paths (ns)

@@ -1,0 +1,217 @@
+Eco2-1 and eco3-1: later clean-up rounds on release-1.0's result; route-16: a lighter clock tree, to detailed routing
+=====================================================================================================================
+
+Session of 2026-12-23. Three runs, all on this machine:
+
+* ``eco2-1``: a second round of the clean-up stage on release-1.0's clean-up
+  result (``8_eco.odb``) and its extraction, then the final database, GDS,
+  sign-off with the release bars and the own checks.
+* ``eco3-1``: a third round on eco2-1's result (see below for its two
+  failed starts).
+* ``route-16``: the flow from the clock tree stage on, with a clock tree on
+  smaller buffers and a margin repair at global routing, on release-1.0's
+  placement; stopped at the start of its clean-up stage.
+
+Why: what the release-1.0 clean-up stage did to its own nets
+----------------------------------------------------------------
+
+Read on release-1.0's databases (``8_droute.odb`` and its extraction,
+``final.odb`` and the extraction after the clean-up stage, which equals
+sign-off's to the figure: -1.316 ns against -1.3155 ns):
+
+* The clean-up stage freed every cell within 15 um of a new or resized cell
+  (48,339 cells), legalization moved 7,062 of them, and 10,188 nets were
+  routed again. Of the nets whose pins stayed the same (114,897 found in
+  both extractions), 110 grew by more than 50 fF and 292 shrank by more than
+  20 fF. The worst setup path's net ``_000128_`` (an ``o21ai_1`` into the
+  register file's ``gate_data_hi[13]``) went from 188 fF to 362 fF
+  (extraction before wire scaling) after its driver moved by 2.4 um and
+  3.8 um; ``_000037_`` (a ``mux2_1`` upsized to ``mux2_2`` by the stage)
+  went from 196 fF to 631 fF, from 1.0 mm of wire to 4.1 mm. Of the 86
+  grown nets read by name, 82 had a cell that legalization had moved or the
+  repairs had resized.
+* A guess that the Metal4/Metal5 closure round the SRAMs (commit 5e731e6)
+  forced the detours was tested and does not hold: 12 of those 86 grown
+  nets, and 5 of the 40 most shrunk, had Metal4 or Metal5 wire in the
+  closed routing cells before the stage.
+* At global routing the same ``o21ai_1`` drove 155 fF at a 1.55 ns slew,
+  inside the 2.507 ns limit, so no repair touched it; routed it drove
+  213 fF at 2.15 ns, and after the clean-up 408 fF at 6.05 ns.
+* Fast hold (-0.154 ns): the capture register ``data[42]`` of the BIST
+  checker hangs on ``clock_eco_0``, a ``buf_16`` that the clean-up stage put
+  on a clock sink for clock slew; routed, its input wire gave it 0.49 ns of
+  delay at the fast corner, more than the stage's estimate, and the scan
+  path into it has no delay cell.
+
+Eco2-1: the second round
+------------------------
+
+``flow/eco.tcl`` of commit 7db49b1, run by hand with the commands of the
+``8_eco2`` make rule (``/var/cache/funchal/eco2.sh``) in a folder holding
+links to release-1.0's ``8_eco.odb``, its extraction and its check reports,
+twelve threads, started 02:40:35 UTC beside the route-16 run and probes; the
+round frees only cells within 4 um of a repair. The stage's lines::
+
+    before: setup wns slow -1.316 tns -20.604, ... electrical misses 133
+    RSZ-0034 Found 158 slew violations / RSZ-0036 Found 12 capacitance violations
+    clean-up: 3 of 3 hold delay cells on failing setup paths taken out; setup wns slow -1.069 tns -2.923
+    setup round 1: wns slow -0.376 tns -1.480 with the extraction on the unchanged nets
+    setup round 2: wns slow -0.284 tns -0.391 with the extraction on the unchanged nets
+    setup round 3: wns slow -0.116 tns -0.116 with the extraction on the unchanged nets
+    useful skew: 4 buffers on the clocks of 2 registers
+    RSZ-0046 Found 22 endpoints with hold violations / RSZ-0032 Inserted 19 hold buffers
+    clean-up: 3191 unchanged cells near new or resized ones free to move, 117934 locked
+    clean-up: legalization moved 599 cells, the furthest 54.96 um
+    clean-up: 71 cells added, 1223 nets to route again, 1152 of them had wires
+    drc 0 / antenna rounds 2 / antenna nets 0 / open nets 0
+    eco guard: PASS
+
+The round took 2,733 s, its extraction and checks 157 s, the final database
+and GDS 92 s. The flow's checks on its extraction, before and after:
+
+=============================== ======================= ========================
+item (every mode where it says)  release-1.0 final       eco2-1 final
+=============================== ======================= ========================
+setup, slow                      -1.316 ns, TNS -20.6     -0.099 ns, TNS -0.187
+                                                          (3 endpoints, gate lane
+                                                          ``fb`` registers)
+hold, slow / typical / fast      +0.034 / -0.078 /        +0.009 / +0.062 / +0.022
+                                 -0.154 ns
+shift recovery, slow             0.418 ns                 0.762 ns
+=============================== ======================= ========================
+
+Sign-off with the release bars on eco2-1's final database
+(``scripts/full_signoff.sh`` with ``SIGNOFF_RELEASE=1``, ``SIGNOFF_JOBS=3``,
+``FLOW_DIR`` at the trial folder; 5,124 s on three jobs beside other runs;
+excerpt in `eco2-1-signoff.txt <eco2-1-signoff.txt>`_)::
+
+    SIGNOFF FAIL funchal (not signed off): 27 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+* slack: setup -0.0989 ns at slow in func and bist (3 of 34,286 endpoints,
+  TNS -0.187; ``flight_gate[2][2]`` into gate lane 0's ``fb[4]``), the same
+  figure as the flow's check; hold passes at every corner (+0.009 ns slow).
+* electrical: 54 slew and 7 capacitance pins over at slow (release-1.0: 64
+  and 19), 11 and 5 at typical, 7 and 2 at fast. The worst are the same
+  kind of net, now left by the resizer: the ``o21ai_1`` into
+  ``gate_data_hi[13]`` at 373 fF and 5.56 ns, the background SRAM's
+  ``A_DOUT[14]`` at 153 fF (limit 64), the gate table's ``A_DIN[53]`` at
+  1.86 ns (limit 0.595).
+* record: only the setup figure, recorded from release-1.0.
+* antenna, drc (the kit's main decks; its extra decks are not run with the
+  release bars at this size), LVS (26 of 26), routing, clocks, rtl, equiv,
+  gatesim, bench, coverage, mutants, goals, ir and power pass.
+
+Own checks on the same database: scan shift, reset, gate-level BIST
+(``bist_done`` 5,386 cycles after ``bist_en``), drop (VDD 4.83, VSS 4.70 mV
+at 1.25 times the workload's power) and current density (1,558,056 items,
+none over 70% of the DC limit) pass; the floorplan script fails on
+utilization, 58.95%.
+
+Why the resizer left those nets: ``repair_design`` counts the violations on
+the extracted wires (158 slew found) but plans each repair on the net's
+straight placement estimate, and then reads the net as mended ("Remaining
+0"), so a net whose wire goes round an SRAM keeps its weak driver. The stage
+now gives each net still over a limit on its extraction a buffer at its
+driver (commit 7c5451d, with the lookup fixed in 69b4c60, below).
+
+Eco3-1: the third round
+-----------------------
+
+Three starts, on eco2-1's result, each with ``flow/eco.tcl`` as committed at
+its start:
+
+1. 03:31, commit 5ee4376. Stopped by hand at 04:49: ``flow/eco.tcl`` was
+   edited (the driver buffers) while the session ran, and OpenROAD reads its
+   script as it goes, so the session ran a part of the new file a second
+   time (a second "cells added" line, a second full route). Its log is kept
+   outside the repository; its result was not used. Flow scripts are not to
+   be edited while a stage that reads them runs.
+2. 04:52, commit 7c5451d. The driver buffers went on 34 nets, the worst
+   ``_000037_`` at 687 fF; the SRAM output nets were missed, because their
+   names carry brackets that the database escapes (the lookup by name found
+   nothing). Legalization with the round's 4 um failed: ``DPL-0036``, three
+   BIST checker registers (``u_check_gate_table0.data[31:33]``) found no
+   site. The session stopped at 05:05.
+3. 05:11, commit 69b4c60: nets are found from the timer's own objects, and
+   legalization runs again with the first round's 15 um, every cell put back
+   first, when the round's own radius fails.
+
+RESULT-ECO3
+
+Route-16: the clock tree on smaller buffers and a margin repair at global routing
+--------------------------------------------------------------------------------
+
+The tree builder, left to itself, took ``sg13g2_buf_16`` for every buffer:
+on release-1.0 the tree's cells (``clkbuf*``, ``clkload*``, ``clock_*``)
+held 263,246 um2 after the clock tree stage, an eighth of the standard cell
+area. Three trials of the stage on release-1.0's ``5_resize.odb``
+(``FLOW_SETTINGS_TRIAL``, one or two threads), read at the stage's end:
+
+============ ================================================ ========= ============ =========== =============
+trial        tree builder options                             clk skew  setup slow   hold clk    tree cells,
+                                                              slow (ns) (ns, TNS)    fast (ns)   all cells
+                                                                                                 (um2)
+============ ================================================ ========= ============ =========== =============
+release-1.0  its own choice (buf_16 everywhere)               1.738     -0.065,      -0.660      263,246;
+                                                                        -0.074                   2,096,370
+a            buf_4/8/16 list, root buf_16, leaves buf_4       1.858     -0.147,      -0.644      218,187;
+                                                                        -0.227                   2,057,648
+b            as a, no dummy loads                             1.861     -0.057,      -0.636      202,402;
+                                                                        -0.168                   2,041,877
+c            as b, buf_8 inside the tree                      1.992     -0.201,      -0.642      167,395;
+                                                                        -0.524                   2,007,655
+============ ================================================ ========= ============ =========== =============
+
+On trial c's and release-1.0's tree no clock pin was over 150 ps at the
+typical corner on placement estimates (a session with
+``set_max_transition 0.150 -clock_path``; only the 17 pad pins that are over
+in both). Trial c went into commit 7db49b1 (``cts_buffer_options``), with
+the margin repair at global routing (slew 50%, capacitance 20%, nets on
+SRAM pins at the limits only), whose reason is the ``o21ai_1`` above.
+
+Route-16 ran ``make FLOW_DIR=/var/cache/funchal/build/route16
+.../final.gds`` on twelve threads in a folder whose stages up to
+``5_resize`` are release-1.0's (their databases linked and their stamps made
+for the current inputs, which differ from release-1.0's only in settings
+that later stages read). It ran beside eco2-1, eco3-1 and a sign-off.
+
+========================= ============================ ============================
+stage                     release-1.0                  route-16
+========================= ============================ ============================
+clock tree (s)            295                          349
+global routing (s)        1,786                        2,352
+detailed routing (s)      2,950                        3,759 (beside other runs)
+global routing repairs    111 slew, 31 cap found;      436 slew, 14 cap found with
+                          135 buffers                  the margins; 319 buffers and
+                                                       257 resized, then 97 buffers
+setup at global routing   -0.994 ns, TNS -73.2         -0.983 ns, TNS -45.5
+hold repair there         (repaired)                   964 endpoints found, 8 hold
+                                                       buffers, RSZ-0064 (unable to
+                                                       repair within margin)
+routed setup, slow        -1.946 ns, TNS -79.0, 117    -1.678 ns, TNS -41.9, 70
+routed hold slow / typ /  -0.220 (50) / -0.240 (70) /  -0.360 (227) / -0.210 (211) /
+fast (ns, endpoints)      -0.240 (151)                 -0.146 (225)
+routed violations,        0, 33 antenna nets           0, 33 antenna nets
+antenna nets
+cell area, routed (um2)   2,129,075                    2,037,226 (-91,849: 1.57
+                                                       points of the core)
+========================= ============================ ============================
+
+Route-16 was stopped at 05:06, one minute into its first clean-up round, to
+give the cores to eco3-1 and so that ``flow/eco.tcl`` could be changed
+without touching a running session. Judged at the routed database: the
+lighter tree takes 1.57 points off the core's utilization and setup is
+better, but hold after routing is worse at the slow corner, and the hold
+repair at global routing stopped on its margin with 964 endpoints found; a
+finished layout would add hold delay cells back. Whether the clean-up rounds
+bring it to sign-off, and at what utilization, is not known.
+
+Not done
+--------
+
+* The kit's extra DRC decks on eco2-1's GDS (the release bars skip them at
+  this size).
+* Route-16 past its detailed routing.
+* A ``make`` run of the committed flow from an empty folder with the three
+  clean-up rounds (the eco runs were run by hand with the rules' commands on
+  release-1.0's databases).

@@ -34,3 +34,5 @@ runs follow the table.
 | route-14 | 2026-12-22 | clean-up stage without pin swaps or buffer removal in its rounds, on route-11's routed database, to a final GDS | -0.647 after the stage (flow's extraction) | -8.44 | -0.245 slow, -0.190 typical, -0.163 fast | | 8 Metal4 shorts of one clock net after the stage, 0 antenna nets | 5.85 | [route-12](route-12.rst) |
 | route-15 | 2026-12-22 | clean-up stage with useful skew bounded by hold and SRAM edge cells closed to the global router, on route-11's routed database; stopped in detailed routing for the release run | -0.668 after useful skew (stage estimates) | -7.18 | +0.030 on the stage's estimates | 0 in the stage's global route | 5,941 after the third iteration (stopped) | 5.85 | [route-12](route-12.rst) |
 | release-1.0 | 2026-12-22 | `make release VERSION=1.0` from a fresh clone of commit 5e731e6: every stage to the final GDS (2 h 47 min), sign-off with the release bars, own checks, hand-off; not signed off | -0.065 after the tree; -1.946 routed (as route-11); -1.3155 final (sign-off) | -20.6 final | final: met slow, -0.078 typical, -0.154 fast (12 endpoints) | 0 after extra iterations | 0 routed and final, no antenna net; main DRC decks pass; LVS passes | 5.85 (58.92% finished) | [release-1.0](release-1.0.rst) |
+| eco2-1 | 2026-12-23 | a second clean-up round (4 um unlock radius) on release-1.0's result, by hand with the `8_eco2` rule's commands; final GDS; sign-off with the release bars; own checks | -0.0989 final (sign-off; 3 endpoints) | -0.187 final | final: +0.009 slow, passes typical and fast | | 0 routed, no antenna net; main DRC decks pass; LVS passes; 54 slew and 7 capacitance pins over at slow | 5.85 (58.95% finished) | [eco2-1](eco2-1.rst) |
+| route-16 | 2026-12-23 | release-1.0's placement; clock tree on buf_8 and buf_4 without dummy loads, margin repair at global routing: to detailed routing, stopped at the clean-up stage's start | -0.201 after the tree; -0.983 at global routing; -1.678 routed | -45.5 at global routing; -41.9 routed | routed: -0.360 slow (227 endpoints), -0.210 typical, -0.146 fast | 0 after extra iterations | 0 routed, 33 antenna nets | 5.85 (cell area 91,849 um2 below release-1.0's, routed) | [eco2-1](eco2-1.rst) |

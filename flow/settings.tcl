@@ -188,8 +188,8 @@ set cts_buffer_distance 200
 #   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 #   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 # (167,395 um2 after the tree, 91,849 um2 less cell area routed), but routed hold at the slow corner
-# fell from -0.220 to -0.360 ns on 227 endpoints, and the hold repair at global routing stopped at its
-# margin (RSZ-0064); it was stopped before its clean-up stage. The flow keeps the builder's own
+# fell from -0.220 to -0.360 ns (227 endpoints against 50); it was stopped before its clean-up
+# stage. The flow keeps the builder's own
 # choice, with which the clean-up rounds reached the timing of run eco3-1, until a run with the
 # lighter tree shows its hold closed.
 set cts_buffer_options {}

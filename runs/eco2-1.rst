@@ -136,7 +136,52 @@ its start:
    legalization runs again with the first round's 15 um, every cell put back
    first, when the round's own radius fails.
 
-RESULT-ECO3
+The third start's lines::
+
+    before: setup wns slow -0.099 tns -0.187, ... electrical misses 102
+    RSZ-0034 Found 85 slew violations / RSZ-0036 Found 10 capacitance violations
+    clean-up: sg13g2_buf_8 on _000128_, driven by _076924_/Y, 373.0 fF extracted
+    clean-up: sg13g2_buf_8 on _000037_, driven by _077023_/X, 687.2 fF extracted
+    clean-up: sg13g2_buf_8 on u_core.bg_stats_bist_dout\[14\], driven by u_core.u_threshold.u_bg_stats.u_macro/A_DOUT[14], 153.4 fF extracted
+    clean-up: 38 nets over a slew or capacitance limit on their extraction given a buffer at the driver
+    setup round 1: wns slow 0.096 tns 0.000 with the extraction on the unchanged nets   (rounds 2 and 3 alike)
+    useful skew: 0 buffers on the clocks of 0 registers
+    RSZ-0046 Found 4 endpoints with hold violations / RSZ-0032 Inserted 4 hold buffers
+    clean-up: 1391 unchanged cells within 4 um of new or resized ones free to move, 119932 locked
+    clean-up: legalization with 4 um failed (DPL-0036); every cell back to its place
+    clean-up: 7218 unchanged cells within 15 um of new or resized ones free to move, 113952 locked
+    clean-up: legalization moved 769 cells, the furthest 43.56 um
+    clean-up: 55 cells added, 1053 nets to route again, 998 of them had wires
+    drc 0 / antenna rounds 2 (16, then 2, then 0 antenna nets) / antenna nets 0 / open nets 0
+    eco guard: PASS
+
+The round took 3,065 s alone on the machine but for a sign-off on three
+jobs, its extraction and checks 184 s. Its 38 driver buffers (31
+``sg13g2_buf_8``, 7 ``sg13g2_buf_4``) came out named ``8_eco3_drive_*``, and
+the final netlist that ``flow/final.tcl`` wrote from that database did not
+compile in the scan shift simulation (``wire 8_eco3_drive_net_060304``: a
+name may not start with a digit). The stage now names them ``drive_ROUND_*``
+(commit 740ed41); eco3-1's database was repaired by hand in the same way
+(a Tcl session that renamed the 38 cells and 38 nets from
+``8_eco3_drive_`` to ``drive_8_eco3_`` and from ``8_eco3_drive_net_`` to
+``drive_net_8_eco3_``, checked that no name starting with a digit is left,
+and wrote ``8_eco3.odb`` again), and the final database and GDS were written
+again from it. Nothing but those names changed.
+
+The flow's checks on its extraction, before and after:
+
+=============================== ======================= ========================
+item (every mode where it says)  eco2-1 final            eco3-1 final
+=============================== ======================= ========================
+setup, slow                      -0.099 ns, TNS -0.187    +0.099 ns, no endpoint
+                                                          failing
+hold, slow / typical / fast      +0.009 / +0.062 /        +0.035 / +0.061 / +0.029
+                                 +0.022 ns
+shift hold, slow                 +0.009 ns                +0.035 ns
+shift recovery, slow             0.762 ns                 0.742 ns
+=============================== ======================= ========================
+
+SIGNOFF-ECO3
 
 Route-16: the clock tree on smaller buffers and a margin repair at global routing
 --------------------------------------------------------------------------------
@@ -185,8 +230,8 @@ global routing repairs    111 slew, 31 cap found;      436 slew, 14 cap found wi
                           135 buffers                  the margins; 319 buffers and
                                                        257 resized, then 97 buffers
 setup at global routing   -0.994 ns, TNS -73.2         -0.983 ns, TNS -45.5
-hold repair there         (repaired)                   964 endpoints found, 8 hold
-                                                       buffers, RSZ-0064 (unable to
+hold repair there         1,548 endpoints found, 5     964 endpoints found, 8 hold
+                          hold buffers, RSZ-0064       buffers, RSZ-0064 (unable to
                                                        repair within margin)
 routed setup, slow        -1.946 ns, TNS -79.0, 117    -1.678 ns, TNS -41.9, 70
 routed hold slow / typ /  -0.220 (50) / -0.240 (70) /  -0.360 (227) / -0.210 (211) /
@@ -201,9 +246,11 @@ Route-16 was stopped at 05:06, one minute into its first clean-up round, to
 give the cores to eco3-1 and so that ``flow/eco.tcl`` could be changed
 without touching a running session. Judged at the routed database: the
 lighter tree takes 1.57 points off the core's utilization and setup is
-better, but hold after routing is worse at the slow corner, and the hold
-repair at global routing stopped on its margin with 964 endpoints found; a
-finished layout would add hold delay cells back. Whether the clean-up rounds
+better; routed hold is worse at the slow corner (-0.360 against -0.220 ns,
+227 endpoints against 50) and better at the fast one (-0.146 against
+-0.240 ns). The hold repair at global routing stops on its margin in both
+runs (RSZ-0064), so the clean-up rounds repair hold, and on route-16 they
+would add hold delay cells back. Whether the clean-up rounds
 bring it to sign-off, and at what utilization, is not known.
 
 Not done

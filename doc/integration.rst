@@ -470,7 +470,20 @@ and with a stored bit held stuck (``make bist-sim-bad`` on that netlist),
 What is signed off and what is open
 -----------------------------------
 
-Nothing is signed off yet. Sign-off of run ``release-1.0``'s final database
+Nothing is signed off yet. The latest database is run ``eco3-1``'s: two
+more rounds of the clean-up stage on release-1.0's final database, made by
+hand with the commands of the flow's make rules (runs/eco2-1.rst). Sign-off
+with the release bars on it reads SIGNOFF FAIL on electrical alone (its
+slack check failed only on a stale pending row): setup +0.0986 ns and hold
++0.0291 ns in every mode and corner, so timing meets 117.5 MHz at 1.08 V and
+125 C there; one SRAM data input is 21 ps over its slew limit and three
+outputs are over their capacitance limits at the slow corner; LVS, DRC (the
+main decks), antennas and the function checks pass. Its hand-off views are
+written and checked (``make views RUN=eco3-1``, 13 views, pinout 80 pads);
+the figures in this document are still release-1.0's where they name it.
+The rest of this section is about release-1.0.
+
+ Sign-off of run ``release-1.0``'s final database
 with the release bars reads SIGNOFF FAIL. The checks that fail are slack,
 electrical and record, and antenna and DRC, which fail only on stale pending
 rows. On that database LVS passes (26 of 26 items), routing has no

@@ -181,7 +181,33 @@ shift hold, slow                 +0.009 ns                +0.035 ns
 shift recovery, slow             0.762 ns                 0.742 ns
 =============================== ======================= ========================
 
-SIGNOFF-ECO3
+Sign-off with the release bars on eco3-1's final database
+(``scripts/full_signoff.sh`` with ``SIGNOFF_RELEASE=1``, ``SIGNOFF_JOBS=8``;
+3,253 s, LVS the longest, beside a record run and the hand-off views;
+excerpt in `eco3-1-signoff.txt <eco3-1-signoff.txt>`_)::
+
+    SIGNOFF FAIL funchal (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+* slack: every timing item passes, 60 of 61: setup +0.0986 ns (func and
+  bist, slow; shift +0.742 ns), hold +0.0346 ns slow, +0.0615 ns typical,
+  +0.0291 ns fast, recovery and removal pass. The one failed item is the
+  pending row ``funchal:slack`` ("nothing fails under the pending row"),
+  which the run read at its start; the row is now removed.
+* electrical: at slow, one slew pin (the gate table's first SRAM
+  ``A_DIN[59]``, 0.6162 ns against 0.5952) and three capacitance pins
+  (``fanout60303/X``, a fanout buffer that the third round's repair added,
+  317.2 fF against 300; that SRAM's ``A_DOUT[13]`` and ``A_DOUT[28]``, 70.38
+  and 68.78 fF against 64); typical and fast pass.
+* record: passes, 18 of 18; a run of its own (``--only
+  size,placement,exceptions,slack,power --record --out
+  build/signoff-record``) had written eco3-1's figures to
+  ``runs/signoff.csv`` first.
+* LVS 26 of 26, the kit's main DRC decks (its extra decks not run, as
+  above), antenna, routing, clocks (clock slew 141 ps at typical), rtl,
+  equiv, gatesim, bench, coverage, mutants, goals, ir (0.322% VDD, 0.314%
+  VSS) and power (108.14 mW) pass.
+
+OWN-ECO3
 
 Route-16: the clock tree on smaller buffers and a margin repair at global routing
 --------------------------------------------------------------------------------

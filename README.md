@@ -9,34 +9,47 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is run release-1.0's final layout ([runs/](runs/README.md)),
+The picture is run eco3-1's final layout ([runs/](runs/README.md)),
 drawn from the DEF of its final database (`make picture
-FLOW_DIR=/var/cache/funchal/release-1.0/flow`): pads on all four sides, the
+FLOW_DIR=/var/cache/funchal/build/eco3`): pads on all four sides, the
 twelve SRAMs in facing pairs, and the logic, covered by its wiring, in the
 channels between them.
 
 ## Status
 
+**Best database: run `eco3-1`.** Two more rounds of the clean-up stage on
+release 1.0's clean-up result (runs `eco2-1` and `eco3-1`,
+[runs/eco2-1.rst](runs/eco2-1.rst)) closed its timing: sign-off with the
+release bars on eco3-1's final database reads setup +0.0986 ns and hold
++0.0291 ns, every mode and corner, and passes LVS, DRC (the kit's main
+decks), antennas, routing, clocks, rtl, equiv, gatesim, bench, coverage,
+mutants, goals, ir, power and record, 28 checks in all. It is **not signed
+off**: the verdict is `SIGNOFF FAIL` on electrical (one slew pin, 0.616 ns
+against 0.595 at an SRAM data input, and three capacitance pins, 317 fF
+against 300 and two SRAM outputs at 70 and 69 fF against 64, all at the slow
+corner; typical and fast pass) and on slack, which failed only because its
+pending row, now removed, was still listed while nothing failed under it
+([runs/eco3-1-signoff.txt](runs/eco3-1-signoff.txt)). The rounds were run
+by hand with the commands of the committed make rules on release-1.0's
+databases, in folders of their own (eco3-1's driver buffer names were
+repaired by hand, as the record says); they are not a release, and no `make`
+run of the committed flow from an empty folder has reached them yet. The
+committed flow's defaults follow that path (commit 563ba95). The floorplan
+script fails on utilization, and the kit's extra DRC decks were not run on
+these GDS files (the release bars skip them at this size). A fourth round,
+which puts driver buffers on the last four pins, was running at this
+commit (run `eco4-1`, not yet judged).
+
 **Release 1.0** is run `release-1.0`: `make release VERSION=1.0` from a
 fresh clone of commit 5e731e6, with an empty build folder, built every stage
 to the final GDS in 2 h 47 min on twelve threads, signed it off with the
 release bars, ran the own checks and wrote the hand-off views
-([runs/release-1.0.rst](runs/release-1.0.rst)). The design is **not signed
-off**: sign-off with the release bars reads `SIGNOFF FAIL`, on setup
-(-1.3155 ns), hold at the fast and typical corners (-0.154 and -0.078 ns),
-slew and capacitance limits (64 and 19 pins at slow), and three checks that
-failed only on the project's own bookkeeping (the antenna and drc pending
-rows, which nothing failed under and which are now removed, and the record
-of route-11's figures, now replaced by release-1.0's). No tag was made. The
-plain `make signoff` of that run gave no verdict: the kernel killed its
-sign-off process for want of memory while the release bars' run went beside
-it, and `make signoff` now runs the one sign-off with the release bars
-(commit after the release). The floorplan script fails on utilization
-(58.92% against 56 +/- 1). LVS, routing, antennas, the kit's main DRC decks,
-rtl, equiv, gatesim, bench, coverage, mutants, goals, drop, current density,
-scan shift, reset and the gate-level BIST pass on release-1.0's final
-database; the kit's extra DRC decks were not run on its GDS (the release
-bars skip them at this size) and pass on route-11's final GDS.
+([runs/release-1.0.rst](runs/release-1.0.rst)). It is **not signed off**:
+sign-off with the release bars read `SIGNOFF FAIL`, on setup (-1.3155 ns),
+hold at the fast and typical corners (-0.154 and -0.078 ns), slew and
+capacitance limits (64 and 19 pins at slow), and three checks that failed
+only on the project's own bookkeeping (stale pending rows, since removed,
+and the record of route-11's figures). No tag was made.
 
 Release-1.0 repeats run `route-11` exactly up to detailed routing (equal
 netlist and equal extraction) and differs in the clean-up stage, which
@@ -57,19 +70,19 @@ run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | 252 cycles, the worst of four closing lines (nine objects joined by eight object merges; 347 on the RTL of the freeze) | bench `test=latency` and sign-off `goals`, run `release-1.0` |
-| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | sign-off `goals`, run `release-1.0` |
-| Lost objects, dense-stream workload | 0 | 0 | sign-off `goals`, run `release-1.0` |
-| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, run `release-1.0` |
-| RTL coverage | 90% lines and branches | 99.23% lines, 97.3% branches | sign-off `coverage`, run `release-1.0` |
-| Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, run `release-1.0` |
+| Latency, last pixel of the closing line to decision | at most 256 cycles | 252 cycles, the worst of four closing lines (nine objects joined by eight object merges; 347 on the RTL of the freeze) | bench `test=latency` and sign-off `goals`, runs `release-1.0` and `eco3-1` |
+| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | sign-off `goals`, runs `release-1.0` and `eco3-1` |
+| Lost objects, dense-stream workload | 0 | 0 | sign-off `goals`, runs `release-1.0` and `eco3-1` |
+| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, runs `release-1.0` and `eco3-1` |
+| RTL coverage | 90% lines and branches | 99.23% lines, 97.3% branches | sign-off `coverage`, runs `release-1.0` and `eco3-1` |
+| Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, runs `release-1.0` and `eco3-1` |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,153 with the pads on the current RTL (74,586 on route-7's) | sign-off `size`, run `release-1.0` |
 | Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `release-1.0` |
 | Core utilization, square core | 56% of the finished layout | **58.92%** of the frozen 2,419.20 um core in the finished layout, fillers left out; route-11 58.84% (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), run `release-1.0` |
-| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `release-1.0` |
-| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `release-1.0` |
-| Final netlist matches the RTL | proved | passes, 7 of 7 items; sign-off notes that 115 of 53,948 compare points (gate lane multiplier products) rest on 20,000 random cycles, not a proof; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `release-1.0` and `rtl-1` |
-| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `release-1.0` |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, runs `release-1.0` and `eco3-1` |
+| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, runs `release-1.0` and `eco3-1` |
+| Final netlist matches the RTL | proved | passes, 7 of 7 items; sign-off notes that 115 of 53,948 compare points (gate lane multiplier products) rest on 20,000 random cycles, not a proof; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `release-1.0`, `eco3-1` and `rtl-1` |
+| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, runs `release-1.0` and `eco3-1` |
 | Scan shift through every chain | all chains shift | passes, 4 chains of 4,049 (one 4,050), 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, run `release-1.0` |
 | No unknown control output after reset | none | passes on the final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `release-1.0` |
 | BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist and on the hand-off's view netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked); a stuck stored bit fails as it must (cycle 32,707, route-11's netlist) | `scripts/bist_gate_sim.sh`, run `release-1.0`; `make bist-sim-bad`, run `route-11` |
@@ -79,52 +92,47 @@ run or commit that measured it.
 | Global routing overflow | 0 | 0, after extra iterations | runs `route-11` and `release-1.0` |
 | Setup at global routing, slow corner | 0 or better | -0.994 ns (TNS -73.2) at the stage's end | runs `route-11` and `release-1.0` |
 | Detailed routing | no violation | 0 violations, no open net (2,950 s on twelve threads) | run `release-1.0` |
-| Clean-up stage | no violation, TNS and recovery no worse | 0 violations, no antenna net, its guard passes; 727 cells added, 10,188 nets routed again (3,563 s) | run `release-1.0` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | **setup -1.3155 ns** func/bist slow (49 endpoints, TNS -20.6; the register file's `gate_data_hi[13]`, an `o21ai_1` driving 408 fF across the gate table's first SRAM), **hold -0.154 ns** fast (12 endpoints) and **-0.078 ns** typical (3) in every mode (the BIST checker's `data[42]` scan input); hold at slow meets; recovery and removal pass; route-11: -1.696 ns (55 endpoints, TNS -38.5) and -0.062 ns fast | sign-off `slack`, run `release-1.0` (final database) |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **64 slew and 19 capacitance pins** over at slow (worst 6.718 ns at `_110352_/A`, limit 2.507; 528.3 fF at the gate table's `host_rdata[13]` register, limit 300), 13 and 14 at typical, 7 and 10 at fast; no fanout miss; clock slew passes (27 of 27 clock items); route-11: 52 and 7 at slow | sign-off `electrical`, `clocks`, run `release-1.0` |
-| Routing and antennas (sign-off) | no violation | routing passes (6 of 6); **no antenna net** (route-11: one) | sign-off `routing`, `antenna`, run `release-1.0` |
-| Power, dense-stream workload | reported | 108.18 mW (82.67 mW internal) | sign-off `power`, run `release-1.0` |
-| Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.314% (3.77 mV) VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, run `release-1.0` |
+| Clean-up stage | no violation, TNS and recovery no worse, in each round | three rounds: the first (release-1.0) 727 cells added, 10,188 nets routed again (3,563 s); the second (eco2-1) 71 cells, 1,223 nets (2,733 s); the third (eco3-1) 55 cells with 38 driver buffers, 1,053 nets (3,065 s); each round 0 violations, no antenna net, its guard passes | runs `release-1.0`, `eco2-1`, `eco3-1` |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | **met**: setup +0.0986 ns (func and bist, slow), hold +0.0291 ns (fast; +0.0346 slow, +0.0615 typical), shift setup +0.742 ns, recovery and removal pass, every mode and corner; the check failed only on its stale pending row (now removed). Release-1.0: setup -1.3155 ns (49 endpoints), hold -0.154 ns fast; eco2-1: setup -0.0989 ns (3 endpoints), hold met | sign-off `slack`, run `eco3-1` (final database); runs `release-1.0`, `eco2-1` |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **1 slew and 3 capacitance pins** over at slow (the gate table's first SRAM `A_DIN[59]` 0.616 ns against 0.595; `fanout60303/X` 317.2 fF against 300; that SRAM's `A_DOUT[13]` and `A_DOUT[28]` 70.4 and 68.8 fF against 64), none at typical or fast; no fanout miss; clock slew passes (141 ps at typical, 27 of 27 clock items). Release-1.0: 64 and 19 at slow; eco2-1: 54 and 7 | sign-off `electrical`, `clocks`, run `eco3-1`; runs `release-1.0`, `eco2-1` |
+| Routing and antennas (sign-off) | no violation | routing passes (6 of 6), no antenna net | sign-off `routing`, `antenna`, runs `release-1.0`, `eco2-1`, `eco3-1` |
+| Power, dense-stream workload | reported | 108.14 mW (82.66 mW internal, clock 57.48 mW); release-1.0 108.18 mW | sign-off `power`, run `eco3-1` |
+| Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.314% (3.76 mV) VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, run `eco3-1` |
 | Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.830 mV, VSS 4.712 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py` on the release bars' drop folder, run `release-1.0` |
 | Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none of 1,557,128 items over; each net's five pads carry 108.2 mA, 12.6 to 31.1 mA each | `scripts/current_density.py`, run `release-1.0` |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals | sign-off | pass | sign-off, run `release-1.0` (final database) |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `release-1.0`; early sign-off in CI |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals, record | sign-off | pass | sign-off, run `eco3-1` (final database) |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `eco3-1`; early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make handoff RUN=release-1.0`; the drop and current density steps by hand on the release bars' drop folder | run `release-1.0` ([integration notes](doc/integration.rst)) |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 5e731e6, `SIGNOFF FAIL` with the release bars, no tag; flow 2 h 47 min, sign-off with the release bars 3,522 s | run `release-1.0` |
-| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes). **The kit's main DRC decks pass** on release-1.0's final GDS (1,902 s); its extra rule decks were not run there (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `release-1.0` and `route-11` |
+| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 3,253 s). **The kit's main DRC decks pass** on eco3-1's final GDS (and on release-1.0's and eco2-1's); its extra rule decks were not run on them (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `eco3-1`, `eco2-1`, `release-1.0` and `route-11` |
 
 What is open, in order of work:
 
-- Setup: -1.3155 ns (TNS -20.6, 49 endpoints) on release-1.0's final
-  database. The gate lanes' feature products, every failing endpoint of
-  route-11, now meet. The worst endpoints left are the register file's
-  `gate_data_hi` reads, the BIST checker's `fail` register and the BIST data
-  inputs of record merge 2's SRAM. Each worst path has a weak cell driving a
-  single net whose ends lie on the two sides of a gate table SRAM, so that
-  the wire goes round the SRAM's end (408 fF from an `o21ai_1`). The cells
-  sit there from placement (the same coordinates in route-11), so the next
-  fix is in placement or in buffering such nets with their detour length,
-  not in the clean-up stage alone.
-- Hold: -0.154 ns fast, -0.078 ns typical (release-1.0), on scan data inputs
-  of the BIST checker and the gate lanes and the transform's sums. The
-  clean-up stage's hold repairs reach their margin on its estimates, and the
-  routed result misses.
-- Electrical: 64 slew and 19 capacitance pins at slow on release-1.0 (52 and
-  7 on route-11), nets of the same kind as the setup paths: weak drivers
-  across a gate table SRAM.
-- Utilization: 58.92% of the frozen core in the finished layout, against
-  56 +/- 1. The outline and die are locked, so only less cell area brings
-  it back; buffers, inverters and hold delay cells are the first place to
-  look.
-- DRC: the kit's extra rule decks on release-1.0's final GDS (they pass on
-  route-11's).
-- `make signoff` on one final database with its own verdict: release-1.0's
-  was killed for want of memory; the release path now runs one sign-off.
+- Electrical: one slew and three capacitance pins at slow on eco3-1 (an SRAM
+  data input 21 ps over its limit, a fanout buffer of the third round at
+  317 fF, two SRAM outputs 5 and 7 fF over 64 fF). A fourth clean-up round
+  that buffers their drivers is running (eco4-1); it is judged by its own
+  sign-off, not yet.
+- A release from the committed flow: eco2-1 and eco3-1 were made by hand
+  with the make rules' commands on release-1.0's databases. `make release`
+  from a fresh clone (about 4.5 hours to the final GDS with three clean-up
+  rounds, reckoned from the stage times of release-1.0, eco2-1 and eco3-1,
+  then about an hour of sign-off) is the next release run.
+- Utilization: 58.95% of the frozen core in the finished layout (eco3-1),
+  against 56 +/- 1. The outline and die are locked, so only less cell area
+  brings it back. The clock tree holds 263,246 um2 in `sg13g2_buf_16`
+  cells; route-16's lighter tree took 91,849 um2 off the routed cell area
+  (1.57 points) but left routed hold worse at the slow corner, and was
+  stopped before its clean-up rounds ([runs/eco2-1.rst](runs/eco2-1.rst)).
+  Hold delay cells (80,668 um2 on release-1.0) are the next place to look.
+- DRC: the kit's extra rule decks on the GDS of release-1.0, eco2-1 and
+  eco3-1 (they pass on route-11's).
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
   met with no margin.
 
-Closed so far: release 1.0 made from a fresh clone, with its hand-off
+Closed so far: setup and hold in every mode and corner at sign-off (eco3-1,
+after the second and third clean-up rounds); release 1.0 made from a fresh clone, with its hand-off
 views, pinout, drop and current density reports and the BIST run on its
 view netlist; on its final database LVS, routing with no violation, no
 antenna net, the kit's main DRC decks, the rtl, equiv and gatesim checks,

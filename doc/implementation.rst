@@ -327,23 +327,25 @@ The router reports them against the obstruction itself. The global routes
 of those nets do not cross the SRAM (route-9's record); what the detailed
 router does there is not yet read, and the misses are not solved.
 
-The stage runs in three rounds (``8_eco``, ``8_eco2``, ``8_eco3``; one make
-rule each, ``flow/flow.mk``), each on the round before's result and its
+The stage runs in four rounds (``8_eco`` to ``8_eco4``; one make rule each,
+``flow/flow.mk``), each on the round before's result and its
 extraction, each with its own guard. The first frees every cell within
 15 um of a new or resized cell for legalization; on release-1.0 that moved
 7,062 cells and routed 10,188 nets again, and nets whose pins had not
 changed came back up to 435 fF longer, so that the round undid part of its
 own repair. The later rounds free only the cells within 4 um of a repair
 (again with 15 um, every cell put back first, where the legalizer finds no
-site) and reroute about a thousand nets. The third round also puts a buffer
+site) and reroute a few hundred to a thousand nets. The third and fourth
+rounds also put a buffer
 (``sg13g2_buf_8`` above 150 fF, else ``sg13g2_buf_4``) at the driver of each
 net that is still over a slew or capacitance limit on its extraction: the
 resizer plans its repairs on a net's straight placement estimate and reads
 a net routed round an SRAM as mended. On release-1.0's result the second
 round took setup from -1.316 to -0.099 ns and fast hold from -0.154 to
-+0.022 ns (run ``eco2-1``), and the third setup to +0.099 ns and every
-corner's hold to +0.029 ns or better on the flow's extraction (run
-``eco3-1``; runs/eco2-1.rst).
++0.022 ns (run ``eco2-1``), the third setup to +0.099 ns and every
+corner's hold to +0.029 ns or better, leaving four electrical pins at
+sign-off (run ``eco3-1``), and after the fourth sign-off's electrical check
+read none (run ``eco4-1``; runs/eco2-1.rst).
 
 RTL changes after the freeze
 ----------------------------

@@ -152,7 +152,7 @@ flow-clean:
 	rm -rf $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/synth.v $(FLOW_DIR)/*.odb $(FLOW_DIR)/abc.constr
 
 # Clock tree and routing, on their own pinned thread count
-.PHONY: cts hold groute droute eco eco2 eco3
+.PHONY: cts hold groute droute eco eco2 eco3 eco4
 FLOW_ROUTE_THREADS ?= 12
 FLOW_ROUTE_OPENROAD := env FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_ROUTE_THREADS)
 
@@ -163,6 +163,7 @@ droute: $(FLOW_DIR)/8_droute.odb
 eco: $(FLOW_DIR)/8_eco.odb
 eco2: $(FLOW_DIR)/8_eco2.odb
 eco3: $(FLOW_DIR)/8_eco3.odb
+eco4: $(FLOW_DIR)/8_eco4.odb
 
 $(eval $(call flow_inputs,6_cts,flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/hold_shift.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
@@ -220,6 +221,7 @@ $$(FLOW_DIR)/$(1).odb: $$(FLOW_DIR)/$(2).odb $$(FLOW_DIR)/stamps/$(1).sum
 endef
 $(eval $(call eco_round,8_eco2,8_eco))
 $(eval $(call eco_round,8_eco3,8_eco2))
+$(eval $(call eco_round,8_eco4,8_eco3))
 
 # Final database and GDS
 PYTHON_EXE ?= python3
@@ -230,7 +232,7 @@ gds: $(FLOW_DIR)/final.gds
 $(eval $(call flow_inputs,9_final,flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,10_gds,flow/gds.py flow/settings.tcl))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco3.odb $(FLOW_DIR)/stamps/9_final.sum
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco4.odb $(FLOW_DIR)/stamps/9_final.sum
 	$(call flow_stage,9_final,$(FLOW_OPENROAD) flow/final.tcl)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/10_gds.sum

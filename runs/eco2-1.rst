@@ -207,7 +207,54 @@ excerpt in `eco3-1-signoff.txt <eco3-1-signoff.txt>`_)::
   equiv, gatesim, bench, coverage, mutants, goals, ir (0.322% VDD, 0.314%
   VSS) and power (108.14 mW) pass.
 
-OWN-ECO3
+Own checks on eco3-1's final database (``scripts/full_signoff.sh``, beside
+the fourth round): scan shift (800 bits compared), reset (no unknown control
+output) and the gate-level BIST run (``bist_done`` 5,386 core cycles after
+``bist_en``, 980 s) pass; drop passes (VDD 4.826 mV, VSS 4.702 mV at 1.25
+times the workload's power, against 24 mV) and current density passes
+(1,559,018 items, the worst 67.2% of the bar, the VSS Metal1 rail at the west
+VSS pad); the floorplan script fails on utilization, 58.97% of the frozen
+core against 56 +/- 1, and passes every other item. ``make views RUN=eco3-1
+FLOW_DIR=/var/cache/funchal/build/eco3`` wrote and checked the hand-off views
+(``check_views: PASS (13 views)``, ``check_pinout: PASS (80 pads, 64 ports,
+5 VDD 5 VSS 3 IOVDD 3 IOVSS)``); ``make ir-drop current-density handoff-bist``
+with ``IR_DIR=build/signoff-release/ir`` followed.
+
+Eco4-1: the fourth round
+------------------------
+
+On eco3-1's result, with ``flow/eco.tcl`` of commit 740ed41 and, through
+``FLOW_SETTINGS_TRIAL``, the settings that ``flow/settings.tcl`` now holds (4 um for ``8_eco4``, driver buffers in rounds 3
+and 4); the renamed ``8_eco3.odb`` was extracted again first, so that the
+extraction's names match it (48 s). Run by hand with the rule's commands
+(``/var/cache/funchal/eco4.sh``), twelve threads, beside eco3-1's own checks
+and hand-off. Its lines::
+
+    before: setup wns slow 0.098 tns 0.000, ... electrical misses 41
+    RSZ-0034 Found 50 slew violations / RSZ-0036 Found 1 capacitance violations   (with the margins)
+    RSZ-0034 Found 2 slew violations / RSZ-0036 Found 4 capacitance violations / RSZ-0038 Inserted 4 buffers in 6 nets   (at the limits)
+    clean-up: sg13g2_buf_4 on net34576, driven by place34576/X, 140.7 fF extracted
+    clean-up: 1 nets over a slew or capacitance limit on their extraction given a buffer at the driver
+    setup round 1: wns slow 0.098 tns 0.000 with the extraction on the unchanged nets   (rounds 2 and 3 alike)
+    clean-up: legalization with 4 um failed (DPL-0036); every cell back to its place
+    clean-up: 2690 unchanged cells within 15 um of new or resized ones free to move, 118711 locked
+    clean-up: legalization moved 141 cells, the furthest 64.44 um
+    clean-up: 9 cells added, 227 nets to route again, 218 of them had wires
+    drc 0 / antenna rounds 2 / antenna nets 0 / open nets 0
+    eco guard: PASS
+
+The flow's checks on its extraction: setup +0.099 ns, hold +0.035 ns slow,
++0.061 ns typical, +0.031 ns fast (func and bist), shift hold +0.025 ns fast.
+
+Sign-off with the release bars on eco4-1's final database (``signoff run
+signoff/funchal.toml -D flow=/var/cache/funchal/build/eco4 -j 8 --release
+--out build/signoff-eco4``), first start at 07:39: slack passed, 60 of 60;
+electrical passed every item but one, 28 of 29, and that one was
+``pending/*: nothing fails under the pending row funchal:electrical: remove
+the row``. The run was stopped at 07:46 after those two checks, the row was
+removed, and the sign-off was started again on the same database.
+
+ECO4-SIGNOFF
 
 Route-16: the clock tree on smaller buffers and a margin repair at global routing
 --------------------------------------------------------------------------------

@@ -36,9 +36,14 @@ repaired by hand, as the record says); they are not a release, and no `make`
 run of the committed flow from an empty folder has reached them yet. The
 committed flow's defaults follow that path (commit 563ba95). The floorplan
 script fails on utilization, and the kit's extra DRC decks were not run on
-these GDS files (the release bars skip them at this size). A fourth round,
-which puts driver buffers on the last four pins, was running at this
-commit (run `eco4-1`, not yet judged).
+these GDS files (the release bars skip them at this size). A fourth round
+on eco3-1's result (run `eco4-1`: one more driver buffer, the other three
+pins repaired at the limits, 9 cells added, 227 nets routed again) was
+signed off with the release bars up to its timing and electrical checks:
+slack passed (60 of 60) and electrical failed only on its then-stale
+pending row (28 of 29), so that run was stopped, the row removed, and a
+sign-off of eco4-1's final database started again; its verdict was not in
+at this commit.
 
 **Release 1.0** is run `release-1.0`: `make release VERSION=1.0` from a
 fresh clone of commit 5e731e6, with an empty build folder, built every stage
@@ -78,14 +83,14 @@ run or commit that measured it.
 | Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, runs `release-1.0` and `eco3-1` |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,153 with the pads on the current RTL (74,586 on route-7's) | sign-off `size`, run `release-1.0` |
 | Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `release-1.0` |
-| Core utilization, square core | 56% of the finished layout | **58.92%** of the frozen 2,419.20 um core in the finished layout, fillers left out; route-11 58.84% (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), run `release-1.0` |
+| Core utilization, square core | 56% of the finished layout | **58.97%** of the frozen 2,419.20 um core in the finished layout, fillers left out (eco3-1; release-1.0 58.92%); route-11 58.84% (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), runs `eco3-1` and `release-1.0` |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, runs `release-1.0` and `eco3-1` |
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, runs `release-1.0` and `eco3-1` |
 | Final netlist matches the RTL | proved | passes, 7 of 7 items; sign-off notes that 115 of 53,948 compare points (gate lane multiplier products) rest on 20,000 random cycles, not a proof; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `release-1.0`, `eco3-1` and `rtl-1` |
 | Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, runs `release-1.0` and `eco3-1` |
-| Scan shift through every chain | all chains shift | passes, 4 chains of 4,049 (one 4,050), 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, run `release-1.0` |
-| No unknown control output after reset | none | passes on the final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, run `release-1.0` |
-| BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist and on the hand-off's view netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked); a stuck stored bit fails as it must (cycle 32,707, route-11's netlist) | `scripts/bist_gate_sim.sh`, run `release-1.0`; `make bist-sim-bad`, run `route-11` |
+| Scan shift through every chain | all chains shift | passes, 4 chains of 4,049 (one 4,050), 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, runs `release-1.0`, `eco2-1`, `eco3-1` |
+| No unknown control output after reset | none | passes on the final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, runs `release-1.0`, `eco2-1`, `eco3-1` |
+| BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist (release-1.0, eco2-1, eco3-1) and on release-1.0's hand-off view netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked); a stuck stored bit fails as it must (cycle 32,707, route-11's netlist) | `scripts/bist_gate_sim.sh`, runs `release-1.0`, `eco2-1`, `eco3-1`; `make bist-sim-bad`, run `route-11` |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
 | Setup after the clock tree, slow corner | 0 or better | -0.065 ns (route-8: -0.468; route-7 +0.005 on nominal wires) | runs `route-11` and `release-1.0` (equal), corner parasitics |
 | Hold after the clock tree | 0 or better | -0.660 ns on `clk` at fast after the tree, repaired at global routing; `dec_clk` and shift hold after their own stages | runs `route-11` and `release-1.0` |
@@ -98,8 +103,8 @@ run or commit that measured it.
 | Routing and antennas (sign-off) | no violation | routing passes (6 of 6), no antenna net | sign-off `routing`, `antenna`, runs `release-1.0`, `eco2-1`, `eco3-1` |
 | Power, dense-stream workload | reported | 108.14 mW (82.66 mW internal, clock 57.48 mW); release-1.0 108.18 mW | sign-off `power`, run `eco3-1` |
 | Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.314% (3.76 mV) VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, run `eco3-1` |
-| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.830 mV, VSS 4.712 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py` on the release bars' drop folder, run `release-1.0` |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none of 1,557,128 items over; each net's five pads carry 108.2 mA, 12.6 to 31.1 mA each | `scripts/current_density.py`, run `release-1.0` |
+| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.826 mV, VSS 4.702 mV (estimates: SRAM abstracts with typical-corner power); release-1.0 4.830 and 4.712 mV | `scripts/ir_drop.py` on the release bars' drop folder, run `eco3-1` |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none of 1,559,018 items over | `scripts/current_density.py`, run `eco3-1` (release-1.0 the same worst item) |
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals, record | sign-off | pass | sign-off, run `eco3-1` (final database) |
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `eco3-1`; early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make handoff RUN=release-1.0`; the drop and current density steps by hand on the release bars' drop folder | run `release-1.0` ([integration notes](doc/integration.rst)) |
@@ -108,17 +113,17 @@ run or commit that measured it.
 
 What is open, in order of work:
 
-- Electrical: one slew and three capacitance pins at slow on eco3-1 (an SRAM
-  data input 21 ps over its limit, a fanout buffer of the third round at
-  317 fF, two SRAM outputs 5 and 7 fF over 64 fF). A fourth clean-up round
-  that buffers their drivers is running (eco4-1); it is judged by its own
-  sign-off, not yet.
+- Sign-off of eco4-1's final database with the release bars, started
+  again after its electrical pending row was removed. On eco3-1 one slew
+  and three capacitance pins at slow were left (an SRAM data input 21 ps
+  over its limit, a fanout buffer of the third round at 317 fF, two SRAM
+  outputs 5 and 7 fF over 64 fF); on eco4-1 the first sign-off read none.
 - A release from the committed flow: eco2-1 and eco3-1 were made by hand
   with the make rules' commands on release-1.0's databases. `make release`
   from a fresh clone (about 4.5 hours to the final GDS with three clean-up
   rounds, reckoned from the stage times of release-1.0, eco2-1 and eco3-1,
   then about an hour of sign-off) is the next release run.
-- Utilization: 58.95% of the frozen core in the finished layout (eco3-1),
+- Utilization: 58.97% of the frozen core in the finished layout (eco3-1),
   against 56 +/- 1. The outline and die are locked, so only less cell area
   brings it back. The clock tree holds 263,246 um2 in `sg13g2_buf_16`
   cells; route-16's lighter tree took 91,849 um2 off the routed cell area
@@ -161,7 +166,7 @@ models need Debian's `rumur` package.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make resize` | the timing repair after placement |
 | `make droute` | the clock tree, the `dec_clk` hold stage, global and detailed routing (`cts`, `hold`, `groute`, `droute` for each stage) |
-| `make eco` | the clean-up stage's first round on the routed database: extraction, repairs, antenna diodes and an incremental route; `make eco2` and `make eco3` its later rounds, each on the round before's result (the final database reads the third) |
+| `make eco` | the clean-up stage's first round on the routed database: extraction, repairs, antenna diodes and an incremental route; `make eco2`, `make eco3` and `make eco4` its later rounds, each on the round before's result (the final database reads the fourth) |
 | `make gds` | the final database, netlist, DEF and the GDS with seal ring and fill |
 | `make handoff RUN=name` | every hand-off step of the final database as it stands, into `build/flow/views/`, each naming the run (`FLOW_DIR=` names another folder); the steps one at a time: |
 | `make views RUN=name` | GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout, their check and a manifest of sums |

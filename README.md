@@ -107,7 +107,7 @@ run or commit that measured it.
 | Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none of 1,559,018 items over | `scripts/current_density.py`, run `eco3-1` (release-1.0 the same worst item) |
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals, record | sign-off | pass | sign-off, run `eco3-1` (final database) |
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `eco3-1`; early sign-off in CI |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make handoff RUN=release-1.0`; the drop and current density steps by hand on the release bars' drop folder | run `release-1.0` ([integration notes](doc/integration.rst)) |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make views RUN=eco3-1 FLOW_DIR=/var/cache/funchal/build/eco3`, then `make ir-drop current-density handoff-bist` on the release bars' drop folder (drop and current density pass, BIST on the view netlist passes, 5,386 cycles); release-1.0's the same way | runs `eco3-1` and `release-1.0` ([integration notes](doc/integration.rst)) |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 5e731e6, `SIGNOFF FAIL` with the release bars, no tag; flow 2 h 47 min, sign-off with the release bars 3,522 s | run `release-1.0` |
 | DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 3,253 s). **The kit's main DRC decks pass** on eco3-1's final GDS (and on release-1.0's and eco2-1's); its extra rule decks were not run on them (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `eco3-1`, `eco2-1`, `release-1.0` and `route-11` |
 

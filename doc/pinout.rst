@@ -1,11 +1,11 @@
-.. Written by make pinout-table (scripts/pinout_page.py) from the pinout view of run release-1.0. Do not edit.
+.. Written by make pinout-table (scripts/pinout_page.py) from the pinout view of run eco4-1. Do not edit.
 
 :orphan:
 
 Funchal-SDE pinout
 ==================
 
-These are the 80 pads of run ``release-1.0``'s final database, in ring order, clockwise from the
+These are the 80 pads of run ``eco4-1``'s final database, in ring order, clockwise from the
 south end of the west side. The offset is the bond pad centre's distance from the die's west edge on
 the north and south sides, and from its south edge on the west and east sides. x and y give the bond
 pad centre from the die's south-west corner. The same table is in ``pinout.csv``.

@@ -254,7 +254,27 @@ electrical passed every item but one, 28 of 29, and that one was
 the row``. The run was stopped at 07:46 after those two checks, the row was
 removed, and the sign-off was started again on the same database.
 
-ECO4-SIGNOFF
+The second start (07:46, ``-j 10``): at 08:09 lock, design, size, bench,
+placement, structure, antenna, equiv, crossings, grid, coverage,
+parasitics, electrical (28 of 28), corners, slack (60 of 60), macros,
+gatesim, clocks, constrained, exceptions, sdc, power, mutants, routing, ir
+and rtl had passed and none had failed; drc, lvs, goals and record were
+still running.
+
+Its verdict was not in when this record was first committed.
+
+Own checks on eco4-1's final database, run by hand with
+``scripts/full_signoff.sh``'s commands beside that sign-off: scan shift (800
+bits compared), reset and the gate-level BIST run (``bist_done`` 5,386 core
+cycles after ``bist_en``, 331 s) pass; the floorplan script fails on
+utilization, 58.97%, and passes every other item; on the sign-off's drop
+folder (``build/signoff-eco4/ir``, ``make ir-drop current-density
+handoff-bist RUN=eco4-1``) drop passes (VDD 4.826 mV, VSS 4.702 mV at 1.25
+times the workload's power) and current density passes (the worst item
+67.2% of the bar). ``make views RUN=eco4-1`` wrote and checked 13 views,
+``make pinout-table RUN=eco4-1`` the pinout (80 pads, the same ring as
+release-1.0's), and the drop map is
+`eco4-1-ir-map.png <eco4-1-ir-map.png>`_.
 
 Route-16: the clock tree on smaller buffers and a margin repair at global routing
 --------------------------------------------------------------------------------

@@ -42,8 +42,13 @@ pins repaired at the limits, 9 cells added, 227 nets routed again) was
 signed off with the release bars up to its timing and electrical checks:
 slack passed (60 of 60) and electrical failed only on its then-stale
 pending row (28 of 29), so that run was stopped, the row removed, and a
-sign-off of eco4-1's final database started again; its verdict was not in
-at this commit.
+sign-off of eco4-1's final database started again at 07:46. At this commit
+26 of its checks had passed, electrical (28 of 28) and slack (60 of 60)
+among them, and none had failed; drc, lvs, goals and record were still
+running, so eco4-1 has no verdict yet. On eco4-1 the scan shift, reset,
+gate-level BIST, drop and current density scripts pass, the floorplan
+script fails on utilization (58.97%), and its hand-off views are written
+and checked.
 
 **Release 1.0** is run `release-1.0`: `make release VERSION=1.0` from a
 fresh clone of commit 5e731e6, with an empty build folder, built every stage

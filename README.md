@@ -9,9 +9,9 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is run eco3-1's final layout ([runs/](runs/README.md)),
+The picture is run eco4-1's final layout ([runs/](runs/README.md)),
 drawn from the DEF of its final database (`make picture
-FLOW_DIR=/var/cache/funchal/build/eco3`): pads on all four sides, the
+FLOW_DIR=/var/cache/funchal/build/eco4`): pads on all four sides, the
 twelve SRAMs in facing pairs, and the logic, covered by its wiring, in the
 channels between them.
 

@@ -8,8 +8,10 @@ into a package, onto the sorter's board and under its firmware. The pins and
 registers are specified in :doc:`interface`, and the function in
 :doc:`specification`.
 
-The design is **not signed off**. Every figure on this page names the run
-that produced it. Most come from the final database of run ``release-1.0``,
+The released design (release 1.0) is **not signed off**; a later database,
+run ``eco4-1``'s, made by hand from release 1.0's, is signed off with the
+release bars but is not a release (section "What is signed off and what is
+open"). Every figure on this page names the run that produced it. Most come from the final database of run ``release-1.0``,
 built from a fresh clone of commit 5e731e6, and from the hand-off views
 written from it. Where no figure of release-1.0 is given here, the figure is
 that of run ``route-11``, the first final database of the current RTL, and
@@ -470,20 +472,24 @@ and with a stored bit held stuck (``make bist-sim-bad`` on that netlist),
 What is signed off and what is open
 -----------------------------------
 
-Nothing is signed off yet. The latest database is run ``eco3-1``'s: two
-more rounds of the clean-up stage on release-1.0's final database, made by
-hand with the commands of the flow's make rules (runs/eco2-1.rst). Sign-off
-with the release bars on it reads SIGNOFF FAIL on electrical alone (its
-slack check failed only on a stale pending row): setup +0.0986 ns and hold
-+0.0291 ns in every mode and corner, so timing meets 117.5 MHz at 1.08 V and
-125 C there; one SRAM data input is 21 ps over its slew limit and three
-outputs are over their capacitance limits at the slow corner; LVS, DRC (the
-main decks), antennas and the function checks pass. Its hand-off views are
-written and checked (``make views RUN=eco3-1``, 13 views, pinout 80 pads);
-the figures in this document are still release-1.0's where they name it.
-The rest of this section is about release-1.0.
+Run ``eco4-1``'s final database is signed off with the release bars
+(SIGNOFF PASS, 30 checks): setup +0.0989 ns and hold +0.0250 ns in every
+mode and corner, so timing meets 117.5 MHz at 1.08 V and 125 C on it, with
+no slew, capacitance or fanout miss, and LVS, DRC (the kit's main decks),
+antennas and the function checks pass. It was made by hand: three more
+rounds of the clean-up stage on release-1.0's final database, each with the
+commands of the flow's make rule (runs/eco2-1.rst); it is not a release,
+and no tag was made. The kit's extra DRC rule decks were not run on its
+GDS, and the finished layout fills 58.97% of the core against the 56%
+target. Its hand-off views are written and checked (``make views
+RUN=eco4-1``, 13 views; pinout 80 pads, the ring of :doc:`pinout`, which
+now names eco4-1), its drop and current density pass at 1.25 times the
+workload's power (VDD 4.826 mV, VSS 4.702 mV; worst item 67.2% of the bar),
+and the BIST run passes on its view netlist. The other figures in this
+document are release-1.0's where they name it; the rest of this section is
+about release-1.0.
 
- Sign-off of run ``release-1.0``'s final database
+Sign-off of run ``release-1.0``'s final database
 with the release bars reads SIGNOFF FAIL. The checks that fail are slack,
 electrical and record, and antenna and DRC, which fail only on stale pending
 rows. On that database LVS passes (26 of 26 items), routing has no
@@ -530,9 +536,11 @@ These deliverables have not been produced yet:
   SIGNOFF PASS. Run ``release-1.0`` is a fresh clone of commit 5e731e6 built
   to its final database, signed off with the release bars and handed off.
   Its sign-off reads SIGNOFF FAIL, so the commit is not tagged.
-- Views and figures of a signed-off database. The release-1.0 figures above
-  are the latest, and every one must be taken again from a database that
-  passes sign-off.
+- Views and figures of a signed-off release. Eco4-1's views and the
+  figures named after it come from a database that passes sign-off with
+  the release bars but was made by hand; the release-1.0 figures above come
+  from a release that does not pass. Every figure is to be taken again from
+  the release that the committed flow builds.
 
 The checks left open on run ``release-1.0``'s final database:
 

@@ -1,13 +1,15 @@
-Eco2-1 and eco3-1: later clean-up rounds on release-1.0's result; route-16: a lighter clock tree, to detailed routing
-=====================================================================================================================
+Eco2-1 to eco4-1: later clean-up rounds on release-1.0's result, to SIGNOFF PASS with the release bars; route-16: a lighter clock tree
+======================================================================================================================================
 
-Session of 2026-12-23. Three runs, all on this machine:
+Session of 2026-12-23. Four runs, all on this machine:
 
 * ``eco2-1``: a second round of the clean-up stage on release-1.0's clean-up
   result (``8_eco.odb``) and its extraction, then the final database, GDS,
   sign-off with the release bars and the own checks.
 * ``eco3-1``: a third round on eco2-1's result (see below for its two
   failed starts).
+* ``eco4-1``: a fourth round on eco3-1's result, whose final database
+  reads SIGNOFF PASS with the release bars.
 * ``route-16``: the flow from the clock tree stage on, with a clock tree on
   smaller buffers and a margin repair at global routing, on release-1.0's
   placement; stopped at the start of its clean-up stage.
@@ -254,14 +256,26 @@ electrical passed every item but one, 28 of 29, and that one was
 the row``. The run was stopped at 07:46 after those two checks, the row was
 removed, and the sign-off was started again on the same database.
 
-The second start (07:46, ``-j 10``): at 08:09 lock, design, size, bench,
-placement, structure, antenna, equiv, crossings, grid, coverage,
-parasitics, electrical (28 of 28), corners, slack (60 of 60), macros,
-gatesim, clocks, constrained, exceptions, sdc, power, mutants, routing, ir
-and rtl had passed and none had failed; drc, lvs, goals and record were
-still running.
+The second start (07:46 to 08:32, ``-j 10``; excerpt in
+`eco4-1-signoff.txt <eco4-1-signoff.txt>`_)::
 
-Its verdict was not in when this record was first committed.
+    SIGNOFF PASS funchal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+* slack 60 of 60: setup +0.0989 ns (func and bist, slow; shift +0.742 ns),
+  hold +0.0250 ns (shift, fast; func +0.0346 ns slow, +0.0615 ns typical,
+  +0.0313 ns fast);
+* electrical 28 of 28: no slew, capacitance or fanout pin over at any
+  corner (the 18 listed pad pins held to their tables' range);
+* LVS 26 of 26, DRC 3 of 3 (the kit's main decks, 1,610 s; its extra decks
+  not run, as the release bars skip them above 10,000 cells), antenna,
+  routing, clocks (141 ps at typical), rtl, equiv, gatesim, bench,
+  coverage, mutants, goals, ir (0.322% VDD, 0.314% VSS), power
+  (108.14 mW) and record (18 of 18, against eco3-1's recorded figures)
+  pass.
+
+A run of its own then wrote eco4-1's figures to ``runs/signoff.csv``
+(``--only size,placement,exceptions,slack,power --record --out
+build/signoff-record``).
 
 Own checks on eco4-1's final database, run by hand with
 ``scripts/full_signoff.sh``'s commands beside that sign-off: scan shift (800
@@ -348,6 +362,13 @@ bring it to sign-off, and at what utilization, is not known.
 
 Not done
 --------
+
+* A ``make release`` of the committed flow from an empty folder: eco4-1's
+  SIGNOFF PASS is on a database made by hand from release-1.0's, as above.
+* A sign-off run without the release bars on eco4-1 (it would run the
+  kit's extra DRC decks, about two hours on this die).
+* The floorplan script's utilization item, which fails on every database
+  of this record (58.95 to 58.97%).
 
 * The kit's extra DRC decks on eco2-1's GDS (the release bars skip them at
   this size).

@@ -17,38 +17,37 @@ channels between them.
 
 ## Status
 
-**Best database: run `eco3-1`.** Two more rounds of the clean-up stage on
-release 1.0's clean-up result (runs `eco2-1` and `eco3-1`,
-[runs/eco2-1.rst](runs/eco2-1.rst)) closed its timing: sign-off with the
-release bars on eco3-1's final database reads setup +0.0986 ns and hold
-+0.0291 ns, every mode and corner, and passes LVS, DRC (the kit's main
-decks), antennas, routing, clocks, rtl, equiv, gatesim, bench, coverage,
-mutants, goals, ir, power and record, 28 checks in all. It is **not signed
-off**: the verdict is `SIGNOFF FAIL` on electrical (one slew pin, 0.616 ns
-against 0.595 at an SRAM data input, and three capacitance pins, 317 fF
-against 300 and two SRAM outputs at 70 and 69 fF against 64, all at the slow
-corner; typical and fast pass) and on slack, which failed only because its
-pending row, now removed, was still listed while nothing failed under it
-([runs/eco3-1-signoff.txt](runs/eco3-1-signoff.txt)). The rounds were run
-by hand with the commands of the committed make rules on release-1.0's
-databases, in folders of their own (eco3-1's driver buffer names were
-repaired by hand, as the record says); they are not a release, and no `make`
-run of the committed flow from an empty folder has reached them yet. The
-committed flow's defaults follow that path (commit 563ba95). The floorplan
-script fails on utilization, and the kit's extra DRC decks were not run on
-these GDS files (the release bars skip them at this size). A fourth round
-on eco3-1's result (run `eco4-1`: one more driver buffer, the other three
-pins repaired at the limits, 9 cells added, 227 nets routed again) was
-signed off with the release bars up to its timing and electrical checks:
-slack passed (60 of 60) and electrical failed only on its then-stale
-pending row (28 of 29), so that run was stopped, the row removed, and a
-sign-off of eco4-1's final database started again at 07:46. At this commit
-26 of its checks had passed, electrical (28 of 28) and slack (60 of 60)
-among them, and none had failed; drc, lvs, goals and record were still
-running, so eco4-1 has no verdict yet. On eco4-1 the scan shift, reset,
-gate-level BIST, drop and current density scripts pass, the floorplan
-script fails on utilization (58.97%), and its hand-off views are written
-and checked.
+**Run `eco4-1`'s final database is signed off with the release bars:**
+`signoff run signoff/funchal.toml --release` on it reads `SIGNOFF PASS
+funchal: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+([runs/eco4-1-signoff.txt](runs/eco4-1-signoff.txt)): setup +0.0989 ns and
+hold +0.0250 ns in every mode and corner, no slew, capacitance or fanout
+miss, LVS, DRC (the kit's main decks), antennas, routing, clocks, rtl,
+equiv, gatesim, bench, coverage, mutants, goals, ir, power and record all
+pass. What that verdict does not cover, plainly:
+
+- The database was made by hand, not by `make release`: three more rounds
+  of the clean-up stage (runs `eco2-1`, `eco3-1`, `eco4-1`,
+  [runs/eco2-1.rst](runs/eco2-1.rst)) on release 1.0's clean-up result, each
+  run with the commands of its committed make rule in a folder of its own;
+  eco3-1's driver buffer names were repaired by hand, and the settings of
+  the fourth round were given by a trial file before they were committed.
+  The committed flow's defaults follow that path (four rounds), but no
+  `make` run of it from an empty folder has been made; that release run
+  (1.1) is open.
+- The floorplan script fails on utilization: 58.97% of the frozen core
+  against 56 +/- 1 (signoff/pending).
+- The kit's extra DRC rule decks were not run on this GDS (the release bars
+  skip them above 10,000 cells), and the plain sign-off run without the
+  release bars, which runs them, was not made on it.
+
+On eco4-1 the scan shift, reset, gate-level BIST, drop and current density
+scripts pass, and its hand-off views, pinout, drop map and BIST on the view
+netlist are written and checked (`make views`, `make ir-drop
+current-density handoff-bist`, `make pinout-table`, each with
+`RUN=eco4-1`). The runs before it: eco3-1 read setup +0.0986 ns and hold
++0.0291 ns with one slew and three capacitance pins over; eco2-1 read setup
+-0.0989 ns, hold met, 54 and 7 pins.
 
 **Release 1.0** is run `release-1.0`: `make release VERSION=1.0` from a
 fresh clone of commit 5e731e6, with an empty build folder, built every stage
@@ -88,7 +87,7 @@ run or commit that measured it.
 | Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, runs `release-1.0` and `eco3-1` |
 | Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,153 with the pads on the current RTL (74,586 on route-7's) | sign-off `size`, run `release-1.0` |
 | Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `release-1.0` |
-| Core utilization, square core | 56% of the finished layout | **58.97%** of the frozen 2,419.20 um core in the finished layout, fillers left out (eco3-1; release-1.0 58.92%); route-11 58.84% (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), runs `eco3-1` and `release-1.0` |
+| Core utilization, square core | 56% of the finished layout | **58.97%** of the frozen 2,419.20 um core in the finished layout, fillers left out (eco4-1 and eco3-1; release-1.0 58.92%); route-11 58.84% (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), runs `eco4-1`, `eco3-1` and `release-1.0` |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, runs `release-1.0` and `eco3-1` |
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, runs `release-1.0` and `eco3-1` |
 | Final netlist matches the RTL | proved | passes, 7 of 7 items; sign-off notes that 115 of 53,948 compare points (gate lane multiplier products) rest on 20,000 random cycles, not a proof; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `release-1.0`, `eco3-1` and `rtl-1` |
@@ -102,47 +101,45 @@ run or commit that measured it.
 | Global routing overflow | 0 | 0, after extra iterations | runs `route-11` and `release-1.0` |
 | Setup at global routing, slow corner | 0 or better | -0.994 ns (TNS -73.2) at the stage's end | runs `route-11` and `release-1.0` |
 | Detailed routing | no violation | 0 violations, no open net (2,950 s on twelve threads) | run `release-1.0` |
-| Clean-up stage | no violation, TNS and recovery no worse, in each round | three rounds: the first (release-1.0) 727 cells added, 10,188 nets routed again (3,563 s); the second (eco2-1) 71 cells, 1,223 nets (2,733 s); the third (eco3-1) 55 cells with 38 driver buffers, 1,053 nets (3,065 s); each round 0 violations, no antenna net, its guard passes | runs `release-1.0`, `eco2-1`, `eco3-1` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | **met**: setup +0.0986 ns (func and bist, slow), hold +0.0291 ns (fast; +0.0346 slow, +0.0615 typical), shift setup +0.742 ns, recovery and removal pass, every mode and corner; the check failed only on its stale pending row (now removed). Release-1.0: setup -1.3155 ns (49 endpoints), hold -0.154 ns fast; eco2-1: setup -0.0989 ns (3 endpoints), hold met | sign-off `slack`, run `eco3-1` (final database); runs `release-1.0`, `eco2-1` |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **1 slew and 3 capacitance pins** over at slow (the gate table's first SRAM `A_DIN[59]` 0.616 ns against 0.595; `fanout60303/X` 317.2 fF against 300; that SRAM's `A_DOUT[13]` and `A_DOUT[28]` 70.4 and 68.8 fF against 64), none at typical or fast; no fanout miss; clock slew passes (141 ps at typical, 27 of 27 clock items). Release-1.0: 64 and 19 at slow; eco2-1: 54 and 7 | sign-off `electrical`, `clocks`, run `eco3-1`; runs `release-1.0`, `eco2-1` |
-| Routing and antennas (sign-off) | no violation | routing passes (6 of 6), no antenna net | sign-off `routing`, `antenna`, runs `release-1.0`, `eco2-1`, `eco3-1` |
-| Power, dense-stream workload | reported | 108.14 mW (82.66 mW internal, clock 57.48 mW); release-1.0 108.18 mW | sign-off `power`, run `eco3-1` |
-| Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.314% (3.76 mV) VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, run `eco3-1` |
-| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.826 mV, VSS 4.702 mV (estimates: SRAM abstracts with typical-corner power); release-1.0 4.830 and 4.712 mV | `scripts/ir_drop.py` on the release bars' drop folder, run `eco3-1` |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none of 1,559,018 items over | `scripts/current_density.py`, run `eco3-1` (release-1.0 the same worst item) |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals, record | sign-off | pass | sign-off, run `eco3-1` (final database) |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `eco3-1`; early sign-off in CI |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make views RUN=eco3-1 FLOW_DIR=/var/cache/funchal/build/eco3`, then `make ir-drop current-density handoff-bist` on the release bars' drop folder (drop and current density pass, BIST on the view netlist passes, 5,386 cycles); release-1.0's the same way | runs `eco3-1` and `release-1.0` ([integration notes](doc/integration.rst)) |
+| Clean-up stage | no violation, TNS and recovery no worse, in each round | four rounds: the first (release-1.0) 727 cells added, 10,188 nets routed again (3,563 s); the second (eco2-1) 71 cells, 1,223 nets (2,733 s); the third (eco3-1) 55 cells with 38 driver buffers, 1,053 nets (3,065 s); the fourth (eco4-1) 9 cells, 227 nets; each round 0 violations, no antenna net, its guard passes | runs `release-1.0`, `eco2-1`, `eco3-1`, `eco4-1` |
+| Clock tree and timing, every mode and corner (sign-off) | no negative slack | **met**: setup +0.0989 ns (func and bist, slow; shift +0.742 ns), hold +0.0250 ns (shift, fast; func +0.0346 slow, +0.0615 typical, +0.0313 fast), recovery and removal pass, 60 of 60 items. Eco3-1: +0.0986 and +0.0291 ns; eco2-1: setup -0.0989 ns; release-1.0: setup -1.3155 ns (49 endpoints), hold -0.154 ns fast | sign-off `slack`, run `eco4-1` (final database); runs `eco3-1`, `eco2-1`, `release-1.0` |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **none over** at any corner (28 of 28 items); clock slew passes (141 ps at typical, 27 of 27 clock items). Eco3-1: 1 slew and 3 capacitance pins at slow; eco2-1: 54 and 7; release-1.0: 64 and 19 | sign-off `electrical`, `clocks`, run `eco4-1`; runs `eco3-1`, `eco2-1`, `release-1.0` |
+| Routing and antennas (sign-off) | no violation | routing passes (6 of 6), no antenna net | sign-off `routing`, `antenna`, runs `release-1.0`, `eco2-1`, `eco3-1`, `eco4-1` |
+| Power, dense-stream workload | reported | 108.14 mW (82.66 mW internal, clock 57.47 mW); release-1.0 108.18 mW | sign-off `power`, run `eco4-1` |
+| Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.314% (3.76 mV) VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, runs `eco4-1` and `eco3-1` |
+| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.826 mV, VSS 4.702 mV (estimates: SRAM abstracts with typical-corner power); release-1.0 4.830 and 4.712 mV | `scripts/ir_drop.py` on the release bars' drop folder, runs `eco4-1` and `eco3-1` (equal) |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none of 1,559,018 items over | `scripts/current_density.py`, runs `eco4-1` and `eco3-1` (release-1.0 the same worst item) |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals, record | sign-off | pass | sign-off, run `eco4-1` (final database) |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `eco4-1`; early sign-off in CI |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make views RUN=eco4-1 FLOW_DIR=/var/cache/funchal/build/eco4`, then `make ir-drop current-density handoff-bist` on its sign-off's drop folder (drop and current density pass, BIST on the view netlist passes, 5,386 cycles) and `make pinout-table`; eco3-1's and release-1.0's the same way | runs `eco4-1`, `eco3-1` and `release-1.0` ([integration notes](doc/integration.rst)) |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 5e731e6, `SIGNOFF FAIL` with the release bars, no tag; flow 2 h 47 min, sign-off with the release bars 3,522 s | run `release-1.0` |
-| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 3,253 s). **The kit's main DRC decks pass** on eco3-1's final GDS (and on release-1.0's and eco2-1's); its extra rule decks were not run on them (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `eco3-1`, `eco2-1`, `release-1.0` and `route-11` |
+| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 3,253 s). **The kit's main DRC decks pass** on eco4-1's final GDS (1,610 s; and on eco3-1's, eco2-1's and release-1.0's); its extra rule decks were not run on them (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `eco4-1`, `eco3-1`, `eco2-1`, `release-1.0` and `route-11` |
 
 What is open, in order of work:
 
-- Sign-off of eco4-1's final database with the release bars, started
-  again after its electrical pending row was removed. On eco3-1 one slew
-  and three capacitance pins at slow were left (an SRAM data input 21 ps
-  over its limit, a fanout buffer of the third round at 317 fF, two SRAM
-  outputs 5 and 7 fF over 64 fF); on eco4-1 the first sign-off read none.
-- A release from the committed flow: eco2-1 and eco3-1 were made by hand
+- Release 1.1 from the committed flow: eco2-1 to eco4-1 were made by hand
   with the make rules' commands on release-1.0's databases. `make release`
-  from a fresh clone (about 4.5 hours to the final GDS with three clean-up
-  rounds, reckoned from the stage times of release-1.0, eco2-1 and eco3-1,
-  then about an hour of sign-off) is the next release run.
-- Utilization: 58.97% of the frozen core in the finished layout (eco3-1),
+  from a fresh clone (about 5 hours to the final GDS with four clean-up
+  rounds, reckoned from the stage times of release-1.0 and the eco runs,
+  then about an hour of sign-off) must give SIGNOFF PASS itself before a
+  tag.
+- Utilization: 58.97% of the frozen core in the finished layout (eco4-1),
   against 56 +/- 1. The outline and die are locked, so only less cell area
   brings it back. The clock tree holds 263,246 um2 in `sg13g2_buf_16`
   cells; route-16's lighter tree took 91,849 um2 off the routed cell area
   (1.57 points) but left routed hold worse at the slow corner, and was
   stopped before its clean-up rounds ([runs/eco2-1.rst](runs/eco2-1.rst)).
   Hold delay cells (80,668 um2 on release-1.0) are the next place to look.
-- DRC: the kit's extra rule decks on the GDS of release-1.0, eco2-1 and
-  eco3-1 (they pass on route-11's).
+- DRC: the kit's extra rule decks on eco4-1's GDS (and on release-1.0's,
+  eco2-1's and eco3-1's), by a sign-off run without the release bars; they
+  pass on route-11's.
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
   met with no margin.
 
-Closed so far: setup and hold in every mode and corner at sign-off (eco3-1,
-after the second and third clean-up rounds); release 1.0 made from a fresh clone, with its hand-off
+Closed so far: SIGNOFF PASS with the release bars on eco4-1's final
+database, with setup, hold, slew and capacitance met in every mode and
+corner after the later clean-up rounds; release 1.0 made from a fresh clone, with its hand-off
 views, pinout, drop and current density reports and the BIST run on its
 view netlist; on its final database LVS, routing with no violation, no
 antenna net, the kit's main DRC decks, the rtl, equiv and gatesim checks,

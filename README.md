@@ -229,7 +229,11 @@ global placement 152 s, the function checks 445 s, scan shift and its bad
 case 243 and 228 s, early sign-off 152 s. On commit 3e06d40 (release 1.0's records), in a fresh clone with
 an empty HOME on an otherwise idle machine, it passed 21 of 21 in 617 s:
 synthesis 62 s, the flow to global placement 159 s, the function checks
-446 s, scan shift and its bad case 260 and 257 s, early sign-off 163 s.
+446 s, scan shift and its bad case 260 and 257 s, early sign-off 163 s. On
+commit 0a4bc85 (eco4-1's records), in a fresh clone with an empty HOME
+beside a sign-off run on twelve jobs, it passed 21 of 21 in 618 s:
+synthesis 72 s, the flow to global placement 185 s, the function checks
+460 s, scan shift and its bad case 217 and 218 s, early sign-off 150 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|

@@ -479,8 +479,8 @@ no slew, capacitance or fanout miss, and LVS, DRC (the kit's main decks),
 antennas and the function checks pass. It was made by hand: three more
 rounds of the clean-up stage on release-1.0's final database, each with the
 commands of the flow's make rule (runs/eco2-1.rst); it is not a release,
-and no tag was made. The kit's extra DRC rule decks were not run on its
-GDS, and the finished layout fills 58.97% of the core against the 56%
+and no tag was made. The plain sign-off run, with the kit's extra DRC
+rule decks, passes on it as well, and the finished layout fills 58.97% of the core against the 56%
 target. Its hand-off views are written and checked (``make views
 RUN=eco4-1``, 13 views; pinout 80 pads, the ring of :doc:`pinout`, which
 now names eco4-1), its drop and current density pass at 1.25 times the

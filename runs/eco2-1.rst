@@ -273,6 +273,12 @@ The second start (07:46 to 08:32, ``-j 10``; excerpt in
   (108.14 mW) and record (18 of 18, against eco3-1's recorded figures)
   pass.
 
+The plain sign-off run (no release bars, so the kit's extra DRC decks run;
+``-j 12 --out build/signoff-plain``, started 08:33 beside CI) also reads
+``SIGNOFF PASS funchal: 30 passed``: DRC ran 863 KLayout rules in 7,175 s
+with no marker outside the black boxes; excerpt in
+`eco4-1-signoff-plain.txt <eco4-1-signoff-plain.txt>`_.
+
 A run of its own then wrote eco4-1's figures to ``runs/signoff.csv``
 (``--only size,placement,exceptions,slack,power --record --out
 build/signoff-record``).
@@ -365,8 +371,6 @@ Not done
 
 * A ``make release`` of the committed flow from an empty folder: eco4-1's
   SIGNOFF PASS is on a database made by hand from release-1.0's, as above.
-* A sign-off run without the release bars on eco4-1 (it would run the
-  kit's extra DRC decks, about two hours on this die).
 * The floorplan script's utilization item, which fails on every database
   of this record (58.95 to 58.97%).
 

@@ -37,9 +37,10 @@ pass. What that verdict does not cover, plainly:
   (1.1) is open.
 - The floorplan script fails on utilization: 58.97% of the frozen core
   against 56 +/- 1 (signoff/pending).
-- The kit's extra DRC rule decks were not run on this GDS (the release bars
-  skip them above 10,000 cells), and the plain sign-off run without the
-  release bars, which runs them, was not made on it.
+- (Closed after the first landing.) The plain sign-off run without the
+  release bars, which runs the kit's extra DRC rule decks, also reads
+  `SIGNOFF PASS funchal: 30 passed` on eco4-1 (863 KLayout rules, DRC
+  7,175 s; [runs/eco4-1-signoff-plain.txt](runs/eco4-1-signoff-plain.txt)).
 
 On eco4-1 the scan shift, reset, gate-level BIST, drop and current density
 scripts pass, and its hand-off views, pinout, drop map and BIST on the view
@@ -113,7 +114,7 @@ run or commit that measured it.
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `eco4-1`; early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make views RUN=eco4-1 FLOW_DIR=/var/cache/funchal/build/eco4`, then `make ir-drop current-density handoff-bist` on its sign-off's drop folder (drop and current density pass, BIST on the view netlist passes, 5,386 cycles) and `make pinout-table`; eco3-1's and release-1.0's the same way | runs `eco4-1`, `eco3-1` and `release-1.0` ([integration notes](doc/integration.rst)) |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 5e731e6, `SIGNOFF FAIL` with the release bars, no tag; flow 2 h 47 min, sign-off with the release bars 3,522 s | run `release-1.0` |
-| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 3,253 s). **The kit's main DRC decks pass** on eco4-1's final GDS (1,610 s; and on eco3-1's, eco2-1's and release-1.0's); its extra rule decks were not run on them (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `eco4-1`, `eco3-1`, `eco2-1`, `release-1.0` and `route-11` |
+| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 3,253 s). **Every DRC deck passes** on eco4-1's final GDS (863 rules, 7,175 s, in the plain sign-off run; the main decks alone 1,610 s with the release bars); the main decks pass on eco3-1's, eco2-1's and release-1.0's GDS; its extra rule decks were not run on them (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `eco4-1`, `eco3-1`, `eco2-1`, `release-1.0` and `route-11` |
 
 What is open, in order of work:
 
@@ -130,9 +131,8 @@ What is open, in order of work:
   (1.57 points) but left routed hold worse at the slow corner, and was
   stopped before its clean-up rounds ([runs/eco2-1.rst](runs/eco2-1.rst)).
   Hold delay cells (80,668 um2 on release-1.0) are the next place to look.
-- DRC: the kit's extra rule decks on eco4-1's GDS (and on release-1.0's,
-  eco2-1's and eco3-1's), by a sign-off run without the release bars; they
-  pass on route-11's.
+- DRC: the kit's extra rule decks were not run on the GDS of release-1.0,
+  eco2-1 and eco3-1; they pass on eco4-1's and route-11's.
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
   met with no margin.

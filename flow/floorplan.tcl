@@ -36,8 +36,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Count a tie cell for every pin that a tie cell drives, because each pin gets its own after
-# placement
+# Count a tie cell for every tie_fanout pins that a tie cell drives, as placement shares them out
 set tie_master [$db findMaster [lindex $tie_high 0]]
 set tie_area [expr {double([$tie_master getWidth]) * [$tie_master getHeight] / $microns / $microns}]
 foreach inst [$block getInsts] {
@@ -47,7 +46,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             set loads [expr {[llength [[$iterm getNet] getITerms]] - 2}]
-            set cell_area [expr {$cell_area + max($loads, 0) * $tie_area}]
+            set cell_area [expr {$cell_area + max(ceil(double($loads) / $tie_fanout) - 1, 0) * $tie_area}]
         }
     }
 }

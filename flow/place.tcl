@@ -23,9 +23,73 @@ set handle [open $flow_dir/reports/5_gplace.rpt]
 set chain_report [lsearch -all -inline -regexp [split [read $handle] \n] {^chain \d+:}]
 close $handle
 
-# Spread the tie cells and repair slew, capacitance and fanout
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+# Give the pins of each tie net one tie cell for each group of nearby pins
+proc share_tie_cells {block master_name port tile fanout} {
+    set master [[ord::get_db] findMaster $master_name]
+    set step [expr {round($tile * [$block getDbUnitsPerMicron])}]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $master} {
+            lappend ties $inst
+        }
+    }
+    set count 0
+    foreach tie $ties {
+        set net [[$tie findITerm $port] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            error "tie net [$net getName] reaches a port"
+        }
+
+        # Sort the pins by tile, in the order of their cells' positions
+        set tiles [dict create]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $tie} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend pins [list $x $y $iterm]
+            }
+        }
+        foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+            lassign $pin x y iterm
+            dict lappend tiles "[expr {$x / $step}] [expr {$y / $step}]" [list $x $y $iterm]
+        }
+
+        # Take at most fanout pins of a tile onto a new tie cell at their centre
+        dict for {key tile_pins} $tiles {
+            for {set first 0} {$first < [llength $tile_pins]} {incr first $fanout} {
+                set group [lrange $tile_pins $first [expr {$first + $fanout - 1}]]
+                set name tie_[string tolower $port]_$count
+                set group_net [odb::dbNet_create $block ${name}_net]
+                set group_tie [odb::dbInst_create $block $master $name]
+                [$group_tie findITerm $port] connect $group_net
+                set sum_x 0
+                set sum_y 0
+                foreach pin $group {
+                    lassign $pin x y iterm
+                    incr sum_x $x
+                    incr sum_y $y
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+                $group_tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+                $group_tie setPlacementStatus PLACED
+                incr count
+            }
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    return $count
+}
+foreach tie [list $tie_low $tie_high] {
+    set made [share_tie_cells $block {*}$tie $tie_tile $tie_fanout]
+    puts "tie cells: $made [lindex $tie 0]"
+}
+
+# Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 

@@ -169,6 +169,11 @@ set macro_strap_offset 4.0
 # neighbours by 120 to 160 um when legalized, and the detailed router met 27,543 shorts on Metal2 in
 # its first iteration (run route-5). A lower target spreads them and leaves room in every cluster.
 set place_density 0.60
+# Tie cells: one for each group of at most tie_fanout pins within one tile_size square. One tie cell a
+# pin (repair_tie_fanout) gave 13,656 sg13g2_tiehi on release-1.0, 99,110 um2 or 1.7 points of the
+# core, nearly all on the reset pins of flops that have no reset
+set tie_tile 40.0
+set tie_fanout 8
 
 # timing repair after placement
 set setup_margin 0.1

@@ -57,10 +57,24 @@ proc share_tie_cells {block master_name port tile fanout} {
             dict lappend tiles "[expr {$x / $step}] [expr {$y / $step}]" [list $x $y $iterm]
         }
 
-        # Take at most fanout pins of a tile onto a new tie cell at their centre
+        # Take pins of a tile onto a new tie cell at their centre, up to the fanout limit. An SRAM pin
+        # counts twice, because global routing puts an antenna diode beside every SRAM input.
         dict for {key tile_pins} $tiles {
-            for {set first 0} {$first < [llength $tile_pins]} {incr first $fanout} {
-                set group [lrange $tile_pins $first [expr {$first + $fanout - 1}]]
+            set groups {}
+            set group {}
+            set load 0
+            foreach pin $tile_pins {
+                set weight [expr {[[[[lindex $pin 2] getInst] getMaster] isBlock] ? 2 : 1}]
+                if {$load + $weight > $fanout} {
+                    lappend groups $group
+                    set group {}
+                    set load 0
+                }
+                lappend group $pin
+                incr load $weight
+            }
+            lappend groups $group
+            foreach group $groups {
                 set name tie_[string tolower $port]_$count
                 set group_net [odb::dbNet_create $block ${name}_net]
                 set group_tie [odb::dbInst_create $block $master $name]

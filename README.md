@@ -17,6 +17,19 @@ channels between them.
 
 ## Status
 
+**Release 1.1** is run `release-1.1`: `make release VERSION=1.1` from a
+fresh clone of commit 4e68dd9 built every stage with the four clean-up
+rounds to the final GDS in 4 h 37 min on twelve threads
+([runs/release-1.1.rst](runs/release-1.1.rst)). It is **not signed off**
+and has no tag: sign-off with the release bars fails on one antenna net
+(`place36002/A`, Metal2 ratio 206.39 against 200) and on one slew pin and
+one capacitance pin of the gate table's first SRAM (`A_MEN` 0.698 ns
+against 0.595, `A_DOUT[13]` 72.5 fF against 64), which its fourth clean-up
+round made and no check of the round reads. Setup (+0.0803 ns) and hold
+(+0.0265 ns) are met in every mode and corner. Its first two clean-up
+rounds repeat release-1.0 and eco2-1 exactly; the third parts from the
+hand-made eco3-1.
+
 **Run `eco4-1`'s final database is signed off with the release bars:**
 `signoff run signoff/funchal.toml --release` on it reads `SIGNOFF PASS
 funchal: 30 passed; not applicable: frozen, rebuilt, levels, faults`
@@ -113,24 +126,29 @@ run or commit that measured it.
 | Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals, record | sign-off | pass | sign-off, run `eco4-1` (final database) |
 | Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `eco4-1`; early sign-off in CI |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make views RUN=eco4-1 FLOW_DIR=/var/cache/funchal/build/eco4`, then `make ir-drop current-density handoff-bist` on its sign-off's drop folder (drop and current density pass, BIST on the view netlist passes, 5,386 cycles) and `make pinout-table`; eco3-1's and release-1.0's the same way | runs `eco4-1`, `eco3-1` and `release-1.0` ([integration notes](doc/integration.rst)) |
+| Release 1.1 | `make release VERSION=1.1`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 4e68dd9, `SIGNOFF FAIL` with the release bars on antenna (1 net) and electrical (1 slew and 1 capacitance pin), slack passes; no tag; flow 4 h 37 min | run `release-1.1` |
 | Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 5e731e6, `SIGNOFF FAIL` with the release bars, no tag; flow 2 h 47 min, sign-off with the release bars 3,522 s | run `release-1.0` |
 | DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 3,253 s). **Every DRC deck passes** on eco4-1's final GDS (863 rules, 7,175 s, in the plain sign-off run; the main decks alone 1,610 s with the release bars); the main decks pass on eco3-1's, eco2-1's and release-1.0's GDS; its extra rule decks were not run on them (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `eco4-1`, `eco3-1`, `eco2-1`, `release-1.0` and `route-11` |
 
 What is open, in order of work:
 
-- Release 1.1 from the committed flow: eco2-1 to eco4-1 were made by hand
-  with the make rules' commands on release-1.0's databases. `make release`
-  from a fresh clone (about 5 hours to the final GDS with four clean-up
-  rounds, reckoned from the stage times of release-1.0 and the eco runs,
-  then about an hour of sign-off) must give SIGNOFF PASS itself before a
-  tag.
+- A release that signs off by itself: release 1.1 ends with one antenna
+  net and two SRAM pins over their limits after its last clean-up round.
+  The clean-up rounds need a check of slew, capacitance and antennas on
+  each round's own extraction, and further rounds until none is left.
 - Utilization: 58.97% of the frozen core in the finished layout (eco4-1),
   against 56 +/- 1. The outline and die are locked, so only less cell area
-  brings it back. The clock tree holds 263,246 um2 in `sg13g2_buf_16`
-  cells; route-16's lighter tree took 91,849 um2 off the routed cell area
-  (1.57 points) but left routed hold worse at the slow corner, and was
-  stopped before its clean-up rounds ([runs/eco2-1.rst](runs/eco2-1.rst)).
-  Hold delay cells (80,668 um2 on release-1.0) are the next place to look.
+  brings it back. Placement gave every tied pin its own tie cell (13,656
+  `sg13g2_tiehi`, 1.7 points); it now shares one among up to eight nearby
+  pins (commits 152da7a and cfe9311, after release 1.1). Run route-17, the
+  shared ties with route-16's lighter clock tree on release-1.0's global
+  placement (four threads), reads 55.76% at global routing and on the
+  routed database, with routed setup -0.679 ns and hold -0.233 ns against
+  release-1.0's -1.946 and -0.240, and -0.232 ns and -0.069 ns after its
+  first clean-up round; its later rounds were still running when this was
+  written ([runs/route-17.rst](runs/route-17.rst)). The flow's clock tree
+  default stays `sg13g2_buf_16` until a run with the lighter tree reaches
+  sign-off.
 - DRC: the kit's extra rule decks were not run on the GDS of release-1.0,
   eco2-1 and eco3-1; they pass on eco4-1's and route-11's.
 - Survivors on the current RTL (three of all, six of control) are each

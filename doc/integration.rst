@@ -8,10 +8,12 @@ into a package, onto the sorter's board and under its firmware. The pins and
 registers are specified in :doc:`interface`, and the function in
 :doc:`specification`.
 
-The released design (release 1.0) is **not signed off**; a later database,
-run ``eco4-1``'s, made by hand from release 1.0's, is signed off with the
-release bars but is not a release (section "What is signed off and what is
-open"). Every figure on this page names the run that produced it. Most come from the final database of run ``release-1.0``,
+Neither release is **signed off**. Release 1.1 (run ``release-1.1``, from
+commit 4e68dd9) meets setup and hold in every mode and corner but misses one
+antenna ratio and two SRAM pin limits, and release 1.0 misses timing. A
+database made by hand from release 1.0's, run ``eco4-1``'s, is signed off
+with the release bars but is not a release (section "What is signed off and
+what is open"). Every figure on this page names the run that produced it. Most come from the final database of run ``release-1.0``,
 built from a fresh clone of commit 5e731e6, and from the hand-off views
 written from it. Where no figure of release-1.0 is given here, the figure is
 that of run ``route-11``, the first final database of the current RTL, and
@@ -471,6 +473,14 @@ and with a stored bit held stuck (``make bist-sim-bad`` on that netlist),
 
 What is signed off and what is open
 -----------------------------------
+
+Run ``release-1.1``'s final database, built by ``make release`` from a
+fresh clone, reads SIGNOFF FAIL with the release bars on one antenna net
+(Metal2 ratio 206.39 against 200) and on the gate table's first SRAM, whose
+``A_MEN`` slew (0.698 ns against 0.595) and ``A_DOUT[13]`` load (72.5 fF
+against 64) are over their limits at the slow corner. Setup (+0.0803 ns) and
+hold (+0.0265 ns) are met. Its views are written in its clone but are not
+the ones this page describes.
 
 Run ``eco4-1``'s final database is signed off with the release bars
 (SIGNOFF PASS, 30 checks): setup +0.0989 ns and hold +0.0250 ns in every

@@ -9,9 +9,13 @@ empty folder, built every stage with the four clean-up rounds (``make
 build/flow/final.gds``, twelve threads pinned), then ran ``make signoff``
 with the release bars (``SIGNOFF_RELEASE=1``, six jobs) and the hand-off.
 
-Verdict: **not signed off**. Sign-off with the release bars fails on three
-items, and every other check that had reported when this record was written
-passes::
+Verdict: **not signed off**. Sign-off with the release bars::
+
+    SIGNOFF FAIL funchal (not signed off): 28 passed; failed: antenna, electrical; not applicable: frozen, rebuilt, levels, faults
+
+It fails on three items; LVS (26 of 26, 2,849 s), the kit's main DRC decks
+(1,803 s), routing, rtl, equiv, gatesim, bench, coverage, mutants, goals,
+ir, power and record pass::
 
     PASS  slack        60 of 60 items passed, 437 s
     FAIL  antenna      0 of 1 items passed, 95 s

@@ -114,5 +114,26 @@ of the 43 in the one lane. Route-17 is better than release-1.0 on every line
 at the routed database. Route-16's hold misses (227 endpoints at slow) are
 not seen here (49). The two runs differ only in the tie cells, which freed
 rows and so changed every later stage's placement; which of those changes
-took the hold misses away was not read. The clean-up rounds
-then ran on four threads; their results follow below as they are read.
+took the hold misses away was not read.
+
+Clean-up rounds
+---------------
+
+The rounds ran with the make rules' commands on four threads. Each round's
+guard table on its own extraction (worst slack, ns):
+
+====================== ============ ============ ============ ============ ============
+after                  setup slow   hold slow    hold typical hold fast    cells added
+====================== ============ ============ ============ ============ ============
+routed database        -0.679       -0.233       -0.142       -0.114
+first round (5,709 s)  -0.232       -0.027       -0.056       -0.069       276
+second round           -0.145       +0.022       +0.024       +0.018       93
+release-1.0, first     -1.316       +0.034       -0.078       -0.154       727
+release-1.0, second    -0.099       +0.034       +0.022       +0.022       71
+(eco2-1)
+====================== ============ ============ ============ ============ ============
+
+The first round's legalization moved 1,350 cells (the furthest 35.8 um) and
+routed 2,650 nets again, with 0 violations and no antenna net. The third
+round started at 17:31; the fourth would end after this session, so this
+run reaches no final database and no sign-off here.

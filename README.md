@@ -144,9 +144,11 @@ What is open, in order of work:
   shared ties with route-16's lighter clock tree on release-1.0's global
   placement (four threads), reads 55.76% at global routing and on the
   routed database, with routed setup -0.679 ns and hold -0.233 ns against
-  release-1.0's -1.946 and -0.240, and -0.232 ns and -0.069 ns after its
-  first clean-up round; its later rounds were still running when this was
-  written ([runs/route-17.rst](runs/route-17.rst)). The flow's clock tree
+  release-1.0's -1.946 and -0.240, -0.232 ns and -0.069 ns after its
+  first clean-up round, and -0.145 ns with hold met at every corner after
+  its second (release-1.0 and eco2-1: -0.099 ns, hold met); its third and
+  fourth rounds run past this session, so it has no final database or
+  sign-off yet ([runs/route-17.rst](runs/route-17.rst)). The flow's clock tree
   default stays `sg13g2_buf_16` until a run with the lighter tree reaches
   sign-off.
 - DRC: the kit's extra rule decks were not run on the GDS of release-1.0,

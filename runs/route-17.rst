@@ -129,7 +129,7 @@ routed database        -0.679       -0.233       -0.142       -0.114
 first round (5,709 s)  -0.232       -0.027       -0.056       -0.069       276
 second round           -0.145       +0.022       +0.024       +0.018       93
 release-1.0, first     -1.316       +0.034       -0.078       -0.154       727
-release-1.0, second    -0.099       +0.034       +0.022       +0.022       71
+release-1.0, second    -0.099       +0.009       +0.062       +0.022       71
 (eco2-1)
 ====================== ============ ============ ============ ============ ============
 

@@ -97,3 +97,19 @@ without these three; the rounds do not reach a clean result on every path
 through them. The next change to the stage is a round check of slew,
 capacitance and antennas on the round's own extraction, with further rounds
 until none is left, so that the flow itself and not sign-off finds them.
+
+Own checks
+----------
+
+From ``make signoff`` in the clone, on the final database: scan shift passes
+(800 bits compared), the reset simulation passes, the gate-level BIST run
+passes (``bist_done`` 5,386 core cycles after ``bist_en``), the drop passes
+at 1.25 times the workload's power (VDD 4.828 mV, VSS 4.702 mV of 24 mV,
+estimates on the SRAM abstracts), current density passes (worst item 67.2%
+of the bar, VSS Metal1, none of 1,559,153 over), and the floorplan script
+fails on utilization alone (58.97% against 56 +/- 1)::
+
+    full_signoff: 6 passed, 2 failed: signoff floorplan
+
+The hand-off (``make handoff RUN=release-1.1``) was started at 17:41:45 in
+the clone, after this record was first written.

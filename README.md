@@ -28,7 +28,9 @@ against 0.595, `A_DOUT[13]` 72.5 fF against 64), which its fourth clean-up
 round made and no check of the round reads. Setup (+0.0803 ns) and hold
 (+0.0265 ns) are met in every mode and corner. Its first two clean-up
 rounds repeat release-1.0 and eco2-1 exactly; the third parts from the
-hand-made eco3-1.
+hand-made eco3-1. On its final database the scan shift, reset, gate-level
+BIST, drop and current density scripts pass and the floorplan script fails
+on utilization (58.97%).
 
 **Run `eco4-1`'s final database is signed off with the release bars:**
 `signoff run signoff/funchal.toml --release` on it reads `SIGNOFF PASS

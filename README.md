@@ -255,7 +255,12 @@ synthesis 62 s, the flow to global placement 159 s, the function checks
 commit 0a4bc85 (eco4-1's records), in a fresh clone with an empty HOME
 beside a sign-off run on twelve jobs, it passed 21 of 21 in 618 s:
 synthesis 72 s, the flow to global placement 185 s, the function checks
-460 s, scan shift and its bad case 217 and 218 s, early sign-off 150 s.
+460 s, scan shift and its bad case 217 and 218 s, early sign-off 150 s. On
+commit d5b2089 (release 1.1's records), in a fresh clone with an empty HOME
+beside release 1.1's own checks and route-17's clean-up on four threads, it
+passed 21 of 21 in 731 s: synthesis 81 s, the flow to global placement
+205 s, the function checks 519 s, scan shift and its bad case 327 and 301 s,
+early sign-off 204 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|

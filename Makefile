@@ -66,6 +66,16 @@ eco-guard-bad:
 	    cat build/eco_guard_bad.log; echo "eco-guard-bad: failed, but not on those two figures alone"; exit 1; \
 	else tail -1 build/eco_guard_bad.log; echo "eco-guard-bad: failed as it must"; fi
 
+# the guard of the last clean-up round must fail on a pin left over a limit and on an antenna net
+.PHONY: eco-guard-last-bad
+eco-guard-last-bad:
+	@mkdir -p build
+	@if python3 flow/eco_guard.py tests/cases/eco_guard_last_bad before after --last tests/cases/eco_guard_last_bad/last.rpt > build/eco_guard_last_bad.log 2>&1; then \
+	    cat build/eco_guard_last_bad.log; echo "eco-guard-last-bad: the guard passed a last round with items left"; exit 1; \
+	elif [ "$$(grep -c '^eco guard: left' build/eco_guard_last_bad.log)" -ne 2 ] || grep -q '^eco guard: worse' build/eco_guard_last_bad.log; then \
+	    cat build/eco_guard_last_bad.log; echo "eco-guard-last-bad: failed, but not on those two items alone"; exit 1; \
+	else tail -1 build/eco_guard_last_bad.log; echo "eco-guard-last-bad: failed as it must"; fi
+
 # The bench's latency check must fail on a second mark that arms before the first mark's decision. The case
 # is the latency run with one more mark on the line after its first one, written under tests/cases/latency_bad,
 # from whose folder the bench plays it as test=latency.

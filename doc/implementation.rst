@@ -347,6 +347,15 @@ corner's hold to +0.029 ns or better, leaving four electrical pins at
 sign-off (run ``eco3-1``), and after the fourth sign-off's electrical check
 read none (run ``eco4-1``; runs/eco2-1.rst).
 
+Every round's checks count the pins over a slew or capacitance limit on its
+extraction at each mode and corner, pads left out, and the guard of the
+last round fails when any such pin or any antenna net is left. Release 1.1's
+fourth round, run straight through by ``make``, left one antenna net and two
+SRAM pins over their limits that only sign-off saw (runs/release-1.1.rst);
+on that round's database the counts equal sign-off's (one slew and one
+capacitance pin at slow, one capacitance pin at typical) and the guard
+fails. Rounds that go on until nothing is left are not written yet.
+
 RTL changes after the freeze
 ----------------------------
 

@@ -57,3 +57,34 @@ foreach delay {max min} {
     }
 }
 close $report
+
+# Count the pins over a slew or capacitance limit. The pads and ports are left out, since their board
+# side is held to the pad's tables, as sign-off does.
+set report [open $flow_dir/reports/${stage}_${mode}_$corner.tsv a]
+foreach {check option} {slew -max_slew capacitance -max_capacitance} {
+    utl::teeStringBegin
+    report_check_types $option -violators -digits 4
+    set text [utl::teeStringEnd]
+    set worst 0.0
+    set over 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+(-?[0-9.eE+-]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            continue
+        }
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} {
+            continue
+        }
+        if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $object] ref_name]]} {
+            continue
+        }
+        set worst [expr {min($worst, $slack)}]
+        incr over
+        if {$over <= 10} {
+            puts $report [format "end\t%s\t%s\t%s" $check $slack $pin]
+        }
+    }
+    puts $report [format "summary\t%s\t%s\t0.000\t%d" $check $worst $over]
+    puts [format "electrical %s %s %s: %s %d pins over, worst %s" $stage $mode $corner $check $over $worst]
+}
+close $report

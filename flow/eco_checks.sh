@@ -26,11 +26,11 @@ for corner in $corners; do
   done
 done
 
-# Fail on a session that stopped or left no report
+# Fail on a session that stopped or left no report (four timing checks, slew and capacitance)
 for corner in $corners; do
   for mode in func shift bist; do
     report=$flow_dir/reports/${stage}_${mode}_$corner.tsv
-    if [ ! -s "$report" ] || [ "$(grep -c '^summary' "$report")" -ne 4 ]; then
+    if [ ! -s "$report" ] || [ "$(grep -c '^summary' "$report")" -ne 6 ]; then
       echo "checks: FAIL, no complete report for $stage $mode $corner (log $flow_dir/logs/check_${stage}_${mode}_$corner.log)"
       failed=1
     else

@@ -206,7 +206,9 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/8_eco.sum
 
 # Later rounds of the clean-up, each on the round before's result, timed on its extraction, with only
 # the cells beside a repair free to move (flow/settings.tcl, eco_unlock_radius), and the same guard
-# against the round before. Arguments: the round, the database before it.
+# against the round before. Arguments: the round, the database before it, and for the last round the
+# guard's --last, which fails on any pin left over a slew or capacitance limit or any antenna net
+# (release-1.1's last round left three such items, seen first at sign-off).
 define eco_round
 $$(eval $$(call flow_inputs,$(1),flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $$(FLOW_COMMON) $$(FLOW_SDC)))
 $$(FLOW_DIR)/$(1).odb: $$(FLOW_DIR)/$(2).odb $$(FLOW_DIR)/stamps/$(1).sum
@@ -215,13 +217,13 @@ $$(FLOW_DIR)/$(1).odb: $$(FLOW_DIR)/$(2).odb $$(FLOW_DIR)/stamps/$(1).sum
 	$$(call flow_stage,$(1)_routed,env CHECK_STAGE=$(1)_candidate $$(FLOW_OPENROAD) flow/check_routed.tcl)
 	$$(call flow_stage,$(1)_extract_after,$$(ECO_CORNERS) EXTRACT_STAGE=$(1)_candidate $$(FLOW_OPENROAD) flow/eco_extract.tcl)
 	$$(call flow_stage,$(1)_check_after,$$(ECO_CORNERS) flow/eco_checks.sh $(1)_candidate)
-	$$(call flow_stage,$(1)_guard,$$(ECO_CORNERS) python3 flow/eco_guard.py $$(FLOW_DIR)/reports $(2)_candidate $(1)_candidate)
+	$$(call flow_stage,$(1)_guard,$$(ECO_CORNERS) python3 flow/eco_guard.py $$(FLOW_DIR)/reports $(2)_candidate $(1)_candidate $(3))
 	@cat $$(FLOW_DIR)/logs/$(1)_guard.log
 	cp $$(FLOW_DIR)/$(1)_candidate.odb $$@
 endef
 $(eval $(call eco_round,8_eco2,8_eco))
 $(eval $(call eco_round,8_eco3,8_eco2))
-$(eval $(call eco_round,8_eco4,8_eco3))
+$(eval $(call eco_round,8_eco4,8_eco3,--last $$(FLOW_DIR)/reports/8_eco4.rpt))
 
 # Final database and GDS
 PYTHON_EXE ?= python3

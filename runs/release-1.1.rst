@@ -94,9 +94,22 @@ Cause of the three misses
 
 Eco4-1, on release-1.0's databases with the same rules run by hand, ended
 without these three; the rounds do not reach a clean result on every path
-through them. The next change to the stage is a round check of slew,
-capacitance and antennas on the round's own extraction, with further rounds
-until none is left, so that the flow itself and not sign-off finds them.
+through them. Since commit 3809a9c every round's checks count the pins over
+a slew or capacitance limit on the round's own extraction, and the last
+round's guard fails on any such pin or antenna net, so that ``make`` and not
+sign-off stops on them. Run on this release's fourth round
+(``flow/eco_checks.sh 8_eco4_candidate`` in a folder linked to the clone's
+databases, then ``flow/eco_guard.py ... --last``), the counts equal
+sign-off's and the guard fails::
+
+    eco guard: left, func slow slew: 1 pins over after the last round
+    eco guard: left, func slow capacitance: 1 pins over after the last round
+    eco guard: left, func typ capacitance: 1 pins over after the last round
+    ...
+    eco guard: left, 1 antenna nets after the last round
+    eco guard: FAIL (0 figures worse, 10 left over)
+
+Rounds that go on until none is left are not written yet.
 
 Own checks
 ----------

@@ -136,8 +136,11 @@ What is open, in order of work:
 
 - A release that signs off by itself: release 1.1 ends with one antenna
   net and two SRAM pins over their limits after its last clean-up round.
-  The clean-up rounds need a check of slew, capacitance and antennas on
-  each round's own extraction, and further rounds until none is left.
+  Each round now counts slew and capacitance misses on its own
+  extraction, and the last round's guard fails on any of them or on an
+  antenna net (commit 3809a9c; on release 1.1's last round it fails on
+  exactly sign-off's three items). Rounds that go on until none is left
+  are not written yet.
 - Utilization: 58.97% of the frozen core in the finished layout (eco4-1),
   against 56 +/- 1. The outline and die are locked, so only less cell area
   brings it back. Placement gave every tied pin its own tie cell (13,656

@@ -124,5 +124,18 @@ fails on utilization alone (58.97% against 56 +/- 1)::
 
     full_signoff: 6 passed, 2 failed: signoff floorplan
 
-The hand-off (``make handoff RUN=release-1.1``) was started at 17:41:45 in
-the clone, after this record was first written.
+The hand-off (``make handoff RUN=release-1.1``, 17:41:45 to 18:02:37 in
+the clone) wrote the 13 views into the clone's ``build/flow/views`` and
+checked them (``check_views: PASS (13 views)``, ``check_pinout: PASS (80
+pads, 64 ports, 5 VDD 5 VSS 3 IOVDD 3 IOVSS)``); drop and current density
+pass there as above, and the BIST run on the view netlist passes
+(``bist_done`` 5,386 core cycles after ``bist_en``). The script's last
+lines::
+
+    release: 2026-12-23 16:35:50 flow: done
+    release: 2026-12-23 17:41:45 make signoff: exit 2, SIGNOFF FAIL funchal (not signed off): 28 passed; failed: antenna, electrical; not applicable: frozen, rebuilt, levels, faults
+    release: 2026-12-23 18:02:37 make handoff: exit 0
+    release: FAIL, make signoff, see /work/funchal-release-1.1/build/full_signoff_*.log
+
+The integration notes and ``doc/pinout.*`` keep eco4-1's views, since
+eco4-1's is the signed-off database.

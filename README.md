@@ -263,7 +263,9 @@ commit d5b2089 (release 1.1's records), in a fresh clone with an empty HOME
 beside release 1.1's own checks and route-17's clean-up on four threads, it
 passed 21 of 21 in 731 s: synthesis 81 s, the flow to global placement
 205 s, the function checks 519 s, scan shift and its bad case 327 and 301 s,
-early sign-off 204 s.
+early sign-off 204 s. On commit 61e7fff, with the last round's guard case
+added, in a fresh clone with an empty HOME beside route-17's clean-up on
+four threads, it passed 22 of 22 in 682 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|
@@ -275,7 +277,7 @@ early sign-off 204 s.
 | function | bad cases of the clean-up guard, current density, supply pads, drop, pinout and GDS | 1 | 5 s |
 | function | early sign-off on `5_gplace.odb` | 3 | 423 s |
 | function | beside it: reset simulation and its bad case, mode checks, floorplan check and its bad cases, placement checks' bad cases | 1 | 357 s |
-| | whole run: 21 of 21 checks pass | 6 | 1,428 s |
+| | whole run: 21 of 21 checks pass (22 of 22 since commit 61e7fff) | 6 | 1,428 s |
 
 The function checks pass with the mutants' control draw open, 12 of 20
 caught (60%, at least 70%), as its row on the pending list allows; on the

@@ -127,13 +127,35 @@ after                  setup slow   hold slow    hold typical hold fast    cells
 ====================== ============ ============ ============ ============ ============
 routed database        -0.679       -0.233       -0.142       -0.114
 first round (5,709 s)  -0.232       -0.027       -0.056       -0.069       276
-second round           -0.145       +0.022       +0.024       +0.018       93
+second round (4,644 s)  -0.145       +0.022       +0.024       +0.018       93
+third round (4,163 s,  -0.442       +0.032       +0.024       +0.015       57
+rejected)
 release-1.0, first     -1.316       +0.034       -0.078       -0.154       727
 release-1.0, second    -0.099       +0.009       +0.062       +0.022       71
 (eco2-1)
 ====================== ============ ============ ============ ============ ============
 
 The first round's legalization moved 1,350 cells (the furthest 35.8 um) and
-routed 2,650 nets again, with 0 violations and no antenna net. The third
-round started at 17:31; the fourth would end after this session, so this
-run reaches no final database and no sign-off here.
+routed 2,650 nets again, with 0 violations and no antenna net.
+
+The third round put driver buffers on the 11 nets over a limit on the second
+round's extraction, added 57 cells, moved 137 (the furthest 29.5 um) and
+routed 232 nets again, with 0 violations and no antenna net. Its checks ran
+with the new slew and capacitance counts (commit 3809a9c), and its guard
+failed::
+
+    func   slow   setup          -0.145   -0.442      -0.377    -1.314
+    func   slow   slew        pins over - -> 1
+    eco guard: worse, func slow setup TNS -0.377 -> -1.314
+    eco guard: worse, bist slow setup TNS -0.377 -> -1.314
+    eco guard: FAIL (2 figures worse, 0 left over)
+
+The new misses are the transform's ``deadline`` registers (``deadline[9]``
+-0.442 ns, ``deadline[13]`` -0.339 ns, six more), the endpoint that is also
+release-1.1's worst (+0.080 ns there); the one slew pin left is the gate
+table's first SRAM's ``A_DIN[59]`` (0.1007 ns over at slow). Which of the
+round's buffers or moves lengthened the ``deadline`` paths was not read. The
+run stopped there, so it has no fourth round, final database or sign-off.
+The trial shows the utilization fix holding through three rounds (55.76% at
+routing; the rounds add tens of cells) and the later rounds' timing as
+fragile as on release-1.0's path.

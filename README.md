@@ -151,9 +151,10 @@ What is open, in order of work:
   routed database, with routed setup -0.679 ns and hold -0.233 ns against
   release-1.0's -1.946 and -0.240, -0.232 ns and -0.069 ns after its
   first clean-up round, and -0.145 ns with hold met at every corner after
-  its second (release-1.0 and eco2-1: -0.099 ns, hold met); its third and
-  fourth rounds run past this session, so it has no final database or
-  sign-off yet ([runs/route-17.rst](runs/route-17.rst)). The flow's clock tree
+  its second (release-1.0 and eco2-1: -0.099 ns, hold met); its third round
+  failed its guard (setup -0.442 ns, TNS -1.314, at the transform's
+  `deadline` registers, after 11 driver buffers) and the run stopped, with
+  no final database or sign-off ([runs/route-17.rst](runs/route-17.rst)). The flow's clock tree
   default stays `sg13g2_buf_16` until a run with the lighter tree reaches
   sign-off.
 - DRC: the kit's extra rule decks were not run on the GDS of release-1.0,

@@ -38,5 +38,5 @@ runs follow the table.
 | route-16 | 2026-12-23 | release-1.0's placement; clock tree on buf_8 and buf_4 without dummy loads, margin repair at global routing: to detailed routing, stopped at the clean-up stage's start | -0.201 after the tree; -0.983 at global routing; -1.678 routed | -45.5 at global routing; -41.9 routed | routed: -0.360 slow (227 endpoints), -0.210 typical, -0.146 fast | 0 after extra iterations | 0 routed, 33 antenna nets | 5.85 (cell area 91,849 um2 below release-1.0's, routed) | [eco2-1](eco2-1.rst) |
 | eco3-1 | 2026-12-23 | a third clean-up round with driver buffers on the nets still over a limit, on eco2-1's result (two failed starts, see the record); final GDS; sign-off with the release bars; own checks; hand-off views | +0.0986 final (sign-off) | 0 | final: +0.0346 slow, +0.0615 typical, +0.0291 fast | | 0 routed, no antenna net; main DRC decks pass; LVS passes; 1 slew and 3 capacitance pins over at slow | 5.85 | [eco2-1](eco2-1.rst) |
 | eco4-1 | 2026-12-23 | a fourth clean-up round on eco3-1's result; final GDS; sign-off with the release bars (first start stopped after slack and electrical on a stale pending row, then a full run); own checks; hand-off | +0.0989 final (sign-off) | 0 | final: +0.0346 slow, +0.0615 typical, +0.0250 fast (shift) | | 0; no antenna net; every DRC deck and LVS pass; no electrical miss; **SIGNOFF PASS** with the release bars and without them | 5.85 (58.97% finished) | [eco2-1](eco2-1.rst) |
-| route-17 | 2026-12-23 | shared tie cells at placement (commit 152da7a) on release-1.0's global placement, route-16's clock tree and margins, four threads: to detailed routing and two clean-up rounds (the third running at the session's end) | -1.216 placed; -0.134 after the tree; -0.781 at global routing; -0.679 routed; -0.145 after the second clean-up round | -44.7 at global routing; -10.9 routed; -0.377 after the second round | routed -0.233 slow, -0.114 fast; met at every corner after the second round | 0 | 0 routed, 33 antenna nets; 0 and none after each round | 5.85 (50.93% placed, 55.76% at global routing and routed) | [route-17](route-17.rst) |
+| route-17 | 2026-12-23 | shared tie cells at placement (commit 152da7a) on release-1.0's global placement, route-16's clock tree and margins, four threads: to detailed routing and three clean-up rounds; the third failed its guard (setup TNS -0.377 to -1.314 ns at the transform's `deadline` registers), and the run stopped | -1.216 placed; -0.134 after the tree; -0.781 at global routing; -0.679 routed; -0.145 after the second clean-up round | -44.7 at global routing; -10.9 routed; -0.377 after the second round | routed -0.233 slow, -0.114 fast; met at every corner after the second round | 0 | 0 routed, 33 antenna nets; 0 and none after each round | 5.85 (50.93% placed, 55.76% at global routing and routed) | [route-17](route-17.rst) |
 | release-1.1 | 2026-12-23 | `make release VERSION=1.1` from a fresh clone of commit 4e68dd9: every stage with four clean-up rounds to the final GDS (4 h 37 min), sign-off with the release bars, own checks, hand-off; not signed off | +0.0803 final (sign-off) | 0 | final: +0.0346 slow, +0.0615 typical, +0.0265 fast | 0 after extra iterations | 0 routed; 1 antenna net, 1 slew and 1 capacitance pin over at slow (sign-off) | 5.85 (58.97% finished) | [release-1.1](release-1.1.rst) |

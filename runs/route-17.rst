@@ -157,5 +157,6 @@ table's first SRAM's ``A_DIN[59]`` (0.1007 ns over at slow). Which of the
 round's buffers or moves lengthened the ``deadline`` paths was not read. The
 run stopped there, so it has no fourth round, final database or sign-off.
 The trial shows the utilization fix holding through three rounds (55.76% at
-routing; the rounds add tens of cells) and the later rounds' timing as
+routing, 55.87% on the third round's database, which is within 56 +/- 1;
+the three rounds added 426 cells) and the later rounds' timing as
 fragile as on release-1.0's path.

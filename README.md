@@ -154,7 +154,7 @@ What is open, in order of work:
   its second (release-1.0 and eco2-1: -0.099 ns, hold met); its third round
   failed its guard (setup -0.442 ns, TNS -1.314, at the transform's
   `deadline` registers, after 11 driver buffers) and the run stopped, with
-  no final database or sign-off ([runs/route-17.rst](runs/route-17.rst)). The flow's clock tree
+  no final database or sign-off; its third round's database fills 55.87% ([runs/route-17.rst](runs/route-17.rst)). The flow's clock tree
   default stays `sg13g2_buf_16` until a run with the lighter tree reaches
   sign-off.
 - DRC: the kit's extra rule decks were not run on the GDS of release-1.0,

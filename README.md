@@ -25,7 +25,8 @@ and has no tag: sign-off with the release bars fails on one antenna net
 (`place36002/A`, Metal2 ratio 206.39 against 200) and on one slew pin and
 one capacitance pin of the gate table's first SRAM (`A_MEN` 0.698 ns
 against 0.595, `A_DOUT[13]` 72.5 fF against 64), which its fourth clean-up
-round made and no check of the round reads. Setup (+0.0803 ns) and hold
+round made and no check of the round read then (the rounds count them
+since commit 3809a9c, and the last round's guard fails on them). Setup (+0.0803 ns) and hold
 (+0.0265 ns) are met in every mode and corner. Its first two clean-up
 rounds repeat release-1.0 and eco2-1 exactly; the third parts from the
 hand-made eco3-1. On its final database the scan shift, reset, gate-level
@@ -47,9 +48,9 @@ pass. What that verdict does not cover, plainly:
   run with the commands of its committed make rule in a folder of its own;
   eco3-1's driver buffer names were repaired by hand, and the settings of
   the fourth round were given by a trial file before they were committed.
-  The committed flow's defaults follow that path (four rounds), but no
-  `make` run of it from an empty folder has been made; that release run
-  (1.1) is open.
+  The committed flow's defaults follow that path (four rounds); its
+  `make` run from an empty folder, release 1.1, parted from eco3-1 in the
+  third round and did not sign off.
 - The floorplan script fails on utilization: 58.97% of the frozen core
   against 56 +/- 1 (signoff/pending).
 - (Closed after the first landing.) The plain sign-off run without the

@@ -49,7 +49,11 @@ with ``pix_dval`` high while ``pix_lval`` is high. ``pix_lval`` must be low
 for at least one ``pix_clk`` cycle between lines. Lines of exactly 256 pixels
 are expected. A longer line loses its pixels after the 256th, and a shorter
 line is completed with zero pixels. Each such line counts once in
-``PIXEL_ERRORS``.
+``PIXEL_ERRORS``. The chip completes a short line at its own pace, so the lines
+after it may lose their ends or be dropped while it catches up (about five
+lines after a line of 43 pixels). Those lines count in ``PIXEL_ERRORS`` too,
+and every object beside them gets the abort action as ``lost``, so that none
+is decided on part of its pixels.
 
 Decision port
 ~~~~~~~~~~~~~

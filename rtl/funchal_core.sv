@@ -95,6 +95,8 @@ module funchal_core #(
   logic [7:0]  px_col;
   logic [31:0] px_data;
   logic        px_line_end;
+  logic        px_line_damaged;
+  logic        line_damaged;
   logic [7:0]  line_count;
   logic [7:0]  lines_since_reset;
 
@@ -112,10 +114,20 @@ module funchal_core #(
     .px_col(px_col),
     .px_data(px_data),
     .px_line_end(px_line_end),
+    .px_line_damaged(px_line_damaged),
     .line_count(line_count),
     .lines_since_reset(lines_since_reset),
     .pixel_error(pixel_error)
   );
+
+  // hold the last line's damage flag until the labeller takes it at that line's end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_damaged <= 1'b0;
+    end else if (px_line_end) begin
+      line_damaged <= px_line_damaged;
+    end
+  end
 
   // learning flag for STATUS
   logic learning;
@@ -326,6 +338,7 @@ module funchal_core #(
     .th_col(th_col),
     .th_line_end(th_line_end),
     .th_mask(th_mask),
+    .line_damaged(line_damaged),
     .dl_codes(dl_codes),
     .line_count(line_count),
     .lines_since_reset(lines_since_reset),

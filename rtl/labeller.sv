@@ -11,6 +11,7 @@ module labeller
   input  logic [7:0]            th_col,
   input  logic                  th_line_end,
   input  logic                  th_mask,
+  input  logic                  line_damaged,
   input  logic [31:0]           dl_codes,
   input  logic [7:0]            line_count,
   input  logic [7:0]            lines_since_reset,
@@ -135,6 +136,8 @@ module labeller
   logic next_cont;
   logic next_tainted;
   logic [8:0] next_n;
+  logic [16:0] damaged_lines;
+  logic near_damage;
 
   logic event_run_end;
   logic event_labelled;
@@ -337,10 +340,25 @@ module labeller
   assign next_state = right_found ? LABELLED : base_state;
   assign next_cont = (!start && run_cont) || left_below || history[14] || right_below;
 
-  // taint a run that meets an overflow column above or covers one itself
+  // Keep the damaged flags of the last 17 lines taken, newest in bit 0. While line n streams in,
+  // line n-16 is labelled, so bits 14 to 16 hold the labelled line and its two neighbours.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      damaged_lines <= '0;
+    end else if (stream_reset) begin
+      damaged_lines <= '0;
+    end else if (token3.line_end) begin
+      damaged_lines <= {damaged_lines[15:0], line_damaged};
+    end
+  end
+
+  assign near_damage = |damaged_lines[16:14];
+
+  // taint a run that meets an overflow column above, covers one itself or lies beside a damaged line
   assign next_tainted = (start ? left_overflow || mid_overflow : run_tainted)
                      || right_overflow
-                     || next_state == UNLABELLED;
+                     || next_state == UNLABELLED
+                     || near_damage;
   assign next_n = start ? 9'd1 : run_n + 9'd1;
 
   // slide the window

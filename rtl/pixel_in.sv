@@ -13,6 +13,7 @@ module pixel_in (
   output logic [7:0]  px_col,
   output logic [31:0] px_data,
   output logic        px_line_end,
+  output logic        px_line_damaged,
   output logic [7:0]  line_count,
   output logic [7:0]  lines_since_reset,
   output logic        pixel_error
@@ -21,6 +22,7 @@ module pixel_in (
   localparam logic [1:0] KIND_PIXEL = 2'd0;
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_END = 2'd2;
+  localparam logic [1:0] KIND_MARKED_START = 2'd3;
 
   // FIFO storage, written in the pixel domain
   logic [33:0] fifo_word [16];
@@ -36,11 +38,13 @@ module pixel_in (
   logic hold_pix;
   logic hold_ack_core;
 
+  // Keep the request until the pixel domain has acknowledged it, so that a reset set and
+  // cleared while pix_clk is stopped still clears the FIFO before the core leaves reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_core <= 1'b0;
     end else begin
-      request_core <= stream_reset;
+      request_core <= stream_reset | (request_core & ~hold_ack_core);
     end
   end
 
@@ -85,6 +89,10 @@ module pixel_in (
 
   // pixel-domain line tracking
   logic       taking;
+  logic       storing;
+  logic       skipped;
+  logic       end_owed;
+  logic       owed_damaged;
   logic [8:0] pixel_count;
   logic       line_fault;
   logic       error_toggle;
@@ -92,29 +100,45 @@ module pixel_in (
   logic       taking_now;
   logic       line_fall;
   logic       fifo_full;
-  logic       put_pixel;
-  logic       put_end;
+  logic       pixel_seen;
+  logic       store_start;
+  logic       store_pixel;
+  logic       drop_pixel;
+  logic       store_end;
+  logic       store_owed;
+  logic       put;
   logic [33:0] put_word;
 
   assign line_rise = lval_q & ~lval_prev;
   assign taking_now = taking | line_rise;
   assign line_fall = taking & ~lval_q;
   assign fifo_full = (write_gray == {~read_gray_pix[4:3], read_gray_pix[2:0]});
-  assign put_pixel = taking_now & lval_q & dval_q & (pixel_count < 9'd256) & ~fifo_full;
-  assign put_end = line_fall & (pixel_count != 9'd0) & (pixel_count < 9'd256) & ~fifo_full;
+  assign pixel_seen = taking_now & lval_q & dval_q;
+
+  // A line is stored from its first pixel or not at all, and stops at the first pixel that finds
+  // the FIFO full, so that no pixel lands in another column. Its end marker then goes in as soon
+  // as there is room, marked damaged.
+  assign store_start = pixel_seen & (pixel_count == 9'd0) & ~fifo_full & ~end_owed;
+  assign store_pixel = pixel_seen & (pixel_count != 9'd0) & (pixel_count < 9'd256) & storing & ~fifo_full;
+  assign drop_pixel = pixel_seen & (pixel_count != 9'd0) & (pixel_count < 9'd256) & storing & fifo_full;
+  assign store_end = line_fall & storing & ~fifo_full;
+  assign store_owed = end_owed & ~fifo_full;
+  assign put = store_start | store_pixel | store_end | store_owed;
 
   always_comb begin
-    if (put_end) begin
+    if (store_owed) begin
+      put_word = {KIND_END, 31'd0, owed_damaged};
+    end else if (store_end) begin
       put_word = {KIND_END, 32'd0};
-    end else if (pixel_count == 9'd0) begin
-      put_word = {KIND_START, data_q};
+    end else if (store_start) begin
+      put_word = {skipped ? KIND_MARKED_START : KIND_START, data_q};
     end else begin
       put_word = {KIND_PIXEL, data_q};
     end
   end
 
   always_ff @(posedge pix_clk) begin
-    if (put_pixel | put_end) begin
+    if (put) begin
       fifo_word[write_ptr[3:0]] <= put_word;
     end
   end
@@ -122,6 +146,10 @@ module pixel_in (
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       taking <= 1'b0;
+      storing <= 1'b0;
+      skipped <= 1'b0;
+      end_owed <= 1'b0;
+      owed_damaged <= 1'b0;
       pixel_count <= 9'd0;
       line_fault <= 1'b0;
       error_toggle <= 1'b0;
@@ -129,6 +157,10 @@ module pixel_in (
       write_gray <= 5'd0;
     end else if (hold_pix) begin
       taking <= 1'b0;
+      storing <= 1'b0;
+      skipped <= 1'b0;
+      end_owed <= 1'b0;
+      owed_damaged <= 1'b0;
       pixel_count <= 9'd0;
       line_fault <= 1'b0;
       write_ptr <= 5'd0;
@@ -140,25 +172,50 @@ module pixel_in (
       end
 
       // count every pixel of the line, stored or not
-      if (taking_now & lval_q & dval_q) begin
+      if (pixel_seen) begin
         if (pixel_count != 9'd511) begin
           pixel_count <= pixel_count + 9'd1;
         end
-        if ((pixel_count >= 9'd256) | fifo_full) begin
+        if ((pixel_count >= 9'd256) | ((pixel_count == 9'd0) & ~store_start) | ((pixel_count != 9'd0) & ~storing)) begin
           line_fault <= 1'b1;
         end
       end
 
-      if (put_pixel | put_end) begin
+      // take the line whole, or drop it whole and mark the next line stored
+      if (store_start) begin
+        storing <= 1'b1;
+        skipped <= 1'b0;
+      end else if (pixel_seen & (pixel_count == 9'd0)) begin
+        skipped <= 1'b1;
+      end
+
+      // cut the line at the first pixel that finds the FIFO full
+      if (drop_pixel) begin
+        storing <= 1'b0;
+        line_fault <= 1'b1;
+        end_owed <= 1'b1;
+        owed_damaged <= 1'b1;
+      end
+
+      if (put) begin
         write_ptr <= write_ptr + 5'd1;
         write_gray <= (write_ptr + 5'd1) ^ ((write_ptr + 5'd1) >> 1);
+      end
+
+      if (store_owed) begin
+        end_owed <= 1'b0;
       end
 
       // close the line and report a faulty one once
       if (line_fall) begin
         taking <= 1'b0;
+        storing <= 1'b0;
         pixel_count <= 9'd0;
         line_fault <= 1'b0;
+        if (storing & fifo_full) begin
+          end_owed <= 1'b1;
+          owed_damaged <= 1'b0;
+        end
         if (line_fault | (pixel_count < 9'd256)) begin
           error_toggle <= ~error_toggle;
         end
@@ -213,6 +270,7 @@ module pixel_in (
   logic        emit;
   logic [31:0] emit_data;
   logic        start_padding;
+  logic        line_damaged;
 
   assign fifo_empty = (read_gray == write_gray_core);
   assign head_word = fifo_word[read_ptr[3:0]];
@@ -230,7 +288,7 @@ module pixel_in (
       emit_data = 32'd0;
     end else if (!fifo_empty) begin
       case (head_kind)
-        KIND_START: begin
+        KIND_START, KIND_MARKED_START: begin
           if (in_line) begin
             start_padding = 1'b1;
           end else begin
@@ -261,6 +319,8 @@ module pixel_in (
       px_valid <= 1'b0;
       px_col <= 8'd0;
       px_line_end <= 1'b0;
+      px_line_damaged <= 1'b0;
+      line_damaged <= 1'b0;
       line_count <= 8'd0;
       lines_since_reset <= 8'd0;
     end else if (stream_busy) begin
@@ -273,12 +333,22 @@ module pixel_in (
       px_valid <= 1'b0;
       px_col <= 8'd0;
       px_line_end <= 1'b0;
+      px_line_damaged <= 1'b0;
+      line_damaged <= 1'b0;
       line_count <= 8'd0;
       lines_since_reset <= 8'd0;
     end else begin
       px_valid <= emit;
       px_col <= column;
       px_line_end <= end_pending;
+      px_line_damaged <= end_pending & line_damaged;
+
+      // a line is damaged when pixels were dropped from it or lines dropped whole ahead of it
+      if (pop && !in_line && head_kind != KIND_END && head_kind != KIND_PIXEL) begin
+        line_damaged <= (head_kind == KIND_MARKED_START);
+      end else if (start_padding && (head_kind != KIND_END || head_word[0])) begin
+        line_damaged <= 1'b1;
+      end
 
       if (pop) begin
         read_ptr <= read_ptr + 5'd1;

@@ -91,8 +91,11 @@ Stream reset (``CONTROL.pixel_reset``, ``CONTROL.pipeline_reset``, BIST)
     decision pins change only at clock edges. It reaches the ``pix_clk`` domain
     through a synchronizer, and the core leaves reset only after the pixel
     domain has acknowledged, through a second synchronizer, that its FIFO
-    pointer is cleared. After release, the first line taken is the first whose
-    ``pix_lval`` rises after the pixel domain has left reset.
+    pointer is cleared. The request is held until that acknowledgement, so
+    while ``pix_clk`` is stopped the core stays in reset, with
+    ``STATUS.stream_in_reset`` at 1, however briefly the control bit was set.
+    After release, the first line taken is the first whose ``pix_lval`` rises
+    after the pixel domain has left reset.
 
 ``spi_cs_n`` high
     Resets the SPI shift logic asynchronously and discards a frame in
@@ -119,19 +122,31 @@ Pixel input
 The pixel domain samples ``pix_data``, ``pix_lval`` and ``pix_dval`` on the
 rising edge of ``pix_clk``. A line starts at the first pixel with ``pix_dval``
 high after ``pix_lval`` rises. Pixels 0 to 255 of the line are written into the
-FIFO, with a line-start flag on pixel 0. Further pixels of the same line are
-dropped and counted in ``PIXEL_ERRORS``. The FIFO holds 16 words and uses Gray
-pointers. If it is full, the pixel is dropped and counted.
+FIFO, with a line-start flag on pixel 0, and a line-end word follows when
+``pix_lval`` falls. Further pixels of the same line are dropped. The FIFO holds
+16 words and uses Gray pointers.
 
-The core reads at most one word per cycle. A line whose ``pix_lval`` falls
-before pixel 255 is completed by the core with zero pixels before the next
-line starts, and counted. After column 255 the core inserts one idle cycle, the
-line-end cycle, in which the labeller finishes the line. The line counter
-(``line``, 8 bits, counting from 0 after the stream reset) advances at each
-line end, and ``lines_since_reset`` counts the same lines and saturates at 255.
+The core reads at most one word per cycle. A line whose line-end word comes
+before pixel 255 is completed by the core with zero pixels, one column a
+cycle, before the next line starts. After column 255 the core inserts one idle
+cycle, the line-end cycle, in which the labeller finishes the line. The line
+counter (``line``, 8 bits, counting from 0 after the stream reset) advances at
+each line end, and ``lines_since_reset`` counts the same lines and saturates
+at 255.
 
-A line at 100 MHz lasts at least 256 pixel cycles (2.56 us, 301 core cycles),
-and the core needs 257, so the core keeps 17% in hand.
+A line at 100 MHz lasts at least 257 pixel cycles with its gap (2.57 us, 302
+core cycles), and the core needs 257 whatever the line's length, so the core
+keeps 15% in hand. After a short line it lags the camera, and the FIFO
+overflows while it catches up. A line is then never split: it is written from
+its first pixel or not at all, and the first pixel that finds the FIFO full
+ends it. Its line-end word is written, marked damaged, as soon as there is
+room, and the core completes it with zeros. A line whose first pixel finds the
+FIFO full, or finds the previous line-end word still waiting, is dropped whole
+and never reaches the core, and the next line written is marked damaged. Every
+line that is short, long, cut or dropped counts once in ``PIXEL_ERRORS``.
+The labeller marks ``lost`` the objects beside a damaged line, by the overflow
+rules of the labeller. One line of 43 pixels followed by full lines damages about five
+lines.
 
 Pixel expansion
 ---------------
@@ -299,6 +314,10 @@ Overflow
       joined on this line or allocated at this run. A run that finds one and
       ends without a label is dropped and counted like any other, and its own
       columns are overflow columns for the next line.
+    * A run on a damaged line, or on the line taken just before or just
+      after it, marks ``lost`` the object that holds the run at its last
+      column, because the object may have had pixels in the part of the
+      damaged line that the FIFO dropped, or in lines dropped whole.
     * An object merge that the command queue cannot take leaves the absorbed
       slot's words in its record with the ``written`` bit set. From then on,
       every object that takes that slot is marked ``lost`` as it is
@@ -414,16 +433,24 @@ a merge that fills after its source, so a word of the translation is reloaded
 only after the update has taken it, and the multiplier is never asked twice
 in one cycle. The translation shifts and the origin are taken over at step 0.
 A merge therefore takes seven port A cycles, or 14 with both a source and a
-fill, a run seven with a fill and none without, and a readout seven. A
-line-end command reads out the closed slots in ascending slot order into the
-transform's input buffer, waiting while the buffer is full.
+fill, a run seven with a fill and none without, and a readout seven, or none
+when the slot read out is the held slot. A line-end command reads out the
+closed slots in ascending slot order into the transform's input buffer,
+waiting while the buffer is full.
 
 A sweep that reads a slot waits until every update of that slot ordered
-before it has written its words, and a readout waits for the last update in
-all cases. A fill never overwrites held words that an update has still to add
-to. An assertion in the record merge checks, at every source or readout read,
-that no update of the same slot is queued or in flight, and at every read that
-no write to the same address lands in that cycle. The merge-pipeline model
+before it has written its words, and a port A readout waits for the last
+update in all cases. A readout of the held slot takes each word from the held
+words instead, one a cycle, a cycle after the last update has added that
+word, so it may start three cycles before that update has written its words.
+The transform's input buffer offers the object once words 0 and 1 are in,
+and the transform takes words 2 to 6 five cycles after it accepts, by which
+time they are in. A fill never overwrites held words that an update has
+still to add to. An assertion in the record merge checks, at every source or
+readout read on port A, that no update of the same slot is queued or in
+flight, and at every read that no write to the same address lands in that
+cycle. For a readout of the held words it checks that the update has added
+each word taken and that no other slot's update is in flight. The merge-pipeline model
 in ``model/murphi`` follows the pipeline of the freeze, with a survivor
 sweep on port A and no held words, and does not cover this one.
 
@@ -574,36 +601,42 @@ Budgets
 -------
 
 Latency
-    The bound is counted from the last pixel of the closing line entering the
-    accumulators to ``dec_valid`` at the pins, and must be at most 256 core
-    cycles with nothing else pending. With two lanes the path is: line end and
-    queue 7, run update 7, readout 10, transform 50, scheduler 3, gate
-    engine 128 plus 7 of prefetch and finish, decision FIFO and half-rate
-    output 6, for about 218 cycles. The bench measures the path from the pads,
-    which adds the FIFO crossing.
+    The bound is counted from the ``pix_clk`` edge at the pins that takes
+    pixel 255 of the camera line during which the closing line is labelled,
+    to ``dec_valid`` at the pins, and must be at most 256 core cycles with
+    nothing else pending. ``dec_valid`` settles at the pins about 1.35 cycles
+    (11.5 ns) after the ``dec_clk`` edge that launches it, so the path to that
+    edge must stay below about 254.6 cycles.
 
-    Object merges queued in the last columns of the closing line come on top.
-    The first takes 14 port A cycles, as it reads the absorbed slot and fills
-    the survivor, and each later one seven, because the survivor or the
-    absorbed slot is then held. The closing line's run entry is queued at the
-    line end behind them. Each merge joins an object that ended a run on the
-    line above within the same 38 columns. The run data queue takes those
-    runs' entries without a loss for at most five objects with one-column gaps
-    between them and then one every seven columns, which makes nine objects
-    and eight merges. A tenth object is ``lost`` and aborted without the gate
+    With two lanes and no merge on the closing line, the pixel crossing and
+    the labeller queue the closing run and the line end about 17 cycles after
+    the pin edge. The run's update adds its words from six cycles after it
+    starts, and the readout of the held slot takes each word from the held
+    words a cycle after the update has added it. The transform accepts the
+    object once words 0 and 1 are in, nine cycles after the run starts, and
+    takes the other words five cycles later. The transform then takes 50
+    cycles, the scheduler 3 when its list is empty, the gate engine 140 from
+    issue to result, and the decision FIFO and half-rate output 2 or 3 to the
+    launching edge. That makes about 220 cycles to the launching edge and 221
+    at the pins. Three lanes take about 40 cycles less.
+
+    Object merges queued in the last columns of the closing line come on top,
+    because the closing run's update waits behind them. The first takes 14
+    port A cycles when it reads the absorbed slot and fills the survivor, and
+    each later one seven, because the survivor is then held. The run's update
+    follows the last merge's without a port A sweep. Each merge joins an
+    object that ended a run on the line above, and the run data queue takes
+    those runs' entries without a loss for at most about five objects with
+    one-column gaps. A further object is ``lost`` and aborted without the gate
     engine.
 
-    A merge whose survivor and absorbed slot are both not held costs seven
-    cycles more, and an entry queued when the label changes within the
-    closing line costs one more update. Both need a part of the object that
-    is joined only later on the line, which takes another run on the line
-    above, and that run would otherwise add a merge of seven cycles. The worst
-    case is therefore the bench run ``test=latency``: one-column objects at
-    columns 218, 220, 222, 224, 226, 233, 240, 247 and 254 over seven lines,
-    joined by a closing line from 218 to 255 with gaps at 222, 233, 240 and
-    247. It measures 251 cycles from the pads (347 on the RTL of the freeze),
-    against 229 for one object with no merge on its closing line (235 on the
-    RTL of the freeze).
+    The worst shapes found take 248.2 cycles to the launching edge, 249.5 at
+    the pins, at the pixel phases where they are not lost (20 phases over one
+    core period): one object with one-column arms at columns 241, 243, 245,
+    247, 249 and 255, joined by a closing line from 241 to 255, and one with
+    arms at 234, 236, 238, 240, 242, 249 and 251, joined by runs from 234 to
+    237, 239 to 250 and 252 to 255. Arms at 233 to 243 in steps of two and at
+    249, joined from 233 to 255, take 246.8 cycles.
 
 Decision interval
     One object takes 128 cycles of the gate engine at two lanes, and the
@@ -679,6 +712,24 @@ cycles on the RTL of the freeze, over the bound of 256, and measures 251 with
 these changes. Without the move of the entry, a closing line whose survivor
 changes at every merge took 263 cycles, so the entry moves rather than being
 queued ahead of such a merge.
+
+The pixel port writes a line whole or ends it at the first pixel that finds
+the FIFO full, marks the line damaged, and the labeller marks ``lost`` the
+objects beside a damaged line (section "Pixel input"). After a short line the
+FIFO used to drop pixels without a mark of their columns, so the pixels after
+the gap came out in lower columns and the objects of the next lines were
+decided as if whole, as the bench's FIFO overrun scene shows.
+
+The stream reset request is held until the pixel domain acknowledges it. A
+reset set and cleared while ``pix_clk`` stood let the core leave reset at once
+and take the cut line's stale words as its first line, as the bench's
+stopped-clock scene shows.
+
+A readout of the held slot takes its words from the held words, and the
+transform's input buffer offers an object once words 0 and 1 are in. Closing
+lines with several object merges in their last columns took up to 256.7
+cycles to the launching ``dec_clk`` edge, over the bound at the pins, and
+take at most 248.2 with these changes (section "Budgets").
 
 Supply pads and power integrity
 -------------------------------

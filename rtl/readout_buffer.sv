@@ -76,13 +76,14 @@ module readout_buffer (
   assign ro_syy = words[5];
   assign ro_sxy = words[6];
 
-  // offer the object once word 6 is in
+  // Offer the object once words 0 and 1 are in. Words 2 to 6 follow one a
+  // cycle, and the transform takes them five cycles after it accepts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ro_valid <= 1'b0;
     end else if (stream_reset) begin
       ro_valid <= 1'b0;
-    end else if (word_load[6]) begin
+    end else if (word_load[1]) begin
       ro_valid <= 1'b1;
     end else if (ro_ready) begin
       ro_valid <= 1'b0;

@@ -104,6 +104,8 @@ module record_control (
   logic         buffer_free;
   logic         buffer_claimed;
   logic         readout_last;
+  logic         readout_held;
+  logic         readout_settled;
 
   logic [31:0]  written;
   logic [31:0]  written_next;
@@ -112,12 +114,17 @@ module record_control (
   logic         written_readout;
 
   logic [31:0]  closing;
+  logic [31:0]  closing_next;
+  logic [31:0]  held_mask_next;
+  logic [31:0]  below_held_next;
   logic [23:0]  close_time;
   logic [31:0]  lowest;
   logic [4:0]   lowest_slot;
 
   logic         held_valid;
   logic [4:0]   held_slot;
+  logic [31:0]  held_mask;
+  logic [31:0]  below_held;
   logic         survivor_held;
   logic         absorbed_held;
   logic         merge_fill;
@@ -152,23 +159,28 @@ module record_control (
   logic [2:0]   read_word;
   logic         read_keep;
   logic         read_held;
+  logic         read_direct;
   logic         next_valid;
   fetch_kind_t  next_kind;
   logic [4:0]   next_slot;
   logic [2:0]   next_word;
   logic         next_keep;
   logic         next_held;
+  logic         next_direct;
+  logic         next_read;
 
   logic         data_valid;
   fetch_kind_t  data_kind;
   logic [2:0]   data_word;
   logic         data_keep;
   logic         data_held;
+  logic         data_direct;
   logic         add_valid;
   fetch_kind_t  add_kind;
   logic [4:0]   add_slot;
   logic [2:0]   add_word;
   logic         add_held;
+  logic         add_direct;
   logic [4:0]   data_slot;
 
   logic         update_valid;
@@ -179,6 +191,7 @@ module record_control (
   logic         write_valid;
   logic [7:0]   write_address;
   logic         read_meets_write;
+  logic         held_meets_update;
 
   // pack each command type into one entry
   always_comb begin
@@ -260,11 +273,19 @@ module record_control (
   assign merge_ready = step_wait <= 5'd3 && update_wait <= add_offset && fetch_wait == '0;
   assign add_offset = merge_fill ? FILL_ADD : MERGE_ADD;
 
-  assign buffer_free = !buffer_claimed || (ro_valid && ro_ready);
+  // Start the next readout a cycle after the transform takes the object. The
+  // transform reads words 2 to 6 five cycles after its handshake, the cycle
+  // in which a readout started at the handshake would replace word 2.
+  assign buffer_free = !buffer_claimed;
   assign start_run = command_valid && closing == '0 && head_type == 2'd0 && run_ready;
   assign start_merge = command_valid && closing == '0 && head_type == 2'd1 && merge_ready;
   assign start_line = command_valid && closing == '0 && head_type[1];
-  assign start_readout = closing != '0 && fetch_wait == '0 && settle_wait == '0 && buffer_free;
+  assign start_readout = closing != '0 && fetch_wait == '0 && readout_settled && buffer_free;
+
+  // A port A readout waits until the last update has written its words. A
+  // readout of the held slot takes each word from the held words a cycle
+  // after the last update has added it, so it may start three cycles sooner.
+  assign readout_settled = settle_wait == '0 || (readout_held && settle_wait <= 5'd3);
   assign command_pop = start_run || start_merge || start_line;
 
   // track which slots hold a record
@@ -297,15 +318,38 @@ module record_control (
   end
 
   // hold the close mask of the line end being read out
+  always_comb begin
+    closing_next = closing;
+    if (start_line) begin
+      closing_next = head_mask;
+    end else if (start_readout) begin
+      closing_next = closing & ~lowest;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closing <= '0;
     end else if (stream_reset) begin
       closing <= '0;
-    end else if (start_line) begin
-      closing <= head_mask;
-    end else if (start_readout) begin
-      closing <= closing & ~lowest;
+    end else begin
+      closing <= closing_next;
+    end
+  end
+
+  // Flag a cycle ahead whether the held slot is the lowest to be read out,
+  // that is, whether it closes and no lower slot does. The flag keeps the
+  // lowest-bit carry chain out of the readout start.
+  assign held_mask_next = (start_run || start_merge) ? 32'd1 << head_slot : held_mask;
+  assign below_held_next = (start_run || start_merge) ? (32'd1 << head_slot) - 32'd1 : below_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_held <= 1'b0;
+    end else if (stream_reset) begin
+      readout_held <= 1'b0;
+    end else begin
+      readout_held <= (closing_next & held_mask_next) != '0 && (closing_next & below_held_next) == '0;
     end
   end
 
@@ -322,12 +366,15 @@ module record_control (
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_slot <= '0;
+      held_mask <= '0;
+      below_held <= '0;
       fetch_wait <= '0;
       step_wait <= '0;
       update_wait <= '0;
       settle_wait <= '0;
     end else if (stream_reset) begin
       held_valid <= 1'b0;
+      held_mask <= '0;
       fetch_wait <= '0;
       step_wait <= '0;
       update_wait <= '0;
@@ -336,6 +383,8 @@ module record_control (
       if (start_run || start_merge) begin
         held_valid <= 1'b1;
         held_slot <= head_slot;
+        held_mask <= held_mask_next;
+        below_held <= below_held_next;
       end
 
       if (start_merge) begin
@@ -441,9 +490,11 @@ module record_control (
     next_word = read_word + 3'd1;
     next_keep = read_keep;
     next_held = read_held;
+    next_direct = read_direct;
     if (!read_valid || read_word == LAST_WORD) begin
       next_word = 3'd0;
       next_held = 1'b0;
+      next_direct = 1'b0;
       if (fill_queued) begin
         next_kind = FILL;
         next_slot = fill_slot;
@@ -463,13 +514,16 @@ module record_control (
         next_kind = READOUT;
         next_slot = lowest_slot;
         next_keep = written_readout;
+        next_direct = readout_held;
       end else begin
         next_valid = 1'b0;
       end
     end
   end
 
-  assign read_request = next_valid;
+  // read the held slot's readout from the held words, not from port A
+  assign next_read = next_valid && !next_direct;
+  assign read_request = next_read;
   assign read_address = {next_slot, next_word};
 
   // follow each read through the macro and the capture register
@@ -497,6 +551,9 @@ module record_control (
     read_held <= next_held;
     data_held <= read_held;
     add_held <= data_held;
+    read_direct <= next_direct;
+    data_direct <= read_direct;
+    add_direct <= data_direct;
     data_kind <= read_kind;
     data_slot <= read_slot;
     data_word <= read_word;
@@ -510,7 +567,7 @@ module record_control (
   // stored word of every record merge.
   always_ff @(posedge clk) begin
     fetch_keep <= data_keep;
-    source_held <= data_valid && data_held;
+    source_held <= data_valid && (data_held || data_direct);
   end
 
   assign fill_load = add_valid && add_kind == FILL;
@@ -624,9 +681,13 @@ module record_control (
   // Check at every read of a record that no write to the same word is queued
   // or in flight. A fill reads its survivor ahead of that survivor's own
   // update, by design, and no other update of that slot can be in flight.
+  // A readout of the held words is checked where it takes each word: the
+  // last update must have added that word already, and no other slot's
+  // update may replace the held words before the readout ends.
   assign read_meets_write = (read_kind != FILL && pending_valid && pending_slot == read_slot)
                          || (read_kind != FILL && update_valid && update_slot == read_slot && update_word <= read_word)
                          || (write_valid && write_address == {read_slot, read_word});
+  assign held_meets_update = update_valid && (update_slot != add_slot || update_word <= add_word);
 
   always_ff @(posedge clk) begin
     write_valid <= update_write;
@@ -635,8 +696,17 @@ module record_control (
 
   always_ff @(posedge clk) begin
     if (!stream_reset) begin
-      if (read_valid) begin
+      if (read_valid && !read_direct) begin
         no_read_after_write: assert (!read_meets_write);
+      end
+      if (closing != '0) begin
+        held_flag_exact: assert (readout_held == ((held_mask & lowest) != '0));
+      end
+      if (start_readout && readout_held) begin
+        held_readout_of_held_slot: assert (held_valid && held_slot == lowest_slot);
+      end
+      if (add_valid && add_direct) begin
+        held_readout_after_update: assert (!held_meets_update);
       end
       if (start_run) begin
         run_entry_present: assert (run_valid);

@@ -29,6 +29,7 @@ module transform (
 );
 
   // Schedule in cycles after the object is taken. A product is ready three cycles after its issue
+  localparam logic [5:0] CAPTURE_MOMENTS = 6'd5;
   localparam logic [5:0] DIVIDE_LAST = 6'd16;
   localparam logic [5:0] ISSUE_SX = 6'd17;
   localparam logic [5:0] ISSUE_SY = 6'd18;
@@ -113,8 +114,9 @@ module transform (
   logic        finish;
   logic [5:0]  sequence_count;
 
-  // Captured at the handshake
+  // Captured at the handshake, and the moments five cycles later
   logic               capture_clk;
+  logic               moments_clk;
   logic signed [31:0] sx;
   logic signed [31:0] sy;
   logic signed [31:0] sxy;
@@ -202,7 +204,7 @@ module transform (
     end
   end
 
-  // Capture the record words and the first five features
+  // Capture the first five features
   clock_gate u_capture_gate (
     .clk(clk),
     .enable(accept),
@@ -211,11 +213,6 @@ module transform (
   );
 
   always_ff @(posedge capture_clk) begin
-    sx <= ro_sx;
-    sy <= ro_sy;
-    sxy <= ro_sxy;
-    sxx <= ro_sxx;
-    syy <= ro_syy;
     s_zero <= ro_s == 32'd0;
     last_y <= ro_last_y;
     t_close <= ro_t_close;
@@ -228,6 +225,23 @@ module transform (
     sums[79:64] <= scaled_sum(ro_sv[95:64]);
     tag <= sequence_count;
     abort <= ro_abort;
+  end
+
+  // Take the moments five cycles after the handshake. The readout offers
+  // the object once words 0 and 1 are in, and words 2 to 6 are in by then.
+  clock_gate u_moments_gate (
+    .clk(clk),
+    .enable(busy && step == CAPTURE_MOMENTS),
+    .test_enable(scan_en),
+    .gclk(moments_clk)
+  );
+
+  always_ff @(posedge moments_clk) begin
+    sx <= ro_sx;
+    sy <= ro_sy;
+    sxy <= ro_sxy;
+    sxx <= ro_sxx;
+    syy <= ro_syy;
   end
 
   // Reciprocal of the channel 0 sum

@@ -35,11 +35,22 @@ following parts are exact, bit for bit:
   action of the lowest-numbered sampled-enabled gate that hits, and the abort
   action for oversize and lost objects,
 * the register file, the gate table access through ``GATE_DATA_LO``, refused
-  gate writes and every counter.
+  gate writes and every counter,
+* the fate of every line at the pixel FIFO, which writes it whole, ends it
+  early and marks it damaged, or drops it whole, with one count in ``PIXEL_ERRORS`` for
+  each line that is short, long, damaged or dropped, and the ``lost`` mark on
+  every object with a run on a damaged line or on the line taken before or
+  after it. The damaged flags travel with the 16-line delay, so the labeller
+  judges line n-16 while line n arrives.
 
 Everything that depends on cycle timing is estimated from the pixel timing: a
 line of 256 pixels plus its gap at 10 ns, the core at 8.51 ns, and ``t_close``
 at the line-end cycle that follows the closing line's last pixel by 16 lines.
+The pixel FIFO is timed word by word. Each line writes its pixels and a
+line-end word, and the core reads one word a cycle at the earliest after the
+front end's delay. It spends 257 cycles on every line whatever its length,
+filling the columns after a short or damaged line's end word with zeros. The
+camera side sees a read a few cycles late, through the pointer synchronizer.
 The model holds the record port, the run data and command queues, the
 transform's input buffer, the scheduler and the gate engine as event queues
 with the durations below. It times SPI frames and reset events as the
@@ -57,6 +68,9 @@ transform of one object     56      64     40     latency budget
 gate engine per object      134     140    128    8 x ceil(32 / LANES) + prefetch
 issue to decision at pins   140     152    134    gate engine and decision port
 deadline test threshold     144     144    144    ``EVAL_CYCLES`` at two lanes
+FIFO read seen by camera    3       5      2      pointer synchronizer
+pixel domain restart        12      12     12     reset handshake after ``pix_clk``
+                                                  restarts
 SPI frame and gap           599     635    597    testbench timing
 read capture after bit 8    4       25     3      register file, interface bound
 =========================== ======= ====== ====== ==============================
@@ -100,6 +114,12 @@ A difference in the RTL shows as a failing run.
   decisions are never checked for order.
 * A line that starts while ``rst_n`` is asserted, or whose ``pix_lval`` rose
   before the pixel domain left reset, is not taken.
+* A short line is completed with zeros but is not damaged, so it marks no
+  object ``lost``. Only a line that the FIFO ended early, and the line
+  written after one dropped whole, are damaged.
+* The line that ``pix_clk`` stops in is dropped by a stream reset while the
+  clock stands and counts nowhere. Without a reset it would end as a short
+  line when the clock restarts, which no run plays.
 * March C- leaves every memory at 0. The BIST run is also checked with every
   memory left at all ones, and gives the same decisions.
 * The kit's SRAM models start at 0 in the simulator. The background run is
@@ -155,6 +175,10 @@ First word    Record
 ``EC00000S``  SPI frames from here at the bench's spacing (``S`` = 0) or at the interface's
               shortest (``S`` = 1): ``spi_cs_n`` 40 ns ahead of the first rising edge and
               after the last falling edge, and 200 ns high between frames
+``EDPPPPPP``  ``pix_clk`` held low ``PPPPPP`` ps longer once, between lines, which shifts its
+              phase against the core clock
+``EE000NNN``  ``pix_clk`` stops after ``NNN`` pixels of the next line, with ``pix_lval`` high
+``EE100000``  ``pix_clk`` restarts, with ``pix_lval`` low
 ``EF000000``  wait for every expected decision
 ``FFFFFFFF``  end
 ============= ============================================================================
@@ -169,15 +193,16 @@ Runs
 
 The lines and core cycles are those of the stimulus. The testbench adds the
 drain, 2,000 quiet cycles and nine register reads, about 7,500 cycles a run.
-All twelve runs take about 870,000 core cycles of stimulus.
+All twelve runs take about 980,000 core cycles of stimulus.
 
 ============== ====== =========== ========= ================================================
 Run            Lines  Core cycles Decisions Checks
 ============== ====== =========== ========= ================================================
 dense_workload 110    47,000      130       two closes a line for 56 lines, no lost object,
                                             decision interval, power activity
-latency        107    55,000      5         latency from the pins of four closing lines,
-                                            the worst against the bound of 256 cycles
+latency        334    133,000     29        latency at the pins of four closing lines
+                                            and of two more at 12 phases each, the worst
+                                            against the bound of 256 cycles
 shapes         187    84,000      74        merges, aliases, slot reuse, tilted ellipses,
                                             four closes on one line, readouts held past
                                             the next line ends
@@ -188,11 +213,13 @@ limits         223    117,000     191       slot, run data queue, scheduler and 
 deadline       221    78,000      118       deadline aborts, earliest-deadline order,
                                             fourteen objects pending, late aborts as a
                                             result reaches the scheduler
-gates          116    77,000      73        polygon and ellipse gates, gate rewrite in
+gates          116    77,000      71        polygon and ellipse gates, gate rewrite in
                                             traffic, refused writes, threshold change
 reset_rst_n    106    48,000      22        ``rst_n`` in mid-line with objects open
-reset_stream   165    68,000      37        pixel reset and pipeline reset, each alone
-                                            and during a run update
+reset_stream   250    103,000     40        pixel reset and pipeline reset, each alone
+                                            and during a run update, a pipeline reset
+                                            with ``pix_clk`` stopped, FIFO overrun after
+                                            a short line
 reset_spi      82     42,000      38        aborted SPI frames, a good frame and a read
                                             right after
 bist           111    64,000      29        BIST during traffic and its duration, a
@@ -219,18 +246,24 @@ dense_workload
     8 x 30 + 8 x 2 = 256 cycles of 301. At most two run entries wait in the model and at most 23 slots are
     busy. All four channels carry object codes. The window marks enclose 96
     decisions, and the model gives a mean interval of 151 cycles, which is
-    the rate of two closes in a 302-cycle line. ``LOST_OBJECTS`` must read 0.
+    the rate of two closes in a 302-cycle line. The testbench prints the
+    mean interval and ``LOST_OBJECTS``, and fails when the interval exceeds
+    160 cycles or ``LOST_OBJECTS`` is not 0.
 
 latency
     Four closing lines follow one another five lines apart, each ending the
     only object on the stream at column 255, with an exact window gate on
-    each object and a mark on the line that closes it. The testbench prints
-    the cycles from the last pixel of each marked line to the next decision
-    and reports the largest as ``bench_latency_cycles``. It fails if a mark
-    gets no decision or a second mark arrives first, and the generator
-    refuses a mark whose first decision is not that of the object it
-    closes. Sign-off's goal holds the figure to 256 cycles, so a longer path
-    fails there and not in the testbench.
+    each object and a mark on the line that closes it. The testbench counts
+    from the ``pix_clk`` edge that takes the last pixel of each marked line
+    to ``dec_valid`` settled at the pins. It measures to the ``dec_clk``
+    edge that launches the decision and adds ``DECISION_PIN_DELAY``
+    (11.5 ns, the slowest clock to output of the slow timing view at the
+    largest load), so a mark takes ceil((launch + 11.5 ns - start) / period)
+    cycles. It prints each mark with the phase of its pixel edge after the
+    last core clock edge, reports the largest as ``bench_latency_cycles``
+    and fails when that exceeds 256. It also fails if a mark gets no
+    decision or a second mark arrives first, and the generator refuses a
+    mark whose first decision is not that of the object it closes.
 
     The first closing line is the worst case of the specification's section
     "Latency". Nine one-column objects at columns 218 to 254 run down seven
@@ -245,6 +278,21 @@ latency
     entry before a later run absorbs it, and four teeth on the right are
     joined after that. The last two are the cases that the section argues
     cost less than the first.
+
+    A line of 257 pixel cycles is almost exactly 302 core cycles, so the
+    phase between the clocks hardly moves during a run. Two more closing
+    lines are therefore each played 12 times, one blank line apart, and on
+    the line after each mark ``pix_clk`` is held low once for a few
+    nanoseconds (record ``ED``), chosen so that the next mark falls 1/12 of
+    a core period later. In the first, seven one-column arms hang down up to
+    nine lines at columns 232, 234, 236, 238, 240, 249 and 251, and the
+    closing line joins them in three runs (232 to 235, 237 to 250 and 252 to
+    255). The second joins arms at 233, 235, 237, 239, 241, 243 and 249 with
+    one run from 233 to 255. The first shape's five left arms stand at 232 to
+    240. With them at 234 to 242 beside the arm at 251, the shape exceeds the
+    bound of the run data queue (five objects with one-column gaps, then one
+    every seven columns), and its object is lost at most phases instead of
+    decided.
 
     ``make latency-bad-case`` writes the run with a second mark on the line
     after its first one into ``tests/cases/latency_bad``. Played from that
@@ -397,6 +445,30 @@ reset_stream
     columns apart, end a few columns before each reset column on the labelled
     line, so a run update is in progress when the reset arrives.
 
+    Then ``BACKGROUND.learn_lines`` is set to 20 and, after three lines,
+    ``pix_clk`` stops after five pixels of a line with ``pix_lval`` high
+    (record ``EE``). While it stands, ``CONTROL.pipeline_reset`` is set and
+    cleared 300 cycles later, and ``STATUS`` must read 0x18, because the core
+    stays in reset until the pixel domain acknowledges. ``pix_clk`` then
+    restarts with ``pix_lval`` low, and the new stream has a zero background.
+    ``STATUS.learning`` must still be 1 after 19 lines and 0 after 20, and
+    ``PIXEL_ERRORS`` must read 0, since the cut line is dropped by the reset.
+
+    The FIFO overrun follows on the zero background, with an exact window
+    gate (action 2) on a block of 6 x 9 pixels with trigger codes 230 to
+    255. One such block is decided by the gate. Then a line of 81 pixels
+    and a blank line come, and the core lags the camera by about 1,490 ns
+    at the blank line, 383 ns less at each later line. The blank line and
+    the next three lines lose their ends, and the core is ready about 40 ns
+    ahead of the fourth, which is whole. The second block lies on the nine lines after the blank line at
+    columns 112 to 117, beyond the columns the damaged lines keep, so its
+    runs start on the line after the last damaged line. It must be aborted
+    as ``lost`` with a single decision. A third block far below is decided
+    by the gate again. ``PIXEL_ERRORS`` reads 5 at the end and
+    ``LOST_OBJECTS`` 1. The lag at the last damaged line (about 340 ns,
+    against the 160 ns that fill the FIFO) and at the first whole line keep
+    every line's fate clear of the timing variants.
+
 reset_spi
     Frames aborted after 13 bits start at columns 5, 100 and 240 of three lines
     during traffic. A good write follows each line, and reads right after show
@@ -460,18 +532,20 @@ Figure                                  Model estimate   Limit    Run
 ``bench_lost_objects``                  0                0        dense_workload
 ======================================= ================ ======== =================
 
-The latency run measures each of its closing lines. On the RTL of commit
-da21d34 (Verilator, the bench's own build) they took:
+The latency run measures each of its closing lines, counted at the pins with
+the pin delay (Verilator, the bench's own build):
 
-===================== ============== =====
-Closing line          Model estimate Bench
-                      (no FIFO)
-===================== ============== =====
-eight merges          310            252
-no merge              225            228
-survivor changes      248            236
-part joined later     288            246
-===================== ============== =====
+===================== ============== ===========================
+Closing line          Model estimate Bench, over 12 phases
+                      (no FIFO)      where played
+===================== ============== ===========================
+eight merges          310            245
+no merge              225            223
+survivor changes      248            229
+part joined later     288            241
+seven arms, drawn     294            246 to 248
+six close arms        295            247 to 249
+===================== ============== ===========================
 
 The testbench measures these figures on the RTL. The model's figures are
 estimates from the timing table, and the decision interval in dense_workload
@@ -487,8 +561,12 @@ What is not covered
   regenerate them with ``LANES=3``, and the generator then refuses the limits
   and deadline runs as they stand, because the faster gate engine leaves too
   few objects pending. Those two scenes need more closes a line first.
-* Lines longer or shorter than 256 pixels are played only one pixel off, so
-  the count per event and per pixel agree.
+* A long line is played only one pixel over. A line dropped whole at the
+  FIFO, which takes a run of short lines, is checked in the model's tests
+  but not played in the bench.
+* The latency sweep moves the phase of the pixel clock only, at the bench's
+  core period, and only for its two last closing lines. The four others are
+  measured at one phase each.
 * Object merges are dropped only while the command queue is full and the
   labeller's queue of merges and line ends (``command_issue``) drains. A
   merge that finds that four-entry queue itself full, behind a line end held
@@ -699,3 +777,6 @@ writes them under ``build/scenes``, and the testbench plays one from a
 folder whose ``tests/cases`` holds it. They are not bench runs, since the
 bench takes twelve at most. It needs Python 3.11 with numpy, and the tests need
 pytest.
+
+The FIFO overrun scene can be written alone in the same way, learned on the
+zero background, as ``fifo_overrun``.

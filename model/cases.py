@@ -135,6 +135,8 @@ class Case:
         self.records.append(("line", pack(background), tuple(segments), gap, pixels))
 
     def event(self, kind, column):
+        if kind == "stop" and not 1 <= column < fm.COLUMNS:
+            raise ValueError("pix_clk stops after 1 to 255 pixels, not %d" % column)
         self.records.append(("event", kind, column))
         if kind in ("rst_n", "bist"):
             self.hi = 0
@@ -144,6 +146,17 @@ class Case:
 
     def spacing(self, shortest):
         self.records.append(("spacing", shortest))
+
+    def wait(self, cycles):
+        self.records.append(("wait", cycles))
+
+    def pause(self, picoseconds):
+        if not 0 < picoseconds < 1 << 24:
+            raise ValueError("pix_clk is held low for 1 to 16,777,215 ps, not %d" % picoseconds)
+        self.records.append(("pause", picoseconds))
+
+    def restart(self):
+        self.records.append(("restart",))
 
     # common sequences
 
@@ -209,6 +222,8 @@ class Run:
             if kind == "line":
                 _, background, segments, gap, pixels = record
                 name, column = event if event else (None, 0)
+                if name == "stop":
+                    pixels = column
                 start = chip.line(line_codes(background, segments), gap, pixels, name, column)
                 if latency:
                     mark = (start + pixels * timing.pixel, chip.line_index - 1)
@@ -242,6 +257,12 @@ class Run:
                 event = (record[1], record[2])
             elif kind == "spacing":
                 saving = SHORTEST_SAVING if record[1] else 0.0
+            elif kind == "wait":
+                chip.wait(record[1])
+            elif kind == "pause":
+                chip.pixel_pause(record[1])
+            elif kind == "restart":
+                chip.pixel_restart()
             elif kind == "mark":
                 if record[1] == "latency":
                     latency = True
@@ -268,9 +289,10 @@ def variants(lanes):
         ("nominal", fm.Timing(**nominal), 0),
         ("slow", fm.Timing(**dict(nominal, gate=gate + 12, result=gate + 24, transform=64.0, readout=11.0,
                                   entry=10.0, spi_frame=5400.0 / 8.51, spi_capture=750.0 / 8.51 + 25.0,
-                                  front=10.0)), 0),
+                                  front=10.0, fifo_room=5.0)), 0),
         ("fast", fm.Timing(**dict(nominal, gate=gate, result=gate + 6, transform=40.0, entry=2.0,
-                                  spi_frame=5080.0 / 8.51, spi_capture=750.0 / 8.51 + 3.0, front=4.0)), 0),
+                                  spi_frame=5080.0 / 8.51, spi_capture=750.0 / 8.51 + 3.0, front=4.0,
+                                  fifo_room=2.0)), 0),
     ]
 
 
@@ -415,6 +437,9 @@ def facts(run):
                      "%d to %d" % (len(window), (window[-1] - window[0]) / (len(window) - 1),
                                    sorted({line["budget"] for line in steady}), steady[0]["index"],
                                    steady[-1]["index"]))
+    lags = [lag for lag in chip.port.lags if lag > 4.0]
+    if lags:
+        found.append("core lag at the last lines taken, in core cycles: %s" % ", ".join("%.0f" % lag for lag in lags))
     for mark, _ in run.marks.get("latency", []):
         after = [decision["time"] for decision in run.decisions if decision["time"] > mark]
         found.append("latency estimate %.0f cycles" % (after[0] - mark))
@@ -474,12 +499,18 @@ def stimulus_words(case, reads):
             words += [0xE2000000, record[1], mask, expected]
             index += 1
         elif kind == "event":
-            code = {"rst_n": 4, "pixel_reset": 5, "pipeline_reset": 6, "bist": 7, "spi_abort": 8}[record[1]]
+            code = {"rst_n": 4, "pixel_reset": 5, "pipeline_reset": 6, "bist": 7, "spi_abort": 8, "stop": 14}[record[1]]
             words.append(0xE0000000 | (code << 24) | record[2])
         elif kind == "mark" and record[1] != "unordered":
             words.append({"latency": 0xE9000000, "open": 0xEA000000, "close": 0xEB000000}[record[1]])
         elif kind == "spacing":
             words.append(0xEC000000 | int(record[1]))
+        elif kind == "wait":
+            words.append(0xE3000000 | record[1])
+        elif kind == "pause":
+            words.append(0xED000000 | record[1])
+        elif kind == "restart":
+            words.append(0xEE100000)
     words.append(0xFFFFFFFF)
     return words
 
@@ -618,6 +649,48 @@ LATENCY_LINES = [
 ]
 
 
+# Closing lines of the sweep, each measured at the phases of the pixel clock spread over one core period. The
+# first is drawn over columns 216 to 255, and the second joins one-column arms at 233 to 243 and 249. The first
+# five arms of the drawing sit two columns left of the worst place, because with them at 234 to 242 the entry
+# of the arm at 251 finds the run data queue full at most phases, which the queue's bound allows.
+SWEEP_ROWS = [
+    "................#..................#....",
+    "................#..................#....",
+    "................#..................#....",
+    "................#.#................#....",
+    "................#.#................#....",
+    "................#.#.#...#........#.#....",
+    "................#.#.#...#........#.#....",
+    "................#.#.#.#.#........#.#....",
+    "................#.#.#.#.#........#.#....",
+    "................####.##############.####",
+]
+SWEEP_ARMS = (233, 235, 237, 239, 241, 243, 249)
+SWEEP_PHASES = 12
+CORE_PERIOD_PS = 8510
+LINE_PS = 257 * 10000
+
+
+def drawn(rows, left):
+    return [(y, left + x) for y, row in enumerate(rows) for x, mark in enumerate(row) if mark == "#"]
+
+
+def armed(arms, height=LATENCY_HEIGHT, right=255):
+    pixels = [(y, x) for x in arms for y in range(height - 1)]
+    return pixels + [(height - 1, x) for x in range(min(arms), right + 1)]
+
+
+SWEEP_LINES = [
+    ("seven arms drawn", drawn(SWEEP_ROWS, 216)),
+    ("six close arms", armed(SWEEP_ARMS)),
+]
+
+
+def phase_step(lines, phases):
+    """Picoseconds of pix_clk held low that move the next closing line, lines later, by 1/phases of a core period."""
+    return (CORE_PERIOD_PS // phases - lines * LINE_PS) % CORE_PERIOD_PS
+
+
 def latency(probe):
     case = Case("latency")
     case.setup(control_value=control(1, 3))
@@ -632,17 +705,38 @@ def latency(probe):
         first = scene.objects[-1]["last"] + 5
     closing = [obj["last"] for obj in scene.objects[1:]]
 
-    # an exact window gate takes each object, so every one is decided by the gate engine
+    # Repeat each sweep shape one blank line apart, and hold pix_clk low a little on the line after each mark,
+    # so that the next mark comes a fraction of a core period later
+    pauses = {}
+    sweeps = []
+    for number, (name, pixels) in enumerate(SWEEP_LINES):
+        height = max(y for y, _ in pixels) + 1
+        step = phase_step(height + 1, SWEEP_PHASES)
+        for phase in range(SWEEP_PHASES):
+            if phase:
+                pauses[first - 2 + fm.HISTORY + 1] = step
+            scene.paint(name, first, 0, [(y, x) for y, x in pixels],
+                        lambda dy, dx, number=number: (0xEB, 0xB0 + number, 0x98 + dy, 0x90 + dx % 4))
+            first += height + 1
+        sweeps.append(scene.objects[-1]["last"])
+
+    # an exact window gate takes each shape, so every one is decided by the gate engine
     if probe is not None:
-        for gate, last in enumerate(closing):
-            features = find(probe, lambda obj: obj["ymin"] == last - LATENCY_HEIGHT + 1 + fm.HISTORY)[0]["features"]
+        for gate, last in enumerate(closing + sweeps):
+            height = scene.objects[[obj["last"] for obj in scene.objects].index(last)]
+            height = height["last"] - height["first"] + 1
+            features = find(probe, lambda obj: obj["ymin"] == last - height + 1 + fm.HISTORY)[0]["features"]
             case.window(gate, 0, features[0], 5, features[5], 2)
-        case.write(fm.GATE_ENABLE, (1 << len(closing)) - 1)
+        case.write(fm.GATE_ENABLE, (1 << (len(closing) + len(sweeps))) - 1)
 
     # mark the line that the labeller closes each object on, 16 lines after the camera
-    inserts = {last + fm.HISTORY: [lambda: case.mark("latency")] for last in closing}
+    inserts = collections.defaultdict(list)
+    for obj in scene.objects[1:]:
+        inserts[obj["last"] + fm.HISTORY].append(lambda: case.mark("latency"))
+    for line, step in pauses.items():
+        inserts[line].append(lambda step=step: case.pause(step))
     case.blank(16)
-    case.lines(scene, 16, closing[-1] + 18, inserts=inserts)
+    case.lines(scene, 16, scene.objects[-1]["last"] + 18 - 16, inserts=inserts)
     return case
 
 
@@ -934,9 +1028,21 @@ def overload_alone(name, paint, targets):
     return builder
 
 
+def fifo_overrun(probe):
+    """The FIFO overrun scene of the reset_stream run on its own, learned on the zero background."""
+    case = Case("fifo_overrun")
+    reload(case, RESET_GATES)
+    if probe is not None:
+        overrun_gate(case, probe)
+    case.blank(16, background=ZERO)
+    overrun(case)
+    return case
+
+
 SCENES = [
     overload_alone("slot_overflow", slot_overflow_scene, [(0, 0), (23, 0), (42, 0), (253, 4)]),
     overload_alone("merge_overflow", merge_overflow_scene, [(100, 4), (140, 9)]),
+    fifo_overrun,
 ]
 
 
@@ -1155,6 +1261,8 @@ def reset_rst_n(probe):
 def reset_stream(probe):
     case = Case("reset_stream")
     reload(case, RESET_GATES)
+    if probe is not None:
+        overrun_gate(case, probe)
     case.blank(16)
     for kind, seed in (("pixel_reset", 21), ("pipeline_reset", 22)):
         column = 60 if kind == "pixel_reset" else 170
@@ -1177,7 +1285,71 @@ def reset_stream(probe):
         case.lines(after, 0, 16)
         case.lines(after, 16, 19)
     case.blank(17)
+    stopped_reset(case)
+    overrun(case)
     return case
+
+
+# Learning length after the reset with pix_clk stopped, and the pixels of the line it cuts
+STOPPED_LEARN = 20
+STOPPED_PIXELS = 5
+ZERO = (0, 0, 0, 0)
+
+
+def stopped_reset(case):
+    """A pipeline reset while pix_clk stands in a line, and a new stream on a zero background."""
+    case.write(fm.BACKGROUND, (LEARN_FAST & ~0xFF) | STOPPED_LEARN)
+    case.blank(3)
+
+    # stop pix_clk in a line, and set and clear the reset while it stands
+    case.event("stop", STOPPED_PIXELS)
+    case.blank(1)
+    case.write(fm.CONTROL, control(1, 3) | 2)
+    case.wait(300)
+    case.write(fm.CONTROL, control(1, 3))
+    case.read(fm.STATUS, 0x1F, 0x18)
+    case.restart()
+    case.wait(100)
+
+    # learning ends after exactly its length of lines, and the cut line counts nowhere
+    case.blank(STOPPED_LEARN - 1, background=ZERO)
+    case.read(fm.STATUS, 0x18, 0x10)
+    case.blank(1, background=ZERO)
+    case.read(fm.STATUS, 0x18, 0x00)
+    case.read(fm.PIXEL_ERRORS, value=0)
+
+
+# A short line after which the core lags the camera and the FIFO overflows on the next lines
+OVERRUN_PIXELS = 81
+OVERRUN_COLUMN = 112
+
+
+def overrun_block(dy, dx):
+    return (230 + (dx + 5 * dy) % 26, 0xA0 + dy, 0x90 + dx, 0x88)
+
+
+def overrun_scene():
+    scene = Scene()
+    scene.paint("whole", 0, 40, rectangle(6, 9), overrun_block)
+    scene.paint("beside damage", 16, OVERRUN_COLUMN, rectangle(6, 9), overrun_block)
+    scene.paint("far", 34, 180, rectangle(6, 9), overrun_block)
+    return scene
+
+
+def overrun_gate(case, probe):
+    # an exact window on the whole block, so a block decided whole takes action 2
+    whole = find(probe, lambda obj: obj["xmin"] == 40 and obj["height"] == 9)[0]["features"]
+    case.window(2, 0, whole[0], 1, whole[1], 2)
+    case.write(fm.GATE_ENABLE, 0x7)
+
+
+def overrun(case):
+    """A block decided whole, a block beside lines the FIFO damaged after a short line, and a block far from
+    them, all on the zero background."""
+    scene = overrun_scene()
+    case.lines(scene, 0, 14, background=ZERO)
+    case.line((), ZERO, pixels=OVERRUN_PIXELS)
+    case.lines(scene, 15, scene.height() - 15 + 18, background=ZERO)
 
 
 def reset_spi(probe):

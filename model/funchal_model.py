@@ -1,5 +1,6 @@
 # Funchal-SDE reference model
 
+import collections
 import heapq
 import math
 
@@ -15,6 +16,7 @@ GATES = 32
 SCHEDULER_ENTRIES = 16
 RUN_QUEUE = 4
 COMMAND_QUEUE = 16
+PIXEL_FIFO = 16
 MIN_LEARN = 16
 INVALID = -1
 MASK16 = 0xFFFF
@@ -254,6 +256,8 @@ class Timing:
     def __init__(self, **changes):
         self.pixel = 10.0 / 8.51
         self.front = 6.0
+        self.fifo_room = 3.0
+        self.restart = 12.0
         self.spi_frame = 5100.0 / 8.51
         self.spi_effect = 4750.0 / 8.51 + 6.0
         self.spi_capture = 750.0 / 8.51 + 4.0
@@ -276,6 +280,65 @@ class Timing:
             if not hasattr(self, name):
                 raise AttributeError(name)
             setattr(self, name, value)
+
+
+# Pixel FIFO
+
+class PixelPort:
+    """The pixel FIFO as the camera fills it and the core empties it, line by line."""
+
+    def __init__(self, timing):
+        self.timing = timing
+        self.reads = collections.deque()
+        self.core_free = -math.inf
+        self.end_written = -math.inf
+        self.damage_next = False
+        self.lags = []
+
+    def _room(self, time):
+        # the writer sees a read a few pixel clock edges after it, through the pointer synchronizer
+        while self.reads and self.reads[0] + self.timing.fifo_room <= time:
+            self.reads.popleft()
+        return len(self.reads) < PIXEL_FIFO
+
+    def _next_room(self, start, time):
+        if self._room(time):
+            return time
+        free = self.reads[0] + self.timing.fifo_room
+        return start + math.ceil((free - start) / self.timing.pixel) * self.timing.pixel
+
+    def take(self, start, pixels):
+        """Write one camera line; return None when it is dropped whole, else (first column time, columns, damaged)."""
+        timing = self.timing
+        if not self._room(start) or self.end_written > start:
+            self.damage_next = True
+            return None
+        damaged = self.damage_next
+        self.damage_next = False
+        read = self.core_free - 1.0
+        first = None
+        stored = min(pixels, COLUMNS)
+        ended = start + pixels * timing.pixel
+        for column in range(stored):
+            time = start + column * timing.pixel
+            if not self._room(time):
+                stored = column
+                damaged = True
+                ended = self._next_room(start, time)
+                break
+            read = max(read + 1.0, time + timing.front)
+            if first is None:
+                first = read
+            self.reads.append(read)
+
+        # the line-end word, read in the line-end cycle or at the first column it leaves empty
+        ended = self._next_room(start, ended)
+        self.end_written = ended
+        read = max(read + 1.0, ended + timing.front)
+        self.reads.append(read)
+        self.core_free = read + (COLUMNS - stored) + 1.0
+        self.lags.append(first - start - timing.front)
+        return first, stored, damaged
 
 
 # Labeller state
@@ -487,6 +550,8 @@ class Chip:
         self.control_hold = False
         self.bist_hold = False
         self.rst_rise = 0.0
+        self.pixel_stopped = False
+        self.cut = None
 
     # registers
 
@@ -515,13 +580,14 @@ class Chip:
     def count(self, address, amount=1):
         self.counters[address] = min(self.counters[address] + amount, MASK32)
 
-    def held(self):
-        return self.control_hold or self.bist_hold
+    def held(self, time=None):
+        time = self.time if time is None else time
+        return self.control_hold or self.bist_hold or self.acknowledge_pending or time < self.pixel_release
 
-    def status(self):
+    def status(self, time=None):
         learning = self.lines_since_reset < self.learn_lines()
         return (int(self.bist_done) | (int(self.bist_fail) << 1) | (int(self.refused) << 2)
-                | (int(self.held()) << 3) | (int(learning) << 4))
+                | (int(self.held(time)) << 3) | (int(learning) << 4))
 
     def _gate_locked(self, gate, time):
         busy = self.gate_enable | self.backend.gates_in_use(time)
@@ -560,7 +626,7 @@ class Chip:
         if address in FIELD_MASKS:
             return self.registers[address]
         if address == STATUS:
-            return self.status()
+            return self.status(time)
         if address == GATE_DATA_LO:
             where = self.registers[GATE_ADDR]
             word = self.gate_table[where]
@@ -618,12 +684,21 @@ class Chip:
         self.pending = None
         self.sequence = 0
         self.pipe = RecordPipe(self.timing)
+        self.port = PixelPort(self.timing)
+        self.damage = []
+        self.acknowledge_pending = False
+        self.pixel_release = -math.inf
         self.epoch += 1
 
     def stream_reset(self, time):
         self.resets.append(time)
         self.backend.reset(time)
         self._reset_stream()
+
+        # the pixel domain acknowledges only on pix_clk edges, and drops the line it was cut in
+        if self.pixel_stopped:
+            self.acknowledge_pending = True
+            self.cut = None
 
     def rst_n(self, time):
         self.resets.append(time)
@@ -648,11 +723,33 @@ class Chip:
         self.gate_table = [0] * (4 * GATES)
         self.bist_done = True
 
+    # pixel clock
+
+    def pixel_pause(self, picoseconds):
+        self.time += picoseconds / 1000.0 / 8.51
+
+    def pixel_restart(self):
+        self.pixel_stopped = False
+        if self.acknowledge_pending:
+            self.acknowledge_pending = False
+            self.pixel_release = self.time + self.timing.restart
+        cut = self.cut
+        self.cut = None
+        if cut is not None:
+            codes, pixels = cut
+            self.line(codes, 1, pixels)
+
     # pixel stream
 
     def line(self, codes, gap=1, pixels=256, event=None, column=0):
-        """Play one camera line; event is None, 'rst_n', 'pixel_reset', 'pipeline_reset', 'bist' or 'spi_abort'."""
+        """Play one camera line; event is None, 'rst_n', 'pixel_reset', 'pipeline_reset', 'bist', 'spi_abort' or
+        'stop', which stops pix_clk after the line's pixels with pix_lval high."""
         timing = self.timing
+        if event == "stop":
+            self.cut = (codes, pixels)
+            self.pixel_stopped = True
+            self.time += pixels * timing.pixel
+            return self.time
         if event in ("pixel_reset", "pipeline_reset"):
             self.time = max(self.time, self.time + timing.spi_effect - 6.0 - (column + 1) * timing.pixel)
         start = self.time
@@ -663,7 +760,7 @@ class Chip:
 
         if event in ("rst_n", "pixel_reset", "pipeline_reset", "bist"):
             hit = start + column * timing.pixel + timing.front
-            if not self.held():
+            if not self.held(start):
                 self._front_end(codes, start, columns=column)
             if event == "rst_n":
                 self.rst_n(hit)
@@ -679,14 +776,24 @@ class Chip:
                 self.spi_write(CONTROL, RESET_VALUES[CONTROL])
                 self.wait(timing.restore_wait)
             return start
-        if self.held():
+        if self.held(start):
             return start
-        if pixels != COLUMNS:
-            self.count(PIXEL_ERRORS, abs(pixels - COLUMNS))
-        self._front_end(codes, start)
+
+        # a line that loses pixels counts once, and its columns from the first lost one are zero
+        taken = self.port.take(start, pixels)
+        if taken is None or taken[2] or pixels != COLUMNS:
+            self.count(PIXEL_ERRORS)
+        if taken is None:
+            self.notes.append("line dropped whole")
+            return start
+        first, stored, damaged = taken
+        codes[stored:, :] = 0
+        if damaged:
+            self.notes.append("line damaged")
+        self._front_end(codes, first - timing.front, damaged=damaged)
         return start
 
-    def _front_end(self, codes, start, columns=COLUMNS):
+    def _front_end(self, codes, start, columns=COLUMNS, damaged=False):
         part = slice(0, columns)
         line = self.line_count
         lss = self.lines_since_reset
@@ -712,8 +819,13 @@ class Chip:
         if columns < COLUMNS:
             return
 
+        # damaged flags travel with the delayed mask
+        self.damage.append(damaged)
+        labelled = self.line_index - HISTORY
+        beside = any(self.damage[index] for index in (labelled - 1, labelled, labelled + 1) if index >= 0)
+
         self.line_start = start + self.timing.front
-        self._label(delayed, below, EXPAND[delayed_codes], line, lss)
+        self._label(delayed, below, EXPAND[delayed_codes], line, lss, beside)
         self.line_count = (line + 1) & 0xFF
         self.lines_since_reset = min(lss + 1, 255)
         self.line_index += 1
@@ -812,7 +924,7 @@ class Chip:
         self._check_size(keep)
         self._retire(absorbed, "aliased")
 
-    def _label(self, mask, below, values, line, lss):
+    def _label(self, mask, below, values, line, lss, beside=False):
         current = (self.parity == ((line - 1) & 1)) & (lss >= 1)
         previous = np.where(current & (self.label >= 0), self.label, INVALID)
         overflow_above = current & self.overflow
@@ -865,6 +977,9 @@ class Chip:
             if tainted:
                 slot.lost = True
                 self.notes.append("overflow column joined")
+            if beside:
+                slot.lost = True
+                self.notes.append("run beside a damaged line")
             slot.seen = True
             if below[max(first - 1, 0):last + 2].any():
                 slot.cont = True

@@ -501,8 +501,6 @@ def test_queued_merge_leaves_no_stale_slot():
     assert chip.counters[fm.LOST_OBJECTS] == 0
 
 
-if __name__ == "__main__":
-    sys.exit(pytest.main([__file__, "-v"]))
 
 
 def test_latency_mark_needs_its_object_alone():
@@ -521,3 +519,113 @@ def test_latency_mark_needs_its_object_alone():
     run = cases.Run(case, cases.variants(2)[0][1])
     assert cases.latency_problems(run) == ["the first decision after the latency mark on line %d is not its closing "
                                            "object" % (21 + fm.HISTORY)]
+
+
+# Pixel FIFO and damaged lines
+
+def blank_codes(background=BACKGROUND):
+    return np.tile(np.array(background, dtype=np.int64), (fm.COLUMNS, 1))
+
+
+def test_short_line_counts_once():
+    chip = fm.Chip()
+    chip.spi_write(fm.BACKGROUND, 0x8410)
+    chip.line(blank_codes(), pixels=250)
+    for _ in range(3):
+        chip.line(blank_codes())
+    assert chip.counters[fm.PIXEL_ERRORS] == 1
+    assert "line damaged" not in chip.notes
+
+
+def test_core_lag_after_a_short_line_damages_the_next_lines():
+    chip = fm.Chip()
+    chip.spi_write(fm.BACKGROUND, 0x8410)
+    chip.line(blank_codes(), pixels=81)
+    for _ in range(8):
+        chip.line(blank_codes())
+    assert chip.notes.count("line damaged") == 4
+    assert chip.counters[fm.PIXEL_ERRORS] == 5
+    assert chip.line_index == 9
+
+
+def test_line_finding_an_end_word_waiting_is_dropped_whole():
+    chip = fm.Chip()
+    for _ in range(4):
+        chip.line(blank_codes(), pixels=10)
+    assert chip.notes.count("line dropped whole") == 1
+    assert chip.counters[fm.PIXEL_ERRORS] == 4
+    assert chip.line_index == 3
+
+
+def test_object_beside_a_damaged_line_is_lost():
+    zero = (0, 0, 0, 0)
+    chip = fm.Chip()
+    chip.spi_write(fm.BACKGROUND, 0x8410)
+    chip.spi_write(fm.THRESHOLD, 0x8028)
+    chip.spi_write(fm.CONTROL, 0xD0)
+    for _ in range(20):
+        chip.line(blank_codes(zero))
+    chip.line(blank_codes(zero), pixels=81)
+    chip.line(blank_codes(zero))
+    for line in range(9):
+        codes = blank_codes(zero)
+        codes[112:118, :] = 0xE8
+        chip.line(codes)
+    for line in range(40):
+        codes = blank_codes(zero)
+        if 10 <= line < 19:
+            codes[180:186, :] = 0xE8
+        chip.line(codes)
+    chip.drain()
+    assert [(obj["xmin"], obj["abort"]) for obj in chip.objects] == [(112, "lost"), (180, "")]
+    assert chip.counters[fm.LOST_OBJECTS] == 1
+
+
+def test_stream_reset_with_pix_clk_stopped():
+    chip = fm.Chip()
+    chip.spi_write(fm.BACKGROUND, 0x8414)
+    for _ in range(20):
+        chip.line(blank_codes())
+    chip.line(blank_codes(), event="stop", pixels=5)
+    chip.spi_write(fm.CONTROL, 0xC2)
+    chip.wait(300)
+    chip.spi_write(fm.CONTROL, 0xC0)
+    assert chip.spi_read(fm.STATUS) == 0x18
+    chip.pixel_restart()
+    chip.wait(100)
+    for _ in range(19):
+        chip.line(blank_codes())
+    assert chip.spi_read(fm.STATUS) == 0x10
+    chip.line(blank_codes())
+    assert chip.spi_read(fm.STATUS) == 0x00
+    assert chip.counters[fm.PIXEL_ERRORS] == 0
+
+
+def test_cut_line_without_a_reset_counts_as_short():
+    chip = fm.Chip()
+    chip.line(blank_codes(), event="stop", pixels=5)
+    chip.pixel_restart()
+    assert chip.counters[fm.PIXEL_ERRORS] == 1
+    assert chip.line_index == 1
+
+
+def test_phase_steps_spread_over_one_core_period():
+    import cases
+
+    step = cases.phase_step(9, 12)
+    phases = [(k * (9 * cases.LINE_PS + step)) % cases.CORE_PERIOD_PS for k in range(12)]
+    assert sorted(phases) == [k * (cases.CORE_PERIOD_PS // 12) for k in range(12)]
+
+
+def test_pause_out_of_range_is_refused():
+    import cases
+
+    case = cases.Case("latency")
+    with pytest.raises(ValueError):
+        case.pause(1 << 24)
+    with pytest.raises(ValueError):
+        case.event("stop", 0)
+
+
+if __name__ == "__main__":
+    sys.exit(pytest.main([__file__, "-v"]))

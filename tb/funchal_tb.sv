@@ -21,6 +21,14 @@ module funchal_tb;
   localparam real PIXEL_PERIOD = 10.0;
   localparam real PIXEL_PHASE = 3.301;
   localparam real PIXEL_DRIVE = 1.0;
+
+  // Clock edge to dec_valid settled at the pins: the slowest clock to output of the slow timing view
+  // at its largest load (11.47 ns, run route-11)
+  localparam real DECISION_PIN_DELAY = 11.5;
+  localparam int LATENCY_LIMIT_CYCLES = 256;
+  localparam real INTERVAL_LIMIT_CYCLES = 160.0;
+  localparam int LOST_OBJECTS_LIMIT = 0;
+
   localparam real SPI_HALF = 50.0;
   localparam real SPI_LEAD = 50.0;
   localparam real SPI_LAG = 50.0;
@@ -127,6 +135,7 @@ module funchal_tb;
 
   bit latency_armed = 1'b0;
   real latency_start = 0.0;
+  real latency_phase = 0.0;
   int latency_marks = 0;
   int latency_measured = 0;
   int latency_cycles = 0;
@@ -166,16 +175,35 @@ module funchal_tb;
     end
   end
 
+  // The pixel clock stretches or stops only in its low phase
+  real pixel_stretch = 0.0;
+  bit pixel_hold = 1'b0;
+  bit pixel_stopped = 1'b0;
+
   initial begin
     #(PIXEL_PHASE);
     forever begin
       #(PIXEL_PERIOD / 2.0);
-      pix_clk = ~pix_clk;
+      pix_clk = 1'b1;
+      #(PIXEL_PERIOD / 2.0);
+      pix_clk = 1'b0;
+      if (pixel_stretch > 0.0) begin
+        #(pixel_stretch);
+        pixel_stretch = 0.0;
+      end
+      if (pixel_hold) begin
+        pixel_stopped = 1'b1;
+        wait (!pixel_hold);
+        pixel_stopped = 1'b0;
+      end
     end
   end
 
+  real last_core_rise = 0.0;
+
   always @(posedge clk) begin
     cycle_count <= cycle_count + 1;
+    last_core_rise = $realtime;
   end
 
   real last_pixel_edge = 0.0;
@@ -250,16 +278,16 @@ module funchal_tb;
     end
     $display("decision %0d: %02h (action %0d, tag %0d) at %0.3f ns", index, value, value[7:6], value[5:0], launched);
 
-    // Measure
+    // Measure to dec_valid at the pins
     if (latency_armed && launched > latency_start) begin
       latency_armed = 1'b0;
       latency_measured = latency_measured + 1;
-      latency_cycles = $rtoi($ceil((launched - latency_start) / period_ns));
+      latency_cycles = $rtoi($ceil((launched + DECISION_PIN_DELAY - latency_start) / period_ns));
       if (latency_cycles > latency_worst) begin
         latency_worst = latency_cycles;
       end
-      $display("latency of mark %0d: %0d core cycles (%0.3f ns)", latency_measured, latency_cycles,
-               launched - latency_start);
+      $display("latency of mark %0d: %0d core cycles (%0.3f ns to the launching edge, pixel edge %0.3f ns after a core edge)",
+               latency_measured, latency_cycles, launched - latency_start, latency_phase);
     end
     if (window_open) begin
       if (window_decisions == 0) begin
@@ -650,6 +678,8 @@ module funchal_tb;
     int gap;
     real frame_end;
     real earliest;
+    bit stop;
+    bit mark_here;
     case (header[27:24])
       4'h0: pixels = 256;
       4'h1: pixels = int'(header[23:12]);
@@ -659,6 +689,18 @@ module funchal_tb;
     build_line();
     if (event_pending && event_column >= pixels) begin
       fail($sformatf("event column %0d lies outside a line of %0d pixels", event_column, pixels));
+    end
+    if (pixel_stopped) begin
+      fail("a line while pix_clk is stopped");
+    end
+
+    // Drive only the pixels ahead of a stop
+    stop = event_pending && event_kind == 4'hE;
+    if (stop) begin
+      if (event_column < 1) begin
+        fail("pix_clk stop before the line's first pixel");
+      end
+      pixels = event_column;
     end
     arm_watchdog($sformatf("line %0d", lines_played), 3000 + 2 * (pixels + gap) + (event_pending ? EVENT_CYCLES : 0));
 
@@ -693,16 +735,31 @@ module funchal_tb;
       if (event_pending && column == event_column) begin
         start_line_event();
       end
-      if (column == pixels - 1 && latency_mark) begin
-        if (latency_armed) begin
-          fail("a latency mark before the decision of the mark ahead of it");
-        end
+      mark_here = column == pixels - 1 && latency_mark;
+      if (mark_here && latency_armed) begin
+        fail("a latency mark before the decision of the mark ahead of it");
+      end
+      @(posedge pix_clk);
+
+      // Start the latency at the edge that takes the last pixel
+      if (mark_here) begin
         latency_mark = 1'b0;
         latency_armed = 1'b1;
         latency_marks = latency_marks + 1;
-        latency_start = $realtime - PIXEL_DRIVE + PIXEL_PERIOD;
+        latency_start = $realtime;
+        latency_phase = latency_start - last_core_rise;
+        latency_phase = latency_phase - period_ns * $floor(latency_phase / period_ns);
       end
-      @(posedge pix_clk);
+    end
+
+    // Stop pix_clk in its low phase with pix_lval still high
+    if (stop) begin
+      pixel_hold = 1'b1;
+      wait (pixel_stopped);
+      $display("pix_clk stopped after %0d pixels of line %0d, pix_lval high", pixels, lines_played);
+      lines_played = lines_played + 1;
+      event_pending = 1'b0;
+      return;
     end
 
     // Line gap
@@ -744,6 +801,19 @@ module funchal_tb;
       reset_ended = 1'b0;
     end
     event_pending = 1'b0;
+  endtask
+
+  // Restart pix_clk with pix_lval low, so the line it stopped in ends
+  task automatic restart_pixel_clock();
+    if (!pixel_stopped) begin
+      fail("pix_clk restart while it runs");
+    end
+    pix_lval = 1'b0;
+    pix_dval = 1'b0;
+    pix_data = '0;
+    pixel_hold = 1'b0;
+    @(posedge pix_clk);
+    $display("pix_clk restarted, pix_lval low");
   endtask
 
   task automatic start_line_event();
@@ -859,13 +929,22 @@ module funchal_tb;
         arm_watchdog("rst_n pulse", 1000);
         pulse_rst_n();
         finish_reset(1'b1);
-      end else if (header[31:28] == 4'hE && header[27:24] >= 4'h4 && header[27:24] <= 4'h8 && header[23:12] == 12'h000) begin
+      end else if (header[31:28] == 4'hE && ((header[27:24] >= 4'h4 && header[27:24] <= 4'h8) || header[27:24] == 4'hE)
+                   && header[23:12] == 12'h000) begin
         if (event_pending) begin
           fail($sformatf("stimulus word %0d: a second event before one line", stimulus_position - 1));
         end
         event_pending = 1'b1;
         event_kind = header[27:24];
         event_column = int'(header[11:0]);
+      end else if (header[31:24] == 8'hED) begin
+        if (pixel_stopped) begin
+          fail("a pix_clk phase shift while pix_clk is stopped");
+        end
+        pixel_stretch = real'(header[23:0]) / 1000.0;
+        $display("pix_clk held low %0.3f ns longer", pixel_stretch);
+      end else if (header == 32'hEE10_0000) begin
+        restart_pixel_clock();
       end else if (header == 32'hE900_0000) begin
         latency_mark = 1'b1;
       end else if (header == 32'hEA00_0000) begin
@@ -954,13 +1033,21 @@ module funchal_tb;
     // Figures
     if (test_name == "dense_workload") begin
       logic [31:0] lost;
+      real interval;
       arm_watchdog("figures", 5000);
       spi_read(REG_LOST_OBJECTS, lost);
       if (!window_used || window_decisions < 2) begin
         fail($sformatf("the sustained window holds %0d decisions, too few to measure", window_decisions));
       end
-      $display("FIGURE decision_interval_cycles %0.2f", (window_last - window_first) / real'(window_decisions - 1) / period_ns);
+      interval = (window_last - window_first) / real'(window_decisions - 1) / period_ns;
+      $display("FIGURE decision_interval_cycles %0.2f", interval);
       $display("FIGURE lost_objects %0d", lost);
+      if (interval > INTERVAL_LIMIT_CYCLES) begin
+        fail($sformatf("decision interval of %0.2f core cycles over the limit of %0.0f", interval, INTERVAL_LIMIT_CYCLES));
+      end
+      if (lost > LOST_OBJECTS_LIMIT) begin
+        fail($sformatf("LOST_OBJECTS reads %0d, over the limit of %0d", lost, LOST_OBJECTS_LIMIT));
+      end
     end
     // The latency figure is the worst closing line of the run
     if (latency_measured != latency_marks) begin
@@ -971,6 +1058,9 @@ module funchal_tb;
         fail("the latency run holds no latency mark");
       end
       $display("FIGURE latency_cycles %0d", latency_worst);
+      if (latency_worst > LATENCY_LIMIT_CYCLES) begin
+        fail($sformatf("latency of %0d core cycles at the pins, over the bound of %0d", latency_worst, LATENCY_LIMIT_CYCLES));
+      end
     end
 
     arm_watchdog("end", 1000);

@@ -187,17 +187,12 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 # sinks, and the long wire from each clock pad to its tree root is buffered every cts_buffer_distance um
 set cts_cluster_size 8
 set cts_buffer_distance 200
-# The tree builder's buffers (empty: its own choice, sg13g2_buf_16 for every buffer). On release-1.0
-# the tree's cells had 263,246 um2 after the clock tree stage, an eighth of the standard cell area, and
-# the finished layout was at 58.92% against 56 +/- 1. Run route-16 took
-#   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
-#   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
-# (167,395 um2 after the tree, 91,849 um2 less cell area routed), but routed hold at the slow corner
-# fell from -0.220 to -0.360 ns (227 endpoints against 50); it was stopped before its clean-up
-# stage. The flow keeps the builder's own
-# choice, with which the clean-up rounds reached the timing of run eco3-1, until a run with the
-# lighter tree shows its hold closed.
-set cts_buffer_options {}
+# The tree builder's buffers. With its own choice (sg13g2_buf_16 for every buffer) release-1.0's tree
+# took 263,246 um2, an eighth of the standard cell area. This list took 167,117 um2 on run route-17,
+# whose hold was met at every corner after its second clean-up round; that run filled 55.76% of the
+# core at global routing, against release-1.0's 58.69%.
+set cts_buffer_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+    -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load}
 # Longest half perimeter, in um, of the registers on one leaf of the tree
 set clock_leaf_span 300
 # Farthest, in um, that a leaf buffer may sit from the centre of the registers it drives
@@ -226,11 +221,10 @@ set antenna_iterations 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set groute_setup_passes 2
 # Slew and capacitance margins (percent) of the first repair at global routing, as in the clean-up
-# stage; 0 and 0 run the plain repair at the limits. Route-16 ran it with 50 and 20 (436 slew and 14
-# capacitance misses found, 319 buffers), beside the lighter tree above, and is not judged alone; the
-# flow keeps the plain repair of the runs that led to eco3-1.
-set groute_slew_margin 0
-set groute_cap_margin 0
+# stage. With 50 and 20 and the lighter tree above, run route-17 reached -0.781 ns of setup at global
+# routing, against -0.994 for release-1.0 with the plain repair at the limits.
+set groute_slew_margin 50
+set groute_cap_margin 20
 
 # detailed routing
 # Run route-6 left 973 violations after the fourth iteration and 21 after the sixth, with 1 to 6

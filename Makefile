@@ -88,6 +88,18 @@ latency-bad-case:
 	    m == 2 && /^A/ {print "E9000000"; m = 3} {print}' tests/cases/latency/stimulus.hex > $(LATENCY_BAD)/stimulus.hex
 	cp tests/cases/latency/expected.hex $(LATENCY_BAD)/expected.hex
 
+# The bench's bad cases: the latency run with a second mark, and the dense workload with a pause in its
+# window and with lost objects. The last two are the model's scenes dense_slow and dense_lost, each named
+# dense_workload and played as that run.
+.PHONY: bench-bad-cases bench-bad
+bench-bad-cases: latency-bad-case
+	python3 model/cases.py --out tests/cases/dense_slow/tests/cases dense_slow
+	python3 model/cases.py --out tests/cases/dense_lost/tests/cases dense_lost
+
+# the bench that make test built must fail on each bad case with its own message
+bench-bad:
+	scripts/bench_bad.sh build/signoff-test/bench/obj/bench
+
 # the README's layout picture, drawn from the final database's DEF (make gds writes it)
 picture:
 	@test -s $(FLOW_DIR)/final.def || { echo "picture: no $(FLOW_DIR)/final.def; run make gds first"; exit 1; }

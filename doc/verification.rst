@@ -297,8 +297,12 @@ latency
     ``make latency-bad-case`` writes the run with a second mark on the line
     after its first one into ``tests/cases/latency_bad``. Played from that
     folder as ``test=latency``, the bench must fail with "a latency mark
-    before the decision of the mark ahead of it", and it did on the RTL of
-    commit 41f25c6.
+    before the decision of the mark ahead of it". ``make bench-bad``, which
+    CI runs after ``make test``, plays it with the bench that ``make test``
+    built, together with two bad cases of the dense workload (the model's
+    scenes ``dense_slow`` and ``dense_lost``): a pause of 12,000 core cycles
+    in the window must fail the interval check (277.52 cycles) and the FIFO
+    overrun scene in a window must fail on ``LOST_OBJECTS`` (1).
 
 shapes
     Two ellipses with semi-axes of 9.5 and 4 pixels, tilted +30 and -30

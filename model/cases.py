@@ -433,10 +433,13 @@ def facts(run):
             if line["closes"] == 2 and 230 < line["budget"] < 301:
                 steady = steady if steady and steady[-1]["index"] == line["index"] - 1 else []
                 steady.append(line)
-        found.append("window: %d decisions, mean interval %.1f cycles; two closes a line and budget %s on lines "
-                     "%d to %d" % (len(window), (window[-1] - window[0]) / (len(window) - 1),
-                                   sorted({line["budget"] for line in steady}), steady[0]["index"],
-                                   steady[-1]["index"]))
+        if len(window) > 1 and steady:
+            found.append("window: %d decisions, mean interval %.1f cycles; two closes a line and budget %s on "
+                         "lines %d to %d" % (len(window), (window[-1] - window[0]) / (len(window) - 1),
+                                             sorted({line["budget"] for line in steady}), steady[0]["index"],
+                                             steady[-1]["index"]))
+        else:
+            found.append("window: %d decisions, no steady lines" % len(window))
     lags = [lag for lag in chip.port.lags if lag > 4.0]
     if lags:
         found.append("core lag at the last lines taken, in core cycles: %s" % ", ".join("%.0f" % lag for lag in lags))
@@ -580,7 +583,7 @@ def octagon(centre_x, centre_y, radius_x, radius_y):
     return points
 
 
-def dense_workload(probe):
+def dense_workload(probe, inserts=None):
     case = Case("dense_workload")
     case.setup(control_value=control(1, 3))
     if probe is not None:
@@ -594,9 +597,31 @@ def dense_workload(probe):
         case.gate(1, 1, 0, 6, 0, fm.ellipse_words(area, minor, 256, 0, 256, 16))
         case.write(fm.GATE_ENABLE, 0x3)
     scene = dense_scene(16, 5)
-    inserts = {46: [lambda: case.mark("open")], 94: [lambda: case.mark("close")]}
+    marks = {46: [lambda: case.mark("open")], 94: [lambda: case.mark("close")]}
+    for line, action in (inserts or {}).items():
+        marks.setdefault(line, []).append(lambda: action(case))
     case.blank(16)
-    case.lines(scene, 16, scene.height() - 16 + 18, inserts=inserts)
+    case.lines(scene, 16, scene.height() - 16 + 18, inserts=marks)
+    return case
+
+
+def dense_slow(probe):
+    """The dense workload with a pause of 12,000 core cycles inside its window, so the bench's interval
+    check must fail on it when it is played as test=dense_workload."""
+    return dense_workload(probe, {70: lambda case: case.wait(12000)})
+
+
+def dense_lost(probe):
+    """The FIFO overrun scene inside a sustained window, named as the dense workload, so the bench's
+    lost-object check must fail on it when it is played as test=dense_workload."""
+    case = Case("dense_workload")
+    reload(case, RESET_GATES)
+    if probe is not None:
+        overrun_gate(case, probe)
+    case.blank(16, background=ZERO)
+    case.mark("open")
+    overrun(case)
+    case.mark("close")
     return case
 
 
@@ -1043,6 +1068,8 @@ SCENES = [
     overload_alone("slot_overflow", slot_overflow_scene, [(0, 0), (23, 0), (42, 0), (253, 4)]),
     overload_alone("merge_overflow", merge_overflow_scene, [(100, 4), (140, 9)]),
     fifo_overrun,
+    dense_slow,
+    dense_lost,
 ]
 
 

@@ -1034,6 +1034,7 @@ module funchal_tb;
     if (test_name == "dense_workload") begin
       logic [31:0] lost;
       real interval;
+      string misses;
       arm_watchdog("figures", 5000);
       spi_read(REG_LOST_OBJECTS, lost);
       if (!window_used || window_decisions < 2) begin
@@ -1042,11 +1043,17 @@ module funchal_tb;
       interval = (window_last - window_first) / real'(window_decisions - 1) / period_ns;
       $display("FIGURE decision_interval_cycles %0.2f", interval);
       $display("FIGURE lost_objects %0d", lost);
+
+      // Name every limit missed in one failure
       if (interval > INTERVAL_LIMIT_CYCLES) begin
-        fail($sformatf("decision interval of %0.2f core cycles over the limit of %0.0f", interval, INTERVAL_LIMIT_CYCLES));
+        misses = $sformatf("decision interval of %0.2f core cycles over the limit of %0.0f", interval, INTERVAL_LIMIT_CYCLES);
       end
       if (lost > LOST_OBJECTS_LIMIT) begin
-        fail($sformatf("LOST_OBJECTS reads %0d, over the limit of %0d", lost, LOST_OBJECTS_LIMIT));
+        misses = {misses, misses == "" ? "" : "; ", $sformatf("LOST_OBJECTS reads %0d, over the limit of %0d", lost,
+                                                              LOST_OBJECTS_LIMIT)};
+      end
+      if (misses != "") begin
+        fail(misses);
       end
     end
     // The latency figure is the worst closing line of the run

@@ -617,8 +617,10 @@ Latency
     takes the other words five cycles later. The transform then takes 50
     cycles, the scheduler 3 when its list is empty, the gate engine 140 from
     issue to result, and the decision FIFO and half-rate output 2 or 3 to the
-    launching edge. That makes about 220 cycles to the launching edge and 221
-    at the pins. Three lanes take about 40 cycles less.
+    launching edge. That makes 219 to 221.2 cycles to the launching edge over
+    the pixel clock's phase, and at most 223 at the pins, which is the
+    budget of a closing line without merges at two lanes. Three lanes take
+    about 40 cycles less.
 
     Object merges queued in the last columns of the closing line come on top,
     because the closing run's update waits behind them. The first takes 14

@@ -169,7 +169,8 @@ First word    Record
 ``E6000CCC``  the same with ``CONTROL`` = 2
 ``E7000CCC``  ``bist_en`` at column ``CCC`` of the next line, then ``rst_n``
 ``E8000CCC``  an SPI frame aborted after 13 bits, starting at column ``CCC`` of the next line
-``E9000000``  latency mark on the last pixel of the next line
+``E9000BBB``  latency mark on the last pixel of the next line, with a budget of ``BBB`` cycles
+              at the pins (0: the bound of 256 alone)
 ``EA000000``  start of the decision interval window
 ``EB000000``  end of the decision interval window
 ``EC00000S``  SPI frames from here at the bench's spacing (``S`` = 0) or at the interface's
@@ -261,7 +262,10 @@ latency
     largest load), so a mark takes ceil((launch + 11.5 ns - start) / period)
     cycles. It prints each mark with the phase of its pixel edge after the
     last core clock edge, reports the largest as ``bench_latency_cycles``
-    and fails when that exceeds 256. It also fails if a mark gets no
+    and fails when that exceeds 256. A mark record may carry a budget of its
+    own in its low twelve bits (``E9000BBB``), and the closing line without
+    merges carries the specification's 223 cycles, so a path that slows by a
+    few cycles fails there although the worst line stays under 256. It also fails if a mark gets no
     decision or a second mark arrives first, and the generator refuses a
     mark whose first decision is not that of the object it closes.
 

@@ -141,8 +141,8 @@ class Case:
         if kind in ("rst_n", "bist"):
             self.hi = 0
 
-    def mark(self, kind):
-        self.records.append(("mark", kind))
+    def mark(self, kind, budget=0):
+        self.records.append(("mark", kind, budget))
 
     def spacing(self, shortest):
         self.records.append(("spacing", shortest))
@@ -505,7 +505,7 @@ def stimulus_words(case, reads):
             code = {"rst_n": 4, "pixel_reset": 5, "pipeline_reset": 6, "bist": 7, "spi_abort": 8, "stop": 14}[record[1]]
             words.append(0xE0000000 | (code << 24) | record[2])
         elif kind == "mark" and record[1] != "unordered":
-            words.append({"latency": 0xE9000000, "open": 0xEA000000, "close": 0xEB000000}[record[1]])
+            words.append({"latency": 0xE9000000 | record[2], "open": 0xEA000000, "close": 0xEB000000}[record[1]])
         elif kind == "spacing":
             words.append(0xEC000000 | int(record[1]))
         elif kind == "wait":
@@ -665,6 +665,9 @@ def nested(teeth, closing, height=LATENCY_HEIGHT):
 # Closing lines of the latency run, each alone on the stream: the worst case of the specification, one object
 # with no merge, a survivor that changes at each of four merges, and a part joined only later in the line whose
 # entry is queued when the label changes
+# The specification's budget at the pins for a closing line without merges
+NO_MERGE_BUDGET = 223
+
 LATENCY_LINES = [
     ("eight merges", combed(LATENCY_TEETH, LATENCY_GAPS, LATENCY_HEIGHT)),
     ("no merge", pocketed([0, 37], [], list(range(38)))),
@@ -757,7 +760,8 @@ def latency(probe):
     # mark the line that the labeller closes each object on, 16 lines after the camera
     inserts = collections.defaultdict(list)
     for obj in scene.objects[1:]:
-        inserts[obj["last"] + fm.HISTORY].append(lambda: case.mark("latency"))
+        budget = NO_MERGE_BUDGET if obj["name"] == "no merge" else 0
+        inserts[obj["last"] + fm.HISTORY].append(lambda budget=budget: case.mark("latency", budget))
     for line, step in pauses.items():
         inserts[line].append(lambda step=step: case.pause(step))
     case.blank(16)

@@ -134,6 +134,7 @@ module funchal_tb;
   logic [31:0] gate_enable_shadow = '0;
 
   bit latency_armed = 1'b0;
+  int latency_budget = 0;
   real latency_start = 0.0;
   real latency_phase = 0.0;
   int latency_marks = 0;
@@ -288,6 +289,12 @@ module funchal_tb;
       end
       $display("latency of mark %0d: %0d core cycles (%0.3f ns to the launching edge, pixel edge %0.3f ns after a core edge)",
                latency_measured, latency_cycles, launched - latency_start, latency_phase);
+
+      // Hold a closing line with a budget of its own to it
+      if (latency_budget != 0 && latency_cycles > latency_budget) begin
+        fail($sformatf("latency of mark %0d: %0d core cycles at the pins, over its budget of %0d", latency_measured,
+                       latency_cycles, latency_budget));
+      end
     end
     if (window_open) begin
       if (window_decisions == 0) begin
@@ -642,6 +649,7 @@ module funchal_tb;
   logic [3:0] event_kind = '0;
   int event_column = 0;
   bit latency_mark = 1'b0;
+  int mark_budget = 0;
   bit reset_ended = 1'b0;
   bit reset_was_pin = 1'b0;
   int activity = 0;
@@ -745,6 +753,7 @@ module funchal_tb;
       if (mark_here) begin
         latency_mark = 1'b0;
         latency_armed = 1'b1;
+        latency_budget = mark_budget;
         latency_marks = latency_marks + 1;
         latency_start = $realtime;
         latency_phase = latency_start - last_core_rise;
@@ -945,8 +954,9 @@ module funchal_tb;
         $display("pix_clk held low %0.3f ns longer", pixel_stretch);
       end else if (header == 32'hEE10_0000) begin
         restart_pixel_clock();
-      end else if (header == 32'hE900_0000) begin
+      end else if (header[31:24] == 8'hE9 && header[23:12] == 12'h000) begin
         latency_mark = 1'b1;
+        mark_budget = int'(header[11:0]);
       end else if (header == 32'hEA00_0000) begin
         $display("sustained window opens");
         window_open = 1'b1;

@@ -17,6 +17,39 @@ channels between them.
 
 ## Status
 
+**The RTL changed after the last layouts.** Commits 3fd619a and 385ee6f
+mend four faults of the RTL of commit 119082c, and 005f468 the SPI input
+budgets ([runs/func-4.rst](runs/func-4.rst)):
+
+- After a short line the pixel FIFO dropped pixels without a mark of their
+  column, so the objects of the next lines were decided as if whole. A line
+  is now written whole or ended at the first pixel that finds the FIFO full,
+  and every object beside a damaged line is aborted as lost.
+- A stream reset set and cleared while `pix_clk` stood let the core leave
+  reset at once and take a stale line. The request now waits for the pixel
+  domain's acknowledge.
+- Closing lines with object merges in their last columns took up to 256.7
+  cycles to the launching `dec_clk` edge, over the bound once the 11.5 ns to
+  the pins is added. A readout of the held slot now takes the held words, and
+  the worst shapes found take 248.2 cycles to the edge (249.5 at the pins).
+- `spi_mosi` is timed from the falling edge and `spi_cs_n` 60 ns after the
+  rising edge, as a mode-0 host drives them.
+
+The bench counts the latency at the pins over the pixel clock's phase and
+fails on the latency bound, the decision interval and lost objects (commits
+60fee4d, 698c5b0, dbfd987). On the current RTL all twelve runs pass:
+latency 249 cycles at the pins, interval 151.22 cycles, no lost object.
+
+**No layout of the current RTL exists yet.** Release 1.2, `make release
+VERSION=1.2` from a fresh clone of commit c29c62a (the repaired RTL, the SPI
+budgets and the lighter clock tree of run route-17 as the flow's default),
+was started on 2026-12-24 at 05:34 UTC; its results are listed here when it
+ends. Everything below about layouts, sign-off, drop, current density and
+hand-off is of the RTL before commit 3fd619a, and none of it holds for the
+current RTL until release 1.2 or a later run repeats it.
+
+### Layouts of the earlier RTL
+
 **Release 1.1** is run `release-1.1`: `make release VERSION=1.1` from a
 fresh clone of commit 4e68dd9 built every stage with the four clean-up
 rounds to the final GDS in 4 h 37 min on twelve threads
@@ -92,17 +125,18 @@ overload cases are handled by their exact rules, and the record merge holds
 its survivor's words so that the worst closing line meets the latency goal.
 Every check that fails stands in [signoff/pending](signoff/pending) with
 its figure. The table gives each target against its measured result and the
-run or commit that measured it.
+run or commit that measured it. Rows marked (current RTL) are of the RTL of
+commit 3fd619a and later; every other row is of a layout of the earlier RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, last pixel of the closing line to decision | at most 256 cycles | 252 cycles, the worst of four closing lines (nine objects joined by eight object merges; 347 on the RTL of the freeze) | bench `test=latency` and sign-off `goals`, runs `release-1.0` and `eco3-1` |
-| Decision interval, dense-stream workload | at most 160 cycles | 151.2 cycles | sign-off `goals`, runs `release-1.0` and `eco3-1` |
-| Lost objects, dense-stream workload | 0 | 0 | sign-off `goals`, runs `release-1.0` and `eco3-1` |
-| Bench on the RTL | 12 runs pass | 17 of 17 items, the two overflow scenes of the limits run included | sign-off `bench`, runs `release-1.0` and `eco3-1` |
-| RTL coverage | 90% lines and branches | 99.23% lines, 97.3% branches | sign-off `coverage`, runs `release-1.0` and `eco3-1` |
-| Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, runs `release-1.0` and `eco3-1` |
-| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,153 with the pads on the current RTL (74,586 on route-7's) | sign-off `size`, run `release-1.0` |
+| Latency, from the `pix_clk` edge at the pins that takes the last pixel of the closing line's camera line to `dec_valid` at the pins (current RTL) | at most 256 cycles | 249 cycles, the worst of the latency run's six closing lines, two of them at 12 pixel phases; the closing line without merges 223 against its budget of 223; the worst shapes found in a sweep of 20 phases 248.2 to the launching edge (256.7 on the RTL of commit 119082c) | bench `test=latency`, commit dbfd987; [runs/func-4.rst](runs/func-4.rst) |
+| Decision interval, dense-stream workload (current RTL) | at most 160 cycles | 151.22 cycles; the bench fails above 160 | bench `test=dense_workload`, commit dbfd987 |
+| Lost objects, dense-stream workload (current RTL) | 0 | 0; the bench fails above 0 | bench `test=dense_workload`, commit dbfd987 |
+| Bench on the RTL (current RTL) | 12 runs pass | 17 of 17 items; its three bad cases fail as they must (`make bench-bad`) | sign-off `bench`, commit dbfd987 |
+| RTL coverage (current RTL) | 90% lines and branches | 99.03% lines, 97.29% branches | sign-off `coverage`, commit dbfd987 |
+| Mutants caught (current RTL) | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, commit dbfd987 |
+| Cells after synthesis (current RTL) | plan 32,000, ceiling 96,000 after synthesis | 77,547 with the pads (77,153 on the RTL of commit 119082c, 74,586 on route-7's) | synthesis log of release 1.2, commit c29c62a |
 | Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `release-1.0` |
 | Core utilization, square core | 56% of the finished layout | **58.97%** of the frozen 2,419.20 um core in the finished layout, fillers left out (eco4-1 and eco3-1; release-1.0 58.92%); route-11 58.84% (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), runs `eco4-1`, `eco3-1` and `release-1.0` |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, runs `release-1.0` and `eco3-1` |
@@ -135,13 +169,15 @@ run or commit that measured it.
 
 What is open, in order of work:
 
-- A release that signs off by itself: release 1.1 ends with one antenna
-  net and two SRAM pins over their limits after its last clean-up round.
-  Each round now counts slew and capacitance misses on its own
-  extraction, and the last round's guard fails on any of them or on an
-  antenna net (commit 3809a9c; on release 1.1's last round it fails on
-  exactly sign-off's three items). Rounds that go on until none is left
-  are not written yet.
+- Release 1.2, the first layout of the current RTL: its flow, sign-off with
+  the release bars, own checks and hand-off. Its clean-up rounds may still
+  end with items left, as release 1.1's did: each round counts slew and
+  capacitance misses on its own extraction, and the last round's guard
+  fails on any of them or on an antenna net (commit 3809a9c). Rounds that go
+  on until none is left are not written yet.
+- The pin delay that the bench adds to the latency (11.5 ns) is the slow
+  view's slowest clock to output of run route-11 at its largest load; it is
+  to be read again from release 1.2's views.
 - Utilization: 58.97% of the frozen core in the finished layout (eco4-1),
   against 56 +/- 1. The outline and die are locked, so only less cell area
   brings it back. Placement gave every tied pin its own tie cell (13,656
@@ -155,16 +191,22 @@ What is open, in order of work:
   its second (release-1.0 and eco2-1: -0.099 ns, hold met); its third round
   failed its guard (setup -0.442 ns, TNS -1.314, at the transform's
   `deadline` registers, after 11 driver buffers) and the run stopped, with
-  no final database or sign-off; its third round's database fills 55.87% ([runs/route-17.rst](runs/route-17.rst)). The flow's clock tree
-  default stays `sg13g2_buf_16` until a run with the lighter tree reaches
-  sign-off.
+  no final database or sign-off; its third round's database fills 55.87% ([runs/route-17.rst](runs/route-17.rst)). The lighter tree
+  and the margin repair are the flow's defaults since commit c29c62a, so
+  release 1.2 is the first full run with them.
 - DRC: the kit's extra rule decks were not run on the GDS of release-1.0,
   eco2-1 and eco3-1; they pass on eco4-1's and route-11's.
 - Survivors on the current RTL (three of all, six of control) are each
   argued in [doc/verification.rst](doc/verification.rst); the control bar is
   met with no margin.
 
-Closed so far: SIGNOFF PASS with the release bars on eco4-1's final
+Closed so far on the current RTL: the four faults above, each with a bench
+scene that fails on the RTL of commit 119082c (the latency check at two
+lanes) and passes on the current RTL at two and three lanes; the bench's
+own checks of the latency, interval and lost-object limits, each seen to
+fail on a bad case.
+
+Closed so far on the earlier RTL: SIGNOFF PASS with the release bars on eco4-1's final
 database, with setup, hold, slew and capacitance met in every mode and
 corner after the later clean-up rounds; release 1.0 made from a fresh clone, with its hand-off
 views, pinout, drop and current density reports and the BIST run on its
@@ -281,10 +323,10 @@ four threads, it passed 22 of 22 in 682 s.
 | function | beside it: reset simulation and its bad case, mode checks, floorplan check and its bad cases, placement checks' bad cases | 1 | 357 s |
 | | whole run: 21 of 21 checks pass (22 of 22 since commit 61e7fff) | 6 | 1,428 s |
 
-The function checks pass with the mutants' control draw open, 12 of 20
-caught (60%, at least 70%), as its row on the pending list allows; on the
-commit before that row, the same run failed there. Early sign-off ends the
-run, since it can start only when the function checks free their cores.
+The function checks pass with the mutants' control draw at 14 of 20 caught
+(70%, at least 70%). `make bench-bad` follows them and plays the bench's
+three bad cases with the bench that `make test` built. Early sign-off ends
+the run, since it can start only when the function checks free their cores.
 
 Some checks with bad cases stay out of CI. On one core and the synthesized
 netlist of commit 82b30a6, the gate-level BIST run (`make bist-sim`) took 14.7 minutes and

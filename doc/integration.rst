@@ -8,6 +8,15 @@ into a package, onto the sorter's board and under its firmware. The pins and
 registers are specified in :doc:`interface`, and the function in
 :doc:`specification`.
 
+The RTL changed after every layout on this page (commits 3fd619a and
+385ee6f, with the SPI budgets of commit 005f468): short lines no longer
+damage the lines after them unmarked, a stream reset waits for the pixel
+domain, and the worst closing line found takes 249.5 cycles at the pins
+(bench figure 249, commit dbfd987), against 256.7 cycles to the launching
+edge before. Release 1.2, from commit c29c62a, is the first layout of that
+RTL. The figures below are of the earlier RTL's layouts until its results
+replace them.
+
 Neither release is **signed off**. Release 1.1 (run ``release-1.1``, from
 commit 4e68dd9) meets setup and hold in every mode and corner but misses one
 antenna ratio and two SRAM pin limits, and release 1.0 misses timing. A
@@ -380,9 +389,14 @@ timed as driven by a ``sg13g2_buf_4`` cell, and every output into 5 pF.
      - ``dec_clk`` rising
      - change after a rising edge and settle by 9.32 ns after it, which
        leaves 7.7 ns of setup at the driver
-   * - ``spi_mosi``, ``spi_cs_n``
+   * - ``spi_mosi``
+     - ``spi_sclk`` falling
+     - change 0 to 40 ns after a falling edge, sampled on the next rising
+       edge
+   * - ``spi_cs_n``
      - ``spi_sclk`` rising
-     - change 0 to 40 ns after a rising edge, sampled on the next
+     - falls at least 40 ns before the first rising edge, 60 ns after the
+       rising edge ahead of it
    * - ``spi_miso``
      - ``spi_sclk`` falling
      - changes on the falling edge and settles within 10 ns of it

@@ -46,13 +46,14 @@ set decision_outputs [get_ports {dec_data[*] dec_valid}]
 set_output_delay -clock dec_clk -min 0.0 $decision_outputs
 set_output_delay -clock dec_clk -max 7.7 $decision_outputs
 
-# SPI port in mode 0. The host changes spi_mosi after the falling edge, so its budget counts from
-# that edge. spi_cs_n falls at least 40 ns before the first rising edge, which is 60 ns after the
-# rising edge ahead of it.
-set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_mosi]
-set_input_delay -clock spi_sclk -clock_fall -max 40.0 [get_ports spi_mosi]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
-set_input_delay -clock spi_sclk -max 60.0 [get_ports spi_cs_n]
+# SPI port in mode 0: the host changes spi_mosi after a falling edge and drops spi_cs_n at least
+# 40 ns before the first rising edge, so both count from the falling edge. spi_cs_n takes the same
+# 40 ns as spi_mosi, which leaves 10 ns before the rising edge, inside the host's 40. Counted from
+# the rising edge instead, as 60 ns, its release of the MISO register's reset is checked against
+# the falling edge 50 ns after that rising edge, which no frame has.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -max 40.0 $spi_inputs
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 

@@ -348,7 +348,9 @@ Address Register         Reset        Write
 0x00    ID               0x46534445   read only, to check the link
 0x03    THRESHOLD        0x0000C040   offset and k of the trigger channel's threshold
 0x04    BACKGROUND       0x00008420   learning lines and the background shifts
-0x05    FLIGHT           0x00004000   flight time to the charging point, core cycles
+0x05    FLIGHT           0x00004000   flight time from the imaging line to the
+                                      charging point in core cycles, less
+                                      16 * ``LINE_TIME``
 0x06    LINE_TIME        0x0000012D   core cycles per camera line
 0x01    CONTROL          0x000000C0   trigger channel, default and abort actions
 0x20+g  GATE_HEADER[g]   0x00000000   type, features and action of gate g
@@ -456,8 +458,8 @@ Memory BIST
 
 #. With ``clk`` running and the chip out of reset, raise ``bist_en``.
    Functional traffic stops at once (the stream reset).
-#. Wait for ``bist_done``. It rises 5,387 core cycles after ``bist_en`` rises
-   at its pin, give or take one cycle of synchronization, which is 45.8 us at
+#. Wait for ``bist_done``. It rises with the 5,387th rising edge of ``clk``
+   after ``bist_en`` rises at its pin, give or take one, which is 45.8 us at
    117.5 MHz.
 #. Read the result (table below). Both pins hold until ``rst_n``.
 #. Lower ``bist_en``, pulse ``rst_n``, and load the registers and gates again,

@@ -53,7 +53,9 @@ line is completed with zero pixels. Each such line counts once in
 after it may lose their ends or be dropped while it catches up (about five
 lines after a line of 43 pixels). Those lines count in ``PIXEL_ERRORS`` too,
 and every object beside them gets the abort action as ``lost``, so that none
-is decided on part of its pixels.
+is decided on part of its pixels. A ``pix_lval`` pulse without a pixel makes
+no line and counts once in ``PIXEL_ERRORS``. A line that a stream reset cuts
+or drops is not counted.
 
 Decision port
 ~~~~~~~~~~~~~
@@ -87,7 +89,7 @@ six core cycles after the 48th rising edge. A read captures the register
 within 25 core cycles after the 8th rising edge (five for a register, more for
 a gate-table word that waits for a free cycle), and ``spi_miso`` carries it
 from the falling edge after the 16th rising edge. ``spi_miso`` is 0 outside the
-data bits. Frames need ``rst_n`` to have been released at least 1 us earlier.
+data bits, and throughout a write frame. Frames need ``rst_n`` to have been released at least 1 us earlier.
 
 Registers
 ---------
@@ -109,7 +111,9 @@ Address Name                 Access Reset       Fields
 0x03    THRESHOLD            RW     0x0000C040  11:0 offset, 15:12 k
 0x04    BACKGROUND           RW     0x00008420  7:0 learn_lines, 11:8 clear_shift,
                                                 15:12 mask_shift
-0x05    FLIGHT               RW     0x00004000  23:0 flight time in core cycles
+0x05    FLIGHT               RW     0x00004000  23:0 flight time from the imaging line
+                                                to the charging point, in core cycles,
+                                                less 16 * LINE_TIME
 0x06    LINE_TIME            RW     0x0000012D  9:0 core cycles per line (301)
 0x07    GATE_ENABLE          RW     0x00000000  bit g enables gate g
 0x08    GATE_ADDR            RW     0x00000000  6:2 gate, 1:0 word
@@ -130,6 +134,12 @@ Address Name                 Access Reset       Fields
 0x20+g  GATE_HEADER[g]       RW     0x00000000  0 type (0 polygon, 1 ellipse),
                                                 3:1 feature a, 6:4 feature b, 8:7 action
 ======= ==================== ====== =========== ==========================================
+
+Addresses not in the table read 0 and ignore writes.
+
+``STATUS.stream_in_reset``
+    1 from a stream reset until the pixel domain has left reset after its
+    release, which needs ``pix_clk`` edges.
 
 Gate table access
     Write ``GATE_ADDR``, then for each word write ``GATE_DATA_HI`` and then

@@ -360,7 +360,7 @@ Word Content                     Range for a 38 x 38 object at v = 4032
 4    sum x x v                   2.7e9 (unsigned)
 5    sum y y v                   2.7e9 (unsigned)
 6    sum x y v (signed)          2.0e9 (below 2^31 = 2.15e9)
-7    origin: ox in 7:0, oy in 15:8
+7    origin                      ox in 7:0, oy in 15:8
 ==== =========================== =======================================
 
 Only channel 0's shape reaches the features, so the records of channels 1 to
@@ -399,7 +399,8 @@ The four record merges run in lock step on one command stream. The labeller
 issues three commands: run (slot, ``y``, ``ox``, and an entry of the run data
 queue), object merge (absorbed slot, survivor, ``dx``, ``dy``), and line end
 (with the mask of slots that closed on that line). The command queue holds 16
-commands and the run data queue 4 entries.
+commands and the run data queue 4 entries. A run's entry leaves the run data
+queue at step 4 of its translation.
 
 Each record merge holds words 0 to 6 of one slot in registers, the held
 words. Every update adds to the held words, writes each sum on port B and
@@ -504,9 +505,11 @@ the mirror image. The deadline, in core cycles modulo 2^24, is::
     deadline = t_close + FLIGHT - ((depth * LINE_TIME) >> 8)
 
 ``t_close`` is the cycle counter at the line-end cycle of the closing line, and
-``FLIGHT`` and ``LINE_TIME`` are registers. The centroid line passed the
-imaging line ``depth / 256`` lines before the close, and the cell reaches the
-charging point ``FLIGHT`` cycles after its centroid passed.
+``FLIGHT`` and ``LINE_TIME`` are registers. The close is the labeller's line
+end of the delayed line, 16 lines after the camera sent it, so the centroid
+line passed the imaging line ``depth / 256 + 16`` lines before the close.
+``FLIGHT`` is therefore the flight time from the imaging line to the
+charging point less ``16 * LINE_TIME``.
 
 An object marked ``oversize`` or ``lost`` skips the scheduler and gets the
 abort action at once.
@@ -524,7 +527,8 @@ counts it.
 
 When the gate engine can take an object, the head entry is issued if
 ``deadline - now`` is at least ``EVAL_CYCLES``, the longest time from issue to
-the decision at the pins (144 cycles at two lanes). Otherwise the head is
+the decision at the pins. ``EVAL_CYCLES`` is ``8 * ceil(32 / LANES) + 16``
+(144 at two lanes, 104 at three). Otherwise the head is
 aborted, counted in ``DEADLINE_ABORTS``, and the next head is tried in the
 next cycle. Because entries are sorted, a head that can finish means that
 every entry behind it can too if started now. Insert, issue and abort can all
@@ -551,9 +555,12 @@ Polygon (type 0)
 Ellipse (type 1)
     Word 0 holds ``cx`` (15:0) and ``cy`` (31:16), word 1 the signed
     coefficients ``A`` (15:0), ``B`` (31:16), ``C`` (47:32), and word 2 a
-    signed 48-bit ``R``. With ``dx = fa - cx`` and ``dy = fb - cy``, the point
-    is inside when
+    signed 48-bit ``R`` in bits 47:0. With ``dx = fa - cx`` and
+    ``dy = fb - cy``, the point is inside when
     ``A * ((dx*dx) >>> 8) + B * ((dx*dy) >>> 8) + C * ((dy*dy) >>> 8) <= R``.
+    An ellipse ignores bits 63:48 of words 1 and 2, and word 3.
+
+Vertices and centres are unsigned.
 
 A gate takes eight cycles in a lane, one edge or ellipse term per cycle, with
 two pipelined multipliers. Gate ``g`` runs in lane ``g mod LANES``, and each
@@ -594,8 +601,8 @@ the OR of the twelve fail bits, and
 ``BIST_FAIL`` holds each one. Both pins stay until ``rst_n``. The March
 elements run in lock step over 512 addresses (the smaller SRAMs sit out the
 addresses they lack), then port B is read over 256 addresses, so ``bist_done``
-rises 5,387 core cycles after ``bist_en`` rises at its pin, give or take one
-cycle of synchronization.
+rises with the 5,387th rising edge of ``clk`` after ``bist_en`` rises at its
+pin, give or take one.
 
 Budgets
 -------
@@ -604,7 +611,9 @@ Latency
     The bound is counted from the ``pix_clk`` edge at the pins that takes
     pixel 255 of the camera line during which the closing line is labelled,
     to ``dec_valid`` at the pins, and must be at most 256 core cycles with
-    nothing else pending. ``dec_valid`` settles at the pins about 1.35 cycles
+    nothing else pending, that is, no other object has a command in the
+    record merge's queues or is in the transform, the scheduler or the gate
+    engine. ``dec_valid`` settles at the pins about 1.35 cycles
     (11.5 ns) after the ``dec_clk`` edge that launches it, so the path to that
     edge must stay below about 254.6 cycles.
 
@@ -710,7 +719,7 @@ to 6 in each port A sweep, and overlaps the translations of two operations
 from seven cycles apart (section "Record merge pipeline"). An object merge no
 longer queues the line entry, which moves to the survivor when its object is
 absorbed (section "Run sums"). The bench run ``test=latency`` measured 347
-cycles on the RTL of the freeze, over the bound of 256, and measures 251 with
+cycles on the RTL of the freeze, over the bound of 256, and measured 251 with
 these changes. Without the move of the entry, a closing line whose survivor
 changes at every merge took 263 cycles, so the entry moves rather than being
 queued ahead of such a merge.

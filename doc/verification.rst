@@ -103,8 +103,9 @@ A difference in the RTL shows as a failing run.
   a run reads it in the same window of three columns as a label. A run that
   takes a label after starting without a slot marks its object ``lost`` even
   where no later line shows the difference.
-* A run entry leaves the run data queue when its update starts on port A.
-  The RTL frees it five cycles later, at the translation step, so it drops an
+* The model frees a run's entry from the run data queue when its update
+  starts on port A. The RTL frees it at step 4 of its translation, five
+  cycles later, so it drops an
   entry one run earlier than the model in a burst of one-pixel runs one
   column apart (six such runs in a row on an empty queue). Every run keeps
   at least one run clear of that edge.

@@ -213,8 +213,7 @@ views, pinout, drop and current density reports and the BIST run on its
 view netlist; on its final database LVS, routing with no violation, no
 antenna net, the kit's main DRC decks, the rtl, equiv and gatesim checks,
 and the scan shift, reset and BIST simulations; every DRC deck on
-route-11's final GDS; clock slew; the RTL freeze with the outline; the
-latency goal (252 cycles on the worst closing line); shift-mode recovery
+route-11's final GDS; clock slew; the RTL freeze with the outline; shift-mode recovery
 from `rst_n`; the LVS shorts from fill over wires; the flow's timing equals
 sign-off's to the picosecond on routed databases (routes 8 to 11); the
 `dec_clk` hold repaired one corner at a time; the fanout of the tree's leaf

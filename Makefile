@@ -76,6 +76,23 @@ eco-guard-last-bad:
 	    cat build/eco_guard_last_bad.log; echo "eco-guard-last-bad: failed, but not on those two items alone"; exit 1; \
 	else tail -1 build/eco_guard_last_bad.log; echo "eco-guard-last-bad: failed as it must"; fi
 
+# A round's list of what is left must name the slew pin and antenna net of the last-round bad case, and
+# find nothing in a clean round, which the next round then copies
+.PHONY: eco-left-bad
+eco-left-bad:
+	@mkdir -p build
+	@python3 flow/eco_left.py tests/cases/eco_guard_last_bad after tests/cases/eco_guard_last_bad/last.rpt \
+	    > build/eco_left_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^eco left: func slow slew: 1 pins over' build/eco_left_bad.log \
+	    || ! grep -q '^eco left: 1 antenna nets' build/eco_left_bad.log; then \
+	    cat build/eco_left_bad.log; echo "eco-left-bad: the items left were not all found"; exit 1; fi
+	@tail -1 build/eco_left_bad.log
+	@if ! python3 flow/eco_left.py tests/cases/eco_left_clean after tests/cases/eco_left_clean/round.rpt \
+	    > build/eco_left_clean.log 2>&1; then \
+	    cat build/eco_left_clean.log; echo "eco-left-bad: a clean round was found with items left"; exit 1; fi
+	@tail -1 build/eco_left_clean.log
+	@echo "eco-left-bad: items found where they are left and none in the clean round, as they must be"
+
 # The bench's latency check must fail on a second mark that arms before the first mark's decision. The case
 # is the latency run with one more mark on the line after its first one, written under tests/cases/latency_bad,
 # from whose folder the bench plays it as test=latency.

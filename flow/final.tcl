@@ -2,7 +2,7 @@
 source flow/open.tcl
 
 # The last round of the clean-up stage (a trial folder with more rounds names its last in FINAL_INPUT)
-set routed $flow_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "8_eco4"}].odb
+set routed $flow_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "8_eco6"}].odb
 if {![file exists $routed]} {
     error "$routed is missing"
 }

@@ -152,7 +152,7 @@ flow-clean:
 	rm -rf $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/synth.v $(FLOW_DIR)/*.odb $(FLOW_DIR)/abc.constr
 
 # Clock tree and routing, on their own pinned thread count
-.PHONY: cts hold groute droute eco eco2 eco3 eco4
+.PHONY: cts hold groute droute eco eco2 eco3 eco4 eco5 eco6
 FLOW_ROUTE_THREADS ?= 12
 FLOW_ROUTE_OPENROAD := env FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(FLOW_ROUTE_THREADS)
 
@@ -164,6 +164,8 @@ eco: $(FLOW_DIR)/8_eco.odb
 eco2: $(FLOW_DIR)/8_eco2.odb
 eco3: $(FLOW_DIR)/8_eco3.odb
 eco4: $(FLOW_DIR)/8_eco4.odb
+eco5: $(FLOW_DIR)/8_eco5.odb
+eco6: $(FLOW_DIR)/8_eco6.odb
 
 $(eval $(call flow_inputs,6_cts,flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/hold_shift.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
@@ -206,24 +208,40 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/8_eco.sum
 
 # Later rounds of the clean-up, each on the round before's result, timed on its extraction, with only
 # the cells beside a repair free to move (flow/settings.tcl, eco_unlock_radius), and the same guard
-# against the round before. Arguments: the round, the database before it, and for the last round the
+# against the round before. A round whose input left nothing (no negative slack in any mode or corner,
+# no pin over a slew or capacitance limit, no antenna net; flow/eco_left.py) copies that input and its
+# reports instead of running. Arguments: the round, the database before it, and for the last round the
 # guard's --last, which fails on any pin left over a slew or capacitance limit or any antenna net
 # (release-1.1's last round left three such items, seen first at sign-off).
+eco_step = { test -e $(FLOW_DIR)/$(1).skip || $(2); }
 define eco_round
-$$(eval $$(call flow_inputs,$(1),flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $$(FLOW_COMMON) $$(FLOW_SDC)))
+$$(eval $$(call flow_inputs,$(1),flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py flow/eco_left.py $$(FLOW_COMMON) $$(FLOW_SDC)))
 $$(FLOW_DIR)/$(1).odb: $$(FLOW_DIR)/$(2).odb $$(FLOW_DIR)/stamps/$(1).sum
-	@rm -f $$@
-	$$(call flow_stage,$(1),$$(ECO_CORNERS) ECO_INPUT=$(2) ECO_EXTRACTION=$(2)_candidate ECO_NAME=$(1) $$(FLOW_ROUTE_OPENROAD) flow/eco.tcl)
-	$$(call flow_stage,$(1)_routed,env CHECK_STAGE=$(1)_candidate $$(FLOW_OPENROAD) flow/check_routed.tcl)
-	$$(call flow_stage,$(1)_extract_after,$$(ECO_CORNERS) EXTRACT_STAGE=$(1)_candidate $$(FLOW_OPENROAD) flow/eco_extract.tcl)
-	$$(call flow_stage,$(1)_check_after,$$(ECO_CORNERS) flow/eco_checks.sh $(1)_candidate)
+	@rm -f $$@ $$(FLOW_DIR)/$(1).skip
+	@mkdir -p $$(FLOW_DIR)/logs
+	@$$(ECO_CORNERS) python3 flow/eco_left.py $$(FLOW_DIR)/reports $(2)_candidate $$(FLOW_DIR)/reports/$(2).rpt \
+	    > $$(FLOW_DIR)/logs/$(1)_left.log 2>&1; status=$$$$?; cat $$(FLOW_DIR)/logs/$(1)_left.log; \
+	if [ $$$$status -eq 0 ]; then \
+	    echo "$(1): $(2) left nothing, so this round copies it"; \
+	    cp $$(FLOW_DIR)/$(2).odb $$(FLOW_DIR)/$(1)_candidate.odb; \
+	    for report in $$(FLOW_DIR)/reports/$(2)_candidate_*.tsv; do \
+	        cp $$$$report $$(FLOW_DIR)/reports/$(1)_candidate_$$$${report##*/$(2)_candidate_}; done; \
+	    cp $$(FLOW_DIR)/reports/$(2).rpt $$(FLOW_DIR)/reports/$(1).rpt; \
+	    touch $$(FLOW_DIR)/$(1).skip; \
+	elif [ $$$$status -ne 1 ]; then exit 1; fi
+	$$(call flow_stage,$(1),$$(call eco_step,$(1),$$(ECO_CORNERS) ECO_INPUT=$(2) ECO_EXTRACTION=$(2)_candidate ECO_NAME=$(1) $$(FLOW_ROUTE_OPENROAD) flow/eco.tcl))
+	$$(call flow_stage,$(1)_routed,$$(call eco_step,$(1),env CHECK_STAGE=$(1)_candidate $$(FLOW_OPENROAD) flow/check_routed.tcl))
+	$$(call flow_stage,$(1)_extract_after,$$(call eco_step,$(1),$$(ECO_CORNERS) EXTRACT_STAGE=$(1)_candidate $$(FLOW_OPENROAD) flow/eco_extract.tcl))
+	$$(call flow_stage,$(1)_check_after,$$(call eco_step,$(1),$$(ECO_CORNERS) flow/eco_checks.sh $(1)_candidate))
 	$$(call flow_stage,$(1)_guard,$$(ECO_CORNERS) python3 flow/eco_guard.py $$(FLOW_DIR)/reports $(2)_candidate $(1)_candidate $(3))
 	@cat $$(FLOW_DIR)/logs/$(1)_guard.log
 	cp $$(FLOW_DIR)/$(1)_candidate.odb $$@
 endef
 $(eval $(call eco_round,8_eco2,8_eco))
 $(eval $(call eco_round,8_eco3,8_eco2))
-$(eval $(call eco_round,8_eco4,8_eco3,--last $$(FLOW_DIR)/reports/8_eco4.rpt))
+$(eval $(call eco_round,8_eco4,8_eco3))
+$(eval $(call eco_round,8_eco5,8_eco4))
+$(eval $(call eco_round,8_eco6,8_eco5,--last $$(FLOW_DIR)/reports/8_eco6.rpt))
 
 # Final database and GDS
 PYTHON_EXE ?= python3
@@ -234,7 +252,7 @@ gds: $(FLOW_DIR)/final.gds
 $(eval $(call flow_inputs,9_final,flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call flow_inputs,10_gds,flow/gds.py flow/settings.tcl))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco4.odb $(FLOW_DIR)/stamps/9_final.sum
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco6.odb $(FLOW_DIR)/stamps/9_final.sum
 	$(call flow_stage,9_final,$(FLOW_OPENROAD) flow/final.tcl)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/10_gds.sum

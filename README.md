@@ -236,7 +236,7 @@ models need Debian's `rumur` package.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make resize` | the timing repair after placement |
 | `make droute` | the clock tree, the `dec_clk` hold stage, global and detailed routing (`cts`, `hold`, `groute`, `droute` for each stage) |
-| `make eco` | the clean-up stage's first round on the routed database: extraction, repairs, antenna diodes and an incremental route; `make eco2`, `make eco3` and `make eco4` its later rounds, each on the round before's result (the final database reads the fourth) |
+| `make eco` | the clean-up stage's first round on the routed database: extraction, repairs, antenna diodes and an incremental route; `make eco2` to `make eco6` its later rounds, each on the round before's result; a round whose input left nothing (`flow/eco_left.py`) copies it, and the final database reads the sixth |
 | `make gds` | the final database, netlist, DEF and the GDS with seal ring and fill |
 | `make handoff RUN=name` | every hand-off step of the final database as it stands, into `build/flow/views/`, each naming the run (`FLOW_DIR=` names another folder); the steps one at a time: |
 | `make views RUN=name` | GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout, their check and a manifest of sums |

@@ -1,0 +1,58 @@
+release-1.2: the first layout of the repaired RTL
+=================================================
+
+``RELEASE_BUILD=/var/cache/funchal/release-1.2 make release VERSION=1.2``
+from a fresh clone of commit c3789b2, started on 2026-12-24 at 06:16 UTC:
+the RTL with the pixel FIFO, stream reset and held readout repairs (commits
+3fd619a and 385ee6f), the SPI budgets from the falling edge (commits 005f468
+and c3789b2), and the lighter clock tree with margin repair at global
+routing as the flow's defaults (commit c29c62a). Twelve threads on the
+routing stages, four on the others, as for release 1.1.
+
+First start
+-----------
+
+A first start from commit c29c62a (05:34 UTC) was stopped in its clock tree
+stage. Its constraints timed ``spi_cs_n`` 60 ns after the rising edge of
+``spi_sclk``, and the release of the MISO register's reset, a falling-edge
+register, was then checked against the falling edge 50 ns after that rising
+edge, which no frame has. Its placement report::
+
+    Startpoint: spi_cs_n (input port clocked by spi_sclk)
+    Endpoint: u_core.u_spi_slave.spi_miso_reg
+              (recovery check against rising-edge clock spi_sclk')
+                               60.000   60.000 v input external delay
+                                        -12.552   slack (VIOLATED)
+
+The timing repair after placement spent itself on that path (139 cells
+resized and 67 buffers inserted, -12.42 ns left). Commit c3789b2 times
+``spi_cs_n`` from the falling edge like ``spi_mosi``, 0 to 40 ns, which
+leaves 10 ns before the first rising edge against the host's 40. On the
+first start's resized database the SPI inputs then read +5.41 ns of
+recovery and +6.83 ns of setup at the slow corner, and +0.71 ns of removal
+on the MISO register at the fast corner (ideal clocks). The first start's
+synthesis gave 77,547 cells with the pads, its placement 2,598
+``sg13g2_tiehi`` and 56 ``sg13g2_tielo`` and 51.07% of the core.
+
+This machine
+------------
+
+Every stage runs about three times slower than in release 1.1 on the same
+thread counts: synthesis 184 s against 50, global placement 1,161 s
+against 371, detailed placement 242 s against 89, the repair after
+placement 195 s against 86. A single-threaded Python loop of 10^7 additions
+takes 2.8 s here. At that rate the flow would take about 13 hours, of which
+the four clean-up rounds about 9, so it cannot finish within one session on
+this machine; each stage's database stays in the build folder for the next.
+
+Placement
+---------
+
+Synthesis gave 77,547 cells with the pads. Placement shared the tie cells
+(2,635 ``sg13g2_tiehi`` and 56 ``sg13g2_tielo``) and filled 51.05% of the
+core. The repair after placement took the slow corner from -2.072 ns (TNS
+-198.1) to met, on the placement estimates with ideal clocks.
+
+Early sign-off on the global placement (``signoff run signoff/funchal.toml
+--early build/flow/5_gplace.odb``, three jobs): exceptions 3 of 3, sdc 34 of
+34 (the SPI budgets from the falling edge included), constrained 26 of 26.

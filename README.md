@@ -40,11 +40,15 @@ fails on the latency bound, the decision interval and lost objects (commits
 60fee4d, 698c5b0, dbfd987). On the current RTL all twelve runs pass:
 latency 249 cycles at the pins, interval 151.22 cycles, no lost object.
 
-**No layout of the current RTL exists yet.** Release 1.2, `make release
-VERSION=1.2` from a fresh clone of commit c29c62a (the repaired RTL, the SPI
-budgets and the lighter clock tree of run route-17 as the flow's default),
-was started on 2026-12-24 at 05:34 UTC; its results are listed here when it
-ends. Everything below about layouts, sign-off, drop, current density and
+**No finished layout of the current RTL exists yet.** Release 1.2, `make
+release VERSION=1.2` from a fresh clone of commit c3789b2 (the repaired RTL,
+the SPI budgets and the lighter clock tree of run route-17 as the flow's
+default), started on 2026-12-24 at 06:16 UTC after a first start whose SPI
+constraint was wrong ([runs/release-1.2.rst](runs/release-1.2.rst)). This
+machine runs every stage about three times slower than release 1.1's, so
+the flow needs about 13 hours and does not finish in one session. Its
+placement fills 51.05% of the core with setup met on the placement
+estimates, and early sign-off passes on its global placement. Everything below about layouts, sign-off, drop, current density and
 hand-off is of the RTL before commit 3fd619a, and none of it holds for the
 current RTL until release 1.2 or a later run repeats it.
 

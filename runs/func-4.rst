@@ -126,6 +126,11 @@ mutants, control          70%             70% (14 of 20)
 ========================= =============== ===============
 
 The six control survivors and three of all are the ones argued in the
-verification plan. Not run here: the gate-level bench and the layout checks, which release 1.2
+verification plan. The gate-level bench on release 1.2's synthesized netlist (commit c3789b2;
+``signoff run signoff/funchal.toml --only gatesim`` in its clone, three
+jobs) passed every run from the netlist's four starts, 12 of 13 items in
+304 s; the thirteenth is the final netlist, which did not exist yet.
+
+Not run here: the gate-level bench on a final netlist and the layout checks, which release 1.2
 runs on its netlists; a line dropped whole at the FIFO is checked in the
 model's tests only.

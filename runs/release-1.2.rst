@@ -56,3 +56,12 @@ core. The repair after placement took the slow corner from -2.072 ns (TNS
 Early sign-off on the global placement (``signoff run signoff/funchal.toml
 --early build/flow/5_gplace.odb``, three jobs): exceptions 3 of 3, sdc 34 of
 34 (the SPI budgets from the falling edge included), constrained 26 of 26.
+
+Clock tree
+----------
+
+The clock tree stage (697 s) with the lighter buffer list left setup at
+-0.423 ns (TNS -1.55) at the slow corner on ``clk``, against route-17's
+-0.134, and ``dec_clk`` hold at -5.479 ns at the fast corner, which the
+hold stages repair one corner at a time as before; ``pix_clk`` and
+``spi_sclk`` meet setup and hold (``spi_sclk`` +0.888 and +0.174 ns).

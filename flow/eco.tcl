@@ -1,5 +1,6 @@
 # Funchal-SDE clean-up of the routed database
 source flow/open.tcl
+source flow/eco_rounds.tcl
 
 # The clean-up runs in rounds: the first (8_eco) on the detailed route and its extraction, each later
 # one on the result of the round before and the extraction of that result. ECO_INPUT names the

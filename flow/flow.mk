@@ -171,7 +171,7 @@ $(eval $(call flow_inputs,6_cts,flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON
 $(eval $(call flow_inputs,6_hold,flow/hold.tcl flow/hold_shift.tcl flow/settings.tcl flow/layer_rc.tcl $(FLOW_SDC)))
 $(eval $(call flow_inputs,7_groute,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(eval $(call flow_inputs,8_droute,flow/droute.tcl $(FLOW_COMMON)))
-$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call flow_inputs,8_eco,flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py flow/eco_rounds.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_resize.odb $(FLOW_DIR)/stamps/6_cts.sum
 	$(call flow_stage,6_cts,$(FLOW_ROUTE_OPENROAD) flow/cts.tcl)
@@ -215,7 +215,7 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_droute.odb $(FLOW_DIR)/stamps/8_eco.sum
 # (release-1.1's last round left three such items, seen first at sign-off).
 eco_step = { test -e $(FLOW_DIR)/$(1).skip || $(2); }
 define eco_round
-$$(eval $$(call flow_inputs,$(1),flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py flow/eco_left.py $$(FLOW_COMMON) $$(FLOW_SDC)))
+$$(eval $$(call flow_inputs,$(1),flow/eco_extract.tcl flow/eco.tcl flow/clock_groups.tcl flow/spef_subset.py flow/check_routed.tcl flow/eco_check.tcl flow/eco_checks.sh flow/eco_guard.py flow/eco_left.py flow/eco_rounds.tcl $$(FLOW_COMMON) $$(FLOW_SDC)))
 $$(FLOW_DIR)/$(1).odb: $$(FLOW_DIR)/$(2).odb $$(FLOW_DIR)/stamps/$(1).sum
 	@rm -f $$@ $$(FLOW_DIR)/$(1).skip
 	@mkdir -p $$(FLOW_DIR)/logs

@@ -249,9 +249,8 @@ set eco_drive_split 150e-15
 # The clean-up rounds that give those buffers. Run eco3-1 gave them in its third round, after a first
 # and a second round without them (release-1.0 and eco2-1), and left 1 slew and 3 capacitance pins
 # over at sign-off; the fourth round (run eco4-1) gave one more and repaired the rest at the limits.
-# The flow repeats that, and the fifth and sixth rounds, which run only while something is left,
-# give them too.
-set eco_drive_rounds {8_eco3 8_eco4 8_eco5 8_eco6}
+# The flow repeats that.
+set eco_drive_rounds {8_eco3 8_eco4}
 set eco_droute_end_iter 10
 # Useful skew in the clean-up stage: at most this many failing endpoints, buffers per register clock,
 # and the slack margin kept at the endpoint and on the register's launched paths (ns)
@@ -278,7 +277,7 @@ set eco_antenna_rounds 2
 # beside a new or resized one: the second round on release-1.0's result freed 3,191 cells for 71 new
 # ones, moved 599 (the furthest 55 um) and routed 1,223 nets again, and took setup from -1.316 to
 # -0.099 ns and fast hold from -0.154 to +0.022 ns on its extraction.
-set eco_unlock_radius {8_eco 15 8_eco2 4 8_eco3 4 8_eco4 4 8_eco5 4 8_eco6 4}
+set eco_unlock_radius {8_eco 15 8_eco2 4 8_eco3 4 8_eco4 4}
 set eco_max_displacement {80 60}
 
 # final database, GDS and hand-off views

@@ -1,0 +1,7 @@
+# Clean-up rounds beyond the fourth
+# They run only while the round before left something (flow/flow.mk), with driver buffers and the
+# same unlock radius as the third and fourth. They are kept out of settings.tcl, which every stage
+# reads, so that adding them leaves the earlier stages' databases current.
+lappend eco_drive_rounds 8_eco5 8_eco6
+dict set eco_unlock_radius 8_eco5 4
+dict set eco_unlock_radius 8_eco6 4

@@ -177,8 +177,10 @@ What is open, in order of work:
   the release bars, own checks and hand-off. Its clean-up rounds may still
   end with items left, as release 1.1's did: each round counts slew and
   capacitance misses on its own extraction, and the last round's guard
-  fails on any of them or on an antenna net (commit 3809a9c). Rounds that go
-  on until none is left are not written yet.
+  fails on any of them or on an antenna net (commit 3809a9c). Since commit
+  f4e47a8 the flow has two more rounds, each of which runs only while the
+  round before left something; release 1.2 runs from the commit before them
+  with four rounds, and no run has used the fifth and sixth yet.
 - The pin delay that the bench adds to the latency (11.5 ns) is the slow
   view's slowest clock to output of run route-11 at its largest load; it is
   to be read again from release 1.2's views.

@@ -314,7 +314,12 @@ passed 21 of 21 in 731 s: synthesis 81 s, the flow to global placement
 205 s, the function checks 519 s, scan shift and its bad case 327 and 301 s,
 early sign-off 204 s. On commit 61e7fff, with the last round's guard case
 added, in a fresh clone with an empty HOME beside route-17's clean-up on
-four threads, it passed 22 of 22 in 682 s.
+four threads, it passed 22 of 22 in 682 s. On commit c84a66c, with the
+bench's bad cases added, in a fresh clone with an empty HOME beside release
+1.2's placement on a machine about three times slower per core, it passed
+23 of 23 in 1,316 s: synthesis 187 s, the flow to global placement 454 s,
+the function checks 897 s, scan shift and its bad case 598 and 668 s, early
+sign-off 342 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|

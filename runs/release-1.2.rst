@@ -65,3 +65,16 @@ The clock tree stage (697 s) with the lighter buffer list left setup at
 -0.134, and ``dec_clk`` hold at -5.479 ns at the fast corner, which the
 hold stages repair one corner at a time as before; ``pix_clk`` and
 ``spi_sclk`` meet setup and hold (``spi_sclk`` +0.888 and +0.174 ns).
+
+Global routing
+--------------
+
+Global routing (1,947 s, against 1,074 s in release 1.1) ended without
+overflow. At the slow corner the setup repair left -1.056 ns (TNS -34.8) and
+the stage ended at -1.194 ns (TNS -38.1) after the antenna diodes (4,669 SRAM
+pin diodes, 2 more from the repair, no antenna net left), against -0.994 ns
+for release-1.0 and -0.781 ns for route-17 at the same point. Hold repair
+left -0.023 ns on the register file's ``word_hold`` scan inputs (six
+buffers). The stage report's fast hold figure, -5.324 ns, is the
+``dec_clk`` domain timed with both corners loaded, which the hold stage
+before repaired one corner at a time (+0.117 ns at the fast corner).

@@ -319,7 +319,9 @@ bench's bad cases added, in a fresh clone with an empty HOME beside release
 1.2's placement on a machine about three times slower per core, it passed
 23 of 23 in 1,316 s: synthesis 187 s, the flow to global placement 454 s,
 the function checks 897 s, scan shift and its bad case 598 and 668 s, early
-sign-off 342 s.
+sign-off 342 s. On commit 00d4107, with the clean-up round check added, in
+the same setting beside release 1.2's detailed routing on twelve threads,
+it passed 24 of 24 in 1,396 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|

@@ -78,3 +78,34 @@ left -0.023 ns on the register file's ``word_hold`` scan inputs (six
 buffers). The stage report's fast hold figure, -5.324 ns, is the
 ``dec_clk`` domain timed with both corners loaded, which the hold stage
 before repaired one corner at a time (+0.117 ns at the fast corner).
+
+Detailed routing
+----------------
+
+Detailed routing took 6,047 s on twelve threads (release 1.1: 2,265 s) and
+ended with 0 violations (56,766 after the first iteration, 15,805 after the
+second), no open net and 31 antenna nets, which the clean-up stage's diode
+rounds take. On the flow's extraction of the routed database
+(``reports/8_droute_*.tsv``; worst slack in ns, TNS, endpoints or pins):
+
+========================= ======================== ======================== ========================
+routed database           release-1.0              route-17                 release-1.2
+========================= ======================== ======================== ========================
+setup, func slow          -1.946, -78.98, 117      -0.679, -10.93, 43       -0.739, -4.19, 21
+hold, func slow           -0.220, -7.16, 50        -0.233, -3.50, 49        -0.255, -6.98, 99
+hold, func typical        -0.240, -7.87, 70        -0.142, -2.05, 46        -0.153, -6.14, 131
+hold, func fast           -0.240, -10.66, 151      -0.114, -2.35, 66        -0.130, -8.71, 263
+slew and capacitance pins                                                   10 and 11 at slow
+========================= ======================== ======================== ========================
+
+The worst setup endpoints are the transform's ``deadline`` registers
+(``deadline[22]`` -0.739 ns, ``deadline[23]`` -0.710 ns), the gate lanes'
+``p_a``, ``p_b`` and ``dir_stage`` registers, and record merge 1's SRAM write
+data, the same classes as in the earlier RTL's runs. Shift mode meets setup
+(+2.407 ns) and misses hold like func.
+
+The first clean-up round started at 09:35 UTC. At this machine's pace it
+takes about three hours, so the session ends during it or the second; the
+build folder ``/var/cache/funchal/release-1.2`` keeps every finished stage.
+Not reached in this session: the clean-up rounds, the final database and
+GDS, sign-off, the own checks and the hand-off.

@@ -48,7 +48,13 @@ constraint was wrong ([runs/release-1.2.rst](runs/release-1.2.rst)). This
 machine runs every stage about three times slower than release 1.1's, so
 the flow needs about 13 hours and does not finish in one session. Its
 placement fills 51.05% of the core with setup met on the placement
-estimates, and early sign-off passes on its global placement. Everything below about layouts, sign-off, drop, current density and
+estimates, and early sign-off passes on its global placement. Global
+routing ended without overflow at -1.194 ns of setup; detailed routing
+ended with 0 violations and 31 antenna nets, at -0.739 ns of setup (TNS
+-4.19 ns, 21 endpoints) and -0.255 ns of hold at the slow corner on the
+flow's extraction, against route-17's -0.679 and -0.233 ns. Its clean-up
+rounds were running when this landed; the final database, sign-off, the
+own checks and the hand-off are not reached yet. Everything below about layouts, sign-off, drop, current density and
 hand-off is of the RTL before commit 3fd619a, and none of it holds for the
 current RTL until release 1.2 or a later run repeats it.
 

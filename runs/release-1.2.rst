@@ -104,8 +104,27 @@ The worst setup endpoints are the transform's ``deadline`` registers
 data, the same classes as in the earlier RTL's runs. Shift mode meets setup
 (+2.407 ns) and misses hold like func.
 
-The first clean-up round started at 09:35 UTC. At this machine's pace it
-takes about three hours, so the session ends during it or the second; the
-build folder ``/var/cache/funchal/release-1.2`` keeps every finished stage.
-Not reached in this session: the clean-up rounds, the final database and
-GDS, sign-off, the own checks and the hand-off.
+First clean-up round
+--------------------
+
+The first round (6,694 s for the repairs and the incremental route, 95 s
+extraction and 233 s checks) added 595 cells, moved 2,849 (the furthest
+32.3 um), routed 4,701 nets again with 0 violations after two diode rounds,
+and left 1 antenna net. Useful skew took the estimated setup to +0.009 ns
+inside the round; on the round's own extraction its guard read::
+
+    func   slow   setup          -0.739   -0.793      -4.186    -1.242
+    func   slow   hold           -0.255   -0.323      -6.975    -1.650
+    func   typ    hold           -0.153   -0.065      -6.136    -0.197
+    func   fast   hold           -0.130   -0.095      -8.705    -0.348
+    func   slow   slew        pins over 10 -> 10
+    func   slow   capacitance pins over 11 -> 11
+    eco guard: PASS
+
+so TNS fell from -4.19 to -1.24 ns and hold TNS to a quarter, while the
+worst setup and slow hold endpoints moved by 0.05 to 0.07 ns the wrong way
+and the slew and capacitance pins stayed. The second round started at 11:31
+UTC and takes about as long, so it ends after this session; the build
+folder ``/var/cache/funchal/release-1.2`` keeps ``8_eco.odb``. Not reached:
+the later rounds, the final database and GDS, sign-off, the own checks and
+the hand-off.

@@ -52,9 +52,11 @@ estimates, and early sign-off passes on its global placement. Global
 routing ended without overflow at -1.194 ns of setup; detailed routing
 ended with 0 violations and 31 antenna nets, at -0.739 ns of setup (TNS
 -4.19 ns, 21 endpoints) and -0.255 ns of hold at the slow corner on the
-flow's extraction, against route-17's -0.679 and -0.233 ns. Its clean-up
-rounds were running when this landed; the final database, sign-off, the
-own checks and the hand-off are not reached yet. Everything below about layouts, sign-off, drop, current density and
+flow's extraction, against route-17's -0.679 and -0.233 ns. Its first
+clean-up round passed its guard: setup -0.793 ns (TNS -1.24 ns), hold
+-0.323, -0.065 and -0.095 ns at slow, typical and fast, 10 slew and 11
+capacitance pins and 1 antenna net left. The later rounds, the final
+database, sign-off, the own checks and the hand-off are not reached yet. Everything below about layouts, sign-off, drop, current density and
 hand-off is of the RTL before commit 3fd619a, and none of it holds for the
 current RTL until release 1.2 or a later run repeats it.
 

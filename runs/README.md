@@ -41,4 +41,4 @@ runs follow the table.
 | route-17 | 2026-12-23 | shared tie cells at placement (commit 152da7a) on release-1.0's global placement, route-16's clock tree and margins, four threads: to detailed routing and three clean-up rounds; the third failed its guard (setup TNS -0.377 to -1.314 ns at the transform's `deadline` registers), and the run stopped | -1.216 placed; -0.134 after the tree; -0.781 at global routing; -0.679 routed; -0.145 after the second clean-up round | -44.7 at global routing; -10.9 routed; -0.377 after the second round | routed -0.233 slow, -0.114 fast; met at every corner after the second round | 0 | 0 routed, 33 antenna nets; 0 and none after each round | 5.85 (50.93% placed, 55.76% at global routing and routed) | [route-17](route-17.rst) |
 | release-1.1 | 2026-12-23 | `make release VERSION=1.1` from a fresh clone of commit 4e68dd9: every stage with four clean-up rounds to the final GDS (4 h 37 min), sign-off with the release bars, own checks, hand-off; not signed off | +0.0803 final (sign-off) | 0 | final: +0.0346 slow, +0.0615 typical, +0.0265 fast | 0 after extra iterations | 0 routed; 1 antenna net, 1 slew and 1 capacitance pin over at slow (sign-off) | 5.85 (58.97% finished) | [release-1.1](release-1.1.rst) |
 | func-4 | 2026-12-24 | sign-off lock, design, bench, coverage and mutants on the repaired pixel FIFO, stream reset and held readout, with the bench's new scenes and limit checks | | | | | | | latency 249 at the pins, interval 151.22, lost 0; coverage 99.03% lines, 97.29% branches; mutants 90%, control 70%; [func-4](func-4.rst) |
-| release-1.2 | 2026-12-24 | `make release VERSION=1.2` from a fresh clone of commit c3789b2 (the repaired RTL): synthesis to detailed routing in the session (first start, from c29c62a, stopped at the clock tree on a wrong SPI constraint); clean-up rounds running at landing | met after repair at placement (-2.072 before); -0.423 after the tree; -1.194 at global routing; -0.739 routed | -38.1 at global routing; -4.19 routed | routed -0.255 slow, -0.153 typical, -0.130 fast | 0 | 0 routed, 31 antenna nets; 10 slew and 11 capacitance pins at slow | 5.85 (51.05% placed) | [release-1.2](release-1.2.rst) |
+| release-1.2 | 2026-12-24 | `make release VERSION=1.2` from a fresh clone of commit c3789b2 (the repaired RTL): synthesis to detailed routing and the first clean-up round in the session (first start, from c29c62a, stopped at the clock tree on a wrong SPI constraint); second round running at the session's end | met after repair at placement (-2.072 before); -0.423 after the tree; -1.194 at global routing; -0.739 routed; -0.793 after the first round | -38.1 at global routing; -4.19 routed; -1.24 after the first round | routed -0.255 slow, -0.153 typical, -0.130 fast; first round -0.323, -0.065, -0.095 | 0 | 0 routed, 31 antenna nets; first round 0 and 1 antenna net; 10 slew and 11 capacitance pins at slow | 5.85 (51.05% placed) | [release-1.2](release-1.2.rst) |

@@ -412,6 +412,55 @@ if {[llength $spare_cells]} {
 puts [format "clean-up: %d of %d hold delay cells on failing setup paths taken out; setup wns slow %.3f tns %.3f" \
     [llength $spare_cells] $delay_cells [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
 
+# Take out strings of the resizer's buffers. repair_timing can hang one buffer after another on a
+# side branch, each a small gain on its estimate: release-1.2's routed database held strings of 23
+# to 28 buf_1 cells, and its second round added one of 40 between the transform's flight and
+# deadline registers, which read -3.3 ns once routed. A string of eco_chain_length or more buffers,
+# each the only load of the one before, goes, and its first driver takes the branch's loads again.
+proc buffer_chains {} {
+    set next {}
+    set fed {}
+    foreach inst [$::block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+            continue
+        }
+        set load [[lindex $loads 0] getInst]
+        if {[string match rebuffer* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            dict set next [$inst getName] [$load getName]
+            dict set fed [$load getName] 1
+        }
+    }
+    set names {}
+    set chains 0
+    dict for {head -} $next {
+        if {[dict exists $fed $head]} {
+            continue
+        }
+        set chain [list $head]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $::eco_chain_length} {
+            lappend names {*}$chain
+            incr chains
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        estimate_parasitics -placement
+        lay_extraction
+    }
+    puts [format "buffer strings: %d of %d buffers or more taken out, %d cells; setup wns slow %.3f tns %.3f" \
+        $chains $::eco_chain_length [llength $names] [sta::worst_slack -corner slow -max] \
+        [sta::total_negative_slack -corner slow -max]]
+}
+buffer_chains
+
 # Repair setup in rounds. The resizer estimates every net that it touches from its placement, and a
 # net routed round an SRAM is far longer than that: on route-9 the clean-up stage's worst path had
 # a nand3_1 on a net whose ends lie 186 um apart across an SRAM, 43 fF on the estimate and 258 fF on
@@ -428,6 +477,7 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
     repair_timing -setup -setup_margin 0.0 -max_passes $eco_setup_passes -skip_pin_swap -skip_buffer_removal -verbose
     puts [format "setup round %d: wns slow %.3f tns %.3f on the repairs' estimates" $round \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+    buffer_chains
     estimate_parasitics -placement
     lay_extraction
     puts [format "setup round %d: wns slow %.3f tns %.3f with the extraction on the unchanged nets" $round \

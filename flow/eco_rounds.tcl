@@ -5,3 +5,6 @@
 lappend eco_drive_rounds 8_eco5 8_eco6
 dict set eco_unlock_radius 8_eco5 4
 dict set eco_unlock_radius 8_eco6 4
+
+# Strings of this many resizer buffers or more are taken out before and after each setup repair
+set eco_chain_length 4

@@ -9,7 +9,8 @@ registers are specified in :doc:`interface`, and the function in
 :doc:`specification`.
 
 The RTL changed after every layout on this page (commits 3fd619a and
-385ee6f, with the SPI budgets of commit 005f468): short lines no longer
+385ee6f, with the SPI inputs timed from the falling edge since commit
+c3789b2): short lines no longer
 damage the lines after them unmarked, a stream reset waits for the pixel
 domain, and the worst closing line found takes 249.5 cycles at the pins
 (bench figure 249, commit dbfd987), against 256.7 cycles to the launching
@@ -396,9 +397,10 @@ timed as driven by a ``sg13g2_buf_4`` cell, and every output into 5 pF.
      - change 0 to 40 ns after a falling edge, sampled on the next rising
        edge
    * - ``spi_cs_n``
-     - ``spi_sclk`` rising
-     - falls at least 40 ns before the first rising edge, 60 ns after the
-       rising edge ahead of it
+     - ``spi_sclk`` falling
+     - falls at least 40 ns before the first rising edge and rises at least
+       40 ns after the last falling edge (interface, section "SPI"); timed
+       0 to 40 ns after a falling edge
    * - ``spi_miso``
      - ``spi_sclk`` falling
      - changes on the falling edge and settles within 10 ns of it

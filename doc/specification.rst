@@ -695,52 +695,46 @@ registers' clock. The record merges add the stored word unmasked and let the
 keep decision select after each adder, instead of masking the adders'
 operands from one register that drives all four merges.
 
-A later RTL change needs a reason from a report, a review or a failing test,
-and is listed here with that reason.
+A later RTL change needs a reason from a report, a review or a failing test.
+The changes since the freeze are listed below with the section that
+specifies each and the run record that gives its reason.
 
-The register file copies an SPI frame's address, direction and write data into
-``clk`` registers once the synchronized request or end toggle shows the frame,
-and decodes only the copies. Sign-off of run ``route-7`` found its worst setup
-path (-3.58 ns at the slow corner) from the SPI-side address register through
-the address decode into the read data register, inside the 8.5 ns bound of the
-crossing. A read now takes one core cycle more (see the interface's section
-"SPI").
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
 
-The sum of a run's step 6 in the record merge is the product alone, whatever
-the keep decision. That step comes two cycles ahead of the run's own sweep,
-when ``update_keep`` still holds the previous sweep's decision, or none after
-power-up. In the four-state gate-level BIST simulation of run ``route-7``'s
-netlists, the unknown select made the first run write an unknown word 6 into
-slot 0 of channel 0's record memory, and ``dec_data[7:4]`` went unknown at core
-cycle 25,626. The keep decision still selects after the adders.
-
-The record merge holds the words of the slot it updated last, reads words 0
-to 6 in each port A sweep, and overlaps the translations of two operations
-from seven cycles apart (section "Record merge pipeline"). An object merge no
-longer queues the line entry, which moves to the survivor when its object is
-absorbed (section "Run sums"). The bench run ``test=latency`` measured 347
-cycles on the RTL of the freeze, over the bound of 256, and measured 251 with
-these changes. Without the move of the entry, a closing line whose survivor
-changes at every merge took 263 cycles, so the entry moves rather than being
-queued ahead of such a merge.
-
-The pixel port writes a line whole or ends it at the first pixel that finds
-the FIFO full, marks the line damaged, and the labeller marks ``lost`` the
-objects beside a damaged line (section "Pixel input"). After a short line the
-FIFO used to drop pixels without a mark of their columns, so the pixels after
-the gap came out in lower columns and the objects of the next lines were
-decided as if whole, as the bench's FIFO overrun scene shows.
-
-The stream reset request is held until the pixel domain acknowledges it. A
-reset set and cleared while ``pix_clk`` stood let the core leave reset at once
-and take the cut line's stale words as its first line, as the bench's
-stopped-clock scene shows.
-
-A readout of the held slot takes its words from the held words, and the
-transform's input buffer offers an object once words 0 and 1 are in. Closing
-lines with several object merges in their last columns took up to 256.7
-cycles to the launching ``dec_clk`` edge, over the bound at the pins, and
-take at most 248.2 with these changes (section "Budgets").
+   * - Change
+     - Specified in
+     - Reason
+   * - The register file copies an SPI frame's address, direction and write
+       data into ``clk`` registers once the synchronized request or end
+       toggle shows the frame, and decodes only the copies. A read takes one
+       core cycle more.
+     - :doc:`interface`, "SPI"
+     - sign-off setup, run ``route-7``
+   * - The sum of a run's step 6 in the record merge is the product alone,
+       and the keep decision selects after the adders.
+     - "Record merge pipeline"
+     - gate-level BIST simulation, run ``route-7``
+   * - The record merge holds the words of the slot it updated last, reads
+       words 0 to 6 in each port A sweep and overlaps the translations of two
+       operations. An object merge moves the line entry to the survivor.
+     - "Record merge pipeline", "Run sums"
+     - bench ``test=latency``, run ``route-9``
+   * - The pixel port writes a line whole or ends it at the first pixel that
+       finds the FIFO full and marks the line damaged. The labeller marks
+       ``lost`` the objects beside a damaged line.
+     - "Pixel input", "Overflow"
+     - bench ``test=reset_stream``, run ``func-4``
+   * - The stream reset request is held until the pixel domain acknowledges
+       it.
+     - "Stream reset"
+     - bench ``test=reset_stream``, run ``func-4``
+   * - A readout of the held slot takes its words from the held words, and
+       the transform's input buffer offers an object once words 0 and 1 are
+       in.
+     - "Record merge pipeline", "Budgets"
+     - bench ``test=latency``, run ``func-4``
 
 Supply pads and power integrity
 -------------------------------

@@ -455,7 +455,7 @@ proc buffer_chains {} {
         estimate_parasitics -placement
         lay_extraction
     }
-    puts [format "buffer strings: %d of %d buffers or more taken out, %d cells; setup wns slow %.3f tns %.3f" \
+    puts [format "buffer strings: %d strings of %d or more buffers taken out, %d cells; setup wns slow %.3f tns %.3f" \
         $chains $::eco_chain_length [llength $names] [sta::worst_slack -corner slow -max] \
         [sta::total_negative_slack -corner slow -max]]
 }

@@ -123,8 +123,39 @@ inside the round; on the round's own extraction its guard read::
 
 so TNS fell from -4.19 to -1.24 ns and hold TNS to a quarter, while the
 worst setup and slow hold endpoints moved by 0.05 to 0.07 ns the wrong way
-and the slew and capacitance pins stayed. The second round started at 11:31
-UTC and takes about as long, so it ends after this session; the build
-folder ``/var/cache/funchal/release-1.2`` keeps ``8_eco.odb``. Not reached:
-the later rounds, the final database and GDS, sign-off, the own checks and
-the hand-off.
+and the slew and capacitance pins stayed.
+
+Second clean-up round
+---------------------
+
+The second round (started 11:31 UTC, 4,842 s for the repairs and the
+incremental route) mended hold at every corner but one endpoint and failed
+its guard on setup, so ``make`` stopped there and the release ended with
+``release: FAIL, the flow``::
+
+    func   slow   setup          -0.793   -3.298      -1.242    -7.783
+    func   slow   hold           -0.323    0.029      -1.650     0.000
+    func   fast   hold           -0.095   -0.031      -0.348    -0.031
+    eco guard: FAIL (2 figures worse, 0 left over)
+
+The worst path of its candidate, from the transform's ``flight[1]`` to
+``deadline[5]``, runs through 40 ``sg13g2_buf_1`` cells in a row
+(``rebuffer45497`` to ``rebuffer45548``), 6.5 ns of the path's 14.7::
+
+     7.080 ^ _104681_/Y (sg13g2_a21oi_2)
+     7.272 ^ rebuffer45548/X (sg13g2_buf_1)
+       ...
+    13.645 ^ rebuffer44954/X (sg13g2_buf_1)
+    14.412 ^ _117320_/X (sg13g2_xor2_1)
+    -3.298   slack (VIOLATED)
+
+The round's setup repair inserted 48 buffers in each of its passes for a
+gain of 0.03 ns on its estimates. Counting strings of resizer buffers in
+which each is the only load of the one before: the routed database holds 12
+strings of two or more (113 cells, the longest 28, 26 and 23, from the
+repairs before routing), the first round's result 15 (160 cells, one more of
+30 ending at ``deadline[7]``, its worst endpoint at -0.793 ns), and the
+second round's candidate 23 (298 cells, with new strings of 42 and 40).
+Commit 0ce2096 takes out every string of four or more before the setup
+repair and after each of its rounds; run ``eco2-2`` repeats the second round
+with it.

@@ -18,8 +18,8 @@ channels between them.
 ## Status
 
 **The RTL changed after the last layouts.** Commits 3fd619a and 385ee6f
-mend four faults of the RTL of commit 119082c, and 005f468 the SPI input
-budgets ([runs/func-4.rst](runs/func-4.rst)):
+mend four faults of the RTL of commit 119082c, and commits 005f468 and
+c3789b2 the SPI input budgets ([runs/func-4.rst](runs/func-4.rst)):
 
 - After a short line the pixel FIFO dropped pixels without a mark of their
   column, so the objects of the next lines were decided as if whole. A line
@@ -32,8 +32,8 @@ budgets ([runs/func-4.rst](runs/func-4.rst)):
   cycles to the launching `dec_clk` edge, over the bound once the 11.5 ns to
   the pins is added. A readout of the held slot now takes the held words, and
   the worst shapes found take 248.2 cycles to the edge (249.5 at the pins).
-- `spi_mosi` is timed from the falling edge and `spi_cs_n` 60 ns after the
-  rising edge, as a mode-0 host drives them.
+- `spi_mosi` and `spi_cs_n` are both timed 0 to 40 ns after a falling edge
+  of `spi_sclk`, as a mode-0 host drives them (commit c3789b2).
 
 The bench counts the latency at the pins over the pixel clock's phase and
 fails on the latency bound, the decision interval and lost objects (commits

@@ -23,7 +23,7 @@ OBJECT_LINE = 30
 WINDOW_ACTION = 2
 ABORT_ACTION = 3
 
-# Arms as lines above the closing line, by column, and the closing line's columns
+# Arm lines by column, closing columns
 SHAPES = [
     ("1", {241: 8, 243: 1, 245: 6, 247: 1, 249: 4, 255: 7}, list(range(241, 256))),
     ("2", {234: 9, 236: 6, 238: 4, 240: 2, 242: 4, 249: 4, 251: 9},
@@ -31,7 +31,7 @@ SHAPES = [
     ("3", dict(zip((233, 235, 237, 239, 241, 243, 249), range(1, 8))), list(range(233, 256))),
 ]
 
-# The sweep's own shape of model/cases.py, all arms eight lines tall with the closing line
+# Heights of SWEEP_LINES' armed shape
 EXTRA_HEIGHTS = {"3": [("all 7", [7] * 7)]}
 
 MARK_PATTERN = re.compile(r"latency of mark (\d+): (\d+) core cycles \(([0-9.]+) ns to the launching edge, "
@@ -61,7 +61,7 @@ def height_variants(name, arms):
     found.append(("shuffled", random.Random(sum(columns)).sample(heights, len(heights))))
     found += EXTRA_HEIGHTS.get(name, [])
 
-    # Drop repeats, which "all -1" and a permutation of equal heights can give
+    # Drop repeated heights
     unique = []
     seen = set()
     for label, changed in found:
@@ -80,14 +80,15 @@ def sweep_case(shape_pixels, gap, pause, probe):
                 lambda dy, dx: (0xEB, 0xB0, 0x98 + dy, 0x90 + dx % 4))
     target = scene.objects[-1]
 
-    # Open an exact window on the object, so the gate engine decides it unless it is lost
+    # Window gate on the object
     if probe is not None:
         found = cases.find(probe, lambda obj: obj["ymin"] == target["first"] + model.HISTORY)
         features = found[0]["features"]
         case.window(0, 0, features[0], 5, features[5], WINDOW_ACTION)
         case.write(model.GATE_ENABLE, 0x1)
 
-    # Shift the pixel clock once before the object, and mark the line that labels its closing line
+    # Shift pix_clk once after learning, and mark the camera line during which the closing line is labelled,
+    # 16 lines after its own.
     inserts = {target["last"] + model.HISTORY: [lambda: case.mark("latency")]}
     if pause:
         inserts[16] = [lambda: case.pause(pause)]
@@ -104,7 +105,6 @@ def write_case(folder, case, run):
 
 
 def expect_lost(run):
-    """The model's run with the closing object aborted as lost by the run data queue."""
     last = run.decisions[-1]
     last["byte"] = (ABORT_ACTION << 6) | last["tag"]
     run.final[model.LOST_OBJECTS] += 1
@@ -119,6 +119,8 @@ def play(bench, folder, name="bench.log"):
     problems = []
     marks = []
     decision = None
+
+    # Parse marks and their decisions
     for line in lines:
         if DECISION_PATTERN.match(line):
             decision = DECISION_PATTERN.match(line)
@@ -146,20 +148,23 @@ def sweep_one(job):
     shape_pixels = pixels(arms, closing)
     started = time.time()
 
-    # Build the case on the model, with its own gate window
+    # Write the case
     probe = cases.Run(sweep_case(shape_pixels, gap, pause, None), NOMINAL)
     case = sweep_case(shape_pixels, gap, pause, probe.chip.objects)
     run = cases.Run(case, NOMINAL)
     write_case(folder, case, run)
+    path = run.decisions[-1]["path"]
     marks, problems = play(bench, folder)
+    if path not in ("gates", "lost"):
+        problems.append("the model decides the object by %s" % path)
 
-    # Replay a lost object with its abort expected, so the bench's LOST_OBJECTS check confirms the loss
-    lost = False
-    if len(marks) == 1 and marks[0]["action"] == ABORT_ACTION:
+    # Replay an object that the model decides and the bench loses, with its abort expected. The bench's
+    # LOST_OBJECTS check then confirms the loss.
+    if path == "gates" and len(marks) == 1 and marks[0]["action"] == ABORT_ACTION:
         expect_lost(run)
         write_case(folder, case, run)
         marks, problems = play(bench, folder, "lost.log")
-        lost = not problems
+    lost = len(marks) == 1 and marks[0]["action"] == ABORT_ACTION and not problems
     mark = marks[0] if len(marks) == 1 else {}
     return {"shape": shape, "heights": label, "gap": gap, "phase": phase, "pause_ps": pause,
             "phase_ns": mark.get("phase_ns"), "edge_ns": mark.get("edge_ns"), "pins": mark.get("cycles"),
@@ -210,7 +215,7 @@ def sweep(arguments):
           % (len(jobs), ",".join(arguments.shapes), ",".join(map(str, arguments.gaps)), arguments.phases,
              arguments.jobs), flush=True)
 
-    # Play every case and report each as it ends
+    # Play and report
     started = time.time()
     results = []
     with concurrent.futures.ProcessPoolExecutor(arguments.jobs) as pool:
@@ -244,7 +249,7 @@ def report(results, arguments, seconds):
           % (len(results), sum(result["lost"] for result in results), len(failed), seconds,
              sum(result["seconds"] for result in results)))
 
-    # Keep every run for the record
+    # Save every run
     path = os.path.join(arguments.out, "results.csv")
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle)

@@ -162,10 +162,12 @@ except where the table says it is open. The bench runs are named by their
        which fixes the ragged line. Object merges in the last columns of the
        closing line are followed by a readout of the held slot from the held
        words, and the transform's buffer offers the object once words 0 and
-       1 are in, so the worst closing lines found take 249.5 cycles at the
-       pins (section "Budgets" of the specification).
+       1 are in, so the worst closing lines found stay within the bound at
+       the pins (figure and shape in the specification's section
+       "Budgets").
      - test=latency (ragged last line, and two closing lines with merges in
-       their last columns at 12 pixel phases)
+       their last columns at 12 pixel phases); run ``func-5`` (three shapes
+       over phase, line gap and arm heights)
    * - S3
      - A pixel reset in mid-line left open objects that never closed, and a
        pipeline reset let the pixel port take data while the logic behind it

@@ -613,9 +613,10 @@ Latency
     to ``dec_valid`` at the pins, and must be at most 256 core cycles with
     nothing else pending, that is, no other object has a command in the
     record merge's queues or is in the transform, the scheduler or the gate
-    engine. ``dec_valid`` settles at the pins about 1.35 cycles
-    (11.5 ns) after the ``dec_clk`` edge that launches it, so the path to that
-    edge must stay below about 254.6 cycles.
+    engine. The bench takes ``dec_valid`` to settle at the pins 11.5 ns (1.35
+    cycles) after the ``dec_clk`` edge that launches it, above the 10.1 ns
+    of run ``release-1.2`` at the slow corner, so the path to that edge must
+    stay below about 254.6 cycles.
 
     With two lanes and no merge on the closing line, the pixel crossing and
     the labeller queue the closing run and the line end about 17 cycles after
@@ -641,13 +642,15 @@ Latency
     one-column gaps. A further object is ``lost`` and aborted without the gate
     engine.
 
-    The worst shapes found take 248.2 cycles to the launching edge, 249.5 at
-    the pins, at the pixel phases where they are not lost (20 phases over one
-    core period): one object with one-column arms at columns 241, 243, 245,
-    247, 249 and 255, joined by a closing line from 241 to 255, and one with
-    arms at 234, 236, 238, 240, 242, 249 and 251, joined by runs from 234 to
-    237, 239 to 250 and 252 to 255. Arms at 233 to 243 in steps of two and at
-    249, joined from 233 to 255, take 246.8 cycles.
+    The worst shape found takes 249.8 cycles to the launching edge and 252
+    at the pins: one object with one-column arms at columns 241, 243, 245,
+    247, 249 and 255, joined by a closing line from 241 to 255, with
+    ``pix_lval`` low for three ``pix_clk`` cycles after each camera line.
+    Each cycle of line gap adds about 0.8 cycles, and the arm heights change
+    only the pixel phases at which the object is lost. Run ``func-5``
+    measured it over 24 pixel phases, line gaps of 1 to 3 cycles and arm
+    heights changed by a line, with two other shapes that take up to 248.7
+    and 247.5 cycles to the edge.
 
 Decision interval
     One object takes 128 cycles of the gate engine at two lanes, and the

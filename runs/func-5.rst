@@ -28,8 +28,7 @@ line is labelled, and 18 blank lines. Every line of a case has the same gap.
 the marks fall at 24 phases spread over the core period. An exact window
 gate takes each object, so the gate engine decides it unless it is lost.
 
-The shapes are those of the brief, with heights counted in lines above the
-closing line. Shape 1 has arms at 241, 243, 245, 247, 249 and 255 of 8, 1,
+The heights are counted in lines above the closing line. Shape 1 has arms at 241, 243, 245, 247, 249 and 255 of 8, 1,
 6, 1, 4 and 7 lines, closed from 241 to 255. Shape 2 is the drawing over
 columns 216 to 255, the first sweep shape of ``model/cases.py`` with its five
 left arms two columns to the right. Shape 3 has arms at 233 to 243 and 249
@@ -124,4 +123,4 @@ Phases are 0.355 ns apart, so a worse point between two of them can be up
 to about 0.04 cycles above these figures. Arm heights moved by more than one line,
 other permutations and other arm columns were not tried. Background pixels
 are the case generator's default background, not code 0 on every channel.
-No object was played behind others waiting in the scheduler. This run adds no row to ``runs/README.md``.
+No object was played behind others waiting in the scheduler.

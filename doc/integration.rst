@@ -12,10 +12,9 @@ The RTL changed after every layout on this page (commits 3fd619a and
 385ee6f, with the SPI inputs timed from the falling edge since commit
 c3789b2): short lines no longer
 damage the lines after them unmarked, a stream reset waits for the pixel
-domain, and the worst closing line found takes 249.5 cycles at the pins
-(bench figure 249, commit dbfd987), against 256.7 cycles to the launching
-edge before. Release 1.2, from commit c29c62a, is the first layout of that
-RTL. The figures below are of the earlier RTL's layouts until its results
+domain, and the worst closing line found takes 252 cycles at the pins
+(the specification's section "Budgets"). Release 1.2, from commit c3789b2,
+is the first layout of that RTL. The figures below are of the earlier RTL's layouts until its results
 replace them.
 
 Neither release is **signed off**. Release 1.1 (run ``release-1.1``, from

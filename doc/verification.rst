@@ -570,6 +570,10 @@ What is not covered
   regenerate them with ``LANES=3``, and the generator then refuses the limits
   and deadline runs as they stand, because the faster gate engine leaves too
   few objects pending. Those two scenes need more closes a line first.
+* The latency run plays every line with one ``pix_clk`` cycle of
+  ``pix_lval`` low after it. Each further cycle of line gap adds about 0.8
+  cycles, so its figure (249) lies three cycles below the worst found by run
+  ``func-5`` at a gap of three (252 at the pins).
 * A long line is played only one pixel over. A line dropped whole at the
   FIFO, which takes a run of short lines, is checked in the model's tests
   but not played in the bench.

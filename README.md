@@ -31,7 +31,8 @@ c3789b2 the SPI input budgets ([runs/func-4.rst](runs/func-4.rst)):
 - Closing lines with object merges in their last columns took up to 256.7
   cycles to the launching `dec_clk` edge, over the bound once the 11.5 ns to
   the pins is added. A readout of the held slot now takes the held words, and
-  the worst shapes found take 248.2 cycles to the edge (249.5 at the pins).
+  the worst shape found takes 249.8 cycles to the edge and 252 at the pins
+  (run `func-5`, over pixel phase, line gap and arm heights).
 - `spi_mosi` and `spi_cs_n` are both timed 0 to 40 ns after a falling edge
   of `spi_sclk`, as a mode-0 host drives them (commit c3789b2).
 
@@ -142,7 +143,7 @@ commit 3fd619a and later; every other row is of a layout of the earlier RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, from the `pix_clk` edge at the pins that takes the last pixel of the closing line's camera line to `dec_valid` at the pins (current RTL) | at most 256 cycles | 249 cycles, the worst of the latency run's six closing lines, two of them at 12 pixel phases; the closing line without merges 223 against its budget of 223; the worst shapes found in a sweep of 20 phases 248.2 to the launching edge (256.7 on the RTL of commit 119082c) | bench `test=latency`, commit dbfd987; [runs/func-4.rst](runs/func-4.rst) |
+| Latency, from the `pix_clk` edge at the pins that takes the last pixel of the closing line's camera line to `dec_valid` at the pins (current RTL) | at most 256 cycles | 252 cycles at the pins (249.81 to the launching edge), the worst of three closing-line shapes over 24 pixel phases, line gaps of 1 to 3 `pix_clk` cycles and arm heights; the bench's latency run, whose lines have a gap of 1, reads 249 and fails above 256; the closing line without merges 223 against its budget of 223 | run `func-5` ([runs/func-5.rst](runs/func-5.rst)); bench `test=latency`, commit dbfd987 |
 | Decision interval, dense-stream workload (current RTL) | at most 160 cycles | 151.22 cycles; the bench fails above 160 | bench `test=dense_workload`, commit dbfd987 |
 | Lost objects, dense-stream workload (current RTL) | 0 | 0; the bench fails above 0 | bench `test=dense_workload`, commit dbfd987 |
 | Bench on the RTL (current RTL) | 12 runs pass | 17 of 17 items; its three bad cases fail as they must (`make bench-bad`) | sign-off `bench`, commit dbfd987 |

@@ -42,3 +42,4 @@ runs follow the table.
 | release-1.1 | 2026-12-23 | `make release VERSION=1.1` from a fresh clone of commit 4e68dd9: every stage with four clean-up rounds to the final GDS (4 h 37 min), sign-off with the release bars, own checks, hand-off; not signed off | +0.0803 final (sign-off) | 0 | final: +0.0346 slow, +0.0615 typical, +0.0265 fast | 0 after extra iterations | 0 routed; 1 antenna net, 1 slew and 1 capacitance pin over at slow (sign-off) | 5.85 (58.97% finished) | [release-1.1](release-1.1.rst) |
 | func-4 | 2026-12-24 | sign-off lock, design, bench, coverage and mutants on the repaired pixel FIFO, stream reset and held readout, with the bench's new scenes and limit checks | | | | | | | latency 249 at the pins, interval 151.22, lost 0; coverage 99.03% lines, 97.29% branches; mutants 90%, control 70%; [func-4](func-4.rst) |
 | release-1.2 | 2026-12-24 | `make release VERSION=1.2` from a fresh clone of commit c3789b2 (the repaired RTL): synthesis to detailed routing and the first clean-up round in the session (first start, from c29c62a, stopped at the clock tree on a wrong SPI constraint); second round running at the session's end | met after repair at placement (-2.072 before); -0.423 after the tree; -1.194 at global routing; -0.739 routed; -0.793 after the first round | -38.1 at global routing; -4.19 routed; -1.24 after the first round | routed -0.255 slow, -0.153 typical, -0.130 fast; first round -0.323, -0.065, -0.095 | 0 | 0 routed, 31 antenna nets; first round 0 and 1 antenna net; 10 slew and 11 capacitance pins at slow | 5.85 (51.05% placed) | [release-1.2](release-1.2.rst) |
+| func-5 | 2026-12-24 | closing-line latency of three shapes over 24 pixel phases, line gaps of 1 to 3 and arm heights (4,032 bench plays, 2,216 of them lost objects) | | | | | | | worst 249.81 cycles to the launching edge, 252 at the pins (shape 1 at a line gap of 3); the bench's latency run, at a gap of 1, reads 249; [func-5](func-5.rst) |

@@ -159,3 +159,56 @@ second round's candidate 23 (298 cells, with new strings of 42 and 40).
 Commit 0ce2096 takes out every string of four or more before the setup
 repair and after each of its rounds; run ``eco2-2`` repeats the second round
 with it.
+
+Final database and sign-off of the first round's result
+-------------------------------------------------------
+
+With the release stopped, the first round's result was carried to the end
+by hand. In a fresh clone of commit 9568e7b (the RTL, constraints and flow
+settings of c3789b2, and later documents and records) whose ``build/``
+links to the release's build folder::
+
+    FINAL_INPUT=8_eco openroad -exit -no_init -no_splash -threads 4 flow/final.tcl    # 14 s
+    $PYTHON_EXE flow/gds.py                                                            # 279 s
+    SIGNOFF_RELEASE=1 SIGNOFF_JOBS=6 scripts/full_signoff.sh
+
+The sign-off run (15:28 to 17:21 UTC, 6,774 s on six jobs, beside run
+eco2-2 on eight threads and run func-5 on four) reads::
+
+    FAIL  antenna      0 of 1 items passed, 253 s
+            fail nets: 1 nets break an antenna rule: net36644 on Metal3 at fanout44877/A (ratio 580.82, at most 200.00)
+    FAIL  electrical   10 of 28 items passed, 1118 s
+            fail slew/func/slow_1p08V_125C: 10 pins over; worst u_core.u_threshold.u_bg_stats.u_macro/B_ADDR[3] 1.671 ns (at most 0.5952), ...A_ADDR[6] 0.8087 ns
+            fail capacitance/func/slow_1p08V_125C: 11 pins over; worst u_core.u_threshold.u_bg_stats.u_macro/B_DOUT[13] 145.2 fF (at most 64), ...B_DOUT[10] 131 fF
+    FAIL  slack        47 of 60 items passed, 1163 s
+            fail setup/func/slow_1p08V_125C: -0.79332 ns (at least 0), u_core.u_backend.u_transform.flight[1]_reg/Q to u_core.u_backend.u_transform.deadline[7]_reg/D; 5 of 34472 endpoints miss, by 1.242 ns in all
+            fail hold/func/slow_1p08V_125C: -0.32252 ns (at least 0), u_core.u_threshold.write_data[28]_reg/Q to u_core.u_threshold.u_bg_stats.u_macro/B_DIN[28]; 9 of 34308 endpoints miss, by 1.65 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.094694 ns (at least 0), ...; 9 of 34308 endpoints miss, by 0.3468 ns in all
+            fail output_hold/func/fast_1p32V_m40C: -0.001607 ns (at least 0), u_core.u_backend.u_decision.dec_data[0]_reg/Q to dec_data[0]; 1 of 10 endpoints miss
+    PASS  drc          3 of 3 items passed, 5053 s
+    PASS  lvs          26 of 26 items passed, 6174 s
+    FAIL  record       13 of 18 items passed, 0 s
+            fail cell_area_um2: 1.9931e+06, recorded as 2.1722e+06 (within 4.34e+04)
+            fail power_mw: 81.069, recorded as 108.14 (within 2.16)
+    SIGNOFF FAIL funchal (not signed off): 26 passed; failed: antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The slack and electrical figures equal the first round's guard table to
+the picosecond and the pin. The other checks pass: lock, design, size,
+structure, placement, bench (17 of 17), crossings, coverage, equiv, grid,
+parasitics, corners, power (81.07 mW), macros, exceptions, constrained,
+clocks, sdc (34 of 34), ir, gatesim (24 of 24), routing, rtl (7 of 7),
+mutants and goals. The kit's extra DRC rule decks are not run with the
+release bars above 10,000 cells. The record check compares the figures
+with ``runs/signoff.csv``, which still holds run eco4-1's (the earlier RTL):
+the lighter clock tree and the shared tie cells take 179,000 um2 of cells
+and 27 mW of power off that layout's.
+
+The output hold miss at ``dec_data[0]`` is one the clean-up rounds cannot
+mend: they leave the decision port out of hold repair, since with three
+corners loaded the divided clock's latency mixes them, and only the hold
+stage after the clock tree repairs it, one corner at a time.
+
+At the slow corner on the flow's extraction, ``dec_valid`` reaches its pin
+10.13 ns after the ``clk`` edge at its own pin and ``dec_data`` up to
+10.67 ns (``report_checks`` to the decision ports, func constraints, the
+slow corner alone), below the 11.5 ns that the bench adds to the latency.

@@ -41,5 +41,6 @@ runs follow the table.
 | route-17 | 2026-12-23 | shared tie cells at placement (commit 152da7a) on release-1.0's global placement, route-16's clock tree and margins, four threads: to detailed routing and three clean-up rounds; the third failed its guard (setup TNS -0.377 to -1.314 ns at the transform's `deadline` registers), and the run stopped | -1.216 placed; -0.134 after the tree; -0.781 at global routing; -0.679 routed; -0.145 after the second clean-up round | -44.7 at global routing; -10.9 routed; -0.377 after the second round | routed -0.233 slow, -0.114 fast; met at every corner after the second round | 0 | 0 routed, 33 antenna nets; 0 and none after each round | 5.85 (50.93% placed, 55.76% at global routing and routed) | [route-17](route-17.rst) |
 | release-1.1 | 2026-12-23 | `make release VERSION=1.1` from a fresh clone of commit 4e68dd9: every stage with four clean-up rounds to the final GDS (4 h 37 min), sign-off with the release bars, own checks, hand-off; not signed off | +0.0803 final (sign-off) | 0 | final: +0.0346 slow, +0.0615 typical, +0.0265 fast | 0 after extra iterations | 0 routed; 1 antenna net, 1 slew and 1 capacitance pin over at slow (sign-off) | 5.85 (58.97% finished) | [release-1.1](release-1.1.rst) |
 | func-4 | 2026-12-24 | sign-off lock, design, bench, coverage and mutants on the repaired pixel FIFO, stream reset and held readout, with the bench's new scenes and limit checks | | | | | | | latency 249 at the pins, interval 151.22, lost 0; coverage 99.03% lines, 97.29% branches; mutants 90%, control 70%; [func-4](func-4.rst) |
-| release-1.2 | 2026-12-24 | `make release VERSION=1.2` from a fresh clone of commit c3789b2 (the repaired RTL): synthesis to detailed routing and the first clean-up round in the session (first start, from c29c62a, stopped at the clock tree on a wrong SPI constraint); second round running at the session's end | met after repair at placement (-2.072 before); -0.423 after the tree; -1.194 at global routing; -0.739 routed; -0.793 after the first round | -38.1 at global routing; -4.19 routed; -1.24 after the first round | routed -0.255 slow, -0.153 typical, -0.130 fast; first round -0.323, -0.065, -0.095 | 0 | 0 routed, 31 antenna nets; first round 0 and 1 antenna net; 10 slew and 11 capacitance pins at slow | 5.85 (51.05% placed) | [release-1.2](release-1.2.rst) |
+| release-1.2 | 2026-12-24 | `make release VERSION=1.2` from a fresh clone of commit c3789b2 (the repaired RTL): synthesis to detailed routing and the first clean-up round; the second round failed its guard on a string of 40 buffers and `make` stopped; final database and GDS from the first round's result, sign-off with the release bars and own checks in a clone of commit 9568e7b | met after repair at placement (-2.072 before); -0.423 after the tree; -1.194 at global routing; -0.739 routed; -0.793 after the first round and at sign-off; -3.298 after the second round (failed) | -38.1 at global routing; -4.19 routed; -1.24 after the first round and at sign-off | sign-off: -0.323 slow, -0.065 typical, -0.095 fast; `dec_data[0]` output hold -0.0016 fast | 0 | 0 routed; sign-off: 1 antenna net, 10 slew and 11 capacitance pins at slow; LVS and the main DRC decks pass; `SIGNOFF FAIL` | 5.85 (51.05% placed) | [release-1.2](release-1.2.rst) |
 | func-5 | 2026-12-24 | closing-line latency of three shapes over 24 pixel phases, line gaps of 1 to 3 and arm heights (4,032 bench plays, 2,216 of them lost objects) | | | | | | | worst 249.81 cycles to the launching edge, 252 at the pins (shape 1 at a line gap of 3); the bench's latency run, at a gap of 1, reads 249; [func-5](func-5.rst) |
+| eco2-2 | 2026-12-24 | the second clean-up round with buffer strings taken out (commit 0ce2096), on release-1.2's first-round database, eight threads | -0.115 after the round (flow's extraction) | -0.162 | met slow and typical; -0.029 fast (2 endpoints, one the decision port) | | 0 routed, 1 antenna net; 11 slew and 10 capacitance pins at slow | 5.85 | [eco2-2](eco2-2.rst) |

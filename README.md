@@ -9,231 +9,192 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is run eco4-1's final layout ([runs/](runs/README.md)),
-drawn from the DEF of its final database (`make picture
-FLOW_DIR=/var/cache/funchal/build/eco4`): pads on all four sides, the
-twelve SRAMs in facing pairs, and the logic, covered by its wiring, in the
-channels between them.
+The picture is run release-1.2's final layout, the first of the current RTL
+([runs/](runs/README.md)), drawn from the DEF of its final database (`make
+picture FLOW_DIR=/var/cache/funchal/release-1.2/flow`): pads on all four
+sides, the twelve SRAMs in facing pairs, and the logic, covered by its
+wiring, in the channels between them.
 
 ## Status
 
-**The RTL changed after the last layouts.** Commits 3fd619a and 385ee6f
-mend four faults of the RTL of commit 119082c, and commits 005f468 and
-c3789b2 the SPI input budgets ([runs/func-4.rst](runs/func-4.rst)):
+**Not signed off.** The current RTL (commits 3fd619a and 385ee6f, with the
+SPI inputs timed 0 to 40 ns after a falling edge of `spi_sclk` since commit
+c3789b2) has one finished layout, run `release-1.2`, and its sign-off with
+the release bars reads `SIGNOFF FAIL` on setup, hold, slew and capacitance
+at SRAM pins, one antenna net and the record of figures, while 26 checks
+pass, LVS and the kit's main DRC decks among them, and so do the project's
+own scripts. A second clean-up round on that layout, run `eco2-2`, passed
+its guard with setup at -0.115 ns and is being signed off. Every miss stands in
+[signoff/pending](signoff/pending) with its figure.
 
-- After a short line the pixel FIFO dropped pixels without a mark of their
-  column, so the objects of the next lines were decided as if whole. A line
-  is now written whole or ended at the first pixel that finds the FIFO full,
-  and every object beside a damaged line is aborted as lost.
-- A stream reset set and cleared while `pix_clk` stood let the core leave
-  reset at once and take a stale line. The request now waits for the pixel
-  domain's acknowledge.
-- Closing lines with object merges in their last columns took up to 256.7
-  cycles to the launching `dec_clk` edge, over the bound once the 11.5 ns to
-  the pins is added. A readout of the held slot now takes the held words, and
-  the worst shape found takes 249.8 cycles to the edge and 252 at the pins
-  (run `func-5`, over pixel phase, line gap and arm heights).
-- `spi_mosi` and `spi_cs_n` are both timed 0 to 40 ns after a falling edge
-  of `spi_sclk`, as a mode-0 host drives them (commit c3789b2).
+### Function of the current RTL
 
-The bench counts the latency at the pins over the pixel clock's phase and
-fails on the latency bound, the decision interval and lost objects (commits
-60fee4d, 698c5b0, dbfd987). On the current RTL all twelve runs pass:
-latency 249 cycles at the pins, interval 151.22 cycles, no lost object.
+The RTL mends four faults of the RTL of commit 119082c: a short line no
+longer damages the lines after it unmarked (a line is written whole or ended
+at the first pixel that finds the FIFO full, and the objects beside a
+damaged line are aborted as lost), a stream reset waits for the pixel
+domain's acknowledge, a readout of the held slot takes the held words so
+that closing lines with merges in their last columns meet the latency bound,
+and the SPI inputs are timed as a mode-0 host drives them. Each has a bench
+scene that fails on the RTL of commit 119082c and passes on the current RTL
+at two and three lanes ([runs/func-4.rst](runs/func-4.rst)). The bench fails
+on the latency bound, the decision interval and lost objects, and `make
+bench-bad` shows each of those checks fail on a bad case. The bench's twelve
+runs pass: latency 249 cycles at the pins in its own closing lines,
+interval 151.22 cycles, no lost object. Over pixel phase, line gap and arm
+heights, the worst closing line found takes 249.8 cycles to the launching
+edge and 252 at the pins (run `func-5`, [runs/func-5.rst](runs/func-5.rst)),
+against the bound of 256.
 
-**No finished layout of the current RTL exists yet.** Release 1.2, `make
-release VERSION=1.2` from a fresh clone of commit c3789b2 (the repaired RTL,
-the SPI budgets and the lighter clock tree of run route-17 as the flow's
-default), started on 2026-12-24 at 06:16 UTC after a first start whose SPI
-constraint was wrong ([runs/release-1.2.rst](runs/release-1.2.rst)). This
-machine runs every stage about three times slower than release 1.1's, so
-the flow needs about 13 hours and does not finish in one session. Its
-placement fills 51.05% of the core with setup met on the placement
-estimates, and early sign-off passes on its global placement. Global
-routing ended without overflow at -1.194 ns of setup; detailed routing
-ended with 0 violations and 31 antenna nets, at -0.739 ns of setup (TNS
--4.19 ns, 21 endpoints) and -0.255 ns of hold at the slow corner on the
-flow's extraction, against route-17's -0.679 and -0.233 ns. Its first
-clean-up round passed its guard: setup -0.793 ns (TNS -1.24 ns), hold
--0.323, -0.065 and -0.095 ns at slow, typical and fast, 10 slew and 11
-capacitance pins and 1 antenna net left. The later rounds, the final
-database, sign-off, the own checks and the hand-off are not reached yet. Everything below about layouts, sign-off, drop, current density and
-hand-off is of the RTL before commit 3fd619a, and none of it holds for the
-current RTL until release 1.2 or a later run repeats it.
+### Layout of the current RTL
+
+**Release 1.2** is run `release-1.2`: `make release VERSION=1.2` from a
+fresh clone of commit c3789b2, in a build folder kept across sessions
+([runs/release-1.2.rst](runs/release-1.2.rst)). This machine runs each stage
+about three times slower than the one that made release 1.1. The flow
+reached the first clean-up round: placement at 51.05% of the core, global
+routing without overflow, detailed routing with 0 violations at -0.739 ns of
+setup, and a first round that passed its guard. The second round failed its
+guard (setup -3.298 ns through a string of 40 buffers that its repair had
+added), so `make` stopped there and made no tag. The final database and GDS
+were then made from the first round's result (`FINAL_INPUT=8_eco`, the
+flow's own final and GDS steps) in a clone of commit 9568e7b, which has the
+same RTL, constraints and flow settings, and signed off with the release
+bars (`SIGNOFF_RELEASE=1 scripts/full_signoff.sh`, six jobs, 1 h 53 min):
+
+    SIGNOFF FAIL funchal (not signed off): 26 passed; failed: antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+- slack, 47 of 60 items: setup -0.793 ns at the slow corner in func and
+  bist (5 endpoints, TNS -1.24 ns, the transform's `deadline` registers and
+  record merge 1's SRAM write data), hold -0.323, -0.065 and -0.095 ns at
+  slow, typical and fast in every mode (the background statistics SRAM's
+  `B_DIN[28]` and 4 to 9 other endpoints), and output hold at `dec_data[0]`
+  -0.0016 ns at the fast corner.
+- electrical, 10 of 28 items: 10 slew and 11 capacitance pins at the slow
+  corner, all but two at the background statistics SRAM (`B_ADDR[3]` 1.671
+  ns against 0.595, `B_DOUT[13]` 145.2 fF against 64).
+- antenna: `net36644` at `fanout44877/A` on Metal3, ratio 580.82 against 200.
+- record, 13 of 18 items: `runs/signoff.csv` holds run eco4-1's figures
+  (the earlier RTL), which no run of the current RTL has replaced.
+- pass: LVS (26 of 26, 6,174 s), the kit's main DRC decks (3 of 3; its
+  extra rule decks are not run above 10,000 cells with the release bars),
+  routing, rtl, equiv, gatesim (24 of 24), bench, coverage, mutants,
+  crossings, clocks, sdc (34 of 34), constrained, exceptions, grid, ir,
+  power (81.07 mW on the dense-stream workload), placement, structure,
+  macros, parasitics, corners, size, goals and lock.
+
+The project's own scripts pass on that final database (`full_signoff.sh`,
+7 of 7 beside the sign-off run): scan shift through 4 chains of 4,072 and
+4,073 flops (800 bits compared), no unknown control output after reset,
+the bench's BIST run on the final netlist (`bist_done` 5,386 cycles after
+`bist_en`), static drop at 1.25 times the workload's power (VDD 3.32 mV,
+VSS 3.45 mV against 24), current density (worst 48.3% of the bar, a VDD
+Metal1 rail at the west edge, none of 1,424,122 items over), the floorplan
+and scan targets (utilization 55.91% of the core against 56 +/- 1, the
+first finished layout within it since run route-7) and the power map.
+
+**Run eco2-2** repeats the second clean-up round on that first-round
+database with commit 0ce2096, which takes out strings of four or more
+resizer buffers before and after each setup repair
+([runs/eco2-2.rst](runs/eco2-2.rst)). Its guard passes: setup -0.115 ns
+(TNS -0.16 ns, 4 endpoints), hold met at slow and typical and -0.029 ns at
+fast (two endpoints, one of them `dec_data[0]`), with 11 slew and 10
+capacitance pins and 1 antenna net left for the rounds with driver
+buffers, on the flow's extraction. Its sign-off and a third round (run
+`eco3-2`) are running.
 
 ### Layouts of the earlier RTL
 
-**Release 1.1** is run `release-1.1`: `make release VERSION=1.1` from a
-fresh clone of commit 4e68dd9 built every stage with the four clean-up
-rounds to the final GDS in 4 h 37 min on twelve threads
-([runs/release-1.1.rst](runs/release-1.1.rst)). It is **not signed off**
-and has no tag: sign-off with the release bars fails on one antenna net
-(`place36002/A`, Metal2 ratio 206.39 against 200) and on one slew pin and
-one capacitance pin of the gate table's first SRAM (`A_MEN` 0.698 ns
-against 0.595, `A_DOUT[13]` 72.5 fF against 64), which its fourth clean-up
-round made and no check of the round read then (the rounds count them
-since commit 3809a9c, and the last round's guard fails on them). Setup (+0.0803 ns) and hold
-(+0.0265 ns) are met in every mode and corner. Its first two clean-up
-rounds repeat release-1.0 and eco2-1 exactly; the third parts from the
-hand-made eco3-1. On its final database the scan shift, reset, gate-level
-BIST, drop and current density scripts pass and the floorplan script fails
-on utilization (58.97%).
+Every layout before release 1.2 is of the RTL before commit 3fd619a and is
+kept for its record. Run `eco4-1`'s final database, three hand-made clean-up
+rounds on release 1.0's, reads `SIGNOFF PASS funchal: 30 passed` with the
+release bars and without them
+([runs/eco4-1-signoff.txt](runs/eco4-1-signoff.txt),
+[runs/eco2-1.rst](runs/eco2-1.rst)); the floorplan script fails on it on
+utilization (58.97% against 56 +/- 1). Release 1.1 (commit 4e68dd9,
+[runs/release-1.1.rst](runs/release-1.1.rst)) and release 1.0 (commit
+5e731e6, [runs/release-1.0.rst](runs/release-1.0.rst)) are not signed off
+and have no tag. Rows of the table below that name those runs are of the
+earlier RTL.
 
-**Run `eco4-1`'s final database is signed off with the release bars:**
-`signoff run signoff/funchal.toml --release` on it reads `SIGNOFF PASS
-funchal: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-([runs/eco4-1-signoff.txt](runs/eco4-1-signoff.txt)): setup +0.0989 ns and
-hold +0.0250 ns in every mode and corner, no slew, capacitance or fanout
-miss, LVS, DRC (the kit's main decks), antennas, routing, clocks, rtl,
-equiv, gatesim, bench, coverage, mutants, goals, ir, power and record all
-pass. What that verdict does not cover, plainly:
-
-- The database was made by hand, not by `make release`: three more rounds
-  of the clean-up stage (runs `eco2-1`, `eco3-1`, `eco4-1`,
-  [runs/eco2-1.rst](runs/eco2-1.rst)) on release 1.0's clean-up result, each
-  run with the commands of its committed make rule in a folder of its own;
-  eco3-1's driver buffer names were repaired by hand, and the settings of
-  the fourth round were given by a trial file before they were committed.
-  The committed flow's defaults follow that path (four rounds); its
-  `make` run from an empty folder, release 1.1, parted from eco3-1 in the
-  third round and did not sign off.
-- The floorplan script fails on utilization: 58.97% of the frozen core
-  against 56 +/- 1 (signoff/pending).
-- (Closed after the first landing.) The plain sign-off run without the
-  release bars, which runs the kit's extra DRC rule decks, also reads
-  `SIGNOFF PASS funchal: 30 passed` on eco4-1 (863 KLayout rules, DRC
-  7,175 s; [runs/eco4-1-signoff-plain.txt](runs/eco4-1-signoff-plain.txt)).
-
-On eco4-1 the scan shift, reset, gate-level BIST, drop and current density
-scripts pass, and its hand-off views, pinout, drop map and BIST on the view
-netlist are written and checked (`make views`, `make ir-drop
-current-density handoff-bist`, `make pinout-table`, each with
-`RUN=eco4-1`). The runs before it: eco3-1 read setup +0.0986 ns and hold
-+0.0291 ns with one slew and three capacitance pins over; eco2-1 read setup
--0.0989 ns, hold met, 54 and 7 pins.
-
-**Release 1.0** is run `release-1.0`: `make release VERSION=1.0` from a
-fresh clone of commit 5e731e6, with an empty build folder, built every stage
-to the final GDS in 2 h 47 min on twelve threads, signed it off with the
-release bars, ran the own checks and wrote the hand-off views
-([runs/release-1.0.rst](runs/release-1.0.rst)). It is **not signed off**:
-sign-off with the release bars read `SIGNOFF FAIL`, on setup (-1.3155 ns),
-hold at the fast and typical corners (-0.154 and -0.078 ns), slew and
-capacitance limits (64 and 19 pins at slow), and three checks that failed
-only on the project's own bookkeeping (stale pending rows, since removed,
-and the record of route-11's figures). No tag was made.
-
-Release-1.0 repeats run `route-11` exactly up to detailed routing (equal
-netlist and equal extraction) and differs in the clean-up stage, which
-gained 0.38 ns of setup and 18 ns of TNS, removed the last antenna net and
-routed clean, but left hold at the fast corner and the electrical limits
-worse than route-11's ([runs/route-12.rst](runs/route-12.rst) for the
-stage's fixes, routes 12 to 15). The outline is frozen with a core of
-2,419.20 um and a die of 3,130 um square (the specification's section "RTL
-freeze"). Since the freeze the RTL has changed for reasons that sign-off and
-the testbench gave (the specification's section "RTL freeze" and the
-implementation notes): the SPI frame is captured in core-clock registers, a
-record merge select no longer passes an unknown keep decision, the two
-overload cases are handled by their exact rules, and the record merge holds
-its survivor's words so that the worst closing line meets the latency goal.
-Every check that fails stands in [signoff/pending](signoff/pending) with
-its figure. The table gives each target against its measured result and the
-run or commit that measured it. Rows marked (current RTL) are of the RTL of
-commit 3fd619a and later; every other row is of a layout of the earlier RTL.
+The table gives each target against its measured result and the run or
+commit that measured it. Rows that name only runs eco4-1, eco3-1, eco2-1,
+release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, from the `pix_clk` edge at the pins that takes the last pixel of the closing line's camera line to `dec_valid` at the pins (current RTL) | at most 256 cycles | 252 cycles at the pins (249.81 to the launching edge), the worst of three closing-line shapes over 24 pixel phases, line gaps of 1 to 3 `pix_clk` cycles and arm heights; the bench's latency run, whose lines have a gap of 1, reads 249 and fails above 256; the closing line without merges 223 against its budget of 223 | run `func-5` ([runs/func-5.rst](runs/func-5.rst)); bench `test=latency`, commit dbfd987 |
-| Decision interval, dense-stream workload (current RTL) | at most 160 cycles | 151.22 cycles; the bench fails above 160 | bench `test=dense_workload`, commit dbfd987 |
-| Lost objects, dense-stream workload (current RTL) | 0 | 0; the bench fails above 0 | bench `test=dense_workload`, commit dbfd987 |
-| Bench on the RTL (current RTL) | 12 runs pass | 17 of 17 items; its three bad cases fail as they must (`make bench-bad`) | sign-off `bench`, commit dbfd987 |
-| RTL coverage (current RTL) | 90% lines and branches | 99.03% lines, 97.29% branches | sign-off `coverage`, commit dbfd987 |
-| Mutants caught (current RTL) | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, commit dbfd987 |
-| Cells after synthesis (current RTL) | plan 32,000, ceiling 96,000 after synthesis | 77,547 with the pads (77,153 on the RTL of commit 119082c, 74,586 on route-7's) | synthesis log of release 1.2, commit c29c62a |
-| Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `release-1.0` |
-| Core utilization, square core | 56% of the finished layout | **58.97%** of the frozen 2,419.20 um core in the finished layout, fillers left out (eco4-1 and eco3-1; release-1.0 58.92%); route-11 58.84% (SRAMs 21.85%, flops 17.58%, logic 10.45%, buffers and inverters 7.16%, hold delay cells 1.32%, diodes 0.47%); route-7, on the RTL of the freeze, 56.16% | `scripts/check_floorplan.py` (fails on this item, passes the others), runs `eco4-1`, `eco3-1` and `release-1.0` |
-| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, runs `release-1.0` and `eco3-1` |
-| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, runs `release-1.0` and `eco3-1` |
-| Final netlist matches the RTL | proved | passes, 7 of 7 items; sign-off notes that 115 of 53,948 compare points (gate lane multiplier products) rest on 20,000 random cycles, not a proof; failed on route-7, synthesized before the array mapping | sign-off `rtl`, runs `release-1.0`, `eco3-1` and `rtl-1` |
-| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, runs `release-1.0` and `eco3-1` |
-| Scan shift through every chain | all chains shift | passes, 4 chains of 4,049 (one 4,050), 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, runs `release-1.0`, `eco2-1`, `eco3-1` |
-| No unknown control output after reset | none | passes on the final netlist (chains end on flops with a reset); failed on route-6 | `scripts/reset_x_sim.sh`, runs `release-1.0`, `eco2-1`, `eco3-1` |
-| BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist (release-1.0, eco2-1, eco3-1) and on release-1.0's hand-off view netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked); a stuck stored bit fails as it must (cycle 32,707, route-11's netlist) | `scripts/bist_gate_sim.sh`, runs `release-1.0`, `eco2-1`, `eco3-1`; `make bist-sim-bad`, run `route-11` |
+| Latency, from the `pix_clk` edge at the pins that takes the last pixel of the closing line's camera line to `dec_valid` at the pins | at most 256 cycles | 252 cycles at the pins (249.81 to the launching edge), the worst of three closing-line shapes over 24 pixel phases, line gaps of 1 to 3 `pix_clk` cycles and arm heights; the bench's latency run, whose lines have a gap of 1, reads 249 and fails above 256; the closing line without merges 223 against its budget of 223 | run `func-5`; bench `test=latency`, commit dbfd987 and run `release-1.2` |
+| Pin delay that the bench adds to the latency | at least the layout's | 11.5 ns; `dec_valid` settles 10.13 ns and `dec_data` up to 10.67 ns after the `clk` edge at its pin (slow corner, release-1.2's first clean-up round, the flow's extraction) | run `release-1.2` |
+| Decision interval, dense-stream workload | at most 160 cycles | 151.22 cycles; the bench fails above 160 | bench `test=dense_workload`, commit dbfd987 and run `release-1.2` |
+| Lost objects, dense-stream workload | 0 | 0; the bench fails above 0 | bench `test=dense_workload`, commit dbfd987 and run `release-1.2` |
+| Bench on the RTL | 12 runs pass | 17 of 17 items; its three bad cases fail as they must (`make bench-bad`) | sign-off `bench`, commit dbfd987 and run `release-1.2` |
+| RTL coverage | 90% lines and branches | 99.03% lines, 97.29% branches | sign-off `coverage`, commit dbfd987 |
+| Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, commit dbfd987 and run `release-1.2` |
+| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,519 as sign-off counts them (77,547 with the pads in the synthesis log) | sign-off `size`, run `release-1.2` |
+| Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `release-1.2` |
+| Core utilization, square core | 56% of the finished layout | 55.91% of the frozen 2,419.20 um core in the finished layout, fillers left out (the earlier RTL's eco4-1: 58.97%, which failed) | `scripts/check_floorplan.py`, runs `release-1.2` and `eco4-1` |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `release-1.2` |
+| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `release-1.2` |
+| Final netlist matches the RTL | proved | 7 of 7 items | sign-off `rtl`, run `release-1.2` |
+| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `release-1.2` |
+| Scan shift through every chain | all chains shift | passes, 4 chains of 4,072 and 4,073 flops, 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, run `release-1.2` |
+| No unknown control output after reset | none | passes on the final netlist | `scripts/reset_x_sim.sh`, run `release-1.2` |
+| BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked); a stuck stored bit fails as it must (route-11's netlist) | `scripts/bist_gate_sim.sh`, run `release-1.2`; `make bist-sim-bad`, run `route-11` |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
-| Setup after the clock tree, slow corner | 0 or better | -0.065 ns (route-8: -0.468; route-7 +0.005 on nominal wires) | runs `route-11` and `release-1.0` (equal), corner parasitics |
-| Hold after the clock tree | 0 or better | -0.660 ns on `clk` at fast after the tree, repaired at global routing; `dec_clk` and shift hold after their own stages | runs `route-11` and `release-1.0` |
-| Global routing overflow | 0 | 0, after extra iterations | runs `route-11` and `release-1.0` |
-| Setup at global routing, slow corner | 0 or better | -0.994 ns (TNS -73.2) at the stage's end | runs `route-11` and `release-1.0` |
-| Detailed routing | no violation | 0 violations, no open net (2,950 s on twelve threads) | run `release-1.0` |
-| Clean-up stage | no violation, TNS and recovery no worse, in each round | four rounds: the first (release-1.0) 727 cells added, 10,188 nets routed again (3,563 s); the second (eco2-1) 71 cells, 1,223 nets (2,733 s); the third (eco3-1) 55 cells with 38 driver buffers, 1,053 nets (3,065 s); the fourth (eco4-1) 9 cells, 227 nets; each round 0 violations, no antenna net, its guard passes | runs `release-1.0`, `eco2-1`, `eco3-1`, `eco4-1` |
-| Clock tree and timing, every mode and corner (sign-off) | no negative slack | **met**: setup +0.0989 ns (func and bist, slow; shift +0.742 ns), hold +0.0250 ns (shift, fast; func +0.0346 slow, +0.0615 typical, +0.0313 fast), recovery and removal pass, 60 of 60 items. Eco3-1: +0.0986 and +0.0291 ns; eco2-1: setup -0.0989 ns; release-1.0: setup -1.3155 ns (49 endpoints), hold -0.154 ns fast | sign-off `slack`, run `eco4-1` (final database); runs `eco3-1`, `eco2-1`, `release-1.0` |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **none over** at any corner (28 of 28 items); clock slew passes (141 ps at typical, 27 of 27 clock items). Eco3-1: 1 slew and 3 capacitance pins at slow; eco2-1: 54 and 7; release-1.0: 64 and 19 | sign-off `electrical`, `clocks`, run `eco4-1`; runs `eco3-1`, `eco2-1`, `release-1.0` |
-| Routing and antennas (sign-off) | no violation | routing passes (6 of 6), no antenna net | sign-off `routing`, `antenna`, runs `release-1.0`, `eco2-1`, `eco3-1`, `eco4-1` |
-| Power, dense-stream workload | reported | 108.14 mW (82.66 mW internal, clock 57.47 mW); release-1.0 108.18 mW | sign-off `power`, run `eco4-1` |
-| Static IR drop at the workload's power | locked bar | 0.322% (3.86 mV) VDD, 0.314% (3.76 mV) VSS, fed at the pads with the fifth pair on the north side | sign-off `ir`, runs `eco4-1` and `eco3-1` |
-| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 4.826 mV, VSS 4.702 mV (estimates: SRAM abstracts with typical-corner power); release-1.0 4.830 and 4.712 mV | `scripts/ir_drop.py` on the release bars' drop folder, runs `eco4-1` and `eco3-1` (equal) |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 67.2% of that bar (VSS Metal1 rail at the west VSS pad), none of 1,559,018 items over | `scripts/current_density.py`, runs `eco4-1` and `eco3-1` (release-1.0 the same worst item) |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, power, ir, goals, record | sign-off | pass | sign-off, run `eco4-1` (final database) |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34 | sign-off `sdc`, run `eco4-1`; early sign-off in CI |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | written and checked (13 views, pinout 80 pads) by `make views RUN=eco4-1 FLOW_DIR=/var/cache/funchal/build/eco4`, then `make ir-drop current-density handoff-bist` on its sign-off's drop folder (drop and current density pass, BIST on the view netlist passes, 5,386 cycles) and `make pinout-table`; eco3-1's and release-1.0's the same way | runs `eco4-1`, `eco3-1` and `release-1.0` ([integration notes](doc/integration.rst)) |
-| Release 1.1 | `make release VERSION=1.1`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 4e68dd9, `SIGNOFF FAIL` with the release bars on antenna (1 net) and electrical (1 slew and 1 capacitance pin), slack passes; no tag; flow 4 h 37 min | run `release-1.1` |
-| Release 1.0 | `make release VERSION=1.0`: SIGNOFF PASS with the release bars | **made, not signed off**: commit 5e731e6, `SIGNOFF FAIL` with the release bars, no tag; flow 2 h 47 min, sign-off with the release bars 3,522 s | run `release-1.0` |
-| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 3,253 s). **Every DRC deck passes** on eco4-1's final GDS (863 rules, 7,175 s, in the plain sign-off run; the main decks alone 1,610 s with the release bars); the main decks pass on eco3-1's, eco2-1's and release-1.0's GDS; its extra rule decks were not run on them (the release bars skip them above 10,000 cells); **every deck passes** on route-11's final GDS (7,202 s on three jobs) | sign-off `lvs`, `drc`, runs `eco4-1`, `eco3-1`, `eco2-1`, `release-1.0` and `route-11` |
+| Setup after the clock tree, slow corner | 0 or better | -0.423 ns (TNS -1.55) on `clk`, repaired later; `dec_clk` hold -5.479 ns at fast before its own stage | run `release-1.2` |
+| Global routing overflow | 0 | 0 | run `release-1.2` |
+| Setup at global routing, slow corner | 0 or better | -1.194 ns (TNS -38.1) at the stage's end | run `release-1.2` |
+| Detailed routing | no violation | 0 violations, no open net, 31 antenna nets left to the clean-up stage (6,047 s on twelve threads) | run `release-1.2` |
+| Clean-up stage | no violation, TNS and recovery no worse, in each round | first round: 595 cells added, 4,701 nets routed again with 0 violations, 1 antenna net left, guard passes (6,694 s); second round: guard fails on setup (-3.298 ns) | run `release-1.2`; run `eco2-2`, the second round again with buffer strings taken out: setup -0.115 ns, slow hold met, guard passes |
+| Timing, every mode and corner (sign-off) | no negative slack | **missed**: setup -0.793 ns (func and bist, slow, 5 endpoints), hold -0.323, -0.065 and -0.095 ns at slow, typical and fast, output hold -0.0016 ns at `dec_data[0]` (fast); recovery and removal pass; 47 of 60 items. The earlier RTL's eco4-1 met every item (setup +0.0989, hold +0.0250 ns) | sign-off `slack`, runs `release-1.2` and `eco4-1` |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **missed**: 10 slew and 11 capacitance pins at slow, 4 and 8 at typical, 2 and 5 at fast, at SRAM pins; no fanout miss; clock slew passes (27 of 27 clock items) | sign-off `electrical`, `clocks`, run `release-1.2` |
+| Routing and antennas (sign-off) | no violation | routing passes (6 of 6); **1 antenna net** (Metal3 ratio 580.82 against 200) | sign-off `routing`, `antenna`, run `release-1.2` |
+| Power, dense-stream workload | reported | 81.07 mW (eco4-1, the earlier RTL with the heavier clock tree: 108.14 mW) | sign-off `power`, run `release-1.2` |
+| Static IR drop at the workload's power | locked bar | passes (2 of 2 items) | sign-off `ir`, run `release-1.2` |
+| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 3.32 mV, VSS 3.45 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py` on the release bars' drop folder, run `release-1.2` |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 48.3% of that bar (a VDD Metal1 rail at the west edge), none of 1,424,122 items over | `scripts/current_density.py`, run `release-1.2` |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, goals | sign-off | pass | sign-off, run `release-1.2` |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34, with the SPI inputs from the falling edge | sign-off `sdc`, run `release-1.2`; early sign-off in CI |
+| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 6,174 s). The kit's main DRC decks pass (3 of 3, 5,053 s); its extra rule decks were not run (the release bars skip them above 10,000 cells); on the earlier RTL every deck passed on eco4-1's and route-11's GDS | sign-off `lvs`, `drc`, runs `release-1.2`, `eco4-1` and `route-11` |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | not written for the current RTL (no layout of it is signed off); written and checked for eco4-1's final database | run `eco4-1` ([integration notes](doc/integration.rst)) |
+| Release 1.2 | `make release VERSION=1.2`: SIGNOFF PASS with the release bars | **not made**: commit c3789b2, the flow stopped at the second clean-up round's guard; no tag | run `release-1.2` |
+| Release 1.1 | the same | **made, not signed off**: commit 4e68dd9, `SIGNOFF FAIL` with the release bars on antenna (1 net) and electrical (1 slew and 1 capacitance pin); no tag | run `release-1.1` |
+| Release 1.0 | the same | **made, not signed off**: commit 5e731e6, `SIGNOFF FAIL` with the release bars; no tag | run `release-1.0` |
 
 What is open, in order of work:
 
-- Release 1.2, the first layout of the current RTL: its flow, sign-off with
-  the release bars, own checks and hand-off. Its clean-up rounds may still
-  end with items left, as release 1.1's did: each round counts slew and
-  capacitance misses on its own extraction, and the last round's guard
-  fails on any of them or on an antenna net (commit 3809a9c). Since commit
-  f4e47a8 the flow has two more rounds, each of which runs only while the
-  round before left something; release 1.2 runs from the commit before them
-  with four rounds, and no run has used the fifth and sixth yet.
-- The pin delay that the bench adds to the latency (11.5 ns) is the slow
-  view's slowest clock to output of run route-11 at its largest load; it is
-  to be read again from release 1.2's views.
-- Utilization: 58.97% of the frozen core in the finished layout (eco4-1),
-  against 56 +/- 1. The outline and die are locked, so only less cell area
-  brings it back. Placement gave every tied pin its own tie cell (13,656
-  `sg13g2_tiehi`, 1.7 points); it now shares one among up to eight nearby
-  pins (commits 152da7a and cfe9311, after release 1.1). Run route-17, the
-  shared ties with route-16's lighter clock tree on release-1.0's global
-  placement (four threads), reads 55.76% at global routing and on the
-  routed database, with routed setup -0.679 ns and hold -0.233 ns against
-  release-1.0's -1.946 and -0.240, -0.232 ns and -0.069 ns after its
-  first clean-up round, and -0.145 ns with hold met at every corner after
-  its second (release-1.0 and eco2-1: -0.099 ns, hold met); its third round
-  failed its guard (setup -0.442 ns, TNS -1.314, at the transform's
-  `deadline` registers, after 11 driver buffers) and the run stopped, with
-  no final database or sign-off; its third round's database fills 55.87% ([runs/route-17.rst](runs/route-17.rst)). The lighter tree
-  and the margin repair are the flow's defaults since commit c29c62a, so
-  release 1.2 is the first full run with them.
-- DRC: the kit's extra rule decks were not run on the GDS of release-1.0,
-  eco2-1 and eco3-1; they pass on eco4-1's and route-11's.
-- Survivors on the current RTL (three of all, six of control) are each
-  argued in [doc/verification.rst](doc/verification.rst); the control bar is
-  met with no margin.
+- Clean-up rounds with driver buffers on run eco2-2's result, for the slew
+  and capacitance misses at the SRAM pins and the antenna net (run
+  `eco3-2`), then their sign-off and own checks.
+- The decision port's hold at the fast corner (`dec_data[0]`, -0.0016 ns at
+  sign-off): the clean-up rounds leave that port out of hold repair, because
+  with three corners loaded the divided clock's latency mixes them, so it
+  needs a repair step on the fast corner alone.
+- A release of the current RTL: release 1.2 stopped at its second round, and
+  the rounds since commit 0ce2096 differ from its flow, so the next release
+  runs the whole flow again (about 13 hours on this machine, more than one
+  session), with the hand-off views and a renewed record of figures
+  (`runs/signoff.csv` still holds run eco4-1's, of the earlier RTL).
+- The bench's latency run plays its lines with a gap of one `pix_clk`
+  cycle and reads 249, three cycles below the worst found at a gap of three
+  (run `func-5`, 252 at the pins).
+- The mutants' control bar is met with no margin (14 of 20); the survivors
+  are argued in [doc/verification.rst](doc/verification.rst).
+- The bench ends with exit status 0 after `BENCH FAIL`; sign-off and the
+  project's scripts read its verdict line.
 
-Closed so far on the current RTL: the four faults above, each with a bench
-scene that fails on the RTL of commit 119082c (the latency check at two
-lanes) and passes on the current RTL at two and three lanes; the bench's
-own checks of the latency, interval and lost-object limits, each seen to
-fail on a bad case.
+Closed on the current RTL: the four faults above, each with a bench scene
+that fails on the RTL of commit 119082c and passes on the current RTL; the
+bench's own checks of the latency, interval and lost-object limits, each
+seen to fail on a bad case; the latency bound over pixel phase, line gap
+and arm heights (run `func-5`); on release-1.2's final database LVS, the
+kit's main DRC decks, routing, rtl, equiv, gatesim, crossings, clocks, sdc,
+drop and the project's own scripts, the floorplan's utilization among them.
 
-Closed so far on the earlier RTL: SIGNOFF PASS with the release bars on eco4-1's final
-database, with setup, hold, slew and capacitance met in every mode and
-corner after the later clean-up rounds; release 1.0 made from a fresh clone, with its hand-off
-views, pinout, drop and current density reports and the BIST run on its
-view netlist; on its final database LVS, routing with no violation, no
-antenna net, the kit's main DRC decks, the rtl, equiv and gatesim checks,
-and the scan shift, reset and BIST simulations; every DRC deck on
-route-11's final GDS; clock slew; the RTL freeze with the outline; shift-mode recovery
-from `rst_n`; the LVS shorts from fill over wires; the flow's timing equals
-sign-off's to the picosecond on routed databases (routes 8 to 11); the
-`dec_clk` hold repaired one corner at a time; the fanout of the tree's leaf
-nets; the shift port skew; the flow repeats exactly at twelve threads
-(release-1.0 against route-11).
+Closed on the earlier RTL, and kept for its record: SIGNOFF PASS with the
+release bars on run eco4-1's hand-made final database, with its hand-off
+views, pinout, drop and current density reports, and every DRC deck on the
+GDS of runs eco4-1 and route-11.
 
 
 ## Using the repository

@@ -8,31 +8,17 @@ into a package, onto the sorter's board and under its firmware. The pins and
 registers are specified in :doc:`interface`, and the function in
 :doc:`specification`.
 
-The RTL changed after every layout on this page (commits 3fd619a and
-385ee6f, with the SPI inputs timed from the falling edge since commit
-c3789b2): short lines no longer
-damage the lines after them unmarked, a stream reset waits for the pixel
-domain, and the worst closing line found takes 252 cycles at the pins
-(the specification's section "Budgets"). Release 1.2, from commit c3789b2,
-is the first layout of that RTL. The figures below are of the earlier RTL's layouts until its results
-replace them.
-
-Neither release is **signed off**. Release 1.1 (run ``release-1.1``, from
-commit 4e68dd9) meets setup and hold in every mode and corner but misses one
-antenna ratio and two SRAM pin limits, and release 1.0 misses timing. A
-database made by hand from release 1.0's, run ``eco4-1``'s, is signed off
-with the release bars but is not a release (section "What is signed off and
-what is open"). Every figure on this page names the run that produced it. Most come from the final database of run ``release-1.0``,
-built from a fresh clone of commit 5e731e6, and from the hand-off views
-written from it. Where no figure of release-1.0 is given here, the figure is
-that of run ``route-11``, the first final database of the current RTL, and
-says so. Sign-off of release-1.0's database with the release bars reads
-SIGNOFF FAIL: setup (-1.3155 ns at the slow corner), hold at the fast and
-typical corners (-0.154 ns and -0.078 ns) and slew and capacitance limits
-stay open; the record check failed only on route-11's recorded figures, now
-replaced by release-1.0's, and the antenna and DRC checks only on stale
-pending rows, now removed. The finished layout fills 58.92% of the core against the 56%
-target, and the kit's extra DRC rule decks were not run on its final GDS. The
+The current RTL (commits 3fd619a and 385ee6f, with the SPI inputs timed from
+the falling edge since commit c3789b2) has one finished layout, run
+``release-1.2``, and it is **not signed off**: sign-off with the release
+bars misses setup by 0.793 ns at the slow corner, hold by up to 0.323 ns,
+slew and capacitance limits at SRAM pins and one antenna ratio, while LVS,
+the kit's main DRC decks and the project's own checks pass. Its power, drop
+and current density figures are given below. No hand-off views have been
+written from it, so the views, the pinout and the timing at the pins
+described here are those of run ``eco4-1``, a database of the earlier RTL
+that was signed off with the release bars but was made by hand and is not a
+release. Every figure on this page names the run that produced it, and the
 section "What is signed off and what is open" lists every open item.
 
 Views and reports
@@ -186,16 +172,15 @@ sets its drop targets at the peak-current operation of its example.
 ============================ ========== ===========================================
 Figure                       Value      Source
 ============================ ========== ===========================================
-total, typical corner        108.18 mW  sign-off ``power``, run ``release-1.0``,
+total, typical corner        81.07 mW   sign-off ``power``, run ``release-1.2``,
                                         final database
-of which internal power      82.67 mW   the same
-of which clock network       57.5 mW    sign-off ``power``, run ``route-11``, final
-                                        database (total 108.08 mW)
-of which SRAMs               5.3 mW     the same, run ``route-11`` (estimate)
-of which pads                4.3 mW     the same, run ``route-11``
-core, in the drop analysis   104.0 mW   sign-off ``ir``, run ``route-11``, final
-                                        database
-core current from VDD        86.7 mA    104.0 mW at 1.2 V, run ``route-11``
+of which internal power      59.83 mW   the same
+of which clock network       29.68 mW   the same
+of which SRAMs               5.33 mW    the same (estimate)
+of which pads                4.83 mW    the same
+core, in the drop analysis   76.2 mW    ``make ir-drop``'s solver, run
+                                        ``release-1.2``
+core current from VDD        63.5 mA    76.2 mW at 1.2 V
 ============================ ========== ===========================================
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -212,44 +197,44 @@ must stay within 2% of the rail (24 mV), and the current in every grid wire,
 via and pad connection under 70% of the technology LEF's DC limit.
 
 ========================= ==================== ============ =========================
-Figure                    Run ``release-1.0``, Bar          Step
+Figure                    Run ``release-1.2``, Bar          Step
                           final database
 ========================= ==================== ============ =========================
-VDD static drop           4.830 mV             24 mV        ``make ir-drop``
-VSS static drop           4.712 mV             24 mV        ``make ir-drop``
-worst grid item           67.2% of the bar     100%         ``make current-density``
-current through each      108.2 mA             none         ``make current-density``
+VDD static drop           3.317 mV             24 mV        ``make ir-drop``
+VSS static drop           3.445 mV             24 mV        ``make ir-drop``
+worst grid item           48.3% of the bar     100%         ``make current-density``
+current through each      79.4 mA              none         ``make current-density``
 net's five pads
 ========================= ==================== ============ =========================
 
-Both steps pass on run ``release-1.0``, and the current density step judges
-1,557,128 items, none over 70% of the DC limit. The worst item is the VSS
-Metal1 rail beside the west VSS pad; the VDD Metal1 rail beside the west VDD
-pad follows at 54.6% of the bar. In run ``route-11`` every layer above Metal1
-stayed at 14.0% of the bar or less.
+Both steps pass on run ``release-1.2``, and the current density step judges
+1,424,122 items, none over 70% of the DC limit. The worst item is the VDD
+Metal1 rail beside the west VDD pad, and the VSS Metal1 rail beside the west
+VSS pad follows at 45.0% of the bar. The earlier RTL's release-1.0, with a
+heavier clock tree, drew 108.18 mW and read 4.830 and 4.712 mV and 67.2%.
 
-Sign-off's own ``ir`` check on run ``release-1.0``'s final database, at the
-workload's power itself and fed at the pads, finds a drop of 3.86 mV (0.322%)
-on VDD and 3.77 mV (0.314%) on VSS against its bar of 1.6%. These are
-estimates too, for the reasons given below.
+Sign-off's own ``ir`` check on run ``release-1.2``'s final database, at the
+workload's power itself and fed at the pads, finds a drop of 2.65 mV
+(0.221%) on VDD and 2.76 mV (0.230%) on VSS against its bar of 1.6%. These
+are estimates too, for the reasons given below.
 
 Each supply pad carries, at 1.25 times the workload's power (run
-``release-1.0``, final database; the worst item is the highest share of its
+``release-1.2``, final database; the worst item is the highest share of its
 bar on the path from the bond pad to the core ring):
 
 ============= ======== ===================== ===================================
 Pad           Side     Current               Worst item from bond pad to ring
 ============= ======== ===================== ===================================
-u_pad_w_vdd   west     27.147 mA             54.6% of the bar
-u_pad_vdd5    north    16.537 mA             9.9%
-u_pad_s_vdd   south    20.363 mA             10.0%
-u_pad_n_vdd   north    16.602 mA             9.1%
-u_pad_e_vdd   east     27.555 mA             47.0%
-u_pad_w_vss   west     30.601 mA             67.2%
-u_pad_vss5    north    16.384 mA             9.4%
-u_pad_s_vss   south    17.578 mA             9.2%
-u_pad_n_vss   north    12.565 mA             9.7%
-u_pad_e_vss   east     31.083 mA             22.9%
+u_pad_w_vdd   west     20.345 mA             48.3% of the bar
+u_pad_vdd5    north    12.121 mA             9.8%
+u_pad_s_vdd   south    14.993 mA             10.0%
+u_pad_n_vdd   north    12.025 mA             10.0%
+u_pad_e_vdd   east     19.935 mA             33.4%
+u_pad_w_vss   west     22.876 mA             45.0%
+u_pad_vss5    north    11.998 mA             10.0%
+u_pad_s_vss   south    12.933 mA             9.0%
+u_pad_n_vss   north    9.081 mA              7.6%
+u_pad_e_vss   east     22.520 mA             20.2%
 ============= ======== ===================== ===================================
 
 The check may take a width short on items under a tenth of their bar, so
@@ -260,8 +245,8 @@ figures.
 
 The figures are estimates in three ways. Each SRAM draws its current at the
 pins of its abstract, since its own grid is not in the analysis, and its power
-comes from the typical corner alone. The pads' own current (4.3 mW in run
-``route-11``) is left out of the core grid, and IOVDD and IOVSS are
+comes from the typical corner alone. The pads' own current (4.83 mW in run
+``release-1.2``) is left out of the core grid, and IOVDD and IOVSS are
 not analysed, since they feed no logic cell or SRAM. The pad cells' own metal
 is not judged, since the solver joins a pad cell's pin shapes without a
 resistor. Dynamic drop, supply impedance and decoupling are not analysed on
@@ -416,9 +401,12 @@ corner. In run ``release-1.0``'s views the slowest at the slow corner,
 slow view. At the typical corner the slowest is ``dec_data[1]``, with
 7.086 ns, and at the fast corner ``dec_data[1]`` again, with 4.859 ns.
 
-Sign-off of run ``route-11``'s final database times the outputs against the
-budgets above, and every output with a budget meets it in every mode and at
-every corner.
+On run ``release-1.2``'s final database at the slow corner, ``dec_valid``
+reaches its pin 10.13 ns after the ``clk`` edge at its own pin and
+``dec_data`` up to 10.67 ns (the flow's extraction), and sign-off meets every
+output budget but the output hold of ``dec_data[0]`` at the fast corner
+(1.6 ps short). Sign-off of the earlier RTL's run ``route-11`` met every
+output budget in every mode and at every corner.
 The least setup slack at the slow corner is 6.11 ns on ``dec_data[0]`` and
 1.80 ns on ``spi_miso``, and 21.49 ns on ``scan_out[1]`` in scan shift. The
 least hold slack is 0.031 ns, on ``dec_data[7]`` at the fast corner.
@@ -445,13 +433,13 @@ Scan test
    before the next rising edge.
 #. Drive ``scan_en`` to 0 for the capture cycles, then shift again.
 
-The four chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 16,197
-flops (run ``release-1.0``, as route-11), 4,049 on each of chains 0 to 2 and 4,050 on chain 3.
-The head of chain 3 is the SPI output register, which shifts on the falling
-edge and takes ``scan_in[3]`` in the cycle it changes, so every chain shifts
-in 4,049 cycles. Give your pattern tool the same counts. A load or unload
-takes 162 us at 25 MHz. Shift is simulated on run ``release-1.0``'s final
-netlist (4,000 cycles shifted, 800 bits compared: passes). Capture is not simulated, and no
+The four chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 16,289
+flops (run ``release-1.2``), 4,072 on each of chains 0 to 2 and 4,073 on
+chain 3. The head of chain 3 is the SPI output register, which shifts on the
+falling edge and takes ``scan_in[3]`` in the cycle it changes, so every chain
+shifts in 4,072 cycles. Give your pattern tool the same counts. A load or
+unload takes 163 us at 25 MHz. Shift is simulated on run ``release-1.2``'s
+final netlist (4,000 cycles shifted, 800 bits compared: passes). Capture is not simulated, and no
 test patterns are delivered.
 
 Memory BIST
@@ -479,7 +467,10 @@ Result              Meaning
 The BIST runs March C- on all 12 SRAMs in parallel, with all-zero and all-one
 data on every bit, at the core clock.
 
-The bench's BIST run passes on run ``release-1.0``'s view netlist
+The bench's BIST run passes on run ``release-1.2``'s final netlist
+(``scripts/bist_gate_sim.sh``, 2,305 s of simulation): ``bist_done`` rises
+5,386 core cycles after ``bist_en`` and ``bist_fail`` stays clear. On the
+earlier RTL it passes on run ``release-1.0``'s view netlist
 (``funchal.v``), simulated at gate level with four-state values in the
 hand-off (``bist_sim.txt``, 528 s of simulation). ``bist_done`` rises 5,386
 core cycles after ``bist_en``, ``bist_fail`` stays clear, and the 29 decisions
@@ -491,114 +482,54 @@ and with a stored bit held stuck (``make bist-sim-bad`` on that netlist),
 What is signed off and what is open
 -----------------------------------
 
-Run ``release-1.1``'s final database, built by ``make release`` from a
-fresh clone, reads SIGNOFF FAIL with the release bars on one antenna net
-(Metal2 ratio 206.39 against 200) and on the gate table's first SRAM, whose
-``A_MEN`` slew (0.698 ns against 0.595) and ``A_DOUT[13]`` load (72.5 fF
-against 64) are over their limits at the slow corner. Setup (+0.0803 ns) and
-hold (+0.0265 ns) are met. Its views are written in its clone but are not
-the ones this page describes.
+Nothing of the current RTL is signed off. Release 1.2 (``make release
+VERSION=1.2`` from a fresh clone of commit c3789b2) stopped at its second
+clean-up round, whose guard failed, so no release was made and no tag. Its
+first round's result was then taken to a final database and GDS and signed
+off with the release bars (run ``release-1.2``), which reads SIGNOFF FAIL:
 
-Run ``eco4-1``'s final database is signed off with the release bars
-(SIGNOFF PASS, 30 checks): setup +0.0989 ns and hold +0.0250 ns in every
-mode and corner, so timing meets 117.5 MHz at 1.08 V and 125 C on it, with
-no slew, capacitance or fanout miss, and LVS, DRC (the kit's main decks),
-antennas and the function checks pass. It was made by hand: three more
-rounds of the clean-up stage on release-1.0's final database, each with the
-commands of the flow's make rule (runs/eco2-1.rst); it is not a release,
-and no tag was made. The plain sign-off run, with the kit's extra DRC
-rule decks, passes on it as well, and the finished layout fills 58.97% of the core against the 56%
-target. Its hand-off views are written and checked (``make views
-RUN=eco4-1``, 13 views; pinout 80 pads, the ring of :doc:`pinout`, which
-now names eco4-1), its drop and current density pass at 1.25 times the
-workload's power (VDD 4.826 mV, VSS 4.702 mV; worst item 67.2% of the bar),
-and the BIST run passes on its view netlist. The other figures in this
-document are release-1.0's where they name it; the rest of this section is
-about release-1.0.
+- Setup misses by 0.793 ns at the slow corner in func and bist (5 of 34,472
+  endpoints, TNS -1.24 ns), at the transform's ``deadline`` registers and
+  record merge 1's SRAM write data, so that database does not meet
+  117.5 MHz at 1.08 V and 125 C.
+- Hold misses by 0.323 ns at the slow corner, 0.065 ns at typical and
+  0.095 ns at fast, at the background statistics SRAM's data inputs first,
+  and the ``dec_data[0]`` pin misses its output hold by 1.6 ps at the fast
+  corner. Recovery and removal pass.
+- 10 pins miss their slew limit and 11 their capacitance limit at the slow
+  corner, all but two at the background statistics SRAM (``B_ADDR[3]``
+  1.671 ns against 0.595 ns, ``B_DOUT[13]`` 145.2 fF against 64 fF).
+- One net breaks the antenna ratio (Metal3, 580.82 against 200).
+- The record of figures still holds the earlier RTL's.
 
-Sign-off of run ``release-1.0``'s final database
-with the release bars reads SIGNOFF FAIL. The checks that fail are slack,
-electrical and record, and antenna and DRC, which fail only on stale pending
-rows. On that database LVS passes (26 of 26 items), routing has no
-violations, no net breaks the antenna ratio, and the kit's main DRC decks
-pass on the final GDS. Setup, hold, slew and capacitance limits stay open,
-and utilization misses the floorplan target. Sign-off of run ``route-11``'s
-final database, the first of the current RTL, passes 22 checks and LVS; there
-the final netlist matches the RTL (``rtl``, 7 of 7 items) and the synthesized
-netlist (``equiv``, 6 of 6), and the gate-level bench passes (24 of 24 items)
-on the final and synthesized netlists.
+LVS (26 of 26 items, with the SRAMs, pad cells, fillers and bond pads as
+the kit's black boxes), the kit's main DRC decks, routing, the match of the
+final netlist to the RTL and to the synthesized netlist, the gate-level
+bench, the crossings, clocks and port budgets pass, and so do the scan
+shift, reset, gate-level BIST, drop, current density and floorplan scripts
+(utilization 55.91% against 56 +/- 1). The kit's extra DRC rule decks were
+not run, because the release bars skip them above 10,000 cells.
 
-================================== ======================================= ============================
-Deliverable                        State                                   Final database
-================================== ======================================= ============================
-Views (GDS, LEF, Liberty, SPEF,    written and checked, ``check_views``    release-1.0, not signed off
-netlist, SDC) and manifest         passes (13 views)
-Pinout in ring order               :doc:`pinout` and ``pinout.csv`` from   release-1.0
-                                   release-1.0's view, checked (80 pads)
-Static drop at 1.25 times the      passes, VDD 4.830 mV and VSS 4.712 mV   release-1.0
-workload's power                   of 24 mV (estimate)
-Current density at 1.25 times      passes, worst 67.2% of the bar          release-1.0
-the workload's power               (estimate)
-BIST run on the final netlist      passes on the view netlist,             release-1.0
-                                   ``bist_done`` 5,386 core cycles after
-                                   ``bist_en``, ``bist_fail`` clear
-Scan shift on the final netlist    passes, 800 bits compared               release-1.0
-LVS                                passes, 26 of 26 items, with the        release-1.0
-                                   SRAMs, pad cells, fillers and bond
-                                   pads as the kit's black boxes
-DRC                                the kit's main decks pass on the final  release-1.0 (main decks);
-                                   GDS, the extra rule decks not run on    route-11 (every deck)
-                                   it; every deck passes on route-11's
-                                   final GDS
-Release 1.0                        built and handed off, sign-off with     release-1.0, not tagged
-                                   the release bars fails
-================================== ======================================= ============================
+A second clean-up round on that database with buffer strings taken out
+(run ``eco2-2``) brings setup to -0.115 ns and meets hold at the slow and
+typical corners on the flow's extraction. The slew and capacitance misses
+and the antenna net wait for the rounds with driver buffers, and the
+``dec_data[0]`` output hold for a repair on the fast corner alone.
 
-These deliverables have not been produced yet:
+The earlier RTL's run ``eco4-1``, three hand-made clean-up rounds on
+release 1.0's final database, reads SIGNOFF PASS with the release bars and
+without them, and its hand-off views, pinout, drop and current density
+reports and the BIST run on its view netlist are the ones this page
+describes where it names eco4-1. Releases 1.0 and 1.1 of that RTL were
+made from fresh clones and are not signed off.
 
-- A tagged release 1.0. ``make release VERSION=1.0`` builds every stage in a
-  fresh clone, runs ``make signoff`` with the release bars
-  (``SIGNOFF_RELEASE=1``, sign-off with ``--release`` into
-  ``build/signoff-release``), runs the hand-off and tags the commit only on
-  SIGNOFF PASS. Run ``release-1.0`` is a fresh clone of commit 5e731e6 built
-  to its final database, signed off with the release bars and handed off.
-  Its sign-off reads SIGNOFF FAIL, so the commit is not tagged.
-- Views and figures of a signed-off release. Eco4-1's views and the
-  figures named after it come from a database that passes sign-off with
-  the release bars but was made by hand; the release-1.0 figures above come
-  from a release that does not pass. Every figure is to be taken again from
-  the release that the committed flow builds.
+These deliverables have not been produced for the current RTL:
 
-The checks left open on run ``release-1.0``'s final database:
+- A tagged release. ``make release`` builds every stage in a fresh clone,
+  runs ``make signoff`` with the release bars, runs the hand-off and tags the
+  commit only on SIGNOFF PASS.
+- Hand-off views, the pinout and the timing views of a layout of the
+  current RTL.
 
-- Setup misses by 1.3155 ns at the slow corner in func and bist (49 of
-  34,286 endpoints, TNS -20.6 ns), so the chip does not yet meet 117.5 MHz at
-  1.08 V and 125 C. On the worst path, from the register file's
-  ``request_addr[1]`` to its ``gate_data_hi[13]``, an ``o21ai_1`` drives
-  408 fF across the gate table's first SRAM.
-- Hold misses by 0.154 ns at the fast corner (12 endpoints, TNS -0.576 ns)
-  and by 0.078 ns at the typical corner (3 endpoints), worst from the memory
-  BIST checker's ``data[49]`` register into the scan data input (``SCD``) of
-  its ``data[42]``. Hold at the slow corner meets, and recovery and removal
-  pass.
-- At the slow corner 64 pins miss their slew limit and 19 their capacitance
-  limit. The worst slew is 6.718 ns (limit 2.507 ns), and the worst load
-  528.3 fF at the output of the gate table's ``host_rdata[13]`` register
-  (limit 300 fF). The typical corner has 13 slew and 14 capacitance misses,
-  and the fast corner 7 and 10. On run ``route-11``, clock slew at the
-  typical corner passes (143 ps, limit 150 ps), and so does the scan shift
-  mode's port skew (0.39 ns, limit 1.2 ns).
-- The record check failed on route-11's recorded figures, which
-  release-1.0's now replace, and the antenna and DRC checks failed only on
-  their stale pending rows, now removed: no net breaks the antenna ratio, and
-  the kit's main DRC decks pass on the final GDS.
-- Utilization is 58.92% of the frozen core in the finished layout against
-  56 +/- 1%, a miss of the floorplan target that ``scripts/check_floorplan.py``
-  checks; every other floorplan item passes (route-11: 58.84%).
-- The kit's extra DRC rule decks were not run on release-1.0's final GDS,
-  because the release bars skip them for a design over 10,000 cells. On run
-  ``route-11``'s final GDS every deck passes, the extra rule decks included,
-  and the supply pad vias (``Pad.kR``, ``Pad.gR``), the TopMetal2 notch and
-  the Metal2 density window found on run ``route-8``'s GDS are gone.
-- The drop and current density figures are estimates, for the reasons given
-  in the section "Drop and current density".
+The drop and current density figures are estimates, for the reasons given
+in the section "Drop and current density".

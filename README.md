@@ -229,6 +229,7 @@ models need Debian's `rumur` package.
 | `make picture` | the README's layout picture from the final DEF |
 | `make power-map` | the power map of a sign-off run and the side nearest its centroid |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `python3 scripts/latency_sweep.py --phases 24` | the closing-line latency of three shapes over pixel phase, line gap and arm heights, on the bench that `signoff run signoff/funchal.toml --only bench --out build/signoff-bench` builds (run `func-5`; outside CI) |
 | `make model` | the Murphi protocol models |
 
 `build/` is a work folder and is never committed.

@@ -31,16 +31,27 @@ commit=$(git rev-parse HEAD)
 # a folder of its own whose build folder starts empty. RELEASE_BUILD, if given, is an empty folder
 # (under /var/cache, say) that the clone's build/ links to.
 clone=${RELEASE_DIR:-$(dirname "$PWD")/funchal-$run}
-[ ! -e "$clone" ] || fail "$clone exists"
-git clone -q --no-local . "$clone" || fail "git clone"
-git -C "$clone" checkout -q "$commit" || fail "checkout of $commit"
-if [ -n "${RELEASE_BUILD:-}" ]; then
-  mkdir -p "$RELEASE_BUILD" || fail "mkdir $RELEASE_BUILD"
-  [ -z "$(ls -A "$RELEASE_BUILD")" ] || fail "$RELEASE_BUILD is not empty"
-  ln -s "$RELEASE_BUILD" "$clone/build" || fail "link $clone/build"
+
+# Resume a release that a session's end stopped: the flow takes longer than a session on a slow
+# machine, and make keeps every stage whose inputs are unchanged. The clone must stand at this commit.
+if [ "${RELEASE_RESUME:-0}" = 1 ]; then
+  [ -d "$clone/.git" ] || fail "no clone at $clone to resume"
+  [ "$(git -C "$clone" rev-parse HEAD)" = "$commit" ] || fail "$clone is not at commit $commit"
+  [ -z "$(git -C "$clone" status --porcelain --untracked-files=no)" ] || fail "$clone has uncommitted changes"
+  [ -d "$clone/build/flow" ] || fail "$clone/build/flow is missing, so there is nothing to resume"
+  step "$tag from commit $commit in $clone, resumed, sign-off on $jobs jobs"
+else
+  [ ! -e "$clone" ] || fail "$clone exists"
+  git clone -q --no-local . "$clone" || fail "git clone"
+  git -C "$clone" checkout -q "$commit" || fail "checkout of $commit"
+  if [ -n "${RELEASE_BUILD:-}" ]; then
+    mkdir -p "$RELEASE_BUILD" || fail "mkdir $RELEASE_BUILD"
+    [ -z "$(ls -A "$RELEASE_BUILD")" ] || fail "$RELEASE_BUILD is not empty"
+    ln -s "$RELEASE_BUILD" "$clone/build" || fail "link $clone/build"
+  fi
+  mkdir -p "$clone/build"
+  step "$tag from commit $commit in $clone, sign-off on $jobs jobs"
 fi
-mkdir -p "$clone/build"
-step "$tag from commit $commit in $clone, sign-off on $jobs jobs"
 
 # Every stage to GDS
 step "flow: make build/flow/final.gds"

@@ -219,7 +219,7 @@ models need Debian's `rumur` package.
 | `make ir-drop RUN=name`, `make current-density RUN=name` | static drop with its map, and current density with each supply pad's current, at 1.25 times the workload's power, from sign-off's power and drop checks on the database, which they run first unless `IR_DIR=` names the ir folder of a finished sign-off run |
 | `make handoff-bist RUN=name` | the bench's BIST run on the view netlist |
 | `make pinout-table RUN=name` | the pinout table, its page and the pad ring picture in `doc/` from the pinout view |
-| `make release VERSION=1.0` | a fresh clone of the committed tree (`RELEASE_BUILD=` an empty folder that its `build/` links to), every stage to GDS, `make signoff` with the release bars, the hand-off, and the tag on SIGNOFF PASS alone; each step printed with its time |
+| `make release VERSION=1.0` | a fresh clone of the committed tree (`RELEASE_BUILD=` an empty folder that its `build/` links to), every stage to GDS, `make signoff` with the release bars, the hand-off, and the tag on SIGNOFF PASS alone; each step printed with its time; `RELEASE_RESUME=1` goes on in the clone that an earlier start of the same commit left, keeping every finished stage |
 | `make signoff` | every stage to GDS, then the full sign-off run and the own checks on the final database (`SIGNOFF_RELEASE=1`: the sign-off run with the release bars, into `build/signoff-release`) |
 | `make bist-sim` | the bench's BIST run on a netlist (`NETLIST=`), the final one by default |
 | `make unit-timing UNIT=name` | one RTL module synthesized alone and timed without wires |

@@ -212,3 +212,19 @@ At the slow corner on the flow's extraction, ``dec_valid`` reaches its pin
 10.13 ns after the ``clk`` edge at its own pin and ``dec_data`` up to
 10.67 ns (``report_checks`` to the decision ports, func constraints, the
 slow corner alone), below the 11.5 ns that the bench adds to the latency.
+
+The project's own scripts then ran on the final database (``full_signoff.sh``
+after the sign-off run, 17:21 to 18:13 UTC) and all seven pass::
+
+    scan_shift: PASS, 800 bits compared                      (4 chains of 4,072, 4,072, 4,072 and 4,073 flops)
+    reset_x: PASS, no unknown control output after reset
+    bist_gate: PASS, bist_done rose 5386 core cycles after bist_en   (2,305 s of simulation)
+    ir drop: PASS (2 rails within 2% at 1.25 times the workload's power)   VDD 3.317 mV, VSS 3.445 mV of 24
+    current density: PASS (1424122 items, none over 70% of the DC limit)   worst 48.3% of that bar
+    checking utilization: ok, 55.91 % of the core, finished layout (wanted 56.00 %)
+    power map: written to build/power_map.tsv and build/power_map.png
+
+The floorplan script passes on a finished layout for the first time since
+run route-7: the shared tie cells and the lighter clock tree bring
+utilization from 58.97% (eco4-1) to 55.91%. The README's layout picture is
+drawn from this final database's DEF.

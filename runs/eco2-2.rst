@@ -67,6 +67,35 @@ decision port's ``dec_data[0]`` (-0.002 ns), which the round leaves out of
 hold repair. The slew and capacitance pins are at the SRAM pins that only
 the rounds with driver buffers (the third and later) take.
 
+Final database and sign-off
+---------------------------
+
+In the same clone and folder, with the flow's final and GDS steps
+(``FINAL_INPUT=8_eco2``, 19 s and 268 s) and then
+``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=6 scripts/full_signoff.sh`` (18:03 to
+19:46 UTC, 6,142 s, beside run eco3-2 on eight threads)::
+
+    FAIL  antenna      0 of 1 items passed, 222 s
+            fail nets: 1 nets break an antenna rule: net45474 on Metal3 at _113029_/B2 (ratio 210.52, at most 200.00)
+    FAIL  electrical   10 of 28 items passed, 834 s
+            fail slew/func/slow_1p08V_125C: 11 pins over; worst u_core.u_threshold.u_bg_stats.u_macro/B_ADDR[3] 1.704 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 10 pins over; worst u_core.u_threshold.u_bg_stats.u_macro/B_DOUT[13] 145.3 fF (at most 64)
+    FAIL  slack        53 of 60 items passed, 849 s
+            fail setup/func/slow_1p08V_125C: -0.11516 ns (at least 0), u_core.u_backend.u_transform.flight[1]_reg/Q to u_core.u_backend.u_transform.deadline[22]_reg/D; 4 of 34472 endpoints miss, by 0.1624 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.029362 ns (at least 0), u_core.u_delay_line3.mem_wdata[59]_reg/Q to u_core.u_delay_line3.u_sram.u_macro/A_DIN[59]; 1 of 34308 endpoints miss
+            fail output_hold/func/fast_1p32V_m40C: -0.002204 ns (at least 0), u_core.u_backend.u_decision.dec_data[0]_reg/Q to dec_data[0]; 1 of 10 endpoints miss
+    PASS  drc          3 of 3 items passed, 4209 s
+    PASS  lvs          26 of 26 items passed, 6140 s
+    FAIL  record       14 of 18 items passed, 0 s
+    SIGNOFF FAIL funchal (not signed off): 26 passed; failed: antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The slack, electrical and antenna figures equal the round's guard table.
+Against release-1.2's final database, setup improves from -0.793 to
+-0.115 ns and slow and typical hold are met; the record check now passes on
+hold slack (within the recorded figure's margin) and still fails on cell
+area, excepted endpoints, power and setup slack, against run eco4-1's
+figures of the earlier RTL.
+
 Not done in this run: the flow's twelve threads, so its incremental route
 need not equal what ``make`` would give; the later rounds, which run
 ``eco3-2`` takes up on this result.

@@ -19,13 +19,14 @@ wiring, in the channels between them.
 
 **Not signed off.** The current RTL (commits 3fd619a and 385ee6f, with the
 SPI inputs timed 0 to 40 ns after a falling edge of `spi_sclk` since commit
-c3789b2) has one finished layout, run `release-1.2`, and its sign-off with
-the release bars reads `SIGNOFF FAIL` on setup, hold, slew and capacitance
-at SRAM pins, one antenna net and the record of figures, while 26 checks
-pass, LVS and the kit's main DRC decks among them, and so do the project's
-own scripts. A second clean-up round on that layout, run `eco2-2`, passed
-its guard with setup at -0.115 ns and is being signed off. Every miss stands in
-[signoff/pending](signoff/pending) with its figure.
+c3789b2) has two final databases of one layout: run `release-1.2` (the
+release's first clean-up round) and run `eco2-2` (a second round on it with
+buffer strings taken out). Sign-off with the release bars reads `SIGNOFF
+FAIL` on both, on the same four checks: slack, electrical (SRAM pins),
+antenna (one net) and record. The best, eco2-2, misses setup by 0.115 ns
+and hold by 0.029 ns, and 26 checks pass on each, LVS and the kit's main
+DRC decks among them, as do the project's own scripts on release-1.2. Every
+miss stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 ### Function of the current RTL
 
@@ -96,12 +97,27 @@ first finished layout within it since run route-7) and the power map.
 **Run eco2-2** repeats the second clean-up round on that first-round
 database with commit 0ce2096, which takes out strings of four or more
 resizer buffers before and after each setup repair
-([runs/eco2-2.rst](runs/eco2-2.rst)). Its guard passes: setup -0.115 ns
-(TNS -0.16 ns, 4 endpoints), hold met at slow and typical and -0.029 ns at
-fast (two endpoints, one of them `dec_data[0]`), with 11 slew and 10
-capacitance pins and 1 antenna net left for the rounds with driver
-buffers, on the flow's extraction. Its sign-off and a third round (run
-`eco3-2`) are running.
+([runs/eco2-2.rst](runs/eco2-2.rst)). Its guard passes, and its final
+database, signed off with the release bars in the same way (6,142 s),
+reads:
+
+    SIGNOFF FAIL funchal (not signed off): 26 passed; failed: antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+- slack, 53 of 60 items: setup -0.115 ns at the slow corner in func and
+  bist (4 endpoints, TNS -0.16 ns, the transform's `deadline[22]` first),
+  hold met at slow and typical and -0.029 ns at fast (the third delay
+  line's SRAM input `A_DIN[59]`), output hold at `dec_data[0]` -0.0022 ns at
+  fast.
+- electrical: 11 slew and 10 capacitance pins at slow, the same SRAM pins,
+  which only the rounds with driver buffers take.
+- antenna: `net45474` on Metal3, ratio 210.52 against 200.
+- record: as for release-1.2 (cell area 1.9928e+06 um2, 81.10 mW).
+- pass: LVS (26 of 26), the kit's main DRC decks, routing, rtl, equiv,
+  gatesim, bench, coverage, mutants and the other checks that pass on
+  release-1.2.
+
+Its own scripts and a third round with driver buffers on it (run `eco3-2`)
+are running.
 
 ### Layouts of the earlier RTL
 
@@ -146,9 +162,9 @@ release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 | Setup at global routing, slow corner | 0 or better | -1.194 ns (TNS -38.1) at the stage's end | run `release-1.2` |
 | Detailed routing | no violation | 0 violations, no open net, 31 antenna nets left to the clean-up stage (6,047 s on twelve threads) | run `release-1.2` |
 | Clean-up stage | no violation, TNS and recovery no worse, in each round | first round: 595 cells added, 4,701 nets routed again with 0 violations, 1 antenna net left, guard passes (6,694 s); second round: guard fails on setup (-3.298 ns) | run `release-1.2`; run `eco2-2`, the second round again with buffer strings taken out: setup -0.115 ns, slow hold met, guard passes |
-| Timing, every mode and corner (sign-off) | no negative slack | **missed**: setup -0.793 ns (func and bist, slow, 5 endpoints), hold -0.323, -0.065 and -0.095 ns at slow, typical and fast, output hold -0.0016 ns at `dec_data[0]` (fast); recovery and removal pass; 47 of 60 items. The earlier RTL's eco4-1 met every item (setup +0.0989, hold +0.0250 ns) | sign-off `slack`, runs `release-1.2` and `eco4-1` |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **missed**: 10 slew and 11 capacitance pins at slow, 4 and 8 at typical, 2 and 5 at fast, at SRAM pins; no fanout miss; clock slew passes (27 of 27 clock items) | sign-off `electrical`, `clocks`, run `release-1.2` |
-| Routing and antennas (sign-off) | no violation | routing passes (6 of 6); **1 antenna net** (Metal3 ratio 580.82 against 200) | sign-off `routing`, `antenna`, run `release-1.2` |
+| Timing, every mode and corner (sign-off) | no negative slack | **missed**: eco2-2 setup -0.115 ns (func and bist, slow, 4 endpoints), hold met at slow and typical, -0.029 ns at fast, output hold -0.0022 ns at `dec_data[0]` (fast), 53 of 60 items; release-1.2 setup -0.793 ns, hold -0.323, -0.065 and -0.095 ns, 47 of 60; recovery and removal pass. The earlier RTL's eco4-1 met every item (setup +0.0989, hold +0.0250 ns) | sign-off `slack`, runs `release-1.2`, `eco2-2` and `eco4-1` |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **missed**: 10 slew and 11 capacitance pins at slow, 4 and 8 at typical, 2 and 5 at fast, at SRAM pins (eco2-2: 11 and 10, 4 and 7, 1 and 6); no fanout miss; clock slew passes (27 of 27 clock items) | sign-off `electrical`, `clocks`, run `release-1.2` |
+| Routing and antennas (sign-off) | no violation | routing passes (6 of 6); **1 antenna net** (Metal3 ratio 580.82 against 200; eco2-2: 210.52) | sign-off `routing`, `antenna`, runs `release-1.2` and `eco2-2` |
 | Power, dense-stream workload | reported | 81.07 mW (eco4-1, the earlier RTL with the heavier clock tree: 108.14 mW) | sign-off `power`, run `release-1.2` |
 | Static IR drop at the workload's power | locked bar | passes (2 of 2 items) | sign-off `ir`, run `release-1.2` |
 | Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 3.32 mV, VSS 3.45 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py` on the release bars' drop folder, run `release-1.2` |

@@ -511,8 +511,10 @@ shift, reset, gate-level BIST, drop, current density and floorplan scripts
 not run, because the release bars skip them above 10,000 cells.
 
 A second clean-up round on that database with buffer strings taken out
-(run ``eco2-2``) brings setup to -0.115 ns and meets hold at the slow and
-typical corners on the flow's extraction. The slew and capacitance misses
+(run ``eco2-2``) brings setup to -0.115 ns, meets hold at the slow and
+typical corners and misses it by 0.029 ns at fast, as its own sign-off with
+the release bars reads (SIGNOFF FAIL on the same four checks, LVS and the
+main DRC decks passing). The slew and capacitance misses
 and the antenna net wait for the rounds with driver buffers, and the
 ``dec_data[0]`` output hold for a repair on the fast corner alone.
 

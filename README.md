@@ -116,8 +116,13 @@ reads:
   gatesim, bench, coverage, mutants and the other checks that pass on
   release-1.2.
 
-Its own scripts and a third round with driver buffers on it (run `eco3-2`)
-are running.
+**Run eco3-2**, the third round with driver buffers on eco2-2's result,
+passes its guard and takes the capacitance misses to none and the slew
+misses to 3 at slow, with setup at -0.117 ns, but slow hold now misses by
+0.102 ns at three of the background statistics SRAM's data inputs and 1
+antenna net is left ([runs/eco3-2.rst](runs/eco3-2.rst)). It is not signed
+off; its final database, a fourth round and their sign-off are left for
+the next session.
 
 ### Layouts of the earlier RTL
 
@@ -179,9 +184,10 @@ release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 
 What is open, in order of work:
 
-- Clean-up rounds with driver buffers on run eco2-2's result, for the slew
-  and capacitance misses at the SRAM pins and the antenna net (run
-  `eco3-2`), then their sign-off and own checks.
+- A fourth clean-up round on run eco3-2's result, for its slow hold
+  misses at the background statistics SRAM's data inputs, the last 3 slew
+  pins and the antenna net, then its final database, sign-off and own
+  checks.
 - The decision port's hold at the fast corner (`dec_data[0]`, -0.0016 ns at
   sign-off): the clean-up rounds leave that port out of hold repair, because
   with three corners loaded the divided clock's latency mixes them, so it
@@ -189,7 +195,8 @@ What is open, in order of work:
 - A release of the current RTL: release 1.2 stopped at its second round, and
   the rounds since commit 0ce2096 differ from its flow, so the next release
   runs the whole flow again (about 13 hours on this machine, more than one
-  session), with the hand-off views and a renewed record of figures
+  session, which `RELEASE_RESUME=1` allows for), with the hand-off views
+  and a renewed record of figures
   (`runs/signoff.csv` still holds run eco4-1's, of the earlier RTL).
 - The bench's latency run plays its lines with a gap of one `pix_clk`
   cycle and reads 249, three cycles below the worst found at a gap of three
@@ -308,7 +315,9 @@ bench's bad cases added, in a fresh clone with an empty HOME beside release
 the function checks 897 s, scan shift and its bad case 598 and 668 s, early
 sign-off 342 s. On commit 00d4107, with the clean-up round check added, in
 the same setting beside release 1.2's detailed routing on twelve threads,
-it passed 24 of 24 in 1,396 s.
+it passed 24 of 24 in 1,396 s. On commit 4e82e70 (release-1.2's sign-off records), in a fresh clone with
+an empty HOME beside run eco3-2 on eight threads and eco2-2's sign-off, it
+passed 24 of 24 in 1,428 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|

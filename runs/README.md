@@ -44,3 +44,4 @@ runs follow the table.
 | release-1.2 | 2026-12-24 | `make release VERSION=1.2` from a fresh clone of commit c3789b2 (the repaired RTL): synthesis to detailed routing and the first clean-up round; the second round failed its guard on a string of 40 buffers and `make` stopped; final database and GDS from the first round's result, sign-off with the release bars and own checks in a clone of commit 9568e7b | met after repair at placement (-2.072 before); -0.423 after the tree; -1.194 at global routing; -0.739 routed; -0.793 after the first round and at sign-off; -3.298 after the second round (failed) | -38.1 at global routing; -4.19 routed; -1.24 after the first round and at sign-off | sign-off: -0.323 slow, -0.065 typical, -0.095 fast; `dec_data[0]` output hold -0.0016 fast | 0 | 0 routed; sign-off: 1 antenna net, 10 slew and 11 capacitance pins at slow; LVS and the main DRC decks pass; `SIGNOFF FAIL` | 5.85 (51.05% placed) | [release-1.2](release-1.2.rst) |
 | func-5 | 2026-12-24 | closing-line latency of three shapes over 24 pixel phases, line gaps of 1 to 3 and arm heights (4,032 bench plays, 2,216 of them lost objects) | | | | | | | worst 249.81 cycles to the launching edge, 252 at the pins (shape 1 at a line gap of 3); the bench's latency run, at a gap of 1, reads 249; [func-5](func-5.rst) |
 | eco2-2 | 2026-12-24 | the second clean-up round with buffer strings taken out (commit 0ce2096), on release-1.2's first-round database, eight threads; final database, GDS and sign-off with the release bars | -0.115 after the round and at sign-off | -0.162 | met slow and typical; -0.029 fast (1 endpoint); `dec_data[0]` output hold -0.0022 fast | | 0 routed; sign-off: 1 antenna net (ratio 210.52), 11 slew and 10 capacitance pins at slow; LVS and the main DRC decks pass; `SIGNOFF FAIL` | 5.85 | [eco2-2](eco2-2.rst) |
+| eco3-2 | 2026-12-24 | the third clean-up round (driver buffers) on eco2-2's result, eight threads; guard passes; not signed off | -0.117 after the round (flow's extraction) | -0.117 | -0.102 slow (3 SRAM data inputs, new), met typical, -0.029 fast | | 0 routed, 1 antenna net; 3 slew and 0 capacitance pins at slow | 5.85 | [eco3-2](eco3-2.rst) |

@@ -99,3 +99,20 @@ figures of the earlier RTL.
 Not done in this run: the flow's twelve threads, so its incremental route
 need not equal what ``make`` would give; the later rounds, which run
 ``eco3-2`` takes up on this result.
+
+Own checks
+----------
+
+After the sign-off run, ``full_signoff.sh`` ran the project's scripts on
+the final database (19:46 to 20:48 UTC) and six of seven pass: scan shift
+(800 bits compared), reset, drop at 1.25 times the workload's power (VDD
+3.321 mV, VSS 3.771 mV of 24), current density (worst 48.3% of the bar,
+none of 1,423,956 items over), the floorplan (utilization 55.90%) and the
+power map. The gate-level BIST run failed on its time-out::
+
+    bist_gate: 65000 core cycles, 553 us
+    bist_gate: FAIL, time-out after 2400 s
+
+It had reached core cycle 65,000 beside run eco3-2 on eight threads, while
+on release-1.2's netlist it finished alone in 2,305 s. The run is not
+counted as a pass; it stands in signoff/pending until it is repeated.

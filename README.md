@@ -116,6 +116,12 @@ reads:
   gatesim, bench, coverage, mutants and the other checks that pass on
   release-1.2.
 
+Of the project's own scripts on eco2-2's final database, six pass (scan
+shift, reset, drop 3.32 and 3.77 mV of 24, current density 48.3% of the
+bar, floorplan at 55.90%, power map) and the gate-level BIST run failed on
+its 2,400 s time-out at core cycle 65,000, beside another run; it passed on
+release-1.2's netlist in 2,305 s.
+
 **Run eco3-2**, the third round with driver buffers on eco2-2's result,
 passes its guard and takes the capacitance misses to none and the slew
 misses to 3 at slow, with setup at -0.117 ns, but slow hold now misses by

@@ -215,6 +215,45 @@ foreach pin [all_registers -clock_pins] {
 if {$clock_pins == 0} {
     error "no clock pin found to check the clock slew"
 }
+# SRAM pins on a clock net that are over their own slew limit at any corner join them. The BIST clock
+# pins are no register clock pins to the timer: on run eco3-2's result the background statistics
+# SRAM's A_BIST_CLK and B_BIST_CLK, on a leaf net with two clock buffers, read 0.684 ns against
+# their 0.6 ns limit at the slow corner, and the driver buffers below leave clock nets alone.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set sram_slew_report [utl::teeStringEnd]
+set sram_clock_pins 0
+foreach line [split $sram_slew_report \n] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set listed 0
+    if {[dict exists $clock_over [$net getName]]} {
+        foreach sink [dict get $clock_over [$net getName]] {
+            if {[lindex $sink 2] eq $iterm} {
+                set listed 1
+            }
+        }
+    }
+    if {!$listed} {
+        dict lappend clock_over [$net getName] [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
+        incr sram_clock_pins
+        puts "clock slew: SRAM pin $pin_name on clock net [$net getName] over its slew limit"
+    }
+}
+puts "clock slew: $sram_clock_pins SRAM pins on clock nets over their slew limit"
 set keepouts [sram_keepouts $block [expr {round($halo * 1000)}]]
 set span_limit [expr {round($clock_leaf_span * 1000)}]
 set clock_eco 0
@@ -547,6 +586,137 @@ foreach end_name $skew_candidates {
 puts "useful skew: $skew_buffers buffers on the clocks of $skew_ends registers"
 puts [format "setup wns slow after useful skew %.3f tns %.3f" [sta::worst_slack -corner slow -max] \
     [sta::total_negative_slack -corner slow -max]]
+
+# Delay cells for the hold misses that the timing of the round before found, one corner at a time.
+# This session loads the three corners together, and with them together the decision port's output
+# hold is timed against the divided clock's slow latency at the fast corner too (run eco3-2's result:
+# dec_data[0] reads -4.94 ns here and -0.001 ns alone), so the repair below leaves the port and
+# dec_clk out. Other misses stayed as well: the fast hold miss at the third delay line's SRAM input
+# A_DIN[59] (-0.029 ns, with 7.33 ns of setup slack at the slow corner) came through the third round
+# of run eco3-2, whose hold repair ended with every endpoint it found at the margin. Each endpoint
+# that the reports of the round before list below the hold margin, in any mode and corner, gets a
+# delay cell in front of it, at its driver (for a decision port, in front of its pad), before the
+# repair below; a cell that leaves setup at the endpoint below eco_skew_margin at the slow corner
+# comes out again. The reports list ten endpoints of each check; more are left to the repair.
+proc report_hold_misses {} {
+    set misses {}
+    foreach corner $::corner_names {
+        foreach mode {func shift bist} {
+            set path $::flow_dir/reports/${::eco_extraction}_${mode}_$corner.tsv
+            if {![file readable $path]} {
+                error "no timing report $path from the round before"
+            }
+            set channel [open $path]
+            set lines [split [read $channel] \n]
+            close $channel
+            set failing ""
+            set listed 0
+            foreach line $lines {
+                set fields [split $line \t]
+                if {[lrange $fields 0 1] eq {summary hold}} {
+                    set failing [lindex $fields 4]
+                } elseif {[lrange $fields 0 1] eq {end hold}} {
+                    lassign [lrange $fields 2 3] slack pin
+                    if {![string is double -strict $slack] || $pin eq ""} {
+                        error "unparsed line in $path: $line"
+                    }
+                    if {$slack < 0} {
+                        incr listed
+                    }
+                    if {$slack < $::hold_margin &&
+                            (![dict exists $misses $pin] || [lindex [dict get $misses $pin] 0] > $slack)} {
+                        dict set misses $pin [list $slack $mode $corner]
+                    }
+                }
+            }
+            if {![string is integer -strict $failing]} {
+                error "no hold summary in $path"
+            }
+            if {$failing > $listed} {
+                puts "report hold: $mode $corner has $failing failing hold endpoints, $listed of them listed;\
+                    the rest are left to the repair"
+            }
+        }
+    }
+    return $misses
+}
+proc take_out_delay_cell {name} {
+    set inst [$::block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    foreach bterm [$output_net getBTerms] {
+        $bterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+set slow_scenes [sta::find_scenes slow]
+set report_cells {}
+dict for {name found} [report_hold_misses] {
+    lassign $found slack mode corner
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        set load [get_pins "[pad_of_port $block $name]/c2p"]
+    } else {
+        # a name with a bus index in a flattened hierarchy is found with its brackets escaped
+        set load [get_pins -quiet $name]
+        if {$load eq ""} {
+            set load [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+        }
+        if {$load eq ""} {
+            puts "report hold: $name ($slack ns, $mode $corner) is not in this database; left"
+            continue
+        }
+    }
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $load]]
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        puts "report hold: $name ($slack ns, $mode $corner) has no cell driving it; left"
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        lassign [[$driver getInst] getLocation] x y
+    }
+    set cell "report_hold_${eco_name}_[llength $report_cells]"
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins $load -location [list [expr {double($x) / $microns}] \
+        [expr {double($y) / $microns}]] -buffer_name $cell -net_name "${cell}_net"
+    lappend report_cells [list $cell $name $slack $mode $corner [expr {$port ne "" ? $port : $load}]]
+}
+if {[llength $report_cells]} {
+    estimate_parasitics -placement
+    lay_extraction
+    set taken_out 0
+    foreach entry $report_cells {
+        lassign $entry cell name slack mode corner endpoint
+        set setup [worst_path_slack -to $endpoint -path_delay max -scenes $slow_scenes]
+        if {$setup < $eco_skew_margin} {
+            take_out_delay_cell $cell
+            incr taken_out
+            puts [format "report hold: %s (%.3f ns, %s %s) left, a delay cell took its setup to %.3f ns at slow" \
+                $name $slack $mode $corner $setup]
+        } else {
+            puts [format "report hold: %s (%.3f ns, %s %s) given %s, setup %.3f ns at slow" \
+                $name $slack $mode $corner $cell $setup]
+        }
+    }
+    if {$taken_out} {
+        estimate_parasitics -placement
+        lay_extraction
+    }
+}
+puts "report hold: [llength $report_cells] delay cells for hold misses of the round before's reports"
 
 set_false_path -hold -to $decision_port
 set_false_path -hold -to [get_clocks dec_clk]

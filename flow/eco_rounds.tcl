@@ -8,3 +8,7 @@ dict set eco_unlock_radius 8_eco6 4
 
 # Strings of this many resizer buffers or more are taken out before and after each setup repair
 set eco_chain_length 4
+
+# Rounds of diodes, each followed by a detailed route. Runs eco2-2 and eco3-2 each ended with one net
+# over the ratio after the two rounds that settings.tcl gives, each a net that the round had rerouted.
+set eco_antenna_rounds 3

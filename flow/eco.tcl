@@ -271,7 +271,9 @@ dict for {net_name sinks} $clock_over {
         continue
     }
     incr clock_nets
-    hang_groups $block $driver $net [span_groups $sinks $span_limit 3 $keepouts] clock_eco clock_eco
+    # The names carry the round: a later round that named its buffers clock_eco_N as the first round
+    # did met the first round's names, and the database made no cell (run eco4-2's first start)
+    hang_groups $block $driver $net [span_groups $sinks $span_limit 3 $keepouts] "clock_${eco_name}" clock_eco
 }
 puts "clock slew: [dict size $clock_over] nets with [llength [join [dict values $clock_over]]] pins over\
     $eco_clock_slew_limit ns at $eco_clock_corner of $clock_pins; $clock_eco buffers on $clock_nets nets"

@@ -115,10 +115,38 @@ sweep with its mark word removed from ``stimulus.hex``, played with
 The bench exits 0 after ``BENCH FAIL``, so the script reads its verdict line
 rather than its exit code.
 
+Larger line gaps
+----------------
+
+A second sweep in the session of 2026-12-24, at commit f703c2d (the same RTL),
+played shapes 1 and 3 at line gaps of 1, 3, 6, 12, 24 and 48 pixel clocks
+over 8 phases, with the same arm-height variants::
+
+    python3 scripts/latency_sweep.py --shapes 31 --gaps 1,3,6,12,24,48 --phases 8 -j 3
+
+It was stopped after 1,058 of its 1,728 plays, with every gap of shape 1
+played and shape 3 played at every gap over part of its variants. The most
+cycles to the edge, with pins and lost plays in brackets:
+
+===== ========================= =========================
+Gap   Shape 1 (128 plays)       Shape 3 (48 to 50 plays)
+===== ========================= =========================
+1     248.2 (250, 112 lost)     246.7 (249, 0 lost)
+3     249.8 (252, 115 lost)     247.5 (249, 0 lost)
+6     249.3 (251, 113 lost)     247.4 (249, 0 lost)
+12    249.2 (251, 112 lost)     247.5 (249, 0 lost)
+24    249.1 (251, 112 lost)     247.5 (249, 0 lost)
+48    248.9 (251, 113 lost)     247.4 (249, 0 lost)
+===== ========================= =========================
+
+The figure rises from a gap of 1 to 3 and not beyond, so the worst case above
+stands for longer gaps too, within this sweep's 8 phases.
+
 Not covered
 -----------
 
-Three lanes, the gate-level netlists and line gaps above 3 were not played.
+Three lanes and the gate-level netlists were not played, and line gaps above
+3 only by the partial sweep above.
 Phases are 0.355 ns apart, so a worse point between two of them can be up
 to about 0.04 cycles above these figures. Arm heights moved by more than one line,
 other permutations and other arm columns were not tried. Background pixels

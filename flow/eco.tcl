@@ -556,9 +556,15 @@ foreach end_name $skew_candidates {
         continue
     }
     set clock_pin [get_pins $register/CLK]
+
+    # Bound hold only at inputs whose setup is tight. An input with setup to spare, such as a scan hop
+    # from the register before in the chain, gets its delay from the hold repair below: on run eco3-2's
+    # result the transform's deadline[22] (-0.117 ns) got no buffer because the scan hop into its SCD
+    # pin had 0.167 ns of hold at fast and more than 6 ns of setup.
     set inputs {}
     foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
-        if {[get_full_name $pin] ne [get_full_name $clock_pin]} {
+        if {[get_full_name $pin] ne [get_full_name $clock_pin] &&
+                [worst_path_slack -to $pin -path_delay max] < $eco_skew_hold_room} {
             lappend inputs $pin
         }
     }
@@ -568,21 +574,22 @@ foreach end_name $skew_candidates {
     while {$added < $eco_skew_depth} {
         set slack [worst_path_slack -to $end -path_delay max]
         set launched [worst_path_slack -from $clock_pin -path_delay max]
-        set hold [worst_path_slack -to $inputs -path_delay min]
+        set hold [expr {[llength $inputs] ? [worst_path_slack -to $inputs -path_delay min] : 1e9}]
         if {$slack >= $eco_skew_margin || $launched < $eco_skew_step + $eco_skew_margin ||
                 $hold < $eco_skew_step + $hold_margin} {
             break
         }
         incr skew_buffers
-        insert_buffer -buffer_cell $eco_skew_cell -load_pins $clock_pin -buffer_name useful_skew_$skew_buffers \
-            -net_name useful_skew_net_$skew_buffers
+        insert_buffer -buffer_cell $eco_skew_cell -load_pins $clock_pin -buffer_name useful_skew_${eco_name}_$skew_buffers \
+            -net_name useful_skew_net_${eco_name}_$skew_buffers
         incr added
     }
     if {$added} {
         incr skew_ends
         puts [format "useful skew: %s, %d buffers, slack %.3f -> %.3f, launched paths %.3f -> %.3f, hold %.3f" \
             $register $added $end_before [worst_path_slack -to $end -path_delay max] $launched_before \
-            [worst_path_slack -from $clock_pin -path_delay max] [worst_path_slack -to $inputs -path_delay min]]
+            [worst_path_slack -from $clock_pin -path_delay max] \
+            [expr {[llength $inputs] ? [worst_path_slack -to $inputs -path_delay min] : 1e9}]]
     }
 }
 puts "useful skew: $skew_buffers buffers on the clocks of $skew_ends registers"

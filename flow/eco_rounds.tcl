@@ -12,3 +12,7 @@ set eco_chain_length 4
 # Rounds of diodes, each followed by a detailed route. Runs eco2-2 and eco3-2 each ended with one net
 # over the ratio after the two rounds that settings.tcl gives, each a net that the round had rerouted.
 set eco_antenna_rounds 3
+
+# Useful skew bounds hold only at a register's inputs with less setup slack than this at the slow
+# corner (ns); the hold repair after it delays the others
+set eco_skew_hold_room 1.0

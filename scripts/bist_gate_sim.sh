@@ -5,7 +5,9 @@ set -uo pipefail
 netlist=${1:-}
 shift || true
 out=${BIST_SIM_OUT:-build/bist_gate}
-limit=${BIST_SIM_SECONDS:-2400}
+# On the slower of the build machines the run took 2,305 s alone on release-1.2's final netlist and
+# did not finish in 2,400 s beside a layout run (eco2-2's netlist)
+limit=${BIST_SIM_SECONDS:-4000}
 
 fail() {
   echo "bist_gate: FAIL, $1"

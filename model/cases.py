@@ -696,7 +696,6 @@ SWEEP_ROWS = [
 SWEEP_ARMS = (233, 235, 237, 239, 241, 243, 249)
 SWEEP_PHASES = 12
 CORE_PERIOD_PS = 8510
-LINE_PS = 257 * 10000
 
 
 def drawn(rows, left):
@@ -714,9 +713,13 @@ SWEEP_LINES = [
 ]
 
 
-def phase_step(lines, phases):
-    """Picoseconds of pix_clk held low that move the next closing line, lines later, by 1/phases of a core period."""
-    return (CORE_PERIOD_PS // phases - lines * LINE_PS) % CORE_PERIOD_PS
+def line_ps(gap):
+    return (fm.COLUMNS + gap) * 10000
+
+
+def phase_step(lines, phases, gap=1, period=CORE_PERIOD_PS):
+    """Picoseconds of pix_clk held low that move the next closing line, lines later, by 1/phases of a period."""
+    return (period // phases - lines * line_ps(gap)) % period
 
 
 def latency(probe):
@@ -1561,6 +1564,31 @@ CASES = [dense_workload, latency, shapes, limits, deadline, gates, reset_rst_n, 
          background, registers]
 
 
+def play_variants(case, lanes):
+    plays = [(label, timing, start, 0) for label, timing, start in variants(lanes)]
+    nominal = plays[0][1]
+    # every case must decide the same from any background the SRAM holds at power-up
+    plays.append(("background ones", nominal, fm.MASK16, 0))
+    if case.any_bist_fill:
+        plays.append(("March ones", nominal, 0, fm.MASK16))
+    runs = []
+    for label, timing, start, fill in plays:
+        run = Run(case, timing, start, fill)
+        run.label = label
+        runs.append(run)
+    problems = check_agreement(case, runs)
+    for run in runs:
+        problems += reset_margins(run)
+        problems += latency_problems(run)
+        if run.chip.backend.most_pending < case.least_pending:
+            problems.append("at most %d scheduler entries pending in %s, the case needs %d"
+                            % (run.chip.backend.most_pending, run.label, case.least_pending))
+    margins = deadline_margins(runs[0])
+    if margins and min(margins) < 200:
+        problems.append("a deadline margin of %.0f cycles is below 200" % min(margins))
+    return runs, problems
+
+
 def build(name_filter, lanes, out, check=False):
     failures = 0
     rows = []
@@ -1570,28 +1598,8 @@ def build(name_filter, lanes, out, check=False):
             continue
         probe = Run(builder(None), variants(lanes)[0][1])
         case = builder(probe.chip.objects)
-        plays = [(label, timing, start, 0) for label, timing, start in variants(lanes)]
-        nominal = plays[0][1]
-        # every case must decide the same from any background the SRAM holds at power-up
-        plays.append(("background ones", nominal, fm.MASK16, 0))
-        if case.any_bist_fill:
-            plays.append(("March ones", nominal, 0, fm.MASK16))
-        runs = []
-        for label, timing, start, fill in plays:
-            run = Run(case, timing, start, fill)
-            run.label = label
-            runs.append(run)
-        problems = check_agreement(case, runs)
+        runs, problems = play_variants(case, lanes)
         base = runs[0]
-        for run in runs:
-            problems += reset_margins(run)
-            problems += latency_problems(run)
-            if run.chip.backend.most_pending < case.least_pending:
-                problems.append("at most %d scheduler entries pending in %s, the case needs %d"
-                                % (run.chip.backend.most_pending, run.label, case.least_pending))
-        margins = deadline_margins(base)
-        if margins and min(margins) < 200:
-            problems.append("a deadline margin of %.0f cycles is below 200" % min(margins))
         lines = sum(1 for record in case.records if record[0] == "line")
         cycles = base.chip.time
         print("%-16s %4d lines %7.0f cycles %4d decisions%s" % (case.name, lines, cycles, len(base.decisions),

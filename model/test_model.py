@@ -613,7 +613,7 @@ def test_phase_steps_spread_over_one_core_period():
     import cases
 
     step = cases.phase_step(9, 12)
-    phases = [(k * (9 * cases.LINE_PS + step)) % cases.CORE_PERIOD_PS for k in range(12)]
+    phases = [(k * (9 * cases.line_ps(1) + step)) % cases.CORE_PERIOD_PS for k in range(12)]
     assert sorted(phases) == [k * (cases.CORE_PERIOD_PS // 12) for k in range(12)]
 
 

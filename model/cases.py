@@ -722,7 +722,37 @@ def phase_step(lines, phases, gap=1, period=CORE_PERIOD_PS):
     return (period // phases - lines * line_ps(gap)) % period
 
 
-def latency(probe):
+# The worst closing line found at a line gap of 3 (func-5's shape 1 with every arm one line shorter), played in
+# slots of its own at that gap. A slot runs from GAP_LEAD blank lines ahead of the object to the line after
+# its labelled closing line, which carries the decision, and pix_clk may be held low before it.
+GAP_ARMS = {241: 7, 243: 1, 245: 5, 247: 1, 249: 3, 255: 6}
+GAP_LINE_GAP = 3
+GAP_LEAD = 3
+
+# Spread the slots over two core periods, since a decision launches only where dec_clk falls, at every other
+# clk edge. One core period alone reaches half the phases between the pixel edge and that launching edge.
+DECISION_PERIOD_PS = 2 * CORE_PERIOD_PS
+GAP_PHASES = 48
+
+
+def hung(arms, right=255):
+    top = max(arms.values())
+    pixels = [(y, x) for x, lines in arms.items() for y in range(top - lines, top)]
+    return pixels + [(top, x) for x in range(min(arms), right + 1)]
+
+
+GAP_HEIGHT = max(GAP_ARMS.values()) + 1
+GAP_SLOT_LINES = GAP_LEAD + GAP_HEIGHT + fm.HISTORY + 1
+
+
+def gap_slots():
+    """The slots that scripts/latency_slots.py kept, each as its pause in ps and a painted object."""
+    import latency_slots
+    return [(pause, True) for _, pause in latency_slots.SLOTS]
+
+
+def latency(probe, slots=None):
+    slots = gap_slots() if slots is None else slots
     case = Case("latency")
     case.setup(control_value=control(1, 3))
     scene = Scene()
@@ -751,6 +781,18 @@ def latency(probe):
             first += height + 1
         sweeps.append(scene.objects[-1]["last"])
 
+    # Play the gap slots after the sweep's last decision, each painted slot with its object
+    gap_first = scene.objects[-1]["last"] + 18
+    for number, (pause, painted) in enumerate(slots):
+        start = gap_first + number * GAP_SLOT_LINES
+        if pause:
+            pauses[start] = pause
+        if painted:
+            scene.paint("gap %d" % GAP_LINE_GAP, start + GAP_LEAD, 0, hung(GAP_ARMS),
+                        lambda dy, dx: (0xEB, 0xB0, 0x98 + dy, 0x90 + dx % 4))
+    if any(painted for _, painted in slots):
+        sweeps.append(scene.objects[-1]["last"])
+
     # an exact window gate takes each shape, so every one is decided by the gate engine
     if probe is not None:
         for gate, last in enumerate(closing + sweeps):
@@ -768,7 +810,8 @@ def latency(probe):
     for line, step in pauses.items():
         inserts[line].append(lambda step=step: case.pause(step))
     case.blank(16)
-    case.lines(scene, 16, scene.objects[-1]["last"] + 18 - 16, inserts=inserts)
+    case.lines(scene, 16, gap_first - 16, inserts=inserts)
+    case.lines(scene, gap_first, len(slots) * GAP_SLOT_LINES, inserts=inserts, gap=GAP_LINE_GAP)
     return case
 
 

@@ -617,6 +617,17 @@ def test_phase_steps_spread_over_one_core_period():
     assert sorted(phases) == [k * (cases.CORE_PERIOD_PS // 12) for k in range(12)]
 
 
+def test_gap_slots_spread_over_one_core_period():
+    import cases
+
+    lines = cases.GAP_SLOT_LINES
+    period = cases.DECISION_PERIOD_PS
+    step = cases.phase_step(lines, cases.GAP_PHASES, cases.GAP_LINE_GAP, period)
+    slot_ps = lines * cases.line_ps(cases.GAP_LINE_GAP) + step
+    phases = [(k * slot_ps) % period for k in range(cases.GAP_PHASES)]
+    assert sorted(phases) == [k * (period // cases.GAP_PHASES) for k in range(cases.GAP_PHASES)]
+
+
 def test_pause_out_of_range_is_refused():
     import cases
 

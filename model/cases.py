@@ -747,8 +747,8 @@ GAP_SLOT_LINES = GAP_LEAD + GAP_HEIGHT + fm.HISTORY + 1
 
 def gap_slots():
     """The slots that scripts/latency_slots.py kept, each as its pause in ps and a painted object."""
-    import latency_slots
-    return [(pause, True) for _, pause in latency_slots.SLOTS]
+    import latency_gap_slots
+    return [(pause, True) for _, pause in latency_gap_slots.SLOTS]
 
 
 def latency(probe, slots=None):

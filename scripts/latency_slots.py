@@ -220,7 +220,7 @@ def main():
                                                  "latency run's gap slots, and write them for model/cases.py.")
     parser.add_argument("--bench", default=os.path.join(ROOT, "build", "signoff-bench", "bench", "obj", "bench"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "latency-slots"))
-    parser.add_argument("--module", default=os.path.join(ROOT, "model", "latency_slots.py"))
+    parser.add_argument("--module", default=os.path.join(ROOT, "model", "latency_gap_slots.py"))
     parser.add_argument("--candidates", type=int, default=cases.GAP_PHASES)
     parser.add_argument("--first-phase-ns", type=float, default=1.638,
                         help="pixel edge of the first candidate after a launching edge of dec_clk")

@@ -195,16 +195,18 @@ Runs
 
 The lines and core cycles are those of the stimulus. The testbench adds the
 drain, 2,000 quiet cycles and nine register reads, about 7,500 cycles a run.
-All twelve runs take about 980,000 core cycles of stimulus.
+All twelve runs take about 1,020,000 core cycles of stimulus.
 
 ============== ====== =========== ========= ================================================
 Run            Lines  Core cycles Decisions Checks
 ============== ====== =========== ========= ================================================
 dense_workload 110    47,000      130       two closes a line for 56 lines, no lost object,
                                             decision interval, power activity
-latency        334    133,000     29        latency at the pins of four closing lines
-                                            and of two more at 12 phases each, the worst
-                                            against the bound of 256 cycles
+latency        446    172,000     33        latency at the pins of four closing lines,
+                                            of two more at 12 phases each and of the
+                                            worst shape found at a line gap of three at
+                                            four phases, the worst against the bound of
+                                            256 cycles
 shapes         187    84,000      74        merges, aliases, slot reuse, tilted ellipses,
                                             four closes on one line, readouts held past
                                             the next line ends
@@ -235,7 +237,8 @@ registers      48     136,000     4         reset values, read and write, counte
 Every run starts with SPI writes that load its thresholds and gates. All runs
 except background set ``BACKGROUND.learn_lines`` to 16, so objects can appear
 on line 16 and close 16 lines later. Lines have a gap of one pixel, which makes
-a line 302 core cycles long. Object codes on the trigger channel are 0xC0 or
+a line 302 core cycles long. Only the slots at the end of the latency run
+have a gap of three pixels. Object codes on the trigger channel are 0xC0 or
 brighter unless a run says otherwise.
 
 dense_workload
@@ -298,6 +301,47 @@ latency
     bound of the run data queue (five objects with one-column gaps, then one
     every seven columns), and its object is lost at most phases instead of
     decided.
+
+    The run ends with the worst closing line that run ``func-5`` found, at a
+    line gap of three ``pix_clk`` cycles. It is one object with one-column
+    arms at columns 241, 243, 245, 247, 249 and 255 of 7, 1, 5, 1, 3 and 6
+    lines, joined by a closing line from 241 to 255. Each copy is played in
+    a slot of 28 lines of its own, all with a gap of three: three blank
+    lines, the object's eight lines, 16 lines up to the camera line during
+    which the closing line is labelled (the mark) and the line that carries
+    the decision. ``pix_clk`` may be held low once ahead of a slot, and
+    never inside one. The object exceeds the run data queue's bound at most
+    phases and is then lost, which the model cannot predict, so the run
+    plays it only at the phases at which the RTL decides it by its gate.
+    These slots are listed in ``model/latency_gap_slots.py``.
+
+    ``scripts/latency_slots.py`` writes that list from the bench. It plays
+    48 candidate slots 354 ps apart, over two core periods rather than one,
+    because a decision launches only at every other ``clk`` edge, where
+    ``dec_clk`` falls, and the same pixel edge after a core edge then costs
+    one cycle more or less depending on that edge. It first holds
+    ``pix_clk`` low ahead of the first candidate so that its pixel edge
+    falls 1.638 ns after a launching edge, where ``func-5`` measured its
+    worst. It then plays the run, blanks the slot whose object the bench
+    aborts (same lines, no object, so that the later slots keep their
+    phases) and plays again until the run passes. Last, it drops the blank
+    slots, holds ``pix_clk`` low instead for their time modulo two core
+    periods, and checks that every mark of the shorter run measures what it
+    measured before, to the picosecond. The script exits 1 when a play has
+    no verdict line, fails for any other reason than an aborted slot, or
+    runs over 900 s, when no slot is decided, or when the shorter run
+    measures differently.
+
+    Of the 48 candidates, the RTL decides four, at pixel edges 1.638 and
+    1.992 ns after a launching edge and 8.51 ns later. They take 249.81,
+    249.77, 248.81 and 248.77 cycles to the launching edge, and 252, 252,
+    251 and 251 at the pins, so the run's figure is 252. Any change of the
+    RTL or of the run ahead of the slots moves or changes these phases. You
+    then build the bench with ``signoff run signoff/funchal.toml --only
+    bench``, run ``python3 scripts/latency_slots.py`` (about 16 minutes),
+    ``make cases`` and ``make latency-bad-case``, and commit the list with
+    the cases. A slot that the RTL loses fails the bench on its abort
+    decision.
 
     ``make latency-bad-case`` writes the run with a second mark on the line
     after its first one into ``tests/cases/latency_bad``. Played from that
@@ -545,7 +589,7 @@ The latency run measures each of its closing lines, counted at the pins with
 the pin delay (Verilator, the bench's own build):
 
 ===================== ============== ===========================
-Closing line          Model estimate Bench, over 12 phases
+Closing line          Model estimate Bench, over its phases
                       (no FIFO)      where played
 ===================== ============== ===========================
 eight merges          310            245
@@ -554,6 +598,7 @@ survivor changes      248            229
 part joined later     288            241
 seven arms, drawn     294            246 to 248
 six close arms        295            247 to 249
+gap of three          289            251 to 252
 ===================== ============== ===========================
 
 The testbench measures these figures on the RTL. The model's figures are
@@ -570,16 +615,21 @@ What is not covered
   regenerate them with ``LANES=3``, and the generator then refuses the limits
   and deadline runs as they stand, because the faster gate engine leaves too
   few objects pending. Those two scenes need more closes a line first.
-* The latency run plays every line with one ``pix_clk`` cycle of
-  ``pix_lval`` low after it. Each further cycle of line gap adds about 0.8
-  cycles, so its figure (249) lies three cycles below the worst found by run
-  ``func-5`` at a gap of three (252 at the pins).
+* The latency run plays its lines with one ``pix_clk`` cycle of
+  ``pix_lval`` low after each, except the slots of the worst shape, which
+  have three. Other gaps, and the other shapes at a gap of three, are not
+  played in the bench. Run ``func-5`` measured those over one core period
+  only, which reaches half the phases between the pixel edge and the
+  launching edge of the decision.
 * A long line is played only one pixel over. A line dropped whole at the
   FIFO, which takes a run of short lines, is checked in the model's tests
   but not played in the bench.
-* The latency sweep moves the phase of the pixel clock only, at the bench's
-  core period, and only for its two last closing lines. The four others are
-  measured at one phase each.
+* The latency run moves the phase of the pixel clock only, at the bench's
+  core period, for its two sweep closing lines and the slots of the worst
+  shape. The four others are measured at one phase each. The slots hold
+  only the phases at which the RTL decides the object, so a change that
+  makes it decided elsewhere with a longer latency goes unseen until
+  ``scripts/latency_slots.py`` runs again.
 * Object merges are dropped only while the command queue is full and the
   labeller's queue of merges and line ends (``command_issue``) drains. A
   merge that finds that four-entry queue itself full, behind a line end held

@@ -10,8 +10,8 @@ launching edge, and the bench passes. The RTL is that of commit 385ee6f,
 unchanged at f703c2d.
 
 The commands ran in a clone of commit f703c2d, with the changes that
-commits dab45f0 and d0962c5 hold, ``make test`` and ``make bench-bad`` on
-commit d24f06d::
+commits dab45f0 and d0962c5 hold. ``make test`` ran on commit d0962c5, and
+``make bench-bad`` on d24f06d, which leaves the cases as they were::
 
     signoff run signoff/funchal.toml --only bench --out build/signoff-bench -j 4
     python3 scripts/latency_slots.py
@@ -48,7 +48,8 @@ slots, held ``pix_clk`` low instead ahead of the next kept slot for their
 time modulo 17,020 ps, and played the shorter run of 446 lines. All its 32
 marks measured the same as in the calibrated run, to the picosecond. The
 script made 47 plays in 960 s on one job, and wrote the slot list that
-``model/latency_gap_slots.py`` holds.
+``model/latency_gap_slots.py`` holds. Run again, it wrote the same slots
+after the same 47 plays, in 822 s.
 
 Results
 -------

@@ -165,9 +165,10 @@ except where the table says it is open. The bench runs are named by their
        1 are in, so the worst closing lines found stay within the bound at
        the pins (figure and shape in the specification's section
        "Budgets").
-     - test=latency (ragged last line, and two closing lines with merges in
-       their last columns at 12 pixel phases); run ``func-5`` (three shapes
-       over phase, line gap and arm heights)
+     - test=latency (ragged last line, two closing lines with merges in
+       their last columns at 12 pixel phases, and the worst shape found at a
+       line gap of three); runs ``func-5`` (three shapes over phase, line gap
+       and arm heights) and ``func-6``
    * - S3
      - A pixel reset in mid-line left open objects that never closed, and a
        pipeline reset let the pixel port take data while the logic behind it

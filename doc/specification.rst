@@ -646,11 +646,16 @@ Latency
     at the pins: one object with one-column arms at columns 241, 243, 245,
     247, 249 and 255, joined by a closing line from 241 to 255, with
     ``pix_lval`` low for three ``pix_clk`` cycles after each camera line.
-    Each cycle of line gap adds about 0.8 cycles, and the arm heights change
-    only the pixel phases at which the object is lost. Run ``func-5``
-    measured it over 24 pixel phases, line gaps of 1 to 3 cycles and arm
-    heights changed by a line, with two other shapes that take up to 248.7
-    and 247.5 cycles to the edge.
+    Run ``func-5`` found it over 24 pixel phases of one core period, line
+    gaps of 1 to 3 cycles and arm heights changed by a line, with two other
+    shapes that take up to 248.7 and 247.5 cycles to the edge. Longer gaps,
+    up to 48 cycles, take no more. The arm heights change only the pixel
+    phases at which the object is lost. A decision leaves only at a
+    ``dec_clk`` edge, every other ``clk`` edge, so the same pixel phase costs
+    one cycle less on the other half of the ``dec_clk`` period. The bench's
+    latency run plays this shape at a gap of three at the four of 48 phases
+    over two core periods at which the object is decided, and measures 252
+    at the pins (run ``func-6``).
 
 Decision interval
     One object takes 128 cycles of the gate engine at two lanes, and the

@@ -142,6 +142,13 @@ Gap   Shape 1 (128 plays)       Shape 3 (48 to 50 plays)
 The figure rises from a gap of 1 to 3 and not beyond, so the worst case above
 stands for longer gaps too, within this sweep's 8 phases.
 
+Both sweeps spread their phases over one core period, while a decision
+leaves only at a ``dec_clk`` edge, every other ``clk`` edge. They therefore
+saw each pixel phase against one half of the ``dec_clk`` period. Run
+``func-6`` played the worst shape over two core periods: its worst phase
+gives the same 249.81 cycles, and the other half one cycle less. Shapes 2
+and 3 were not played over two periods.
+
 Not covered
 -----------
 

@@ -604,7 +604,7 @@ puts [format "setup wns slow after useful skew %.3f tns %.3f" [sta::worst_slack 
 # A_DIN[59] (-0.029 ns, with 7.33 ns of setup slack at the slow corner) came through the third round
 # of run eco3-2, whose hold repair ended with every endpoint it found at the margin. Each endpoint
 # that the reports of the round before list below the hold margin, in any mode and corner, gets a
-# delay cell in front of it, at its driver (for a decision port, in front of its pad), before the
+# delay cell in front of it (for a decision port, in front of its pad), before the
 # repair below; a cell that leaves setup at the endpoint below eco_skew_margin at the slow corner
 # comes out again. The reports list ten endpoints of each check; more are left to the repair.
 proc report_hold_misses {} {
@@ -694,9 +694,13 @@ dict for {name found} [report_hold_misses] {
         puts "report hold: $name ($slack ns, $mode $corner) has no cell driving it; left"
         continue
     }
-    lassign [$driver getAvgXY] found x y
+    # Place the cell at its load, so that the driver keeps the long wire: run eco4-2 placed them at the
+    # drivers, and the background statistics SRAM's B_DIN[14] read a 1.35 ns slew at slow behind one.
+    # A port's cell goes at the pad's driver, since the pad ring has no rows.
+    set place [expr {$port ne "" ? $driver : [sta::sta_to_db_pin $load]}]
+    lassign [$place getAvgXY] found x y
     if {!$found} {
-        lassign [[$driver getInst] getLocation] x y
+        lassign [[$place getInst] getLocation] x y
     }
     set cell "report_hold_${eco_name}_[llength $report_cells]"
     insert_buffer -buffer_cell $hold_delay_cell -load_pins $load -location [list [expr {double($x) / $microns}] \

@@ -41,11 +41,12 @@ scene that fails on the RTL of commit 119082c and passes on the current RTL
 at two and three lanes ([runs/func-4.rst](runs/func-4.rst)). The bench fails
 on the latency bound, the decision interval and lost objects, and `make
 bench-bad` shows each of those checks fail on a bad case. The bench's twelve
-runs pass: latency 249 cycles at the pins in its own closing lines,
-interval 151.22 cycles, no lost object. Over pixel phase, line gap and arm
-heights, the worst closing line found takes 249.8 cycles to the launching
-edge and 252 at the pins (run `func-5`, [runs/func-5.rst](runs/func-5.rst)),
-against the bound of 256.
+runs pass: latency 252 cycles at the pins (249.81 to the launching edge),
+interval 151.22 cycles, no lost object. The latency figure is the worst
+closing line found over pixel phase, line gap and arm heights (run `func-5`,
+[runs/func-5.rst](runs/func-5.rst)), which the bench's latency run plays at
+a line gap of three at the four of 48 pixel phases over two core periods at
+which the RTL decides it (run `func-6`, [runs/func-6.rst](runs/func-6.rst)).
 
 ### Layout of the current RTL
 
@@ -150,7 +151,7 @@ release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, from the `pix_clk` edge at the pins that takes the last pixel of the closing line's camera line to `dec_valid` at the pins | at most 256 cycles | 252 cycles at the pins (249.81 to the launching edge), the worst of three closing-line shapes over 24 pixel phases, line gaps of 1 to 3 `pix_clk` cycles and arm heights; the bench's latency run, whose lines have a gap of 1, reads 249 and fails above 256; the closing line without merges 223 against its budget of 223 | run `func-5`; bench `test=latency`, commit dbfd987 and run `release-1.2` |
+| Latency, from the `pix_clk` edge at the pins that takes the last pixel of the closing line's camera line to `dec_valid` at the pins | at most 256 cycles | 252 cycles at the pins (249.81 to the launching edge), measured by the bench's latency run, which fails above 256, on the worst of three closing-line shapes found over 24 pixel phases, line gaps of 1 to 3 `pix_clk` cycles (6, 12, 24 and 48 in a partial sweep) and arm heights, played at a gap of three over two core periods; the closing line without merges 223 against its budget of 223 | runs `func-5` and `func-6`; bench `test=latency`, commit 9797eef |
 | Pin delay that the bench adds to the latency | at least the layout's | 11.5 ns; `dec_valid` settles 10.13 ns and `dec_data` up to 10.67 ns after the `clk` edge at its pin (slow corner, release-1.2's first clean-up round, the flow's extraction) | run `release-1.2` |
 | Decision interval, dense-stream workload | at most 160 cycles | 151.22 cycles; the bench fails above 160 | bench `test=dense_workload`, commit dbfd987 and run `release-1.2` |
 | Lost objects, dense-stream workload | 0 | 0; the bench fails above 0 | bench `test=dense_workload`, commit dbfd987 and run `release-1.2` |
@@ -204,9 +205,13 @@ What is open, in order of work:
   session, which `RELEASE_RESUME=1` allows for), with the hand-off views
   and a renewed record of figures
   (`runs/signoff.csv` still holds run eco4-1's, of the earlier RTL).
-- The bench's latency run plays its lines with a gap of one `pix_clk`
-  cycle and reads 249, three cycles below the worst found at a gap of three
-  (run `func-5`, 252 at the pins).
+- The bench's latency run plays its other closing lines at a gap of one
+  only, and run `func-5` swept pixel phases over one core period, which
+  reaches half of the phases against the decision's launching edge (every
+  other `clk` edge); only the worst shape was played over two periods (run
+  `func-6`). A change of the RTL or of the latency run ahead of its
+  gap-of-three slots needs `scripts/latency_slots.py` run again, or the
+  bench fails on a lost slot.
 - The mutants' control bar is met with no margin (14 of 20); the survivors
   are argued in [doc/verification.rst](doc/verification.rst).
 - The bench ends with exit status 0 after `BENCH FAIL`; sign-off and the

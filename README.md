@@ -290,57 +290,22 @@ give the same `5_place.odb`, byte for byte, as the single session before
 them; in one session the placement stage alone took 1,365 s of CI's time.
 
 The run shares six cores between two lanes and prints each check's time at
-the end. The times below are from its run on commit 6d3197d, with an empty
-HOME and an empty build folder, while other runs kept the 15 cores at a load
-average of 14 to 20. An earlier run at a load average near 10, before the
-last bad cases joined, took 1,202 s. On commit c471ecf, in a fresh clone
-with an empty HOME beside a routing run on eight threads (load average about
-10), the whole run passed 21 of 21 checks in 1,198 s: synthesis 155 s, the
-flow to global placement 378 s, the function checks 792 s, scan shift and
-its bad case 494 and 484 s, early sign-off 384 s. On commit 86aa594, in a
-fresh clone with an empty HOME beside a detailed routing run on eight
-threads, it passed 21 of 21 in 1,235 s: synthesis 177 s, the flow to global
-placement 438 s, the function checks 885 s, scan shift and its bad case 502
-and 459 s, early sign-off 326 s. On commit ae56a3e, in a fresh clone with
-an empty HOME beside route-11's placement and clock tree stages (load
-average about 4), it passed 21 of 21 in 606 s: synthesis 59 s, the flow to
-global placement 152 s, the function checks 445 s, scan shift and its bad
-case 243 and 228 s, early sign-off 152 s. On commit 3e06d40 (release 1.0's records), in a fresh clone with
-an empty HOME on an otherwise idle machine, it passed 21 of 21 in 617 s:
-synthesis 62 s, the flow to global placement 159 s, the function checks
-446 s, scan shift and its bad case 260 and 257 s, early sign-off 163 s. On
-commit 0a4bc85 (eco4-1's records), in a fresh clone with an empty HOME
-beside a sign-off run on twelve jobs, it passed 21 of 21 in 618 s:
-synthesis 72 s, the flow to global placement 185 s, the function checks
-460 s, scan shift and its bad case 217 and 218 s, early sign-off 150 s. On
-commit d5b2089 (release 1.1's records), in a fresh clone with an empty HOME
-beside release 1.1's own checks and route-17's clean-up on four threads, it
-passed 21 of 21 in 731 s: synthesis 81 s, the flow to global placement
-205 s, the function checks 519 s, scan shift and its bad case 327 and 301 s,
-early sign-off 204 s. On commit 61e7fff, with the last round's guard case
-added, in a fresh clone with an empty HOME beside route-17's clean-up on
-four threads, it passed 22 of 22 in 682 s. On commit c84a66c, with the
-bench's bad cases added, in a fresh clone with an empty HOME beside release
-1.2's placement on a machine about three times slower per core, it passed
-23 of 23 in 1,316 s: synthesis 187 s, the flow to global placement 454 s,
-the function checks 897 s, scan shift and its bad case 598 and 668 s, early
-sign-off 342 s. On commit 00d4107, with the clean-up round check added, in
-the same setting beside release 1.2's detailed routing on twelve threads,
-it passed 24 of 24 in 1,396 s. On commit 4e82e70 (release-1.2's sign-off records), in a fresh clone with
-an empty HOME beside run eco3-2 on eight threads and eco2-2's sign-off, it
-passed 24 of 24 in 1,428 s.
+the end. The times below are from its run on commit 1fb8ec7, in a fresh
+clone with an empty HOME and an empty build folder, beside the clean-up
+rounds of runs eco4-2 and eco5-2 on eight threads and eco4-2's final
+steps: 24 of 24 checks passed in 1,284 s.
 
 | Lane | Part | Cores | Time |
 |---|---|---|---|
-| flow | synthesis | 1 | 179 s |
-| flow | floorplan, scan replacement, power grid, global placement and scan stitching | 2 | 445 s |
-| flow | scan shift simulation and its bad case, side by side | 2 | 605 s |
-| function | model tests and case check | 1 | 14 s |
-| function | sign-off lock, design, bench, coverage and mutants (`make test`) | 4 | 982 s |
-| function | bad cases of the clean-up guard, current density, supply pads, drop, pinout and GDS | 1 | 5 s |
-| function | early sign-off on `5_gplace.odb` | 3 | 423 s |
-| function | beside it: reset simulation and its bad case, mode checks, floorplan check and its bad cases, placement checks' bad cases | 1 | 357 s |
-| | whole run: 21 of 21 checks pass (22 of 22 since commit 61e7fff) | 6 | 1,428 s |
+| flow | synthesis | 1 | 157 s |
+| flow | floorplan, scan replacement, power grid, global placement and scan stitching | 2 | 388 s |
+| flow | scan shift simulation and its bad case, side by side | 2 | 656 s |
+| function | model tests and case check | 1 | 15 s |
+| function | sign-off lock, design, bench, coverage and mutants (`make test`) | 4 | 876 s |
+| function | the bench's bad cases; bad cases of the clean-up guard and rounds, current density, supply pads, drop, pinout and GDS | 1 | 19 s |
+| function | early sign-off on `5_gplace.odb` | 3 | 370 s |
+| function | beside it: reset simulation and its bad case, mode checks, floorplan check and its bad cases, placement checks' bad cases | 1 | 269 s |
+| | whole run: 24 of 24 checks pass | 6 | 1,284 s |
 
 The function checks pass with the mutants' control draw at 14 of 20 caught
 (70%, at least 70%). `make bench-bad` follows them and plays the bench's

@@ -9,17 +9,21 @@ registers are specified in :doc:`interface`, and the function in
 :doc:`specification`.
 
 The current RTL (commits 3fd619a and 385ee6f, with the SPI inputs timed from
-the falling edge since commit c3789b2) has one finished layout, run
-``release-1.2``, and it is **not signed off**: sign-off with the release
-bars misses setup by 0.793 ns at the slow corner, hold by up to 0.323 ns,
-slew and capacitance limits at SRAM pins and one antenna ratio, while LVS,
-the kit's main DRC decks and the project's own checks pass. Its power, drop
-and current density figures are given below. No hand-off views have been
-written from it, so the views, the pinout and the timing at the pins
-described here are those of run ``eco4-1``, a database of the earlier RTL
-that was signed off with the release bars but was made by hand and is not a
-release. Every figure on this page names the run that produced it, and the
-section "What is signed off and what is open" lists every open item.
+the falling edge since commit c3789b2) is **not signed off**. Its best
+layout, run ``eco5-2``, meets every timing, slew, capacitance and antenna
+check of sign-off in every mode and corner, but the rest of sign-off was not
+run on it. The full sign-off of the round before it, run ``eco4-2``, misses
+setup by 0.115 ns at one endpoint and 7 slew limits, and its match of the
+final netlist to the RTL failed in that run (it passes alone), while LVS,
+the kit's main DRC decks and the
+project's own checks pass. The power, drop and current density figures
+below are those of run ``release-1.2`` and ``eco4-2``, each named. No
+hand-off views have been written from the current RTL, so the views, the
+pinout and the timing at the pins described here are those of run
+``eco4-1``, a database of the earlier RTL that was signed off with the
+release bars but was made by hand and is not a release. Every figure on
+this page names the run that produced it, and the section "What is signed
+off and what is open" lists every open item.
 
 Views and reports
 -----------------
@@ -510,13 +514,22 @@ shift, reset, gate-level BIST, drop, current density and floorplan scripts
 (utilization 55.91% against 56 +/- 1). The kit's extra DRC rule decks were
 not run, because the release bars skip them above 10,000 cells.
 
-A second clean-up round on that database with buffer strings taken out
-(run ``eco2-2``) brings setup to -0.115 ns, meets hold at the slow and
-typical corners and misses it by 0.029 ns at fast, as its own sign-off with
-the release bars reads (SIGNOFF FAIL on the same four checks, LVS and the
-main DRC decks passing). The slew and capacitance misses
-and the antenna net wait for the rounds with driver buffers, and the
-``dec_data[0]`` output hold for a repair on the fast corner alone.
+Four more clean-up rounds on that database, each with the make rule's
+commands on eight threads, took it further (runs ``eco2-2`` to
+``eco5-2``). The fourth round's final database (run ``eco4-2``), signed off
+with the release bars, reads SIGNOFF FAIL: setup misses by 0.115 ns at the
+transform's ``deadline[22]``, 7 data inputs of the background statistics
+SRAM miss their slew limit (1.345 ns against 0.595 ns at slow), the match
+of the final netlist to the RTL fails in that run with 3,876 registers
+unmatched (it passes when run alone on the same database), and the record
+holds the earlier RTL's figures. Hold is met in every mode and
+corner, ``dec_data[0]`` among them, and no antenna net is left. LVS, the
+kit's main DRC decks, routing, the match to the synthesized netlist, the
+gate-level bench, power (81.135 mW) and the project's seven scripts pass
+(drop 3.32 and 3.77 mV, current density 48.4% of its bar, utilization
+55.94%). On the fifth round's final database (run ``eco5-2``), sign-off's
+timing, electrical, antenna, parasitics and corners checks find nothing
+over a bar; its other checks have not been run.
 
 The earlier RTL's run ``eco4-1``, three hand-made clean-up rounds on
 release 1.0's final database, reads SIGNOFF PASS with the release bars and

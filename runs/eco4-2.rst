@@ -92,3 +92,62 @@ Fixes that followed
   1 ns of setup, leaving scan hops to the hold repair after it.
 - The fifth round (run eco5-2) takes both on this result, with driver
   buffers for the seven slew pins.
+
+Final database and sign-off
+---------------------------
+
+The flow's final and GDS steps made the final database of this result
+(``FINAL_INPUT=8_eco4``, 13 s and 4 min 48 s), and the sign-off command ran
+on it with the release bars on four jobs, in a clone of commit 9a4c1f6
+(the same RTL and constraints; its later commits change only the clean-up
+stage, the bench's latency run and documents), from 23:48 to 01:32 UTC::
+
+    SIGNOFF FAIL funchal (not signed off): 25 passed; failed: rtl, antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+- slack, 58 of 60 items: setup -0.1146 ns at the slow corner in func and
+  bist, ``flight[1]`` to ``deadline[22]``, 1 of 34,472 endpoints. Hold is
+  met in every mode and corner (worst +0.0298 ns), the decision port's
+  output hold among them.
+- electrical, 19 of 28 items: 7 slew pins at slow, 4 at typical and 1 at
+  fast, all data inputs of the background statistics SRAM behind the new
+  delay cells (``B_DIN[14]`` 1.345 ns against 0.5952 at slow). No
+  capacitance pin is over.
+- antenna: no net over the ratio. The check fails only because the pending
+  row of the earlier runs' antenna net no longer matches a failure.
+- rtl, 4 of 6 items: 3,906 of 16,932 registers' next states and 908 of
+  3,540 SRAM inputs differ from the RTL. Its points file lists 3,876
+  registers and 908 SRAM inputs unmatched, 30 registers that differ, 147
+  undecided and 839 registers on one side only. On release-1.2's final
+  database the same check passed with 40 registers on one side only, 115
+  undecided and none unmatched. That time it read the RTL once
+  (``read_slang-written``). This time it also read it a second way
+  (``read_slang-optimised``), and the result above is the second reading's.
+  In this run equiv proves the final netlist equal to the synthesized one
+  (6 of 6), the synthesized netlist is release-1.2's, and gatesim passes
+  the bench's 24 runs on both netlists. The first reading's log is empty.
+  Run again alone on the same final database, two jobs, from 01:36 UTC,
+  the check passes (``PASS rtl 7 of 7 items passed, 902 s``), reading the
+  RTL once, with 40 registers on one side only and 115 undecided, as on
+  release-1.2. Why the first reading gave way in the full run, beside the
+  fifth round on eight threads and the own checks, was not found.
+- record: as before, ``runs/signoff.csv`` holds run eco4-1's figures of the
+  earlier RTL (cell area 1.9949e+06 um2 here, power 81.135 mW).
+- pass: LVS (26 of 26, 5,708 s), the kit's main DRC decks (3 of 3), routing,
+  equiv, gatesim (24 of 24), bench (latency 252, interval 151.22, lost 0),
+  coverage, mutants, crossings, clocks, sdc, constrained, exceptions, grid,
+  ir, power, placement, structure, macros, parasitics, corners, size, goals
+  and lock.
+
+The own checks ran beside the sign-off and all seven pass:
+
+============================ ===========================================================
+Check                        Result
+============================ ===========================================================
+scan shift                   4 chains of 4,072 to 4,073 flops, 800 bits compared
+reset simulation             no unknown control output after reset
+gate-level BIST              ``bist_done`` 5,386 cycles after ``bist_en``, 1,795 s
+floorplan and scan targets   utilization 55.94% of the core (56 +/- 1)
+static drop, 1.25 x power    VDD 3.323 mV, VSS 3.774 mV against 24 mV
+current density, 1.25 x      worst 48.4% of the bar (VDD Metal1 rail), none over
+power map                    written
+============================ ===========================================================

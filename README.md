@@ -9,24 +9,29 @@ byte per object to the droplet charging driver. It is built in IHP SG13G2 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is run release-1.2's final layout, the first of the current RTL
+The picture is run eco5-2's final layout, the best of the current RTL
 ([runs/](runs/README.md)), drawn from the DEF of its final database (`make
-picture FLOW_DIR=/var/cache/funchal/release-1.2/flow`): pads on all four
-sides, the twelve SRAMs in facing pairs, and the logic, covered by its
-wiring, in the channels between them.
+picture FLOW_DIR=/var/cache/funchal/eco5-2/flow`): pads on all four sides,
+the twelve SRAMs in facing pairs, and the logic, covered by its wiring, in
+the channels between them.
 
 ## Status
 
-**Not signed off.** The current RTL (commits 3fd619a and 385ee6f, with the
-SPI inputs timed 0 to 40 ns after a falling edge of `spi_sclk` since commit
-c3789b2) has two final databases of one layout: run `release-1.2` (the
-release's first clean-up round) and run `eco2-2` (a second round on it with
-buffer strings taken out). Sign-off with the release bars reads `SIGNOFF
-FAIL` on both, on the same four checks: slack, electrical (SRAM pins),
-antenna (one net) and record. The best, eco2-2, misses setup by 0.115 ns
-and hold by 0.029 ns, and 26 checks pass on each, LVS and the kit's main
-DRC decks among them, as do the project's own scripts on release-1.2. Every
-miss stands in [signoff/pending](signoff/pending) with its figure and cause.
+**Not signed off.** The best layout of the current RTL is run `eco5-2`:
+release 1.2's routed database after five clean-up rounds, run with the make
+rules' commands in a trial folder. On its final database the sign-off
+command's timing, electrical, antenna, parasitics and corners checks find
+nothing over a bar in any mode or corner (setup, hold, recovery, removal,
+slew, capacitance, fanout and antennas), and the project's scan, reset,
+BIST and floorplan scripts pass. Its other sign-off checks (LVS, DRC, rtl,
+gatesim and the rest) and its drop and current density scripts were not run
+in the session that made it. The full sign-off with the release bars of
+the round before it, run `eco4-2`, reads `SIGNOFF FAIL` on slack (setup
+-0.115 ns at one endpoint), electrical (7 slew pins), rtl (which passes
+when run alone) and record, with
+LVS, the kit's main DRC decks and 21 more checks passing and all seven of
+the project's scripts passing. Every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 ### Function of the current RTL
 
@@ -50,86 +55,25 @@ which the RTL decides it (run `func-6`, [runs/func-6.rst](runs/func-6.rst)).
 
 ### Layout of the current RTL
 
-**Release 1.2** is run `release-1.2`: `make release VERSION=1.2` from a
-fresh clone of commit c3789b2, in a build folder kept across sessions
-([runs/release-1.2.rst](runs/release-1.2.rst)). This machine runs each stage
-about three times slower than the one that made release 1.1. The flow
-reached the first clean-up round: placement at 51.05% of the core, global
-routing without overflow, detailed routing with 0 violations at -0.739 ns of
-setup, and a first round that passed its guard. The second round failed its
-guard (setup -3.298 ns through a string of 40 buffers that its repair had
-added), so `make` stopped there and made no tag. The final database and GDS
-were then made from the first round's result (`FINAL_INPUT=8_eco`, the
-flow's own final and GDS steps) in a clone of commit 9568e7b, which has the
-same RTL, constraints and flow settings, and signed off with the release
-bars (`SIGNOFF_RELEASE=1 scripts/full_signoff.sh`, six jobs, 1 h 53 min):
+Release 1.2 (`make release VERSION=1.2` from commit c3789b2, run
+`release-1.2`) reached the clean-up stage's first round with placement at
+51.05% of the core, global routing without overflow and detailed routing
+with 0 violations. Its second round failed its guard on a string of 40
+buffers that the setup repair had added (-3.298 ns), so `make` stopped and
+made no tag. Every later run took that first round's result further, each
+round with the make rule's commands on eight threads in a clone of the
+commit named, and judged it by the round's guard and by sign-off:
 
-    SIGNOFF FAIL funchal (not signed off): 26 passed; failed: antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+| Run | Round and change | Guard, flow's extraction | Sign-off of its final database | Own scripts | Record |
+|---|---|---|---|---|---|
+| release-1.2 | first round (commit c3789b2; final steps at 9568e7b) | passes | release bars: `SIGNOFF FAIL`, 26 pass; setup -0.793 ns, hold -0.323/-0.065/-0.095 ns, `dec_data[0]` output hold -1.6 ps, 10 slew and 11 capacitance pins, 1 antenna net, record | 7 of 7 | [release-1.2](runs/release-1.2.rst) |
+| eco2-2 | second, buffer strings taken out (0ce2096) | passes | release bars: `SIGNOFF FAIL`, 26 pass; setup -0.115 ns, hold -0.029 ns at fast, `dec_data[0]` -2.2 ps, 11 slew and 10 capacitance pins, 1 antenna net, record | 6 of 7, gate-level BIST over its time-out | [eco2-2](runs/eco2-2.rst) |
+| eco3-2 | third, driver buffers (0ce2096) | passes; setup -0.117 ns, slow hold -0.102 ns, 3 slew pins, 1 antenna net | not run | not run | [eco3-2](runs/eco3-2.rst) |
+| eco4-2 | fourth, delay cells from the one-corner timing, SRAM clock pins on buffers, three diode rounds (f703c2d) | passes; hold met everywhere, no antenna net, setup -0.115 ns, 7 slew pins | release bars: `SIGNOFF FAIL`, 25 pass; setup -0.1146 ns (1 endpoint), 7 slew pins at the background statistics SRAM, rtl in that run (3,876 registers unmatched; 7 of 7 when run alone), record; LVS and the main DRC decks pass | 7 of 7 | [eco4-2](runs/eco4-2.rst) |
+| eco5-2 | fifth, useful skew past scan hops, delay cells at their loads (9a4c1f6) | passes; every check met, setup +0.014 ns | timing, electrical, antenna, parasitics and corners only: nothing over a bar; the other checks not run | scan, reset, BIST and floorplan run | [eco5-2](runs/eco5-2.rst) |
 
-- slack, 47 of 60 items: setup -0.793 ns at the slow corner in func and
-  bist (5 endpoints, TNS -1.24 ns, the transform's `deadline` registers and
-  record merge 1's SRAM write data), hold -0.323, -0.065 and -0.095 ns at
-  slow, typical and fast in every mode (the background statistics SRAM's
-  `B_DIN[28]` and 4 to 9 other endpoints), and output hold at `dec_data[0]`
-  -0.0016 ns at the fast corner.
-- electrical, 10 of 28 items: 10 slew and 11 capacitance pins at the slow
-  corner, all but two at the background statistics SRAM (`B_ADDR[3]` 1.671
-  ns against 0.595, `B_DOUT[13]` 145.2 fF against 64).
-- antenna: `net36644` at `fanout44877/A` on Metal3, ratio 580.82 against 200.
-- record, 13 of 18 items: `runs/signoff.csv` holds run eco4-1's figures
-  (the earlier RTL), which no run of the current RTL has replaced.
-- pass: LVS (26 of 26, 6,174 s), the kit's main DRC decks (3 of 3; its
-  extra rule decks are not run above 10,000 cells with the release bars),
-  routing, rtl, equiv, gatesim (24 of 24), bench, coverage, mutants,
-  crossings, clocks, sdc (34 of 34), constrained, exceptions, grid, ir,
-  power (81.07 mW on the dense-stream workload), placement, structure,
-  macros, parasitics, corners, size, goals and lock.
-
-The project's own scripts pass on that final database (`full_signoff.sh`,
-7 of 7 beside the sign-off run): scan shift through 4 chains of 4,072 and
-4,073 flops (800 bits compared), no unknown control output after reset,
-the bench's BIST run on the final netlist (`bist_done` 5,386 cycles after
-`bist_en`), static drop at 1.25 times the workload's power (VDD 3.32 mV,
-VSS 3.45 mV against 24), current density (worst 48.3% of the bar, a VDD
-Metal1 rail at the west edge, none of 1,424,122 items over), the floorplan
-and scan targets (utilization 55.91% of the core against 56 +/- 1, the
-first finished layout within it since run route-7) and the power map.
-
-**Run eco2-2** repeats the second clean-up round on that first-round
-database with commit 0ce2096, which takes out strings of four or more
-resizer buffers before and after each setup repair
-([runs/eco2-2.rst](runs/eco2-2.rst)). Its guard passes, and its final
-database, signed off with the release bars in the same way (6,142 s),
-reads:
-
-    SIGNOFF FAIL funchal (not signed off): 26 passed; failed: antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
-
-- slack, 53 of 60 items: setup -0.115 ns at the slow corner in func and
-  bist (4 endpoints, TNS -0.16 ns, the transform's `deadline[22]` first),
-  hold met at slow and typical and -0.029 ns at fast (the third delay
-  line's SRAM input `A_DIN[59]`), output hold at `dec_data[0]` -0.0022 ns at
-  fast.
-- electrical: 11 slew and 10 capacitance pins at slow, the same SRAM pins,
-  which only the rounds with driver buffers take.
-- antenna: `net45474` on Metal3, ratio 210.52 against 200.
-- record: as for release-1.2 (cell area 1.9928e+06 um2, 81.10 mW).
-- pass: LVS (26 of 26), the kit's main DRC decks, routing, rtl, equiv,
-  gatesim, bench, coverage, mutants and the other checks that pass on
-  release-1.2.
-
-Of the project's own scripts on eco2-2's final database, six pass (scan
-shift, reset, drop 3.32 and 3.77 mV of 24, current density 48.3% of the
-bar, floorplan at 55.90%, power map) and the gate-level BIST run failed on
-its 2,400 s time-out at core cycle 65,000, beside another run; it passed on
-release-1.2's netlist in 2,305 s.
-
-**Run eco3-2**, the third round with driver buffers on eco2-2's result,
-passes its guard and takes the capacitance misses to none and the slew
-misses to 3 at slow, with setup at -0.117 ns, but slow hold now misses by
-0.102 ns at three of the background statistics SRAM's data inputs and 1
-antenna net is left ([runs/eco3-2.rst](runs/eco3-2.rst)). It is not signed
-off; its final database, a fourth round and their sign-off are left for
-the next session.
+The figures in the table of targets below are from these runs, each row
+naming its own.
 
 ### Layouts of the earlier RTL
 
@@ -155,35 +99,35 @@ release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 | Pin delay that the bench adds to the latency | at least the layout's | 11.5 ns; `dec_valid` settles 10.13 ns and `dec_data` up to 10.67 ns after the `clk` edge at its pin (slow corner, release-1.2's first clean-up round, the flow's extraction) | run `release-1.2` |
 | Decision interval, dense-stream workload | at most 160 cycles | 151.22 cycles; the bench fails above 160 | bench `test=dense_workload`, commit dbfd987 and run `release-1.2` |
 | Lost objects, dense-stream workload | 0 | 0; the bench fails above 0 | bench `test=dense_workload`, commit dbfd987 and run `release-1.2` |
-| Bench on the RTL | 12 runs pass | 17 of 17 items; its three bad cases fail as they must (`make bench-bad`) | sign-off `bench`, commit dbfd987 and run `release-1.2` |
-| RTL coverage | 90% lines and branches | 99.03% lines, 97.29% branches | sign-off `coverage`, commit dbfd987 |
-| Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, commit dbfd987 and run `release-1.2` |
-| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,519 as sign-off counts them (77,547 with the pads in the synthesis log) | sign-off `size`, run `release-1.2` |
-| Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `release-1.2` |
-| Core utilization, square core | 56% of the finished layout | 55.91% of the frozen 2,419.20 um core in the finished layout, fillers left out (the earlier RTL's eco4-1: 58.97%, which failed) | `scripts/check_floorplan.py`, runs `release-1.2` and `eco4-1` |
-| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `release-1.2` |
-| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `release-1.2` |
-| Final netlist matches the RTL | proved | 7 of 7 items | sign-off `rtl`, run `release-1.2` |
-| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `release-1.2` |
-| Scan shift through every chain | all chains shift | passes, 4 chains of 4,072 and 4,073 flops, 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, run `release-1.2` |
-| No unknown control output after reset | none | passes on the final netlist | `scripts/reset_x_sim.sh`, run `release-1.2` |
-| BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist (`bist_done` 5,386 cycles after `bist_en`, `bist_fail` clear, 29 decisions and 9 registers checked); a stuck stored bit fails as it must (route-11's netlist) | `scripts/bist_gate_sim.sh`, run `release-1.2`; `make bist-sim-bad`, run `route-11` |
+| Bench on the RTL | 12 runs pass | 17 of 17 items; its three bad cases fail as they must (`make bench-bad`) | sign-off `bench`, commit 9797eef (run `func-6`) and run `eco4-2` |
+| RTL coverage | 90% lines and branches | 99.03% lines, 97.29% branches | sign-off `coverage`, runs `func-6` and `eco4-2` |
+| Mutants caught | 85% of 30, 70% of 20 control | 90%, 70% (three survivors of all and six of control, each argued in the verification plan; the control bar is met with no margin) | sign-off `mutants`, runs `func-6` and `eco4-2` |
+| Cells after synthesis | plan 32,000, ceiling 96,000 after synthesis | 77,519 as sign-off counts them (77,547 with the pads in the synthesis log) | sign-off `size`, run `eco4-2` |
+| Die area | at most 9,797,000 um2 | 9,796,900 um2 | sign-off `goals`, run `eco4-2` |
+| Core utilization, square core | 56% of the finished layout | 55.94% of the frozen 2,419.20 um core in the finished layout, fillers left out (release-1.2: 55.91%; the earlier RTL's eco4-1: 58.97%, which failed) | `scripts/check_floorplan.py`, runs `eco4-2`, `eco5-2` and `release-1.2` |
+| Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `eco4-2` |
+| Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `eco4-2` |
+| Final netlist matches the RTL | proved | 7 of 7 items on eco4-2's final database, run alone; in the full sign-off run beside other loads the check read the RTL a second way and failed (4 of 6, 3,876 registers unmatched), cause not found | sign-off `rtl`, run `eco4-2` |
+| Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `eco4-2` |
+| Scan shift through every chain | all chains shift | passes, 4 chains of 4,072 and 4,073 flops, 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, runs `eco4-2` and `eco5-2` |
+| No unknown control output after reset | none | passes on the final netlist | `scripts/reset_x_sim.sh`, runs `eco4-2` and `eco5-2` |
+| BIST on a gate-level netlist | bench's BIST run passes | passes on the final netlist (`bist_done` 5,386 cycles after `bist_en`, 1,795 s); a stuck stored bit fails as it must (route-11's netlist) | `scripts/bist_gate_sim.sh`, run `eco4-2`; `make bist-sim-bad`, run `route-11` |
 | SRAM clock lead over its registers | 0.5 to 0.8 ns | 0.51 to 0.72 ns | run `route-7` |
 | Setup after the clock tree, slow corner | 0 or better | -0.423 ns (TNS -1.55) on `clk`, repaired later; `dec_clk` hold -5.479 ns at fast before its own stage | run `release-1.2` |
 | Global routing overflow | 0 | 0 | run `release-1.2` |
 | Setup at global routing, slow corner | 0 or better | -1.194 ns (TNS -38.1) at the stage's end | run `release-1.2` |
 | Detailed routing | no violation | 0 violations, no open net, 31 antenna nets left to the clean-up stage (6,047 s on twelve threads) | run `release-1.2` |
-| Clean-up stage | no violation, TNS and recovery no worse, in each round | first round: 595 cells added, 4,701 nets routed again with 0 violations, 1 antenna net left, guard passes (6,694 s); second round: guard fails on setup (-3.298 ns) | run `release-1.2`; run `eco2-2`, the second round again with buffer strings taken out: setup -0.115 ns, slow hold met, guard passes |
-| Timing, every mode and corner (sign-off) | no negative slack | **missed**: eco2-2 setup -0.115 ns (func and bist, slow, 4 endpoints), hold met at slow and typical, -0.029 ns at fast, output hold -0.0022 ns at `dec_data[0]` (fast), 53 of 60 items; release-1.2 setup -0.793 ns, hold -0.323, -0.065 and -0.095 ns, 47 of 60; recovery and removal pass. The earlier RTL's eco4-1 met every item (setup +0.0989, hold +0.0250 ns) | sign-off `slack`, runs `release-1.2`, `eco2-2` and `eco4-1` |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **missed**: 10 slew and 11 capacitance pins at slow, 4 and 8 at typical, 2 and 5 at fast, at SRAM pins (eco2-2: 11 and 10, 4 and 7, 1 and 6); no fanout miss; clock slew passes (27 of 27 clock items) | sign-off `electrical`, `clocks`, run `release-1.2` |
-| Routing and antennas (sign-off) | no violation | routing passes (6 of 6); **1 antenna net** (Metal3 ratio 580.82 against 200; eco2-2: 210.52) | sign-off `routing`, `antenna`, runs `release-1.2` and `eco2-2` |
-| Power, dense-stream workload | reported | 81.07 mW (eco4-1, the earlier RTL with the heavier clock tree: 108.14 mW) | sign-off `power`, run `release-1.2` |
-| Static IR drop at the workload's power | locked bar | passes (2 of 2 items) | sign-off `ir`, run `release-1.2` |
-| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 3.32 mV, VSS 3.45 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py` on the release bars' drop folder, run `release-1.2` |
-| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 48.3% of that bar (a VDD Metal1 rail at the west edge), none of 1,424,122 items over | `scripts/current_density.py`, run `release-1.2` |
-| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, goals | sign-off | pass | sign-off, run `release-1.2` |
-| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34, with the SPI inputs from the falling edge | sign-off `sdc`, run `release-1.2`; early sign-off in CI |
-| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 6,174 s). The kit's main DRC decks pass (3 of 3, 5,053 s); its extra rule decks were not run (the release bars skip them above 10,000 cells); on the earlier RTL every deck passed on eco4-1's and route-11's GDS | sign-off `lvs`, `drc`, runs `release-1.2`, `eco4-1` and `route-11` |
+| Clean-up stage | no violation, TNS and recovery no worse, in each round | first round: 595 cells added, 4,701 nets routed again with 0 violations, guard passes (6,694 s); the release's second round failed its guard on setup (-3.298 ns); rounds two to five again (eco2-2 to eco5-2): each guard passes with 0 routing violations, the fifth with every check met (13 cells added, 66 nets routed again, 6,159 s) | runs `release-1.2`, `eco2-2`, `eco3-2`, `eco4-2` and `eco5-2` |
+| Timing, every mode and corner (sign-off) | no negative slack | **met on eco5-2** (60 of 60 items; only the stale pending row fails); eco4-2 setup -0.1146 ns at `deadline[22]` (func and bist, slow), hold met everywhere (+0.0298 ns), the decision port's output hold among them; release-1.2 setup -0.793 ns | sign-off `slack`, runs `eco5-2`, `eco4-2` and `release-1.2` |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's limits | **met on eco5-2** (28 of 28 items); eco4-2: 7 slew pins at slow, 4 at typical, 1 at fast, at the background statistics SRAM's data inputs, no capacitance pin; clock slew passes (27 of 27 clock items, eco4-2) | sign-off `electrical`, `clocks`, runs `eco5-2` and `eco4-2` |
+| Routing and antennas (sign-off) | no violation | routing passes (6 of 6, eco4-2); no antenna net on eco4-2 or eco5-2 | sign-off `routing`, `antenna`, runs `eco4-2` and `eco5-2` |
+| Power, dense-stream workload | reported | 81.135 mW (eco4-1, the earlier RTL with the heavier clock tree: 108.14 mW) | sign-off `power`, run `eco4-2` |
+| Static IR drop at the workload's power | locked bar | passes (2 of 2 items) | sign-off `ir`, run `eco4-2` |
+| Static drop at 1.25 times the workload's power | 2% per rail (24 mV) | VDD 3.32 mV, VSS 3.77 mV (estimates: SRAM abstracts with typical-corner power) | `scripts/ir_drop.py` on the release bars' drop folder, run `eco4-2` |
+| Current density at 1.25 times the workload's power | under 70% of the LEF's DC limit | worst 48.4% of that bar (a VDD Metal1 rail at the west edge), none of 1,424,997 items over | `scripts/current_density.py`, run `eco4-2` |
+| Placement, grid, macros, parasitics, corners, exceptions, constrained, structure, size, goals | sign-off | pass | sign-off, run `eco4-2` (parasitics and corners also eco5-2) |
+| Port budgets, derates, drivers, loads (sign-off `sdc`) | the specification's | 34 of 34, with the SPI inputs from the falling edge | sign-off `sdc`, run `eco4-2`; early sign-off in CI |
+| DRC, LVS | sign-off | **LVS passes**, 26 of 26 items (the SRAMs, pads, fillers and bond pads are the kit's black boxes; 5,708 s). The kit's main DRC decks pass (3 of 3); its extra rule decks were not run (the release bars skip them above 10,000 cells); neither was run on eco5-2; on the earlier RTL every deck passed on eco4-1's and route-11's GDS | sign-off `lvs`, `drc`, runs `eco4-2`, `eco4-1` and `route-11` |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pinout | not written for the current RTL (no layout of it is signed off); written and checked for eco4-1's final database | run `eco4-1` ([integration notes](doc/integration.rst)) |
 | Release 1.2 | `make release VERSION=1.2`: SIGNOFF PASS with the release bars | **not made**: commit c3789b2, the flow stopped at the second clean-up round's guard; no tag | run `release-1.2` |
 | Release 1.1 | the same | **made, not signed off**: commit 4e68dd9, `SIGNOFF FAIL` with the release bars on antenna (1 net) and electrical (1 slew and 1 capacitance pin); no tag | run `release-1.1` |
@@ -191,19 +135,17 @@ release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 
 What is open, in order of work:
 
-- A fourth clean-up round on run eco3-2's result, for its slow hold
-  misses at the background statistics SRAM's data inputs, the last 3 slew
-  pins and the antenna net, then its final database, sign-off and own
-  checks.
-- The decision port's hold at the fast corner (`dec_data[0]`, -0.0016 ns at
-  sign-off): the clean-up rounds leave that port out of hold repair, because
-  with three corners loaded the divided clock's latency mixes them, so it
-  needs a repair step on the fast corner alone.
-- A release of the current RTL: release 1.2 stopped at its second round, and
-  the rounds since commit 0ce2096 differ from its flow, so the next release
-  runs the whole flow again (about 13 hours on this machine, more than one
-  session, which `RELEASE_RESUME=1` allows for), with the hand-off views
-  and a renewed record of figures
+- The full sign-off with the release bars of run eco5-2's final database
+  (LVS, DRC, rtl, gatesim and the rest were not run on it) and its drop,
+  current density and power map scripts.
+- In the full sign-off of eco4-2's final database the rtl check read the
+  RTL a second way and failed with 3,876 registers unmatched; run alone on
+  the same database it passes (7 of 7). Why the first reading gave way
+  beside other runs is not found.
+- A release of the current RTL with the clean-up stage as it now stands
+  (commits 0ce2096 to 9a4c1f6): the whole flow again (about 13 hours on
+  this machine, more than one session, which `RELEASE_RESUME=1` allows
+  for), with the hand-off views and a renewed record of figures
   (`runs/signoff.csv` still holds run eco4-1's, of the earlier RTL).
 - The bench's latency run plays its other closing lines at a gap of one
   only, and run `func-5` swept pixel phases over one core period, which
@@ -216,14 +158,20 @@ What is open, in order of work:
   are argued in [doc/verification.rst](doc/verification.rst).
 - The bench ends with exit status 0 after `BENCH FAIL`; sign-off and the
   project's scripts read its verdict line.
+- The transform's capture clock gate brings its registers' clock 1.8 ns
+  after the ungated registers' at slow; the clean-up's useful skew makes
+  up for it at `deadline[22]` (run eco5-2), and the clock tree stage does
+  not balance it.
 
 Closed on the current RTL: the four faults above, each with a bench scene
 that fails on the RTL of commit 119082c and passes on the current RTL; the
 bench's own checks of the latency, interval and lost-object limits, each
-seen to fail on a bad case; the latency bound over pixel phase, line gap
-and arm heights (run `func-5`); on release-1.2's final database LVS, the
-kit's main DRC decks, routing, rtl, equiv, gatesim, crossings, clocks, sdc,
-drop and the project's own scripts, the floorplan's utilization among them.
+seen to fail on a bad case; the latency bound at the pins over pixel phase,
+line gap and arm heights (runs `func-5` and `func-6`), played by the bench;
+on eco5-2's final database every timing, electrical and antenna check in
+every mode and corner; on eco4-2's final database LVS, the kit's main DRC
+decks, routing, equiv, gatesim, crossings, clocks, sdc, ir, power and the
+project's seven scripts, the floorplan's utilization among them.
 
 Closed on the earlier RTL, and kept for its record: SIGNOFF PASS with the
 release bars on run eco4-1's hand-made final database, with its hand-off

@@ -47,3 +47,40 @@ Guard
 On the flow's extraction every setup, hold, recovery and removal check is
 met in every mode and corner, and no pin is over a slew or capacitance
 limit.
+
+Final database and sign-off checks
+----------------------------------
+
+The flow's final and GDS steps made the final database in a folder of its
+own (``FINAL_INPUT=8_eco5``), and two runs of the sign-off command with
+``--only`` judged it, in a clone of commit 9a4c1f6, six and four jobs,
+without the release bars, from 01:41 to 02:21 UTC. Every check they ran
+passes:
+
+=============================================== ===============================================
+Checks                                          Result
+=============================================== ===============================================
+slack                                           60 of 60 items, setup +0.0140 ns, hold +0.0298 ns
+electrical                                      28 of 28 items, no slew, capacitance or fanout pin
+antenna                                         no net over the ratio
+clocks, routing                                 27 of 27, 6 of 6
+parasitics, corners                             3 of 3, 15 of 15
+rtl, equiv                                      7 of 7, 6 of 6
+sdc, constrained, exceptions                    34 of 34, 26 of 26, 3 of 3
+crossings, structure, placement, grid, size     10, 6, 3, 11 and 2 items
+=============================================== ===============================================
+
+Slack, electrical and antenna each still read FAIL, on one item alone::
+
+    fail pending/*: nothing fails under the pending row funchal:slack: remove the row
+
+The rows were written for eco4-2 and earlier, and are now gone. Goals
+stopped with an error in the second run, because that run measured no
+bench figure; its die area goal passed. LVS, DRC, the bench, coverage,
+mutants, gatesim, macros, power, ir and record were not run on this
+database, nor were the drop, current density and power map scripts.
+
+The own checks that read only the netlist and database ran beside them and
+pass: scan shift (800 bits compared), the reset simulation, the gate-level
+BIST run (``bist_done`` 5,386 cycles after ``bist_en``, 2,108 s) and the
+floorplan and scan targets (utilization 55.94%).

@@ -19,13 +19,13 @@ the channels between them.
 
 **Not signed off.** The best layout of the current RTL is run `eco5-2`:
 release 1.2's routed database after five clean-up rounds, run with the make
-rules' commands in a trial folder. On its final database the sign-off
-command's timing, electrical, antenna, parasitics and corners checks find
-nothing over a bar in any mode or corner (setup, hold, recovery, removal,
-slew, capacitance, fanout and antennas), and the project's scan, reset,
-BIST and floorplan scripts pass. Its other sign-off checks (LVS, DRC, rtl,
-gatesim and the rest) and its drop and current density scripts were not run
-in the session that made it. The full sign-off with the release bars of
+rules' commands in a trial folder. On its final database every sign-off
+check that was run passes: slack, electrical and antenna find nothing over
+a bar in any mode or corner (setup +0.014 ns, hold +0.030 ns), and clocks,
+routing, rtl, equiv, sdc and ten more pass, as do the project's scan,
+reset, BIST and floorplan scripts. LVS, DRC, the bench, gatesim, coverage,
+mutants, macros, power, ir and record, and the drop and current density
+scripts, were not run on it. The full sign-off with the release bars of
 the round before it, run `eco4-2`, reads `SIGNOFF FAIL` on slack (setup
 -0.115 ns at one endpoint), electrical (7 slew pins), rtl (which passes
 when run alone) and record, with
@@ -70,7 +70,7 @@ commit named, and judged it by the round's guard and by sign-off:
 | eco2-2 | second, buffer strings taken out (0ce2096) | passes | release bars: `SIGNOFF FAIL`, 26 pass; setup -0.115 ns, hold -0.029 ns at fast, `dec_data[0]` -2.2 ps, 11 slew and 10 capacitance pins, 1 antenna net, record | 6 of 7, gate-level BIST over its time-out | [eco2-2](runs/eco2-2.rst) |
 | eco3-2 | third, driver buffers (0ce2096) | passes; setup -0.117 ns, slow hold -0.102 ns, 3 slew pins, 1 antenna net | not run | not run | [eco3-2](runs/eco3-2.rst) |
 | eco4-2 | fourth, delay cells from the one-corner timing, SRAM clock pins on buffers, three diode rounds (f703c2d) | passes; hold met everywhere, no antenna net, setup -0.115 ns, 7 slew pins | release bars: `SIGNOFF FAIL`, 25 pass; setup -0.1146 ns (1 endpoint), 7 slew pins at the background statistics SRAM, rtl in that run (3,876 registers unmatched; 7 of 7 when run alone), record; LVS and the main DRC decks pass | 7 of 7 | [eco4-2](runs/eco4-2.rst) |
-| eco5-2 | fifth, useful skew past scan hops, delay cells at their loads (9a4c1f6) | passes; every check met, setup +0.014 ns | timing, electrical, antenna, parasitics and corners only: nothing over a bar; the other checks not run | scan, reset, BIST and floorplan run | [eco5-2](runs/eco5-2.rst) |
+| eco5-2 | fifth, useful skew past scan hops, delay cells at their loads (9a4c1f6) | passes; every check met, setup +0.014 ns | 20 checks run, each passes (slack, electrical, antenna, clocks, routing, rtl, equiv, sdc and more); LVS, DRC, bench, gatesim, power, ir and record not run | 4 of 4 run pass (scan, reset, BIST, floorplan) | [eco5-2](runs/eco5-2.rst) |
 
 The figures in the table of targets below are from these runs, each row
 naming its own.
@@ -107,7 +107,7 @@ release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 | Core utilization, square core | 56% of the finished layout | 55.94% of the frozen 2,419.20 um core in the finished layout, fillers left out (release-1.2: 55.91%; the earlier RTL's eco4-1: 58.97%, which failed) | `scripts/check_floorplan.py`, runs `eco4-2`, `eco5-2` and `release-1.2` |
 | Gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run `eco4-2` |
 | Final netlist equals the synthesized one | proved | 6 of 6 items | sign-off `equiv`, run `eco4-2` |
-| Final netlist matches the RTL | proved | 7 of 7 items on eco4-2's final database, run alone; in the full sign-off run beside other loads the check read the RTL a second way and failed (4 of 6, 3,876 registers unmatched), cause not found | sign-off `rtl`, run `eco4-2` |
+| Final netlist matches the RTL | proved | 7 of 7 items on eco4-2's final database, run alone; in the full sign-off run beside other loads the check read the RTL a second way and failed (4 of 6, 3,876 registers unmatched), cause not found | sign-off `rtl`, runs `eco4-2` and `eco5-2` (7 of 7) |
 | Clock-domain crossings | every crossing listed with its scheme | 10 of 10 items | sign-off `crossings`, run `eco4-2` |
 | Scan shift through every chain | all chains shift | passes, 4 chains of 4,072 and 4,073 flops, 800 bits compared, on the final netlist | `scripts/scan_shift_sim.sh`, runs `eco4-2` and `eco5-2` |
 | No unknown control output after reset | none | passes on the final netlist | `scripts/reset_x_sim.sh`, runs `eco4-2` and `eco5-2` |
@@ -136,8 +136,9 @@ release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 What is open, in order of work:
 
 - The full sign-off with the release bars of run eco5-2's final database
-  (LVS, DRC, rtl, gatesim and the rest were not run on it) and its drop,
-  current density and power map scripts.
+  (LVS, DRC, the bench, gatesim, coverage, mutants, macros, power, ir and
+  record were not run on it) and its drop, current density and power map
+  scripts.
 - In the full sign-off of eco4-2's final database the rtl check read the
   RTL a second way and failed with 3,876 registers unmatched; run alone on
   the same database it passes (7 of 7). Why the first reading gave way

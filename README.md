@@ -22,7 +22,9 @@ release 1.2's routed database after five clean-up rounds, run with the make
 rules' commands in a trial folder. On its final database every sign-off
 check that was run passes but goals, which a run without the bench could
 not judge: slack, electrical and antenna find nothing over a bar in any
-mode or corner (setup +0.014 ns, hold +0.030 ns), and clocks, routing,
+mode or corner (setup +0.014 ns, hold +0.030 ns; each read FAIL only on
+a pending row of the earlier runs that no longer matched a miss, since
+removed), and clocks, routing,
 rtl, equiv, sdc and nine more pass, as do the project's scan,
 reset, BIST and floorplan scripts. LVS, DRC, the bench, gatesim, coverage,
 mutants, macros, power, ir and record, and the drop and current density

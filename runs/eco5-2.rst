@@ -76,9 +76,13 @@ Slack, electrical and antenna each still read FAIL, on one item alone::
 
 The rows were written for eco4-2 and earlier, and are now gone. Goals
 stopped with an error in the second run, because that run measured no
-bench figure; its die area goal passed. LVS, DRC, the bench, coverage,
-mutants, gatesim, macros, power, ir and record were not run on this
-database, nor were the drop, current density and power map scripts.
+bench figure; its die area goal passed. A third run, four jobs, from 02:26
+to 02:51 UTC, passed macros (15 of 15), power (5 of 5, 81.139 mW) and ir
+(2 of 2), and on its drop folder the project's drop script (VDD 3.323 mV,
+VSS 3.774 mV at 1.25 times the power, against 24) and current density
+script (worst 48.4% of the bar, none of 1,425,172 items over) pass. LVS,
+DRC, the bench, coverage, mutants, gatesim and record were not run on this
+database, nor was the power map script.
 
 The own checks that read only the netlist and database ran beside them and
 pass: scan shift (800 bits compared), the reset simulation, the gate-level

@@ -25,10 +25,9 @@ not judge: slack, electrical and antenna find nothing over a bar in any
 mode or corner (setup +0.014 ns, hold +0.030 ns; each read FAIL only on
 a pending row of the earlier runs that no longer matched a miss, since
 removed), and clocks, routing,
-rtl, equiv, sdc and nine more pass, as do the project's scan,
-reset, BIST and floorplan scripts. LVS, DRC, the bench, gatesim, coverage,
-mutants, macros, power, ir and record, and the drop and current density
-scripts, were not run on it. The full sign-off with the release bars of
+rtl, equiv, sdc, power, ir and ten more pass, as do the project's scan,
+reset, BIST, floorplan, drop and current density scripts. LVS, DRC, the
+bench, gatesim, coverage, mutants and record were not run on it. The full sign-off with the release bars of
 the round before it, run `eco4-2`, reads `SIGNOFF FAIL` on slack (setup
 -0.115 ns at one endpoint), electrical (7 slew pins), rtl (which passes
 when run alone) and record, with
@@ -73,7 +72,7 @@ commit named, and judged it by the round's guard and by sign-off:
 | eco2-2 | second, buffer strings taken out (0ce2096) | passes | release bars: `SIGNOFF FAIL`, 26 pass; setup -0.115 ns, hold -0.029 ns at fast, `dec_data[0]` -2.2 ps, 11 slew and 10 capacitance pins, 1 antenna net, record | 6 of 7, gate-level BIST over its time-out | [eco2-2](runs/eco2-2.rst) |
 | eco3-2 | third, driver buffers (0ce2096) | passes; setup -0.117 ns, slow hold -0.102 ns, 3 slew pins, 1 antenna net | not run | not run | [eco3-2](runs/eco3-2.rst) |
 | eco4-2 | fourth, delay cells from the one-corner timing, SRAM clock pins on buffers, three diode rounds (f703c2d) | passes; hold met everywhere, no antenna net, setup -0.115 ns, 7 slew pins | release bars: `SIGNOFF FAIL`, 25 pass; setup -0.1146 ns (1 endpoint), 7 slew pins at the background statistics SRAM, rtl in that run (3,876 registers unmatched; 7 of 7 when run alone), record; LVS and the main DRC decks pass | 7 of 7 | [eco4-2](runs/eco4-2.rst) |
-| eco5-2 | fifth, useful skew past scan hops, delay cells at their loads (9a4c1f6) | passes; every check met, setup +0.014 ns | 18 checks run, 17 pass (slack, electrical, antenna, clocks, routing, rtl, equiv, sdc and more), goals unjudged without the bench; LVS, DRC, bench, gatesim, power, ir and record not run | 4 of 4 run pass (scan, reset, BIST, floorplan) | [eco5-2](runs/eco5-2.rst) |
+| eco5-2 | fifth, useful skew past scan hops, delay cells at their loads (9a4c1f6) | passes; every check met, setup +0.014 ns | 21 checks run, 20 pass (slack, electrical, antenna, clocks, routing, rtl, equiv, sdc, power, ir and more), goals unjudged without the bench; LVS, DRC, bench, gatesim, coverage, mutants and record not run | 6 of 6 run pass (scan, reset, BIST, floorplan, drop, current density) | [eco5-2](runs/eco5-2.rst) |
 
 The figures in the table of targets below are from these runs, each row
 naming its own.
@@ -139,9 +138,8 @@ release-1.0, route-11 or route-7 are of layouts of the earlier RTL.
 What is open, in order of work:
 
 - The full sign-off with the release bars of run eco5-2's final database
-  (LVS, DRC, the bench, gatesim, coverage, mutants, macros, power, ir and
-  record were not run on it) and its drop, current density and power map
-  scripts.
+  (LVS, DRC, the bench, gatesim, coverage, mutants and record were not run
+  on it) and its power map.
 - In the full sign-off of eco4-2's final database the rtl check read the
   RTL a second way and failed with 3,876 registers unmatched; run alone on
   the same database it passes (7 of 7). Why the first reading gave way

@@ -46,5 +46,5 @@ runs follow the table.
 | eco2-2 | 2026-12-24 | the second clean-up round with buffer strings taken out (commit 0ce2096), on release-1.2's first-round database, eight threads; final database, GDS and sign-off with the release bars | -0.115 after the round and at sign-off | -0.162 | met slow and typical; -0.029 fast (1 endpoint); `dec_data[0]` output hold -0.0022 fast | | 0 routed; sign-off: 1 antenna net (ratio 210.52), 11 slew and 10 capacitance pins at slow; LVS and the main DRC decks pass; `SIGNOFF FAIL` | 5.85 | [eco2-2](eco2-2.rst) |
 | eco3-2 | 2026-12-24 | the third clean-up round (driver buffers) on eco2-2's result, eight threads; guard passes; not signed off | -0.117 after the round (flow's extraction) | -0.117 | -0.102 slow (3 SRAM data inputs, new), met typical, -0.029 fast | | 0 routed, 1 antenna net; 3 slew and 0 capacitance pins at slow | 5.85 | [eco3-2](eco3-2.rst) |
 | eco4-2 | 2026-12-24 | the fourth clean-up round on eco3-2's result (commit f703c2d: delay cells from the one-corner timing, SRAM clock pins on buffers, three diode rounds), eight threads; final database, GDS and sign-off with the release bars (commit 9a4c1f6) | -0.115 after the round, -0.1146 at sign-off (1 endpoint) | -0.115 | met in every mode and corner (+0.0298 at sign-off) | | 0 routed, no antenna net; 7 slew pins at slow; LVS and the main DRC decks pass; rtl fails in the run, passes alone; `SIGNOFF FAIL` | 5.85 | [eco4-2](eco4-2.rst) |
-| eco5-2 | 2026-12-25 | the fifth clean-up round on eco4-2's result (commit 9a4c1f6: useful skew past scan hops, delay cells at their loads), eight threads; final database, GDS and 18 of sign-off's checks (17 pass, goals unjudged without the bench) | +0.014 after the round and at sign-off | 0 | met in every mode and corner (+0.0298) | | 0 routed, no antenna net, no slew or capacitance pin over; rtl, equiv, clocks, routing, sdc pass; LVS, DRC, bench, gatesim, power, ir not run | 5.85 | [eco5-2](eco5-2.rst) |
+| eco5-2 | 2026-12-25 | the fifth clean-up round on eco4-2's result (commit 9a4c1f6: useful skew past scan hops, delay cells at their loads), eight threads; final database, GDS and 21 of sign-off's checks (20 pass, goals unjudged without the bench) | +0.014 after the round and at sign-off | 0 | met in every mode and corner (+0.0298) | | 0 routed, no antenna net, no slew or capacitance pin over; rtl, equiv, clocks, routing, sdc, power, ir pass; LVS, DRC, bench, gatesim not run | 5.85 | [eco5-2](eco5-2.rst) |
 | func-6 | 2026-12-24 | the bench's latency run with func-5's worst closing line at a line gap of 3, in slots at the 4 of 48 pixel phases over two core periods that the RTL decides (`scripts/latency_slots.py`); sign-off lock, design, bench, coverage and mutants | | | | | | | latency 252 at the pins (249.81 cycles to the launching edge), interval 151.22, lost 0; latency run 334 to 446 lines; coverage 99.03% lines, 97.29% branches; mutants 90%, control 70%; [func-6](func-6.rst) |
